@@ -1,0 +1,71 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by reviewers who had no part in it, working concrete
+cases through it. Each finding below gives the failing case, its severity, the fix now in the design
+specification and the test or run that covers it. Bench runs are named by their ``+test`` argument.
+
+First review
+------------
+
+==== ================================================================ ======== =============================================================== ==========================
+No.  Failing case                                                     Severity Fix                                                             Covered by
+==== ================================================================ ======== =============================================================== ==========================
+1    Descriptor 0 gets an R error (or is a nested batch) and is never serious  A row that completes without dispatch sets its context's      fence
+     dispatched. Fenced descriptor 1 sees dispatched = completed = 0           fault flag as it passes the dispatch head, before any younger
+     and is dispatched.                                                        fence is examined.
+2    256 cycles at the ports plus 7 of release is 263, so 128 slots   serious  The 256-cycle window is slot turnaround (2 x NSLOTS). Engines   virus, collision
+     give 487 descriptors per kcycle, not 500.                                 must answer within 2 x NSLOTS - 7 at the ports. A run at 256
+                                                                               cycles records the resulting rate.
+3    core_rst_n alone clears only the FIFO read pointer. With both    serious  Either reset clears both halves of each crossing, each half     reset_core, reset_apb,
+     pointers at 6 the core sees six entries in a four-entry FIFO               released through its own domain's synchronizer.                 reset_both
+     and replays submissions.
+4    core_rst_n alone with five AR bursts and four descriptors        serious  core_rst_n is also the reset of the AXI port at the mesh stop   reset_core
+     outstanding. Stale beats fill new rows and a stale status marks           and of the engine link ends. The bench resets its models with
+     a new slot done.                                                          it.
+5    Six APB writes take 102 core cycles, so batches under 51         minor    The rate is specified for batches of 64 descriptors or more.    virus, small
+     descriptors cannot hold the rate.                                         A small-batch run records its rate.
+6    Four statuses arrive together and the oldest slot is served      serious  The gather write goes first to the entry whose tag is at the    collision, every run
+     fourth, so release takes 10 cycles.                                       retire pointer. Done is set with that write.                    (release checker)
+7    Waiting for B before each batch record stops retirement for 43   serious  Each context keeps a pending batch record and an outstanding-B  virus, errors
+     cycles at each batch end.                                                 count. The writer keeps retiring and sends the batch record
+                                                                               in a free AW and W cycle.
+8    A fence in queue 0 with 200-cycle answers stalls queue 1 behind  serious  A chunk list per queue in the array buffer, with a per-queue    fence
+     it, at 0.07 descriptors a cycle.                                          cap. Dispatch skips a queue that waits at a fence.
+9    15,000 scan flops alone take 5,470 um2. With tree and hold       serious  The outline is sized from trial synthesis with scan, tree and   floorplan check script
+     buffers the cells reach about 9,000 um2, so 200 x 133 um gives             hold buffers counted.
+     57%.
+10   With bumps at (20 + 40i, 20 + 40j) the VDD bump at (140, 60)     serious  The package array is placed so that the keep-out centre lies    IR run at virus load
+     falls on the keep-out and its neighbours are all VSS.                     midway between four bumps, two VDD and two VSS.
+11   A count limit of 2048 lets descriptor 1024's record overwrite    minor    COUNT_LIMIT saturates at 1024.                                  malformed
+     descriptor 0's.
+12   The kit's fakeram model ORs writes, so March C- fails, and its   minor    The project's own models of both macros, from their Liberty     bist
+     fakeregfile model is single-port.                                         and LEF pins.
+13   2,704 pins on the north edge. A quarter holds 676 and M5 at two- minor    North pins use M5 and M7.                                       floorplan check script
+     track spacing holds 520.
+==== ================================================================ ======== =============================================================== ==========================
+
+Second review
+-------------
+
+==== ================================================================ ======== =============================================================== ==========================
+No.  Failing case                                                     Severity Fix                                                             Covered by
+==== ================================================================ ======== =============================================================== ==========================
+S1   Eight descriptors at 0x0F40 pass every check, and their 16-beat  serious  The first burst of a batch ends at the next 512-byte boundary   malformed
+     burst covers 0x0F40 to 0x113F, across a 4 KB page.                        and all later bursts are aligned. Each chunk keeps a row count.
+S2   presetn falls just before a core_clk edge while the core pops a  serious  Each reset's assertion is synchronized into the other domain,   reset_both
+     submission. An asynchronous clear of the FIFO's core half                 which stops pops and bridge captures before clearing its own
+     changes entry-valid inside the setup window of running flops.             half. Only the reset synchronizers clear asynchronously.
+S3   A third batch to a full, disabled queue 3 sits at the head of    serious  One two-entry crossing FIFO per queue. A SUBMIT to a full queue small, abort
+     the shared FIFO and blocks queue 0. An abort of queue 0 then              is refused with pslverr, so no queue can block another. Abort
+     finds it empty and reports done.                                          applies to every batch submitted before it.
+S4   The bump array is aligned to this block's keep-out, but the die  serious  Not fixed in the block. The integration notes require every     integration notes
+     has four blocks. A second block 13 pitches away sees reversed             copy to sit at a multiple of 80 um from the first in x and y,
+     polarity.                                                                 so that bump phase and polarity match.
+S5   All four links deliver a status in two successive cycles and a   serious  The context's completed count and fault flag are updated at     collision, fence
+     fence waits for the youngest. Gather writes take 8 cycles, so             status receipt from all links in parallel. The 7-cycle limit
+     fence release takes 9.                                                    holds for fence release too.
+S6   A completion base of 0x1010 is rejected, and the batch record    serious  A SUBMIT with a misaligned completion base is refused with      malformed
+     has no valid address. The batch record address was never                 pslverr. The batch record address is specified for every case.
+     specified.
+==== ================================================================ ======== =============================================================== ==========================

@@ -1,0 +1,199 @@
+Gardon-BDE design specification
+===============================
+
+Gardon-BDE is the batch descriptor and completion engine of a data-movement accelerator. Software
+submits a batch (an array of 64-byte descriptors) to one of eight work queues. The block reads the
+array over a 256-bit AXI4 read master into an array buffer of eight 256x64 SRAMs, dispatches each
+descriptor on one of four 528-bit engine links, gathers the engines' status from four 144-bit links
+into two 128x64 1R1W SRAMs and writes one completion record per descriptor, in order, and then a
+batch record over a 256-bit AXI4 write master. It is one flat block in ASAP7, clocked at 850 MHz on
+core_clk, with an APB port on pclk and March C- BIST for all ten SRAMs. The die carries four
+accelerators, each with one such block.
+
+What is seen at the ports and registers is specified in the interface specification. This document
+gives the structure, the clocking, the floorplan and the budgets behind it.
+
+Data flow
+---------
+
+A submission is staged in APB registers and pushed by the SUBMIT write into its queue's crossing
+FIFO, which holds the queue's two batch entries. Fetch takes the oldest batch of an enabled queue
+when a batch context is free, checks it and issues read bursts for it. Each descriptor lands in one
+row of the array buffer, in the chunk list of its queue. Dispatch takes the oldest ready queue head,
+gives the descriptor the next slot of the slot ring and sends it on a free engine link. Status comes
+back on any of the four status links, its bytes done and fault address go into the gather SRAMs, and
+the slot is marked done. The writer retires slots in order, writes one 32-byte completion record for
+each and, once all B responses of a batch's records are back, the batch record.
+
+======================= ================== =============================================================== ============================
+Unit                    Module             Job                                                             Storage
+======================= ================== =============================================================== ============================
+APB side                bde_apb            APB completer on pclk, staging registers, SUBMIT, bridge side    flops (pclk)
+Queues crossing         bde_cdc_fifo       one two-entry asynchronous FIFO per queue, Gray pointers        flops (pclk payload)
+Register bridge         bde_cdc_handshake  core register accesses, request and acknowledge toggles         flops
+Core registers          bde_core_regs      COUNT_LIMIT, ABORT, ERROR, BIST, ACTIVITY, QCFG                 flops
+Queues                  bde_wq             queue state, priority, enable, abort                            flops
+Fetch                   bde_fetch          arbitration, batch checks, AR bursts, R into rows               flops
+Array buffer            bde_array_buf      256 rows in chunks of eight, a chunk list per queue             8 x fakeram_256x64
+Dispatch                bde_dispatch       head choice, fence check, PASID insertion, link registers       flops
+Batch contexts          bde_batch_ctx      16 contexts: counts, fault flag, bytes moved, B count           flops
+Slot ring               bde_slot_ring      NSLOTS entries, done bits, in-order retire pointer              flops
+Gather                  bde_gather         four status receivers, one gather write a cycle                 2 x fakeregfile_128x64
+Writer                  bde_writer         record build, AW, W and B, batch records                        flops
+BIST                    bde_bist           March C- over all ten SRAMs                                     flops
+Wrappers                bde_sram_*,        macros, clock gates, synchronizers                              
+                        bde_icg, bde_sync,
+                        bde_reset_sync
+======================= ================== =============================================================== ============================
+
+Rate
+----
+
+The sustained rate is one descriptor dispatched and one record written every two cycles. A descriptor
+is two R beats, so the R channel runs at one beat a cycle. The array buffer's banks are single-port,
+and a descriptor needs one row write and one row read, so the banks are busy in every cycle. There is
+no spare bank cycle in mission mode, and a lost cycle anywhere on this path is a lost dispatch. Fetch
+issues an AR burst only when array rows are reserved for all its beats, so ``axi_rready`` stays high
+and a burst never stalls. One read ID returns data in order.
+
+Rows are allocated in chunks of eight rows, one burst each. Each queue keeps its own chunk list (a
+next-chunk table, a free-chunk map and a cap of 16 chunks a queue, all in flops), so a queue that
+waits at a fence holds up no other queue. A chunk is freed when dispatch has read its last row. The
+first burst of a batch ends at the next 512-byte boundary and all later bursts are aligned, so no
+burst crosses a 4 KB page. A chunk may therefore be partly filled, and each chunk keeps a row count.
+
+How many rows are needed follows from the read latency. With the first beat 64 cycles after AR and
+16 beats a burst, a row is reserved for about 100 cycles before dispatch reads it, which at half a
+row a cycle is 50 rows, or seven chunks. The 256 rows leave room for one queue to hold its cap of 128
+rows at a fence while the others run at full rate.
+
+Slot ring and window
+--------------------
+
+Slots retire in order, so the slot table is a ring. The tag is the ring index, allocation follows the
+write pointer and retirement the read pointer. A slot holds valid, done, status code, batch context
+(4 bits), index in batch (10 bits) and flags. The completion record of descriptor i of a batch goes
+to completion base + 32 x i, so no address is kept per slot.
+
+A slot is busy from its dispatch handshake until the writer retires it. Release, from the status
+handshake that completes the oldest slot to a dispatch handshake that reuses it, is at most 7 cycles.
+A slot therefore turns round in 2 x NSLOTS cycles at the sustained rate, and at the ports an engine
+must answer within 2 x NSLOTS - 7 cycles, 249 at 128 slots. With engines that answer in 256 cycles
+the rate is 128 / 263. The gather write goes first to the receive entry whose tag is at the retire
+pointer, and done is set with that write, so a collision of four statuses cannot delay the oldest
+slot.
+
+Fence
+-----
+
+Descriptors of a batch pass the dispatch head in order, so "every older one in its batch" is every
+descriptor of the batch already at or past the head. Each batch context counts dispatched and
+completed descriptors and keeps a fault flag. The completed count and the fault flag are updated when
+a status is received, from all four links in parallel, so a fence is released without waiting for
+the gather writes. A row that completes without dispatch (read error, nested batch) sets the flag as
+it passes the head, before any younger fence is examined. A fenced descriptor waits at the head of
+its queue until the two counts are equal, so no cycle reads the whole slot ring. If the fault flag is
+set, the fenced descriptor and the rest of its batch take slots and complete as not executed, without
+dispatch.
+
+Writer and abort
+----------------
+
+Completion records are single-beat bursts. Each context counts its outstanding B responses and flags
+a pending batch record, so the writer keeps retiring later slots and sends the batch record in a
+free AW and W cycle once the count is zero. Abort is a level per queue, set over APB. It stops new
+bursts for the queue, lets issued bursts finish and drops their rows, lets no further descriptor of
+the queue pass the dispatch head, waits for dispatched descriptors to return status and writes each
+batch record with the bytes actually moved. ABORT_DONE rises only when no burst of the queue is
+outstanding on either channel.
+
+Clocks and resets
+-----------------
+
+========== ========================= ======= ==========================================
+Clock      Period                    Source  Use
+========== ========================= ======= ==========================================
+core_clk   1.176 ns (850 MHz)        west    all core logic and the SRAMs
+pclk       10 ns (100 MHz)           west    APB side, asynchronous to core_clk
+========== ========================= ======= ==========================================
+
+core_rst_n and presetn are asserted asynchronously and released through two-flop reset synchronizers.
+Only the synchronizers use an asynchronous clear. Every other flop resets synchronously on its
+domain's synchronized reset, or not at all for data, so that every flop can be a scan flop (the
+kit's scan flops have no asynchronous reset).
+
+Each reset clears its own domain. Either one also clears both halves of every crossing, each half
+through its own domain. The assertion of each reset is synchronized into the other domain, which
+first stops popping its FIFOs and capturing bridge transfers and only then clears its half of the
+pointers and toggles. FIFO payload has no reset. This is why the minimum reset length is 8 pclk
+cycles with both clocks running: three pclk cycles to synchronize the assertion, the clearing, and
+margin.
+
+Crossings
+---------
+
+====================== ================================ ===================================
+Crossing               Scheme                           Signals
+====================== ================================ ===================================
+submission queues      Gray pointers, qualified payload eight two-entry FIFOs, pclk to core
+register bridge        request and acknowledge toggles  address, data, error held stable
+reset assertion        two-flop synchronizers           each reset into the other domain
+====================== ================================ ===================================
+
+Test modes
+----------
+
+There are two modes, func and shift. In shift, scan_en and test_mode are 1 and core_clk and pclk both
+shift at 10 ns. Chains stay within one clock domain, so no lockup latch is needed, and are balanced at
+600 flops or fewer over 32 chains. Clock gates are ICG cells with their test enable on test_mode, and
+test_mode also holds the synchronized resets released.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle, wider than tall, sized for 52% utilization (standard cells, taps and
+macros over the core area less the keep-out). The keep-out for the die's thermal sensor and process
+monitor is 24 x 24 um on all layers, centred vertically, a third of the width from the east edge. It
+carries placement and routing blockages on M1 to M9 and no strap or bump.
+
+Engine links leave by the north edge, where engine N owns the Nth quarter from the west with its
+dispatch and status pins together, so the engines abut without crossing wires. A quarter holds 676
+pins, which use M5 and M7. The AXI read pins are on the west half of the south edge and the write
+pins on its east half. APB, clocks, resets and scan are on the west edge.
+
+The array bank is two rows of four macros in the west half, pins facing shared channels, with fetch
+and the R registers south of it next to the AXI read pins. The dispatch link registers form a strip
+along the north edge across all four quarters, and the 512-bit read bus runs north from the bank and
+then east above the keep-out. The slot ring and batch contexts sit between the bank and the keep-out.
+The gather SRAMs, status receivers and the writer sit east of the keep-out, by the status pins and
+the AXI write pins. APB, the crossings and BIST control sit by the west edge.
+
+Power
+-----
+
+VDD and VSS bumps alternate at 40 um pitch. The package array is placed so that the keep-out centre
+lies midway between four bumps, with centres at (cx + 20 + 40i, cy + 20 + 40j) where (cx, cy) is the
+keep-out centre, VDD where i + j is even and VSS where it is odd. The two VDD and two VSS bumps round
+the keep-out are kept and none lies over it. Each bump lands on M9 over a 16 um pad. The grid runs M1
+rails, M2 followpins, straps on M5 to M7 and a power-only mesh on M8 and M9. Signals use M1 to M7.
+
+The IR limit is 3% per rail at 1.25 times the virus load, which is 2.4% at the virus load itself,
+since static drop is linear in current. The macros are taken at 4 mW (256x64) and 3 mW (128x64).
+
+Sizes and margins
+-----------------
+
+================================ ============================== ===============================
+Quantity                         Derivation                     Value
+================================ ============================== ===============================
+Slot turnaround                  2 x NSLOTS                     256 cycles
+Engine answer window             2 x NSLOTS - 7                 249 cycles
+Submission time                  six APB writes at 20 ns        120 ns, 102 core cycles
+Batch size for full rate         102 cycles / 2 cycles a desc.  51, specified as 64
+Batch contexts                   256 rows / 64 descriptors      16
+Macro area                       8 x 702 + 2 x 281 um2          6,180 um2
+Setup budget (core_clk)          1176 - 35 uncertainty ps       about 1.0 ns of logic and wire
+Engine port budget               1176 - 470 - 35 ps             670 ps inside the block
+AXI port budget                  1176 - 590 - 35 ps             550 ps inside the block
+IR drop at virus load            3% / 1.25                      2.4%
+================================ ============================== ===============================
