@@ -1,0 +1,42 @@
+# Tools of the flow and their command lines, included by the Makefile
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+THREADS := 8
+
+# Synthesis: gatesyn at the slow corner, all three thresholds, SRAM views last
+SYNTH_VTS := RVT LVT SLVT
+SYNTH_LIBS := $(foreach vt,$(SYNTH_VTS),\
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+SYNTH_MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeregfile_128x64.lib
+SYNTH_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef \
+	$(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeregfile_128x64.lef
+# Plain flops only (the flow swaps in their scan twins); no negative-edge flops or latches
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+SYNTH_EFFORT := medium
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_TOOL_INPUTS := $(SYNTH_SCRIPT) tools/tools.mk
+SYNTHESIZE = env DESIGN_NAME=gardon_bde SYNTH_OUT=$(1) SYNTH_THREADS=$(THREADS) \
+	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_SDC=$(2) \
+	RTL_FILES="$(3)" SYNTH_PARAMETERS="$(4)" \
+	gatesyn $(SYNTH_SCRIPT)
+
+# Layout: the ORFS make flow run by laypnr
+LAYOUT_TOOL := /usr/local/bin/laypnr
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* ICG*
+LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(abspath $(FLOW_BUILD)) OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+# One session of the layout tool on a script, with the flow's libraries and LEFs in its environment
+LAYOUT_RUN = $(LAYOUT_FLOW) run RUN_SCRIPT=$(1)
+
+# Equivalence
+EQUIV_TOOL := eqcheck
