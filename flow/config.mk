@@ -1,0 +1,48 @@
+# Gardon-BDE layout settings, by stage of the flow
+
+export DESIGN_NAME = gardon_bde
+export DESIGN_NICKNAME = gardon_bde
+export PLATFORM = asap7
+export PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))..)
+
+# Libraries
+# RVT comes first: it holds the port driver of the budgets and gives flops, taps and ties. LVT and SLVT serve repair.
+export ASAP7_USE_VT = RVT LVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export CORNER = WC
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export GDS_ALLOW_EMPTY = fake.*
+
+# Floorplan
+# Outline 3:2, sized by 'make outline' from the synthesized netlist at NSLOTS 128 (8,957 um2 of cells and 18,169
+# flops, 11,686 um2 with scan, repair, tree and hold estimated) for 52% of the core less the keep-out. It is fixed
+# at RTL freeze.
+export DIE_AREA = 0 0 232.90 155.25
+export CORE_AREA = 1.08 1.08 231.82 154.17
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/keepout.tcl
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/bump_pins.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+# Scan flops go in before global placement, and the chains are stitched by location after it.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export SCAN_CHAINS = 32
+export SCAN_CHAIN_LIMIT = 600
+
+# Timing
+# The test controls stay free in the flow's constraints, so that repair also covers the shift paths.
+export SCAN_PATHS_TIMED = 1
