@@ -1,0 +1,1330 @@
+`timescale 1ns/1ps
+
+// Runs of the Gardon-BDE testbench, driving the block through the shared bench state
+package bde_bench_pkg;
+  import bde_ref_pkg::*;
+
+  class bde_bench;
+
+    // time
+    task wait_cycles(int count);
+      int target;
+      target = cycle + count;
+      wait (cycle >= target);
+    endtask
+
+    // just after the next rising edge of core_clk
+    task at_core_edge(real offset);
+      int now;
+      now = cycle;
+      wait (cycle != now);
+      #(core_period / 2.0 + offset);
+    endtask
+
+    task wait_pclk(int count);
+      int target;
+      target = pcycle + count;
+      wait (pcycle >= target);
+    endtask
+
+    // just after the next rising edge of pclk
+    task at_pclk_edge(real offset);
+      int now;
+      now = pcycle;
+      wait (pcycle != now);
+      #(5.0 + offset);
+    endtask
+
+    task wait_submit_setup();
+      int now;
+      now = submit_setup_count;
+      wait (submit_setup_count != now);
+    endtask
+
+    // APB accesses; expect: 0 success, 1 pslverr, 2 either
+    task reg_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                    output logic [31:0] read_data, input int expect_error, output bit slave_error);
+      state.apb_request_write = write;
+      state.apb_request_address = address;
+      state.apb_request_data = write_data;
+      state.apb_request_expect = expect_error;
+      state.apb_request = 1;
+      wait (!state.apb_request);
+      read_data = state.apb_result_data;
+      slave_error = state.apb_result_error;
+    endtask
+
+    task reg_write(input logic [11:0] address, input logic [31:0] data, input int expect_error = 0);
+      logic [31:0] unused;
+      bit slave_error;
+      reg_access(1, address, data, unused, expect_error, slave_error);
+    endtask
+
+    task reg_read(input logic [11:0] address, output logic [31:0] data, input int expect_error = 0);
+      bit slave_error;
+      reg_access(0, address, 0, data, expect_error, slave_error);
+    endtask
+
+    task reg_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask = 32'hFFFF_FFFF);
+      logic [31:0] value;
+      reg_read(address, value);
+      if ((value & mask) != (expected & mask))
+        report_error($sformatf("register %h reads %h, expected %h (mask %h)", address, value, expected, mask));
+    endtask
+
+    // queue set-up and submission
+    task configure_queue(int queue, bit enable, int priority_level, int pasid);
+      reg_write(reg_qcfg(queue), {20'(pasid), 5'b0, 3'(priority_level), 3'b0, enable});
+    endtask
+
+    longint unsigned next_array [NQUEUES];
+    longint unsigned next_compl [NQUEUES];
+
+    function longint unsigned round_up(longint unsigned value, longint unsigned unit);
+      return ((value + unit - 1) / unit) * unit;
+    endfunction
+
+    // a batch with fresh array and completion addresses; offset moves the array inside its page
+    function int new_batch(int queue, int count, longint unsigned offset = 0, longint unsigned compl_offset = 0);
+      longint unsigned array_address;
+      longint unsigned compl_base;
+      int size;
+      size = count > 1024 ? 1 : count;
+      array_address = next_array[queue] + offset;
+      next_array[queue] = round_up(array_address + 64 * longint'(size) + 64, 4096) + 4096;
+      compl_base = next_compl[queue] + compl_offset;
+      next_compl[queue] = round_up(compl_base + 32 * longint'(size) + 64, 4096) + 4096;
+      return model.create_batch(queue, array_address, compl_base, count);
+    endfunction
+
+    task submit_batch(input int id, output bit accepted, input int expect_error = 0);
+      bde_batch b;
+      int queue;
+      logic [31:0] values [5];
+      logic [31:0] unused;
+      bit slave_error;
+      b = model.get(id);
+      queue = b.queue;
+      values[0] = b.array_address[31:0];
+      values[1] = b.array_address[63:32];
+      values[2] = b.compl_base[31:0];
+      values[3] = b.compl_base[63:32];
+      values[4] = 32'(b.count);
+      for (int k = 0; k < 5; k++)
+        if (state.staged[queue][k] != values[k]) reg_write(12'h100 + 12'(32 * queue) + 12'(4 * k), values[k]);
+      model.submit_started(id);
+      reg_access(1, reg_submit(queue), 32'h1, unused, expect_error, slave_error);
+      accepted = 0;
+      if (state.apb_result_cut) return;
+      model.submit_finished(id, slave_error);
+      accepted = !slave_error;
+    endtask
+
+    task submit(input int id, input int expect_error = 0);
+      bit accepted;
+      submit_batch(id, accepted, expect_error);
+    endtask
+
+    // waits
+    task wait_done(int timeout, string what);
+      int start;
+      start = cycle;
+      while (!model.all_done()) begin
+        wait_cycles(1);
+        if (cycle - start > timeout) begin
+          report_error($sformatf("%s: traffic did not finish within %0d cycles (%0d batches open)", what, timeout, model.active.size()));
+          foreach (model.active[k]) begin
+            bde_batch b;
+            b = model.get(model.active[k]);
+            $display("  open batch %0d queue %0d count %0d: presented %0d records %0d resolved %0d", b.id, b.queue, b.count,
+                     b.last_presented + 1, b.records_seen, b.resolved);
+          end
+          break;
+        end
+      end
+    endtask
+
+    task wait_resolved(int id, int timeout);
+      int start;
+      start = cycle;
+      while (!model.get(id).done) begin
+        wait_cycles(1);
+        if (cycle - start > timeout) begin
+          report_error($sformatf("batch %0d did not complete within %0d cycles", id, timeout));
+          break;
+        end
+      end
+    endtask
+
+    task wait_presented(int id, int count, int timeout);
+      int start;
+      start = cycle;
+      while (model.get(id).last_presented + 1 < count) begin
+        wait_cycles(1);
+        if (cycle - start > timeout) begin
+          report_error($sformatf("batch %0d: %0d descriptors not dispatched within %0d cycles", id, count, timeout));
+          break;
+        end
+      end
+    endtask
+
+    task wait_core_ready(int release_pcycle);
+      logic [31:0] value;
+      forever begin
+        int started;
+        started = pcycle;
+        reg_read(REG_STATUS, value);
+        if (value[0]) begin
+          if (started > release_pcycle + 40)
+            report_error($sformatf("STATUS.core_ready rose %0d pclk cycles after the reset release", started - release_pcycle));
+          break;
+        end
+        if (started > release_pcycle + 40) begin
+          report_error("STATUS.core_ready not 1 within 40 pclk cycles of the reset release");
+          break;
+        end
+      end
+      state.core_down = 0;
+      state.core_up = 1;
+    endtask
+
+    task poll_abort_done(int queue, int timeout);
+      logic [31:0] value;
+      int start;
+      start = cycle;
+      forever begin
+        reg_read(REG_ABORT_DONE, value);
+        if (value[queue]) break;
+        if (cycle - start > timeout) begin
+          report_error($sformatf("ABORT_DONE bit %0d not set within %0d cycles", queue, timeout));
+          break;
+        end
+        wait_cycles(30);
+      end
+    endtask
+
+    // resets
+    task assert_core_reset();
+      state.core_up = 0;
+      state.drive_core_rst_n = 0;
+      model.core_reset();
+    endtask
+
+    task assert_apb_reset();
+      state.drive_presetn = 0;
+      state.apb_settled = 0;
+      for (int q = 0; q < NQUEUES; q++)
+        for (int k = 0; k < 5; k++) state.staged[q][k] = 0;
+    endtask
+
+    // both resets from power-up, then the core comes ready
+    task bring_up();
+      for (int q = 0; q < NQUEUES; q++) begin
+        next_array[q] = 64'h0000_00A0_0000_0000 + 64'h0000_0001_0000_0000 * longint'(q) + 64'h0000_0000_7FF0_0000;
+        next_compl[q] = 64'h0000_00C0_0000_0000 + 64'h0000_0001_0000_0000 * longint'(q) + 64'h0000_0000_FFF8_0000;
+        for (int k = 0; k < 5; k++) state.staged[q][k] = 0;
+      end
+      state.drive_core_rst_n = 0;
+      state.drive_presetn = 0;
+      wait_pclk(3);
+      state.monitor_on = 1;
+      wait_pclk(8);
+      at_pclk_edge(0.5);
+      state.drive_core_rst_n = 1;
+      state.drive_presetn = 1;
+      state.apb_settled = 0;
+      begin
+        int release_pcycle;
+        release_pcycle = pcycle;
+        // the first access is held until the APB side is out of reset, later ones take one access phase
+        state.apb_start_now = 1;
+        reg_expect(REG_ID, ID_VALUE);
+        state.apb_settled = 1;
+        wait_core_ready(release_pcycle);
+      end
+    endtask
+
+    // rates
+    // 1000 x (transfers - 1) / (cycles from the first to the last transfer), over the
+    // transfers that fall between from_cycle and to_cycle
+    function real rate_per_kcycle(ref int cycles[$], input int from_cycle, input int to_cycle, output int transfers);
+      int first;
+      int last;
+      first = -1;
+      last = -1;
+      transfers = 0;
+      foreach (cycles[k])
+        if (cycles[k] >= from_cycle && cycles[k] <= to_cycle) begin
+          if (first < 0) first = cycles[k];
+          last = cycles[k];
+          transfers++;
+        end
+      if (transfers < 2 || last == first) return 0.0;
+      return 1000.0 * real'(transfers - 1) / real'(last - first);
+    endfunction
+
+    // final checks of every run
+    task check_error_register();
+      logic [31:0] value;
+      logic [31:0] expected;
+      expected = {23'b0, model.stray_expected, model.write_error_expected};
+      reg_read(REG_ERROR, value);
+      if (value[8:0] != expected[8:0])
+        report_error($sformatf("ERROR reads %h, expected %h", value[8:0], expected[8:0]));
+      if (value != 0) begin
+        reg_write(REG_ERROR, value);
+        reg_expect(REG_ERROR, 0);
+      end
+      model.stray_expected = 0;
+      model.write_error_expected = 0;
+    endtask
+
+    task check_idle();
+      logic [31:0] value;
+      wait_cycles(40);
+      reg_read(REG_ACTIVITY, value);
+      if (value != 0) report_error($sformatf("ACTIVITY reads %h with the block idle", value));
+      for (int q = 0; q < NQUEUES; q++) reg_expect(reg_submit(q), 2, 32'h3);
+      if (memory_outstanding != 0) report_error("transfers still outstanding at the memory");
+    endtask
+
+    task finish_run(string name);
+      wait_done(40000, name);
+      model.final_check();
+      check_error_register();
+      check_idle();
+      $display("%s: %0d batches, %0d dispatched, %0d records, %0d batch records, %0d AR bursts, most slots busy %0d",
+               name, model.batches.size(), model.dispatch_total, model.record_total, model.batch_record_total,
+               model.ar_total, model.max_busy);
+      $display("%s: slot releases measured %0d (worst %0d cycles), fence releases measured %0d (worst %0d cycles)",
+               name, model.release_count, model.release_worst, model.fence_release_count, model.fence_release_worst);
+    endtask
+
+    // helpers for the runs
+    function longint unsigned descriptor(int id, int index);
+      return model.get(id).descriptor_address(index);
+    endfunction
+
+    function logic [143:0] status_word(int tag, logic [7:0] code, logic [31:0] bytes_done, logic [63:0] fault);
+      logic [143:0] word;
+      word = '0;
+      word[15:0] = 16'(tag);
+      word[23:16] = code;
+      word[63:32] = bytes_done;
+      word[127:64] = fault;
+      return word;
+    endfunction
+
+    function int tag_of(int id, int index);
+      bde_batch b;
+      b = model.get(id);
+      return (b.batch_context << 8) | b.slot_of[index];
+    endfunction
+
+    task set_engines(int delay_min, int delay_max);
+      for (int link = 0; link < NLINKS; link++) begin
+        settings.engine_delay_min[link] = delay_min;
+        settings.engine_delay_max[link] = delay_max;
+      end
+    endtask
+
+    // virus: every link, both AXI channels and every SRAM at the sustained rate
+    task test_virus();
+      bde_random random_numbers;
+      int submitted;
+      int target;
+      int priorities [NQUEUES] = '{4, 4, 5, 4, 3, 4, 4, 4};
+      int first;
+      int last;
+      int transfers;
+      real dispatch_rate;
+      real record_rate;
+      random_numbers = new(64'h71F5);
+      target = 7200;
+      set_engines(8, 240);
+      settings.r_latency_min = 8;
+      settings.r_latency_max = 60;
+      settings.b_latency_min = 4;
+      settings.b_latency_max = 60;
+      for (int q = 0; q < NQUEUES; q++) configure_queue(q, 1, priorities[q], 20'h100 + 17 * q);
+
+      submitted = 0;
+      while (submitted < target) begin
+        bit progress;
+        progress = 0;
+        for (int q = 0; q < NQUEUES && submitted < target; q++)
+          if (model.unresolved(q) < 4) begin
+            int id;
+            int count;
+            bit accepted;
+            count = random_numbers.range(64, 192);
+            id = new_batch(q, count, 64 * random_numbers.range(0, 7), 32 * random_numbers.range(0, 15));
+            for (int i = 0; i < count; i++)
+              if (random_numbers.chance(2)) set_answer(descriptor(id, i), 8'(random_numbers.range(2, 127)), -1, 0);
+            submit_batch(id, accepted, 2);
+            if (accepted) begin
+              submitted += count;
+              progress = 1;
+            end
+          end
+        if (!progress) wait_cycles(20);
+      end
+      wait_done(30000, "virus");
+
+      // The steady phase leaves out two slot turnarounds (4 x NSLOTS cycles) after the
+      // first transfer, while the queues, the array buffer and the slot ring fill, and
+      // the same before the last one, while they drain.
+      first = model.dispatch_cycles[0];
+      last = model.dispatch_cycles[model.dispatch_cycles.size() - 1];
+      dispatch_rate = rate_per_kcycle(model.dispatch_cycles, first + 4 * NSLOTS, last - 4 * NSLOTS, transfers);
+      if (transfers < 2000) report_error($sformatf("virus: only %0d dispatches in the steady phase", transfers));
+      $display("virus: %0d dispatches in the steady phase, cycles %0d to %0d", transfers, first + 4 * NSLOTS, last - 4 * NSLOTS);
+      first = model.record_cycles[0];
+      last = model.record_cycles[model.record_cycles.size() - 1];
+      record_rate = rate_per_kcycle(model.record_cycles, first + 4 * NSLOTS, last - 4 * NSLOTS, transfers);
+      if (transfers < 2000) report_error($sformatf("virus: only %0d records in the steady phase", transfers));
+      $display("virus: %0d records in the steady phase, cycles %0d to %0d", transfers, first + 4 * NSLOTS, last - 4 * NSLOTS);
+      $display("FIGURE dispatch_per_kcycle %0.1f", dispatch_rate);
+      $display("FIGURE record_per_kcycle %0.1f", record_rate);
+      $display("FIGURE cycles %0d", cycle);
+    endtask
+
+    // BIST through APB
+    task test_bist();
+      logic [31:0] value;
+      int held;
+      int late;
+      int busy_until;
+      int start;
+      int first_ar;
+      reg_expect(REG_BIST_STATUS, 0);
+
+      // refused while a queue is enabled
+      configure_queue(0, 1, 3, 20'h0BB);
+      reg_write(REG_BIST_CTRL, 1, 1);
+      reg_expect(REG_BIST_STATUS, 0, 32'h1);
+
+      // refused while a batch context is in use
+      held = new_batch(0, 8);
+      for (int i = 0; i < 8; i++) set_answer(descriptor(held, i), CODE_SUCCESS, -1, 1);
+      submit(held);
+      wait_presented(held, 8, 3000);
+      configure_queue(0, 0, 3, 20'h0BB);
+      reg_write(REG_BIST_CTRL, 1, 1);
+      reg_expect(REG_BIST_STATUS, 0, 32'h1);
+      for (int i = 0; i < 8; i++) release_at[descriptor(held, i)] = cycle + 4 + i;
+      wait_resolved(held, 3000);
+      wait_cycles(20);
+
+      // a run with every queue disabled and no context in use
+      reg_write(REG_BIST_CTRL, 1);
+      busy_until = -1;
+      reg_read(REG_BIST_STATUS, value);
+      if (!value[0]) report_error($sformatf("BIST_STATUS %h right after the start: not busy", value));
+
+      // a batch submitted meanwhile waits for the end of BIST
+      configure_queue(1, 1, 2, 20'h1BB);
+      late = new_batch(1, 24);
+      submit(late);
+      start = cycle;
+      forever begin
+        int read_start;
+        read_start = cycle;
+        reg_read(REG_BIST_STATUS, value);
+        if (value[1]) break;
+        if (value[0]) busy_until = read_start;
+        if (cycle - start > 30000) begin
+          report_error("BIST did not finish within 30000 cycles");
+          break;
+        end
+        wait_cycles(100);
+      end
+      $display("bist: done after about %0d cycles, BIST_STATUS %h", cycle - start, value);
+      if (value[0]) report_error("BIST_STATUS busy and done together");
+      if (value[25:16] != 0) report_error($sformatf("BIST reports failing SRAMs %b", value[25:16]));
+      first_ar = -1;
+      foreach (model.ar_log_queue[k])
+        if (model.ar_log_queue[k] == 1 && first_ar < 0) first_ar = model.ar_log_cycle[k];
+      if (first_ar >= 0 && first_ar <= busy_until)
+        report_error($sformatf("fetch read for queue 1 at cycle %0d while BIST still ran at cycle %0d", first_ar, busy_until));
+      wait_resolved(late, 4000);
+      configure_queue(1, 0, 2, 20'h1BB);
+    endtask
+
+    // malformed batches
+    task test_malformed();
+      int id;
+      for (int q = 0; q < 6; q++) configure_queue(q, 1, q % 4, 20'h300 + q);
+      set_engines(10, 40);
+
+      // COUNT_LIMIT saturates at 1024
+      reg_expect(REG_COUNT_LIMIT, 1024);
+      reg_write(REG_COUNT_LIMIT, 2000);
+      reg_expect(REG_COUNT_LIMIT, 1024);
+      reg_write(REG_COUNT_LIMIT, 32'h7FF);
+      reg_expect(REG_COUNT_LIMIT, 1024);
+      reg_write(REG_COUNT_LIMIT, 100);
+      reg_expect(REG_COUNT_LIMIT, 100);
+
+      // at a lowered limit
+      submit(new_batch(0, 100));
+      submit(new_batch(0, 101));
+      wait_done(6000, "malformed at limit 100");
+      reg_write(REG_COUNT_LIMIT, 1024);
+      reg_expect(REG_COUNT_LIMIT, 1024);
+
+      // counts at and over the limit
+      submit(new_batch(1, 1024));
+      submit(new_batch(1, 1025));
+      submit(new_batch(2, 0));
+      submit(new_batch(2, 16'hFFFF));
+
+      // misaligned array, alone and with a count error
+      submit(new_batch(3, 5, 32));
+      submit(new_batch(3, 0, 32));
+
+      // misaligned completion base: refused, with no effect
+      id = new_batch(4, 6, 0, 16);
+      submit(id, 1);
+      reg_expect(reg_submit(4), 2, 32'h3);
+
+      // nested batch descriptor
+      id = new_batch(4, 12);
+      desc_opcode[descriptor(id, 5)] = 8'h01;
+      submit(id);
+
+      // arrays that start 192 bytes before a 4 KB page
+      submit(new_batch(5, 20, 64'hF40));
+      submit(new_batch(5, 8, 64'hF40));
+      submit(new_batch(5, 1, 64'hFC0));
+      wait_done(12000, "malformed");
+    endtask
+
+    // fairness between queues of different priority, with contention at the AR channel
+    function int bursts_of(int id);
+      bde_batch b;
+      longint unsigned address;
+      longint unsigned array_end;
+      int total;
+      b = model.get(id);
+      address = b.array_address;
+      array_end = b.array_address + 64 * longint'(b.count);
+      total = 0;
+      while (address < array_end) begin
+        address = (address | 64'h1FF) + 1;
+        total++;
+      end
+      return total;
+    endfunction
+
+    task fairness_phase(int queues[$], int levels[$], string label);
+      int level_of [NQUEUES];
+      int total [NQUEUES];
+      int issued [NQUEUES];
+      int losses [NQUEUES];
+      int last_win [NQUEUES];
+      int log_start;
+      int window_start;
+      int checked;
+      int wins [NQUEUES];
+      bit closed;
+      for (int q = 0; q < NQUEUES; q++) begin
+        level_of[q] = -1;
+        total[q] = 0;
+        issued[q] = 0;
+        losses[q] = 0;
+        last_win[q] = -1;
+        wins[q] = 0;
+      end
+      foreach (queues[j]) begin
+        level_of[queues[j]] = levels[j];
+        configure_queue(queues[j], 0, levels[j], 20'h400 + queues[j]);
+      end
+      foreach (queues[j])
+        for (int k = 0; k < 2; k++) begin
+          int id;
+          id = new_batch(queues[j], 384);
+          total[queues[j]] += bursts_of(id);
+          submit(id);
+        end
+      log_start = model.ar_log_queue.size();
+      settings.ar_ready_delay = 16;
+      foreach (queues[j]) configure_queue(queues[j], 1, levels[j], 20'h400 + queues[j]);
+      window_start = cycle + 100;
+
+      // contention lasts while every queue of the phase has bursts left
+      forever begin
+        bit exhausted;
+        exhausted = 0;
+        for (int q = 0; q < NQUEUES; q++) issued[q] = 0;
+        for (int k = log_start; k < model.ar_log_queue.size(); k++) issued[model.ar_log_queue[k]]++;
+        foreach (queues[j]) if (issued[queues[j]] >= total[queues[j]]) exhausted = 1;
+        if (exhausted) break;
+        wait_cycles(50);
+      end
+      settings.ar_ready_delay = 0;
+      wait_done(20000, label);
+
+      for (int q = 0; q < NQUEUES; q++) issued[q] = 0;
+      checked = 0;
+      closed = 0;
+      for (int k = log_start; k < model.ar_log_queue.size() && !closed; k++) begin
+        int winner;
+        int top;
+        bit any_starved;
+        winner = model.ar_log_queue[k];
+        foreach (queues[j]) if (issued[queues[j]] >= total[queues[j]]) closed = 1;
+        if (closed) break;
+        if (level_of[winner] < 0) report_error($sformatf("%s: queue %0d read though not in the phase", label, winner));
+        if (model.ar_log_cycle[k] >= window_start) begin
+          top = -1;
+          any_starved = 0;
+          foreach (queues[j]) begin
+            if (level_of[queues[j]] > top) top = level_of[queues[j]];
+            if (losses[queues[j]] >= 16) any_starved = 1;
+          end
+          if (any_starved) begin
+            if (losses[winner] < 16)
+              report_error($sformatf("%s: arbitration %0d went to queue %0d while another queue had lost 16 in a row", label, k, winner));
+          end
+          else begin
+            if (level_of[winner] < top && last_win[winner] >= 0)
+              report_error($sformatf("%s: arbitration %0d went to queue %0d (priority %0d) after only %0d losses", label, k, winner,
+                                     level_of[winner], losses[winner]));
+            if (last_win[winner] >= 0)
+              foreach (queues[j])
+                if (queues[j] != winner && level_of[queues[j]] == level_of[winner] && last_win[queues[j]] < last_win[winner])
+                  report_error($sformatf("%s: queue %0d won arbitration %0d and %0d, queue %0d of the same priority none between",
+                                         label, winner, last_win[winner], k, queues[j]));
+          end
+          foreach (queues[j])
+            if (queues[j] == winner) begin
+              losses[winner] = 0;
+              last_win[winner] = k;
+            end
+            else losses[queues[j]]++;
+          wins[winner]++;
+          checked++;
+        end
+        issued[winner]++;
+      end
+      $display("%s: %0d arbitrations checked", label, checked);
+      foreach (queues[j]) $display("%s: queue %0d, priority %0d, won %0d", label, queues[j], levels[j], wins[queues[j]]);
+      if (checked < 50) report_error($sformatf("%s: only %0d arbitrations under contention", label, checked));
+      foreach (queues[j]) begin
+        if (wins[queues[j]] == 0) report_error($sformatf("%s: queue %0d never won", label, queues[j]));
+        configure_queue(queues[j], 0, levels[j], 20'h400 + queues[j]);
+      end
+    endtask
+
+    task test_fairness();
+      set_engines(8, 30);
+      settings.r_latency_min = 8;
+      settings.r_latency_max = 20;
+      fairness_phase('{2, 5}, '{6, 1}, "priority");
+      fairness_phase('{0, 3, 7}, '{4, 4, 2}, "priority and ties");
+      fairness_phase('{1, 4, 6}, '{3, 3, 3}, "three-way tie");
+    endtask
+
+    // fences with faults
+    task test_fence();
+      int fault_batch;
+      int clean_batch;
+      int read_error_batch;
+      int nested_batch;
+      int waiting_batch;
+      int flowing_batch;
+      int release_batch;
+      bde_batch b;
+      for (int q = 0; q < 4; q++) configure_queue(q, 1, 3, 20'h500 + q);
+      set_engines(20, 60);
+
+      // an engine fault before a fence: the two between are dispatched, the rest not executed
+      fault_batch = new_batch(0, 24);
+      set_answer(descriptor(fault_batch, 3), 8'h07, 150, 0);
+      desc_fence[descriptor(fault_batch, 6)] = 1;
+      submit(fault_batch);
+
+      // fences with no fault before them wait for every older status
+      clean_batch = new_batch(0, 16);
+      for (int i = 0; i < 4; i++) set_answer(descriptor(clean_batch, i), CODE_SUCCESS, 150, 0);
+      desc_fence[descriptor(clean_batch, 4)] = 1;
+      desc_fence[descriptor(clean_batch, 10)] = 1;
+      submit(clean_batch);
+
+      // a read error ahead of a fence
+      read_error_batch = new_batch(1, 12);
+      read_error[descriptor(read_error_batch, 2) + 32] = 2'b10;
+      desc_fence[descriptor(read_error_batch, 5)] = 1;
+      submit(read_error_batch);
+
+      // a nested descriptor ahead of a fence, and another after it
+      nested_batch = new_batch(1, 12);
+      desc_opcode[descriptor(nested_batch, 1)] = 8'h01;
+      desc_fence[descriptor(nested_batch, 3)] = 1;
+      desc_opcode[descriptor(nested_batch, 7)] = 8'h01;
+      submit(nested_batch);
+      wait_done(10000, "fence");
+
+      b = model.get(fault_batch);
+      if (!(b.presented[4] && b.presented[5] && b.present_cycle[5] < b.status_cycle[3]))
+        report_error("fence: descriptors 4 and 5 were not dispatched ahead of the fault's status");
+      b = model.get(clean_batch);
+      if (!(b.presented[4] && b.present_cycle[4] > b.status_cycle[3]))
+        report_error("fence: fenced descriptor 4 did not wait for the status of descriptor 3");
+
+      // one queue waits at a fence while another keeps flowing
+      waiting_batch = new_batch(2, 40);
+      set_answer(descriptor(waiting_batch, 7), CODE_SUCCESS, -1, 1);
+      desc_fence[descriptor(waiting_batch, 8)] = 1;
+      submit(waiting_batch);
+      flowing_batch = new_batch(3, 200);
+      submit(flowing_batch);
+      wait_resolved(flowing_batch, 6000);
+      if (model.get(waiting_batch).presented[8]) report_error("fence: descriptor 8 dispatched while descriptor 7 was held");
+      release_at[descriptor(waiting_batch, 7)] = cycle + 2;
+      wait_resolved(waiting_batch, 4000);
+
+      // fence release: the last older status frees a fenced descriptor waiting alone
+      release_batch = new_batch(0, 12);
+      for (int i = 0; i < 5; i++) set_answer(descriptor(release_batch, i), CODE_SUCCESS, -1, 1);
+      desc_fence[descriptor(release_batch, 5)] = 1;
+      submit(release_batch);
+      wait_presented(release_batch, 5, 3000);
+      wait_cycles(60);
+      release_at[descriptor(release_batch, 0)] = cycle + 2;
+      release_at[descriptor(release_batch, 3)] = cycle + 4;
+      release_at[descriptor(release_batch, 1)] = cycle + 9;
+      release_at[descriptor(release_batch, 4)] = cycle + 12;
+      release_at[descriptor(release_batch, 2)] = cycle + 40;
+      wait_resolved(release_batch, 3000);
+      if (model.fence_release_count == 0) report_error("fence: no fence release was measured");
+    endtask
+
+    // abort
+    task test_abort();
+      int first;
+      int second;
+      int third;
+      int fourth;
+      int other;
+      int normal;
+      int aborted;
+      configure_queue(4, 1, 3, 20'h604);
+      configure_queue(5, 1, 3, 20'h605);
+      configure_queue(6, 1, 3, 20'h606);
+      configure_queue(7, 0, 3, 20'h607);
+      set_engines(150, 230);
+      settings.r_latency_min = 30;
+      settings.r_latency_max = 64;
+
+      // in mid-traffic, with bursts outstanding and descriptors at the engines
+      first = new_batch(4, 512);
+      second = new_batch(4, 64);
+      other = new_batch(5, 300);
+      submit(first);
+      submit(second);
+      submit(other);
+      wait_presented(first, 100, 4000);
+      if (model.get(first).outstanding_ar == 0) $display("abort: note, no burst outstanding when the abort was written");
+      if (model.waiting.num() == 0) report_error("abort: no descriptor at an engine when the abort was written");
+      reg_write(REG_ABORT, 8'h10);
+      third = new_batch(4, 32);
+      submit(third);
+      poll_abort_done(4, 8000);
+      if (!model.get(first).done || !model.get(second).done || !model.get(third).done)
+        report_error("abort: ABORT_DONE set before every batch of the queue completed");
+      if (model.get(first).records_seen == 0 || model.get(first).records_seen >= 512)
+        report_error($sformatf("abort: first batch completed %0d descriptors", model.get(first).records_seen));
+      if (model.get(second).records_seen != 0) report_error("abort: a waiting batch got descriptor records");
+      reg_write(REG_ABORT, 0);
+      reg_expect(REG_ABORT_DONE, 0, 32'hFF);
+
+      // reuse after clearing
+      fourth = new_batch(4, 40);
+      submit(fourth);
+      wait_resolved(fourth, 4000);
+      wait_resolved(other, 8000);
+
+      // racing the end of a batch
+      set_engines(10, 30);
+      settings.r_latency_min = 10;
+      settings.r_latency_max = 30;
+      normal = 0;
+      aborted = 0;
+      for (int k = 0; k < 6; k++) begin
+        int id;
+        id = new_batch(6, 24);
+        submit(id);
+        wait_presented(id, 12 + 2 * k, 3000);
+        reg_write(REG_ABORT, 8'h40);
+        poll_abort_done(6, 3000);
+        reg_write(REG_ABORT, 0);
+        if (model.get(id).records_seen == 24) normal++;
+        else aborted++;
+      end
+      $display("abort: racing the batch end, %0d completed normally and %0d aborted", normal, aborted);
+      if (aborted == 0) report_error("abort: no racing abort caught a batch before its end");
+
+      // batches waiting in a disabled queue
+      first = new_batch(7, 16);
+      second = new_batch(7, 16);
+      submit(first);
+      submit(second);
+      wait_cycles(200);
+      reg_write(REG_ABORT, 8'h80);
+      poll_abort_done(7, 3000);
+      reg_write(REG_ABORT, 0);
+      configure_queue(7, 1, 3, 20'h607);
+      third = new_batch(7, 16);
+      submit(third);
+      wait_resolved(third, 3000);
+
+      // a queue with nothing to abort
+      reg_write(REG_ABORT, 8'h08);
+      poll_abort_done(3, 1000);
+      reg_write(REG_ABORT, 0);
+      reg_expect(REG_ABORT_DONE, 0, 32'hFF);
+    endtask
+
+    // R and B errors, stray statuses, two statuses for one slot
+    task test_errors();
+      int reads;
+      int record_error;
+      int batch_error;
+      int strays;
+      int at;
+      int tag;
+      bde_batch b;
+      for (int q = 0; q < 4; q++) configure_queue(q, 1, 2, 20'h700 + q);
+      set_engines(10, 50);
+      settings.aw_ready_percent = 60;
+      settings.w_ready_percent = 80;
+      settings.r_gap_percent = 20;
+      settings.b_latency_min = 2;
+      settings.b_latency_max = 40;
+
+      // read errors on single beats and on both beats
+      reads = new_batch(0, 32);
+      read_error[descriptor(reads, 3)] = 2'b10;
+      read_error[descriptor(reads, 9) + 32] = 2'b11;
+      read_error[descriptor(reads, 20)] = 2'b11;
+      read_error[descriptor(reads, 20) + 32] = 2'b10;
+      submit(reads);
+
+      // write errors on a descriptor record and on a batch record
+      record_error = new_batch(1, 16);
+      write_error[model.get(record_error).compl_base + 32 * 5] = 2'b10;
+      submit(record_error);
+      batch_error = new_batch(2, 8);
+      write_error[model.get(batch_error).record_address] = 2'b11;
+      submit(batch_error);
+      wait_done(6000, "errors");
+      reg_expect(REG_ERROR, 32'h006, 32'h1FF);
+      reg_write(REG_ERROR, 32'h002);
+      reg_expect(REG_ERROR, 32'h004, 32'h1FF);
+      reg_write(REG_ERROR, 32'h004);
+      reg_expect(REG_ERROR, 32'h000, 32'h1FF);
+      model.write_error_expected = 0;
+      settings.aw_ready_percent = 100;
+      settings.w_ready_percent = 100;
+      settings.r_gap_percent = 0;
+
+      // a stray status while every slot is free
+      injections[2].push_back('{at_cycle: cycle + 10, data: status_word(16'h0005, CODE_SUCCESS, 32'h55, 64'h0)});
+      wait_cycles(60);
+      if (!model.stray_expected) report_error("errors: the injected status was not taken");
+      reg_expect(REG_ERROR, 32'h100, 32'h1FF);
+      reg_write(REG_ERROR, 32'h100);
+      reg_expect(REG_ERROR, 32'h000, 32'h1FF);
+      model.stray_expected = 0;
+
+      // statuses for a slot of another context, a done slot, and two at once for one slot
+      strays = new_batch(3, 12);
+      set_answer(descriptor(strays, 0), CODE_SUCCESS, -1, 1);
+      set_answer(descriptor(strays, 2), CODE_SUCCESS, -1, 1);
+      submit(strays);
+      wait_presented(strays, 12, 3000);
+      b = model.get(strays);
+      while (!b.status_known[1]) wait_cycles(1);
+      wait_cycles(4);
+      tag = tag_of(strays, 0) ^ 16'h0100;
+      injections[1].push_back('{at_cycle: cycle + 4, data: status_word(tag, CODE_SUCCESS, 32'h77, 64'h1)});
+      injections[1].push_back('{at_cycle: cycle + 12, data: status_word(tag_of(strays, 1), 8'h09, 32'h88, 64'h2)});
+      at = cycle + 30;
+      tag = tag_of(strays, 2);
+      injections[0].push_back('{at_cycle: at, data: status_word(tag, CODE_SUCCESS, 32'h111, 64'h3)});
+      injections[3].push_back('{at_cycle: at, data: status_word(tag, 8'h0A, 32'h333, 64'h4)});
+      wait_cycles(50);
+      if (link_status_cycle[0] != link_status_cycle[3])
+        report_error($sformatf("errors: the two statuses for one slot were taken in cycles %0d and %0d", link_status_cycle[0], link_status_cycle[3]));
+      if (b.bytes_done[2] != 32'h111) report_error("errors: the status on the higher link was taken");
+      injections[2].push_back('{at_cycle: cycle + 4, data: status_word(tag, 8'h0B, 32'h444, 64'h5)});
+      wait_cycles(30);
+      release_at[descriptor(strays, 0)] = cycle + 2;
+      wait_resolved(strays, 3000);
+      if (!model.stray_expected) report_error("errors: no stray status was seen");
+    endtask
+
+    // core_rst_n alone in mid-traffic
+    task test_reset_core();
+      int running;
+      int other;
+      int queued;
+      int waiting;
+      int kept;
+      int fresh;
+      int assert_pcycle;
+      int release_pcycle;
+      logic [31:0] value;
+      configure_queue(0, 1, 3, 20'h800);
+      configure_queue(1, 1, 5, 20'h801);
+      configure_queue(2, 0, 1, 20'h802);
+      reg_write(REG_COUNT_LIMIT, 500);
+      set_engines(50, 150);
+      settings.r_latency_min = 30;
+      settings.r_latency_max = 60;
+      running = new_batch(0, 400);
+      other = new_batch(1, 300);
+      queued = new_batch(0, 100);
+      waiting = new_batch(2, 20);
+      submit(running);
+      submit(other);
+      submit(queued);
+      submit(waiting);
+
+      // staging registers of queue 3, which the core reset must keep
+      reg_write(reg_array_lo(3), 32'h1234_5640);
+      reg_write(reg_array_hi(3), 32'h0000_00AB);
+      reg_write(reg_compl_lo(3), 32'h0077_0020);
+      reg_write(reg_compl_hi(3), 32'h0000_00CD);
+      reg_write(reg_count(3), 9);
+
+      wait_presented(running, 150, 4000);
+      if (model.waiting.num() == 0 || memory_outstanding == 0)
+        report_error("reset_core: the reset did not land in mid-traffic");
+
+      // the minimum length, 8 pclk cycles
+      at_core_edge(0.3);
+      assert_core_reset();
+      assert_pcycle = pcycle;
+      wait_pclk(4);
+      state.core_down = 1;
+      reg_expect(REG_STATUS, 0, 32'h1);
+      reg_read(REG_COUNT_LIMIT, value, 1);
+      wait (pcycle >= assert_pcycle + 8);
+      #1.0;
+
+      // a status and an APB access in the first cycle after the release
+      at_core_edge(0.1);
+      state.release_inject_cycle[1] = cycle + 1;
+      state.release_inject_data[1] = status_word(16'h0033, CODE_SUCCESS, 32'h1, 64'h0);
+      at_core_edge(0.3);
+      state.drive_core_rst_n = 1;
+      release_pcycle = pcycle;
+      state.apb_start_now = 1;
+      reg_read(reg_qcfg(0), value, 1);
+      wait_core_ready(release_pcycle);
+
+      // core registers are back at their reset values, the APB side kept its own
+      reg_expect(REG_COUNT_LIMIT, 1024);
+      for (int q = 0; q < NQUEUES; q++) reg_expect(reg_qcfg(q), 0);
+      reg_expect(REG_ABORT, 0);
+      reg_expect(REG_ABORT_DONE, 0);
+      reg_expect(REG_BIST_STATUS, 0);
+      reg_expect(REG_ACTIVITY, 0);
+      reg_expect(REG_ID, ID_VALUE);
+      reg_expect(reg_array_lo(3), 32'h1234_5640);
+      reg_expect(reg_array_hi(3), 32'h0000_00AB);
+      reg_expect(reg_compl_lo(3), 32'h0077_0020);
+      reg_expect(reg_compl_hi(3), 32'h0000_00CD);
+      reg_expect(reg_count(3), 9);
+      for (int q = 0; q < NQUEUES; q++) reg_expect(reg_submit(q), 2, 32'h3);
+      if (!model.stray_expected) report_error("reset_core: the status given right after the release was never taken");
+
+      // the kept staging registers submit with one write
+      configure_queue(0, 1, 3, 20'h900);
+      configure_queue(3, 1, 3, 20'h903);
+      kept = model.create_batch(3, 64'h0000_00AB_1234_5640, 64'h0000_00CD_0077_0020, 9);
+      submit(kept);
+      fresh = new_batch(0, 50);
+      submit(fresh);
+      wait_resolved(kept, 4000);
+      wait_resolved(fresh, 4000);
+      wait_cycles(300);
+    endtask
+
+    // presetn alone in mid-traffic
+    task test_reset_apb();
+      int running;
+      int other;
+      int first_waiting;
+      int second_waiting;
+      int fresh;
+      int release_pcycle;
+      logic [31:0] value;
+      bit slave_error;
+      configure_queue(0, 1, 3, 20'hA00);
+      configure_queue(1, 0, 3, 20'hA01);
+      configure_queue(2, 1, 4, 20'hA02);
+      reg_write(REG_COUNT_LIMIT, 700);
+      reg_write(REG_ABORT, 8'h80);
+      set_engines(40, 120);
+      running = new_batch(0, 300);
+      first_waiting = new_batch(1, 10);
+      second_waiting = new_batch(1, 10);
+      other = new_batch(2, 200);
+      submit(running);
+      submit(first_waiting);
+      submit(second_waiting);
+      submit(other);
+      reg_write(reg_array_lo(5), 32'h5555_0000);
+      wait_presented(running, 60, 4000);
+      while (!model.get(other).any_ar) wait_cycles(4);
+
+      // the minimum length, 8 pclk cycles
+      at_pclk_edge(0.5);
+      assert_apb_reset();
+      model.apb_reset();
+      wait_pclk(7);
+      at_pclk_edge(0.5);
+      state.drive_presetn = 1;
+      release_pcycle = pcycle;
+
+      // an access in the first pclk cycle after the release is held, then completes
+      state.apb_start_now = 1;
+      reg_access(0, REG_ID, 0, value, 0, slave_error);
+      if (value != ID_VALUE) report_error($sformatf("reset_apb: ID read right after the release gave %h", value));
+      state.apb_settled = 1;
+      wait_core_ready(release_pcycle);
+
+      // the staging registers are cleared, the core registers kept
+      reg_expect(reg_array_lo(5), 0);
+      reg_expect(reg_count(0), 0);
+      reg_expect(REG_COUNT_LIMIT, 700);
+      reg_expect(reg_qcfg(0), 32'h00A0_0031);
+      reg_expect(reg_qcfg(2), 32'h00A0_2041);
+      reg_expect(REG_ABORT, 32'h80);
+      reg_expect(reg_submit(1), 2, 32'h3);
+      wait_resolved(running, 6000);
+      wait_resolved(other, 6000);
+
+      // the discarded batches never start
+      configure_queue(1, 1, 3, 20'hA01);
+      wait_cycles(300);
+      fresh = new_batch(1, 12);
+      submit(fresh);
+      wait_resolved(fresh, 3000);
+      reg_write(REG_ABORT, 0);
+    endtask
+
+    // both resets together at the minimum length, landing in each cycle of a submission
+    int reset_offset = -1;
+
+    task reset_during_submission(int offset, output int release_pcycle);
+      wait_submit_setup();
+      wait_cycles(offset);
+      at_core_edge(0.3);
+      assert_core_reset();
+      assert_apb_reset();
+      #80.0;
+      state.drive_core_rst_n = 1;
+      state.drive_presetn = 1;
+      release_pcycle = pcycle;
+    endtask
+
+    task test_reset_both();
+      int id;
+      int setup_cycle;
+      int transfer_cycles;
+      int release_pcycle;
+      logic [31:0] value;
+      bit slave_error;
+      configure_queue(0, 1, 2, 20'hB00);
+      set_engines(4, 12);
+      settings.r_latency_min = 4;
+      settings.r_latency_max = 8;
+      settings.b_latency_min = 2;
+      settings.b_latency_max = 6;
+
+      // how long a submission takes from its SUBMIT access to its first read
+      id = new_batch(0, 2);
+      fork
+        begin
+          wait_submit_setup();
+          setup_cycle = cycle;
+        end
+        submit(id);
+      join
+      while (!model.get(id).any_ar) wait_cycles(1);
+      transfer_cycles = model.ar_log_cycle[model.ar_log_cycle.size() - 1] - setup_cycle;
+      wait_resolved(id, 2000);
+      $display("reset_both: %0d core cycles from the SUBMIT setup phase to the first read", transfer_cycles);
+
+      for (int offset = 0; offset <= transfer_cycles + 2; offset++) begin
+        bit accepted;
+        id = new_batch(0, 2);
+        for (int k = 0; k < 5; k++) state.staged[0][k] = ~state.staged[0][k];
+        fork
+          reset_during_submission(offset, release_pcycle);
+          submit_batch(id, accepted, 2);
+        join
+
+        // an access in the first pclk cycle after the release
+        state.apb_start_now = 1;
+        reg_access(0, REG_ID, 0, value, 0, slave_error);
+        if (value != ID_VALUE) report_error($sformatf("reset_both: ID read right after the release gave %h", value));
+        state.apb_settled = 1;
+        wait_core_ready(release_pcycle);
+        reg_expect(reg_submit(0), 2, 32'h3);
+        reg_expect(reg_array_lo(0), 0);
+        reg_expect(reg_qcfg(0), 0);
+        reg_expect(REG_COUNT_LIMIT, 1024);
+
+        // the block works again
+        configure_queue(0, 1, 2, 20'hB00 + offset);
+        id = new_batch(0, 2);
+        submit(id);
+        wait_resolved(id, 2000);
+      end
+    endtask
+
+    // engines at the edge of the window, and four statuses in one cycle
+    task window_rate(int delay, output real rate);
+      int start;
+      int cycles[$];
+      int transfers;
+      set_engines(delay, delay);
+      start = model.dispatch_cycles.size();
+      for (int q = 0; q < 4; q++) configure_queue(q, 1, 3, 20'hC00 + q);
+      for (int k = 0; k < 2; k++)
+        for (int q = 0; q < 4; q++) submit(new_batch(q, 192));
+      wait_done(12000, $sformatf("engines at %0d cycles", delay));
+
+      // whole slot turnarounds: NSLOTS dispatches a turn, from the third turn on
+      for (int k = start + 2 * NSLOTS; k <= start + 11 * NSLOTS && k < model.dispatch_cycles.size(); k++)
+        cycles.push_back(model.dispatch_cycles[k]);
+      rate = rate_per_kcycle(cycles, 0, 1 << 30, transfers);
+      if (transfers != 9 * NSLOTS + 1) report_error($sformatf("engines at %0d cycles: only %0d dispatches measured", delay, transfers));
+    endtask
+
+    task test_collision();
+      real rate;
+      int id;
+      int oldest;
+      int chosen [NLINKS];
+      int at;
+      int started;
+      bde_batch b;
+
+      window_rate(2 * NSLOTS - 7, rate);
+      $display("FIGURE window249_per_kcycle %0.1f", rate);
+      if (rate < 500.0) report_error($sformatf("engines answering at %0d cycles: %0.1f dispatches per kcycle, below 500", 2 * NSLOTS - 7, rate));
+      window_rate(256, rate);
+      $display("FIGURE window256_per_kcycle %0.1f", rate);
+      if (rate < 1000.0 * NSLOTS / 263.0 - 0.5)
+        report_error($sformatf("engines answering at 256 cycles: %0.1f dispatches per kcycle, below NSLOTS / 263", rate));
+
+      // fill the ring with held descriptors
+      set_engines(20, 40);
+      id = new_batch(0, 170);
+      for (int i = 0; i < 170; i++) set_answer(descriptor(id, i), CODE_SUCCESS, -1, 1);
+      submit(id);
+      b = model.get(id);
+      while (model.slot_owner.num() < NSLOTS) wait_cycles(4);
+
+      // retire everything older than the oldest descriptor on link 3
+      oldest = -1;
+      for (int i = 0; i < 170 && oldest < 0; i++) if (b.presented[i] && b.link_of[i] == 3) oldest = i;
+      for (int i = 0; i < oldest; i++) release_at[descriptor(id, i)] = cycle + 2 + i;
+      while (b.records_seen < oldest || model.slot_owner.num() < NSLOTS) wait_cycles(2);
+      wait_cycles(60);
+
+      // the oldest slot on link 3, younger ones on links 0 to 2, all in one cycle
+      chosen[3] = oldest;
+      for (int link = 0; link < 3; link++) begin
+        chosen[link] = -1;
+        for (int i = oldest + 1; i < 170 && chosen[link] < 0; i++)
+          if (b.presented[i] && b.link_of[i] == link && !b.status_known[i]) chosen[link] = i;
+        if (chosen[link] < 0) report_error($sformatf("collision: no held descriptor on link %0d", link));
+      end
+      started = model.release_started;
+      at = cycle + 10;
+      for (int link = 0; link < NLINKS; link++) if (chosen[link] >= 0) release_at[descriptor(id, chosen[link])] = at;
+      wait_cycles(30);
+      for (int link = 0; link < NLINKS; link++)
+        if (link_status_cycle[link] != at) report_error($sformatf("collision: link %0d status taken in cycle %0d, not %0d", link, link_status_cycle[link], at));
+      if (model.release_started == started) report_error("collision: the release of the oldest slot was not measured");
+      $display("collision: oldest slot released, %0d slot releases measured, worst %0d cycles", model.release_count, model.release_worst);
+
+      for (int i = 0; i < 170; i++) if (!release_at.exists(descriptor(id, i))) release_at[descriptor(id, i)] = cycle + 2 + i / 4;
+      wait_resolved(id, 4000);
+    endtask
+
+    // small batches and the APB port
+    task test_registers();
+      logic [31:0] value;
+      reg_expect(REG_ID, ID_VALUE);
+      reg_expect(12'h001, ID_VALUE);
+      reg_expect(12'h002, ID_VALUE);
+      reg_expect(12'h003, ID_VALUE);
+      reg_expect(REG_STATUS, 1, 32'h1);
+      reg_expect(REG_COUNT_LIMIT, 1024);
+      reg_expect(REG_ABORT, 0);
+      reg_expect(REG_ABORT_DONE, 0);
+      reg_expect(REG_ERROR, 0);
+      reg_expect(REG_BIST_STATUS, 0);
+      reg_expect(REG_ACTIVITY, 0);
+      for (int q = 0; q < NQUEUES; q++) begin
+        reg_expect(reg_qcfg(q), 0);
+        reg_expect(reg_array_lo(q), 0);
+        reg_expect(reg_array_hi(q), 0);
+        reg_expect(reg_compl_lo(q), 0);
+        reg_expect(reg_compl_hi(q), 0);
+        reg_expect(reg_count(q), 0);
+        reg_expect(reg_submit(q), 2, 32'h3);
+      end
+
+      // read-only registers ignore writes
+      reg_write(REG_ID, 32'h0, 2);
+      reg_expect(REG_ID, ID_VALUE);
+      reg_write(REG_STATUS, 32'h0, 2);
+      reg_expect(REG_STATUS, 1, 32'h1);
+      reg_write(REG_ACTIVITY, 32'hFFFF_FFFF, 2);
+      reg_expect(REG_ACTIVITY, 0);
+      reg_write(REG_BIST_STATUS, 32'hFFFF_FFFF, 2);
+      reg_expect(REG_BIST_STATUS, 0);
+      reg_write(REG_ABORT_DONE, 32'hFF, 2);
+      reg_expect(REG_ABORT_DONE, 0);
+
+      // fields
+      reg_write(reg_qcfg(5), 32'hFFFF_FFFF);
+      reg_expect(reg_qcfg(5), 32'hFFFF_F071);
+      reg_write(reg_qcfg(5), 32'h0);
+      reg_write(reg_count(2), 32'hFFFF_FFFF);
+      reg_expect(reg_count(2), 32'h0000_FFFF);
+      reg_write(reg_array_lo(7), 32'hA5A5_A5A5);
+      reg_write(reg_array_hi(7), 32'h5A5A_5A5A);
+      reg_write(reg_compl_lo(7), 32'h3C3C_3C3C);
+      reg_write(reg_compl_hi(7), 32'hC3C3_C3C3);
+      reg_expect(reg_array_lo(7), 32'hA5A5_A5A5);
+      reg_expect(reg_array_hi(7), 32'h5A5A_5A5A);
+      reg_expect(reg_compl_lo(7), 32'h3C3C_3C3C);
+      reg_expect(reg_compl_hi(7), 32'hC3C3_C3C3);
+      reg_write(REG_COUNT_LIMIT, 0);
+      reg_expect(REG_COUNT_LIMIT, 0);
+      reg_write(REG_COUNT_LIMIT, 1);
+      reg_expect(REG_COUNT_LIMIT, 1);
+      reg_write(REG_COUNT_LIMIT, 1024);
+      reg_expect(REG_COUNT_LIMIT, 1024);
+      reg_write(REG_ERROR, 32'h1FF);
+      reg_expect(REG_ERROR, 0);
+      reg_write(REG_ABORT, 32'h1FF);
+      reg_expect(REG_ABORT, 32'hFF);
+      poll_abort_done(0, 500);
+      reg_expect(REG_ABORT_DONE, 32'hFF);
+      reg_write(REG_ABORT, 0);
+      reg_expect(REG_ABORT_DONE, 0);
+
+      // unmapped addresses read 0 with pslverr
+      foreach (unmapped_addresses[k]) reg_read(unmapped_addresses[k], value, 1);
+    endtask
+
+    logic [11:0] unmapped_addresses [12] = '{12'h008, 12'h00C, 12'h02C, 12'h0FC, 12'h118, 12'h11C, 12'h1F8,
+                                            12'h220, 12'h2FC, 12'h300, 12'h800, 12'hFFC};
+
+    task test_small();
+      int first;
+      int transfers;
+      int ids[$];
+      int other;
+      real rate;
+      logic [31:0] value;
+      int release_pcycle;
+      int refused;
+      test_registers();
+
+      // back-to-back submissions of 16-descriptor batches, six writes each
+      for (int q = 0; q < 4; q++) configure_queue(q, 1, 3, 20'hD00 + q);
+      set_engines(20, 60);
+      for (int k = 0; k < 24; k++) begin
+        int id;
+        bit accepted;
+        id = new_batch(k % 4, 16);
+        for (int j = 0; j < 5; j++) state.staged[k % 4][j] = ~state.staged[k % 4][j];
+        submit_batch(id, accepted, 0);
+        ids.push_back(id);
+      end
+      wait_done(8000, "small batches");
+      first = model.get(ids[2]).present_cycle[0];
+      rate = rate_per_kcycle(model.dispatch_cycles, first, 1 << 30, transfers);
+      $display("small: %0d dispatches measured from the third batch on", transfers);
+      $display("FIGURE small_batch_per_kcycle %0.1f", rate);
+
+      // a submit to a full queue is refused and blocks no other queue
+      configure_queue(2, 0, 3, 20'hD02);
+      submit(new_batch(2, 8));
+      submit(new_batch(2, 8));
+      reg_expect(reg_submit(2), 0, 32'h3);
+      refused = new_batch(2, 8);
+      submit(refused, 1);
+      other = new_batch(3, 8);
+      submit(other);
+      wait_resolved(other, 2000);
+      reg_expect(reg_submit(2), 0, 32'h3);
+      configure_queue(2, 1, 3, 20'hD02);
+      wait_done(4000, "full queue");
+
+      // core registers during a core reset
+      at_core_edge(0.3);
+      assert_core_reset();
+      wait_pclk(4);
+      state.core_down = 1;
+      reg_expect(REG_STATUS, 0, 32'h1);
+      reg_expect(REG_ID, ID_VALUE);
+      foreach (core_registers[k]) reg_read(core_registers[k], value, 1);
+      reg_write(REG_COUNT_LIMIT, 5, 1);
+      reg_write(REG_ABORT, 1, 1);
+      reg_write(REG_ERROR, 1, 1);
+      reg_write(REG_BIST_CTRL, 1, 1);
+      reg_write(reg_qcfg(1), 1, 1);
+      reg_write(reg_count(1), 33);
+      reg_expect(reg_count(1), 33);
+      submit(new_batch(1, 4), 1);
+      at_core_edge(0.3);
+      state.drive_core_rst_n = 1;
+      release_pcycle = pcycle;
+      wait_core_ready(release_pcycle);
+      reg_expect(REG_COUNT_LIMIT, 1024);
+      configure_queue(1, 1, 3, 20'hD01);
+      other = new_batch(1, 8);
+      submit(other);
+      wait_resolved(other, 2000);
+    endtask
+
+    logic [11:0] core_registers [14] = '{12'h010, 12'h014, 12'h018, 12'h01C, 12'h024, 12'h028, 12'h200, 12'h204, 12'h208,
+                                         12'h20C, 12'h210, 12'h214, 12'h218, 12'h21C};
+
+
+    task run(string name);
+      bring_up();
+      case (name)
+        "virus": test_virus();
+        "bist": test_bist();
+        "malformed": test_malformed();
+        "fairness": test_fairness();
+        "fence": test_fence();
+        "abort": test_abort();
+        "errors": test_errors();
+        "reset_core": test_reset_core();
+        "reset_apb": test_reset_apb();
+        "reset_both": test_reset_both();
+        "collision": test_collision();
+        "small": test_small();
+        default: report_error($sformatf("no run named %s", name));
+      endcase
+      finish_run(name);
+    endtask
+  endclass
+
+endpackage
