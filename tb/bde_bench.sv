@@ -673,17 +673,20 @@ package bde_bench_pkg;
       if (!(b.presented[4] && b.present_cycle[4] > b.status_cycle[3]))
         report_error("fence: fenced descriptor 4 did not wait for the status of descriptor 3");
 
-      // one queue waits at a fence while another keeps flowing
+      // One queue waits at a fence while another keeps flowing. The held status also
+      // stops in-order retirement, so the flowing batch stays below the ring's size.
       waiting_batch = new_batch(2, 40);
       set_answer(descriptor(waiting_batch, 7), CODE_SUCCESS, -1, 1);
       desc_fence[descriptor(waiting_batch, 8)] = 1;
       submit(waiting_batch);
-      flowing_batch = new_batch(3, 200);
+      flowing_batch = new_batch(3, NSLOTS - 28);
       submit(flowing_batch);
-      wait_resolved(flowing_batch, 6000);
+      wait_presented(flowing_batch, NSLOTS - 28, 4000);
       if (model.get(waiting_batch).presented[8]) report_error("fence: descriptor 8 dispatched while descriptor 7 was held");
+      wait_cycles(60);
       release_at[descriptor(waiting_batch, 7)] = cycle + 2;
       wait_resolved(waiting_batch, 4000);
+      wait_resolved(flowing_batch, 4000);
 
       // fence release: the last older status frees a fenced descriptor waiting alone
       release_batch = new_batch(0, 12);

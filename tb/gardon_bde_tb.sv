@@ -239,8 +239,21 @@ module gardon_bde_tb;
       if (axi_wvalid && axi_wready) model.on_w(axi_wdata);
       if (axi_bvalid && axi_bready) model.on_b(axi_bresp);
 
-      for (int link = 0; link < NLINKS; link++)
-        if (dispatch_valid[link] && !dispatch_pending[link]) model.on_dispatch_present(link, dispatch_data[link]);
+      // descriptors loaded in one cycle are taken in index order, since their order is not seen
+      begin
+        int order [$];
+        order.delete();
+        for (int link = 0; link < NLINKS; link++)
+          if (dispatch_valid[link] && !dispatch_pending[link]) order.push_back(link);
+        for (int j = 1; j < order.size(); j++)
+          for (int k = j; k > 0 && dispatch_data[order[k]][127:64] < dispatch_data[order[k - 1]][127:64]; k--) begin
+            int swap;
+            swap = order[k];
+            order[k] = order[k - 1];
+            order[k - 1] = swap;
+          end
+        foreach (order[k]) model.on_dispatch_present(order[k], dispatch_data[order[k]]);
+      end
       for (int link = 0; link < NLINKS; link++) begin
         if (dispatch_valid[link] && dispatch_ready[link]) model.on_dispatch_handshake(link, dispatch_data[link]);
         dispatch_pending[link] = dispatch_valid[link] && !dispatch_ready[link];
