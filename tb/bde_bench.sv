@@ -341,7 +341,10 @@ package bde_bench_pkg;
       real record_rate;
       random_numbers = new(64'h71F5);
       target = 7200;
-      set_engines(8, 240);
+      // One answer time for every descriptor keeps the record stream as even as the
+      // dispatch stream; with scattered answer times in-order retirement makes it bursty
+      // and the figure would depend on where the window cuts a burst.
+      set_engines(2 * NSLOTS - 16, 2 * NSLOTS - 16);
       settings.r_latency_min = 8;
       settings.r_latency_max = 60;
       settings.b_latency_min = 4;
@@ -729,7 +732,7 @@ package bde_bench_pkg;
       submit(second);
       submit(other);
       wait_presented(first, 100, 4000);
-      if (model.get(first).outstanding_ar == 0) $display("abort: note, no burst outstanding when the abort was written");
+      if (model.get(first).outstanding_ar == 0) report_error("abort: no burst outstanding when the abort was written");
       if (model.waiting.num() == 0) report_error("abort: no descriptor at an engine when the abort was written");
       reg_write(REG_ABORT, 8'h10);
       third = new_batch(4, 32);
@@ -1064,7 +1067,7 @@ package bde_bench_pkg;
       wait_resolved(id, 2000);
       $display("reset_both: %0d core cycles from the SUBMIT setup phase to the first read", transfer_cycles);
 
-      for (int offset = 0; offset <= transfer_cycles + 2; offset++) begin
+      for (int offset = 0; offset <= transfer_cycles + 4; offset++) begin
         bit accepted;
         id = new_batch(0, 2);
         for (int k = 0; k < 5; k++) state.staged[0][k] = ~state.staged[0][k];
@@ -1162,6 +1165,22 @@ package bde_bench_pkg;
 
       for (int i = 0; i < 170; i++) if (!release_at.exists(descriptor(id, i))) release_at[descriptor(id, i)] = cycle + 2 + i / 4;
       wait_resolved(id, 4000);
+
+      // fence release when all four links deliver statuses in two successive cycles
+      id = new_batch(1, 16);
+      for (int i = 0; i < 8; i++) set_answer(descriptor(id, i), CODE_SUCCESS, -1, 1);
+      desc_fence[descriptor(id, 8)] = 1;
+      submit(id);
+      wait_presented(id, 8, 3000);
+      wait_cycles(60);
+      started = model.fence_release_count;
+      at = cycle + 10;
+      for (int i = 0; i < 8; i++) release_at[descriptor(id, i)] = at;
+      wait_resolved(id, 3000);
+      if (model.fence_release_count == started) report_error("collision: the fence release was not measured");
+      b = model.get(id);
+      $display("collision: statuses of the older eight in cycles %0d to %0d, fenced descriptor dispatched in cycle %0d",
+               b.status_cycle[0], b.status_cycle[7], b.present_cycle[8]);
     endtask
 
     // small batches and the APB port

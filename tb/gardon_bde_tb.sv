@@ -226,8 +226,8 @@ module gardon_bde_tb;
     if (check_enable) begin
       if ($isunknown({axi_arvalid, axi_awvalid, axi_wvalid, axi_rready, axi_bready}))
         report_error("an AXI control output is unknown");
-      if (state.core_up && axi_rvalid && !axi_rready) report_error("axi_rready low while the core is out of reset");
-      if (state.core_up && axi_bvalid && !axi_bready) report_error("axi_bready low while the core is out of reset");
+      if (state.core_up && !axi_rready) report_error("axi_rready low while the core is out of reset");
+      if (state.core_up && !axi_bready) report_error("axi_bready low while the core is out of reset");
 
       if (axi_arvalid && !ar_pending) model.on_ar_present(axi_araddr, int'(axi_arlen), axi_aruser);
       if (axi_arvalid && axi_arready) model.on_ar_handshake(axi_araddr, int'(axi_arlen));
