@@ -89,7 +89,6 @@ module bde_axi_memory (
         reads.push_back(read);
         ar_wait = 0;
         ar_delay_now = settings.ar_ready_delay >= 0 ? settings.ar_ready_delay : random_numbers.range(0, 12);
-        if (trace) $display("%0d: AR taken, next after %0d (setting %0d)", cycle, ar_delay_now, settings.ar_ready_delay);
       end
       else if (arvalid) ar_wait++;
       arready_next = !settings.ar_stop && (ar_delay_now == 0 || (arvalid && !arready && ar_wait >= ar_delay_now));

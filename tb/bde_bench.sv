@@ -298,6 +298,7 @@ package bde_bench_pkg;
                model.ar_total, model.max_busy);
       $display("%s: slot releases measured %0d (worst %0d cycles), fence releases measured %0d (worst %0d cycles)",
                name, model.release_count, model.release_worst, model.fence_release_count, model.fence_release_worst);
+      $display("FIGURE cycles %0d", cycle);
     endtask
 
     // helpers for the runs
@@ -389,7 +390,6 @@ package bde_bench_pkg;
       $display("virus: %0d records in the steady phase, cycles %0d to %0d", transfers, first + 4 * NSLOTS, last - 4 * NSLOTS);
       $display("FIGURE dispatch_per_kcycle %0.1f", dispatch_rate);
       $display("FIGURE record_per_kcycle %0.1f", record_rate);
-      $display("FIGURE cycles %0d", cycle);
     endtask
 
     // BIST through APB

@@ -126,7 +126,7 @@ package bde_ref_pkg;
   int submit_setup_count = 0;
   int memory_outstanding = 0;
 
-  // set once a run has printed its verdict
+  // errors of the run
   int error_count = 0;
   bit trace = 0;
   int error_limit = 20;
