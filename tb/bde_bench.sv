@@ -360,9 +360,13 @@ package bde_bench_pkg;
           if (model.unresolved(q) < 4) begin
             int id;
             int count;
+            int offset;
+            int compl_offset;
             bit accepted;
             count = random_numbers.range(64, 192);
-            id = new_batch(q, count, 64 * random_numbers.range(0, 7), 32 * random_numbers.range(0, 15));
+            offset = 64 * random_numbers.range(0, 7);
+            compl_offset = 32 * random_numbers.range(0, 15);
+            id = new_batch(q, count, offset, compl_offset);
             for (int i = 0; i < count; i++)
               if (random_numbers.chance(2)) set_answer(descriptor(id, i), 8'(random_numbers.range(2, 127)), -1, 0);
             submit_batch(id, accepted, 2);
