@@ -40,3 +40,36 @@ LAYOUT_RUN = $(LAYOUT_FLOW) run RUN_SCRIPT=$(1)
 
 # Equivalence
 EQUIV_TOOL := eqcheck
+
+# eqcheck proves the placed netlist equal to the RTL, with scan held off: scan_en at 0, and the scan outputs taken
+# off the reference and off a copy of the netlist. It refuses paths through links and inputs in its own folder, so
+# it runs in the real build folder with its inputs one folder below.
+EQUIV_DIR = $(realpath $(FLOW_BUILD))/eqcheck
+.PHONY: eqcheck
+eqcheck: $(FLOW_BUILD)/placed.def
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	gatesyn ref --top gardon_bde -G NSLOTS=$(NSLOTS) $(foreach lib,$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS),--lib $(lib)) \
+		--remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/reference.v $(SYNTH_RTL) \
+		> $(EQUIV_DIR)/reference.log 2>&1 || { tail $(EQUIV_DIR)/reference.log; exit 1; }
+	perl -0777 -pe 's/(module gardon_bde \([^;]*?)\bscan_out,\s*/$$1/; s/(module gardon_bde \([^;]*?),\s*scan_out\)/$$1)/;' \
+		-e 's/^( *)output (\[31:0\] )?scan_out;/$$1wire $$2scan_out;/m' $(FLOW_BUILD)/placed.v > $(EQUIV_DIR)/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: 'gardon_bde'"; \
+	  echo "verilog_design2_top: 'gardon_bde'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: dont_care"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['core_clk', 'pclk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && eqcheck --config job.yaml
+comma := ,
