@@ -1,0 +1,157 @@
+# Gardon-BDE build
+
+FLOW_HOME ?= /opt/orfs/flow
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+FLOW_BUILD := build/flow
+SYNTH_DIR := $(FLOW_BUILD)/synth
+RESULTS := $(FLOW_BUILD)/results/asap7/gardon_bde/base
+KEYS := $(FLOW_BUILD)/keys
+
+include tools/tools.mk
+-include model/model.mk
+
+RTL_FILES ?= $(filter %_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+NSLOTS ?= 128
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+LAYOUT_SETTINGS := flow/config.mk tools/tools.mk
+SIGNOFF_CONFIG := signoff/gardon_bde.toml
+
+.PHONY: all synth floorplan place outline ci-flow early check-floorplan check-floorplan-bad clean-flow FORCE
+all: ci-flow
+
+# Content keys
+# A stage runs again when the hash of its inputs' contents changes, whatever their dates. Each key file is rewritten
+# only when that hash changes, and each stage's result depends on its key alone.
+define content_key
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) | sed 's/ .*//'; echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# Synthesis
+synth: $(SYNTH_DIR)/netlist.v $(RESULTS)/1_synth.odb
+
+$(KEYS)/synth: FORCE
+	@test -n "$(strip $(RTL_FILES))" || { echo "no RTL in rtl/"; exit 1; }
+	$(call content_key,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_TOOL_INPUTS),$(RTL_FILES) NSLOTS=$(NSLOTS))
+
+# Synthesis reads a copy of the RTL, which the equivalence check takes too.
+SYNTH_RTL = $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))
+$(SYNTH_DIR)/netlist.v: $(KEYS)/synth
+	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)/rtl
+	cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
+	$(call SYNTHESIZE,$(SYNTH_DIR),$(FUNC_SDC),$(SYNTH_RTL),NSLOTS=$(NSLOTS)) > $(SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -20 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
+	@grep -h -m1 "FLOW-040" $(SYNTH_DIR)/synth.log
+
+$(KEYS)/1_synth: $(SYNTH_DIR)/netlist.v FORCE
+	$(call content_key,$< $(FUNC_SDC) $(LAYOUT_SETTINGS))
+$(RESULTS)/1_synth.odb: $(KEYS)/1_synth
+	mkdir -p $(RESULTS)
+	cp $(SYNTH_DIR)/netlist.v $(RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(LAYOUT_FLOW) do-1_synth
+
+# Outline derived from the synthesized area; the committed one stands in flow/config.mk
+outline: $(RESULTS)/1_synth.odb
+	$(call LAYOUT_RUN,$(CURDIR)/flow/outline.tcl) RUN_LOG_NAME_STEM=1_outline VIEW_ODB=$(abspath $<) \
+		| grep -A5 "^synthesized"
+	@grep -h "DIE_AREA\|CORE_AREA" flow/config.mk
+
+# Floorplan: outline, keep-out and pins; macros; taps; power grid with the bump pins
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(KEYS)/2_1_floorplan: $(RESULTS)/1_synth.odb FORCE
+	$(call content_key,$< $(LAYOUT_SETTINGS) flow/keepout.tcl flow/pins.tcl)
+$(RESULTS)/2_1_floorplan.odb: $(KEYS)/2_1_floorplan
+	$(LAYOUT_FLOW) do-2_1_floorplan
+
+$(KEYS)/2_2_floorplan_macro: $(RESULTS)/2_1_floorplan.odb FORCE
+	$(call content_key,$< $(LAYOUT_SETTINGS) flow/macros.tcl)
+$(RESULTS)/2_2_floorplan_macro.odb: $(KEYS)/2_2_floorplan_macro
+	$(LAYOUT_FLOW) do-2_2_floorplan_macro
+
+$(KEYS)/2_3_floorplan_tapcell: $(RESULTS)/2_2_floorplan_macro.odb FORCE
+	$(call content_key,$< $(LAYOUT_SETTINGS))
+$(RESULTS)/2_3_floorplan_tapcell.odb: $(KEYS)/2_3_floorplan_tapcell
+	$(LAYOUT_FLOW) do-2_3_floorplan_tapcell
+
+$(KEYS)/2_4_floorplan_pdn: $(RESULTS)/2_3_floorplan_tapcell.odb FORCE
+	$(call content_key,$< $(LAYOUT_SETTINGS) flow/pdn.tcl flow/bumps.tcl flow/bump_pins.tcl)
+$(RESULTS)/2_floorplan.odb: $(KEYS)/2_4_floorplan_pdn
+	$(LAYOUT_FLOW) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+# Placement: scan swap, global placement with the chains stitched after it, repair and legal placement
+place: $(RESULTS)/3_place.odb $(FLOW_BUILD)/placed.def $(FLOW_BUILD)/place.rpt
+
+$(KEYS)/3_1_place_gp_skip_io: $(RESULTS)/2_floorplan.odb FORCE
+	$(call content_key,$< $(LAYOUT_SETTINGS) flow/scan_swap.tcl)
+$(RESULTS)/3_2_place_iop.odb: $(KEYS)/3_1_place_gp_skip_io
+	$(LAYOUT_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop
+
+$(KEYS)/3_3_place_gp: $(RESULTS)/3_2_place_iop.odb FORCE
+	$(call content_key,$< $(LAYOUT_SETTINGS) flow/scan_stitch.tcl)
+$(RESULTS)/3_3_place_gp.odb: $(KEYS)/3_3_place_gp
+	$(LAYOUT_FLOW) do-3_3_place_gp
+
+$(KEYS)/3_5_place_dp: $(RESULTS)/3_3_place_gp.odb FORCE
+	$(call content_key,$< $(LAYOUT_SETTINGS))
+$(RESULTS)/3_place.odb: $(KEYS)/3_5_place_dp
+	$(LAYOUT_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Views and reports of the placed stage
+$(KEYS)/placed_views: $(RESULTS)/3_place.odb FORCE
+	$(call content_key,$< flow/write_views.tcl $(LAYOUT_SETTINGS))
+$(FLOW_BUILD)/placed.def: $(KEYS)/placed_views
+	$(call LAYOUT_RUN,$(CURDIR)/flow/write_views.tcl) RUN_LOG_NAME_STEM=3_views VIEW_ODB=$(abspath $(RESULTS)/3_place.odb) \
+		VIEW_DEF=$(abspath $@) VIEW_NETLIST=$(abspath $(FLOW_BUILD)/placed.v)
+
+$(KEYS)/place_report: $(RESULTS)/3_place.odb FORCE
+	$(call content_key,$< flow/report_place.tcl $(FUNC_SDC) $(LAYOUT_SETTINGS))
+$(FLOW_BUILD)/place.rpt: $(KEYS)/place_report
+	$(call LAYOUT_RUN,$(CURDIR)/flow/report_place.tcl) RUN_LOG_NAME_STEM=3_report VIEW_ODB=$(abspath $(RESULTS)/3_place.odb) \
+		VIEW_SDC=$(abspath $(FUNC_SDC)) VIEW_REPORT=$(abspath $@).new > /dev/null
+	mv $@.new $@
+	@head -3 $@
+
+# What CI runs: the flow through placement, then its checks
+ci-flow: place $(FLOW_BUILD)/ci_checks.rpt
+
+$(KEYS)/ci_checks: $(RESULTS)/3_place.odb FORCE
+	$(call content_key,$< flow/ci_checks.tcl $(FUNC_SDC) $(LAYOUT_SETTINGS))
+$(FLOW_BUILD)/ci_checks.rpt: $(KEYS)/ci_checks
+	$(call LAYOUT_RUN,$(CURDIR)/flow/ci_checks.tcl) RUN_LOG_NAME_STEM=3_checks VIEW_ODB=$(abspath $(RESULTS)/3_place.odb) \
+		VIEW_SDC=$(abspath $(FUNC_SDC)) VIEW_REPORT=$(abspath $@).new | tail -1
+	mv $@.new $@
+
+# Floorplan and scan targets on the placed design, and the faulty case that the check must reject
+check-floorplan: $(FLOW_BUILD)/placed.def
+	$(call LAYOUT_RUN,$(CURDIR)/scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=3_check_floorplan \
+		CHECK_DEF=$(abspath $<) CHECK_CONFIG=$(CURDIR)/flow/config.mk CHECK_STAGE=placed | sed -n '/^utilization/,$$p'
+
+check-floorplan-bad: $(RESULTS)/3_place.odb $(FLOW_BUILD)/placed.def
+	$(call LAYOUT_RUN,$(CURDIR)/tests/cases/floorplan_faults.tcl) RUN_LOG_NAME_STEM=3_faults \
+		VIEW_ODB=$(abspath $<) VIEW_DEF=$(abspath $(FLOW_BUILD)/faulty.def) > /dev/null
+	if $(call LAYOUT_RUN,$(CURDIR)/scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=3_check_faulty \
+		CHECK_DEF=$(abspath $(FLOW_BUILD)/faulty.def) CHECK_CONFIG=$(CURDIR)/flow/config.mk CHECK_STAGE=placed \
+		> $(FLOW_BUILD)/faulty.log 2>&1; then echo "the faulty floorplan passed"; exit 1; fi
+	sed -n '/faults:$$/,/^[^ ]/p' $(FLOW_BUILD)/faulty.log
+	for fault in "keep-out: holds" "on the south edge" "pins face the core's edge" "chain 3: ends"; do \
+		grep -q "$$fault" $(FLOW_BUILD)/faulty.log || { echo "missed: $$fault"; exit 1; }; done
+	if $(call LAYOUT_RUN,$(CURDIR)/scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=3_check_unparsed \
+		CHECK_DEF=$(abspath $(FLOW_BUILD)/placed.def) CHECK_CONFIG=$(CURDIR)/tests/cases/config_unparsed.mk \
+		CHECK_STAGE=placed > $(FLOW_BUILD)/unparsed.log 2>&1; then echo "the unparsed settings passed"; exit 1; fi
+	grep -h "unparsed line" $(FLOW_BUILD)/unparsed.log
+	@echo "The check rejected both faulty cases."
+
+# Sign-off's early checks on the placed DEF
+early: $(FLOW_BUILD)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/placed.def -j $(THREADS)
+
+FORCE:
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(KEYS) $(SYNTH_DIR)
