@@ -820,11 +820,13 @@ package bde_bench_pkg;
       read_error[descriptor(reads, 9) + 32] = 2'b11;
       read_error[descriptor(reads, 20)] = 2'b11;
       read_error[descriptor(reads, 20) + 32] = 2'b10;
+      read_error[descriptor(reads, 25)] = 2'b01;
       submit(reads);
 
       // write errors on a descriptor record and on a batch record
       record_error = new_batch(1, 16);
       write_error[model.get(record_error).compl_base + 32 * 5] = 2'b10;
+      write_error[model.get(record_error).compl_base + 32 * 9] = 2'b01;
       submit(record_error);
       batch_error = new_batch(2, 8);
       write_error[model.get(batch_error).record_address] = 2'b11;
@@ -1142,6 +1144,8 @@ package bde_bench_pkg;
       submit(id);
       b = model.get(id);
       while (model.slot_owner.num() < NSLOTS) wait_cycles(4);
+      wait_cycles(20);
+      reg_expect(REG_ACTIVITY, {8'h00, 8'(NSLOTS), 16'h0001});
 
       // retire everything older than the oldest descriptor on link 3
       oldest = -1;

@@ -424,7 +424,8 @@ package bde_ref_pkg;
         d = descriptor_address(i);
         beat = beat_data(d);
         fence[i] = beat[8];
-        if (read_error.exists(d) || read_error.exists(d + 32)) dclass[i] = CLASS_READ_ERROR;
+        if ((read_error.exists(d) && read_error[d][1]) || (read_error.exists(d + 32) && read_error[d + 32][1]))
+          dclass[i] = CLASS_READ_ERROR;
         else if (beat[7:0] == 8'h01) dclass[i] = CLASS_NESTED;
         else dclass[i] = CLASS_DISPATCH;
       end
@@ -779,6 +780,13 @@ package bde_ref_pkg;
         report_error($sformatf("AR for queue %0d after its abort was set", b.queue));
       if (b.abort_zero) report_error($sformatf("AR for batch %0d submitted while its queue was aborted", id));
       if (!enable[b.queue] && !enable_pending[b.queue]) report_error($sformatf("AR for disabled queue %0d", b.queue));
+      foreach (active[k]) begin
+        bde_batch older;
+        older = batches[active[k]];
+        if (older.id < id && older.queue == b.queue && older.kind == KIND_NORMAL && !older.abort_allowed &&
+            older.next_burst < older.array_address + 64 * longint'(older.count))
+          report_error($sformatf("queue %0d: batch %0d read before batch %0d, submitted earlier, was read", b.queue, id, older.id));
+      end
       if (address != b.next_burst) begin
         report_error($sformatf("batch %0d: AR at %h, expected %h", id, address, b.next_burst));
         return;
