@@ -47,17 +47,19 @@ it. The testbench resets its AXI and engine models with core_rst_n for the same 
 
 A reset of the APB domain alone (presetn asserted, core_rst_n not):
 
-* clears the APB-side registers and the APB state machine. ``apb_pready`` is low while presetn is
-  asserted and until its synchronizer releases, so the port accepts nothing in that time.
+* clears the APB-side registers and the APB state machine. ``apb_pready`` is low from the first
+  pclk edge after presetn falls until the APB side is ready again, so the port accepts nothing in
+  that time. A core register write that is in flight when presetn falls may or may not take effect.
 * clears both halves of each submission queue and of the register bridge, as above. Batches waiting
   in the queues are discarded. Batches that fetch has already started run to completion and write
   their records.
 * leaves the core registers (queue configuration, abort, error and limit registers) unchanged.
 
 When both resets are asserted together, everything above applies. After reset, ``STATUS.core_ready``
-rises within 40 pclk cycles of the later of the two releases, with both clocks running. An APB access
-in the first pclk cycle after presetn is released is held with ``apb_pready`` low until the APB side
-is out of reset, and then completes normally.
+rises within 40 pclk cycles of the later of the two releases, with both clocks running. After
+presetn is released, and at power-on, the first APB transfer is held with ``apb_pready`` low until
+``core_ready`` rises or the core is seen in reset, and then completes normally. A core register access
+that is waiting when core_rst_n falls completes with ``apb_pslverr``.
 
 Ports
 -----
@@ -278,7 +280,7 @@ refused with ``apb_pslverr``, and has no effect, when:
 
 * the queue already holds two batches (``SUBMIT`` reads 0),
 * the completion base is not 32-byte aligned (``COMPL_LO`` bits 4:0 not zero),
-* the core is not ready (``STATUS.core_ready`` is 0).
+* the core is not ready (``STATUS.core_ready`` is 0). SUBMIT then reads 0 free entries.
 
 A refused submission never blocks another queue. The staging registers keep their values after a
 SUBMIT, so a batch can be resubmitted with one write. Six APB writes take at least 120 ns, or 102
@@ -369,10 +371,11 @@ BIST
 ~~~~
 
 Writing 1 to ``BIST_CTRL.start`` runs March C- over all ten SRAMs. It is accepted only when every
-queue is disabled and no batch context is in use, and is otherwise refused with ``apb_pslverr``.
+queue is disabled and no batch context is in use, and is otherwise refused with ``apb_pslverr``, as is
+a start while BIST is busy.
 While it runs, fetch starts no batch. When it ends, ``BIST_STATUS.done`` is 1 and ``fail`` has a bit
 for each SRAM that miscompared (bits 0 to 7 the array buffer banks, bits 8 and 9 the gather
-SRAMs). The contents of the SRAMs are lost. A run takes about 3,000 core cycles.
+SRAMs). Both hold until the next start. The contents of the SRAMs are lost. A run takes about 3,000 core cycles.
 
 Sustained rate
 ~~~~~~~~~~~~~~
@@ -394,19 +397,20 @@ Registers
 ---------
 
 The APB-side registers are reached in a single pclk access phase. Core registers cross the
-register bridge and take wait states. A read of an unmapped address returns 0 with
-``apb_pslverr``. Writes to read-only registers and fields are ignored.
+register bridge and take wait states. An access to an unmapped address completes with
+``apb_pslverr``, after the wait states of a core access. Writes to read-only registers and fields are
+ignored. Reserved bits read 0, and ``apb_prdata`` is 0 whenever ``apb_pslverr`` is 1.
 
 ========= ============ ====== ==== =========================================================
 Address   Name         Side   Type Fields
 ========= ============ ====== ==== =========================================================
 0x000     ID           APB    RO   0x4244_0001
 0x004     STATUS       APB    RO   0 core_ready
-0x010     COUNT_LIMIT  core   RW   10:0 limit, reset 1024. A write above 1024 stores 1024
+0x010     COUNT_LIMIT  core   RW   10:0 limit, reset 1024. A write of a word above 1024 stores 1024
 0x014     ABORT        core   RW   7:0 one bit per queue, reset 0
 0x018     ABORT_DONE   core   RO   7:0 one bit per queue
 0x01C     ERROR        core   W1C  7:0 write, one bit per queue; 8 stray
-0x020     BIST_CTRL    core   WO   0 start
+0x020     BIST_CTRL    core   WO   0 start. Reads 0
 0x024     BIST_STATUS  core   RO   0 busy, 1 done, 25:16 fail
 0x028     ACTIVITY     core   RO   7:0 queue busy, 23:16 slots in use
 0x100+32q ARRAY_LO     APB    RW   31:0 array address low word (queue q = 0 to 7)
@@ -419,7 +423,8 @@ Address   Name         Side   Type Fields
 ========= ============ ====== ==== =========================================================
 
 A queue is busy in ACTIVITY while it holds a batch or one of its batch contexts is in use. The
-staging registers reset to 0.
+staging registers reset to 0. An ERROR bit that is set in the same cycle as a write clears it stays
+set.
 
 Writes to core registers take effect in the order they complete. A write that changes a queue's
 configuration applies to bursts issued after it completes. Reading a core register returns its value
