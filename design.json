@@ -1,0 +1,101 @@
+{
+ "top": "gardon_bde",
+ "files": [
+  "rtl/bde_pkg.sv",
+  "rtl/bde_apb.sv",
+  "rtl/bde_array_buf.sv",
+  "rtl/bde_batch_ctx.sv",
+  "rtl/bde_bist.sv",
+  "rtl/bde_cdc_fifo.sv",
+  "rtl/bde_cdc_handshake.sv",
+  "rtl/bde_core.sv",
+  "rtl/bde_core_regs.sv",
+  "rtl/bde_dispatch.sv",
+  "rtl/bde_fetch.sv",
+  "rtl/bde_gather.sv",
+  "rtl/bde_icg.sv",
+  "rtl/bde_reset_sync.sv",
+  "rtl/bde_slot_ring.sv",
+  "rtl/bde_sram_128x64.sv",
+  "rtl/bde_sram_256x64.sv",
+  "rtl/bde_sync.sv",
+  "rtl/bde_wq.sv",
+  "rtl/bde_writer.sv",
+  "rtl/gardon_bde.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "core_clk",
+   "period_ns": 1.176,
+   "target_ns": 1.176
+  },
+  {
+   "port": "pclk",
+   "period_ns": 10.0,
+   "target_ns": 10.0
+  }
+ ],
+ "reset": {
+  "port": "core_rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "presetn",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "gardon_bde_tb",
+  "files": [
+   "tb/bde_ref_model.sv",
+   "tb/bde_bench.sv",
+   "tb/bde_axi_memory.sv",
+   "tb/bde_engine_model.sv",
+   "tb/bde_handshake_check.sv",
+   "tb/gardon_bde_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 10,
+  "timescale": "1ns/1ps",
+  "plusargs": [
+   "+test=virus",
+   "+test=bist",
+   "+test=malformed",
+   "+test=fairness",
+   "+test=fence",
+   "+test=abort",
+   "+test=errors",
+   "+test=reset_core",
+   "+test=reset_apb",
+   "+test=reset_both",
+   "+test=collision",
+   "+test=small"
+  ]
+ },
+ "spec": "doc/interface.rst",
+ "model": "tb/bde_ref_model.sv",
+ "macros": [
+  "fakeram_256x64",
+  "fakeregfile_128x64"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/config.mk",
+  "sdc": [
+   "constraints/func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_dispatch_per_kcycle",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}
