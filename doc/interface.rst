@@ -298,7 +298,11 @@ batch record. Fetch then reads the descriptor array in bursts. The first burst e
 512-byte boundary and every later burst is 512 bytes (eight descriptors), except the last, which
 ends with the array.
 
-The batches of one queue are read and dispatched in the order they were submitted. Arbitration
+The batches of one queue are read and dispatched in the order they were submitted. A queue starts
+its next batch once its previous batch has issued its last burst. A batch that fails a check, or that
+is aborted, starts and completes without waiting for that. COUNT_LIMIT is sampled when a batch
+starts. Disabling a queue stops its bursts, but rows already in the array buffer are still
+dispatched. Arbitration
 between queues is per burst, among enabled queues that have a started batch with descriptors left to
 read and room in the array buffer. The highest priority wins, and ties go
 round-robin. A queue that has lost 16 arbitrations in a row wins the next one, whatever its
@@ -309,7 +313,20 @@ Dispatch
 
 Descriptors of one batch pass the dispatch head in index order. A descriptor that passes the head
 either goes to an engine or completes at once without dispatch (nested batch, read error, not
-executed). The order between batches, and between queues, is free. A descriptor that waits at a
+executed). The order between batches, and between queues, is free. Descriptors take the links in
+rotation, and their handshakes on different links may complete out of order.
+
+At the head, the first rule that applies decides:
+
+#. The queue is being aborted. The descriptor is dropped without a record.
+#. An older descriptor of the batch was completed as not executed. The descriptor completes as not
+   executed (0x80).
+#. A beat of the descriptor returned an error. It completes with a read error (0x82), without
+   waiting at its fence, since its fence bit cannot be trusted.
+#. The descriptor is fenced. It waits as below and then completes as not executed (0x80) if an older
+   descriptor of its batch did not succeed.
+#. The opcode is BATCH. It completes as a nested batch (0x81).
+#. Otherwise it is dispatched. A descriptor that waits at a
 fence holds up only the later descriptors of its own queue.
 
 A fenced descriptor is dispatched only after every older descriptor of its batch has completed
@@ -331,15 +348,17 @@ Fence release, from the status handshake that completes the last older descripto
 fenced descriptor to that descriptor's dispatch handshake, is also at most 7 cycles under the same
 conditions.
 
-A status whose tag names a slot that is not waiting for status (free, already done, or of another
-batch context) is dropped and sets ``ERROR.stray``. If two statuses for one slot arrive in the same
+A status whose tag names a slot that is not waiting for status (free, already done, of another
+batch context, at or above NSLOTS, or with tag bits 15:12 not zero) is dropped and sets
+``ERROR.stray``. If two statuses for one slot arrive in the same
 cycle, the one on the lower-numbered link is taken and the other is stray.
 
 Completion
 ~~~~~~~~~~
 
 The batch record is written after the B responses of all of the batch's completion records have
-returned. Records of different batches may interleave. A B response other than OKAY or EXOKAY sets
+returned. Records of different batches may interleave, and the batch records of one queue may be
+written out of submission order. A B response other than OKAY or EXOKAY sets
 the queue's bit in ``ERROR.write``. The batch still completes, and its context is freed when the B
 response of its batch record returns.
 
@@ -365,7 +384,9 @@ ABORT has one bit per queue and is a level. While a queue's bit is 1:
 The abort applies to every batch whose SUBMIT completed before the write that set the bit, and to
 every batch submitted while it is set. ``ABORT_DONE`` bit q reads 1 when ABORT bit q is 1, the queue
 holds no batch, no batch context of the queue is in use, and no AR burst or record write of the
-queue is outstanding. Software clears the ABORT bit to use the queue again.
+queue is outstanding. Software clears the ABORT bit to use the queue again. Batches waiting in a
+disabled queue are also completed by an abort, except while BIST runs. A descriptor that reached the
+dispatch head in the two cycles before the abort was taken still passes it.
 
 BIST
 ~~~~
