@@ -27,6 +27,8 @@ if {![info exists ::env(SCAN_PATHS_TIMED)]} {
     set_case_analysis 0 [get_ports scan_en]
     # Mission mode holds the clock gates' test enable low.
     set_case_analysis 0 [get_ports test_mode]
+    # Mission mode ties the scan inputs low.
+    set_case_analysis 0 [get_ports scan_in*]
 }
 
 # Drivers and loads
@@ -62,11 +64,9 @@ set_input_delay {*}$peripheral -min 0 $apb_in
 set_output_delay {*}$peripheral -max 4500 $apb_out
 set_output_delay {*}$peripheral -min 0 $apb_out
 
-# The tester holds the scan ports in mission mode, where they carry no data, so they are bounded like the
-# asynchronous ports: one core_clk period, and no hold check.
-set_max_delay -ignore_clock_latency -from [get_ports scan_in*] 1176
+# The scan outputs carry no data in mission mode, so they are bounded like the asynchronous ports: one core_clk
+# period, and no hold check.
 set_max_delay -ignore_clock_latency -to [get_ports scan_out*] 1176
-set_false_path -hold -from [get_ports scan_in*]
 set_false_path -hold -to [get_ports scan_out*]
 
 # Crossings between core_clk and pclk go through synchronizers and Gray-coded or held words. Each path is bounded to
