@@ -18,11 +18,11 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
-# Outline 3:2, sized by 'make outline' from the synthesized netlist at NSLOTS 128 (8,957 um2 of cells and 18,169
-# flops, 11,686 um2 with scan, repair, tree and hold estimated) for 52% of the core less the keep-out. It is fixed
+# Outline 3:2, sized by 'make outline' from the synthesized netlist at NSLOTS 128 (9,146 um2 of cells and 18,442
+# flops, 11,914 um2 with scan, repair, tree and hold estimated) for 52% of the core less the keep-out. It is fixed
 # at RTL freeze.
-export DIE_AREA = 0 0 232.90 155.25
-export CORE_AREA = 1.08 1.08 231.82 154.17
+export DIE_AREA = 0 0 234.09 156.06
+export CORE_AREA = 1.08 1.08 233.01 154.98
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/keepout.tcl
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
@@ -46,3 +46,6 @@ export SCAN_CHAIN_LIMIT = 600
 # Timing
 # The test controls stay free in the flow's constraints, so that repair also covers the shift paths.
 export SCAN_PATHS_TIMED = 1
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/layer_rc.tcl
