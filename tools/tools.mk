@@ -22,7 +22,9 @@ SYNTH_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef \
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
 SYNTH_EFFORT := medium
 SYNTH_SCRIPT := tools/synth.tcl
-SYNTH_TOOL_INPUTS := $(SYNTH_SCRIPT) tools/tools.mk
+SYNTH_TOOL_INPUTS := $(SYNTH_SCRIPT)
+SYNTH_SETTINGS := $(shell gatesyn --version 2>&1 | head -1) $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS) $(SYNTH_LEFS) \
+	$(SYNTH_DONT_USE) $(SYNTH_EFFORT)
 SYNTHESIZE = env DESIGN_NAME=gardon_bde SYNTH_OUT=$(1) SYNTH_THREADS=$(THREADS) \
 	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_SDC=$(2) \
@@ -35,6 +37,7 @@ LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* ICG*
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(abspath $(FLOW_BUILD)) OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+LAYOUT_TOOL_SETTINGS := $(shell $(LAYOUT_TOOL) -version 2>&1 | tail -1) $(LAYOUT_DONT_USE) $(THREADS)
 # One session of the layout tool on a script, with the flow's libraries and LEFs in its environment
 LAYOUT_RUN = $(LAYOUT_FLOW) run RUN_SCRIPT=$(1)
 
