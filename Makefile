@@ -16,15 +16,16 @@ RTL_FILES ?= $(filter %_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(filter-out %_pkg.
 NSLOTS ?= 128
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
-LAYOUT_SETTINGS := flow/config.mk tools/tools.mk
+LAYOUT_SETTINGS := flow/config.mk
 SIGNOFF_CONFIG := signoff/gardon_bde.toml
 
 .PHONY: all synth floorplan place outline ci-flow early check-floorplan check-floorplan-bad clean-flow FORCE
 all: ci-flow
 
 # Content keys
-# A stage runs again when the hash of its inputs' contents changes, whatever their dates. Each key file is rewritten
-# only when that hash changes, and each stage's result depends on its key alone.
+# A stage runs again when the hash of its inputs' contents changes, whatever their dates: its files, and the
+# versions and settings of the tools that run it. Each key file is rewritten only when that hash changes, and each
+# stage's result depends on its key alone.
 define content_key
 	@mkdir -p $(@D)
 	@{ sha256sum $(1) | sed 's/ .*//'; echo '$(2)'; } | sha256sum > $@.new
@@ -36,7 +37,7 @@ synth: $(SYNTH_DIR)/netlist.v $(RESULTS)/1_synth.odb
 
 $(KEYS)/synth: FORCE
 	@test -n "$(strip $(RTL_FILES))" || { echo "no RTL in rtl/"; exit 1; }
-	$(call content_key,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_TOOL_INPUTS),$(RTL_FILES) NSLOTS=$(NSLOTS))
+	$(call content_key,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_TOOL_INPUTS),$(RTL_FILES) NSLOTS=$(NSLOTS) $(SYNTH_SETTINGS))
 
 # Synthesis reads a copy of the RTL, which the equivalence check takes too.
 SYNTH_RTL = $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))
@@ -48,7 +49,7 @@ $(SYNTH_DIR)/netlist.v: $(KEYS)/synth
 	@grep -h -m1 "FLOW-040" $(SYNTH_DIR)/synth.log
 
 $(KEYS)/1_synth: $(SYNTH_DIR)/netlist.v FORCE
-	$(call content_key,$< $(FUNC_SDC) $(LAYOUT_SETTINGS))
+	$(call content_key,$< $(FUNC_SDC) $(LAYOUT_SETTINGS),$(LAYOUT_TOOL_SETTINGS))
 $(RESULTS)/1_synth.odb: $(KEYS)/1_synth
 	mkdir -p $(RESULTS)
 	cp $(SYNTH_DIR)/netlist.v $(RESULTS)/1_2_yosys.v
@@ -65,22 +66,22 @@ outline: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 
 $(KEYS)/2_1_floorplan: $(RESULTS)/1_synth.odb FORCE
-	$(call content_key,$< $(LAYOUT_SETTINGS) flow/keepout.tcl flow/pins.tcl)
+	$(call content_key,$< $(LAYOUT_SETTINGS) flow/keepout.tcl flow/pins.tcl,$(LAYOUT_TOOL_SETTINGS))
 $(RESULTS)/2_1_floorplan.odb: $(KEYS)/2_1_floorplan
 	$(LAYOUT_FLOW) do-2_1_floorplan
 
 $(KEYS)/2_2_floorplan_macro: $(RESULTS)/2_1_floorplan.odb FORCE
-	$(call content_key,$< $(LAYOUT_SETTINGS) flow/macros.tcl)
+	$(call content_key,$< $(LAYOUT_SETTINGS) flow/macros.tcl,$(LAYOUT_TOOL_SETTINGS))
 $(RESULTS)/2_2_floorplan_macro.odb: $(KEYS)/2_2_floorplan_macro
 	$(LAYOUT_FLOW) do-2_2_floorplan_macro
 
 $(KEYS)/2_3_floorplan_tapcell: $(RESULTS)/2_2_floorplan_macro.odb FORCE
-	$(call content_key,$< $(LAYOUT_SETTINGS))
+	$(call content_key,$< $(LAYOUT_SETTINGS),$(LAYOUT_TOOL_SETTINGS))
 $(RESULTS)/2_3_floorplan_tapcell.odb: $(KEYS)/2_3_floorplan_tapcell
 	$(LAYOUT_FLOW) do-2_3_floorplan_tapcell
 
 $(KEYS)/2_4_floorplan_pdn: $(RESULTS)/2_3_floorplan_tapcell.odb FORCE
-	$(call content_key,$< $(LAYOUT_SETTINGS) flow/pdn.tcl flow/bumps.tcl flow/bump_pins.tcl)
+	$(call content_key,$< $(LAYOUT_SETTINGS) flow/pdn.tcl flow/bumps.tcl flow/bump_pins.tcl,$(LAYOUT_TOOL_SETTINGS))
 $(RESULTS)/2_floorplan.odb: $(KEYS)/2_4_floorplan_pdn
 	$(LAYOUT_FLOW) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
@@ -88,29 +89,29 @@ $(RESULTS)/2_floorplan.odb: $(KEYS)/2_4_floorplan_pdn
 place: $(RESULTS)/3_place.odb $(FLOW_BUILD)/placed.def $(FLOW_BUILD)/place.rpt
 
 $(KEYS)/3_1_place_gp_skip_io: $(RESULTS)/2_floorplan.odb FORCE
-	$(call content_key,$< $(LAYOUT_SETTINGS) flow/scan_swap.tcl)
+	$(call content_key,$< $(LAYOUT_SETTINGS) flow/scan_swap.tcl,$(LAYOUT_TOOL_SETTINGS))
 $(RESULTS)/3_2_place_iop.odb: $(KEYS)/3_1_place_gp_skip_io
 	$(LAYOUT_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop
 
 $(KEYS)/3_3_place_gp: $(RESULTS)/3_2_place_iop.odb FORCE
-	$(call content_key,$< $(LAYOUT_SETTINGS) flow/scan_stitch.tcl)
+	$(call content_key,$< $(LAYOUT_SETTINGS) flow/scan_stitch.tcl,$(LAYOUT_TOOL_SETTINGS))
 $(RESULTS)/3_3_place_gp.odb: $(KEYS)/3_3_place_gp
 	$(LAYOUT_FLOW) do-3_3_place_gp
 
 $(KEYS)/3_5_place_dp: $(RESULTS)/3_3_place_gp.odb FORCE
-	$(call content_key,$< $(LAYOUT_SETTINGS))
+	$(call content_key,$< $(LAYOUT_SETTINGS),$(LAYOUT_TOOL_SETTINGS))
 $(RESULTS)/3_place.odb: $(KEYS)/3_5_place_dp
 	$(LAYOUT_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # Views and reports of the placed stage
 $(KEYS)/placed_views: $(RESULTS)/3_place.odb FORCE
-	$(call content_key,$< flow/write_views.tcl $(LAYOUT_SETTINGS))
+	$(call content_key,$< flow/write_views.tcl $(LAYOUT_SETTINGS),$(LAYOUT_TOOL_SETTINGS))
 $(FLOW_BUILD)/placed.def: $(KEYS)/placed_views
 	$(call LAYOUT_RUN,$(CURDIR)/flow/write_views.tcl) RUN_LOG_NAME_STEM=3_views VIEW_ODB=$(abspath $(RESULTS)/3_place.odb) \
 		VIEW_DEF=$(abspath $@) VIEW_NETLIST=$(abspath $(FLOW_BUILD)/placed.v)
 
 $(KEYS)/place_report: $(RESULTS)/3_place.odb FORCE
-	$(call content_key,$< flow/report_place.tcl $(FUNC_SDC) $(LAYOUT_SETTINGS))
+	$(call content_key,$< flow/report_place.tcl $(FUNC_SDC) $(LAYOUT_SETTINGS),$(LAYOUT_TOOL_SETTINGS))
 $(FLOW_BUILD)/place.rpt: $(KEYS)/place_report
 	$(call LAYOUT_RUN,$(CURDIR)/flow/report_place.tcl) RUN_LOG_NAME_STEM=3_report VIEW_ODB=$(abspath $(RESULTS)/3_place.odb) \
 		VIEW_SDC=$(abspath $(FUNC_SDC)) VIEW_REPORT=$(abspath $@).new > /dev/null
@@ -121,7 +122,7 @@ $(FLOW_BUILD)/place.rpt: $(KEYS)/place_report
 ci-flow: place $(FLOW_BUILD)/ci_checks.rpt
 
 $(KEYS)/ci_checks: $(RESULTS)/3_place.odb FORCE
-	$(call content_key,$< flow/ci_checks.tcl $(FUNC_SDC) $(LAYOUT_SETTINGS))
+	$(call content_key,$< flow/ci_checks.tcl $(FUNC_SDC) $(LAYOUT_SETTINGS),$(LAYOUT_TOOL_SETTINGS))
 $(FLOW_BUILD)/ci_checks.rpt: $(KEYS)/ci_checks
 	$(call LAYOUT_RUN,$(CURDIR)/flow/ci_checks.tcl) RUN_LOG_NAME_STEM=3_checks VIEW_ODB=$(abspath $(RESULTS)/3_place.odb) \
 		VIEW_SDC=$(abspath $(FUNC_SDC)) VIEW_REPORT=$(abspath $@).new | tail -1
