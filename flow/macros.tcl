@@ -25,13 +25,12 @@ proc place {inst x y orient} {
 }
 
 # Array bank
-# Two rows of four in the west half. Each pair faces a shared channel with its pins (M4, on the master's west edge,
-# so the western macro of a pair is mirrored). Backs of the pairs abut, and the rows leave room for the read bus
-# to turn north. The channel is wide enough for rows with taps and the SRAM inputs' hold buffers.
+# Two rows of four in the west half, flush with the core's west edge. Each pair faces a shared channel with its pins
+# (M4, on the master's west edge, so the western macro of a pair is mirrored), and the pairs stand back to back.
+# A channel is wide enough for rows with taps and for the SRAM inputs' hold buffers.
 set ram [macros_of fakeram_256x64]
 if {[llength $ram] != 8} { error "expected 8 fakeram_256x64, found [llength $ram]" }
 set ram_width 16.72
-set ram_height 42.0
 set channel 15.12
 set back 2.16
 set rows {23.76 68.04}
