@@ -19,6 +19,8 @@ SHIFT_SDC := constraints/shift.sdc
 LAYOUT_SETTINGS := flow/config.mk
 SIGNOFF_CONFIG := signoff/gardon_bde.toml
 
+# A stage that fails leaves no result behind, so that the next run makes it again.
+.DELETE_ON_ERROR:
 .PHONY: all synth floorplan place outline ci-flow early check-floorplan check-floorplan-bad clean-flow FORCE
 all: ci-flow
 
@@ -114,8 +116,7 @@ $(KEYS)/place_report: $(RESULTS)/3_place.odb FORCE
 	$(call content_key,$< flow/report_place.tcl $(FUNC_SDC) $(LAYOUT_SETTINGS),$(LAYOUT_TOOL_SETTINGS))
 $(FLOW_BUILD)/place.rpt: $(KEYS)/place_report
 	$(call LAYOUT_RUN,$(CURDIR)/flow/report_place.tcl) RUN_LOG_NAME_STEM=3_report VIEW_ODB=$(abspath $(RESULTS)/3_place.odb) \
-		VIEW_SDC=$(abspath $(FUNC_SDC)) VIEW_REPORT=$(abspath $@).new > /dev/null
-	mv $@.new $@
+		VIEW_SDC=$(abspath $(FUNC_SDC)) VIEW_REPORT=$(abspath $@) > /dev/null
 	@head -3 $@
 
 # What CI runs: the flow through placement, then its checks
@@ -125,8 +126,7 @@ $(KEYS)/ci_checks: $(RESULTS)/3_place.odb FORCE
 	$(call content_key,$< flow/ci_checks.tcl $(FUNC_SDC) $(LAYOUT_SETTINGS),$(LAYOUT_TOOL_SETTINGS))
 $(FLOW_BUILD)/ci_checks.rpt: $(KEYS)/ci_checks
 	$(call LAYOUT_RUN,$(CURDIR)/flow/ci_checks.tcl) RUN_LOG_NAME_STEM=3_checks VIEW_ODB=$(abspath $(RESULTS)/3_place.odb) \
-		VIEW_SDC=$(abspath $(FUNC_SDC)) VIEW_REPORT=$(abspath $@).new | tail -1
-	mv $@.new $@
+		VIEW_SDC=$(abspath $(FUNC_SDC)) VIEW_REPORT=$(abspath $@) | tail -1
 
 # Floorplan and scan targets on the placed design, and the faulty case that the check must reject
 check-floorplan: $(FLOW_BUILD)/placed.def
