@@ -156,3 +156,18 @@ FORCE:
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(KEYS) $(SYNTH_DIR)
+
+# Landing checks
+# Each step runs even when an earlier one failed, and the last line counts them.
+CI_STEPS := sign-off-function ci-flow eqcheck early check-floorplan check-floorplan-bad
+.PHONY: ci sign-off-function
+sign-off-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
