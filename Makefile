@@ -10,6 +10,7 @@ RESULTS := $(FLOW_BUILD)/results/asap7/gardon_bde/base
 KEYS := $(FLOW_BUILD)/keys
 
 include tools/tools.mk
+include tools/sim.mk
 -include model/model.mk
 
 RTL_FILES ?= $(filter %_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
