@@ -180,6 +180,29 @@ rails, M2 followpins, straps on M5 to M7 and a power-only mesh on M8 and M9. Sig
 The IR limit is 3% per rail at 1.25 times the virus load, which is 2.4% at the virus load itself,
 since static drop is linear in current. The macros are taken at 4 mW (256x64) and 3 mW (128x64).
 
+Trial synthesis and NSLOTS
+--------------------------
+
+The first synthesis of the full RTL, at the slow corner with all three thresholds, gave these counts.
+Cell area leaves out the ten macros (6,180 um2).
+
+====== ======== ========= =================
+NSLOTS Cells    Registers Cell area (um2)
+====== ======== ========= =================
+128    56,047   18,450    9,020
+64     51,673   16,843    8,167
+====== ======== ========= =================
+
+64 slots come nearer the planned 50,000 cells, but they halve the window: engines would have to answer
+within 121 cycles, where the requirements ask for full rate with answers within 256 cycles. NSLOTS
+therefore stays at 128, the only value in its range that turns a slot round in 256 cycles, and the
+block is about 12% over the planned count, well under the ceiling of 100,000.
+
+The outline was then sized from the synthesized area with scan flops, tree, repair and hold buffers
+estimated (11,686 um2 of cells and 6,180 um2 of macros), for 52% of the core less the keep-out:
+a die of 234.09 x 156.06 um with a core 1.08 um inside it. The plan's 212 x 141 um was too small for
+18,450 registers.
+
 Sizes and margins
 -----------------
 
