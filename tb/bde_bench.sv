@@ -288,11 +288,20 @@ package bde_bench_pkg;
       if (memory_outstanding != 0) report_error("transfers still outstanding at the memory");
     endtask
 
+    // staging registers read back twice, so that a read which writes one shows on the second pass
+    task check_staging();
+      for (int pass = 0; pass < 2; pass++)
+        for (int q = 0; q < NQUEUES; q++)
+          for (int k = 0; k < 5; k++)
+            reg_expect(12'h100 + 12'(32 * q) + 12'(4 * k), state.staged[q][k], k == 4 ? 32'h0000_FFFF : 32'hFFFF_FFFF);
+    endtask
+
     task finish_run(string name);
       wait_done(40000, name);
       model.final_check();
       check_error_register();
       check_idle();
+      check_staging();
       $display("%s: %0d batches, %0d dispatched, %0d records, %0d batch records, %0d AR bursts, most slots busy %0d",
                name, model.batches.size(), model.dispatch_total, model.record_total, model.batch_record_total,
                model.ar_total, model.max_busy);

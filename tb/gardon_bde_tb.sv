@@ -288,6 +288,10 @@ module gardon_bde_tb;
   always @(posedge pclk) apb_edge_time = $realtime;
 
 
+  // Reads and idle cycles carry random write data, and idle cycles a random address, so a
+  // register that takes a write outside a write access is seen when it is read back.
+  bde_random apb_noise = new(64'hA9B);
+
   initial begin : apb_master
     forever begin
       realtime since_edge;
@@ -316,7 +320,7 @@ module gardon_bde_tb;
       apb_penable = 1'b0;
       apb_pwrite = write;
       apb_paddr = address;
-      apb_pwdata = write_data;
+      apb_pwdata = write ? write_data : 32'(apb_noise.next());
       @(posedge pclk);
       #0.5;
       apb_penable = 1'b1;
@@ -343,6 +347,9 @@ module gardon_bde_tb;
       #0.5;
       apb_psel = 1'b0;
       apb_penable = 1'b0;
+      apb_pwrite = apb_noise.chance(50);
+      apb_paddr = 12'(apb_noise.next());
+      apb_pwdata = 32'(apb_noise.next());
 
       if (!cut) begin
         if (state.apb_request_expect == 0 && state.apb_result_error)
