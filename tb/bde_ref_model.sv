@@ -339,6 +339,7 @@ package bde_ref_pkg;
     int fail_cursor;
     int fail_index;
     int noexec_start;
+    int record_cycle;
 
     function new(int id, int queue, longint unsigned array_address, longint unsigned compl_base, int count,
                  int pasid, int limit);
@@ -377,6 +378,7 @@ package bde_ref_pkg;
       fail_cursor = 0;
       fail_index = count + 1;
       noexec_start = -1;
+      record_cycle = -1;
       if (kind == KIND_NORMAL) begin
         dclass = new[count];
         fence = new[count];
@@ -431,13 +433,19 @@ package bde_ref_pkg;
       end
     endfunction
 
+    // A fence bit counts unless a beat of its descriptor had a read error; a fenced
+    // nested batch waits at its fence like any other fenced descriptor.
+    function bit fenced(int index);
+      return fence[index] && dclass[index] != CLASS_READ_ERROR;
+    endfunction
+
     // Find where "not executed" starts: the first fence with a failure before it.
     // Stops at the first descriptor whose outcome is not known yet.
     function void advance();
       while (noexec_start < 0 && fail_cursor < count) begin
         int k;
         k = fail_cursor;
-        if (fence[k] && dclass[k] == CLASS_DISPATCH && fail_index < k) begin
+        if (fenced(k) && fail_index < k) begin
           noexec_start = k;
           break;
         end
@@ -894,6 +902,14 @@ package bde_ref_pkg;
       else if (b.noexec_start >= 0 && b.noexec_start <= index)
         report_error($sformatf("link %0d: descriptor %0d of batch %0d dispatched after fence %0d was not executed",
                                link, index, id, b.noexec_start));
+      // every descriptor older than the latest fence before this one has completed
+      for (int k = index - 1; k >= 0; k--)
+        if (b.fenced(k)) begin
+          if (b.fail_cursor < k)
+            report_error($sformatf("link %0d: batch %0d descriptor %0d dispatched before descriptor %0d, older than fence %0d, completed",
+                                   link, id, index, b.fail_cursor, k));
+          break;
+        end
       if (b.beats[index] != 2) report_error($sformatf("link %0d: batch %0d descriptor %0d dispatched before both beats arrived", link, id, index));
       if (slot_owner.exists(slot))
         report_error($sformatf("link %0d: slot %0d reused while it holds batch %0d descriptor %0d", link, slot,
@@ -1147,6 +1163,7 @@ package bde_ref_pkg;
             batches[k].first_record_seq < b.last_record_seq)
           report_error($sformatf("queue %0d: records of batch %0d started before batch %0d finished", b.queue, k, b.id));
       b.resolved = 1;
+      b.record_cycle = first_cycle;
       batch_record_total++;
     endfunction
 
