@@ -168,6 +168,18 @@ package bde_bench_pkg;
       end
     endtask
 
+    task wait_started(int id, int timeout);
+      int start;
+      start = cycle;
+      while (!model.get(id).any_ar) begin
+        wait_cycles(2);
+        if (cycle - start > timeout) begin
+          report_error($sformatf("batch %0d: no read within %0d cycles", id, timeout));
+          break;
+        end
+      end
+    endtask
+
     task wait_core_ready(int release_pcycle);
       logic [31:0] value;
       forever begin
@@ -329,6 +341,17 @@ package bde_bench_pkg;
       bde_batch b;
       b = model.get(id);
       return (b.batch_context << 8) | b.slot_of[index];
+    endfunction
+
+    // an engine answer with its own bytes done
+    function void set_result(longint unsigned address, logic [7:0] code, logic [31:0] bytes_done, bit hold);
+      answer_t answer;
+      answer = engine_answer(address);
+      answer.code = code;
+      answer.bytes_done = bytes_done;
+      answer.delay = -1;
+      answer.hold = hold;
+      answer_override[address] = answer;
     endfunction
 
     task set_engines(int delay_min, int delay_max);
@@ -642,6 +665,117 @@ package bde_bench_pkg;
       fairness_phase('{1, 4, 6}, '{3, 3, 3}, "three-way tie");
     endtask
 
+    // A queue that waits at a fence with a long batch fills its share of the array buffer
+    // and no more, so that another queue's batch still flows.
+    task chunk_cap(int waiting_queue, int flowing_queue);
+      int waiting;
+      int flowing;
+      waiting = new_batch(waiting_queue, 300);
+      set_answer(descriptor(waiting, 3), CODE_SUCCESS, -1, 1);
+      desc_fence[descriptor(waiting, 4)] = 1;
+      submit(waiting);
+      wait_presented(waiting, 4, 3000);
+
+      // long enough for the waiting queue to read its whole array if nothing capped it
+      wait_cycles(700);
+      flowing = new_batch(flowing_queue, 96);
+      submit(flowing);
+      wait_presented(flowing, 96, 3000);
+      if (model.get(waiting).presented[4])
+        report_error($sformatf("fence: queue %0d passed its fence while descriptor 3 was held", waiting_queue));
+      release_at[descriptor(waiting, 3)] = cycle + 2;
+      wait_resolved(waiting, 4000);
+      wait_resolved(flowing, 4000);
+    endtask
+
+    // From an idle block: a batch of one queue leaves that queue's chain empty with context 0
+    // as its last tail. Another queue then takes context 0 and links a second batch behind
+    // it, and a new batch of the first queue must not change that link.
+    task stale_tail(int stale_queue, int other_queue);
+      int first;
+      int older;
+      int younger;
+      int late;
+      first = new_batch(stale_queue, 8);
+      submit(first);
+      wait_resolved(first, 2000);
+      older = new_batch(other_queue, 8);
+      set_answer(descriptor(older, 0), CODE_SUCCESS, -1, 1);
+      desc_fence[descriptor(older, 4)] = 1;
+      younger = new_batch(other_queue, 8);
+      submit(older);
+      submit(younger);
+      wait_started(younger, 2000);
+      late = new_batch(stale_queue, 8);
+      submit(late);
+      wait_started(late, 2000);
+      wait_cycles(20);
+      release_at[descriptor(older, 0)] = cycle + 2;
+      wait_resolved(older, 2000);
+      wait_resolved(younger, 2000);
+      wait_resolved(late, 2000);
+    endtask
+
+    // Two queues wait at fences while the rest of their batches streams in over R. The last
+    // older status of each arrives in the same cycle, on two links, and each fenced
+    // descriptor must be dispatched within 7 cycles of it.
+    task fence_pair(int first_queue, int second_queue);
+      int ids[2];
+      int queues[2];
+      int held[2];
+      int at;
+      bit streaming;
+      bde_batch b;
+      queues[0] = first_queue;
+      queues[1] = second_queue;
+      foreach (ids[j]) begin
+        ids[j] = new_batch(queues[j], 200);
+        for (int i = 0; i < 4; i++) set_answer(descriptor(ids[j], i), CODE_SUCCESS, -1, 1);
+        desc_fence[descriptor(ids[j], 4)] = 1;
+      end
+      foreach (ids[j]) submit(ids[j]);
+      foreach (ids[j]) wait_presented(ids[j], 4, 3000);
+
+      // one older descriptor of each stays held, on different links
+      held[0] = 0;
+      held[1] = -1;
+      for (int i = 0; i < 4 && held[1] < 0; i++)
+        if (model.get(ids[1]).link_of[i] != model.get(ids[0]).link_of[0]) held[1] = i;
+      if (held[1] < 0) begin
+        report_error("fence pair: all older descriptors of both batches on one link");
+        held[1] = 0;
+      end
+      foreach (ids[j])
+        for (int i = 0; i < 4; i++)
+          if (i != held[j]) release_at[descriptor(ids[j], i)] = cycle + 2 + i;
+      wait_cycles(12);
+      at = cycle + 6;
+      foreach (ids[j]) release_at[descriptor(ids[j], held[j])] = at;
+      foreach (ids[j]) wait_presented(ids[j], 5, 1000);
+
+      streaming = 0;
+      foreach (ids[j]) begin
+        b = model.get(ids[j]);
+        for (int i = 5; i < b.count; i++)
+          if (b.beats[i] > 0 && b.arrive_cycle[i] >= at && b.arrive_cycle[i] <= at + 7) streaming = 1;
+      end
+      if (!streaming) report_error("fence pair: R did not stream while the fences were released");
+      foreach (ids[j]) begin
+        int status_cycle;
+        int dispatch_cycle;
+        b = model.get(ids[j]);
+        status_cycle = b.status_cycle[held[j]];
+        dispatch_cycle = b.present_cycle[4];
+        $display("fence pair: queue %0d, last older status in cycle %0d on link %0d, fenced descriptor dispatched in cycle %0d (%0d cycles)",
+                 queues[j], status_cycle, b.link_of[held[j]], dispatch_cycle, dispatch_cycle - status_cycle);
+        if (status_cycle != at) report_error($sformatf("fence pair: queue %0d status taken in cycle %0d, not %0d", queues[j], status_cycle, at));
+        if (dispatch_cycle - status_cycle > 7)
+          report_error($sformatf("fence pair: the fence release of queue %0d took %0d cycles, from the status in cycle %0d to the dispatch in cycle %0d",
+                                 queues[j], dispatch_cycle - status_cycle, status_cycle, dispatch_cycle));
+      end
+      foreach (ids[j]) wait_resolved(ids[j], 4000);
+    endtask
+
     // fences with faults
     task test_fence();
       int fault_batch;
@@ -718,6 +852,14 @@ package bde_bench_pkg;
       release_at[descriptor(release_batch, 2)] = cycle + 40;
       wait_resolved(release_batch, 3000);
       if (model.fence_release_count == 0) report_error("fence: no fence release was measured");
+
+      for (int q = 0; q < NQUEUES; q++) configure_queue(q, 1, 3, 20'h510 + q);
+      fence_pair(2, 5);
+      fence_pair(6, 1);
+      fence_pair(7, 0);
+      for (int q = 0; q < NQUEUES; q++) chunk_cap(q, q ^ 4);
+      wait_done(3000, "chunk caps");
+      for (int q = 0; q < NQUEUES; q++) stale_tail(q, (q + 3) % NQUEUES);
     endtask
 
     // abort
@@ -804,6 +946,84 @@ package bde_bench_pkg;
       poll_abort_done(3, 1000);
       reg_write(REG_ABORT, 0);
       reg_expect(REG_ABORT_DONE, 0, 32'hFF);
+
+      // every queue aborted in turn while its batch is still being read and the others run on
+      begin
+        int ids[NQUEUES];
+        logic [7:0] mask;
+        set_engines(60, 120);
+        for (int q = 0; q < NQUEUES; q++) configure_queue(q, 1, 3, 20'h610 + q);
+        for (int q = 0; q < NQUEUES; q++) begin
+          ids[q] = new_batch(q, 1000);
+          submit(ids[q]);
+        end
+        for (int q = 0; q < NQUEUES; q++) wait_presented(ids[q], 8, 4000);
+        mask = 0;
+        for (int q = 0; q < NQUEUES; q++) begin
+          bde_batch b;
+          b = model.get(ids[q]);
+          if (b.next_burst >= b.descriptor_address(b.count))
+            report_error($sformatf("abort: batch of queue %0d read whole before its abort", q));
+          mask[q] = 1'b1;
+          reg_write(REG_ABORT, 32'(mask));
+          poll_abort_done(q, 4000);
+          if (!b.done) report_error($sformatf("abort: ABORT_DONE bit %0d set before its batch completed", q));
+        end
+        reg_write(REG_ABORT, 0);
+        for (int q = 0; q < NQUEUES; q++) begin
+          ids[q] = new_batch(q, 12);
+          submit(ids[q]);
+        end
+        wait_done(3000, "queues after the aborts");
+      end
+    endtask
+
+    // Every batch context in use at once, so that each one carries a fault pattern, a
+    // failed count and bytes moved above 2^32; a further batch waits for a free context.
+    task fill_contexts(int round);
+      int ids[16];
+      int extra;
+      for (int k = 0; k < 16; k++) begin
+        int id;
+        int variant;
+        id = new_batch(k % NQUEUES, 8);
+        ids[k] = id;
+        variant = (k + k / NQUEUES) % 2;
+        for (int i = 0; i < 8; i++)
+          set_result(descriptor(id, i), CODE_SUCCESS, 32'hF000_0000 + 32'(k << 16) + 32'(round << 8) + 32'(i), 0);
+        case (round)
+          0: begin
+            // an engine fault ahead of a fence: the fence and the rest are not executed
+            set_result(descriptor(id, 1), 8'h07 + 8'(k % 5), 32'hE000_0000 + 32'(k), 0);
+            set_result(descriptor(id, 2), CODE_SUCCESS, 32'hFFFF_FFF0 + 32'(k), 1);
+            desc_fence[descriptor(id, 3)] = 1;
+          end
+          1: begin
+            // all succeed, a fence behind the held one
+            set_result(descriptor(id, 2), CODE_SUCCESS, 32'hFFFF_FF00 + 32'(k), 1);
+            desc_fence[descriptor(id, 4)] = 1;
+          end
+          default: begin
+            // a read error or a nested batch ahead of a fenced nested batch, then another fence
+            set_result(descriptor(id, 0), CODE_SUCCESS, 32'hFFFF_0000 + 32'(k), 1);
+            if (variant == 0) read_error[descriptor(id, 1) + 32] = 2'b10;
+            desc_opcode[descriptor(id, 3)] = 8'h01;
+            desc_fence[descriptor(id, 3)] = 1;
+            desc_fence[descriptor(id, 5)] = 1;
+          end
+        endcase
+        submit(id);
+      end
+      foreach (ids[k])
+        while (!model.get(ids[k]).any_ar) wait_cycles(4);
+      extra = new_batch(0, 4);
+      submit(extra);
+      wait_cycles(150);
+      if (model.get(extra).any_ar) report_error("errors: a batch started while all 16 contexts were in use");
+      foreach (ids[k])
+        for (int i = 0; i < 8; i++)
+          if (!release_at.exists(descriptor(ids[k], i))) release_at[descriptor(ids[k], i)] = cycle + 2 + k;
+      wait_done(6000, $sformatf("contexts, round %0d", round));
     endtask
 
     // R and B errors, stray statuses, two statuses for one slot
@@ -882,10 +1102,46 @@ package bde_bench_pkg;
       if (b.bytes_done[2] != 32'h111) report_error("errors: the status on the higher link was taken");
       injections[2].push_back('{at_cycle: cycle + 4, data: status_word(tag, 8'h0B, 32'h444, 64'h5)});
       wait_cycles(30);
+      if (!model.stray_expected) report_error("errors: no stray status was seen");
+      reg_expect(REG_ERROR, 32'h100, 32'h100);
+      reg_write(REG_ERROR, 32'h100);
+      model.stray_expected = 0;
+
+      // tag bits 15:12 set, or a slot at or above NSLOTS, while descriptor 0 waits
+      foreach (stray_marks[k]) begin
+        tag = tag_of(strays, 0) | stray_marks[k];
+        injections[3].push_back('{at_cycle: cycle + 4, data: status_word(tag, CODE_SUCCESS, 32'h555 + k, 64'h6)});
+        wait_cycles(30);
+        if (!model.stray_expected) report_error($sformatf("errors: status with tag %h not taken as stray", tag));
+        reg_expect(REG_ERROR, 32'h100, 32'h100);
+        reg_write(REG_ERROR, 32'h100);
+        model.stray_expected = 0;
+      end
       release_at[descriptor(strays, 0)] = cycle + 2;
       wait_resolved(strays, 3000);
-      if (!model.stray_expected) report_error("errors: no stray status was seen");
+
+      for (int q = 0; q < NQUEUES; q++) configure_queue(q, 1, q % 3, 20'h720 + q);
+      set_engines(6, 30);
+      for (int round = 0; round < 3; round++) fill_contexts(round);
+
+      // A read error completes at once whatever its fence bit says, so in every queue the
+      // rest of the batch is dispatched while descriptor 0 is still held.
+      begin
+        int ids[NQUEUES];
+        for (int q = 0; q < NQUEUES; q++) begin
+          ids[q] = new_batch(q, 8);
+          set_answer(descriptor(ids[q], 0), CODE_SUCCESS, -1, 1);
+          desc_fence[descriptor(ids[q], 2)] = 1;
+          read_error[descriptor(ids[q], 2) + 32 * (q % 2)] = 2'b10;
+          submit(ids[q]);
+        end
+        for (int q = 0; q < NQUEUES; q++) wait_presented(ids[q], 8, 1500);
+        for (int q = 0; q < NQUEUES; q++) release_at[descriptor(ids[q], 0)] = cycle + 2 + q;
+        wait_done(3000, "read errors at fences");
+      end
     endtask
+
+    int stray_marks [3] = '{16'h1000, 16'h8000, 16'h0080};
 
     // core_rst_n alone in mid-traffic
     task test_reset_core();
@@ -1313,6 +1569,18 @@ package bde_bench_pkg;
       reg_expect(reg_submit(2), 0, 32'h3);
       configure_queue(2, 1, 3, 20'hD02);
       wait_done(4000, "full queue");
+
+      // One batch at a time, each in the next queue, so that the context one queue has just
+      // freed is taken by the next queue's batch. Rounds shift the timing between the two.
+      for (int q = 0; q < NQUEUES; q++) configure_queue(q, 1, 3, 20'hD10 + q);
+      set_engines(4, 20);
+      for (int round = 0; round < 4; round++)
+        for (int q = 0; q < NQUEUES; q++) begin
+          int id;
+          id = new_batch(q, 1 + round);
+          submit(id);
+          wait_resolved(id, 2000);
+        end
 
       // core registers during a core reset
       at_core_edge(0.3);
