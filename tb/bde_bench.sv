@@ -433,6 +433,7 @@ package bde_bench_pkg;
       logic [31:0] value;
       int held;
       int late;
+      int parked;
       int busy_until;
       int start;
       int first_ar;
@@ -455,11 +456,17 @@ package bde_bench_pkg;
       wait_resolved(held, 3000);
       wait_cycles(20);
 
-      // a run with every queue disabled and no context in use
+      // a run with every queue disabled and no context in use, and a batch parked in a disabled queue
+      parked = new_batch(3, 8);
+      submit(parked);
       reg_write(REG_BIST_CTRL, 1);
       busy_until = -1;
       reg_read(REG_BIST_STATUS, value);
       if (!value[0]) report_error($sformatf("BIST_STATUS %h right after the start: not busy", value));
+
+      // an abort completes the parked batch only once BIST has ended
+      reg_write(REG_ABORT, 8'h08);
+      reg_read(REG_ABORT_DONE, value);
 
       // a batch submitted meanwhile waits for the end of BIST
       configure_queue(1, 1, 2, 20'h1BB);
@@ -488,6 +495,11 @@ package bde_bench_pkg;
         report_error($sformatf("fetch read for queue 1 at cycle %0d while BIST still ran at cycle %0d", first_ar, busy_until));
       wait_resolved(late, 4000);
       configure_queue(1, 0, 2, 20'h1BB);
+      poll_abort_done(3, 2000);
+      if (model.get(parked).record_cycle <= busy_until)
+        report_error($sformatf("bist: the aborted batch's record was written in cycle %0d, while BIST still ran at cycle %0d",
+                               model.get(parked).record_cycle, busy_until));
+      reg_write(REG_ABORT, 0);
     endtask
 
     // malformed batches
@@ -1181,10 +1193,21 @@ package bde_bench_pkg;
       if (model.waiting.num() == 0 || memory_outstanding == 0)
         report_error("reset_core: the reset did not land in mid-traffic");
 
-      // the minimum length, 8 pclk cycles
-      at_core_edge(0.3);
-      assert_core_reset();
-      assert_pcycle = pcycle;
+      // the minimum length, 8 pclk cycles, falling while a core register read waits on the bridge
+      fork
+        begin
+          bit slave_error;
+          reg_access(0, REG_ACTIVITY, 0, value, 1, slave_error);
+          if (value != 0) report_error($sformatf("reset_core: the read cut by the reset returned %h", value));
+        end
+        begin
+          wait (state.apb_access);
+          wait_pclk(1);
+          at_core_edge(0.3);
+          assert_core_reset();
+          assert_pcycle = pcycle;
+        end
+      join
       wait_pclk(4);
       state.core_down = 1;
       reg_expect(REG_STATUS, 0, 32'h1);

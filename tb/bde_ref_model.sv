@@ -82,6 +82,7 @@ package bde_ref_pkg;
 
     // APB requests, served one at a time by the top
     bit apb_request;
+    bit apb_access;
     bit apb_request_write;
     logic [11:0] apb_request_address;
     logic [31:0] apb_request_data;
@@ -105,6 +106,7 @@ package bde_ref_pkg;
       for (int q = 0; q < 8; q++)
         for (int k = 0; k < 5; k++) staged[q][k] = 0;
       apb_request = 0;
+      apb_access = 0;
       apb_request_write = 0;
       apb_request_address = 0;
       apb_request_data = 0;

@@ -324,6 +324,7 @@ module gardon_bde_tb;
       @(posedge pclk);
       #0.5;
       apb_penable = 1'b1;
+      state.apb_access = 1;
       waits = 0;
       cut = 0;
       forever begin
@@ -347,6 +348,7 @@ module gardon_bde_tb;
       #0.5;
       apb_psel = 1'b0;
       apb_penable = 1'b0;
+      state.apb_access = 0;
       apb_pwrite = apb_noise.chance(50);
       apb_paddr = 12'(apb_noise.next());
       apb_pwdata = 32'(apb_noise.next());
