@@ -456,7 +456,7 @@ package bde_bench_pkg;
       wait_resolved(held, 3000);
       wait_cycles(20);
 
-      // a run with every queue disabled and no context in use, and a batch parked in a disabled queue
+      // a run with every queue disabled and no context in use
       parked = new_batch(3, 8);
       submit(parked);
       reg_write(REG_BIST_CTRL, 1);
@@ -464,7 +464,7 @@ package bde_bench_pkg;
       reg_read(REG_BIST_STATUS, value);
       if (!value[0]) report_error($sformatf("BIST_STATUS %h right after the start: not busy", value));
 
-      // an abort completes the parked batch only once BIST has ended
+      // parked batch aborted during the run
       reg_write(REG_ABORT, 8'h08);
       reg_read(REG_ABORT_DONE, value);
 
@@ -959,7 +959,7 @@ package bde_bench_pkg;
       reg_write(REG_ABORT, 0);
       reg_expect(REG_ABORT_DONE, 0, 32'hFF);
 
-      // every queue aborted in turn while its batch is still being read and the others run on
+      // staggered aborts of all queues in mid-read
       begin
         int ids[NQUEUES];
         logic [7:0] mask;
@@ -1005,18 +1005,18 @@ package bde_bench_pkg;
           set_result(descriptor(id, i), CODE_SUCCESS, 32'hF000_0000 + 32'(k << 16) + 32'(round << 8) + 32'(i), 0);
         case (round)
           0: begin
-            // an engine fault ahead of a fence: the fence and the rest are not executed
+            // engine fault ahead of a fence
             set_result(descriptor(id, 1), 8'h07 + 8'(k % 5), 32'hE000_0000 + 32'(k), 0);
             set_result(descriptor(id, 2), CODE_SUCCESS, 32'hFFFF_FFF0 + 32'(k), 1);
             desc_fence[descriptor(id, 3)] = 1;
           end
           1: begin
-            // all succeed, a fence behind the held one
+            // success, fence behind a held one
             set_result(descriptor(id, 2), CODE_SUCCESS, 32'hFFFF_FF00 + 32'(k), 1);
             desc_fence[descriptor(id, 4)] = 1;
           end
           default: begin
-            // a read error or a nested batch ahead of a fenced nested batch, then another fence
+            // read error or nested batch, then fenced nested batch
             set_result(descriptor(id, 0), CODE_SUCCESS, 32'hFFFF_0000 + 32'(k), 1);
             if (variant == 0) read_error[descriptor(id, 1) + 32] = 2'b10;
             desc_opcode[descriptor(id, 3)] = 8'h01;
@@ -1119,7 +1119,7 @@ package bde_bench_pkg;
       reg_write(REG_ERROR, 32'h100);
       model.stray_expected = 0;
 
-      // tag bits 15:12 set, or a slot at or above NSLOTS, while descriptor 0 waits
+      // tags that name no waiting slot
       foreach (stray_marks[k]) begin
         tag = tag_of(strays, 0) | stray_marks[k];
         injections[3].push_back('{at_cycle: cycle + 4, data: status_word(tag, CODE_SUCCESS, 32'h555 + k, 64'h6)});
@@ -1193,7 +1193,7 @@ package bde_bench_pkg;
       if (model.waiting.num() == 0 || memory_outstanding == 0)
         report_error("reset_core: the reset did not land in mid-traffic");
 
-      // the minimum length, 8 pclk cycles, falling while a core register read waits on the bridge
+      // the minimum length, 8 pclk cycles, during a core register read
       fork
         begin
           bit slave_error;
