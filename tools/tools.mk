@@ -76,3 +76,6 @@ eqcheck: $(FLOW_BUILD)/placed.def
 	  echo "log_file: 'eqcheck.log'"; } > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml
 comma := ,
+
+# Simulation: poppy in four states, cells without their timing
+SIMULATE = poppy sim -nospecify -f $(1) --top $(2) --seed 1 $(3)
