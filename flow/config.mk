@@ -39,9 +39,21 @@ export MAX_ROUTING_LAYER = M7
 # Scan flops go in before global placement, and the chains are stitched by location after it.
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/spread.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/place_post.tcl
 export SCAN_CHAINS = 32
 export SCAN_CHAIN_LIMIT = 600
+
+# Clock tree
+# A BUFx12 tree with trunks priced on M5, the SRAMs hung on the register tree after it is built, and the constraints
+# read again before repair so that port budgets count from the mean clock arrival.
+export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_R -root_buf BUFx12_ASAP7_75t_R -max_skew 50 -apply_ndr half
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
+export FLOW_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
 
 # Timing
 # The test controls stay free in the flow's constraints, so that repair also covers the shift paths.

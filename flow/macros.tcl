@@ -14,13 +14,14 @@ proc macros_of {master} {
     lmap name [lsort -dictionary [dict keys $found]] { dict get $found $name }
 }
 
-# Places a macro with its lower left corner at x y (um from the core's corner), on the site grid.
+# Places a macro with its lower left corner near x y (um from the core's corner). place_macro then moves it by
+# less than a track so that its pins lie on their layer's tracks, which the router needs for access.
 proc place {inst x y orient} {
     upvar core core um um site_width site_width row_height row_height
     set x [expr {[$core xMin] + round($x * $um / $site_width) * $site_width}]
     set y [expr {[$core yMin] + round($y * $um / $row_height) * $row_height}]
-    $inst setOrient $orient
-    $inst setLocation $x $y
+    place_macro -macro_name [$inst getName] -location [list [expr {$x / double($um)}] [expr {$y / double($um)}]] \
+        -orientation $orient
     $inst setPlacementStatus FIRM
 }
 
@@ -51,6 +52,13 @@ set gather [macros_of fakeregfile_128x64]
 if {[llength $gather] != 2} { error "expected 2 fakeregfile_128x64, found [llength $gather]" }
 set gather_width 8.36
 set x [expr {[$core dx] / double($um) - $gather_width}]
+
+# Their pins stand in one column, three M4 tracks apart. With that column on an M5 track (offset 0.012, pitch 0.048),
+# every pin's via to M5 lands on the same track and detailed routing cannot close. The SRAMs therefore stand a few
+# sites west of the core's edge, where the column lies 0.012 off the M5 tracks, as the array bank's pins do.
+while {([$core xMin] + round($x * $um / $site_width) * $site_width) % round(0.048 * $um) != round(0.012 * $um)} {
+    set x [expr {$x - 0.054}]
+}
 set middle [expr {[$core dy] / double($um) / 2}]
 place [lindex $gather 0] $x [expr {$middle + 1.08}] R0
 place [lindex $gather 1] $x [expr {$middle - 1.08 - 33.6}] R0
