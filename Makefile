@@ -18,11 +18,14 @@ NSLOTS ?= 128
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 LAYOUT_SETTINGS := flow/config.mk
+GRT_SCRIPTS :=
+ROUTE_SCRIPTS :=
+FINAL_SCRIPTS := flow/layer_rc.tcl
 SIGNOFF_CONFIG := signoff/gardon_bde.toml
 
 # A stage that fails leaves no result behind, so that the next run makes it again.
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place outline ci-flow early check-floorplan check-floorplan-bad clean-flow FORCE
+.PHONY: all synth floorplan place cts grt route final outline ci-flow early check-floorplan check-floorplan-bad clean-flow FORCE
 all: ci-flow
 
 # Content keys
@@ -97,7 +100,7 @@ $(RESULTS)/3_2_place_iop.odb: $(KEYS)/3_1_place_gp_skip_io
 	$(LAYOUT_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop
 
 $(KEYS)/3_3_place_gp: $(RESULTS)/3_2_place_iop.odb FORCE
-	$(call content_key,$< $(LAYOUT_SETTINGS) flow/scan_stitch.tcl,$(LAYOUT_TOOL_SETTINGS))
+	$(call content_key,$< $(LAYOUT_SETTINGS) flow/spread.tcl flow/place_post.tcl flow/scan_stitch.tcl,$(LAYOUT_TOOL_SETTINGS))
 $(RESULTS)/3_3_place_gp.odb: $(KEYS)/3_3_place_gp
 	$(LAYOUT_FLOW) do-3_3_place_gp
 
@@ -105,6 +108,141 @@ $(KEYS)/3_5_place_dp: $(RESULTS)/3_3_place_gp.odb FORCE
 	$(call content_key,$< $(LAYOUT_SETTINGS),$(LAYOUT_TOOL_SETTINGS))
 $(RESULTS)/3_place.odb: $(KEYS)/3_5_place_dp
 	$(LAYOUT_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Clock tree: the SRAMs hung on the register tree, constraints read again, setup and hold repaired at both corners
+cts: $(RESULTS)/4_cts.odb
+
+$(KEYS)/4_cts: $(RESULTS)/3_place.odb FORCE
+	$(call content_key,$< $(LAYOUT_SETTINGS) flow/cts_pre.tcl flow/cts_post.tcl $(FUNC_SDC),$(LAYOUT_TOOL_SETTINGS))
+$(RESULTS)/4_cts.odb: $(KEYS)/4_cts
+	$(LAYOUT_FLOW) do-4_1_cts do-4_cts
+
+# Global route, with repair on its parasitics
+grt: $(RESULTS)/5_1_grt.odb
+
+$(KEYS)/5_1_grt: $(RESULTS)/4_cts.odb FORCE
+	$(call content_key,$< $(LAYOUT_SETTINGS) $(GRT_SCRIPTS),$(LAYOUT_TOOL_SETTINGS))
+$(RESULTS)/5_1_grt.odb: $(KEYS)/5_1_grt
+	$(LAYOUT_FLOW) do-5_1_grt
+
+# Detailed route and fill cells
+route: $(RESULTS)/5_route.odb
+
+$(KEYS)/5_2_route: $(RESULTS)/5_1_grt.odb FORCE
+	$(call content_key,$< $(LAYOUT_SETTINGS) $(ROUTE_SCRIPTS),$(LAYOUT_TOOL_SETTINGS))
+$(RESULTS)/5_route.odb: $(KEYS)/5_2_route
+	$(LAYOUT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, views and GDS
+final: $(RESULTS)/6_final.gds
+
+$(KEYS)/6_final: $(RESULTS)/5_route.odb FORCE
+	$(call content_key,$< $(LAYOUT_SETTINGS) $(FINAL_SCRIPTS),$(LAYOUT_TOOL_SETTINGS))
+$(RESULTS)/6_final.gds: $(KEYS)/6_final
+	$(LAYOUT_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# Checks of the routed block
+# Floorplan and scan targets, clock skew in each mode at each corner, and the threshold mix
+FINAL_ODB := $(RESULTS)/6_final.odb
+FINAL_DEF := $(RESULTS)/6_final.def
+FINAL_NETLIST := $(RESULTS)/6_final.v
+FINAL_SPEF := $(RESULTS)/6_final.spef
+CHECKS := $(FLOW_BUILD)/checks
+SKEW_LIMIT_PS := 80
+SLVT_LIMIT_PCT := 25
+MODES := func shift
+SKEW_CORNERS := slow typical fast
+.PHONY: check-routed check-skew check-cells check-routed-bad
+
+check-routed: $(CHECKS)/routed.rpt check-skew check-cells
+
+# The flow's final DEF leaves out the routing obstructions, so the check reads a DEF of the final database.
+$(CHECKS)/routed.rpt: $(RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	$(call LAYOUT_RUN,$(CURDIR)/flow/write_views.tcl) RUN_LOG_NAME_STEM=6_views VIEW_ODB=$(abspath $(FINAL_ODB)) \
+		VIEW_DEF=$(abspath $(CHECKS)/routed.def) VIEW_NETLIST=$(abspath $(CHECKS)/routed.v) > $(CHECKS)/views.log 2>&1
+	$(call LAYOUT_RUN,$(CURDIR)/scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=6_check_floorplan \
+		CHECK_DEF=$(abspath $(CHECKS)/routed.def) CHECK_CONFIG=$(CURDIR)/flow/config.mk CHECK_STAGE=routed > $@.log 2>&1 \
+		|| { sed -n '/^utilization/,$$p' $@.log; exit 1; }
+	sed -n '/^utilization/,$$p' $@.log > $@
+	grep '^chain' $@ > $(CHECKS)/chains.txt
+	head -1 $@; tail -1 $@
+
+check-skew: $(RESULTS)/6_final.gds
+	@mkdir -p $(CHECKS)
+	@rm -f $(CHECKS)/skew.rpt
+	for mode in $(MODES); do for corner in $(SKEW_CORNERS); do \
+		$(call LAYOUT_RUN,$(CURDIR)/scripts/check_skew.tcl) RUN_LOG_NAME_STEM=6_skew_$${mode}_$${corner} \
+			CHECK_ODB=$(abspath $(FINAL_ODB)) CHECK_SPEF=$(abspath $(FINAL_SPEF)) CHECK_SDC=$(CURDIR)/constraints/$$mode.sdc \
+			CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_LIMIT_PS=$(SKEW_LIMIT_PS) > $(CHECKS)/skew_$${mode}_$${corner}.log 2>&1; \
+		status=$$?; grep -h ' skew \|over .* ps$$\|^Error' $(CHECKS)/skew_$${mode}_$${corner}.log | tee -a $(CHECKS)/skew.rpt; \
+		[ $$status -eq 0 ] || fail=1; done; done; exit $${fail:-0}
+
+check-cells: $(RESULTS)/6_final.gds
+	@mkdir -p $(CHECKS)
+	$(call LAYOUT_RUN,$(CURDIR)/scripts/check_cells.tcl) RUN_LOG_NAME_STEM=6_cells CHECK_ODB=$(abspath $(FINAL_ODB)) \
+		CHECK_SLVT_PCT=$(SLVT_LIMIT_PCT) > $(CHECKS)/cells.log 2>&1; status=$$?; \
+		grep -h '^standard cells\|SLVT share\|^Error' $(CHECKS)/cells.log | tee $(CHECKS)/cells.rpt; exit $$status
+
+# Faulty routed blocks that the checks must reject: a clock leaf slowed by a buffer chain, and LVT cells made SLVT
+check-routed-bad: $(RESULTS)/6_final.gds
+	@mkdir -p $(CHECKS)
+	for fault in skew cells; do $(call LAYOUT_RUN,$(CURDIR)/tests/cases/routed_faults.tcl) RUN_LOG_NAME_STEM=6_faults_$$fault \
+		VIEW_ODB=$(abspath $(FINAL_ODB)) FAULT=$$fault FAULTY_ODB=$(abspath $(CHECKS))/faulty_$$fault.odb \
+		> $(CHECKS)/faults_$$fault.log 2>&1 || exit 1; done
+	if $(call LAYOUT_RUN,$(CURDIR)/scripts/check_skew.tcl) RUN_LOG_NAME_STEM=6_skew_faulty \
+		CHECK_ODB=$(abspath $(CHECKS)/faulty_skew.odb) CHECK_SPEF=$(abspath $(FINAL_SPEF)) CHECK_SDC=$(CURDIR)/constraints/func.sdc \
+		CHECK_MODE=func CHECK_CORNER=slow CHECK_LIMIT_PS=$(SKEW_LIMIT_PS) > $(CHECKS)/skew_faulty.log 2>&1; \
+		then echo "the slowed clock leaf passed"; exit 1; fi
+	grep -h 'core_clk: skew .* over' $(CHECKS)/skew_faulty.log
+	if $(call LAYOUT_RUN,$(CURDIR)/scripts/check_cells.tcl) RUN_LOG_NAME_STEM=6_cells_faulty \
+		CHECK_ODB=$(abspath $(CHECKS)/faulty_cells.odb) CHECK_SLVT_PCT=$(SLVT_LIMIT_PCT) > $(CHECKS)/cells_faulty.log 2>&1; \
+		then echo "the SLVT-heavy block passed"; exit 1; fi
+	grep -h 'SLVT share' $(CHECKS)/cells_faulty.log
+	@echo "The checks rejected both faulty blocks."
+
+# Simulations of the final netlist: scan shift through every chain, and control outputs known after reset
+SIM_DIR := $(FLOW_BUILD)/sim
+CELL_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
+MACRO_MODELS := models/fakeram_256x64.v models/fakeregfile_128x64.v
+.PHONY: sim-scan sim-reset sim-bad
+
+# The kit models RVT cells only; the LVT and SLVT ones behave alike and get renamed copies. Without delays the
+# registers behind deeper branches of the clock tree would see their neighbours' new values at the same edge, so
+# flop outputs get 50 ps.
+$(SIM_DIR)/cells.v: $(CELL_MODELS)
+	@mkdir -p $(@D)
+	sed -E 's/^(\s*)buf \((QN?), (int_fwire_IQN?)\);/\1buf #0.05 (\2, \3);/' $(CELL_MODELS) > $@.r
+	cp $@.r $@.new
+	for flavour in L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $@.r; done >> $@.new
+	rm $@.r
+	mv $@.new $@
+
+sim-scan: $(SIM_DIR)/cells.v $(CHECKS)/routed.rpt
+	printf '%s\n' $(abspath $(SIM_DIR)/cells.v) $(MACRO_MODELS) $(abspath $(FINAL_NETLIST)) scripts/scan_shift_tb.sv > $(SIM_DIR)/scan.f
+	$(call SIMULATE,$(SIM_DIR)/scan.f,scan_shift_tb,+lengths=$(CHECKS)/chains.txt) > $(SIM_DIR)/scan.log 2>&1 \
+		|| { grep -h 'Error\|error\|FAIL' $(SIM_DIR)/scan.log | head -20; exit 1; }
+	tail -1 $(SIM_DIR)/scan.log
+
+sim-reset: $(SIM_DIR)/cells.v $(RESULTS)/6_final.gds
+	printf '%s\n' $(abspath $(SIM_DIR)/cells.v) $(MACRO_MODELS) $(abspath $(FINAL_NETLIST)) scripts/reset_x_tb.sv > $(SIM_DIR)/reset.f
+	$(call SIMULATE,$(SIM_DIR)/reset.f,reset_x_tb,) > $(SIM_DIR)/reset.log 2>&1 \
+		|| { grep -h 'Error\|error\|FAIL' $(SIM_DIR)/reset.log | head -20; exit 1; }
+	tail -1 $(SIM_DIR)/reset.log
+
+# Faulty netlists that the simulations must reject: one scan input cut from its chain, and the core reset tied off
+sim-bad: $(SIM_DIR)/cells.v $(CHECKS)/routed.rpt
+	perl tests/cases/netlist_faults.pl scan $(FINAL_NETLIST) > $(SIM_DIR)/faulty_scan.v
+	perl tests/cases/netlist_faults.pl reset $(FINAL_NETLIST) > $(SIM_DIR)/faulty_reset.v
+	printf '%s\n' $(abspath $(SIM_DIR)/cells.v) $(MACRO_MODELS) $(abspath $(SIM_DIR)/faulty_scan.v) scripts/scan_shift_tb.sv > $(SIM_DIR)/faulty_scan.f
+	printf '%s\n' $(abspath $(SIM_DIR)/cells.v) $(MACRO_MODELS) $(abspath $(SIM_DIR)/faulty_reset.v) scripts/reset_x_tb.sv > $(SIM_DIR)/faulty_reset.f
+	if $(call SIMULATE,$(SIM_DIR)/faulty_scan.f,scan_shift_tb,+lengths=$(CHECKS)/chains.txt) > $(SIM_DIR)/faulty_scan.log 2>&1; \
+		then echo "the cut chain passed"; exit 1; fi
+	grep -h 'SCAN SHIFT FAIL' $(SIM_DIR)/faulty_scan.log
+	if $(call SIMULATE,$(SIM_DIR)/faulty_reset.f,reset_x_tb,) > $(SIM_DIR)/faulty_reset.log 2>&1; \
+		then echo "the netlist without core reset passed"; exit 1; fi
+	grep -h 'RESET X FAIL' $(SIM_DIR)/faulty_reset.log
+	@echo "The simulations rejected both faulty netlists."
 
 # Views and reports of the placed stage
 $(KEYS)/placed_views: $(RESULTS)/3_place.odb FORCE
