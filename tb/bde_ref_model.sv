@@ -797,6 +797,15 @@ package bde_ref_pkg;
             older.next_burst < older.array_address + 64 * longint'(older.count))
           report_error($sformatf("queue %0d: batch %0d read before batch %0d, submitted earlier, was read", b.queue, id, older.id));
       end
+      if (!b.any_ar) begin
+        int holding;
+        holding = 0;
+        foreach (active[k])
+          if (active[k] != id && !batches[active[k]].done &&
+              (batches[active[k]].any_ar || batches[active[k]].records_seen > 0 || batches[active[k]].resolved))
+            holding++;
+        if (holding >= 16) report_error($sformatf("batch %0d started while %0d batches held contexts", id, holding));
+      end
       if (address != b.next_burst) begin
         report_error($sformatf("batch %0d: AR at %h, expected %h", id, address, b.next_burst));
         return;
