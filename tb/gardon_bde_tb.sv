@@ -393,6 +393,7 @@ module gardon_bde_tb;
     case (test_name)
       "virus": watchdog_cycles = 60000;
       "reset_both": watchdog_cycles = 80000;
+      "fence": watchdog_cycles = 60000;
       default: watchdog_cycles = 40000;
     endcase
     fork
