@@ -120,6 +120,20 @@ package bde_bench_pkg;
       accepted = !slave_error;
     endtask
 
+    // the staging registers of a batch, ahead of its SUBMIT
+    task stage(int id);
+      bde_batch b;
+      logic [31:0] values [5];
+      b = model.get(id);
+      values[0] = b.array_address[31:0];
+      values[1] = b.array_address[63:32];
+      values[2] = b.compl_base[31:0];
+      values[3] = b.compl_base[63:32];
+      values[4] = 32'(b.count);
+      for (int k = 0; k < 5; k++)
+        if (state.staged[b.queue][k] != values[k]) reg_write(12'h100 + 12'(32 * b.queue) + 12'(4 * k), values[k]);
+    endtask
+
     task submit(input int id, input int expect_error = 0);
       bit accepted;
       submit_batch(id, accepted, expect_error);
@@ -728,6 +742,71 @@ package bde_bench_pkg;
       wait_resolved(late, 2000);
     endtask
 
+    // A fenced descriptor whose fence has cleared waits for a free link. Its batch record
+    // waits for it when it is the last, and a nested batch behind it does not overtake it.
+    task fence_waits_for_link(int queue, bit nested_after);
+      int fenced;
+      int filler;
+      int last;
+      last = nested_after ? 6 : 7;
+      fenced = new_batch(queue, 8);
+      for (int i = 0; i < last; i++) set_answer(descriptor(fenced, i), CODE_SUCCESS, -1, 1);
+      desc_fence[descriptor(fenced, last)] = 1;
+      if (nested_after) desc_opcode[descriptor(fenced, 7)] = 8'h01;
+      submit(fenced);
+      wait_presented(fenced, last, 2000);
+      for (int link = 0; link < NLINKS; link++) settings.engine_ready_percent[link] = 0;
+      filler = new_batch((queue + 1) % NQUEUES, 8);
+      submit(filler);
+      wait_presented(filler, NLINKS, 2000);
+      for (int i = 0; i < last; i++) release_at[descriptor(fenced, i)] = cycle + 2 + i;
+      wait_cycles(150);
+      if (model.get(fenced).presented[last]) report_error("fence: descriptor dispatched while every link was full");
+      for (int link = 0; link < NLINKS; link++) settings.engine_ready_percent[link] = 100;
+      wait_resolved(fenced, 2000);
+      wait_resolved(filler, 2000);
+    endtask
+
+    // A fenced descriptor is released within 7 cycles while the seven other queues have
+    // rows ready at the dispatch head. The links are kept full until the release, so that
+    // the rows of the other queues pile up in the array buffer.
+    task fence_under_load(int fenced_queue);
+      int fenced;
+      int flowing[$];
+      int status_cycle;
+      int dispatch_cycle;
+      int at;
+      bde_batch b;
+      fenced = new_batch(fenced_queue, 8);
+      for (int i = 0; i < 4; i++) set_answer(descriptor(fenced, i), CODE_SUCCESS, -1, 1);
+      desc_fence[descriptor(fenced, 4)] = 1;
+      submit(fenced);
+      wait_presented(fenced, 4, 2000);
+      for (int link = 0; link < NLINKS; link++) settings.engine_ready_percent[link] = 0;
+      for (int q = 0; q < NQUEUES; q++)
+        if (q != fenced_queue) begin
+          flowing.push_back(new_batch(q, 16));
+          submit(flowing[flowing.size() - 1]);
+        end
+      foreach (flowing[k]) wait_started(flowing[k], 2000);
+      wait_cycles(150);
+      at = cycle + 12;
+      for (int i = 0; i < 3; i++) release_at[descriptor(fenced, i)] = cycle + 2;
+      release_at[descriptor(fenced, 3)] = at;
+      wait_cycles(6);
+      for (int link = 0; link < NLINKS; link++) settings.engine_ready_percent[link] = 100;
+      wait_presented(fenced, 5, 1000);
+      b = model.get(fenced);
+      status_cycle = b.status_cycle[3];
+      dispatch_cycle = b.present_cycle[4];
+      $display("fence under load: queue %0d, last older status in cycle %0d, fenced descriptor dispatched in cycle %0d (%0d cycles)",
+               fenced_queue, status_cycle, dispatch_cycle, dispatch_cycle - status_cycle);
+      if (dispatch_cycle - status_cycle > 7)
+        report_error($sformatf("fence: the fence release of queue %0d took %0d cycles, from the status in cycle %0d to the dispatch in cycle %0d",
+                               fenced_queue, dispatch_cycle - status_cycle, status_cycle, dispatch_cycle));
+      wait_done(3000, "fence under load");
+    endtask
+
     // Two queues wait at fences while the rest of their batches streams in over R. The last
     // older status of each arrives in the same cycle, on two links, and each fenced
     // descriptor must be dispatched within 7 cycles of it.
@@ -866,12 +945,42 @@ package bde_bench_pkg;
       if (model.fence_release_count == 0) report_error("fence: no fence release was measured");
 
       for (int q = 0; q < NQUEUES; q++) configure_queue(q, 1, 3, 20'h510 + q);
+      for (int q = 0; q < NQUEUES; q++) begin
+        fence_waits_for_link(q, 0);
+        fence_waits_for_link(q, 1);
+      end
+      for (int q = 0; q < NQUEUES; q++) fence_under_load(q);
       fence_pair(2, 5);
       fence_pair(6, 1);
       fence_pair(7, 0);
       for (int q = 0; q < NQUEUES; q++) chunk_cap(q, q ^ 4);
       wait_done(3000, "chunk caps");
-      for (int q = 0; q < NQUEUES; q++) stale_tail(q, (q + 3) % NQUEUES);
+    endtask
+
+    // An abort set and cleared while a batch that waits at a fence still has its rows in the
+    // array buffer, and the next batch of the queue has started without a read. A batch
+    // submitted after the clear completes whole.
+    task abort_cleared_early(int queue);
+      int held;
+      int next;
+      int late;
+      held = new_batch(queue, 128);
+      set_answer(descriptor(held, 0), CODE_SUCCESS, -1, 1);
+      desc_fence[descriptor(held, 1)] = 1;
+      next = new_batch(queue, 8);
+      submit(held);
+      submit(next);
+      while (model.get(held).beats[127] < 2) wait_cycles(4);
+      late = new_batch(queue, 8);
+      stage(late);
+      if (model.get(next).any_ar) $display("abort: queue %0d read its next batch before the abort", queue);
+      reg_write(REG_ABORT, 32'(1) << queue);
+      reg_write(REG_ABORT, 0);
+      submit(late);
+      release_at[descriptor(held, 0)] = cycle + 2;
+      wait_resolved(held, 3000);
+      wait_resolved(next, 3000);
+      wait_resolved(late, 3000);
     endtask
 
     // abort
@@ -988,6 +1097,11 @@ package bde_bench_pkg;
         end
         wait_done(3000, "queues after the aborts");
       end
+
+      set_engines(10, 30);
+      settings.r_latency_min = 8;
+      settings.r_latency_max = 12;
+      for (int q = 0; q < NQUEUES; q++) abort_cleared_early(q);
     endtask
 
     // Every batch context in use at once, so that each one carries a fault pattern, a
@@ -1032,10 +1146,54 @@ package bde_bench_pkg;
       submit(extra);
       wait_cycles(150);
       if (model.get(extra).any_ar) report_error("errors: a batch started while all 16 contexts were in use");
+      // Slow B responses keep the contexts in use after their batch records and fill the
+      // writer's response queue.
+      settings.b_latency_min = 150;
+      settings.b_latency_max = 200;
       foreach (ids[k])
         for (int i = 0; i < 8; i++)
           if (!release_at.exists(descriptor(ids[k], i))) release_at[descriptor(ids[k], i)] = cycle + 2 + k;
       wait_done(6000, $sformatf("contexts, round %0d", round));
+      settings.b_latency_min = 2;
+      settings.b_latency_max = 40;
+    endtask
+
+    // Each slot takes its status on each link in turn. While the write channel is stopped
+    // the slot stays done, and a second status for it is stray and changes no record.
+    task slot_sweep();
+      for (int round = 0; round < NLINKS; round++) begin
+        int id;
+        bde_batch b;
+        id = new_batch(2 * round, NSLOTS);
+        for (int i = 0; i < NSLOTS; i++) set_answer(descriptor(id, i), CODE_SUCCESS, -1, 1);
+        submit(id);
+        wait_presented(id, NSLOTS, 4000);
+        settings.aw_stop = 1;
+        settings.w_stop = 1;
+        b = model.get(id);
+        for (int i = 0; i < NSLOTS; i++)
+          injections[(b.slot_of[i] + round) % NLINKS].push_back('{at_cycle: cycle + 2,
+                                                                  data: status_word(tag_of(id, i), CODE_SUCCESS, 32'h1000 + i, 64'(i))});
+        for (int i = 0; i < NSLOTS; i++) begin
+          int start;
+          start = cycle;
+          while (!b.status_known[i] && cycle - start < 1000) wait_cycles(4);
+          if (!b.status_known[i]) report_error($sformatf("slot sweep: status of descriptor %0d not taken", i));
+        end
+        for (int i = 0; i < NSLOTS; i++)
+          injections[(b.slot_of[i] + round) % NLINKS].push_back('{at_cycle: cycle + 2,
+                                                                  data: status_word(tag_of(id, i), 8'h05, 32'h2000 + i, 64'(i + 1))});
+        for (int link = 0; link < NLINKS; link++)
+          while (injections[link].size() > 0) wait_cycles(4);
+        wait_cycles(20);
+        if (!model.stray_expected) report_error("slot sweep: no second status was stray");
+        reg_expect(REG_ERROR, 32'h100, 32'h100);
+        reg_write(REG_ERROR, 32'h100);
+        model.stray_expected = 0;
+        settings.aw_stop = 0;
+        settings.w_stop = 0;
+        wait_resolved(id, 3000);
+      end
     endtask
 
     // R and B errors, stray statuses, two statuses for one slot
@@ -1134,7 +1292,32 @@ package bde_bench_pkg;
 
       for (int q = 0; q < NQUEUES; q++) configure_queue(q, 1, q % 3, 20'h720 + q);
       set_engines(6, 30);
-      for (int round = 0; round < 3; round++) fill_contexts(round);
+      for (int round = 0; round < 3; round++) begin
+        for (int link = 0; link < NLINKS; link++) settings.engine_ready_percent[link] = round == 1 ? 20 + 20 * link : 100;
+        fill_contexts(round);
+      end
+      slot_sweep();
+
+      // Write responses slow enough to fill the writer's response queue while four batches
+      // interleave their records. Their spread moves the queue's position when it is full.
+      settings.b_latency_min = 60;
+      settings.b_latency_max = 400;
+      for (int q = 0; q < 4; q++) submit(new_batch(q, 96));
+      wait_done(6000, "slow write responses");
+      settings.b_latency_min = 2;
+      settings.b_latency_max = 40;
+
+      // three engines stop taking descriptors, so that only one link is free at a time
+      for (int open = 0; open < NLINKS; open++) begin
+        int id;
+        for (int link = 0; link < NLINKS; link++) settings.engine_ready_percent[link] = link == open ? 100 : 0;
+        id = new_batch(open, 16);
+        submit(id);
+        wait_presented(id, 8, 2000);
+        wait_cycles(40);
+        for (int link = 0; link < NLINKS; link++) settings.engine_ready_percent[link] = 100;
+        wait_resolved(id, 2000);
+      end
 
       // A read error completes at once whatever its fence bit says, so in every queue the
       // rest of the batch is dispatched while descriptor 0 is still held.
@@ -1604,6 +1787,7 @@ package bde_bench_pkg;
           submit(id);
           wait_resolved(id, 2000);
         end
+      for (int q = 0; q < NQUEUES; q++) stale_tail(q, (q + 3) % NQUEUES);
 
       // core registers during a core reset
       at_core_edge(0.3);
