@@ -756,7 +756,8 @@ package bde_bench_pkg;
       submit(fenced);
       wait_presented(fenced, last, 2000);
       for (int link = 0; link < NLINKS; link++) settings.engine_ready_percent[link] = 0;
-      filler = new_batch((queue + 1) % NQUEUES, 8);
+      // exactly one descriptor for each link, so that none waits in the pick register
+      filler = new_batch((queue + 1) % NQUEUES, NLINKS);
       submit(filler);
       wait_presented(filler, NLINKS, 2000);
       for (int i = 0; i < last; i++) release_at[descriptor(fenced, i)] = cycle + 2 + i;
