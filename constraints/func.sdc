@@ -64,6 +64,22 @@ set_input_delay {*}$peripheral -min 0 $apb_in
 set_output_delay {*}$peripheral -max 4500 $apb_out
 set_output_delay {*}$peripheral -min 0 $apb_out
 
+# Scan inputs in the layout flow
+# With the test controls free, repair meets hold from each scan input as shift mode times it: against the clock of
+# its chain, from the mean clock arrival. Shift runs at 10 ns, so no setup budget is given here.
+if {[info exists ::env(SCAN_PATHS_TIMED)]} {
+    set fanout [expr {[llength [info commands all_fanout]] ? "all_fanout" : "get_fanout"}]
+    set peripheral_registers [lmap cell [all_registers -cells -clock pclk] { get_full_name $cell }]
+    foreach port [get_ports scan_in*] {
+        set clock $core
+        foreach cell [get_cells -quiet -of_objects [$fanout -from $port -endpoints_only -flat]] {
+            if {[get_full_name $cell] in $peripheral_registers} { set clock $peripheral }
+        }
+        set_input_delay {*}$clock -max 0 $port
+        set_input_delay {*}$clock -min 0 $port
+    }
+}
+
 # The scan outputs carry no data in mission mode, so they are bounded like the asynchronous ports: one core_clk
 # period, and no hold check.
 set_max_delay -ignore_clock_latency -to [get_ports scan_out*] 1176

@@ -82,6 +82,12 @@ foreach {clock ports} [list $core $scan_core $peripheral $scan_peripheral] {
     }
 }
 
+# Shift holds every flop on its scan input, and each chain holds the registers of one clock, so no data passes
+# between the two clocks' registers in this mode. Their functional paths get no hold check here; setup stays bounded
+# by the shift period.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks core_clk]
+
 # The resets assert asynchronously and are released through two-flop synchronizers. Their paths are bounded to one
 # shift period, and hold is not checked on them.
 set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n presetn}] 10000
