@@ -34,6 +34,7 @@ export POST_PDN_TCL = $(PROJECT_DIR)/flow/bump_pins.tcl
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
 
 # Placement
 # Scan flops go in before global placement, and the chains are stitched by location after it.
