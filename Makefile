@@ -25,7 +25,7 @@ SIGNOFF_CONFIG := signoff/gardon_bde.toml
 
 # A stage that fails leaves no result behind, so that the next run makes it again.
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts grt route final outline ci-flow early check-floorplan check-floorplan-bad clean-flow FORCE
+.PHONY: all synth floorplan place cts grt route final signoff outline ci-flow early check-floorplan check-floorplan-bad clean-flow FORCE
 all: ci-flow
 
 # Content keys
@@ -72,7 +72,7 @@ outline: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 
 $(KEYS)/2_1_floorplan: $(RESULTS)/1_synth.odb FORCE
-	$(call content_key,$< $(LAYOUT_SETTINGS) flow/keepout.tcl flow/pins.tcl,$(LAYOUT_TOOL_SETTINGS))
+	$(call content_key,$< $(LAYOUT_SETTINGS) flow/keepout.tcl flow/pins.tcl flow/fastroute.tcl,$(LAYOUT_TOOL_SETTINGS))
 $(RESULTS)/2_1_floorplan.odb: $(KEYS)/2_1_floorplan
 	$(LAYOUT_FLOW) do-2_1_floorplan
 
@@ -243,6 +243,26 @@ sim-bad: $(SIM_DIR)/cells.v $(CHECKS)/routed.rpt
 		then echo "the netlist without core reset passed"; exit 1; fi
 	grep -h 'RESET X FAIL' $(SIM_DIR)/faulty_reset.log
 	@echo "The simulations rejected both faulty netlists."
+
+# Picture of the routed block for the run records, drawn by the open tool's viewer without a display
+.PHONY: picture
+picture: runs/layout.png
+runs/layout.png: $(RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_BUILD)) \
+		OPENROAD_EXE=$$(command -v openroad) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=6_picture \
+		VIEW_DEF=$(abspath $(FINAL_DEF)) VIEW_IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen > $(FLOW_BUILD)/picture.log 2>&1
+
+# Sign-off: the layout from a clean build, the sign-off command in full, then the project's own checks of the
+# routed block and its netlist. Every part runs; the target fails if any of them did.
+SIGNOFF_OUT := build/signoff
+.PHONY: signoff
+signoff: $(RESULTS)/6_final.gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory check-routed || status=1; \
+	$(MAKE) --no-print-directory sim-scan || status=1; \
+	$(MAKE) --no-print-directory sim-reset || status=1; \
+	exit $$status
 
 # Views and reports of the placed stage
 $(KEYS)/placed_views: $(RESULTS)/3_place.odb FORCE
