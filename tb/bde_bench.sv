@@ -756,7 +756,7 @@ package bde_bench_pkg;
       submit(fenced);
       wait_presented(fenced, last, 2000);
       for (int link = 0; link < NLINKS; link++) settings.engine_ready_percent[link] = 0;
-      // exactly one descriptor for each link, so that none waits in the pick register
+      // exactly one descriptor for each link, so that none is left waiting behind them
       filler = new_batch((queue + 1) % NQUEUES, NLINKS);
       submit(filler);
       wait_presented(filler, NLINKS, 2000);
@@ -1106,7 +1106,7 @@ package bde_bench_pkg;
     endtask
 
     // Every batch context in use at once, so that each one carries a fault pattern, a
-    // failed count and bytes moved above 2^32; a further batch waits for a free context.
+    // failed count and bytes moved above 2^32. A further batch waits for a free context.
     task fill_contexts(int round);
       int ids[16];
       int extra;

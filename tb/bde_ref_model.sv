@@ -435,7 +435,7 @@ package bde_ref_pkg;
       end
     endfunction
 
-    // A fence bit counts unless a beat of its descriptor had a read error; a fenced
+    // A fence bit counts unless a beat of its descriptor had a read error. A fenced
     // nested batch waits at its fence like any other fenced descriptor.
     function bit fenced(int index);
       return fence[index] && dclass[index] != CLASS_READ_ERROR;
