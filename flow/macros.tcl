@@ -4,7 +4,6 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set um [$block getDbUnitsPerMicron]
 set site_width [expr {round(0.054 * $um)}]
-set row_height [expr {round(0.270 * $um)}]
 
 proc macros_of {master} {
     set found {}
@@ -14,12 +13,14 @@ proc macros_of {master} {
     lmap name [lsort -dictionary [dict keys $found]] { dict get $found $name }
 }
 
-# Places a macro with its lower left corner near x y (um from the core's corner). place_macro then moves it by
-# less than a track so that its pins lie on their layer's tracks, which the router needs for access.
+# Places a macro with its lower left corner near x y (um from the core's corner), on the site grid. The router needs
+# the SRAMs' M4 pins on M4 tracks (pitch 0.048 um), which meet the rows every 2.16 um from the die's corner, so y
+# is rounded to that grid. place_macro then finds the pins on their tracks and leaves the macro where it is.
+set track_row_grid [expr {round(2.16 * $um)}]
 proc place {inst x y orient} {
-    upvar core core um um site_width site_width row_height row_height
+    upvar core core um um site_width site_width track_row_grid track_row_grid
     set x [expr {[$core xMin] + round($x * $um / $site_width) * $site_width}]
-    set y [expr {[$core yMin] + round($y * $um / $row_height) * $row_height}]
+    set y [expr {round(([$core yMin] + $y * $um) / $track_row_grid) * $track_row_grid}]
     place_macro -macro_name [$inst getName] -location [list [expr {$x / double($um)}] [expr {$y / double($um)}]] \
         -orientation $orient
     $inst setPlacementStatus FIRM
