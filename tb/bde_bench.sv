@@ -337,6 +337,12 @@ package bde_bench_pkg;
     endtask
 
     // helpers for the runs
+    // A miss of a rule of the interface specification: the error, then a line that names the rule.
+    function void clause_miss(string clause, string detail);
+      report_error(detail);
+      $display("BENCH FAIL %s (Gardon-BDE interface specification, %s)", detail, clause);
+    endfunction
+
     function longint unsigned descriptor(int id, int index);
       return model.get(id).descriptor_address(index);
     endfunction
@@ -803,8 +809,9 @@ package bde_bench_pkg;
       $display("fence under load: queue %0d, last older status in cycle %0d, fenced descriptor dispatched in cycle %0d (%0d cycles)",
                fenced_queue, status_cycle, dispatch_cycle, dispatch_cycle - status_cycle);
       if (dispatch_cycle - status_cycle > 7)
-        report_error($sformatf("fence: the fence release of queue %0d took %0d cycles, from the status in cycle %0d to the dispatch in cycle %0d",
-                               fenced_queue, dispatch_cycle - status_cycle, status_cycle, dispatch_cycle));
+        clause_miss("Slots: fence release is at most 7 core cycles",
+                    $sformatf("fence under load: the fence release of queue %0d took %0d cycles, from the status in cycle %0d to the dispatch in cycle %0d",
+                              fenced_queue, dispatch_cycle - status_cycle, status_cycle, dispatch_cycle));
       wait_done(3000, "fence under load");
     endtask
 
@@ -862,8 +869,9 @@ package bde_bench_pkg;
                  queues[j], status_cycle, b.link_of[held[j]], dispatch_cycle, dispatch_cycle - status_cycle);
         if (status_cycle != at) report_error($sformatf("fence pair: queue %0d status taken in cycle %0d, not %0d", queues[j], status_cycle, at));
         if (dispatch_cycle - status_cycle > 7)
-          report_error($sformatf("fence pair: the fence release of queue %0d took %0d cycles, from the status in cycle %0d to the dispatch in cycle %0d",
-                                 queues[j], dispatch_cycle - status_cycle, status_cycle, dispatch_cycle));
+          clause_miss("Slots: fence release is at most 7 core cycles",
+                      $sformatf("fence pair: the fence release of queue %0d took %0d cycles, from the status in cycle %0d to the dispatch in cycle %0d",
+                                queues[j], dispatch_cycle - status_cycle, status_cycle, dispatch_cycle));
       end
       foreach (ids[j]) wait_resolved(ids[j], 4000);
     endtask
