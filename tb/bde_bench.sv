@@ -720,6 +720,97 @@ package bde_bench_pkg;
       wait_resolved(flowing, 4000);
     endtask
 
+    // Two queues wait at fences with long batches, whose older descriptors the engines answer
+    // late, while a third queue submits ordinary batches. Its records retire behind the late
+    // answers, since slots retire in order, so the check is on its reads and dispatches.
+    // Bound, from its first staging write to the dispatch of its last descriptor, four times
+    // what the specification's figures give: 2 cycles a descriptor at the sustained rate, the
+    // memory's longest first-beat latency, and one 102-cycle submission for each batch.
+    task flow_beside_fences(int first_queue, int second_queue, int flowing_queue);
+      int fenced[2];
+      int queues[2];
+      int flowing[2];
+      int size;
+      int late;
+      int fence_index;
+      int bound;
+      int alone;
+      int start;
+      int finish;
+      int first_ar;
+      int longest_gap;
+      int previous_ar;
+      int log_start;
+      int released;
+      bde_batch b;
+      size = 48;
+      late = 4000;
+      fence_index = 8;
+      queues[0] = first_queue;
+      queues[1] = second_queue;
+      bound = 4 * (2 * 2 * size + settings.r_latency_max + 2 * 102);
+
+      // the same batches alone
+      start = cycle;
+      foreach (flowing[k]) begin
+        flowing[k] = new_batch(flowing_queue, size);
+        submit(flowing[k]);
+      end
+      wait_presented(flowing[1], size, bound);
+      alone = model.get(flowing[1]).present_cycle[size - 1] - start;
+      foreach (flowing[k]) wait_resolved(flowing[k], 3000);
+
+      // both fences waiting on late answers
+      foreach (fenced[j]) begin
+        fenced[j] = new_batch(queues[j], 300);
+        for (int i = 0; i < fence_index; i++) set_answer(descriptor(fenced[j], i), CODE_SUCCESS, late, 0);
+        desc_fence[descriptor(fenced[j], fence_index)] = 1;
+        submit(fenced[j]);
+      end
+      foreach (fenced[j]) wait_presented(fenced[j], fence_index, 3000);
+      wait_cycles(800);
+
+      // the third queue's batches
+      log_start = model.ar_log_queue.size();
+      start = cycle;
+      foreach (flowing[k]) begin
+        flowing[k] = new_batch(flowing_queue, size);
+        submit(flowing[k]);
+      end
+      b = model.get(flowing[1]);
+      while (b.last_presented + 1 < size && cycle - start < late + 3000) wait_cycles(1);
+      finish = b.last_presented + 1 < size ? -1 : b.present_cycle[size - 1] - start;
+
+      first_ar = -1;
+      longest_gap = 0;
+      previous_ar = start;
+      for (int k = log_start; k < model.ar_log_queue.size(); k++)
+        if (model.ar_log_queue[k] == flowing_queue && (finish < 0 || model.ar_log_cycle[k] - start <= finish)) begin
+          if (first_ar < 0) first_ar = model.ar_log_cycle[k] - start;
+          if (model.ar_log_cycle[k] - previous_ar > longest_gap) longest_gap = model.ar_log_cycle[k] - previous_ar;
+          previous_ar = model.ar_log_cycle[k];
+        end
+      released = late + 3000;
+      foreach (fenced[j]) begin
+        b = model.get(fenced[j]);
+        if (b.presented[fence_index] && b.present_cycle[fence_index] - start < released) released = b.present_cycle[fence_index] - start;
+      end
+      $display("flow beside fences: queues %0d and %0d at fences, queue %0d dispatched %0d descriptors in %0d cycles (alone %0d, bound %0d), first read after %0d, longest gap between its reads %0d, first fence released after %0d",
+               first_queue, second_queue, flowing_queue, 2 * size, finish, alone, bound, first_ar, longest_gap, released);
+      if (alone > bound)
+        report_error($sformatf("flow beside fences: queue %0d took %0d cycles with no fence anywhere, over the bound of %0d", flowing_queue, alone, bound));
+      if (finish < 0 || finish > bound)
+        clause_miss("Dispatch: a descriptor that waits at a fence holds up only the later descriptors of its own queue",
+                    $sformatf("flow beside fences: queues %0d and %0d waiting at fences held up queue %0d, whose %0d descriptors took %0s cycles to dispatch (bound %0d, %0d alone), with its first read after %0d cycles",
+                              first_queue, second_queue, flowing_queue, 2 * size,
+                              finish < 0 ? $sformatf("more than %0d", late + 3000) : $sformatf("%0d", finish), bound, alone, first_ar));
+      else if (released <= finish)
+        report_error($sformatf("flow beside fences: a fence was released after %0d cycles, before queue %0d finished, so the fences did not wait throughout", released, flowing_queue));
+
+      foreach (fenced[j]) wait_resolved(fenced[j], late + 4000);
+      foreach (flowing[k]) wait_resolved(flowing[k], late + 4000);
+    endtask
+
     // From an idle block: a batch of one queue leaves that queue's chain empty with context 0
     // as its last tail. Another queue then takes context 0 and links a second batch behind
     // it, and a new batch of the first queue must not change that link.
@@ -964,6 +1055,8 @@ package bde_bench_pkg;
       fence_pair(7, 0);
       for (int q = 0; q < NQUEUES; q++) chunk_cap(q, q ^ 4);
       wait_done(3000, "chunk caps");
+      flow_beside_fences(1, 6, 3);
+      wait_done(3000, "flow beside fences");
     endtask
 
     // An abort set and cleared while a batch that waits at a fence still has its rows in the
