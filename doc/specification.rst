@@ -58,7 +58,11 @@ and a burst never stalls. One read ID returns data in order.
 
 Rows are allocated in chunks of eight rows, one burst each. Each queue keeps its own chunk list (a
 next-chunk table, a free-chunk map and a cap of 16 chunks a queue, all in flops), so a queue that
-waits at a fence holds up no other queue. A chunk is freed when dispatch has read its last row. The
+waits at a fence holds up no other queue's dispatch. A chunk is freed when dispatch has read its last
+row. The cap alone lets two queues waiting at fences take all 32 chunks and stop every other queue's
+reads, so each queue also has a reserve of two chunks: a queue that holds two or more takes another
+only while more chunks are free than the other queues' unused reserves. A queue beside two waiting
+fences then runs at about 70% of its rate alone. The
 first burst of a batch ends at the next 512-byte boundary and all later bursts are aligned, so no
 burst crosses a 4 KB page. A chunk may therefore be partly filled, and each chunk keeps a row count.
 
@@ -95,6 +99,12 @@ it passes the head, before any younger fence is examined. A fenced descriptor wa
 its queue until the two counts are equal, so no cycle reads the whole slot ring. If the fault flag is
 set, the fenced descriptor and the rest of its batch take slots and complete as not executed, without
 dispatch.
+
+A fenced head row is read into a pick register of its own while it waits, and that register follows
+its context's counts. The row commits two cycles after the last older status, as a dispatch, as not
+executed, or as a drop when its queue is aborted. Fence release is 5 cycles alone and 6 for the second
+of two fences released in the same cycle. Three fences released in the same cycle while R streams can
+take 8 cycles for the third, which is over the 7-cycle bound and is listed as open.
 
 Writer and abort
 ----------------
