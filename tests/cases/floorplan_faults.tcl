@@ -28,8 +28,14 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Chain 3 cut after its first flop
+# Chain 3 cut after its first flop, behind the port buffer if there is one
 set net [[$block findBTerm "scan_in\[3\]"] getNet]
+foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+        set net [[[$iterm getInst] findITerm Y] getNet]
+        break
+    }
+}
 foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] eq "SI"} {
         set next [[[$iterm getInst] findITerm QN] getNet]
