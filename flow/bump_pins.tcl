@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 set um [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
 set top [[[ord::get_db] getTech] findLayer M9]
-set half [expr {round($bump_pad / 2 * $um)}]
+set half [expr {round($::bump_pad / 2 * $um)}]
 
 foreach {net_name} {VDD VSS} {
     set net [$block findNet $net_name]

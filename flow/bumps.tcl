@@ -3,8 +3,8 @@
 # four bumps, which keeps every bump off the keep-out. A bump serves the block when its centre lies inside the die.
 # Run alone as 'tclsh flow/bumps.tcl WIDTH HEIGHT' to print the list for the die.
 
-set bump_pitch 40.0
-set bump_pad 16.0
+set ::bump_pitch 40.0
+set ::bump_pad 16.0
 
 # {net x y} of each bump, in um, for a die of width x height from the origin
 proc bump_list {width height} {
