@@ -248,9 +248,8 @@ sim-bad: $(SIM_DIR)/cells.v $(CHECKS)/routed.rpt
 .PHONY: picture
 picture: runs/layout.png
 runs/layout.png: $(RESULTS)/6_final.gds
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_BUILD)) \
-		OPENROAD_EXE=$$(command -v openroad) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=6_picture \
-		VIEW_DEF=$(abspath $(FINAL_DEF)) VIEW_IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen > $(FLOW_BUILD)/picture.log 2>&1
+	VIEW_LEFS="$(SYNTH_LEFS)" VIEW_DEF=$(abspath $(FINAL_DEF)) VIEW_IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
 
 # Sign-off: the layout from a clean build, the sign-off command in full, then the project's own checks of the
 # routed block and its netlist. Every part runs; the target fails if any of them did.
