@@ -141,6 +141,22 @@ $(KEYS)/6_final: $(RESULTS)/5_route.odb FORCE
 $(RESULTS)/6_final.gds: $(KEYS)/6_final
 	$(LAYOUT_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
+# ECO on the routed block: repair on extracted wires and a new route, kept as a variant of its own from which the
+# final views and the GDS are made again
+ECO_VARIANT := eco
+ECO_RESULTS := $(FLOW_BUILD)/results/asap7/gardon_bde/$(ECO_VARIANT)
+.PHONY: eco
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(KEYS)/eco: $(RESULTS)/5_route.odb FORCE
+	$(call content_key,$< $(LAYOUT_SETTINGS) flow/eco.tcl $(FUNC_SDC),$(LAYOUT_TOOL_SETTINGS))
+$(ECO_RESULTS)/6_final.gds: $(KEYS)/eco
+	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	$(call LAYOUT_RUN,$(CURDIR)/flow/eco.tcl) RUN_LOG_NAME_STEM=5_eco ECO_INPUT_ODB=$(abspath $(RESULTS)/5_route.odb) \
+		ECO_OUTPUT_ODB=$(abspath $(ECO_RESULTS))/6_1_fill.odb ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0
+	$(LAYOUT_FLOW) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report do-gds
+
 # Checks of the routed block
 # Floorplan and scan targets, clock skew in each mode at each corner, and the threshold mix
 FINAL_ODB := $(RESULTS)/6_final.odb
