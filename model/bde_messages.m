@@ -12,6 +12,10 @@ const
   ROWCAP: 2;
   WOUT: 2;
   ARMAX: 3;
+  -- the start without abort only matters to the liveness properties
+  PLAINSTART: 1;
+  -- a clear before ABORT_DONE would let the abort property hold without the abort finishing
+  EARLYCLEAR: 1;
 
 type
   queue_t: 0..NQUEUE-1;
@@ -20,7 +24,7 @@ type
   engine_t: 0..NENGINE-1;
   index_t: 0..MAXDESC-1;
   count_t: 0..MAXDESC;
-  code_t: enum {SUCCESS, FAULT, READERR, NESTED, NOTEXEC, ABORTED};
+  code_t: enum {SUCCESS, FAULT, READERR, NESTED, NOTEXEC};
   kind_t: enum {PLAIN, FENCED, NESTEDOP};
   write_t: enum {COMPLETION, BATCHREC};
 
@@ -33,7 +37,6 @@ type
 
   queue_s: record
     abort: boolean;
-    done: boolean;
     heads: array [0..1] of ctx_t;
     nheads: 0..2;
     rows: array [0..ROWCAP-1] of row_t;
@@ -46,6 +49,8 @@ type
     queue: queue_t;
     count: count_t;
     fetched: count_t;
+    bursts: 0..ROWCAP;
+    aborted: boolean;
     head: count_t;
     dispatched: count_t;
     completed: count_t;
@@ -54,6 +59,7 @@ type
     retired: count_t;
     outb: count_t;
     pending: boolean;
+    sent: boolean;
     bytes: count_t;
     g_inflight: count_t;
     g_fault: boolean;
@@ -200,9 +206,6 @@ begin
   if r.readerr then
     return BADREAD;
   end;
-  if r.kind = NESTEDOP then
-    return BADNESTED;
-  end;
   if r.kind = FENCED then
     if ctx[c].dispatched != ctx[c].completed then
       return WAIT;
@@ -211,7 +214,27 @@ begin
       return STOP_AT_FENCE;
     end;
   end;
+  if r.kind = NESTEDOP then
+    return BADNESTED;
+  end;
   return GO;
+end;
+
+-- ABORT_DONE as the block computes it
+function abort_done(q: queue_t): boolean;
+begin
+  return queue[q].abort & queue[q].nheads = 0
+       & (queue[q].arout = 0 | BUG = 2)
+       & (forall c: ctx_t do ctx[c].busy -> ctx[c].queue != q | (BUG = 2 & ctx[c].sent) end);
+end;
+
+-- the batch record is due once every descriptor that passed the head is retired
+procedure check_pending(c: ctx_t);
+begin
+  if (ctx[c].head = ctx[c].count | ctx[c].aborted) & ctx[c].retired = ctx[c].head
+     & (ctx[c].bursts = 0 | BUG = 4) & !ctx[c].sent then
+    ctx[c].pending := true;
+  end;
 end;
 
 function queue_quiet(q: queue_t): boolean;
@@ -224,34 +247,41 @@ end;
 
 -- software
 
+-- ABORT is a level that software may clear at any time; it is taken at once here
 ruleset q: queue_t do
   rule "set abort"
     aborts_on & q = 0 & !queue[q].abort
   ==>
+  var c: ctx_t;
   begin
     queue[q].abort := true;
-    queue[q].done := false;
+    for i := 0 to 1 do
+      if i < queue[q].nheads then
+        c := queue[q].heads[i];
+        ctx[c].aborted := true;
+        check_pending(c);
+      end;
+    end;
+    undefine queue[q].heads;
+    queue[q].nheads := 0;
     undefine queue[q].rows;
     queue[q].nrows := 0;
-    if BUG = 4 then
-      queue[q].arout := 0;
-    end;
   end;
 
   rule "clear abort"
-    queue[q].abort & queue[q].done
+    queue[q].abort & (EARLYCLEAR = 1 | abort_done(q))
   ==>
   begin
     queue[q].abort := false;
-    queue[q].done := false;
   end;
+
 end;
 
 -- fetch
 
 ruleset q: queue_t; n: 1..MAXDESC do
   rule "start batch"
-    (q = 0 | n = 1) & !queue[q].abort & queue[q].nheads < 2 & fetch_idle(q) & free_ctx_exists()
+    (q = 0 | n = 1) & queue[q].nheads < 2 & fetch_idle(q) & free_ctx_exists()
   ==>
   var c: ctx_t;
   begin
@@ -263,8 +293,13 @@ ruleset q: queue_t; n: 1..MAXDESC do
     ctx[c].busy := true;
     ctx[c].queue := q;
     ctx[c].count := n;
-    queue[q].heads[queue[q].nheads] := c;
-    queue[q].nheads := queue[q].nheads + 1;
+    if queue[q].abort then
+      ctx[c].aborted := true;
+      ctx[c].pending := true;
+    else
+      queue[q].heads[queue[q].nheads] := c;
+      queue[q].nheads := queue[q].nheads + 1;
+    end;
   end;
 end;
 
@@ -280,6 +315,7 @@ ruleset q: queue_t do
     ar[nar].index := ctx[c].fetched;
     nar := nar + 1;
     ctx[c].fetched := ctx[c].fetched + 1;
+    ctx[c].bursts := ctx[c].bursts + 1;
     queue[q].arout := queue[q].arout + 1;
   end;
 end;
@@ -301,11 +337,15 @@ ruleset kind: kind_t; err: boolean do
     q := a.queue;
     c := a.ctx;
     assert queue[q].arout > 0 "unexpected R beat";
-    if !(BUG = 9 & queue[q].abort) then
+    assert ctx[c].busy "unexpected R beat";
+    assert ctx[c].queue = q & ctx[c].bursts > 0 "unexpected R beat";
+    if !(BUG = 9 & ctx[c].aborted) then
       queue[q].arout := queue[q].arout - 1;
     end;
-    if !queue[q].abort then
-      assert ctx[c].busy & ctx[c].queue = q "unexpected R beat";
+    ctx[c].bursts := ctx[c].bursts - 1;
+    if ctx[c].aborted then
+      check_pending(c);
+    else
       assert queue[q].nrows < rowcap(q) "unexpected R beat";
       queue[q].rows[queue[q].nrows].ctx := c;
       queue[q].rows[queue[q].nrows].index := a.index;
@@ -340,7 +380,7 @@ end;
 
 ruleset q: queue_t; e: engine_t do
   rule "dispatch head"
-    !queue[q].abort & queue[q].nrows > 0 & !ring[wp].valid
+    queue[q].nrows > 0 & !ring[wp].valid
     & head_action(q) != WAIT
     & (head_action(q) = GO -> !engine[e].valid)
     & (head_action(q) != GO -> e = 0)
@@ -398,33 +438,8 @@ ruleset q: queue_t; e: engine_t do
   end;
 end;
 
-ruleset q: queue_t do
-  rule "abort head"
-    queue[q].abort & queue[q].nheads > 0 & !ring[wp].valid
-  ==>
-  var c: ctx_t;
-  begin
-    c := queue[q].heads[0];
-    ring[wp].valid := true;
-    ring[wp].done := true;
-    ring[wp].ctx := c;
-    ring[wp].index := ctx[c].head;
-    ring[wp].code := ABORTED;
-    ring[wp].g_code := ABORTED;
-    wp := next_slot(wp);
-    pass_head(c);
-  end;
-
-  rule "abort done"
-    queue[q].abort & !queue[q].done & queue[q].nheads = 0
-    & (queue[q].arout = 0 | BUG = 2)
-    & (forall c: ctx_t do ctx[c].busy -> ctx[c].queue != q end)
-  ==>
-  begin
-    assert queue_quiet(q) "abort done with a burst outstanding";
-    queue[q].done := true;
-  end;
-end;
+invariant "abort done with no burst outstanding"
+  forall q: queue_t do abort_done(q) -> queue_quiet(q) end;
 
 -- engines
 
@@ -492,9 +507,7 @@ begin
   if BUG != 3 then
     ctx[c].outb := ctx[c].outb + 1;
   end;
-  if ctx[c].retired = ctx[c].count then
-    ctx[c].pending := true;
-  end;
+  check_pending(c);
   if BUG = 7 then
     ring[rp].valid := false;
   end;
@@ -533,9 +546,10 @@ ruleset c: ctx_t do
     ctx[c].busy & ctx[c].pending & ctx[c].outb = 0 & nw < WOUT
   ==>
   begin
-    assert ctx[c].g_acked = ctx[c].count "batch record after its records' B";
+    assert ctx[c].g_acked = ctx[c].head "batch record after its records' B";
     assert ctx[c].bytes = ctx[c].g_bytes "bytes moved";
     ctx[c].pending := false;
+    ctx[c].sent := true;
     wchan[nw].kind := BATCHREC;
     wchan[nw].queue := ctx[c].queue;
     wchan[nw].ctx := c;
@@ -546,11 +560,13 @@ end;
 rule "B response"
   nw > 0
 ==>
-var w: write_s;
+var w: write_s; i: 0..WOUT;
 begin
   w := wchan[0];
-  for i := 0 to WOUT - 2 do
+  i := 0;
+  while i < WOUT - 1 do
     wchan[i] := wchan[i + 1];
+    i := i + 1;
   end;
   undefine wchan[WOUT - 1];
   nw := nw - 1;
@@ -571,7 +587,6 @@ begin
   for q: queue_t do
     undefine queue[q];
     queue[q].abort := false;
-    queue[q].done := false;
     queue[q].nheads := 0;
     queue[q].nrows := 0;
     queue[q].arout := 0;
@@ -601,7 +616,7 @@ end;
 startstate "without abort"
 begin
   reset();
-  aborts_on := false;
+  aborts_on := PLAINSTART = 0;
 end;
 
 startstate "with abort"
@@ -637,4 +652,4 @@ invariant "ownership"
 -- every batch in flight can complete, and an abort can finish
 liveness "context 0 can finish" !ctx[0].busy;
 liveness "context 1 can finish" !ctx[1].busy;
-liveness "abort can finish" queue[0].abort -> queue[0].done;
+liveness "abort can finish" queue[0].abort -> abort_done(0);
