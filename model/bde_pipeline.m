@@ -13,7 +13,12 @@ const
   RXDEPTH: 2;
   WOUT: 2;
   RELEASE: 7;
+  FENCE: 7;
+  -- the bound checks only add ghost state to the liveness run
+  WINDOWS: 1;
   ABORTS: 1;
+  -- the start without abort only matters to the liveness properties
+  PLAINSTART: 1;
 
 type
   queue_t: 0..NQUEUE-1;
@@ -23,15 +28,14 @@ type
   index_t: 0..MAXDESC-1;
   count_t: 0..MAXDESC;
   rxcount_t: 0..RXDEPTH;
-  code_t: enum {SUCCESS, FAULT, READERR, NESTED, NOTEXEC, ABORTED, STALE};
+  code_t: enum {SUCCESS, FAULT, READERR, NOTEXEC, STALE};
   kind_t: enum {PLAIN, FENCED, BADROW};
   write_t: enum {COMPLETION, BATCHREC};
-  action_t: enum {IDLE, WAIT, GO, STOP_AT_FENCE, SKIPPED, BADREAD, CANCEL};
+  action_t: enum {IDLE, WAIT, GO, STOP_AT_FENCE, SKIPPED, BADREAD};
   script_t: 0..NSCRIPT-1;
 
   queue_s: record
     abort: boolean;
-    done: boolean;
     heads: array [0..1] of ctx_t;
     nheads: 0..2;
   end;
@@ -41,6 +45,7 @@ type
     queue: queue_t;
     count: count_t;
     script: script_t;
+    aborted: boolean;
     head: count_t;
     dispatched: count_t;
     completed: count_t;
@@ -51,6 +56,7 @@ type
     pending: boolean;
     bytes: count_t;
     g_inflight: count_t;
+    g_open: count_t;
     g_fault: boolean;
     g_skip: boolean;
     g_next: count_t;
@@ -120,6 +126,13 @@ type
     time: 0..RELEASE;
   end;
 
+  fence_s: record
+    active: boolean;
+    ctx: ctx_t;
+    index: index_t;
+    time: 0..FENCE;
+  end;
+
   state_s: record
     aborts_on: boolean;
     readcycle: boolean;
@@ -145,6 +158,7 @@ type
     nmem: 0..WOUT;
     bin: boolean;
     release: release_s;
+    fence: fence_s;
   end;
 
 var
@@ -189,9 +203,6 @@ var c: ctx_t; k: kind_t;
 begin
   if st.queue[q].nheads = 0 then
     return IDLE;
-  end;
-  if st.queue[q].abort then
-    return CANCEL;
   end;
   c := st.queue[q].heads[0];
   k := script_kind(st.ctx[c].script, st.ctx[c].head);
@@ -250,6 +261,13 @@ begin
        & (forall s: slot_t do o.ring[s].valid -> o.ctx[o.ring[s].ctx].queue != q end);
 end;
 
+-- ABORT_DONE as the block computes it
+function abort_done(x: state_s; q: queue_t): boolean;
+begin
+  return x.queue[q].abort
+       & (forall c: ctx_t do x.ctx[c].busy -> x.ctx[c].queue != q end);
+end;
+
 procedure free_slot(var x: state_s; s: slot_t);
 begin
   undefine x.ring[s];
@@ -281,7 +299,7 @@ end;
 
 ruleset q: queue_t; t: script_t do
   rule "start batch"
-    (q = 0 | t = 0) & !st.queue[q].abort & st.queue[q].nheads < 2
+    (q = 0 | t = 0) & st.queue[q].nheads < 2
     & exists c: ctx_t do !st.ctx[c].busy end
   ==>
   var c: ctx_t;
@@ -295,25 +313,29 @@ ruleset q: queue_t; t: script_t do
     st.ctx[c].queue := q;
     st.ctx[c].count := script_count(t);
     st.ctx[c].script := t;
-    st.queue[q].heads[st.queue[q].nheads] := c;
-    st.queue[q].nheads := st.queue[q].nheads + 1;
+    if st.queue[q].abort then
+      st.ctx[c].aborted := true;
+      st.ctx[c].pending := true;
+    else
+      st.queue[q].heads[st.queue[q].nheads] := c;
+      st.queue[q].nheads := st.queue[q].nheads + 1;
+    end;
   end;
 end;
 
+-- ABORT is a level that software may clear at any time
 rule "set abort"
   st.aborts_on & !st.queue[0].abort
 ==>
 begin
   st.queue[0].abort := true;
-  st.queue[0].done := false;
 end;
 
 rule "clear abort"
-  st.queue[0].abort & st.queue[0].done
+  st.queue[0].abort
 ==>
 begin
   st.queue[0].abort := false;
-  st.queue[0].done := false;
 end;
 
 -- engines, between clock edges
@@ -380,6 +402,10 @@ ruleset pick: queue_t; ready0: boolean; ready1: boolean; waccept: boolean; bvali
     kind: kind_t;
     abandon: boolean;
     handshake: boolean;
+    fenced: boolean;
+    fencestart: boolean;
+    waiting: array [queue_t] of boolean;
+    fencectx: ctx_t;
     started: boolean;
   begin
     o := st;
@@ -393,6 +419,9 @@ ruleset pick: queue_t; ready0: boolean; ready1: boolean; waccept: boolean; bvali
       act := head_action(q);
     end;
     work := has_work();
+    for k: queue_t do
+      waiting[k] := head_action(k) = WAIT;
+    end;
     dready[0] := ready0;
     dready[1] := ready1;
     started := false;
@@ -489,7 +518,7 @@ ruleset pick: queue_t; ready0: boolean; ready1: boolean; waccept: boolean; bvali
         for k: ctx_t do
           if !chosen & o.ctx[k].busy & o.ctx[k].pending & o.ctx[k].outb = 0 then
             chosen := true;
-            assert o.ctx[k].g_acked = o.ctx[k].count "batch record after its records' B";
+            assert o.ctx[k].g_acked = o.ctx[k].head "batch record after its records' B";
             assert o.ctx[k].bytes = o.ctx[k].g_bytes "bytes moved";
             st.ctx[k].pending := false;
             st.aw.valid := true;
@@ -540,7 +569,7 @@ ruleset pick: queue_t; ready0: boolean; ready1: boolean; waccept: boolean; bvali
       if BUG != 6 then
         st.ctx[c].outb := st.ctx[c].outb + 1;
       end;
-      if st.ctx[c].retired = o.ctx[c].count then
+      if st.ctx[c].retired = o.ctx[c].count | (o.ctx[c].aborted & st.ctx[c].retired = o.ctx[c].head) then
         st.ctx[c].pending := true;
       end;
       if BUG = 7 then
@@ -602,7 +631,8 @@ ruleset pick: queue_t; ready0: boolean; ready1: boolean; waccept: boolean; bvali
         newrx[n].code := o.status[k].code;
         newrx[n].fresh := true;
         n := n + 1;
-        if !o.release.active & !started & o.status[k].slot = o.rp
+        st.ctx[o.status[k].ctx].g_open := st.ctx[o.status[k].ctx].g_open - 1;
+        if WINDOWS = 1 & !o.release.active & !started & o.status[k].slot = o.rp
            & (forall t: slot_t do o.ring[t].valid end) then
           started := true;
           st.release.active := true;
@@ -619,6 +649,7 @@ ruleset pick: queue_t; ready0: boolean; ready1: boolean; waccept: boolean; bvali
 
     -- dispatch link handshakes
     handshake := false;
+    fenced := false;
     for k: engine_t do
       if o.link[k].valid & dready[k] & !o.engine[k].valid then
         st.engine[k] := o.link[k];
@@ -629,6 +660,9 @@ ruleset pick: queue_t; ready0: boolean; ready1: boolean; waccept: boolean; bvali
         end;
         if o.release.active & o.link[k].slot = o.release.slot then
           handshake := true;
+        end;
+        if o.fence.active & o.link[k].ctx = o.fence.ctx & o.ring[o.link[k].slot].index = o.fence.index then
+          fenced := true;
         end;
       end;
     end;
@@ -672,7 +706,7 @@ ruleset pick: queue_t; ready0: boolean; ready1: boolean; waccept: boolean; bvali
       st.ring[s].valid := true;
       st.ring[s].ctx := c;
       st.ring[s].index := o.ctx[c].head;
-      if act != CANCEL & kind = FENCED & o.ctx[c].g_fault then
+      if kind = FENCED & o.ctx[c].g_fault then
         st.ctx[c].g_skip := true;
       end;
       if act = GO then
@@ -694,12 +728,11 @@ ruleset pick: queue_t; ready0: boolean; ready1: boolean; waccept: boolean; bvali
           st.ctx[c].dispatched := st.ctx[c].dispatched + 1;
         end;
         st.ctx[c].g_inflight := st.ctx[c].g_inflight + 1;
+        st.ctx[c].g_open := st.ctx[c].g_open + 1;
       else
         st.ring[s].done := true;
         st.ring[s].nodispatch := true;
         switch act
-          case CANCEL:
-            st.ring[s].code := ABORTED;
           case SKIPPED:
             st.ring[s].code := NOTEXEC;
           case STOP_AT_FENCE:
@@ -714,29 +747,38 @@ ruleset pick: queue_t; ready0: boolean; ready1: boolean; waccept: boolean; bvali
         if o.release.active & s = o.release.slot then
           handshake := true;
         end;
+        if o.fence.active & c = o.fence.ctx & o.ctx[c].head = o.fence.index then
+          fenced := true;
+        end;
       end;
       pass_head(st, c);
     end;
 
-    -- abort-done once nothing of the queue is left
+    -- abort taken: the batches still at the head pass no further descriptor
     for k: queue_t do
       if o.queue[k].abort then
-        if !o.queue[k].done & o.queue[k].nheads = 0
-           & (forall t: ctx_t do o.ctx[t].busy -> o.ctx[t].queue != k end) then
-          assert queue_quiet(o, k) "abort done with a burst outstanding";
-          st.queue[k].done := true;
+        for i := 0 to 1 do
+          if i < st.queue[k].nheads then
+            c := st.queue[k].heads[i];
+            st.ctx[c].aborted := true;
+            if st.ctx[c].retired = st.ctx[c].head then
+              st.ctx[c].pending := true;
+            end;
+          end;
         end;
+        undefine st.queue[k].heads;
+        st.queue[k].nheads := 0;
       end;
     end;
 
     st.readcycle := !o.readcycle;
 
-    -- release bound, counted only while the engines and the write channel accept at once
+    -- release bounds, counted only while the engines and the write channel accept at once
+    abandon := (exists k: engine_t do o.link[k].valid & !(dready[k] & !o.engine[k].valid) end)
+             | (o.aw.valid & !waccept)
+             | (o.rec.valid & !credit);
     if o.release.active then
-      abandon := (exists k: engine_t do o.link[k].valid & !(dready[k] & !o.engine[k].valid) end)
-               | (o.aw.valid & !waccept)
-               | (o.rec.valid & !credit)
-               | (!o.ring[o.wp].valid & !work);
+      abandon := abandon | (!o.ring[o.wp].valid & !work);
       if abandon then
         undefine st.release;
         st.release.active := false;
@@ -747,6 +789,46 @@ ruleset pick: queue_t; ready0: boolean; ready1: boolean; waccept: boolean; bvali
       else
         assert o.release.time + 1 < RELEASE "release";
         st.release.time := o.release.time + 1;
+      end;
+    end;
+
+    -- fence release: the slot that the fenced descriptor takes must already have its status
+    fencestart := false;
+    for k: engine_t do
+      if o.status[k].valid & o.ready[k] & !fencestart then
+        fencectx := o.status[k].ctx;
+        q := o.ctx[fencectx].queue;
+        if !o.fence.active & st.ctx[fencectx].g_open = 0 & o.queue[q].nheads > 0 & !o.queue[q].abort then
+          if o.queue[q].heads[0] = fencectx
+             & script_kind(o.ctx[fencectx].script, o.ctx[fencectx].head) = FENCED
+             & waiting[q] then
+            fencestart := true;
+          end;
+        end;
+      end;
+    end;
+    if fencestart & WINDOWS = 1 then
+      st.fence.active := true;
+      st.fence.ctx := fencectx;
+      st.fence.index := o.ctx[fencectx].head;
+      st.fence.time := 0;
+    elsif o.fence.active then
+      abandon := abandon
+               | (o.ring[o.wp].valid & !o.ring[o.wp].done
+                  & !(exists k: engine_t do exists i: 0..RXDEPTH-1 do
+                        i < o.nrx[k] & o.rx[k][i].slot = o.wp end end))
+               | o.queue[o.ctx[o.fence.ctx].queue].abort
+               | o.ctx[o.fence.ctx].aborted;
+      if abandon then
+        undefine st.fence;
+        st.fence.active := false;
+      elsif fenced then
+        assert o.fence.time < FENCE "fence release";
+        undefine st.fence;
+        st.fence.active := false;
+      else
+        assert o.fence.time + 1 < FENCE "fence release";
+        st.fence.time := o.fence.time + 1;
       end;
     end;
   end;
@@ -760,7 +842,6 @@ begin
   x.readcycle := false;
   for q: queue_t do
     x.queue[q].abort := false;
-    x.queue[q].done := false;
     x.queue[q].nheads := 0;
   end;
   for c: ctx_t do
@@ -786,12 +867,13 @@ begin
   x.nmem := 0;
   x.bin := false;
   x.release.active := false;
+  x.fence.active := false;
 end;
 
 startstate "without abort"
 begin
   reset(st);
-  st.aborts_on := false;
+  st.aborts_on := PLAINSTART = 0;
 end;
 
 startstate "with abort"
@@ -825,6 +907,9 @@ begin
   return n;
 end;
 
+invariant "abort done with no burst outstanding"
+  forall q: queue_t do abort_done(st, q) -> queue_quiet(st, q) end;
+
 invariant "ownership"
   forall s: slot_t do
     (st.ring[s].valid -> owners(s) = 1) & (!st.ring[s].valid -> owners(s) = 0)
@@ -834,4 +919,4 @@ invariant "ownership"
 -- every batch in flight can complete, and an abort can finish
 liveness "context 0 can finish" !st.ctx[0].busy;
 liveness "context 1 can finish" !st.ctx[1].busy;
-liveness "abort can finish" st.queue[0].abort -> st.queue[0].done;
+liveness "abort can finish" st.queue[0].abort -> abort_done(st, 0);
