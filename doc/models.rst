@@ -146,7 +146,7 @@ the safety properties only. The worst release and the worst fence release are bo
 limit at 6 each gives a counterexample (variants ``release6`` and ``fence6``). The worst release
 comes from the slot being freed just before an array buffer write cycle. The worst fence release is
 a fence whose last older descriptors answer on both links in one cycle while every slot is busy, so
-that the fence waits for the oldest of them to be retired. ``make model-bad`` takes about four
+that the fence waits for the oldest of them to be retired. ``make model-bad`` takes about seven
 minutes, most of it in the two liveness variants.
 
 Decisions
