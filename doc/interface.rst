@@ -384,7 +384,9 @@ ABORT has one bit per queue and is a level. While a queue's bit is 1:
 The abort applies to every batch whose SUBMIT completed before the write that set the bit, and to
 every batch submitted while it is set. ``ABORT_DONE`` bit q reads 1 when ABORT bit q is 1, the queue
 holds no batch, no batch context of the queue is in use, and no AR burst or record write of the
-queue is outstanding. Software clears the ABORT bit to use the queue again. Batches waiting in a
+queue is outstanding. Software clears the ABORT bit to use the queue again. An aborted batch's
+batch record is written only after the last beat of every burst that the batch issued, and its
+batch context stays in use until the B response of that record. Batches waiting in a
 disabled queue are also completed by an abort, except while BIST runs. A descriptor that reached the
 dispatch head in the two cycles before the abort was taken still passes it.
 

@@ -106,6 +106,27 @@ executed, or as a drop when its queue is aborted. Fence release is 5 cycles alon
 of two fences released in the same cycle. Three fences released in the same cycle while R streams can
 take 8 cycles for the third, which is over the 7-cycle bound and is listed as open.
 
+Pipeline rules
+--------------
+
+The protocol models (see Protocol models) fixed these rules of the dispatch-to-retire pipeline, and
+the RTL keeps them:
+
+* Every descriptor that passes the dispatch head takes a slot, including those completed without
+  dispatch. The dispatched count rises in the cycle the head takes the slot.
+* The completed count and the fault flag change together, in the cycle after the status handshake,
+  from all four links at once.
+* The gather write serves first the receive entry whose tag is at the retire pointer, whichever of a
+  link's two entries holds it. Done is set with that write, and retirement reads the gather row no
+  earlier than the next cycle.
+* A slot is free again when its gather row reaches the writer's record register.
+* A context's outstanding-B count rises at retirement and falls at B. Its batch record is due when
+  every descriptor that passed the head has retired and the count is zero. B responses are matched
+  through an in-order queue of context and record kind.
+* A completion record goes ahead of a batch record that is due in the same cycle.
+* An aborted batch's batch record waits for the last beat of every burst it issued, so no late beat
+  reaches a context that has been freed and reused.
+
 Writer and abort
 ----------------
 
