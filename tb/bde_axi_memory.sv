@@ -120,6 +120,7 @@ module bde_axi_memory (
         write.address = aw_addresses.pop_front();
         w_count--;
         due = cycle + random_numbers.range(settings.b_latency_min, settings.b_latency_max);
+        if (b_hold.exists(write.address)) due += b_hold[write.address];
         if (due <= last_b_due) due = last_b_due + 1;
         last_b_due = due;
         write.due = due;

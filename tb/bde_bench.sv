@@ -339,8 +339,7 @@ package bde_bench_pkg;
     // helpers for the runs
     // A miss of a rule of the interface specification: the error, then a line that names the rule.
     function void clause_miss(string clause, string detail);
-      report_error(detail);
-      $display("BENCH FAIL %s (Gardon-BDE interface specification, %s)", detail, clause);
+      report_clause(clause, detail);
     endfunction
 
     function longint unsigned descriptor(int id, int index);

@@ -144,6 +144,12 @@ package bde_ref_pkg;
     end
   endfunction
 
+  // A miss of a rule of the interface specification: the error, then a line that names the rule.
+  function automatic void report_clause(string clause, string detail);
+    report_error(detail);
+    $display("BENCH FAIL %s (Gardon-BDE interface specification, %s)", detail, clause);
+  endfunction
+
   // pseudo-random numbers
   function automatic longint unsigned mix64(longint unsigned value);
     longint unsigned z;
@@ -179,6 +185,7 @@ package bde_ref_pkg;
   bit desc_fence[longint unsigned];
   logic [1:0] read_error[longint unsigned];
   logic [1:0] write_error[longint unsigned];
+  int b_hold[longint unsigned];         // extra cycles before the B of a write to this address
 
   function automatic logic [7:0] default_opcode(longint unsigned address);
     longint unsigned h;
@@ -314,6 +321,7 @@ package bde_ref_pkg;
     bit fence[];
     bit presented[];
     int present_cycle[];
+    int present_link[];
     bit handshaken[];
     int slot_of[];
     int link_of[];
@@ -342,6 +350,9 @@ package bde_ref_pkg;
     int fail_index;
     int noexec_start;
     int record_cycle;
+    int done_cycle;
+    int last_beat_cycle;
+    logic [63:0] record_bytes_moved;
 
     function new(int id, int queue, longint unsigned array_address, longint unsigned compl_base, int count,
                  int pasid, int limit);
@@ -381,11 +392,15 @@ package bde_ref_pkg;
       fail_index = count + 1;
       noexec_start = -1;
       record_cycle = -1;
+      done_cycle = -1;
+      last_beat_cycle = -1;
+      record_bytes_moved = 0;
       if (kind == KIND_NORMAL) begin
         dclass = new[count];
         fence = new[count];
         presented = new[count];
         present_cycle = new[count];
+        present_link = new[count];
         handshaken = new[count];
         slot_of = new[count];
         link_of = new[count];
@@ -399,6 +414,7 @@ package bde_ref_pkg;
         for (int i = 0; i < count; i++) begin
           presented[i] = 0;
           present_cycle[i] = 0;
+          present_link[i] = -1;
           handshaken[i] = 0;
           slot_of[i] = -1;
           link_of[i] = -1;
@@ -627,6 +643,11 @@ package bde_ref_pkg;
       b.submit_cycle = cycle;
       b.accepted = 1;
       b.started_possible = enable[b.queue];
+      // the block may write the batch record of a batch that meets a set abort before the SUBMIT access ends
+      if (abort[b.queue]) begin
+        b.abort_allowed = 1;
+        b.abort_zero = 1;
+      end
       active.push_back(id);
     endfunction
 
@@ -786,6 +807,9 @@ package bde_ref_pkg;
       b = batches[id];
       if (user != 20'(b.pasid)) report_error($sformatf("AR at %h: aruser %h, queue %0d PASID %h", address, user, b.queue, b.pasid));
       if (b.discarded) report_error($sformatf("AR for discarded batch %0d", id));
+      if (b.resolved)
+        report_clause("Abort: an aborted batch's batch record is written only after the last beat of every burst that the batch issued",
+                      $sformatf("batch %0d: AR at %h after its batch record", id, address));
       if (abort[b.queue] && cycle > abort_cycle[b.queue])
         report_error($sformatf("AR for queue %0d after its abort was set", b.queue));
       if (b.abort_zero) report_error($sformatf("AR for batch %0d submitted while its queue was aborted", id));
@@ -847,6 +871,10 @@ package bde_ref_pkg;
         bde_batch b;
         int index;
         b = batches[burst.batch];
+        if (b.resolved)
+          report_clause("Abort: an aborted batch's batch record is written only after the last beat of every burst that the batch issued",
+                        $sformatf("batch %0d: R beat at %h after its batch record, written in cycle %0d", b.id, address, b.record_cycle));
+        b.last_beat_cycle = cycle;
         index = int'((address - b.array_address) / 64);
         if (index >= 0 && index < b.count) begin
           b.beats[index]++;
@@ -938,6 +966,7 @@ package bde_ref_pkg;
       if (slot_owner.num() > NSLOTS) report_error($sformatf("%0d dispatched descriptors hold slots", slot_owner.num()));
       b.presented[index] = 1;
       b.present_cycle[index] = cycle;
+      b.present_link[index] = link;
       b.last_presented = index;
     endfunction
 
@@ -1161,6 +1190,10 @@ package bde_ref_pkg;
         report_error($sformatf("batch %0d record: status %h count %0d completed %0d bytes %0d failed %0d, expected %h %0d %0d %0d %0d",
                                b.id, w.data[7:0], w.data[31:16], w.data[63:32], w.data[127:64], w.data[159:128],
                                expect_status, b.count, completed, b.bytes_sum, b.failed_sum));
+      if (b.outstanding_ar != 0 || b.last_beat_cycle >= first_cycle)
+        report_clause("Abort: an aborted batch's batch record is written only after the last beat of every burst that the batch issued",
+                      $sformatf("batch %0d: batch record (status %h) in cycle %0d with %0d bursts outstanding, last beat so far in cycle %0d",
+                                b.id, w.data[7:0], first_cycle, b.outstanding_ar, b.last_beat_cycle));
       if (b.b_seen != completed || b.last_b_cycle >= first_cycle)
         report_error($sformatf("batch %0d: batch record issued with %0d of %0d record B responses back", b.id, b.b_seen, completed));
       if (b.kind == KIND_NORMAL)
@@ -1175,6 +1208,7 @@ package bde_ref_pkg;
           report_error($sformatf("queue %0d: records of batch %0d started before batch %0d finished", b.queue, k, b.id));
       b.resolved = 1;
       b.record_cycle = first_cycle;
+      b.record_bytes_moved = w.data[127:64];
       batch_record_total++;
     endfunction
 
@@ -1193,6 +1227,7 @@ package bde_ref_pkg;
         if (resp[1]) write_error_expected[b.queue] = 1;
         if (pending.batch_record) begin
           b.done = 1;
+          b.done_cycle = cycle;
           if (b.batch_context >= 0 && context_owner[b.batch_context] == b.id) context_owner[b.batch_context] = -1;
           remove_active(b.id);
         end
@@ -1320,6 +1355,7 @@ package bde_ref_pkg;
       if (outstanding_writes[queue] != 0) return 0;
       if (w_queue.size() > 0) return 0;
       foreach (active[k]) if (batches[active[k]].queue == queue) return 0;
+      foreach (bursts[k]) if (bursts[k].batch >= 0 && batches[bursts[k].batch].queue == queue) return 0;
       return 1;
     endfunction
 
@@ -1327,7 +1363,9 @@ package bde_ref_pkg;
     function void check_abort_done(logic [7:0] value, int start);
       for (int q = 0; q < NQUEUES; q++)
         if (value[q] && last_clean_cycle[q] < start)
-          report_error($sformatf("ABORT_DONE bit %0d read 1 while queue %0d still had a batch, a context or a transfer outstanding", q, q));
+          report_clause("Abort: ABORT_DONE bit q reads 1 only when no batch context of the queue is in use and no AR burst or record write of the queue is outstanding",
+                        $sformatf("ABORT_DONE bit %0d read 1 in an access from cycle %0d while queue %0d still had a batch, a context or a transfer outstanding (clean since cycle %0d)",
+                                  q, start, q, last_clean_cycle[q]));
     endfunction
 
     function bit all_done();
