@@ -1084,6 +1084,123 @@ package bde_bench_pkg;
       wait_resolved(late, 3000);
     endtask
 
+    // A batch of one whose R returns 300 cycles after its AR, aborted by a set and a clear in
+    // one go while another queue runs (message model 4). Its batch record follows the late beat, and the other
+    // queue's batches, which may take the freed context, complete intact.
+    task abort_late_beat(int queue, int other_queue);
+      int held;
+      int others[2];
+      int latency_min;
+      int latency_max;
+      bde_batch b;
+      latency_min = settings.r_latency_min;
+      latency_max = settings.r_latency_max;
+      settings.r_latency_min = 300;
+      settings.r_latency_max = 300;
+      held = new_batch(queue, 1);
+      submit(held);
+      b = model.get(held);
+      while (b.outstanding_ar == 0 && b.beats[0] == 0) wait_cycles(1);
+      settings.r_latency_min = latency_min;
+      settings.r_latency_max = latency_max;
+      others[0] = new_batch(other_queue, 8);
+      submit(others[0]);
+      reg_write(REG_ABORT, 32'(1) << queue);
+      reg_write(REG_ABORT, 0);
+      others[1] = new_batch(other_queue, 8);
+      submit(others[1]);
+      wait_resolved(held, 2000);
+      foreach (others[k]) wait_resolved(others[k], 2000);
+      $display("abort: late beat in cycle %0d, batch record of the aborted batch in cycle %0d, its B in cycle %0d",
+               b.last_beat_cycle, b.record_cycle, b.done_cycle);
+      if (b.beats[0] != 2 || b.record_cycle <= b.last_beat_cycle)
+        clause_miss("Abort: an aborted batch's batch record is written only after the last beat of every burst that the batch issued",
+                    $sformatf("abort: batch record of batch %0d in cycle %0d, %0d of 2 beats back, the last in cycle %0d",
+                              held, b.record_cycle, b.beats[0], b.last_beat_cycle));
+      if (b.records_seen != 0) report_error($sformatf("abort: the late batch completed %0d descriptors", b.records_seen));
+      reg_expect(REG_ERROR, 0, 32'h1FF);
+    endtask
+
+    // A batch submitted while its queue's abort is set completes with only its batch record,
+    // whose B is held 100 cycles. Until that B the queue's context is in use, so ACTIVITY shows
+    // the queue busy and ABORT_DONE reads 0 (message model 2, pipeline model 8).
+    task abort_done_after_b(int queue);
+      int id;
+      int checked;
+      bde_batch b;
+      logic [31:0] value;
+      reg_write(REG_ABORT, 32'(1) << queue);
+      id = new_batch(queue, 4);
+      b_hold[model.get(id).record_address] = 100;
+      submit(id);
+      b = model.get(id);
+      while (!b.resolved && cycle < b.submit_cycle + 3000) wait_cycles(1);
+      checked = 0;
+      while (!b.done) begin
+        int start;
+        start = cycle;
+        reg_read(REG_ACTIVITY, value);
+        if (!b.done && !value[queue])
+          clause_miss("Abort: an aborted batch's batch context stays in use until the B response of its batch record",
+                      $sformatf("abort: ACTIVITY %h read in cycles %0d to %0d shows queue %0d idle while the B of its batch record, written in cycle %0d, is held",
+                                value, start, cycle, queue, b.record_cycle));
+        if (b.done) break;
+        start = cycle;
+        reg_read(REG_ABORT_DONE, value);
+        if (!b.done) begin
+          checked++;
+          if (value[queue])
+            clause_miss("Abort: ABORT_DONE bit q reads 1 only when no batch context of the queue is in use",
+                        $sformatf("abort: ABORT_DONE %h read in cycles %0d to %0d while the B of batch %0d's batch record is held",
+                                  value, start, cycle, id));
+        end
+      end
+      if (checked == 0) report_error("abort: no ABORT_DONE read fell between the batch record and its held B");
+      $display("abort: batch record in cycle %0d, its B in cycle %0d, %0d ABORT_DONE reads between", b.record_cycle, b.done_cycle, checked);
+      poll_abort_done(queue, 1000);
+      reg_write(REG_ABORT, 0);
+    endtask
+
+    // An abort with both bursts of a batch outstanding: ABORT_DONE reads 1 only after the last
+    // beat of the second burst (message model 9).
+    task abort_two_bursts(int queue);
+      int id;
+      int latency_min;
+      int latency_max;
+      int done_start;
+      bde_batch b;
+      logic [31:0] value;
+      latency_min = settings.r_latency_min;
+      latency_max = settings.r_latency_max;
+      settings.r_latency_min = 200;
+      settings.r_latency_max = 200;
+      id = new_batch(queue, 16);
+      submit(id);
+      b = model.get(id);
+      while (b.outstanding_ar < 2 && b.beats[0] == 0) wait_cycles(1);
+      settings.r_latency_min = latency_min;
+      settings.r_latency_max = latency_max;
+      if (b.outstanding_ar != 2) report_error($sformatf("abort: %0d bursts outstanding when the abort was written, not 2", b.outstanding_ar));
+      reg_write(REG_ABORT, 32'(1) << queue);
+      done_start = -1;
+      while (done_start < 0 && cycle < b.submit_cycle + 3000) begin
+        int start;
+        start = cycle;
+        reg_read(REG_ABORT_DONE, value);
+        if (value[queue]) done_start = start;
+        else wait_cycles(10);
+      end
+      $display("abort: two bursts out, last beat in cycle %0d, batch record in cycle %0d, ABORT_DONE read 1 from cycle %0d",
+               b.last_beat_cycle, b.record_cycle, done_start);
+      if (done_start < 0) report_error($sformatf("abort: ABORT_DONE bit %0d not set", queue));
+      else if (b.outstanding_ar != 0 || done_start <= b.last_beat_cycle)
+        clause_miss("Abort: ABORT_DONE bit q reads 1 only when no AR burst of the queue is outstanding",
+                    $sformatf("abort: ABORT_DONE read 1 in an access from cycle %0d, with %0d bursts out and the last beat so far in cycle %0d",
+                              done_start, b.outstanding_ar, b.last_beat_cycle));
+      reg_write(REG_ABORT, 0);
+      wait_resolved(id, 2000);
+    endtask
+
     // abort
     task test_abort();
       int first;
@@ -1203,6 +1320,11 @@ package bde_bench_pkg;
       settings.r_latency_min = 8;
       settings.r_latency_max = 12;
       for (int q = 0; q < NQUEUES; q++) abort_cleared_early(q);
+
+      // the protocol models' abort cases
+      abort_late_beat(0, 1);
+      abort_done_after_b(2);
+      abort_two_bursts(3);
     endtask
 
     // Every batch context in use at once, so that each one carries a fault pattern, a
