@@ -966,6 +966,136 @@ package bde_bench_pkg;
       foreach (ids[j]) wait_resolved(ids[j], 4000);
     endtask
 
+    // Short batches from the protocol models' counterexamples, one queue each
+    task fence_model_cases();
+      int id;
+      int at;
+      int filler;
+      int open;
+      bde_batch b;
+
+      // read error on descriptor 0, descriptor 1 fenced: 0x82 then 0x80 (message model 1)
+      id = new_batch(0, 2);
+      read_error[descriptor(id, 0)] = 2'b10;
+      desc_fence[descriptor(id, 1)] = 1;
+      submit(id);
+      wait_resolved(id, 2000);
+      if (model.get(id).presented[1])
+        clause_miss("Dispatch: a fenced descriptor is not dispatched when an older descriptor of its batch did not succeed",
+                    "fence: descriptor 1 was dispatched behind a read error");
+
+      // descriptor 0 faults, descriptor 1 fenced: the batch still completes (message model 5)
+      id = new_batch(1, 2);
+      set_answer(descriptor(id, 0), 8'h07, -1, 0);
+      desc_fence[descriptor(id, 1)] = 1;
+      submit(id);
+      wait_resolved(id, 2000);
+
+      // plain, fenced, plain with descriptor 0 answering after 200 cycles (message model 6)
+      id = new_batch(2, 3);
+      set_answer(descriptor(id, 0), CODE_SUCCESS, 200, 0);
+      desc_fence[descriptor(id, 1)] = 1;
+      submit(id);
+      wait_resolved(id, 2000);
+
+      // plain, fenced, plain with the link of descriptor 0 not ready once it is loaded, so
+      // the fence waits for a status that comes after a late handshake (pipeline model 5)
+      for (int link = 0; link < NLINKS; link++) settings.engine_ready_percent[link] = 0;
+      id = new_batch(3, 3);
+      desc_fence[descriptor(id, 1)] = 1;
+      submit(id);
+      wait_presented(id, 1, 2000);
+      b = model.get(id);
+      open = b.present_link[0];
+      for (int link = 0; link < NLINKS; link++) if (link != open) settings.engine_ready_percent[link] = 100;
+      wait_cycles(80);
+      if (b.handshaken[0]) report_error("fence: descriptor 0 was taken on a link whose ready is low");
+      if (b.presented[1])
+        clause_miss("Dispatch: a fenced descriptor is dispatched only after every older descriptor of its batch has completed",
+                    $sformatf("fence: descriptor 1 dispatched in cycle %0d while descriptor 0 still waits on link %0d", b.present_cycle[1], open));
+      settings.engine_ready_percent[open] = 100;
+      wait_resolved(id, 2000);
+      $display("fence: descriptor 0 held on link %0d, its status in cycle %0d, fenced descriptor 1 dispatched in cycle %0d",
+               open, b.status_cycle[0], b.present_cycle[1]);
+
+      // plain, plain, fenced with both statuses in one cycle (pipeline model 3)
+      id = new_batch(0, 3);
+      set_answer(descriptor(id, 0), CODE_SUCCESS, -1, 1);
+      set_answer(descriptor(id, 1), CODE_SUCCESS, -1, 1);
+      desc_fence[descriptor(id, 2)] = 1;
+      submit(id);
+      wait_presented(id, 2, 2000);
+      wait_cycles(60);
+      at = cycle + 4;
+      release_at[descriptor(id, 0)] = at;
+      release_at[descriptor(id, 1)] = at;
+      wait_resolved(id, 2000);
+      b = model.get(id);
+      $display("fence: statuses on links %0d and %0d in cycles %0d and %0d, fenced descriptor dispatched in cycle %0d",
+               b.link_of[0], b.link_of[1], b.status_cycle[0], b.status_cycle[1], b.present_cycle[2]);
+      if (b.status_cycle[0] != b.status_cycle[1]) report_error("fence: the two older statuses were not taken in one cycle");
+      if (!b.presented[2] || b.present_cycle[2] - b.status_cycle[1] > 7)
+        clause_miss("Slots: fence release is at most 7 core cycles",
+                    $sformatf("fence: with both older statuses in cycle %0d the fenced descriptor was dispatched in cycle %0d",
+                              b.status_cycle[1], b.present_cycle[2]));
+
+      // plain, plain, fenced, descriptor 1 faults and answers with descriptor 0 while awready
+      // is low 20 cycles: 0x80 for the fence, written last (pipeline models 4 and 9), then the
+      // same with both older descriptors faulting
+      for (int round = 0; round < 2; round++) begin
+        id = new_batch(1 + round, 3);
+        set_answer(descriptor(id, 0), round == 0 ? CODE_SUCCESS : 8'h09, -1, 1);
+        set_answer(descriptor(id, 1), 8'h07, -1, 1);
+        desc_fence[descriptor(id, 2)] = 1;
+        submit(id);
+        wait_presented(id, 2, 2000);
+        wait_cycles(60);
+        at = cycle + 4;
+        release_at[descriptor(id, 0)] = at;
+        release_at[descriptor(id, 1)] = at;
+        wait_cycles(3);
+        settings.aw_stop = 1;
+        wait_cycles(20);
+        settings.aw_stop = 0;
+        wait_resolved(id, 2000);
+        b = model.get(id);
+        if (b.status_cycle[0] != b.status_cycle[1]) report_error("fence: the two older statuses were not taken in one cycle");
+        if (b.presented[2])
+          clause_miss("Dispatch: a fenced descriptor is not dispatched when an older descriptor of its batch did not succeed",
+                      $sformatf("fence: descriptor 2 dispatched in cycle %0d behind a fault", b.present_cycle[2]));
+      end
+
+      // Every slot busy with plain, plain, fenced at the oldest two slots: the fence takes the
+      // slot of the oldest, so its release includes a retirement (variant fence6).
+      id = new_batch(0, 3);
+      set_answer(descriptor(id, 0), CODE_SUCCESS, -1, 1);
+      set_answer(descriptor(id, 1), CODE_SUCCESS, -1, 1);
+      desc_fence[descriptor(id, 2)] = 1;
+      submit(id);
+      wait_presented(id, 2, 2000);
+      filler = new_batch(3, NSLOTS - 2);
+      for (int i = 0; i < NSLOTS - 2; i++) set_answer(descriptor(filler, i), CODE_SUCCESS, -1, 1);
+      submit(filler);
+      wait_presented(filler, NSLOTS - 2, 3000);
+      wait_cycles(60);
+      if (model.slot_owner.num() != NSLOTS) report_error($sformatf("fence: %0d slots busy, not all", model.slot_owner.num()));
+      at = cycle + 4;
+      release_at[descriptor(id, 0)] = at;
+      release_at[descriptor(id, 1)] = at;
+      wait_presented(id, 3, 500);
+      b = model.get(id);
+      $display("fence: every slot busy, older statuses in cycles %0d and %0d, fenced descriptor dispatched in cycle %0d",
+               b.status_cycle[0], b.status_cycle[1], b.present_cycle[2]);
+      if (b.status_cycle[0] != b.status_cycle[1]) report_error("fence: the two older statuses were not taken in one cycle");
+      if (!b.presented[2] || b.present_cycle[2] - b.status_cycle[1] > 7)
+        clause_miss("Slots: fence release is at most 7 core cycles",
+                    $sformatf("fence: with every slot busy and both older statuses in cycle %0d the fenced descriptor was dispatched in cycle %0d",
+                              b.status_cycle[1], b.present_cycle[2]));
+      for (int i = 0; i < NSLOTS - 2; i++) release_at[descriptor(filler, i)] = cycle + 2 + i / 4;
+      wait_resolved(id, 2000);
+      wait_resolved(filler, 2000);
+    endtask
+
     // fences with faults
     task test_fence();
       int fault_batch;
@@ -1056,6 +1186,7 @@ package bde_bench_pkg;
       wait_done(3000, "chunk caps");
       flow_beside_fences(1, 6, 3);
       wait_done(3000, "flow beside fences");
+      fence_model_cases();
     endtask
 
     // An abort set and cleared while a batch that waits at a fence still has its rows in the
