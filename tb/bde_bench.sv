@@ -1945,11 +1945,87 @@ package bde_bench_pkg;
       if (transfers != 9 * NSLOTS + 1) report_error($sformatf("engines at %0d cycles: only %0d dispatches measured", delay, transfers));
     endtask
 
-    task test_collision();
-      real rate;
+    // The ring is filled with held descriptors and every slot older than the oldest one on
+    // oldest_link is retired, one status at a time while the ring stays full (pipeline model 2).
+    // Then the oldest slot and one younger slot on each link of younger_links answer in one
+    // cycle (pipeline model 1). Every release in the run is measured against 7 cycles (release6).
+    task full_ring_collision(int queue, int oldest_link, int younger_links[$]);
       int id;
       int oldest;
       int chosen [NLINKS];
+      int at;
+      int started;
+      int worst;
+      bde_batch b;
+      id = new_batch(queue, 170);
+      for (int i = 0; i < 170; i++) set_answer(descriptor(id, i), CODE_SUCCESS, -1, 1);
+      submit(id);
+      b = model.get(id);
+      while (model.slot_owner.num() < NSLOTS) wait_cycles(4);
+      wait_cycles(20);
+      reg_expect(REG_ACTIVITY, {8'h00, 8'(NSLOTS), 8'h00, 8'(1 << queue)});
+
+      oldest = -1;
+      for (int i = 0; i < 170 && oldest < 0; i++) if (b.presented[i] && b.link_of[i] == oldest_link) oldest = i;
+      for (int i = 0; i < oldest; i++) release_at[descriptor(id, i)] = cycle + 2 + i;
+      while (b.records_seen < oldest || model.slot_owner.num() < NSLOTS) wait_cycles(2);
+      wait_cycles(60);
+
+      for (int link = 0; link < NLINKS; link++) chosen[link] = -1;
+      chosen[oldest_link] = oldest;
+      foreach (younger_links[j]) begin
+        int link;
+        link = younger_links[j];
+        for (int i = oldest + 1; i < 170 && chosen[link] < 0; i++)
+          if (b.presented[i] && b.link_of[i] == link && !b.status_known[i]) chosen[link] = i;
+        if (chosen[link] < 0) report_error($sformatf("collision: no held descriptor on link %0d", link));
+      end
+      started = model.release_started;
+      worst = model.release_worst;
+      model.release_worst = 0;
+      at = cycle + 10;
+      for (int link = 0; link < NLINKS; link++) if (chosen[link] >= 0) release_at[descriptor(id, chosen[link])] = at;
+      wait_cycles(30);
+      for (int link = 0; link < NLINKS; link++)
+        if (chosen[link] >= 0 && link_status_cycle[link] != at)
+          report_error($sformatf("collision: link %0d status taken in cycle %0d, not %0d", link, link_status_cycle[link], at));
+      if (model.release_started == started) report_error("collision: the release of the oldest slot was not measured");
+      $display("collision: oldest slot on link %0d with %0d younger statuses in cycle %0d, released in %0d cycles",
+               oldest_link, younger_links.size(), at, model.release_worst);
+      if (model.release_worst > 7)
+        clause_miss("Slots: release is at most 7 core cycles",
+                    $sformatf("collision: the oldest slot, answered on link %0d in cycle %0d with younger statuses, was reused after %0d cycles",
+                              oldest_link, at, model.release_worst));
+      if (worst > model.release_worst) model.release_worst = worst;
+
+      for (int i = 0; i < 170; i++) if (!release_at.exists(descriptor(id, i))) release_at[descriptor(id, i)] = cycle + 2 + i / 4;
+      wait_resolved(id, 4000);
+    endtask
+
+    // A nested descriptor takes the oldest slot without dispatch and NSLOTS plain ones follow,
+    // with AW held off from the submission until 100 cycles after the ring is full. The last
+    // plain one has no slot until the nested record is written (message model 7, and pipeline
+    // model 7 since the engines answer while the writer waits).
+    task nested_holds_slot(int queue);
+      int id;
+      bde_batch b;
+      settings.aw_stop = 1;
+      id = new_batch(queue, NSLOTS + 1);
+      desc_opcode[descriptor(id, 0)] = 8'h01;
+      submit(id);
+      wait_presented(id, NSLOTS, 4000);
+      b = model.get(id);
+      wait_cycles(100);
+      if (b.presented[NSLOTS])
+        clause_miss("Slots: a descriptor keeps its slot until its completion record has been written, and at most NSLOTS descriptors hold slots",
+                    $sformatf("collision: descriptor %0d dispatched in cycle %0d while no record had been written", NSLOTS, b.present_cycle[NSLOTS]));
+      settings.aw_stop = 0;
+      wait_resolved(id, 4000);
+    endtask
+
+    task test_collision();
+      real rate;
+      int id;
       int at;
       int started;
       bde_batch b;
@@ -1962,42 +2038,11 @@ package bde_bench_pkg;
       if (rate < 1000.0 * NSLOTS / 263.0 - 0.5)
         report_error($sformatf("engines answering at 256 cycles: %0.1f dispatches per kcycle, below NSLOTS / 263", rate));
 
-      // fill the ring with held descriptors
+      // the oldest slot on link 3 with younger ones on links 0 to 2, then on link 1 with link 0
       set_engines(20, 40);
-      id = new_batch(0, 170);
-      for (int i = 0; i < 170; i++) set_answer(descriptor(id, i), CODE_SUCCESS, -1, 1);
-      submit(id);
-      b = model.get(id);
-      while (model.slot_owner.num() < NSLOTS) wait_cycles(4);
-      wait_cycles(20);
-      reg_expect(REG_ACTIVITY, {8'h00, 8'(NSLOTS), 16'h0001});
-
-      // retire everything older than the oldest descriptor on link 3
-      oldest = -1;
-      for (int i = 0; i < 170 && oldest < 0; i++) if (b.presented[i] && b.link_of[i] == 3) oldest = i;
-      for (int i = 0; i < oldest; i++) release_at[descriptor(id, i)] = cycle + 2 + i;
-      while (b.records_seen < oldest || model.slot_owner.num() < NSLOTS) wait_cycles(2);
-      wait_cycles(60);
-
-      // the oldest slot on link 3, younger ones on links 0 to 2, all in one cycle
-      chosen[3] = oldest;
-      for (int link = 0; link < 3; link++) begin
-        chosen[link] = -1;
-        for (int i = oldest + 1; i < 170 && chosen[link] < 0; i++)
-          if (b.presented[i] && b.link_of[i] == link && !b.status_known[i]) chosen[link] = i;
-        if (chosen[link] < 0) report_error($sformatf("collision: no held descriptor on link %0d", link));
-      end
-      started = model.release_started;
-      at = cycle + 10;
-      for (int link = 0; link < NLINKS; link++) if (chosen[link] >= 0) release_at[descriptor(id, chosen[link])] = at;
-      wait_cycles(30);
-      for (int link = 0; link < NLINKS; link++)
-        if (link_status_cycle[link] != at) report_error($sformatf("collision: link %0d status taken in cycle %0d, not %0d", link, link_status_cycle[link], at));
-      if (model.release_started == started) report_error("collision: the release of the oldest slot was not measured");
-      $display("collision: oldest slot released, %0d slot releases measured, worst %0d cycles", model.release_count, model.release_worst);
-
-      for (int i = 0; i < 170; i++) if (!release_at.exists(descriptor(id, i))) release_at[descriptor(id, i)] = cycle + 2 + i / 4;
-      wait_resolved(id, 4000);
+      full_ring_collision(0, 3, '{0, 1, 2});
+      full_ring_collision(0, 1, '{0});
+      nested_holds_slot(2);
 
       // fence release when all four links deliver statuses in two successive cycles
       id = new_batch(1, 16);
