@@ -1550,6 +1550,53 @@ package bde_bench_pkg;
       end
     endtask
 
+    // Batch record order and bytes moved, from the protocol models' counterexamples
+    task errors_model_cases();
+      int id;
+      bde_batch b;
+
+      // a read error whose record's B is held 100 cycles: the batch record's AW comes after
+      // that B (message model 3)
+      id = new_batch(0, 1);
+      read_error[descriptor(id, 0)] = 2'b10;
+      b_hold[model.get(id).compl_base] = 100;
+      submit(id);
+      wait_resolved(id, 2000);
+      b = model.get(id);
+      $display("errors: read error record B in cycle %0d, batch record in cycle %0d", b.last_b_cycle, b.record_cycle);
+      if (b.b_seen != 1 || b.record_cycle <= b.last_b_cycle)
+        clause_miss("Completion: the batch record is written after the B responses of all of the batch's completion records",
+                    $sformatf("errors: batch record of batch %0d in cycle %0d, its record's B in cycle %0d", id, b.record_cycle, b.last_b_cycle));
+
+      // the last record's AW held 5 cycles (pipeline model 6)
+      id = new_batch(1, 4);
+      set_answer(descriptor(id, 3), CODE_SUCCESS, -1, 1);
+      submit(id);
+      b = model.get(id);
+      while (b.records_seen < 3) wait_cycles(1);
+      wait_cycles(20);
+      release_at[descriptor(id, 3)] = cycle + 2;
+      while (!b.status_known[3]) wait_cycles(1);
+      settings.aw_stop = 1;
+      wait_cycles(5);
+      settings.aw_stop = 0;
+      wait_resolved(id, 2000);
+      if (b.b_seen != 4 || b.record_cycle <= b.last_b_cycle)
+        clause_miss("Completion: the batch record is written after the B responses of all of the batch's completion records",
+                    $sformatf("errors: batch record of batch %0d in cycle %0d, the last record's B in cycle %0d", id, b.record_cycle, b.last_b_cycle));
+
+      // a success of 4096 bytes and a fault with 1000 bytes done: 5096 moved (message model 8)
+      id = new_batch(2, 2);
+      set_result(descriptor(id, 0), CODE_SUCCESS, 4096, 0);
+      set_result(descriptor(id, 1), 8'h07, 1000, 0);
+      submit(id);
+      wait_resolved(id, 2000);
+      b = model.get(id);
+      if (b.record_bytes_moved != 5096)
+        clause_miss("Batch record: bytes moved is the sum of bytes done over the descriptor records",
+                    $sformatf("errors: batch %0d moved %0d bytes, expected 4096 + 1000", id, b.record_bytes_moved));
+    endtask
+
     // R and B errors, stray statuses, two statuses for one slot
     task test_errors();
       int reads;
@@ -1688,6 +1735,7 @@ package bde_bench_pkg;
         for (int q = 0; q < NQUEUES; q++) release_at[descriptor(ids[q], 0)] = cycle + 2 + q;
         wait_done(3000, "read errors at fences");
       end
+      errors_model_cases();
     endtask
 
     int stray_marks [3] = '{16'h1000, 16'h8000, 16'h0080};
