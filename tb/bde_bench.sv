@@ -1032,12 +1032,12 @@ package bde_bench_pkg;
       wait_resolved(id, 2000);
       b = model.get(id);
       $display("fence: statuses on links %0d and %0d in cycles %0d and %0d, fenced descriptor dispatched in cycle %0d",
-               b.link_of[0], b.link_of[1], b.status_cycle[0], b.status_cycle[1], b.present_cycle[2]);
+               b.link_of[0], b.link_of[1], b.status_cycle[0], b.status_cycle[1], b.handshake_cycle[2]);
       if (b.status_cycle[0] != b.status_cycle[1]) report_error("fence: the two older statuses were not taken in one cycle");
-      if (!b.presented[2] || b.present_cycle[2] - b.status_cycle[1] > 7)
+      if (!b.handshaken[2] || b.handshake_cycle[2] - b.status_cycle[1] > 7)
         clause_miss("Slots: fence release is at most 7 core cycles",
                     $sformatf("fence: with both older statuses in cycle %0d the fenced descriptor was dispatched in cycle %0d",
-                              b.status_cycle[1], b.present_cycle[2]));
+                              b.status_cycle[1], b.handshake_cycle[2]));
 
       // plain, plain, fenced, descriptor 1 faults and answers with descriptor 0 while awready
       // is low 20 cycles: 0x80 for the fence, written last (pipeline models 4 and 9), then the
@@ -1084,13 +1084,14 @@ package bde_bench_pkg;
       release_at[descriptor(id, 1)] = at;
       wait_presented(id, 3, 500);
       b = model.get(id);
+      while (!b.handshaken[2] && cycle < at + 500) wait_cycles(1);
       $display("fence: every slot busy, older statuses in cycles %0d and %0d, fenced descriptor dispatched in cycle %0d",
-               b.status_cycle[0], b.status_cycle[1], b.present_cycle[2]);
+               b.status_cycle[0], b.status_cycle[1], b.handshake_cycle[2]);
       if (b.status_cycle[0] != b.status_cycle[1]) report_error("fence: the two older statuses were not taken in one cycle");
-      if (!b.presented[2] || b.present_cycle[2] - b.status_cycle[1] > 7)
+      if (!b.handshaken[2] || b.handshake_cycle[2] - b.status_cycle[1] > 7)
         clause_miss("Slots: fence release is at most 7 core cycles",
                     $sformatf("fence: with every slot busy and both older statuses in cycle %0d the fenced descriptor was dispatched in cycle %0d",
-                              b.status_cycle[1], b.present_cycle[2]));
+                              b.status_cycle[1], b.handshake_cycle[2]));
       for (int i = 0; i < NSLOTS - 2; i++) release_at[descriptor(filler, i)] = cycle + 2 + i / 4;
       wait_resolved(id, 2000);
       wait_resolved(filler, 2000);
@@ -2003,7 +2004,7 @@ package bde_bench_pkg;
       int chosen [NLINKS];
       int at;
       int started;
-      int worst;
+      int reuse;
       bde_batch b;
       id = new_batch(queue, 170);
       for (int i = 0; i < 170; i++) set_answer(descriptor(id, i), CODE_SUCCESS, -1, 1);
@@ -2029,8 +2030,6 @@ package bde_bench_pkg;
         if (chosen[link] < 0) report_error($sformatf("collision: no held descriptor on link %0d", link));
       end
       started = model.release_started;
-      worst = model.release_worst;
-      model.release_worst = 0;
       at = cycle + 10;
       for (int link = 0; link < NLINKS; link++) if (chosen[link] >= 0) release_at[descriptor(id, chosen[link])] = at;
       wait_cycles(30);
@@ -2038,13 +2037,15 @@ package bde_bench_pkg;
         if (chosen[link] >= 0 && link_status_cycle[link] != at)
           report_error($sformatf("collision: link %0d status taken in cycle %0d, not %0d", link, link_status_cycle[link], at));
       if (model.release_started == started) report_error("collision: the release of the oldest slot was not measured");
-      $display("collision: oldest slot on link %0d with %0d younger statuses in cycle %0d, released in %0d cycles",
-               oldest_link, younger_links.size(), at, model.release_worst);
-      if (model.release_worst > 7)
+      reuse = -1;
+      for (int i = oldest + 1; i < 170; i++)
+        if (b.handshaken[i] && b.slot_of[i] == b.slot_of[oldest] && b.handshake_cycle[i] >= at) reuse = b.handshake_cycle[i];
+      $display("collision: oldest slot on link %0d with %0d younger statuses in cycle %0d, reused in cycle %0d",
+               oldest_link, younger_links.size(), at, reuse);
+      if (reuse < 0 || reuse - at > 7)
         clause_miss("Slots: release is at most 7 core cycles",
-                    $sformatf("collision: the oldest slot, answered on link %0d in cycle %0d with younger statuses, was reused after %0d cycles",
-                              oldest_link, at, model.release_worst));
-      if (worst > model.release_worst) model.release_worst = worst;
+                    $sformatf("collision: the oldest slot, answered on link %0d in cycle %0d with younger statuses, was %0s",
+                              oldest_link, at, reuse < 0 ? "not reused within 30 cycles" : $sformatf("reused in cycle %0d", reuse)));
 
       for (int i = 0; i < 170; i++) if (!release_at.exists(descriptor(id, i))) release_at[descriptor(id, i)] = cycle + 2 + i / 4;
       wait_resolved(id, 4000);
