@@ -69,3 +69,27 @@ S6   A completion base of 0x1010 is rejected, and the batch record    serious  A
      has no valid address. The batch record address was never                 pslverr. The batch record address is specified for every case.
      specified.
 ==== ================================================================ ======== =============================================================== ==========================
+
+Found in verification
+---------------------
+
+These cases were found by the protocol models and the testbench after the plan was fixed. Each changed
+the design or settled the specification.
+
+==== ================================================================ ======== =============================================================== ==========================
+No.  Failing case                                                     Severity Fix                                                             Covered by
+==== ================================================================ ======== =============================================================== ==========================
+V1   Two queues' fences become releasable in the same cycle while R   serious  A fenced head row is read into its own pick register while it  fence
+     streams. The second is dispatched 8 cycles after the status.              waits, so release takes 5 cycles alone and 6 for the second.
+V2   Two queues wait at fences with long batches and take all 32      serious  Every queue keeps a reserve of two chunks.                      fence
+     chunks. A third queue gets no read for 3,000 cycles.
+V3   An aborted batch's context is freed while one of its bursts is   serious  The batch record of an aborted batch waits for the last beat of abort
+     still out, and the late beat reaches a reused context.                    every burst it issued.
+V4   A nested descriptor's slot is reused while AW is held and its    minor    The specification said a slot is kept until the record is      collision
+     record is still in the writer. The specification said a slot              written. The pipeline model frees it when the record enters the
+     is kept until the record is written.                                      writer's output stage, and the specification now says so, with
+                                                                               at most NSLOTS + 4 descriptors waiting for records.
+V5   Three fences become releasable in the same cycle while R         minor    None yet. Listed as open.                                       not tested
+     streams. The third takes 8 cycles.
+==== ================================================================ ======== =============================================================== ==========================
+

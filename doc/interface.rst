@@ -338,8 +338,10 @@ Slots
 ~~~~~
 
 Each dispatched or completed descriptor takes a slot, which it keeps until its completion record has
-been written. At most NSLOTS descriptors hold slots. Slots are retired in the order they were taken,
-so completion records are written in that order.
+entered the writer's output stage. The stage holds up to four records on their way to the write
+channel, so at most NSLOTS + 4 descriptors that passed the dispatch head wait for their records, and
+a tag is reused only after the status of its previous holder has returned. Slots are retired in the
+order they were taken, so completion records are written in that order.
 
 Release, from the status handshake that completes the oldest busy slot to a dispatch handshake that
 reuses it, is at most 7 core cycles when every slot was busy, a descriptor is waiting at the
