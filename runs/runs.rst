@@ -1,0 +1,47 @@
+Runs
+====
+
+Each run of the layout flow that decided something, in order. Slacks are the flow's own: after the clock tree on
+placement estimates, after routing on the flow's extraction, and in sign-off's rows on sign-off's extraction (worst
+over modes and corners). Setup is at the slow corner, hold at the fast one. Overflow is the global route's last
+count of tracks over capacity. Area is standard cells and macros after detailed routing.
+
+== =========================================== ============== =========== ========= =========== ======== === ==========
+#  Change                                      Stage reached  Setup WNS   TNS       Hold WNS    Overflow DRC Area (um2)
+== =========================================== ============== =========== ========= =========== ======== === ==========
+1  SRAM clocks on the nearest register leaf    clock tree     +10.8 ps    0         +9.3 ps     n/a      n/a n/a
+2  Own buffer for each SRAM clock              clock tree     +45.0 ps    0         +10.0 ps    n/a      n/a n/a
+3  Hold margin 5 ps                            global route   +39.1 ps    0         +5.2 ps     stopped  n/a n/a
+4  SRAMs placed by place_macro                 global route   +29.2 ps    0         +5.5 ps     94       n/a n/a
+5  Density cap in the floorplan                placement      n/a         n/a       n/a         n/a      n/a n/a
+6  Cap in global placement, east half, 45%     global route   +31.0 ps    0         +5.0 ps     137      n/a n/a
+7  Cap over the full width, 24 um, 45%         global route   +38.3 ps    0         +6.8 ps     49       n/a n/a
+8  Cap 30 um, 38%                              global route   +20.5 ps    0         +5.9 ps     3        n/a n/a
+9  Cap 32 um, 35%                              detailed route +31.3 ps    0         +6.5 ps     1        676 18,314
+10 Gather SRAMs off the M5 tracks              GDS, sign-off  +41.0 ps    0         -61.2 ps    6        0   n/a
+11 M4-M7 reserve 15%                           GDS            +43.4 ps    0         +5.3 ps     0        0   18,339
+12 Scan inputs timed in the flow, port buffers GDS            +56.8 ps    0         +3.1 ps     0        0   18,394
+13 SRAMs on a 2.16 um grid, doubled mesh       GDS, sign-off  +55.6 ps    0         +3.1 ps     0        0   18,401
+14 M8/M9 mesh every 5.4 um                     GDS, sign-off  +59.3 ps    0         +2.6 ps     0 (1)    0   18,408
+== =========================================== ============== =========== ========= =========== ======== === ==========
+
+Rows 10, 13 and 14 were judged by sign-off, row 13 with ``--only slack,electrical,ir``. Row 13 also moved the
+SRAMs onto a grid where rows and M4 tracks meet, capped density east of the keep-out and cut the M4-M7 reserve
+to 5%. Run 10's hold is shift mode's, from the scan inputs. In run 14 the router's table of the first global route shows no overflow on any layer; after
+the repairs it notes one gcell edge over its adjusted capacity, with free tracks on it (GRT-9010), and detailed
+routing ends with no marker.
+
+Records
+-------
+
+* SRAM clocks on the register tree: runs 1 to 3.
+* Global route under the engine pins: runs 4 to 9, 11 and 13.
+* Detailed route at the gather SRAMs: runs 9 and 10.
+* First sign-off: run 10.
+* Static drop: runs 10, 13 and 14.
+* Final sign-off: run 14.
+
+The ECO stage (``make eco``) was tried once on the trial build of run 14: one round on extracted wires kept setup
+at +46.9 ps and hold at +5.3 ps in the flow's own timing. The final sign-off left no violation for it, so the final
+block does not go through it. ``runs/signoff.csv`` is written by the sign-off command's ``--record`` and holds the
+final run's figures. The picture ``layout.png`` is drawn by ``make picture`` from the final DEF.
