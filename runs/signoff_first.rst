@@ -26,8 +26,9 @@ Diagnosis and fixes:
   captures, since every flop takes its scan input then and each chain holds one clock's registers. Shift mode now
   checks no hold between the two clocks.
 * Static drop. See the record on the static drop.
-* Fence. The bench's fence run fails on the RTL, on the synthesized netlist and on the final netlist alike, so the
-  layout does not cause it. It stands in the pending list, with coverage and mutants, which stop at the same run.
+* Fence. The bench's fence run failed on the RTL, on the synthesized netlist and on the final netlist alike, so the
+  layout did not cause it. It went into the pending list, with coverage and mutants, which stop at the same run.
+  The RTL's fence release changed before the final build, which passes the run.
 * Exceptions. The constraint files were edited while this run was in its timing audit, so the audit's line numbers
   no longer matched the exceptions that the run had read at its start. The final run reads them unchanged.
 
