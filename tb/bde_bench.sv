@@ -2051,25 +2051,110 @@ package bde_bench_pkg;
       wait_resolved(id, 4000);
     endtask
 
-    // A nested descriptor takes the oldest slot without dispatch and NSLOTS plain ones follow,
-    // with AW held off from the submission until 100 cycles after the ring is full. The last
-    // plain one has no slot until the nested record is written (message model 7, and pipeline
-    // model 7 since the engines answer while the writer waits).
+    // Four nested descriptors take the oldest slots without dispatch and NSLOTS + 4 plain ones follow,
+    // with AW held off from the submission until the head has stood still for 100 cycles. The nested
+    // records wait in the writer's output stage, so more than NSLOTS descriptors pass the head but never
+    // more than NSLOTS + 4 (message model 7, and pipeline model decision 6). Descriptor 4 answers only
+    // after AW is released, so the next holder of its slot waits for that status.
     task nested_holds_slot(int queue);
       int id;
+      int held;
+      int head_index;
+      int later_dispatch;
+      int from;
+      int first;
+      int last;
+      int peak;
+      int peak_cycle;
+      int over;
+      int first_over;
+      int reuses;
+      int reuses_in_batch;
+      int starts[$];
+      int ends[$];
       bde_batch b;
+      bde_batch prior;
+
       settings.aw_stop = 1;
-      id = new_batch(queue, NSLOTS + 1);
-      desc_opcode[descriptor(id, 0)] = 8'h01;
+      id = new_batch(queue, NSLOTS + 8);
+      for (int i = 0; i < 4; i++) desc_opcode[descriptor(id, i)] = 8'h01;
+      held = 4;
+      set_answer(descriptor(id, held), CODE_SUCCESS, -1, 1);
       submit(id);
       wait_presented(id, NSLOTS, 4000);
       b = model.get(id);
-      wait_cycles(100);
-      if (b.presented[NSLOTS])
-        clause_miss("Slots: a descriptor keeps its slot until its completion record has been written, and at most NSLOTS descriptors hold slots",
-                    $sformatf("collision: descriptor %0d dispatched in cycle %0d while no record had been written", NSLOTS, b.present_cycle[NSLOTS]));
+      do begin
+        head_index = b.last_presented;
+        wait_cycles(100);
+      end while (b.last_presented != head_index);
       settings.aw_stop = 0;
+      wait_cycles(100);
+      release_at[descriptor(id, held)] = cycle + 2;
       wait_resolved(id, 4000);
+
+      // A descriptor counts from its first valid on a link, or if never dispatched from the next dispatch of its batch,
+      // until AW and W of its record are accepted. Each span lies inside its true wait, so the count never exceeds the one inside.
+      later_dispatch = -1;
+      for (int i = b.count - 1; i >= 0; i--) begin
+        from = later_dispatch;
+        if (b.presented[i]) begin
+          from = b.present_cycle[i];
+          if (later_dispatch < 0 || from < later_dispatch) later_dispatch = from;
+        end
+        if (from < 0) continue;
+        starts.push_back(from);
+        ends.push_back(b.record_written[i] >= 0 ? b.record_written[i] : cycle);
+      end
+      first = cycle;
+      last = 0;
+      foreach (starts[k]) begin
+        if (starts[k] < first) first = starts[k];
+        if (ends[k] > last) last = ends[k];
+      end
+
+      // descriptors past the head without a written record, each cycle
+      peak = 0;
+      peak_cycle = -1;
+      over = 0;
+      first_over = -1;
+      for (int c = first; c < last; c++) begin
+        int count;
+        count = 0;
+        foreach (starts[k]) if (starts[k] <= c && c < ends[k]) count++;
+        if (count > peak) begin
+          peak = count;
+          peak_cycle = c;
+        end
+        if (count > NSLOTS + 4) begin
+          over++;
+          if (first_over < 0) first_over = c;
+        end
+      end
+      $display("collision: at most %0d descriptors past the dispatch head without a written record (bound %0d), first in cycle %0d",
+               peak, NSLOTS + 4, peak_cycle);
+      if (over > 0)
+        clause_miss("Slots: at most NSLOTS + 4 descriptors that passed the dispatch head wait for their records",
+                    $sformatf("collision: more than %0d descriptors past the head without a written record in %0d cycles from cycle %0d, at most %0d",
+                              NSLOTS + 4, over, first_over, peak));
+
+      // previous dispatched holder of each reused slot
+      reuses = 0;
+      reuses_in_batch = 0;
+      for (int i = 0; i < b.count; i++) begin
+        if (!b.presented[i] || b.prior_batch[i] < 0) continue;
+        prior = model.get(b.prior_batch[i]);
+        reuses++;
+        if (prior == b) reuses_in_batch++;
+        if (!prior.status_known[b.prior_index[i]] || prior.status_cycle[b.prior_index[i]] >= b.present_cycle[i])
+          clause_miss("Slots: a tag is reused only after the status of its previous holder has returned",
+                      $sformatf("collision: descriptor %0d took slot %0d in cycle %0d, whose holder, batch %0d descriptor %0d, had %0s",
+                                i, b.slot_of[i], b.present_cycle[i], prior.id, b.prior_index[i],
+                                prior.status_known[b.prior_index[i]] ?
+                                  $sformatf("its status only in cycle %0d", prior.status_cycle[b.prior_index[i]]) : "no status"));
+      end
+      $display("collision: %0d slots reused, %0d within the batch; descriptor %0d answered in cycle %0d, descriptor %0d dispatched in cycle %0d",
+               reuses, reuses_in_batch, held, b.status_cycle[held], NSLOTS + held, b.present_cycle[NSLOTS + held]);
+      if (reuses_in_batch < 4) report_error($sformatf("collision: only %0d slots reused within the batch", reuses_in_batch));
     endtask
 
     task test_collision();

@@ -331,6 +331,9 @@ package bde_ref_pkg;
     logic [31:0] bytes_done[];
     logic [63:0] fault_address[];
     int status_cycle[];
+    int record_written[];
+    int prior_batch[];
+    int prior_index[];
     int beats[];
     int arrive_cycle[];
 
@@ -411,6 +414,9 @@ package bde_ref_pkg;
         bytes_done = new[count];
         fault_address = new[count];
         status_cycle = new[count];
+        record_written = new[count];
+        prior_batch = new[count];
+        prior_index = new[count];
         beats = new[count];
         arrive_cycle = new[count];
         for (int i = 0; i < count; i++) begin
@@ -426,6 +432,9 @@ package bde_ref_pkg;
           bytes_done[i] = 0;
           fault_address[i] = 0;
           status_cycle[i] = 0;
+          record_written[i] = -1;
+          prior_batch[i] = -1;
+          prior_index[i] = -1;
           beats[i] = 0;
           arrive_cycle[i] = 0;
           dclass[i] = CLASS_DISPATCH;
@@ -546,6 +555,7 @@ package bde_ref_pkg;
 
     ref_t waiting[int];
     ref_t slot_owner[int];
+    ref_t last_dispatched[int];
     int context_owner[16];
     ref_t busy_order[$];
 
@@ -616,6 +626,7 @@ package bde_ref_pkg;
     function void clear_core_state();
       waiting.delete();
       slot_owner.delete();
+      last_dispatched.delete();
       busy_order.delete();
       for (int c = 0; c < 16; c++) context_owner[c] = -1;
       aw_queue.delete();
@@ -963,6 +974,11 @@ package bde_ref_pkg;
       context_owner[ctx] = id;
       b.batch_context = ctx;
       slot_owner[slot] = '{batch: id, index: index};
+      if (last_dispatched.exists(slot)) begin
+        b.prior_batch[index] = last_dispatched[slot].batch;
+        b.prior_index[index] = last_dispatched[slot].index;
+      end
+      last_dispatched[slot] = '{batch: id, index: index};
       b.slot_of[index] = slot;
       busy_order.push_back('{batch: id, index: index});
       if (slot_owner.num() > max_busy) max_busy = slot_owner.num();
@@ -1136,6 +1152,7 @@ package bde_ref_pkg;
         report_error($sformatf("batch %0d record %0d: status %h bytes %h fault %h, expected %h %h %h", b.id, index,
                                w.data[7:0], w.data[63:32], w.data[127:64], expect_code, expect_bytes, expect_fault));
       b.records_seen = index + 1;
+      b.record_written[index] = aw.at_cycle > w.at_cycle ? aw.at_cycle : w.at_cycle;
       b.bytes_sum += longint'(w.data[63:32]);
       if (w.data[7:0] != CODE_SUCCESS) b.failed_sum++;
       if (b.first_record_seq < 0) b.first_record_seq = record_seq;
