@@ -10,6 +10,9 @@ batch record over a 256-bit AXI4 write master. It is one flat block in ASAP7, cl
 core_clk, with an APB port on pclk and March C- BIST for all ten SRAMs. The die carries four
 accelerators, each with one such block.
 
+The RTL is frozen at commit a65d273, after the first full sign-off run. A later RTL change needs a
+reason from a report, a review or a failing test, named in its commit.
+
 What is seen at the ports and registers is specified in the interface specification. This document
 gives the structure, the clocking, the floorplan and the budgets behind it.
 

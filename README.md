@@ -8,28 +8,43 @@ on four 528-bit engine links, gathers the engines' status from four 144-bit link
 it over APB on its own clock, and March C- BIST covers all ten SRAMs. It is one flat block in ASAP7 at
 850 MHz.
 
-![Placed layout](runs/layout.png)
+![Routed layout](runs/layout.png)
 
-The block is **not signed off**. The open items are listed in `signoff/pending` and below.
+The block is **not signed off**: no single run of `signoff` has yet given SIGNOFF PASS. The full run
+on the routed block (run 14 in `runs/runs.rst`, record in `runs/signoff_final.rst`) passed every
+layout, timing, deck and logic check and failed only the function checks, on pending rows that had gone
+stale. Those checks then passed in a run of their own (`--only bench,coverage,mutants,gatesim`).
+Open items are in `signoff/pending`.
+
+RTL freeze: the RTL and the SRAM models are frozen at commit a65d273. A later RTL change needs a reason
+from a report, a review or a failing test, named in its commit.
 
 ## Targets and results
 
+Figures are from the full sign-off run on the routed block unless the run column says otherwise.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk at SS, 5% OCV, 35 ps uncertainty | 850 MHz, slack >= 0 | +80.8 ps after placement, ideal clocks | placement, `make place` |
-| Hold at FF, 10 ps uncertainty | slack >= 0 | not yet measured on a built tree | |
-| Clock skew | 80 ps | not yet measured | |
+| core_clk setup at SS, 5% OCV, 35 ps uncertainty | 850 MHz, slack >= 0 | +59.3 ps, TNS 0 | sign-off, slack |
+| Hold at FF, 10 ps uncertainty | slack >= 0 | +2.6 ps (func and shift) | sign-off, slack |
+| Shift mode at 100 MHz | slack >= 0 | setup +3,971 ps, hold +2.6 ps | sign-off, slack |
+| Clock skew | 80 ps | core_clk 50.9 ps at SS, pclk 33.5 ps | own check, `runs/signoff_final.rst` |
+| Clock-pin slew | 60 ps at typical | 31.8 ps | sign-off, clocks |
 | Sustained dispatch rate | 500 per kcycle | 500.0 | bench `+test=virus` |
 | Sustained record rate | 500 per kcycle | 500.0 | bench `+test=virus` |
-| Slot and fence release | 7 cycles | 5 and 6 at worst | bench, every run |
-| SLVT share | at most 25% of cells | 3.5% | placement |
-| Utilization, core less keep-out | 52% | 49.5% after placement | placement |
-| Outline | 3:2, wider than tall | 234.09 x 156.06 um | floorplan |
-| Scan chains | at most 600 flops, one domain | 26 core chains of 575, 6 pclk chains of 586 | placement |
-| Cells | about 50,000 planned, 100,000 ceiling | 56,047 at synthesis, 63,685 placed | synthesis |
-| BIST | passes on the final netlist | passes on RTL | bench `+test=bist` |
-| Static IR drop at virus load | 2.4% | not yet measured | |
+| Rate with engines at 256 cycles | NSLOTS / 263 (486.7) or better | 490.4 | bench `+test=collision` |
+| Slot and fence release | 7 cycles | 5 and 5 (6 for the second of two fences) | bench, every run |
+| SLVT share | at most 25% of cells | 2.1% | own check |
+| Utilization, core less keep-out | 52% | 52.4% | own check |
+| Outline | 3:2, wider than tall | 234.09 x 156.06 um | sign-off, placement |
+| Scan chains | at most 600 flops, one domain | 26 core chains of 574-575, 6 pclk chains of 585-586 | own check |
+| Cells | about 50,000 planned, 100,000 ceiling | 56,674 at synthesis, 73,499 placed | sign-off, size and placement |
+| Static IR drop at virus load | 2.4% per rail | 1.31% (VSS), 1.19% (VDD) | sign-off, ir |
+| Power at virus load | | 80.0 mW, 67.8 mW of it in the SRAMs | sign-off, power |
+| Routing, DRC, LVS | no marker | none | sign-off |
+| BIST on the final netlist | passes | passes | sign-off, gatesim |
 | Coverage | 90% lines and branches | 99.2% and 99.3% | sign-off, coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | sign-off, mutants |
 
 ## Building and testing
 
