@@ -269,7 +269,7 @@ runs/layout.png: $(RESULTS)/6_final.gds
 
 # Sign-off: the layout from a clean build, the sign-off command in full, then the project's own checks of the
 # routed block and its netlist. Every part runs; the target fails if any of them did.
-SIGNOFF_OUT := build/signoff
+SIGNOFF_OUT := build/signoff_full
 .PHONY: signoff
 signoff: $(RESULTS)/6_final.gds
 	status=0; \
