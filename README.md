@@ -43,7 +43,7 @@ Figures are from the full sign-off run on the routed block unless the run column
 | Power at virus load | | 80.0 mW, 67.8 mW of it in the SRAMs | sign-off, power |
 | Routing, DRC, LVS | no marker | none | sign-off |
 | BIST on the final netlist | passes | passes | sign-off, gatesim |
-| Coverage | 90% lines and branches | 99.2% and 99.3% | sign-off, coverage |
+| Coverage | 90% lines and branches | 100% and 100% | sign-off, coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | sign-off, mutants |
 
 ## Building and testing
