@@ -61,3 +61,6 @@ Detailed route                              no marker
 
 The SDC sets no ``set_max_transition -clock_path``, so no own clock-pin slew check runs; sign-off's clocks check
 holds the clock-pin slew to 60 ps at the typical corner and passed.
+
+A third run, in full with the empty pending list and the same build, gave ``SIGNOFF PASS gardon_bde: 29 passed``
+(frozen, antenna, rebuilt, levels and faults not applicable), in 50 minutes, with the same figures.
