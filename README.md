@@ -10,11 +10,11 @@ it over APB on its own clock, and March C- BIST covers all ten SRAMs. It is one 
 
 ![Routed layout](runs/layout.png)
 
-The block is **not signed off**: no single run of `signoff` has yet given SIGNOFF PASS. The full run
-on the routed block (run 14 in `runs/runs.rst`, record in `runs/signoff_final.rst`) passed every
-layout, timing, deck and logic check and failed only the function checks, on pending rows that had gone
-stale. Those checks then passed in a run of their own (`--only bench,coverage,mutants,gatesim`).
-Open items are in `signoff/pending`.
+The full sign-off run on the routed block, `signoff run signoff/gardon_bde.toml --out
+build/signoff_final` (run 14 in `runs/runs.rst`), gave **SIGNOFF PASS** in both modes, with all 34
+checks passed or not applicable. One project item stays open in `signoff/pending`: three fences
+released in the same cycle while R streams can take 8 cycles against the specified 7, and no bench
+case drives that yet.
 
 RTL freeze: the RTL and the SRAM models are frozen at commit a65d273. A later RTL change needs a reason
 from a report, a review or a failing test, named in its commit.
