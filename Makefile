@@ -200,6 +200,22 @@ check-cells: $(RESULTS)/6_final.gds
 		CHECK_SLVT_PCT=$(SLVT_LIMIT_PCT) > $(CHECKS)/cells.log 2>&1; status=$$?; \
 		grep -h '^standard cells\|SLVT share\|^Error' $(CHECKS)/cells.log | tee $(CHECKS)/cells.rpt; exit $$status
 
+# Cell classes of the routed block with the endpoints of its hold buffers, and the worst paths of the sign-off run
+.PHONY: report-cells report-paths
+report-cells: $(RESULTS)/6_final.gds
+	@mkdir -p $(CHECKS)
+	$(call LAYOUT_RUN,$(CURDIR)/flow/report_cells.tcl) RUN_LOG_NAME_STEM=6_cell_classes VIEW_ODB=$(abspath $(FINAL_ODB)) \
+		VIEW_REPORT=$(abspath $(CHECKS)/cell_classes.rpt) > $(CHECKS)/cell_classes.log 2>&1 \
+		|| { tail $(CHECKS)/cell_classes.log; exit 1; }
+	sed -n '/^placed cells/p' $(CHECKS)/cell_classes.rpt
+
+report-paths: $(RESULTS)/6_final.gds
+	@mkdir -p $(CHECKS)
+	$(call LAYOUT_RUN,$(CURDIR)/flow/path_excerpt.tcl) RUN_LOG_NAME_STEM=6_path_excerpt VIEW_ODB=$(abspath $(FINAL_ODB)) \
+		VIEW_TIMING=$(abspath $(SIGNOFF_OUT))/timing VIEW_PATHS=3 VIEW_REPORT=$(abspath $(CHECKS)/worst_paths.rpt) \
+		> $(CHECKS)/worst_paths.log 2>&1 || { tail $(CHECKS)/worst_paths.log; exit 1; }
+	grep -c '^slack' $(CHECKS)/worst_paths.rpt
+
 # Faulty routed blocks that the checks must reject: a clock leaf slowed by a buffer chain, and LVT cells made SLVT
 check-routed-bad: $(RESULTS)/6_final.gds
 	@mkdir -p $(CHECKS)
@@ -277,6 +293,8 @@ signoff: $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory check-routed || status=1; \
 	$(MAKE) --no-print-directory sim-scan || status=1; \
 	$(MAKE) --no-print-directory sim-reset || status=1; \
+	$(MAKE) --no-print-directory report-cells || status=1; \
+	$(MAKE) --no-print-directory report-paths || status=1; \
 	exit $$status
 
 # Views and reports of the placed stage
