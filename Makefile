@@ -260,12 +260,17 @@ sim-bad: $(SIM_DIR)/cells.v $(CHECKS)/routed.rpt
 	grep -h 'RESET X FAIL' $(SIM_DIR)/faulty_reset.log
 	@echo "The simulations rejected both faulty netlists."
 
-# Picture of the routed block for the run records, drawn by the open tool's viewer without a display
+# Pictures of the routed block, redrawn from the final DEF once the flow has written it: the standard cells by unit
+# for the README, and the supply grid as the open tool's viewer draws it without a display. They need Debian's
+# python3-matplotlib.
+PLOT_PYTHON ?= /usr/bin/python3
 .PHONY: picture
-picture: runs/layout.png
-runs/layout.png: $(RESULTS)/6_final.gds
-	VIEW_LEFS="$(SYNTH_LEFS)" VIEW_DEF=$(abspath $(FINAL_DEF)) VIEW_IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
-		openroad -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
+picture: $(FINAL_DEF)
+	@mkdir -p $(FLOW_BUILD)
+	$(PLOT_PYTHON) scripts/layout_picture.py --def $(FINAL_DEF) --lef $(SYNTH_LEFS) --image runs/layout.png
+	VIEW_LEFS="$(SYNTH_LEFS)" VIEW_DEF=$(abspath $(FINAL_DEF)) VIEW_IMAGE=$(abspath runs/layout_grid.png) \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
+	$(PLOT_PYTHON) scripts/png_palette.py runs/layout_grid.png
 
 # Sign-off: the layout from a clean build, the sign-off command in full, then the project's own checks of the
 # routed block and its netlist. Every part runs; the target fails if any of them did.

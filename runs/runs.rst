@@ -44,4 +44,8 @@ Records
 The ECO stage (``make eco``) was tried once on the trial build of run 14: one round on extracted wires kept setup
 at +46.9 ps and hold at +5.3 ps in the flow's own timing. The final sign-off left no violation for it, so the final
 block does not go through it. ``runs/signoff.csv`` is written by the sign-off command's ``--record`` and holds the
-final run's figures. The picture ``layout.png`` is drawn by ``make picture`` from the final DEF.
+final run's figures.
+
+The pictures are drawn from run 14's final DEF. ``make picture`` draws ``layout.png`` (standard cells by unit, with
+``scripts/layout_picture.py``) and ``layout_grid.png`` (the supply grid on M5 to M9, by the open tool's viewer
+through ``flow/picture.tcl``). The caption of ``layout.png`` names its generator.

@@ -8,7 +8,11 @@ on four 528-bit engine links, gathers the engines' status from four 144-bit link
 it over APB on its own clock, and March C- BIST covers all ten SRAMs. It is one flat block in ASAP7 at
 850 MHz.
 
-![Routed layout](runs/layout.png)
+![Routed layout, standard cells coloured by unit](runs/layout.png)
+
+The picture shows the routed block of run 14 with its standard cells coloured by unit, the ten SRAMs, the
+keep-out and the pin groups on each edge. `make picture` draws it from the final DEF, together with
+`runs/layout_grid.png`, which shows the supply grid.
 
 The full sign-off run on the routed block, `signoff run signoff/gardon_bde.toml --out
 build/signoff_final` (run 14 in `runs/runs.rst`), gave **SIGNOFF PASS** in both modes, with all 34
@@ -58,6 +62,9 @@ RTL, the early sign-off of the placed layout and the floorplan checks, and ends 
 counts the steps passed and failed. `make sim` runs the testbench in the four-state simulator, and
 `make model` runs the protocol models (outside CI).
 
+`make picture` draws the pictures in `runs/` with Debian's `python3-matplotlib`, which `.ci/run` does
+not install, since CI draws no picture.
+
 The project needs the machine's `signoff` command, which is its sign-off: only SIGNOFF PASS is signed
 off. It also needs the team's synthesis, layout, simulation and equivalence tools and the open tools
 beside them. `tools/README.rst` gives their versions and which one runs each step.
@@ -76,4 +83,4 @@ beside them. `tools/README.rst` gives their versions and which one runs each ste
 | `tools/` | everything specific to the team's tools |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
 | `doc/` | design and interface specifications, design review, protocol models, integration notes |
-| `runs/` | run table, run records, layout picture and report excerpts |
+| `runs/` | run table, run records, layout pictures and report excerpts |
