@@ -261,10 +261,10 @@ sim-bad: $(SIM_DIR)/cells.v $(CHECKS)/routed.rpt
 	@echo "The simulations rejected both faulty netlists."
 
 # Pictures of the routed block, redrawn from the final DEF once the flow has written it: the standard cells by unit
-# for the README, and the supply grid as the open tool's viewer draws it without a display. They need Debian's
-# python3-matplotlib.
+# for the README, and the supply grid as the open tool's viewer draws it without a display. Both pictures and the
+# IR maps need Debian's python3-matplotlib.
 PLOT_PYTHON ?= /usr/bin/python3
-.PHONY: picture
+.PHONY: picture ir-map
 picture: $(FINAL_DEF)
 	@mkdir -p $(FLOW_BUILD)
 	$(PLOT_PYTHON) scripts/layout_picture.py --def $(FINAL_DEF) --lef $(SYNTH_LEFS) --image runs/layout.png
@@ -279,10 +279,21 @@ SIGNOFF_OUT := build/signoff_full
 signoff: $(RESULTS)/6_final.gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory ir-map || status=1; \
 	$(MAKE) --no-print-directory check-routed || status=1; \
 	$(MAKE) --no-print-directory sim-scan || status=1; \
 	$(MAKE) --no-print-directory sim-reset || status=1; \
 	exit $$status
+
+# Maps of the static drop on each rail from the node voltages of sign-off's ir check, with a percent scale of the
+# specification's supply at the slow corner
+IR_DIR ?= $(SIGNOFF_OUT)/ir
+SUPPLY_V := 0.63
+ir-map: $(FINAL_DEF) $(IR_DIR)/VDD.voltage.csv $(IR_DIR)/VSS.voltage.csv
+	@mkdir -p $(FLOW_BUILD)
+	$(PLOT_PYTHON) scripts/ir_map.py --ir $(IR_DIR) --def $(FINAL_DEF) --lef $(SYNTH_LEFS) --percent-of $(SUPPLY_V) \
+		--images runs > $(FLOW_BUILD)/ir_map.txt
+	grep -h "worst node\|cell nodes\|keep-out" $(FLOW_BUILD)/ir_map.txt
 
 # Views and reports of the placed stage
 $(KEYS)/placed_views: $(RESULTS)/3_place.odb FORCE

@@ -24,4 +24,5 @@ The second row lowered VSS but left VDD at the bytes SRAM where it was, so most 
 and the cells rather than under the bumps. With a strap of each
 net every 5.4 um on M8 and M9, no M7 strap is more than 2.7 um from the mesh, and every bump pad covers two or three
 straps of its own net. M8 and M9 carry no signals, so the dense mesh costs no routing tracks. The first sign-off
-found 79.8 mW at the virus load. The final sign-off's figures are in its record.
+found 79.8 mW at the virus load. The final sign-off's figures are in its record, and ``ir_vdd.png`` and
+``ir_vss.png`` map its drop on each rail.

@@ -48,4 +48,6 @@ final run's figures.
 
 The pictures are drawn from run 14's final DEF. ``make picture`` draws ``layout.png`` (standard cells by unit, with
 ``scripts/layout_picture.py``) and ``layout_grid.png`` (the supply grid on M5 to M9, by the open tool's viewer
-through ``flow/picture.tcl``). The caption of ``layout.png`` names its generator.
+through ``flow/picture.tcl``). ``make ir-map`` draws ``ir_vdd.png`` and ``ir_vss.png`` with ``scripts/ir_map.py``
+from the node voltages of the final sign-off's ir check, with the bump pads, the SRAMs, the keep-out, the clock
+buffers and the worst node marked. The captions of ``layout.png`` and of the maps name their generator.

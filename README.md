@@ -62,8 +62,9 @@ RTL, the early sign-off of the placed layout and the floorplan checks, and ends 
 counts the steps passed and failed. `make sim` runs the testbench in the four-state simulator, and
 `make model` runs the protocol models (outside CI).
 
-`make picture` draws the pictures in `runs/` with Debian's `python3-matplotlib`, which `.ci/run` does
-not install, since CI draws no picture.
+`make picture` and `make ir-map` draw the pictures in `runs/` with Debian's `python3-matplotlib`, which
+`.ci/run` does not install, since CI draws no picture. `make signoff` calls `make ir-map` after the
+sign-off run, for the maps of the static drop on each rail.
 
 The project needs the machine's `signoff` command, which is its sign-off: only SIGNOFF PASS is signed
 off. It also needs the team's synthesis, layout, simulation and equivalence tools and the open tools
@@ -83,4 +84,4 @@ beside them. `tools/README.rst` gives their versions and which one runs each ste
 | `tools/` | everything specific to the team's tools |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
 | `doc/` | design and interface specifications, design review, protocol models, integration notes |
-| `runs/` | run table, run records, layout pictures and report excerpts |
+| `runs/` | run table, run records, layout pictures, IR maps and report excerpts |
