@@ -65,14 +65,11 @@
   "plusargs": [
    "+test=virus",
    "+test=bist",
-   "+test=malformed",
    "+test=fairness",
    "+test=fence",
    "+test=abort",
    "+test=errors",
-   "+test=reset_core",
-   "+test=reset_apb",
-   "+test=reset_both",
+   "+test=reset",
    "+test=collision",
    "+test=small"
   ]

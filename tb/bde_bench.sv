@@ -322,7 +322,9 @@ package bde_bench_pkg;
             reg_expect(12'h100 + 12'(32 * q) + 12'(4 * k), state.staged[q][k], k == 4 ? 32'h0000_FFFF : 32'hFFFF_FFFF);
     endtask
 
-    task finish_run(string name);
+    // the checks that close a run, also between the phases of a run that holds several;
+    // the counts are those of the run so far
+    task end_phase(string name);
       wait_done(40000, name);
       model.final_check();
       check_error_register();
@@ -333,6 +335,10 @@ package bde_bench_pkg;
                model.ar_total, model.max_busy);
       $display("%s: slot releases measured %0d (worst %0d cycles), fence releases measured %0d (worst %0d cycles)",
                name, model.release_count, model.release_worst, model.fence_release_count, model.fence_release_worst);
+    endtask
+
+    task finish_run(string name);
+      end_phase(name);
       $display("FIGURE cycles %0d", cycle);
     endtask
 
@@ -2353,19 +2359,27 @@ package bde_bench_pkg;
                                          12'h20C, 12'h210, 12'h214, 12'h218, 12'h21C};
 
 
+    // Runs that hold several phases close each phase with the checks of a run's end.
     task run(string name);
       bring_up();
       case (name)
         "virus": test_virus();
         "bist": test_bist();
-        "malformed": test_malformed();
         "fairness": test_fairness();
         "fence": test_fence();
         "abort": test_abort();
-        "errors": test_errors();
-        "reset_core": test_reset_core();
-        "reset_apb": test_reset_apb();
-        "reset_both": test_reset_both();
+        "errors": begin
+          test_malformed();
+          end_phase("malformed");
+          test_errors();
+        end
+        "reset": begin
+          test_reset_core();
+          end_phase("reset_core");
+          test_reset_apb();
+          end_phase("reset_apb");
+          test_reset_both();
+        end
         "collision": test_collision();
         "small": test_small();
         default: report_error($sformatf("no run named %s", name));

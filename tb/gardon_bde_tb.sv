@@ -392,7 +392,7 @@ module gardon_bde_tb;
     trace = $test$plusargs("trace");
     case (test_name)
       "virus": watchdog_cycles = 60000;
-      "reset_both": watchdog_cycles = 80000;
+      "reset": watchdog_cycles = 80000;
       "fence": watchdog_cycles = 60000;
       default: watchdog_cycles = 40000;
     endcase
