@@ -67,6 +67,7 @@
    "+test=bist",
    "+test=fairness",
    "+test=fence",
+   "+test=fence_three",
    "+test=abort",
    "+test=errors",
    "+test=reset",

@@ -972,6 +972,99 @@ package bde_bench_pkg;
       foreach (ids[j]) wait_resolved(ids[j], 4000);
     endtask
 
+    // Three queues wait at fences, each fenced descriptor the last of its batch, while a fourth
+    // queue reads a long batch over R behind a fence of its own that stays closed. The last older
+    // status of each fenced descriptor is taken in one cycle, on three different links (links 0,
+    // 1 and 2 where the dispatch order allows), and each release is timed at the ports, from that
+    // status handshake to the fenced descriptor's dispatch handshake (design review V5).
+    task fence_three(int fenced_queues[3], int reading_queue);
+      int ids[3];
+      int held[3];
+      int targets[3];
+      int reading;
+      int at;
+      int start;
+      int streamed;
+      bit found;
+      bde_batch b;
+      bde_batch r;
+      foreach (ids[j]) begin
+        ids[j] = new_batch(fenced_queues[j], 5);
+        for (int i = 0; i < 4; i++) set_answer(descriptor(ids[j], i), CODE_SUCCESS, -1, 1);
+        desc_fence[descriptor(ids[j], 4)] = 1;
+      end
+      foreach (ids[j]) submit(ids[j]);
+      foreach (ids[j]) wait_presented(ids[j], 4, 3000);
+
+      // one held older descriptor a batch, on distinct links, links 0 to 2 tried first
+      found = 0;
+      for (int skip = 3; skip >= 0 && !found; skip--) begin
+        int links[$];
+        for (int link = 0; link < NLINKS; link++) if (link != skip) links.push_back(link);
+        for (int order = 0; order < 6 && !found; order++) begin
+          targets[0] = links[order / 2];
+          targets[1] = links[(order / 2 + 1 + order % 2) % 3];
+          targets[2] = links[(order / 2 + 2 - order % 2) % 3];
+          found = 1;
+          foreach (ids[j]) begin
+            held[j] = -1;
+            for (int i = 0; i < 4 && held[j] < 0; i++)
+              if (model.get(ids[j]).link_of[i] == targets[j]) held[j] = i;
+            if (held[j] < 0) found = 0;
+          end
+        end
+      end
+      if (!found) begin
+        report_error("fence three: the older descriptors of the three batches do not cover three links");
+        foreach (held[j]) held[j] = 0;
+      end
+      foreach (ids[j])
+        for (int i = 0; i < 4; i++)
+          if (i != held[j]) release_at[descriptor(ids[j], i)] = cycle + 2 + i;
+      wait_cycles(12);
+
+      // the reading queue's rows wait behind its closed fence, so R streams without adding work
+      // at the dispatch head
+      reading = new_batch(reading_queue, 192);
+      set_answer(descriptor(reading, 0), CODE_SUCCESS, -1, 1);
+      desc_fence[descriptor(reading, 1)] = 1;
+      submit(reading);
+      r = model.get(reading);
+      start = cycle;
+      while (r.beats[2] < 2 && cycle < start + 2000) wait_cycles(1);
+      at = cycle + 6;
+      foreach (ids[j]) release_at[descriptor(ids[j], held[j])] = at;
+      foreach (ids[j]) wait_presented(ids[j], 5, 1000);
+      foreach (ids[j]) begin
+        b = model.get(ids[j]);
+        while (!b.handshaken[4] && cycle < at + 1000) wait_cycles(1);
+      end
+
+      streamed = 0;
+      for (int i = 0; i < r.count; i++)
+        if (r.beats[i] == 2 && r.arrive_cycle[i] > at && r.arrive_cycle[i] <= at + 7) streamed++;
+      $display("fence three: %0d descriptors of queue %0d arrived over R in the 7 cycles after the statuses", streamed, reading_queue);
+      if (streamed < 3) report_error($sformatf("fence three: R did not stream while the fences were released (%0d descriptors)", streamed));
+      foreach (ids[j]) begin
+        int status_cycle;
+        int dispatch_cycle;
+        b = model.get(ids[j]);
+        status_cycle = b.status_cycle[held[j]];
+        dispatch_cycle = b.handshake_cycle[4];
+        $display("fence three: queue %0d, last older status in cycle %0d on link %0d, fenced descriptor dispatched in cycle %0d on link %0d, %0d cycles",
+                 fenced_queues[j], status_cycle, b.link_of[held[j]], dispatch_cycle, b.link_of[4], dispatch_cycle - status_cycle);
+        if (status_cycle != at) report_error($sformatf("fence three: queue %0d status taken in cycle %0d, not %0d", fenced_queues[j], status_cycle, at));
+        if (!b.handshaken[4] || dispatch_cycle - status_cycle > 7)
+          clause_miss("Slots: fence release is at most 7 core cycles",
+                      $sformatf("fence three: the fence release of queue %0d took %0s from the status in cycle %0d",
+                                fenced_queues[j], b.handshaken[4] ? $sformatf("%0d cycles", dispatch_cycle - status_cycle) : "over 1000 cycles",
+                                status_cycle));
+      end
+      release_at[descriptor(reading, 0)] = cycle + 2;
+      foreach (ids[j]) wait_resolved(ids[j], 3000);
+      wait_resolved(reading, 4000);
+    endtask
+
     // Short batches from the protocol models' counterexamples, one queue each
     task fence_model_cases();
       int id;
@@ -1101,6 +1194,14 @@ package bde_bench_pkg;
       for (int i = 0; i < NSLOTS - 2; i++) release_at[descriptor(filler, i)] = cycle + 2 + i / 4;
       wait_resolved(id, 2000);
       wait_resolved(filler, 2000);
+    endtask
+
+    // three fences released in the same cycle, twice over different queues
+    task test_fence_three();
+      for (int q = 0; q < NQUEUES; q++) configure_queue(q, 1, 3, 20'h540 + q);
+      set_engines(20, 60);
+      fence_three('{0, 1, 2}, 3);
+      fence_three('{5, 6, 7}, 4);
     endtask
 
     // fences with faults
@@ -2367,6 +2468,7 @@ package bde_bench_pkg;
         "bist": test_bist();
         "fairness": test_fairness();
         "fence": test_fence();
+        "fence_three": test_fence_three();
         "abort": test_abort();
         "errors": begin
           test_malformed();
