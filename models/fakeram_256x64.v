@@ -11,10 +11,50 @@ module fakeram_256x64 (
   reg [63:0] mem [0:255];
   integer    row;
 
+  // Test hook: +sram_fault=ROW:BIT:VALUE:PATH makes bit BIT of row ROW read as VALUE in the instance
+  // whose hierarchical name ends in .PATH, so that BIST can be seen to find a stuck cell. Netlists
+  // escape their flattened names, so backslashes and spaces are dropped before the compare.
+  reg        fault_on;
+  reg [7:0]  fault_row;
+  reg [5:0]  fault_bit;
+  reg        fault_value;
+  string     fault_spec;
+  string     fault_path;
+  string     fault_here;
+  string     fault_name;
+  integer    fault_fields;
+  integer    fault_numbers [0:2];
+  integer    position;
+
+  initial begin
+    fault_on = 1'b0;
+    fault_row = 8'd0;
+    fault_bit = 6'd0;
+    fault_value = 1'b0;
+    if ($value$plusargs("sram_fault=%s", fault_spec)) begin
+      fault_fields = $sscanf(fault_spec, "%d:%d:%d:%s", fault_numbers[0], fault_numbers[1], fault_numbers[2], fault_path);
+      fault_here = $sformatf("%m");
+      fault_name = "";
+      for (position = 0; position < fault_here.len(); position = position + 1) begin
+        if (fault_here[position] != "\\" && fault_here[position] != " ") fault_name = {fault_name, fault_here.substr(position, position)};
+      end
+      position = fault_name.len() - fault_path.len();
+      if (fault_fields == 4 && position > 0 && fault_name.substr(position - 1, fault_name.len() - 1) == {".", fault_path} &&
+          fault_numbers[0] >= 0 && fault_numbers[0] < 256 && fault_numbers[1] >= 0 && fault_numbers[1] < 64) begin
+        fault_on = 1'b1;
+        fault_row = fault_numbers[0];
+        fault_bit = fault_numbers[1];
+        fault_value = fault_numbers[2] != 0;
+        $display("sram fault: bit %0d of row %0d stuck at %0d in %s", fault_bit, fault_row, fault_value, fault_name);
+      end
+    end
+  end
+
   // read data holds between reads, also through a write
   always @(posedge clk) begin
     if (ce_in === 1'b1 && we_in === 1'b0) begin
       rd_out <= mem[addr_in];
+      if (fault_on && addr_in == fault_row) rd_out[fault_bit] <= fault_value;
     end else if (ce_in !== 1'b0 && we_in !== 1'b1) begin
       rd_out <= {64{1'bx}};
     end
