@@ -527,6 +527,72 @@ package bde_bench_pkg;
       reg_write(REG_ABORT, 0);
     endtask
 
+    // BIST with a stuck cell that the SRAM models plant on +sram_fault=ROW:BIT:VALUE:PATH, where
+    // PATH names the macro under the block. The fail bits must name that SRAM alone: banks 0 to 7
+    // of the array buffer are bits 0 to 7, and the gather SRAMs, which hold bytes done and fault
+    // address, bits 8 and 9 in that order.
+    task test_bist_fault();
+      string spec;
+      string path;
+      int fields;
+      int row;
+      int bit_index;
+      int value;
+      int rows;
+      int sram;
+      int start;
+      logic [31:0] status;
+      logic [31:0] again;
+      logic [9:0] expected;
+      if (!$value$plusargs("sram_fault=%s", spec)) begin
+        report_error("bist_fault: the run needs +sram_fault=ROW:BIT:VALUE:PATH");
+        return;
+      end
+      fields = $sscanf(spec, "%d:%d:%d:%s", row, bit_index, value, path);
+      sram = -1;
+      rows = 0;
+      for (int bank = 0; bank < 8; bank++)
+        if (path == $sformatf("u_core.u_array_buf.g_bank[%0d].u_ram.u_macro", bank)) begin
+          sram = bank;
+          rows = 256;
+        end
+      if (path == "u_core.u_gather.u_bytes_ram.u_macro") begin
+        sram = 8;
+        rows = 128;
+      end
+      if (path == "u_core.u_gather.u_fault_ram.u_macro") begin
+        sram = 9;
+        rows = 128;
+      end
+      if (fields != 4 || sram < 0 || row < 0 || row >= rows || bit_index < 0 || bit_index > 63 || value < 0 || value > 1) begin
+        report_error($sformatf("bist_fault: +sram_fault=%s names no SRAM cell of the block", spec));
+        return;
+      end
+      expected = 10'(1) << sram;
+
+      reg_expect(REG_BIST_STATUS, 0);
+      reg_write(REG_BIST_CTRL, 1);
+      start = cycle;
+      forever begin
+        reg_read(REG_BIST_STATUS, status);
+        if (status[1]) break;
+        if (cycle - start > 30000) begin
+          report_error("bist_fault: BIST did not finish within 30000 cycles");
+          break;
+        end
+        wait_cycles(100);
+      end
+      $display("bist_fault: bit %0d of row %0d stuck at %0d in %s, BIST_STATUS %h after about %0d cycles, fail %b, expected %b",
+               bit_index, row, value, path, status, cycle - start, status[25:16], expected);
+      if (status[0]) report_error("bist_fault: BIST_STATUS busy and done together");
+      if (status[25:16] != expected)
+        clause_miss("BIST: fail has a bit for each SRAM that miscompared",
+                    $sformatf("bist_fault: fail reads %b with a stuck cell in SRAM %0d alone, expected %b", status[25:16], sram, expected));
+      wait_cycles(200);
+      reg_read(REG_BIST_STATUS, again);
+      if (again != status) report_error($sformatf("bist_fault: BIST_STATUS went from %h to %h with no new start", status, again));
+    endtask
+
     // malformed batches
     task test_malformed();
       int id;
@@ -2466,6 +2532,7 @@ package bde_bench_pkg;
       case (name)
         "virus": test_virus();
         "bist": test_bist();
+        "bist_fault": test_bist_fault();
         "fairness": test_fairness();
         "fence": test_fence();
         "fence_three": test_fence_three();
