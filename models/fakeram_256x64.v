@@ -12,19 +12,30 @@ module fakeram_256x64 (
   integer    row;
 
   // Test hook: +sram_fault=ROW:BIT:VALUE:PATH makes bit BIT of row ROW read as VALUE in the instance
-  // whose hierarchical name ends in .PATH, so that BIST can be seen to find a stuck cell. Netlists
-  // escape their flattened names, so backslashes and spaces are dropped before the compare.
+  // whose hierarchical name ends in PATH, so that BIST can be seen to find a stuck cell. A flattened
+  // netlist escapes or renames the hierarchy in its instance names, so both names are compared with
+  // backslashes and spaces dropped and every other character but a letter or digit read as "_".
   reg        fault_on;
   reg [7:0]  fault_row;
   reg [5:0]  fault_bit;
   reg        fault_value;
   string     fault_spec;
   string     fault_path;
-  string     fault_here;
   string     fault_name;
   integer    fault_fields;
   integer    fault_numbers [0:2];
-  integer    position;
+
+  function automatic string plain_name(input string name);
+    string result;
+    result = "";
+    for (int k = 0; k < name.len(); k++) begin
+      if ((name[k] >= "a" && name[k] <= "z") || (name[k] >= "A" && name[k] <= "Z") || (name[k] >= "0" && name[k] <= "9"))
+        result = {result, name.substr(k, k)};
+      else if (name[k] != "\\" && name[k] != " ")
+        result = {result, "_"};
+    end
+    return result;
+  endfunction
 
   initial begin
     fault_on = 1'b0;
@@ -33,19 +44,16 @@ module fakeram_256x64 (
     fault_value = 1'b0;
     if ($value$plusargs("sram_fault=%s", fault_spec)) begin
       fault_fields = $sscanf(fault_spec, "%d:%d:%d:%s", fault_numbers[0], fault_numbers[1], fault_numbers[2], fault_path);
-      fault_here = $sformatf("%m");
-      fault_name = "";
-      for (position = 0; position < fault_here.len(); position = position + 1) begin
-        if (fault_here[position] != "\\" && fault_here[position] != " ") fault_name = {fault_name, fault_here.substr(position, position)};
-      end
-      position = fault_name.len() - fault_path.len();
-      if (fault_fields == 4 && position > 0 && fault_name.substr(position - 1, fault_name.len() - 1) == {".", fault_path} &&
+      fault_name = plain_name($sformatf("%m"));
+      fault_path = plain_name(fault_path);
+      if (fault_fields == 4 && fault_path.len() > 0 && fault_name.len() >= fault_path.len() &&
+          fault_name.substr(fault_name.len() - fault_path.len(), fault_name.len() - 1) == fault_path &&
           fault_numbers[0] >= 0 && fault_numbers[0] < 256 && fault_numbers[1] >= 0 && fault_numbers[1] < 64) begin
         fault_on = 1'b1;
         fault_row = fault_numbers[0];
         fault_bit = fault_numbers[1];
         fault_value = fault_numbers[2] != 0;
-        $display("sram fault: bit %0d of row %0d stuck at %0d in %s", fault_bit, fault_row, fault_value, fault_name);
+        $display("sram fault: bit %0d of row %0d stuck at %0d in %m", fault_bit, fault_row, fault_value);
       end
     end
   end
