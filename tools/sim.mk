@@ -2,8 +2,12 @@
 
 SIM_BUILD := build/sim
 SIM_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-SIM_TESTS := virus bist malformed fairness fence abort errors reset_core reset_apb reset_both collision small
 SIM_SEED ?= 1
+
+# The runs are the plusargs lines of design.json. Some hold brackets, so they are read line by line with globbing
+# off, and each log is named after its line with spaces as commas.
+SIM_RUNS := python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+SIM_RUN = poppy sim -nospecify -f $(SIM_BUILD)/files.f --top gardon_bde_tb --seed $(SIM_SEED) $$plusargs +period_ns=1.176
 
 # The kit's models carry specify blocks with ifnone paths that the simulator refuses, so timing checks are off.
 $(SIM_BUILD)/files.f: design.json FORCE
@@ -13,13 +17,26 @@ $(SIM_BUILD)/files.f: design.json FORCE
 	@echo "-v $(SIM_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: sim
+.PHONY: sim sim-bench-bad
 sim: $(SIM_BUILD)/files.f
-	@failed=0; \
-	for test in $(SIM_TESTS); do \
-	  poppy sim -nospecify -f $(SIM_BUILD)/files.f --top gardon_bde_tb --seed $(SIM_SEED) +test=$$test +period_ns=1.176 \
-	    > $(SIM_BUILD)/$$test.log 2>&1; \
-	  if [ "$$(tail -n 1 $(SIM_BUILD)/$$test.log)" = "BENCH PASS" ]; then echo "pass $$test"; \
-	  else echo "FAIL $$test (see $(SIM_BUILD)/$$test.log)"; failed=1; fi; \
-	done; \
+	@set -f; failed=0; \
+	while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | sed 's/^+//; s/ +/,/g'); \
+	  $(SIM_RUN) > "$(SIM_BUILD)/$$name.log" 2>&1; \
+	  if [ "$$(tail -n 1 "$(SIM_BUILD)/$$name.log")" = "BENCH PASS" ]; then echo "pass $$name"; \
+	  else echo "FAIL $$name (see $(SIM_BUILD)/$$name.log)"; failed=1; fi; \
+	done < <($(SIM_RUNS)); \
+	test $$failed -eq 0
+
+# Bench inputs that must fail, from tests/cases/bench_faults.txt: plusargs, then after "|" a text the run must print
+sim-bench-bad: $(SIM_BUILD)/files.f
+	@set -f; failed=0; count=0; \
+	while IFS='|' read -r plusargs expected; do \
+	  expected=$$(echo "$$expected" | sed 's/^ *//'); \
+	  count=$$((count + 1)); \
+	  $(SIM_RUN) > "$(SIM_BUILD)/bad_$$count.log" 2>&1; \
+	  if [ "$$(tail -n 1 "$(SIM_BUILD)/bad_$$count.log")" = "BENCH PASS" ]; then echo "the bad input passed: $$plusargs"; failed=1; \
+	  elif ! grep -qF -- "$$expected" "$(SIM_BUILD)/bad_$$count.log"; then echo "failed without \"$$expected\": $$plusargs"; failed=1; \
+	  else echo "fails as it must: $$plusargs"; fi; \
+	done < <(grep -v '^#' tests/cases/bench_faults.txt); \
 	test $$failed -eq 0
