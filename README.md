@@ -12,9 +12,10 @@ it over APB on its own clock, and March C- BIST covers all ten SRAMs. It is one 
 
 The full sign-off run on the routed block, `signoff run signoff/gardon_bde.toml --out
 build/signoff_final` (run 14 in `runs/runs.rst`), gave **SIGNOFF PASS** in both modes, with all 34
-checks passed or not applicable. One project item stays open in `signoff/pending`: three fences
-released in the same cycle while R streams can take 8 cycles against the specified 7, and no bench
-case drives that yet.
+checks passed or not applicable. One miss stays open in `signoff/pending`: three fences released in
+the same cycle while R streams take 5, 6 and 8 cycles in the bench's `+test=fence_three` run, against
+the specified 7. That run fails on the RTL, and coverage and mutants, which need every run to pass,
+are listed with it.
 
 RTL freeze: the RTL and the SRAM models are frozen at commit a65d273. A later RTL change needs a reason
 from a report, a review or a failing test, named in its commit.
@@ -33,7 +34,7 @@ Figures are from the full sign-off run on the routed block unless the run column
 | Sustained dispatch rate | 500 per kcycle | 500.0 | bench `+test=virus` |
 | Sustained record rate | 500 per kcycle | 500.0 | bench `+test=virus` |
 | Rate with engines at 256 cycles | NSLOTS / 263 (486.7) or better | 490.4 | bench `+test=collision` |
-| Slot and fence release | 7 cycles | 5 and 5 (6 for the second of two fences) | bench, every run |
+| Slot and fence release | 7 cycles | 5 and 5 (6 for the second of two fences, 8 for the third of three) | bench, every run and `+test=fence_three` |
 | SLVT share | at most 25% of cells | 2.1% | own check |
 | Utilization, core less keep-out | 52% | 52.4% | own check |
 | Outline | 3:2, wider than tall | 234.09 x 156.06 um | sign-off, placement |
@@ -42,7 +43,7 @@ Figures are from the full sign-off run on the routed block unless the run column
 | Static IR drop at virus load | 2.4% per rail | 1.31% (VSS), 1.19% (VDD) | sign-off, ir |
 | Power at virus load | | 80.0 mW, 67.8 mW of it in the SRAMs | sign-off, power |
 | Routing, DRC, LVS | no marker | none | sign-off |
-| BIST on the final netlist | passes | passes | sign-off, gatesim |
+| BIST on the final netlist | passes | passes, and finds a stuck cell in a bank and in a gather SRAM | sign-off, gatesim (the fault runs with `--only gatesim` on run 14's netlists) |
 | Coverage | 90% lines and branches | 100% and 100% | sign-off, coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | sign-off, mutants |
 
@@ -55,8 +56,9 @@ The test command, which `.ci/run` calls on every landing, is
 It runs the sign-off command on the function group (lock, design, bench, coverage, mutants), the flow
 through global placement with its checks, the equivalence check of the placed netlist against the
 RTL, the early sign-off of the placed layout and the floorplan checks, and ends with a line that
-counts the steps passed and failed. `make sim` runs the testbench in the four-state simulator, and
-`make model` runs the protocol models (outside CI).
+counts the steps passed and failed. `make sim` runs the testbench in the four-state simulator,
+`make sim-bench-bad` shows its runs failing on the bad inputs in `tests/cases`, and `make model` runs the
+protocol models (outside CI).
 
 The project needs the machine's `signoff` command, which is its sign-off: only SIGNOFF PASS is signed
 off. It also needs the team's synthesis, layout, simulation and equivalence tools and the open tools
