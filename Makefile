@@ -267,6 +267,160 @@ runs/layout.png: $(RESULTS)/6_final.gds
 	VIEW_LEFS="$(SYNTH_LEFS)" VIEW_DEF=$(abspath $(FINAL_DEF)) VIEW_IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
 
+# Hand-off views
+# What chip integration takes, written from the final routed database into build/handoff, each view at the corners
+# where it has one. Each stage is keyed on its inputs' contents like the flow's, and each step's run time goes to
+# times/. The read-back opens every view once with another tool, and fails the target on any FAIL.
+HANDOFF := build/handoff
+HANDOFF_KEYS := $(HANDOFF)/keys
+HANDOFF_LOGS := $(HANDOFF)/logs
+HANDOFF_TIMES := $(HANDOFF)/times
+HANDOFF_THREADS := 4
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
+HANDOFF_GDS := $(HANDOFF)/gardon_bde.gds
+HANDOFF_MANIFEST := $(HANDOFF)/gardon_bde.gds.manifest
+HANDOFF_LEF := $(HANDOFF)/gardon_bde.lef
+HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/gardon_bde_$(corner).lib)
+HANDOFF_NETLIST := $(HANDOFF)/gardon_bde.v
+HANDOFF_NETLIST_PG := $(HANDOFF)/gardon_bde_pg.v
+HANDOFF_SPEF := $(HANDOFF)/gardon_bde.spef
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/gardon_bde_$(mode).sdc)
+HANDOFF_VIEWS := $(HANDOFF_GDS) $(HANDOFF_MANIFEST) $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_NETLIST) $(HANDOFF_NETLIST_PG) \
+	$(HANDOFF_SPEF) $(HANDOFF_SDCS)
+KIT_GDS := $(sort $(wildcard $(PLATFORM_DIR)/gds/*.gds))
+PYTHON_EXE ?= python3
+
+# The port paths that each timing model must time as the flat block does, and how far the two may differ
+HANDOFF_INPUT := eng_dsp0_ready
+HANDOFF_OUTPUT := eng_dsp0_valid
+HANDOFF_TOLERANCE_PS := 5
+
+# A session of the layout tool, or of openroad for the read-backs, on a script with the flow's libraries and LEFs
+HANDOFF_RUN = $(call LAYOUT_RUN,$(CURDIR)/$(1)) NUM_CORES=$(HANDOFF_THREADS) RUN_LOG_NAME_STEM=handoff_$(2) \
+	VIEW_ODB=$(abspath $(FINAL_ODB))
+HANDOFF_OPEN = $(LAYOUT_FLOW) OPENROAD_EXE=$(shell command -v openroad) NUM_CORES=$(HANDOFF_THREADS) \
+	run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=handoff_$(2)
+HANDOFF_OPEN_VERSION = $(shell openroad -version 2>&1 | tail -1)
+# Run time and peak memory of a step, into the file $(1)
+TIMED = /usr/bin/time -f "$(notdir $(basename $(1))) %e s, %M kB" -o $(1)
+HANDOFF_DIRS = mkdir -p $(HANDOFF_LOGS) $(HANDOFF_TIMES) $(HANDOFF)/work
+
+.PHONY: handoff
+handoff: $(HANDOFF)/readback.pass
+	@cat $(HANDOFF)/readback.rpt
+	@cat $(HANDOFF_TIMES)/*
+	@sed "s/^/readback /" $(READBACK)/*.time
+
+# GDS: the flow's merged GDS, and a manifest of the SRAMs that it holds as black boxes
+$(HANDOFF_KEYS)/gds: $(RESULTS)/6_final.gds FORCE
+	$(call content_key,$(RESULTS)/6_final.gds scripts/handoff_gds.py,$(KIT_GDS) $(shell klayout -v))
+$(HANDOFF_GDS): $(HANDOFF_KEYS)/gds
+	@$(HANDOFF_DIRS)
+	$(call TIMED,$(HANDOFF_TIMES)/gds) sh -c 'cp $(RESULTS)/6_final.gds $@ && \
+		$(PYTHON_EXE) scripts/handoff_gds.py manifest $@ $(HANDOFF_MANIFEST) $(KIT_GDS)'
+$(HANDOFF_MANIFEST): $(HANDOFF_GDS)
+
+# SPEF, from the kit's one set of extraction rules
+$(HANDOFF_KEYS)/spef: $(RESULTS)/6_final.gds FORCE
+	$(call content_key,$(FINAL_ODB) flow/handoff_spef.tcl $(PLATFORM_DIR)/rcx_patterns.rules,$(LAYOUT_TOOL_SETTINGS))
+$(HANDOFF_SPEF): $(HANDOFF_KEYS)/spef
+	@$(HANDOFF_DIRS)
+	$(call TIMED,$(HANDOFF_TIMES)/spef) $(call HANDOFF_RUN,flow/handoff_spef.tcl,spef) HANDOFF_SPEF=$(abspath $@) \
+		> $(HANDOFF_LOGS)/spef.log 2>&1
+	test -s $@
+
+# LEF abstract
+$(HANDOFF_KEYS)/lef: $(RESULTS)/6_final.gds FORCE
+	$(call content_key,$(FINAL_ODB) flow/handoff_lef.tcl,$(LAYOUT_TOOL_SETTINGS))
+$(HANDOFF_LEF): $(HANDOFF_KEYS)/lef
+	@$(HANDOFF_DIRS)
+	$(call TIMED,$(HANDOFF_TIMES)/lef) $(call HANDOFF_RUN,flow/handoff_lef.tcl,lef) HANDOFF_LEF=$(abspath $@) > $(HANDOFF_LOGS)/lef.log 2>&1
+	test -s $@
+
+# Netlists, with and without supplies
+$(HANDOFF_KEYS)/netlist: $(RESULTS)/6_final.gds FORCE
+	$(call content_key,$(FINAL_ODB) flow/handoff_netlist.tcl,$(LAYOUT_TOOL_SETTINGS))
+$(HANDOFF_NETLIST): $(HANDOFF_KEYS)/netlist
+	@$(HANDOFF_DIRS)
+	$(call TIMED,$(HANDOFF_TIMES)/netlist) $(call HANDOFF_RUN,flow/handoff_netlist.tcl,netlist) HANDOFF_NETLIST=$(abspath $@) \
+		HANDOFF_NETLIST_PG=$(abspath $(HANDOFF_NETLIST_PG)) > $(HANDOFF_LOGS)/netlist.log 2>&1
+	test -s $@ && test -s $(HANDOFF_NETLIST_PG)
+$(HANDOFF_NETLIST_PG): $(HANDOFF_NETLIST)
+
+# SDC of each mode, resolved on the routed block with its parasitics
+$(HANDOFF_KEYS)/sdc_%: $(HANDOFF_SPEF) FORCE
+	$(call content_key,$(FINAL_ODB) $(HANDOFF_SPEF) constraints/$*.sdc /opt/signoff/sdc.tcl flow/handoff_sdc.tcl,$(LAYOUT_TOOL_SETTINGS))
+$(HANDOFF)/gardon_bde_%.sdc: $(HANDOFF_KEYS)/sdc_%
+	@$(HANDOFF_DIRS)
+	$(call TIMED,$(HANDOFF_TIMES)/sdc_$*) $(call HANDOFF_RUN,flow/handoff_sdc.tcl,sdc_$*) HANDOFF_SPEF=$(abspath $(HANDOFF_SPEF)) \
+		HANDOFF_MODE_SDC=$(CURDIR)/constraints/$*.sdc HANDOFF_SDC=$(abspath $@) > $(HANDOFF_LOGS)/sdc_$*.log 2>&1
+	test -s $@
+
+# Liberty at each corner, each in a session of its own, from the functional mode's SDC without the clocks' drivers
+$(HANDOFF_KEYS)/liberty_%: $(HANDOFF_SPEF) $(HANDOFF)/gardon_bde_func.sdc FORCE
+	$(call content_key,$(FINAL_ODB) $(HANDOFF_SPEF) $(HANDOFF)/gardon_bde_func.sdc flow/handoff_liberty.tcl,$(LAYOUT_TOOL_SETTINGS) $*)
+$(HANDOFF)/gardon_bde_%.lib: $(HANDOFF_KEYS)/liberty_%
+	@$(HANDOFF_DIRS)
+	$(call TIMED,$(HANDOFF_TIMES)/liberty_$*) $(call HANDOFF_RUN,flow/handoff_liberty.tcl,liberty_$*) HANDOFF_CORNER=$* \
+		HANDOFF_SPEF=$(abspath $(HANDOFF_SPEF)) HANDOFF_FUNC_SDC=$(abspath $(HANDOFF)/gardon_bde_func.sdc) \
+		HANDOFF_MODEL_SDC=$(abspath $(HANDOFF)/work/model_$*.sdc) HANDOFF_LIB=$(abspath $@) > $(HANDOFF_LOGS)/liberty_$*.log 2>&1
+	test -s $@
+
+.SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_KEYS)/sdc_$(mode)) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_KEYS)/liberty_$(corner))
+
+$(HANDOFF)/work/model_%.sdc: $(HANDOFF)/gardon_bde_%.lib
+	@test -s $@
+HANDOFF_MODEL_SDCS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/work/model_$(corner).sdc)
+
+# Read-back checks, each writing its verdict lines to RESULT, its log beside it and its run time to RESULT.time. A
+# check that stops before its verdict fails.
+#   check_gds GDS LEF MANIFEST RESULT                     check_lef LEF RESULT
+#   check_flat CORNER NETLIST SPEF MODEL_SDC FIGURES RESULT check_liberty CORNER LEF LIB MODEL_SDC FIGURES RESULT
+#   check_sdc MODE SDC NETLIST RESULT                     check_netlist NETLIST_PG RESULT
+run_check = rm -f $(2); $(call TIMED,$(2:.txt=.time)) $(1) > $(2:.txt=.log) 2>&1; \
+	test -s $(2) || echo "$(3): FAIL the check stopped before its verdict, see $(2:.txt=.log)" > $(2)
+check_gds = $(call run_check,$(PYTHON_EXE) scripts/handoff_gds.py check $(1) $(2) $(3) $(4),$(4),gds)
+check_lef = $(call run_check,$(call HANDOFF_OPEN,flow/handoff_check_lef.tcl,check_lef) HANDOFF_LEF=$(abspath $(1)) \
+	HANDOFF_RESULT=$(abspath $(2)),$(2),lef)
+check_flat = $(call run_check,$(call HANDOFF_OPEN,flow/handoff_check_flat.tcl,check_flat_$(1)) HANDOFF_CORNER=$(1) \
+	HANDOFF_NETLIST=$(abspath $(2)) HANDOFF_SPEF=$(abspath $(3)) HANDOFF_MODEL_SDC=$(abspath $(4)) \
+	HANDOFF_FIGURES=$(abspath $(5)) HANDOFF_INPUT=$(HANDOFF_INPUT) HANDOFF_OUTPUT=$(HANDOFF_OUTPUT) \
+	HANDOFF_RESULT=$(abspath $(6)),$(6),spef at $(1))
+check_liberty = $(call run_check,$(call HANDOFF_OPEN,flow/handoff_check_liberty.tcl,check_liberty_$(1)) HANDOFF_CORNER=$(1) \
+	HANDOFF_LEF=$(abspath $(2)) HANDOFF_LIB=$(abspath $(3)) HANDOFF_MODEL_SDC=$(abspath $(4)) HANDOFF_FIGURES=$(abspath $(5)) \
+	HANDOFF_TOP=$(abspath $(6:.txt=.v)) HANDOFF_INPUT=$(HANDOFF_INPUT) HANDOFF_OUTPUT=$(HANDOFF_OUTPUT) \
+	HANDOFF_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) HANDOFF_RESULT=$(abspath $(6)),$(6),liberty at $(1))
+check_sdc = $(call run_check,$(call HANDOFF_OPEN,flow/handoff_check_sdc.tcl,check_sdc_$(1)) HANDOFF_MODE=$(1) \
+	HANDOFF_SDC=$(abspath $(2)) HANDOFF_MODE_SDC=$(CURDIR)/constraints/$(1).sdc HANDOFF_NETLIST=$(abspath $(3)) \
+	HANDOFF_RESULT=$(abspath $(4)),$(4),sdc $(1))
+check_netlist = $(call run_check,$(call HANDOFF_OPEN,flow/handoff_check_netlist.tcl,check_netlist) \
+	HANDOFF_NETLIST_PG=$(abspath $(1)) HANDOFF_RESULT=$(abspath $(2)),$(2),netlist with supplies)
+
+READBACK := $(HANDOFF)/readback
+HANDOFF_CHECKS := scripts/handoff_gds.py $(sort $(wildcard flow/handoff_check_*.tcl))
+$(HANDOFF_KEYS)/readback: $(HANDOFF_VIEWS) $(HANDOFF_MODEL_SDCS) FORCE
+	$(call content_key,$(HANDOFF_VIEWS) $(HANDOFF_MODEL_SDCS) $(HANDOFF_CHECKS) $(addprefix constraints/,$(addsuffix .sdc,$(HANDOFF_MODES))),\
+		$(HANDOFF_OPEN_VERSION) $(shell klayout -v) $(HANDOFF_INPUT) $(HANDOFF_OUTPUT) $(HANDOFF_TOLERANCE_PS))
+$(HANDOFF)/readback.pass: $(HANDOFF_KEYS)/readback
+	rm -rf $(READBACK) $@ && mkdir -p $(READBACK)
+	$(call check_gds,$(HANDOFF_GDS),$(HANDOFF_LEF),$(HANDOFF_MANIFEST),$(READBACK)/gds.txt)
+	$(call check_lef,$(HANDOFF_LEF),$(READBACK)/lef.txt)
+	for corner in $(HANDOFF_CORNERS); do \
+		$(call check_flat,$$corner,$(HANDOFF_NETLIST),$(HANDOFF_SPEF),$(HANDOFF)/work/model_$$corner.sdc,$(READBACK)/flat_$$corner.figures,$(READBACK)/flat_$$corner.txt); \
+		$(call check_liberty,$$corner,$(HANDOFF_LEF),$(HANDOFF)/gardon_bde_$$corner.lib,$(HANDOFF)/work/model_$$corner.sdc,$(READBACK)/flat_$$corner.figures,$(READBACK)/liberty_$$corner.txt); \
+	done
+	$(call check_netlist,$(HANDOFF_NETLIST_PG),$(READBACK)/netlist.txt)
+	for mode in $(HANDOFF_MODES); do \
+		$(call check_sdc,$$mode,$(HANDOFF)/gardon_bde_$$mode.sdc,$(HANDOFF_NETLIST),$(READBACK)/sdc_$$mode.txt); \
+	done
+	cat $(addprefix $(READBACK)/,gds.txt lef.txt $(foreach corner,$(HANDOFF_CORNERS),liberty_$(corner).txt) \
+		$(foreach corner,$(HANDOFF_CORNERS),flat_$(corner).txt) netlist.txt $(foreach mode,$(HANDOFF_MODES),sdc_$(mode).txt)) \
+		> $(HANDOFF)/readback.rpt
+	@if grep ': FAIL' $(HANDOFF)/readback.rpt; then exit 1; fi
+	touch $@
+
 # Sign-off: the layout from a clean build, the sign-off command in full, then the project's own checks of the
 # routed block and its netlist. Every part runs; the target fails if any of them did.
 SIGNOFF_OUT := build/signoff_full
