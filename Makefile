@@ -306,7 +306,7 @@ HANDOFF_OPEN_VERSION = $(shell openroad -version 2>&1 | tail -1)
 TIMED = /usr/bin/time -f "$(notdir $(basename $(1))) %e s, %M kB" -o $(1)
 HANDOFF_DIRS = mkdir -p $(HANDOFF_LOGS) $(HANDOFF_TIMES) $(HANDOFF)/work
 
-.PHONY: handoff
+.PHONY: handoff handoff-bad
 handoff: $(HANDOFF)/readback.pass
 	@cat $(HANDOFF)/readback.rpt
 	@cat $(HANDOFF_TIMES)/*
@@ -420,6 +420,31 @@ $(HANDOFF)/readback.pass: $(HANDOFF_KEYS)/readback
 		> $(HANDOFF)/readback.rpt
 	@if grep ': FAIL' $(HANDOFF)/readback.rpt; then exit 1; fi
 	touch $@
+
+# Faulty views that the read-backs must reject, one for each check: a GDS narrower than the LEF, a LEF cut off
+# halfway, the SS model labelled as the FF one, a SPEF without every other net, a supply pin left open, and the
+# committed functional SDC, which sources a script
+HANDOFF_BAD := build/handoff_bad
+handoff-bad: $(HANDOFF)/readback.pass
+	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
+	$(PYTHON_EXE) tests/cases/handoff_gds_fault.py $(HANDOFF_BAD)/narrow.gds
+	perl tests/cases/handoff_faults.pl lef $(HANDOFF_LEF) > $(HANDOFF_BAD)/truncated.lef
+	perl tests/cases/handoff_faults.pl corner $(HANDOFF)/gardon_bde_ss.lib > $(HANDOFF_BAD)/ss_as_ff.lib
+	perl tests/cases/handoff_faults.pl spef $(HANDOFF_SPEF) > $(HANDOFF_BAD)/half.spef
+	perl tests/cases/handoff_faults.pl supply $(HANDOFF_NETLIST_PG) > $(HANDOFF_BAD)/open_supply.v
+	$(call check_gds,$(HANDOFF_BAD)/narrow.gds,$(HANDOFF_LEF),$(HANDOFF_MANIFEST),$(HANDOFF_BAD)/gds.txt)
+	$(call check_lef,$(HANDOFF_BAD)/truncated.lef,$(HANDOFF_BAD)/lef.txt)
+	$(call check_liberty,ff,$(HANDOFF_LEF),$(HANDOFF_BAD)/ss_as_ff.lib,$(HANDOFF)/work/model_ff.sdc,$(READBACK)/flat_ff.figures,$(HANDOFF_BAD)/liberty.txt)
+	$(call check_flat,ss,$(HANDOFF_NETLIST),$(HANDOFF_BAD)/half.spef,$(HANDOFF)/work/model_ss.sdc,$(HANDOFF_BAD)/flat_ss.figures,$(HANDOFF_BAD)/spef.txt)
+	$(call check_netlist,$(HANDOFF_BAD)/open_supply.v,$(HANDOFF_BAD)/netlist.txt)
+	$(call check_sdc,func,constraints/func.sdc,$(HANDOFF_NETLIST),$(HANDOFF_BAD)/sdc.txt)
+	cat $(addprefix $(HANDOFF_BAD)/,gds.txt lef.txt liberty.txt spef.txt netlist.txt sdc.txt) > $(HANDOFF_BAD)/readback.rpt
+	@cat $(HANDOFF_BAD)/readback.rpt
+	@for check in gds lef liberty spef netlist sdc; do \
+		grep -q ': FAIL' $(HANDOFF_BAD)/$$check.txt || { echo "the $$check read-back passed a faulty view"; exit 1; }; \
+		! grep -q 'stopped before its verdict' $(HANDOFF_BAD)/$$check.txt || { echo "the $$check read-back gave no verdict"; exit 1; }; \
+	done
+	@echo "The read-backs rejected every faulty view."
 
 # Sign-off: the layout from a clean build, the sign-off command in full, then the project's own checks of the
 # routed block and its netlist. Every part runs; the target fails if any of them did.
