@@ -58,6 +58,10 @@ RTL, the early sign-off of the placed layout and the floorplan checks, and ends 
 counts the steps passed and failed. `make sim` runs the testbench in the four-state simulator, and
 `make model` runs the protocol models (outside CI).
 
+`make handoff` writes the views for chip integration (GDS, LEF, Liberty at SS, TT and FF, netlists,
+SPEF and the SDC of each mode) into `build/handoff` from the routed block, and reads each one back.
+The integration notes describe them. `make handoff-bad` shows the read-backs rejecting faulty views.
+
 The project needs the machine's `signoff` command, which is its sign-off: only SIGNOFF PASS is signed
 off. It also needs the team's synthesis, layout, simulation and equivalence tools and the open tools
 beside them. `tools/README.rst` gives their versions and which one runs each step.
