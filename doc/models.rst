@@ -91,10 +91,10 @@ first. The model has 3 slots, 2 engines, 2 contexts and a B FIFO of 2 writes. Th
 slots and no abort, and leaves out the two bound windows, which are ghost state only.
 
 The model leaves out fetch and the AR and R channels (the message model holds them), nested
-descriptors (they behave as read errors here), the RTL's pick registers, more than two queues, and
-statuses and engines that answer late: both bound windows are abandoned in any cycle in which a
-dispatch link is not accepted at once, AW and W are not accepted at once, or the writer is at its
-limit of outstanding writes.
+descriptors (they behave as read errors here), the RTL's pick registers and its read-ahead of
+waiting fenced rows into links, more than two queues, and statuses and engines that answer late:
+both bound windows are abandoned in any cycle in which a dispatch link is not accepted at once, AW
+and W are not accepted at once, or the writer is at its limit of outstanding writes.
 
 Properties
 ----------

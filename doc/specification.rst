@@ -103,11 +103,31 @@ its queue until the two counts are equal, so no cycle reads the whole slot ring.
 set, the fenced descriptor and the rest of its batch take slots and complete as not executed, without
 dispatch.
 
-A fenced head row is read into a pick register of its own while it waits, and that register follows
+A fenced head row is taken into a pick register of its own while it waits, and that register follows
 its context's counts. The row commits two cycles after the last older status, as a dispatch, as not
-executed, or as a drop when its queue is aborted. Fence release is 5 cycles alone and 6 for the second
-of two fences released in the same cycle. Three fences released in the same cycle while R streams can
-take 8 cycles for the third, which is over the 7-cycle bound and is listed as open.
+executed, or as a drop when its queue is aborted. Rows commit one a cycle and the fenced pick goes
+first, so fences released in the same cycle commit in successive cycles, from the third cycle after
+the status on.
+
+A dispatch needs a bank read, and while R streams a row completes in every other cycle. A row that
+completes in the cycle of a read is written in the next cycle, and no read can take that cycle, so
+the banks give at most two reads in any three cycles. Had each fenced row been read at its commit, the
+third of three fences released in one cycle would be dispatched 8 or 9 cycles after its status,
+depending on the phase of the R beats.
+
+A waiting fenced row is therefore read ahead into an empty link register, which it then holds with
+valid low until it commits. The fenced pick is read ahead first and then the lowest waiting fenced
+head, in any cycle in which no fenced commit reads the banks. A read ahead goes before the read of a
+normal pick, so each waiting fenced row costs the other queues at most one bank cycle. A commit from a
+held link needs no bank read. It loads only the PASID, context and slot with valid, so the PASID is
+still taken at dispatch. A read takes a held link only when every other link is busy, and the fenced
+row then reads at its commit, so a waiting fence keeps no link from another queue.
+
+Fence release is 5 cycles alone, and 6 and 7 cycles for the second and third of fences released in
+the same cycle, whether or not R streams. Links that become free only in the cycle of the status still
+give these figures, since the reads ahead take the first cycles after it. A fourth fence released in
+the same cycle takes 8 cycles, one over the 7-cycle bound, because rows commit one a cycle. This case
+is listed as open.
 
 Pipeline rules
 --------------
