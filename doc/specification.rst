@@ -118,10 +118,10 @@ depending on the phase of the R beats.
 A waiting fenced row is therefore read ahead into an empty link register, which it then holds with
 valid low until it commits. The fenced pick is read ahead first and then the lowest waiting fenced
 head, in any cycle in which no fenced commit reads the banks. A read ahead goes before the read of a
-normal pick, so each waiting fenced row costs the other queues at most one bank cycle. A commit from a
-held link needs no bank read. It loads only the PASID, context and slot with valid, so the PASID is
-still taken at dispatch. A read takes a held link only when every other link is busy, and the fenced
-row then reads at its commit, so a waiting fence keeps no link from another queue.
+normal pick, so each read ahead takes one bank read from the other queues. A commit from a held link
+needs no bank read. It loads only the PASID, context and slot with valid, so the PASID is still taken
+at dispatch. A read takes a held link only when every other link is busy, so a waiting fence keeps no
+link from another queue. Its row is then read ahead again once a link is free, or read at its commit.
 
 Fence release is 5 cycles alone, and 6 and 7 cycles for the second and third of fences released in
 the same cycle, whether or not R streams. Links that become free only in the cycle of the status still
