@@ -11,16 +11,16 @@ First review
 ==== ================================================================ ======== =============================================================== ==========================
 No.  Failing case                                                     Severity Fix                                                             Covered by
 ==== ================================================================ ======== =============================================================== ==========================
-1    Descriptor 0 gets an R error (or is a nested batch) and is never serious  A row that completes without dispatch sets its context's      fence
-     dispatched. Fenced descriptor 1 sees dispatched = completed = 0           fault flag as it passes the dispatch head, before any younger
-     and is dispatched.                                                        fence is examined.
+1    Descriptor 0 gets an R error (or is a nested batch) and is       serious  A row that completes without dispatch sets its context's        fence
+     never dispatched. Fenced descriptor 1 sees dispatched =                   fault flag as it passes the dispatch head, before any younger
+     completed = 0 and is dispatched.                                          fence is examined.
 2    256 cycles at the ports plus 7 of release is 263, so 128 slots   serious  The 256-cycle window is slot turnaround (2 x NSLOTS). Engines   virus, collision
      give 487 descriptors per kcycle, not 500.                                 must answer within 2 x NSLOTS - 7 at the ports. A run at 256
                                                                                cycles records the resulting rate.
-3    core_rst_n alone clears only the FIFO read pointer. With both    serious  Either reset clears both halves of each crossing, each half     reset_core, reset_apb,
-     pointers at 6 the core sees six entries in a four-entry FIFO               released through its own domain's synchronizer.                 reset_both
+3    core_rst_n alone clears only the FIFO read pointer. With both    serious  Either reset clears both halves of each crossing, each half     reset
+     pointers at 6 the core sees six entries in a four-entry FIFO               released through its own domain's synchronizer.
      and replays submissions.
-4    core_rst_n alone with five AR bursts and four descriptors        serious  core_rst_n is also the reset of the AXI port at the mesh stop   reset_core
+4    core_rst_n alone with five AR bursts and four descriptors        serious  core_rst_n is also the reset of the AXI port at the mesh stop   reset
      outstanding. Stale beats fill new rows and a stale status marks           and of the engine link ends. The bench resets its models with
      a new slot done.                                                          it.
 5    Six APB writes take 102 core cycles, so batches under 51         minor    The rate is specified for batches of 64 descriptors or more.    virus, small
@@ -37,9 +37,9 @@ No.  Failing case                                                     Severity F
      57%.
 10   With bumps at (20 + 40i, 20 + 40j) the VDD bump at (140, 60)     serious  The package array is placed so that the keep-out centre lies    IR run at virus load
      falls on the keep-out and its neighbours are all VSS.                     midway between four bumps, two VDD and two VSS.
-11   A count limit of 2048 lets descriptor 1024's record overwrite    minor    COUNT_LIMIT saturates at 1024.                                  malformed
+11   A count limit of 2048 lets descriptor 1024's record overwrite    minor    COUNT_LIMIT saturates at 1024.                                  errors
      descriptor 0's.
-12   The kit's fakeram model ORs writes, so March C- fails, and its   minor    The project's own models of both macros, from their Liberty     bist
+12   The kit's fakeram model ORs writes, so March C- fails, and its   minor    The project's own models of both macros, from their Liberty     bist, bist_fault
      fakeregfile model is single-port.                                         and LEF pins.
 13   2,704 pins on the north edge. A quarter holds 676 and M5 at two- minor    North pins use M5 and M7.                                       floorplan check script
      track spacing holds 520.
@@ -51,9 +51,9 @@ Second review
 ==== ================================================================ ======== =============================================================== ==========================
 No.  Failing case                                                     Severity Fix                                                             Covered by
 ==== ================================================================ ======== =============================================================== ==========================
-S1   Eight descriptors at 0x0F40 pass every check, and their 16-beat  serious  The first burst of a batch ends at the next 512-byte boundary   malformed
+S1   Eight descriptors at 0x0F40 pass every check, and their 16-beat  serious  The first burst of a batch ends at the next 512-byte boundary   errors
      burst covers 0x0F40 to 0x113F, across a 4 KB page.                        and all later bursts are aligned. Each chunk keeps a row count.
-S2   presetn falls just before a core_clk edge while the core pops a  serious  Each reset's assertion is synchronized into the other domain,   reset_both
+S2   presetn falls just before a core_clk edge while the core pops a  serious  Each reset's assertion is synchronized into the other domain,   reset
      submission. An asynchronous clear of the FIFO's core half                 which stops pops and bridge captures before clearing its own
      changes entry-valid inside the setup window of running flops.             half. Only the reset synchronizers clear asynchronously.
 S3   A third batch to a full, disabled queue 3 sits at the head of    serious  One two-entry crossing FIFO per queue. A SUBMIT to a full queue small, abort
@@ -65,9 +65,9 @@ S4   The bump array is aligned to this block's keep-out, but the die  serious  N
 S5   All four links deliver a status in two successive cycles and a   serious  The context's completed count and fault flag are updated at     collision, fence
      fence waits for the youngest. Gather writes take 8 cycles, so             status receipt from all links in parallel. The 7-cycle limit
      fence release takes 9.                                                    holds for fence release too.
-S6   A completion base of 0x1010 is rejected, and the batch record    serious  A SUBMIT with a misaligned completion base is refused with      malformed
-     has no valid address. The batch record address was never                 pslverr. The batch record address is specified for every case.
-     specified.
+S6   A completion base of 0x1010 is rejected, and the batch record    serious  A SUBMIT with a misaligned completion base is refused with      errors
+     has no valid address. The batch record address was never                  pslverr. The batch record address is specified for every
+     specified.                                                                case.
 ==== ================================================================ ======== =============================================================== ==========================
 
 Found in verification
@@ -79,13 +79,14 @@ the design or settled the specification.
 ==== ================================================================ ======== =============================================================== ==========================
 No.  Failing case                                                     Severity Fix                                                             Covered by
 ==== ================================================================ ======== =============================================================== ==========================
-V1   Two queues' fences become releasable in the same cycle while R   serious  A fenced head row is read into its own pick register while it  fence
-     streams. The second is dispatched 8 cycles after the status.              waits, so release takes 5 cycles alone and 6 for the second.
+V1   Two queues' fences become releasable in the same cycle while R   serious  A fenced head row is read into its own pick register while      fence
+     streams. The second is dispatched 8 cycles after the status.              it waits, so release takes 5 cycles alone and 6 for the
+                                                                               second.
 V2   Two queues wait at fences with long batches and take all 32      serious  Every queue keeps a reserve of two chunks.                      fence
      chunks. A third queue gets no read for 3,000 cycles.
 V3   An aborted batch's context is freed while one of its bursts is   serious  The batch record of an aborted batch waits for the last beat of abort
      still out, and the late beat reaches a reused context.                    every burst it issued.
-V4   A nested descriptor's slot is reused while AW is held and its    minor    The specification said a slot is kept until the record is      collision
+V4   A nested descriptor's slot is reused while AW is held and its    minor    The specification said a slot is kept until the record is       collision
      record is still in the writer. The specification said a slot              written. The pipeline model frees it when the record enters the
      is kept until the record is written.                                      writer's output stage, and the specification now says so, with
                                                                                at most NSLOTS + 4 descriptors waiting for records.
