@@ -326,8 +326,9 @@ At the head, the first rule that applies decides:
 #. The descriptor is fenced. It waits as below and then completes as not executed (0x80) if an older
    descriptor of its batch did not succeed.
 #. The opcode is BATCH. It completes as a nested batch (0x81).
-#. Otherwise it is dispatched. A descriptor that waits at a
-fence holds up only the later descriptors of its own queue.
+#. Otherwise it is dispatched.
+
+A descriptor that waits at a fence holds up only the later descriptors of its own queue.
 
 A fenced descriptor is dispatched only after every older descriptor of its batch has completed
 (status returned, or completed without dispatch). If any of them did not succeed, the fenced
@@ -399,8 +400,9 @@ Writing 1 to ``BIST_CTRL.start`` runs March C- over all ten SRAMs. It is accepte
 queue is disabled and no batch context is in use, and is otherwise refused with ``apb_pslverr``, as is
 a start while BIST is busy.
 While it runs, fetch starts no batch. When it ends, ``BIST_STATUS.done`` is 1 and ``fail`` has a bit
-for each SRAM that miscompared (bits 0 to 7 the array buffer banks, bits 8 and 9 the gather
-SRAMs). Both hold until the next start. The contents of the SRAMs are lost. A run takes about 3,000 core cycles.
+for each SRAM that miscompared: bit n for array buffer bank n (0 to 7), bit 8 for the gather SRAM
+that holds bytes done and bit 9 for the one that holds fault addresses. Both hold until the next
+start. The contents of the SRAMs are lost. A run takes about 3,000 core cycles.
 
 Sustained rate
 ~~~~~~~~~~~~~~
