@@ -218,9 +218,13 @@ pins on its east half. APB, clocks, resets and scan are on the west edge.
 The array bank is two rows of four macros in the west half, pins facing shared channels, with fetch
 and the R registers south of it next to the AXI read pins. The dispatch link registers form a strip
 along the north edge across all four quarters, and the 512-bit read bus runs north from the bank and
-then east above the keep-out. The slot ring and batch contexts sit between the bank and the keep-out.
-The gather SRAMs, status receivers and the writer sit east of the keep-out, by the status pins and
-the AXI write pins. APB, the crossings and BIST control sit by the west edge.
+then east above the keep-out. The gather SRAMs stand at the east edge. Only the macros and pins are
+placed by script, and the placer puts the logic where its connections pull it. In the routed block
+(the README's picture, coloured by unit) the slot ring and batch contexts fill most of the area east
+and south of the keep-out, the status receivers lie north-east by the status pins and the writer
+south-east by the AXI write pins. The APB side and the crossings lie along the south edge between the
+bank and the keep-out, since the crossing FIFOs feed the queues and fetch there, and only the pclk
+pins are on the west edge.
 
 Power
 -----
