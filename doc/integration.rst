@@ -8,41 +8,95 @@ floorplan and budgets behind them.
 Outline and pins
 ----------------
 
-The block is a 234.09 x 156.06 um rectangle with its core 1.08 um inside the die edge. Engine N's
-dispatch and status pins lie together in the Nth quarter of the north edge from the west, on M5 and
-M7, so that the four engines abut without crossing wires. The AXI read pins are on the west half of
-the south edge and the AXI write pins on its east half. APB, both clocks, both resets and the scan
-ports are on the west edge.
+The block is a 234.09 x 156.06 um rectangle (36,532 um2) with its core 1.08 um inside the die edge on
+every side. Signal pins use M4 to M7 and lie in six groups:
+
+==========================  ======  =====  ==================================================
+Group                       Edge    Pins   Place
+==========================  ======  =====  ==================================================
+Engine 0 to 3 links         north   2,704  676 each, engine N in the Nth quarter from the west
+AXI read                    south   355    west half
+AXI write                   south   348    east half
+APB, pclk and presetn       west    83     north part of the edge
+core_clk, resets, test      west    4      middle of the edge
+Scan                        west    64     south part of the edge
+==========================  ======  =====  ==================================================
+
+Each engine's dispatch and status pins lie together on M5 and M7, so that the four engines abut the
+block without crossing wires. The exact pin shapes are in the LEF.
 
 The keep-out for the die's thermal sensor and process monitor is 24 x 24 um, from 144.06 to
 168.06 um in x and 66.03 to 90.03 um in y in block coordinates. It holds no cell, wire, via or strap
-on any layer, and no bump may be placed over it.
+on any layer, and no bump may be placed over it. The LEF closes every layer over it, the bump layer
+included.
 
 Bumps and power
 ---------------
 
-The block's M8 and M9 carry power only and its M9 mesh lands on the package's bump array. VDD and
+The block's M8 and M9 carry power only, and its M9 mesh lands on the package's bump array. VDD and
 VSS bumps alternate at 40 um pitch, and the block assumes the array phase in which the keep-out
 centre lies midway between four bumps, with bump centres at (cx + 20 + 40i, cy + 20 + 40j) from the
-keep-out centre (cx, cy), VDD where i + j is even.
+keep-out centre (cx, cy), VDD where i + j is even. Each bump lands on a 16 um pad of M9 straps. These
+are the 24 bumps over one copy, in block coordinates (``tclsh flow/bumps.tcl 234.09 156.06`` prints
+them):
+
+=========  ======  ======  ======  ======  ======  ======
+y \\ x     16.06   56.06   96.06   136.06  176.06  216.06
+=========  ======  ======  ======  ======  ======  ======
+18.03      VDD     VSS     VDD     VSS     VDD     VSS
+58.03      VSS     VDD     VSS     VDD     VSS     VDD
+98.03      VDD     VSS     VDD     VSS     VDD     VSS
+138.03     VSS     VDD     VSS     VDD     VSS     VDD
+=========  ======  ======  ======  ======  ======  ======
 
 The die has four of these blocks under one array, so every copy must sit at the same phase. Two
 copies may be offset by (40a, 40b) um only where a + b is even: an offset of 40 um in x alone swaps
 VDD and VSS, and an offset that is not a multiple of 40 um puts bumps off the block's pads and can put
 one over the keep-out. The positions of the four copies must be checked against the package plan
-before the die floorplan is fixed.
+before the die floorplan is fixed. Mirrored or rotated copies change the pin edges and are not
+supported.
 
-The block's static IR drop is signed off at 2.4% of the supply at its virus load, fed from its own
-bumps. This is the whole 3% budget at 1.25 times that load, so a die-level drop between the bumps and
-the block must be accounted for in the package's own budget.
+The block has one supply pair, VDD and VSS, at 0.63 V at the slow corner. Its static IR drop at the
+virus load is 9.2 mV on VSS and 8.3 mV on VDD (1.46% and 1.32% of 0.63 V), fed from its own bumps as
+ideal sources, against the specification's 2.4% at that load (3% at 1.25 times it). The worst points
+are the two gather SRAMs at the east edge. The die-level drop between the bumps and the package adds
+to this and must come out of the package's own budget. The block draws 80.0 mW at the virus load,
+67.8 mW of it in the SRAMs. These figures come from the clean sign-off run in the table of runs, and
+the maps of the drop are in runs/.
 
 Clocks and resets
 -----------------
 
-core_clk (850 MHz) and pclk (100 MHz) are asynchronous to each other and both enter on the west edge.
-Both must run while either reset is asserted, and each reset must be held for at least 8 pclk
-cycles. core_rst_n must also reset the AXI port at the mesh stop and the engine ends of the links,
-so that no response to a request from before the reset arrives after it.
+core_clk (850 MHz, 1,176 ps) and pclk (100 MHz) are asynchronous to each other and both enter on the
+west edge. Each drives its own tree inside the block. The mean insertion delay from the clock pin to
+the registers is 464 ps for core_clk and 365 ps for pclk at the slow corner, 321 and 253 ps at the
+typical and 241 and 189 ps at the fast corner. Skew inside the block is at most 51 ps.
+
+Both clocks must run while either reset is asserted, and each reset must be held for at least 8 pclk
+cycles (80 ns). Both resets assert asynchronously and are released inside the block through
+synchronizers in each clock domain. core_rst_n must also reset the AXI port at the mesh stop and the
+engine ends of the links, so that no response to a request from before the reset arrives after it.
+
+Port budgets
+------------
+
+The block was signed off with these external delays. Each is given from the mean clock arrival at
+the block's registers, so the top's clock must reach the block's clock pin early enough by the
+insertion delay above for the external logic to see the same budget. Inputs have a minimum delay of
+0, and every port has a register on the block's side.
+
+==================================  ==========  ==========  =========  ======================
+Ports                               Clock       Input       Output     Load and driver
+==================================  ==========  ==========  =========  ======================
+Engine links (eng_*)                core_clk    470 ps      470 ps     10 fF, BUFx2
+AXI read and write (axi_*)          core_clk    590 ps      590 ps     20 fF, BUFx2
+APB (apb_*)                         pclk        4,500 ps    4,500 ps   10 fF, BUFx2
+core_rst_n, presetn                 none        1,176 ps    none       10 fF, BUFx2
+scan_out                            shift only  none        1,176 ps   10 fF
+==================================  ==========  ==========  =========  ======================
+
+The resets and the scan outputs are bounded by a maximum delay of one core_clk period without the
+clock's latency, and have no hold check. In shift mode every port is timed at 10 ns.
 
 AXI
 ---
@@ -55,10 +109,26 @@ may present W before its AW.
 Test
 ----
 
-Scan has 32 chains, on scan_in[31:0] and scan_out[31:0], each of at most 600 flops of one clock
-domain. In shift mode scan_en and test_mode are 1 and both clocks shift at 10 ns. test_mode also
-enables every clock gate and holds the synchronized resets released, so it must be 0 in functional
-mode. BIST is started over APB and reports a fail bit per SRAM.
+Scan has 32 chains, on scan_in[31:0] and scan_out[31:0]. Each chain holds the registers of one clock:
+26 core_clk chains of 574 or 575 flops and 6 pclk chains of 585 or 586. In shift mode scan_en and
+test_mode are 1 and both clocks shift at 10 ns. test_mode also enables every clock gate and holds the
+synchronized resets released, so it must be 0 in functional mode, as must scan_en. The scan flops
+have only an inverted output, so a chain inverts at every other flop, and a test program must take
+each chain's order from the netlist. BIST is started over APB and reports a fail bit per SRAM.
+
+What rests on estimates
+-----------------------
+
+* The SRAMs' timing comes from the kit's single typical view (0.7 V, 25 C), used at every corner with
+  a 10% derate. Every figure that depends on SRAM timing, in the block's sign-off and in its timing
+  models, is an estimate.
+* The SRAMs' power is what the kit's Liberty and the specification's 4 mW (256x64) and 3 mW (128x64)
+  give at the virus activity, so power and IR drop are estimates. Sign-off put 6.5 to 7.7 mW on each
+  SRAM at the virus load, above the specification's figures.
+* IR drop is static, with each bump an ideal source. The kit's extraction rules hold one model, so
+  the parasitics and the SPEF are the same at every corner.
+* The kit has no layout for the SRAMs. The GDS holds them as empty cells, and DRC and LVS took them as
+  their LEF pins.
 
 Hand-off views
 --------------
