@@ -18,7 +18,7 @@ Engine 0 to 3 links         north   2,704  676 each, engine N in the Nth quarter
 AXI read                    south   355    west half
 AXI write                   south   348    east half
 APB, pclk and presetn       west    83     north part of the edge
-core_clk, resets, test      west    4      middle of the edge
+core_clk, core_rst_n, test  west    4      middle of the edge
 Scan                        west    64     south part of the edge
 ==========================  ======  =====  ==================================================
 
