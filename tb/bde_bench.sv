@@ -1038,22 +1038,45 @@ package bde_bench_pkg;
       foreach (ids[j]) wait_resolved(ids[j], 4000);
     endtask
 
-    // Three queues wait at fences, each fenced descriptor the last of its batch, while a fourth
-    // queue reads a long batch over R behind a fence of its own that stays closed. The last older
-    // status of each fenced descriptor is taken in one cycle, on three different links (links 0,
-    // 1 and 2 where the dispatch order allows), and each release is timed at the ports, from that
-    // status handshake to the fenced descriptor's dispatch handshake (design review V5).
-    task fence_three(int fenced_queues[3], int reading_queue);
-      int ids[3];
-      int held[3];
-      int targets[3];
+    // for each batch, an older descriptor that was dispatched on its target link
+    function bit held_on_links(int ids[], int targets[], ref int held[]);
+      bit found;
+      found = 1;
+      foreach (ids[j]) begin
+        held[j] = -1;
+        for (int i = 0; i < 4 && held[j] < 0; i++)
+          if (model.get(ids[j]).link_of[i] == targets[j]) held[j] = i;
+        if (held[j] < 0) found = 0;
+      end
+      return found;
+    endfunction
+
+    // Three or four queues wait at fences, each fenced descriptor the last of its batch, while
+    // another queue reads a long batch over R behind a fence of its own that stays closed. The
+    // last older status of each fenced descriptor is taken in one cycle, on different links
+    // (links 0 to 2, or 0 to 3, where the dispatch order allows), and each release is timed at
+    // the ports, from that status handshake to the fenced descriptor's dispatch handshake
+    // (design review V5 and V6). The phase sets the cycles after the statuses in which rows of
+    // the reading queue complete at R: odd cycles in phase 0, even cycles in phase 1.
+    task fence_group(int fenced_queues[$], int reading_queue, int phase);
+      string label;
+      int ids[];
+      int held[];
+      int targets[];
       int reading;
       int at;
       int start;
       int streamed;
+      int latency_min;
+      int latency_max;
+      string offsets;
       bit found;
       bde_batch b;
       bde_batch r;
+      label = fenced_queues.size() == 3 ? "fence three" : "fence four";
+      ids = new[fenced_queues.size()];
+      held = new[fenced_queues.size()];
+      targets = new[fenced_queues.size()];
       foreach (ids[j]) begin
         ids[j] = new_batch(fenced_queues[j], 5);
         for (int i = 0; i < 4; i++) set_answer(descriptor(ids[j], i), CODE_SUCCESS, -1, 1);
@@ -1062,26 +1085,37 @@ package bde_bench_pkg;
       foreach (ids[j]) submit(ids[j]);
       foreach (ids[j]) wait_presented(ids[j], 4, 3000);
 
-      // one held older descriptor a batch, on distinct links, links 0 to 2 tried first
+      // one held older descriptor a batch, on distinct links, links 0 to 2 tried first for three
       found = 0;
-      for (int skip = 3; skip >= 0 && !found; skip--) begin
-        int links[$];
-        for (int link = 0; link < NLINKS; link++) if (link != skip) links.push_back(link);
-        for (int order = 0; order < 6 && !found; order++) begin
-          targets[0] = links[order / 2];
-          targets[1] = links[(order / 2 + 1 + order % 2) % 3];
-          targets[2] = links[(order / 2 + 2 - order % 2) % 3];
-          found = 1;
-          foreach (ids[j]) begin
-            held[j] = -1;
-            for (int i = 0; i < 4 && held[j] < 0; i++)
-              if (model.get(ids[j]).link_of[i] == targets[j]) held[j] = i;
-            if (held[j] < 0) found = 0;
+      if (ids.size() == 3)
+        for (int skip = 3; skip >= 0 && !found; skip--) begin
+          int links[$];
+          for (int link = 0; link < NLINKS; link++) if (link != skip) links.push_back(link);
+          for (int order = 0; order < 6 && !found; order++) begin
+            targets[0] = links[order / 2];
+            targets[1] = links[(order / 2 + 1 + order % 2) % 3];
+            targets[2] = links[(order / 2 + 2 - order % 2) % 3];
+            found = held_on_links(ids, targets, held);
           end
         end
-      end
+      else
+        for (int order = 0; order < 24 && !found; order++) begin
+          int links[$];
+          int rest;
+          links = '{0, 1, 2, 3};
+          rest = order;
+          targets[0] = links[rest / 6];
+          links.delete(rest / 6);
+          rest = rest % 6;
+          targets[1] = links[rest / 2];
+          links.delete(rest / 2);
+          targets[2] = links[rest % 2];
+          links.delete(rest % 2);
+          targets[3] = links[0];
+          found = held_on_links(ids, targets, held);
+        end
       if (!found) begin
-        report_error("fence three: the older descriptors of the three batches do not cover three links");
+        report_error($sformatf("%s: the older descriptors of the %0d batches do not cover %0d links", label, ids.size(), ids.size()));
         foreach (held[j]) held[j] = 0;
       end
       foreach (ids[j])
@@ -1089,8 +1123,13 @@ package bde_bench_pkg;
           if (i != held[j]) release_at[descriptor(ids[j], i)] = cycle + 2 + i;
       wait_cycles(12);
 
-      // the reading queue's rows wait behind its closed fence, so R streams without adding work
-      // at the dispatch head
+      // The reading queue's rows wait behind its closed fence, so R streams without adding work
+      // at the dispatch head. A fixed read latency keeps the bursts back to back, since a later
+      // burst with a longer latency would leave a gap in R.
+      latency_min = settings.r_latency_min;
+      latency_max = settings.r_latency_max;
+      settings.r_latency_min = 20;
+      settings.r_latency_max = 20;
       reading = new_batch(reading_queue, 192);
       set_answer(descriptor(reading, 0), CODE_SUCCESS, -1, 1);
       desc_fence[descriptor(reading, 1)] = 1;
@@ -1098,7 +1137,7 @@ package bde_bench_pkg;
       r = model.get(reading);
       start = cycle;
       while (r.beats[2] < 2 && cycle < start + 2000) wait_cycles(1);
-      at = cycle + 6;
+      at = cycle + 6 + phase;
       foreach (ids[j]) release_at[descriptor(ids[j], held[j])] = at;
       foreach (ids[j]) wait_presented(ids[j], 5, 1000);
       foreach (ids[j]) begin
@@ -1106,29 +1145,41 @@ package bde_bench_pkg;
         while (!b.handshaken[4] && cycle < at + 1000) wait_cycles(1);
       end
 
+      // rows complete in every other cycle while R streams, so the phase shows in the parity of
+      // each row's cycle after the statuses
       streamed = 0;
+      offsets = "";
       for (int i = 0; i < r.count; i++)
-        if (r.beats[i] == 2 && r.arrive_cycle[i] > at && r.arrive_cycle[i] <= at + 7) streamed++;
-      $display("fence three: %0d descriptors of queue %0d arrived over R in the 7 cycles after the statuses", streamed, reading_queue);
-      if (streamed < 3) report_error($sformatf("fence three: R did not stream while the fences were released (%0d descriptors)", streamed));
+        if (r.beats[i] == 2 && r.arrive_cycle[i] > at && r.arrive_cycle[i] <= at + 7) begin
+          streamed++;
+          offsets = {offsets, $sformatf(" %0d", r.arrive_cycle[i] - at)};
+          if ((r.arrive_cycle[i] - at) % 2 == phase)
+            report_error($sformatf("%s: a row of queue %0d completed %0d cycles after the statuses, out of phase %0d",
+                                   label, reading_queue, r.arrive_cycle[i] - at, phase));
+        end
+      $display("%s: %0d descriptors of queue %0d arrived over R in the 7 cycles after the statuses", label, streamed, reading_queue);
+      $display("%s: phase %0d, rows of queue %0d completed at R%s cycles after the statuses", label, phase, reading_queue, offsets);
+      if (streamed < 3) report_error($sformatf("%s: R did not stream while the fences were released (%0d descriptors)", label, streamed));
       foreach (ids[j]) begin
         int status_cycle;
         int dispatch_cycle;
         b = model.get(ids[j]);
         status_cycle = b.status_cycle[held[j]];
         dispatch_cycle = b.handshake_cycle[4];
-        $display("fence three: queue %0d, last older status in cycle %0d on link %0d, fenced descriptor dispatched in cycle %0d on link %0d, %0d cycles",
-                 fenced_queues[j], status_cycle, b.link_of[held[j]], dispatch_cycle, b.link_of[4], dispatch_cycle - status_cycle);
-        if (status_cycle != at) report_error($sformatf("fence three: queue %0d status taken in cycle %0d, not %0d", fenced_queues[j], status_cycle, at));
+        $display("%s: queue %0d, last older status in cycle %0d on link %0d, fenced descriptor dispatched in cycle %0d on link %0d, %0d cycles",
+                 label, fenced_queues[j], status_cycle, b.link_of[held[j]], dispatch_cycle, b.link_of[4], dispatch_cycle - status_cycle);
+        if (status_cycle != at) report_error($sformatf("%s: queue %0d status taken in cycle %0d, not %0d", label, fenced_queues[j], status_cycle, at));
         if (!b.handshaken[4] || dispatch_cycle - status_cycle > 7)
           clause_miss("Slots: fence release is at most 7 core cycles",
-                      $sformatf("fence three: the fence release of queue %0d took %0s from the status in cycle %0d",
-                                fenced_queues[j], b.handshaken[4] ? $sformatf("%0d cycles", dispatch_cycle - status_cycle) : "over 1000 cycles",
+                      $sformatf("%s: the fence release of queue %0d took %0s from the status in cycle %0d",
+                                label, fenced_queues[j], b.handshaken[4] ? $sformatf("%0d cycles", dispatch_cycle - status_cycle) : "over 1000 cycles",
                                 status_cycle));
       end
       release_at[descriptor(reading, 0)] = cycle + 2;
       foreach (ids[j]) wait_resolved(ids[j], 3000);
       wait_resolved(reading, 4000);
+      settings.r_latency_min = latency_min;
+      settings.r_latency_max = latency_max;
     endtask
 
     // Short batches from the protocol models' counterexamples, one queue each
@@ -1262,12 +1313,14 @@ package bde_bench_pkg;
       wait_resolved(filler, 2000);
     endtask
 
-    // three fences released in the same cycle, twice over different queues
+    // three fences released in the same cycle, over two sets of queues in each R phase
     task test_fence_three();
       for (int q = 0; q < NQUEUES; q++) configure_queue(q, 1, 3, 20'h540 + q);
       set_engines(20, 60);
-      fence_three('{0, 1, 2}, 3);
-      fence_three('{5, 6, 7}, 4);
+      fence_group('{0, 1, 2}, 3, 0);
+      fence_group('{5, 6, 7}, 4, 0);
+      fence_group('{0, 1, 2}, 3, 1);
+      fence_group('{5, 6, 7}, 4, 1);
     endtask
 
     // fences with faults
