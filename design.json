@@ -67,7 +67,6 @@
    "+test=bist",
    "+test=bist_fault +sram_fault=200:37:1:u_core.u_array_buf.g_bank[5].u_ram.u_macro",
    "+test=bist_fault +sram_fault=93:12:0:u_core.u_gather.u_fault_ram.u_macro",
-   "+test=fairness",
    "+test=fence",
    "+test=fence_three",
    "+test=abort",

@@ -2586,7 +2586,6 @@ package bde_bench_pkg;
         "virus": test_virus();
         "bist": test_bist();
         "bist_fault": test_bist_fault();
-        "fairness": test_fairness();
         "fence": test_fence();
         "fence_three": test_fence_three();
         "abort": test_abort();
@@ -2603,7 +2602,11 @@ package bde_bench_pkg;
           test_reset_both();
         end
         "collision": test_collision();
-        "small": test_small();
+        "small": begin
+          test_small();
+          end_phase("small");
+          test_fairness();
+        end
         default: report_error($sformatf("no run named %s", name));
       endcase
       finish_run(name);
