@@ -69,6 +69,7 @@
    "+test=bist_fault +sram_fault=93:12:0:u_core.u_gather.u_fault_ram.u_macro",
    "+test=fence",
    "+test=fence_three",
+   "+test=fence_four",
    "+test=abort",
    "+test=errors",
    "+test=reset",

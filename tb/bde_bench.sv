@@ -1169,7 +1169,7 @@ package bde_bench_pkg;
         $display("%s: queue %0d, last older status in cycle %0d on link %0d, fenced descriptor dispatched in cycle %0d on link %0d, %0d cycles",
                  label, fenced_queues[j], status_cycle, b.link_of[held[j]], dispatch_cycle, b.link_of[4], dispatch_cycle - status_cycle);
         if (status_cycle != at) report_error($sformatf("%s: queue %0d status taken in cycle %0d, not %0d", label, fenced_queues[j], status_cycle, at));
-        if (!b.handshaken[4] || dispatch_cycle - status_cycle > 7)
+        if (!b.handshaken[4] || dispatch_cycle - status_cycle > fence_limit)
           clause_miss("Slots: fence release is at most 7 core cycles",
                       $sformatf("%s: the fence release of queue %0d took %0s from the status in cycle %0d",
                                 label, fenced_queues[j], b.handshaken[4] ? $sformatf("%0d cycles", dispatch_cycle - status_cycle) : "over 1000 cycles",
@@ -1313,14 +1313,38 @@ package bde_bench_pkg;
       wait_resolved(filler, 2000);
     endtask
 
+    // The bound of the grouped fence releases. +fence_limit=N may only tighten it, so that a run
+    // can be shown to fail on a bad bound.
+    int fence_limit = 7;
+
+    task read_fence_limit();
+      if ($value$plusargs("fence_limit=%d", fence_limit) && (fence_limit < 0 || fence_limit > 7)) begin
+        report_error($sformatf("+fence_limit=%0d: the limit may only be tightened from 7", fence_limit));
+        fence_limit = 7;
+      end
+    endtask
+
     // three fences released in the same cycle, over two sets of queues in each R phase
     task test_fence_three();
+      read_fence_limit();
       for (int q = 0; q < NQUEUES; q++) configure_queue(q, 1, 3, 20'h540 + q);
       set_engines(20, 60);
       fence_group('{0, 1, 2}, 3, 0);
       fence_group('{5, 6, 7}, 4, 0);
       fence_group('{0, 1, 2}, 3, 1);
       fence_group('{5, 6, 7}, 4, 1);
+    endtask
+
+    // Four fences released in the same cycle, on links 0 to 3, in each R phase. In the second set
+    // the reading queue, whose own fence stays closed, is queue 0, numbered below the fenced ones.
+    task test_fence_four();
+      read_fence_limit();
+      for (int q = 0; q < NQUEUES; q++) configure_queue(q, 1, 3, 20'h580 + q);
+      set_engines(20, 60);
+      fence_group('{0, 1, 2, 3}, 4, 0);
+      fence_group('{4, 5, 6, 7}, 0, 0);
+      fence_group('{0, 1, 2, 3}, 4, 1);
+      fence_group('{4, 5, 6, 7}, 0, 1);
     endtask
 
     // fences with faults
@@ -2588,6 +2612,7 @@ package bde_bench_pkg;
         "bist_fault": test_bist_fault();
         "fence": test_fence();
         "fence_three": test_fence_three();
+        "fence_four": test_fence_four();
         "abort": test_abort();
         "errors": begin
           test_malformed();
