@@ -90,9 +90,10 @@ V4   A nested descriptor's slot is reused while AW is held and its    minor    T
      record is still in the writer. The specification said a slot              written. The pipeline model frees it when the record enters the
      is kept until the record is written.                                      writer's output stage, and the specification now says so, with
                                                                                at most NSLOTS + 4 descriptors waiting for records.
-V5   Three fences become releasable in the same cycle while R         minor    A waiting fenced row is read ahead into an empty link, which it fence_three (in the phase
-     streams. The third takes 8 cycles, or 9 when a row completes in           holds until its release, so that the release needs no bank      that gave 8 cycles)
+V5   Three fences become releasable in the same cycle while R         minor    A waiting fenced row is read ahead into an empty link, which it fence_three (both phases
+     streams. The third takes 8 cycles, or 9 when a row completes in           holds until its release, so that the release needs no bank      of R)
      the cycle of the first release's bank read.                               cycle. The third of three takes 7 cycles.
-V6   Four fences become releasable in the same cycle. The fourth      minor    None yet. Listed as open.                                       not tested
-     takes 8 cycles, since rows commit one a cycle.
+V6   Four fences become releasable in the same cycle. The fourth      minor    None yet. Listed as open.                                       fence_four (fails: 8
+     takes 8 cycles, since rows commit one a cycle.                                                                                            cycles, 10 with another
+                                                                                                                                               fence waiting)
 ==== ================================================================ ======== =============================================================== ==========================
