@@ -92,6 +92,8 @@ V4   A nested descriptor's slot is reused while AW is held and its    minor    T
 V5   Three fences become releasable in the same cycle while R         minor    A waiting fenced row is read ahead into an empty link, which it fence_three (in the phase
      streams. The third takes 8 cycles, or 9 when a row completes in           holds until its release, so that the release needs no bank      that gave 8 cycles)
      the cycle of the first release's bank read.                               cycle. The third of three takes 7 cycles.
-V6   Four fences become releasable in the same cycle. The fourth      minor    None yet. Listed as open.                                       not tested
-     takes 8 cycles, since rows commit one a cycle.
+V6   Four fences become releasable in the same cycle. The fourth      minor    A fenced row that holds its link sets the link valid at its     fence_four (in both phases
+     takes 8 cycles, since rows commit one a cycle. With a fifth               commit, so it is dispatched in the next cycle. The fourth of    of R, and with a fifth
+     queue's fence holding one of the links, the last takes 10.                four takes 7. A read that must take a held link takes that of   queue's fence holding a
+                                                                               a fence that has not cleared, so the last of four then takes 7. link)
 ==== ================================================================ ======== =============================================================== ==========================

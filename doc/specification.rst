@@ -118,16 +118,28 @@ depending on the phase of the R beats.
 A waiting fenced row is therefore read ahead into an empty link register, which it then holds with
 valid low until it commits. The fenced pick is read ahead first and then the lowest waiting fenced
 head, in any cycle in which no fenced commit reads the banks. A read ahead goes before the read of a
-normal pick, so each read ahead takes one bank read from the other queues. A commit from a held link
-needs no bank read. It loads only the PASID, context and slot with valid, so the PASID is still taken
-at dispatch. A read takes a held link only when every other link is busy, so a waiting fence keeps no
-link from another queue. Its row is then read ahead again once a link is free, or read at its commit.
+normal pick, so each read ahead takes one bank read from the other queues. A read takes a held link
+only when every other link is busy, so a waiting fence keeps no link from another queue. It then
+takes the link of a fence that has not cleared and is not in the fenced pick, so that fences released
+together keep their links. The row that lost its link is read ahead again once a link is free, or
+read at its commit.
 
-Fence release is 5 cycles alone, and 6 and 7 cycles for the second and third of fences released in
-the same cycle, whether or not R streams. Links that become free only in the cycle of the status still
-give these figures, since the reads ahead take the first cycles after it. A fourth fence released in
-the same cycle takes 8 cycles, one over the 7-cycle bound, because rows commit one a cycle. This case
-is listed as open.
+A commit from a held link needs no bank read and sets the link's valid at once. The PASID, context
+and slot are loaded with valid, from the fenced pick and the ring's write pointer, so the PASID is
+still taken at dispatch. A held fence is therefore dispatched in the cycle after its commit, where a
+row read at its commit needs two cycles, for the bank read and the link's load register. The held
+link is loaded at once only while the ring has a free slot. A fence that takes the slot freed in the
+cycle of its commit goes through the load register, one cycle later, so that no tag reaches a link
+before the record of its last holder has entered the writer's output stage (Slots in the interface
+specification).
+
+Rows commit one a cycle from the third cycle after the status, so four fences released in the same
+cycle with their rows held are dispatched 4, 5, 6 and 7 cycles after the status, whether or not R
+streams, and fewer fences take the first of these figures. When a fifth queue's fence that does not
+clear holds one of the four links, one of the released fences has no link. It is read at its commit
+and takes the link of that fence, and the four take 4, 6, 6 and 7 cycles. A fence that is read at
+its commit, or that takes a slot freed in the cycle of its commit, takes one cycle more than a held
+one.
 
 Pipeline rules
 --------------

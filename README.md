@@ -12,11 +12,12 @@ it over APB on its own clock, and March C- BIST covers all ten SRAMs. It is one 
 
 The full sign-off run on the routed block, `signoff run signoff/gardon_bde.toml --out
 build/signoff_final` (run 14 in `runs/runs.rst`), gave **SIGNOFF PASS** in both modes, with all 34
-checks passed or not applicable. That block predates one later RTL change. Run `fence_three` found
+checks passed or not applicable. That block predates two later RTL changes. Run `fence_three` found
 that three fences released in the same cycle while R streams took 8 cycles against the specified 7,
-so dispatch now reads waiting fenced rows ahead into free links (design review V5), and the block has
-not been built again since. A fourth fence released in the same cycle takes 8 cycles, which stays
-open in `signoff/pending`.
+so dispatch now reads waiting fenced rows ahead into free links (design review V5). Run `fence_four`
+found 8 cycles for the fourth of four fences released in the same cycle, so a fenced row that holds
+its link now sets the link valid at its commit (design review V6). The block has not been built
+again since.
 
 RTL freeze: the RTL and the SRAM models are frozen at commit a65d273. A later RTL change needs a reason
 from a report, a review or a failing test, named in its commit.
@@ -35,7 +36,7 @@ Figures are from the full sign-off run on the routed block unless the run column
 | Sustained dispatch rate | 500 per kcycle | 500.0 | bench `+test=virus` |
 | Sustained record rate | 500 per kcycle | 500.0 | bench `+test=virus` |
 | Rate with engines at 256 cycles | NSLOTS / 263 (486.7) or better | 490.4 | bench `+test=collision` |
-| Slot and fence release | 7 cycles | 5 and 5 (6 and 7 for the second and third of fences released in one cycle) | bench on the RTL, every run and `fence_three` |
+| Slot and fence release | 7 cycles | 5 and 4 (5, 6 and 7 for the second to fourth of fences released in one cycle) | bench on the RTL, every run, `fence_three` and `fence_four` |
 | SLVT share | at most 25% of cells | 2.1% | own check |
 | Utilization, core less keep-out | 52% | 52.4% | own check |
 | Outline | 3:2, wider than tall | 234.09 x 156.06 um | sign-off, placement |
