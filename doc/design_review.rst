@@ -92,8 +92,9 @@ V4   A nested descriptor's slot is reused while AW is held and its    minor    T
                                                                                at most NSLOTS + 4 descriptors waiting for records.
 V5   Three fences become releasable in the same cycle while R         minor    A waiting fenced row is read ahead into an empty link, which it fence_three (both phases
      streams. The third takes 8 cycles, or 9 when a row completes in           holds until its release, so that the release needs no bank      of R)
-     the cycle of the first release's bank read.                               cycle. The third of three takes 7 cycles.
-V6   Four fences become releasable in the same cycle. The fourth      minor    None yet. Listed as open.                                       fence_four (fails: 8
-     takes 8 cycles, since rows commit one a cycle.                                                                                            cycles, 10 with another
-                                                                                                                                               fence waiting)
+     the cycle of the first release's bank read.                               cycle. The third of three took 7 cycles, and 6 after V6.
+V6   Four fences become releasable in the same cycle. The fourth      minor    A fenced row that holds its link sets the link valid at its     fence_four (both phases
+     takes 8 cycles, since rows commit one a cycle. With a fifth               commit, so it is dispatched in the next cycle. The fourth of    of R, and with a fifth
+     queue's fence holding one of the links, the last takes 10.                four takes 7. A read that must take a held link takes that of   queue's fence holding a
+                                                                               a fence that has not cleared, so the last of four then takes 7. link)
 ==== ================================================================ ======== =============================================================== ==========================
