@@ -1144,6 +1144,7 @@ package bde_bench_pkg;
         b = model.get(ids[j]);
         while (!b.handshaken[4] && cycle < at + 1000) wait_cycles(1);
       end
+      while (cycle <= at + 8) wait_cycles(1);
 
       // rows complete in every other cycle while R streams, so the phase shows in the parity of
       // each row's cycle after the statuses
