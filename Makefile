@@ -113,7 +113,7 @@ $(RESULTS)/3_place.odb: $(KEYS)/3_5_place_dp
 cts: $(RESULTS)/4_cts.odb
 
 $(KEYS)/4_cts: $(RESULTS)/3_place.odb FORCE
-	$(call content_key,$< $(LAYOUT_SETTINGS) flow/cts_pre.tcl flow/cts_post.tcl $(FUNC_SDC),$(LAYOUT_TOOL_SETTINGS))
+	$(call content_key,$< $(LAYOUT_SETTINGS) flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl $(FUNC_SDC),$(LAYOUT_TOOL_SETTINGS))
 $(RESULTS)/4_cts.odb: $(KEYS)/4_cts
 	$(LAYOUT_FLOW) do-4_1_cts do-4_cts
 

@@ -77,6 +77,8 @@ dict for {key pin_names} $sram_pins {
         [expr {$best_distance / $um}]]
 }
 
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # Port budgets from the built tree
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
