@@ -214,6 +214,12 @@ shift at 10 ns. Chains stay within one clock domain, so no lockup latch is neede
 600 flops or fewer over 32 chains. Clock gates are ICG cells with their test enable on test_mode, and
 test_mode also holds the synchronized resets released.
 
+Chains are stitched by location after global placement, each along a band of the die, and reordered
+once the clock tree is built so that the flops of each clock leaf follow one another. A hop between
+two leaves sees their skew, and in the clean build of the first RTL change after freeze 5,696 of
+12,219 such hops needed hold buffers while none of the 6,231 hops within a leaf did. The reorder
+keeps each chain's flops and its two ends, and cuts the hops between leaves to about 3,700.
+
 Floorplan
 ---------
 
