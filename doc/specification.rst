@@ -216,7 +216,7 @@ test_mode also holds the synchronized resets released.
 
 Chains are stitched by location after global placement, each along a band of the die, and reordered
 once the clock tree is built so that the flops of each clock leaf follow one another. A hop between
-two leaves sees their skew, and in the clean build of the first RTL change after freeze 5,696 of
+two leaves sees their skew, and in run 17 of the table of runs 5,696 of
 12,219 such hops needed hold buffers while none of the 6,231 hops within a leaf did. The reorder
 keeps each chain's flops and its two ends, and cuts the hops between leaves to about 3,700.
 
