@@ -23,6 +23,10 @@ count of tracks over capacity. Area is standard cells and macros after detailed 
 12 Scan inputs timed in the flow, port buffers GDS            +56.8 ps    0         +3.1 ps     0        0   18,394
 13 SRAMs on a 2.16 um grid, doubled mesh       GDS, sign-off  +55.6 ps    0         +3.1 ps     0        0   18,401
 14 M8/M9 mesh every 5.4 um                     GDS, sign-off  +59.3 ps    0         +2.6 ps     0 (1)    0   18,408
+15 Clean checkout of 768c841, RTL as frozen    GDS, sign-off  +59.3 ps    0         +2.6 ps     0 (1)    0   18,408
+16 Clean checkout, fenced rows read ahead      GDS, sign-off  +56.9 ps    0         +4.2 ps     0 (1)    0   18,668
+17 Clean checkout, held fence launches at once GDS, sign-off  +59.5 ps    0         +4.2 ps     0 (1)    0   18,739
+18 Scan chains reordered by clock leaf         GDS, sign-off  +48.0 ps    0         +1.7 ps     0 (1)    0   18,406
 == =========================================== ============== =========== ========= =========== ======== === ==========
 
 Rows 10, 13 and 14 were judged by sign-off, row 13 with ``--only slack,electrical,ir``. Row 13 also moved the
