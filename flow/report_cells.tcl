@@ -184,6 +184,46 @@ if {$hops > 0} {
         [expr {double($buffers) / $hops}] [expr {$distance_total / max(1, $same_leaf + $other_leaf)}]]
 }
 
+# Setup repair cells by the unit of the registers and pins that they lead to
+proc endpoint_units {inst limit} {
+    set units {}
+    set queue [list $inst]
+    set seen [dict create $inst 1]
+    while {[llength $queue] > 0 && [dict size $seen] < $limit} {
+        set queue [lassign $queue current]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
+            set net [$iterm getNet]
+            if {[llength [$net getBTerms]] > 0} { dict set units port 1 }
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} { continue }
+                set load_inst [$load getInst]
+                if {[dict exists $seen $load_inst]} { continue }
+                dict set seen $load_inst 1
+                set master [$load_inst getMaster]
+                if {[$master isBlock] || [$master isSequential]} {
+                    dict set units [unit_of [$load_inst getName]] 1
+                } else {
+                    lappend queue $load_inst
+                }
+            }
+        }
+    }
+    return [lsort [dict keys $units]]
+}
+array set repair_unit {}
+foreach inst [$block getInsts] {
+    if {[cell_class $inst] ne "setup_repair"} { continue }
+    set key [join [endpoint_units $inst 400] ", "]
+    if {$key eq ""} { set key "none found within 400 cells" }
+    if {[info exists repair_unit($key)]} { incr repair_unit($key) } else { set repair_unit($key) 1 }
+}
+puts $out ""
+puts $out "setup repair cells by the units of the registers, SRAMs and ports that they lead to"
+set rows {}
+foreach key [array names repair_unit] { lappend rows [list $repair_unit($key) $key] }
+foreach row [lrange [lsort -integer -decreasing -index 0 $rows] 0 14] { puts $out [format "%8d  %s" {*}$row] }
+
 # Every scan hop, by clock leaf
 set hops_same 0
 set hops_other 0
