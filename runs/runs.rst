@@ -35,6 +35,10 @@ to 5%. Run 10's hold is shift mode's, from the scan inputs. In run 14 the router
 the repairs it notes one gcell edge over its adjusted capacity, with free tracks on it (GRT-9010), and detailed
 routing ends with no marker.
 
+Rows 15 to 19 are builds of ``make signoff`` from clean checkouts, with sign-off's figures. Row 18 was built from
+row 17's placement in a working tree and judged by sign-off in part; row 19 rebuilt it from a clean checkout of
+the release commit with the same final DEF. Its row is added with the release record.
+
 Records
 -------
 
@@ -44,13 +48,14 @@ Records
 * First sign-off: run 10.
 * Static drop: runs 10, 13 and 14.
 * Final sign-off: run 14.
+* Sign-off from a clean checkout, the scan reorder, worst paths and cell classes: runs 15 to 19.
 
 The ECO stage (``make eco``) was tried once on the trial build of run 14: one round on extracted wires kept setup
 at +46.9 ps and hold at +5.3 ps in the flow's own timing. The final sign-off left no violation for it, so the final
 block does not go through it. ``runs/signoff.csv`` is written by the sign-off command's ``--record`` and holds the
-final run's figures.
+main figures of run 18, which run 19 rebuilt.
 
-The pictures are drawn from run 14's final DEF. ``make picture`` draws ``layout.png`` (standard cells by unit, with
+The pictures are drawn from run 19's final DEF and sign-off run. ``make picture`` draws ``layout.png`` (standard cells by unit, with
 ``scripts/layout_picture.py``) and ``layout_grid.png`` (the supply grid on M5 to M9, by the open tool's viewer
 through ``flow/picture.tcl``). ``make ir-map`` draws ``ir_vdd.png`` and ``ir_vss.png`` with ``scripts/ir_map.py``
 from the node voltages of the final sign-off's ir check, with the bump pads, the SRAMs, the keep-out, the clock
