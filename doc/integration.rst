@@ -110,7 +110,7 @@ Test
 ----
 
 Scan has 32 chains, on scan_in[31:0] and scan_out[31:0]. Each chain holds the registers of one clock:
-26 core_clk chains of 574 or 575 flops and 6 pclk chains of 585 or 586. In shift mode scan_en and
+26 core_clk chains of 576 or 577 flops and 6 pclk chains of 585 or 586. In shift mode scan_en and
 test_mode are 1 and both clocks shift at 10 ns. test_mode also enables every clock gate and holds the
 synchronized resets released, so it must be 0 in functional mode, as must scan_en. The scan flops
 have only an inverted output, so a chain inverts at every other flop, and a test program must take
