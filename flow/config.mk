@@ -54,7 +54,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
 export FLOW_SDC = $(PROJECT_DIR)/constraints/func.sdc
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 5
+# Hold is repaired to 10 ps on the flow's estimates. At 5 ps the routed block kept only +1.7 ps at FF in
+# sign-off (runs 18 and 20), too thin for a top that times the block flat with its own clock tree; at 10 ps
+# every path inside the block keeps at least 9.4 ps at FF (run 21).
+export HOLD_SLACK_MARGIN = 10
 
 # Timing
 # The test controls stay free in the flow's constraints, so that repair also covers the shift paths.
