@@ -5,16 +5,16 @@ gardon_bde,bench_record_per_kcycle,500
 gardon_bde,bench_small_batch_per_kcycle,161.2
 gardon_bde,bench_window249_per_kcycle,500
 gardon_bde,bench_window256_per_kcycle,490.4
-gardon_bde,cell_area_um2,12098.4
+gardon_bde,cell_area_um2,12110.5
 gardon_bde,core_area_um2,35694
 gardon_bde,die_area_um2,36532.1
 gardon_bde,excepted_endpoints,894
 gardon_bde,exceptions,17
-gardon_bde,hold_slack_ns,0.001732
+gardon_bde,hold_slack_ns,0.003884
 gardon_bde,max_delays_ns,11.176
 gardon_bde,period_ns,1.176
-gardon_bde,power_mw,80.6459
-gardon_bde,setup_slack_ns,0.048027
+gardon_bde,power_mw,80.6323
+gardon_bde,setup_slack_ns,0.07015
 gardon_bde,synth_cells,57163
-gardon_bde,timed_endpoints,81114
-gardon_bde,wire_length_um,772330
+gardon_bde,timed_endpoints,81282
+gardon_bde,wire_length_um,772216
