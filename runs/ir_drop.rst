@@ -10,7 +10,7 @@ stricter reading: 2.4% of 0.63 V is 15.1 mV.
 ``make signoff`` draws ``ir_vdd.png`` and ``ir_vss.png`` from sign-off's node voltages (``scripts/ir_map.py``,
 target ``ir-map``), with the bumps, the keep-out, the SRAMs, every clock buffer and the worst node marked. Its
 figures for each SRAM, the hottest 10 um windows, the keep-out and the clock-buffer clusters go to
-``build/flow/ir_map.txt``. The final figures below are from run 18, the layout that release 1.0 rebuilds.
+``build/flow/ir_map.txt``. The final figures below are from run 22, release 1.0.
 
 ========================================================== ================ ================ ============
 Grid                                                       VDD drop         VSS drop         Worst place
@@ -19,9 +19,10 @@ M8/M9 pair under each bump row and column (run 10)         30.1 mV          30.5
 Two pairs, and M5 every 1.08 um over SRAMs (run 13)        29.7 mV          17.2 mV          gather SRAMs
 VDD and VSS strap every 5.4 um on M8 and M9 (run 14)       8.3 mV           9.2 mV           gather SRAMs
 Same grid, chains reordered by clock leaf (run 18)         8.32 mV, 1.32%   9.15 mV, 1.45%   gather SRAMs
+Same grid, hold repaired to 10 ps (run 22, release 1.0)    8.32 mV, 1.32%   9.15 mV, 1.45%   gather SRAMs
 ========================================================== ================ ================ ============
 
-Percentages in the last row are of 0.63 V. At 1.25 times the load the final drop is 10.4 mV (1.65%) on VDD and
+Percentages in the last two rows are of 0.63 V. At 1.25 times the load the final drop is 10.4 mV (1.65%) on VDD and
 11.4 mV (1.82%) on VSS, against the 3% limit. Over the standard cells the median drop is 0.81 mV on VDD and
 0.88 mV on VSS.
 
@@ -44,7 +45,7 @@ macro pins rather than under the bumps. Run 14 put a strap of each net every 5.4
 strap is more than 2.7 um from the mesh and every bump pad covers two or three straps of its own net. The final
 figures are 8.32 mV on VDD at the bytes SRAM and 9.15 mV on VSS at the fault SRAM (1.32% and 1.45% of 0.63 V;
 1.65% and 1.82% at 1.25 times the load). These are still the worst nodes on the die, because the macros' nodes
-carry their whole current, but the cells beside them read 3.5 to 3.9 mV on average in the hottest 10 um windows.
+carry their whole current, but the cells beside them read 3.5 to 4.0 mV on average in the hottest 10 um windows.
 
 Array bank
 ~~~~~~~~~~
@@ -60,18 +61,18 @@ The places that the specification names
 ---------------------------------------
 
 The cells round the keep-out draw from the four bumps 28 um from its centre, two of each rail, and are cooler than
-the die: within 10 um of the keep-out their mean drop is 0.65 mV on VDD and 0.74 mV on VSS, against die medians of
-0.81 and 0.88 mV. The worst cell there reads 3.31 mV (VDD). In run 10 they were not among the places over the
+the die: within 10 um of the keep-out their mean drop is 0.64 mV on VDD and 0.74 mV on VSS, against die medians of
+0.81 and 0.88 mV. The worst cell there reads 3.35 mV (VDD). In run 10 they were not among the places over the
 limit.
 
 The clock buffers beside the SRAM bank do not stand above their neighbourhood. For every 10 um window that holds 13
 or more clock buffers, the mean drop over its cells is within 0.6 mV of the mean over the ring around it to 30 um.
-The largest excess is 0.56 mV, at (220, 41) um on VSS (2.70 against 2.14 mV), beside the gather SRAMs rather than
+The largest excess is 0.54 mV, at (221, 41) um on VSS (2.71 against 2.17 mV), beside the gather SRAMs rather than
 the bank, and the largest ratio is 1.36, at (107, 33) um on VDD (1.06 against 0.78 mV). By the bank the clusters
-read 0.2 to 1.8 mV. With nothing standing out, we spread no cluster, and the tree settings stayed as they were.
+read 0.21 to 1.79 mV. With nothing standing out, we spread no cluster, and the tree settings stayed as they were.
 
 What does stand above its window is a single cell: the BUFx12 that each SRAM's clock hangs on. These ten buffers
-sit at the macros' clock pins and read 3.1 to 7.6 mV, against 1.3 to 3.4 mV for the cells around them. The worst
-is the bytes SRAM's buffer at (221.7, 111.5) um on VDD, 7.63 mV (1.21% of 0.63 V), which is half the limit. Its
+sit at the macros' clock pins and read 3.05 to 7.03 mV, against 1.33 to 3.35 mV for the cells around them. The
+worst is the bytes SRAM's buffer at (221.7, 111.5) um on VDD, 7.03 mV (1.12% of 0.63 V), under half the limit. Its
 drop is its own switching current through its rail connection, and spreading does not apply to one cell, so it
 is left in place.
