@@ -27,17 +27,25 @@ count of tracks over capacity. Area is standard cells and macros after detailed 
 16 Clean checkout, fenced rows read ahead      GDS, sign-off  +56.9 ps    0         +4.2 ps     0 (1)    0   18,668
 17 Clean checkout, held fence launches at once GDS, sign-off  +59.5 ps    0         +4.2 ps     0 (1)    0   18,739
 18 Scan chains reordered by clock leaf         GDS, sign-off  +48.0 ps    0         +1.7 ps     0 (1)    0   18,406
+19 Clean checkout of a9a581e, stopped          GDS, sign-off  +48.0 ps    0         +1.7 ps     0 (1)    0   18,406
+20 Clean checkout of 9244623                   GDS, sign-off  +48.0 ps    0         +1.7 ps     0 (1)    0   18,406
+21 Hold repaired to 10 ps in the flow          GDS, sign-off  +70.2 ps    0         +3.9 ps     0 (1)    0   18,418
+22 Release 1.0, clean checkout of 8836b35      GDS, sign-off  +70.2 ps    0         +3.9 ps     0 (1)    0   18,418
 == =========================================== ============== =========== ========= =========== ======== === ==========
 
 Rows 10, 13 and 14 were judged by sign-off, row 13 with ``--only slack,electrical,ir``. Row 13 also moved the
 SRAMs onto a grid where rows and M4 tracks meet, capped density east of the keep-out and cut the M4-M7 reserve
 to 5%. Run 10's hold is shift mode's, from the scan inputs. In run 14 the router's table of the first global route shows no overflow on any layer; after
-the repairs it notes one gcell edge over its adjusted capacity, with free tracks on it (GRT-9010), and detailed
+the repairs it notes one gcell edge over its adjusted capacity, with free tracks on it, and detailed
 routing ends with no marker.
 
-Rows 15 to 19 are builds of ``make signoff`` from clean checkouts, with sign-off's figures. Row 18 was built from
-row 17's placement in a working tree and judged by sign-off in part; row 19 rebuilt it from a clean checkout of
-the release commit with the same final DEF. Its row is added with the release record.
+Rows 15 to 22 are builds of ``make signoff`` with sign-off's figures, all but row 18 and row 21 from clean
+checkouts. Row 18 was built from row 17's placement in a working tree and judged by sign-off in part. Row 19
+rebuilt it from a clean checkout with the same final DEF, and the machine was shut down during sign-off's audit of
+the exceptions, after every other check had passed; its verdict is not recorded. Row 20 built the same layout
+again from a clean checkout and gave SIGNOFF PASS. Row 21 raised the flow's hold margin from 5 to 10 ps, in a
+working tree, and was judged by sign-off in full with ``--record``, which wrote ``runs/signoff.csv``. Row 22 is
+release 1.0 (``runs/signoff_clean.rst`` and ``runs/release_1_0.rst``).
 
 Records
 -------
@@ -48,14 +56,15 @@ Records
 * First sign-off: run 10.
 * Static drop: runs 10, 13 and 14.
 * Final sign-off: run 14.
-* Sign-off from a clean checkout, the scan reorder, worst paths and cell classes: runs 15 to 19.
+* Sign-off from a clean checkout, the scan reorder, the hold margin, worst paths and cell classes, and
+  release 1.0: runs 15 to 22.
 
 The ECO stage (``make eco``) was tried once on the trial build of run 14: one round on extracted wires kept setup
 at +46.9 ps and hold at +5.3 ps in the flow's own timing. The final sign-off left no violation for it, so the final
 block does not go through it. ``runs/signoff.csv`` is written by the sign-off command's ``--record`` and holds the
-main figures of run 18, which run 19 rebuilt.
+main figures of run 21, which run 22 rebuilt.
 
-The pictures are drawn from run 19's final DEF and sign-off run. ``make picture`` draws ``layout.png`` (standard cells by unit, with
+The pictures are drawn from run 22's final DEF and sign-off run. ``make picture`` draws ``layout.png`` (standard cells by unit, with
 ``scripts/layout_picture.py``) and ``layout_grid.png`` (the supply grid on M5 to M9, by the open tool's viewer
 through ``flow/picture.tcl``). ``make ir-map`` draws ``ir_vdd.png`` and ``ir_vss.png`` with ``scripts/ir_map.py``
 from the node voltages of the final sign-off's ir check, with the bump pads, the SRAMs, the keep-out, the clock
