@@ -57,20 +57,31 @@ before the die floorplan is fixed. Mirrored or rotated copies change the pin edg
 supported.
 
 The block has one supply pair, VDD and VSS, at 0.63 V at the slow corner. Its static IR drop at the
-virus load is 9.2 mV on VSS and 8.3 mV on VDD (1.46% and 1.32% of 0.63 V), fed from its own bumps as
+virus load is 9.15 mV on VSS and 8.32 mV on VDD (1.45% and 1.32% of 0.63 V), fed from its own bumps as
 ideal sources, against the specification's 2.4% at that load (3% at 1.25 times it). The worst points
 are the two gather SRAMs at the east edge. The die-level drop between the bumps and the package adds
-to this and must come out of the package's own budget. The block draws 80.0 mW at the virus load,
-67.8 mW of it in the SRAMs. These figures come from the clean sign-off run in the table of runs, and
-the maps of the drop are in runs/.
+to this and must come out of the package's own budget. The block draws 80.6 mW at the virus load,
+67.8 mW of it in the SRAMs. These figures come from release 1.0's sign-off (run 22 in the table of runs),
+and the maps of the drop are in runs/.
 
 Clocks and resets
 -----------------
 
 core_clk (850 MHz, 1,176 ps) and pclk (100 MHz) are asynchronous to each other and both enter on the
-west edge. Each drives its own tree inside the block. The mean insertion delay from the clock pin to
-the registers is 464 ps for core_clk and 365 ps for pclk at the slow corner, 321 and 253 ps at the
-typical and 241 and 189 ps at the fast corner. Skew inside the block is at most 51 ps.
+west edge. Each drives its own tree inside the block. From the clock pin, core_clk reaches its 14,995
+register and SRAM clock pins between 499 and 554 ps at the slow corner, 341 and 383 ps at the typical
+and 250 and 286 ps at the fast corner; pclk reaches its 3,515 pins between 389 and 422 ps, 271 and 293 ps,
+and 202 and 219 ps. Skew inside the block is at most 55.8 ps (core_clk, slow corner), against the
+specification's 80 ps. These are the own skew check's figures in run 22. Sign-off's clocks check in that run
+puts the mean arrival at the registers, from which the port budgets below count, at 481.5, 332.9 and 248.5 ps
+for core_clk and 372.6, 258.1 and 193.1 ps for pclk at the slow, typical and fast corners, and the worst
+clock-pin slew at 25.2 ps at the typical corner, against 60 ps.
+
+Hold inside the block is repaired with margin for a top that times it flat with its own clock tree: at the
+fast corner every path between two registers or into an SRAM keeps at least 9.4 ps beyond the 10 ps hold
+uncertainty (run 22). The thinnest hold paths start at input ports, with the minimum input delay of 0 given
+under Port budgets: eng_sts3_data[80] into the gather's fault registers keeps 3.9 ps. A top whose status
+links can arrive earlier than that budget must add the delay outside the block.
 
 Both clocks must run while either reset is asserted, and each reset must be held for at least 8 pclk
 cycles (80 ns). Both resets assert asynchronously and are released inside the block through
@@ -82,7 +93,7 @@ Port budgets
 
 The block was signed off with these external delays. Each is given from the mean clock arrival at
 the block's registers, so the top's clock must reach the block's clock pin early enough by the
-insertion delay above for the external logic to see the same budget. Inputs have a minimum delay of
+mean arrival above for the external logic to see the same budget. Inputs have a minimum delay of
 0, and every port has a register on the block's side.
 
 ==================================  ==========  ==========  =========  ======================
@@ -122,9 +133,10 @@ What rests on estimates
 * The SRAMs' timing comes from the kit's single typical view (0.7 V, 25 C), used at every corner with
   a 10% derate. Every figure that depends on SRAM timing, in the block's sign-off and in its timing
   models, is an estimate.
-* The SRAMs' power is what the kit's Liberty and the specification's 4 mW (256x64) and 3 mW (128x64)
-  give at the virus activity, so power and IR drop are estimates. Sign-off put 6.5 to 7.7 mW on each
-  SRAM at the virus load, above the specification's figures.
+* The SRAMs' power is what the kit's Liberty gives at the virus activity plus the specification's 4 mW
+  (256x64) and 3 mW (128x64), so power and IR drop are estimates. In run 22 sign-off counted 6.4 to 6.6 mW
+  on each 256x64 SRAM (2.4 to 2.6 mW of it from the Liberty) and 7.7 mW on each 128x64 (4.7 mW from the
+  Liberty), above the specification's figures.
 * IR drop is static, with each bump an ideal source. The kit's extraction rules hold one model, so
   the parasitics and the SPEF are the same at every corner.
 * The kit has no layout for the SRAMs. The GDS holds them as empty cells, and DRC and LVS took them as
@@ -134,21 +146,22 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views that chip integration takes into ``build/handoff``, from the final
-routed database (run 14 in the table of runs). Each view is read back once by another tool, and
+routed database. The figures here are from ``make handoff`` in release 1.0's run (run 22 in the table of
+runs). Each view is read back once by another tool, and
 ``readback.rpt`` there gives a verdict for each. The target fails on any FAIL, and ``make
 handoff-bad`` shows every read-back rejecting a faulty view.
 
 =============  ==============================  ===========  ===============================================
 View           File                            Corners      Contents
 =============  ==============================  ===========  ===============================================
-GDS            ``gardon_bde.gds``              none         The flow's merged GDS, 108 MB
+GDS            ``gardon_bde.gds``              none         The flow's merged GDS, 107 MB
 Manifest       ``gardon_bde.gds.manifest``     none         The GDS's black boxes
-LEF            ``gardon_bde.lef``              none         Abstract with pins and obstructions, 0.59 MB
+LEF            ``gardon_bde.lef``              none         Abstract with pins and obstructions, 0.56 MB
 Liberty        ``gardon_bde_ss.lib``,          SS, TT, FF   Timing model of the ports in the functional
-               ``_tt.lib``, ``_ff.lib``                     mode, 8.3 to 8.7 MB each
-Netlist        ``gardon_bde.v``                none         Logic cells only, 9.8 MB
-Netlist        ``gardon_bde_pg.v``             none         With supplies, taps, fill and decaps, 19 MB
-SPEF           ``gardon_bde.spef``             one RC set   Parasitics of every routed net, 108 MB
+               ``_tt.lib``, ``_ff.lib``                     mode, 7.9 to 8.3 MB each
+Netlist        ``gardon_bde.v``                none         Logic cells only, 9.3 MB
+Netlist        ``gardon_bde_pg.v``             none         With supplies, taps, fill and decaps, 18 MB
+SPEF           ``gardon_bde.spef``             one RC set   Parasitics of every routed net, 106 MB
 SDC            ``gardon_bde_func.sdc``,        all          Both modes with their values resolved,
                ``gardon_bde_shift.sdc``                     1.6 MB each
 =============  ==============================  ===========  ===============================================
@@ -199,11 +212,11 @@ LEF            openroad      Size equal to the die. 3,558 signal pins on M1 to M
                              edge. Supply pins on M9 only. M1 to M8 closed over the die, M9 and
                              the bump layer over the keep-out.
 Liberty        openroad      The model's 3,558 pins equal the LEF's. The port slacks below are
-                             within 0.7 ps of the flat block's at every corner.
-Netlist, SPEF  openroad      The netlist links at each corner. The SPEF annotates 75,299 of
-                             75,334 driven nets (99.954%). The other 35 are unused adder carry
-                             outputs that drive no load.
-Netlist with   openroad      185,883 instances link against the LEFs, and all 371,766 supply
+                             within 0.8 ps of the flat block's at every corner.
+Netlist, SPEF  openroad      The netlist links at each corner. The SPEF annotates 73,846 of
+                             73,889 driven nets (99.942%). None of the other 43 drives a
+                             load.
+Netlist with   openroad      182,445 instances link against the LEFs, and all 364,890 supply
 supplies                     pins are on their rail.
 SDC            openroad      No script, variable or other command. Read on the netlist without a
                              warning, with the clocks of the mode's own SDC: core_clk 1,176 ps
@@ -214,9 +227,9 @@ SDC            openroad      No script, variable or other command. Read on the n
 Corner  eng_dsp0_ready setup (ps)  eng_dsp0_ready hold (ps)   eng_dsp0_valid late (ps)    eng_dsp0_valid early (ps)
         view / flat                view / flat                view / flat                 view / flat
 ======  =========================  =========================  ==========================  ==========================
-SS      1,259.46 / 1,259.28        -239.61 / -239.02          471.69 / 471.61             556.96 / 557.63
-TT      1,238.98 / 1,238.82        -180.85 / -180.48          685.61 / 685.78             380.99 / 381.21
-FF      1,219.81 / 1,219.55        -149.37 / -149.12          806.06 / 806.34             280.31 / 280.38
+SS      1,237.65 / 1,237.23        -231.92 / -231.12          387.64 / 387.64             622.44 / 623.03
+TT      1,223.11 / 1,222.91        -175.93 / -175.58          625.89 / 626.10             430.57 / 430.69
+FF      1,213.90 / 1,213.70        -148.67 / -148.53          760.36 / 760.50             319.68 / 319.81
 ======  =========================  =========================  ==========================  ==========================
 
 The read-back times two port paths of one engine link. The models' other arcs, the minimum period
