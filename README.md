@@ -16,47 +16,77 @@ unit (`make picture`; `runs/layout_grid.png` shows the grid).
 
 ## Status
 
-Release 1.0 is cut from a clean checkout of the commit named in the Release 1.0 section below, built and signed
-off with `make signoff` (run 20 in `runs/runs.rst`). The Release 1.0 section gives the verdicts. `signoff/pending`
-is empty: no check of sign-off and no own check is open.
+Release 1.0 is cut from a clean checkout of commit 8836b35, built and signed off with `make signoff`, `make
+handoff` and `signoff run signoff/gardon_bde.toml --release` (run 22 in `runs/runs.rst`). The Release 1.0 section
+below gives the verdicts. `signoff/pending` is empty: no check of sign-off and no own check is open.
 
 Three changes were made after RTL freeze (commit a65d273), each for a failing case named in its commit. Dispatch
 reads waiting fenced rows ahead into free links, and a fenced row that holds its link sets the link valid at its
 commit, so that three and four fences released in the same cycle dispatch within 7 cycles (design review V5 and
 V6, bench runs `fence_three` and `fence_four`). The flow reorders each scan chain by clock leaf after the clock
-tree, which took the routed utilization from 53.4% back to 52.4% (run 18).
+tree, which took the routed utilization from 53.4% back to 52.4% (run 18), and repairs hold to 10 ps, which left
+every path inside the block at least 9.4 ps of hold at FF, against 1.7 ps before (runs 20 and 21).
 
 ## Targets and results
 
-Figures are from run 20 unless the run column says otherwise. Bench figures are from the bench on the RTL in
-that run, and hold for both netlists in its gate-level runs.
+Figures are from run 22, release 1.0, unless the run column says otherwise. Bench figures are from the bench on
+the RTL in that run, whose gate-level runs pass the same cases on both netlists.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS, 5% OCV, 35 ps uncertainty | 850 MHz, slack >= 0 | +48.0 ps, TNS 0 | run 20, sign-off slack |
-| Hold at FF, 10 ps uncertainty | slack >= 0 | +1.7 ps (func and shift) | run 20, sign-off slack |
-| Shift mode at 100 MHz | slack >= 0 | setup +3,941 ps, hold +1.7 ps | run 20, sign-off slack |
-| Clock skew | 80 ps | core_clk 57.1 ps at SS, pclk 33.8 ps | run 20, own check |
-| Sustained dispatch rate | 500 per kcycle | 500.0 | run 20, bench `+test=virus` |
-| Sustained record rate | 500 per kcycle | 500.0 | run 20, bench `+test=virus` |
-| Rate with engines at 256 cycles | NSLOTS / 263 (486.7) or better | 490.4 | run 20, bench `+test=collision` |
-| Slot release | 7 cycles | 5 | run 20, bench, every run |
-| Fence release | 7 cycles | 4 alone; 4, 5, 6 and 7 for four fences released in one cycle | run 20, bench `fence`, `fence_three`, `fence_four` |
-| SLVT share | at most 25% of cells | 0.8% | run 20, own check |
-| Utilization, core less keep-out | 52% | 52.4% | run 20, own check |
-| Outline | 3:2, wider than tall, fixed at RTL freeze | 234.09 x 156.06 um | run 20, sign-off placement and goals |
-| Scan chains | at most 600 flops, one domain | 26 core chains of 576-577, 6 pclk chains of 585-586 | run 20, own check and scan shift |
-| Cells | about 50,000 planned | 57,163 at synthesis, 71,700 placed | run 20, sign-off size and placement |
-| Static IR drop at virus load | 2.4% per rail | 9.15 mV on VSS, 8.32 mV on VDD (1.45% and 1.32% of 0.63 V; sign-off reports 1.31% and 1.19% of its 0.70 V) | run 20, sign-off ir |
-| Power at virus load | | 80.6 mW, 67.7 mW of it in the SRAMs | run 20, sign-off power |
-| Routing, DRC, LVS | no marker | none | run 20, sign-off |
-| BIST on the final netlist | passes, finds a fault | passes, and reports exactly the SRAM with a stuck cell (a bank and a gather SRAM) | run 20, sign-off gatesim |
-| Coverage | 90% lines and branches | 100% and 100% | run 20, sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | run 20, sign-off mutants |
+| core_clk setup at SS, 5% OCV, 35 ps uncertainty | 850 MHz, slack >= 0 | +70.2 ps, TNS 0 | run 22, sign-off slack |
+| Hold at FF, 10 ps uncertainty | slack >= 0 | +3.9 ps from an input port, +9.4 ps inside the block (func and shift) | run 22, sign-off slack and `make report-paths` |
+| Shift mode at 100 MHz | slack >= 0 | setup +3,955 ps, hold +3.9 ps | run 22, sign-off slack |
+| Clock skew | 80 ps | core_clk 55.8 ps at SS, pclk 33.4 ps | run 22, own check |
+| Clock-pin slew | 60 ps at typical | 25.2 ps | run 22, sign-off clocks |
+| Sustained dispatch rate | 500 per kcycle | 500.0 | run 22, bench `+test=virus` |
+| Sustained record rate | 500 per kcycle | 500.0 | run 22, bench `+test=virus` |
+| Rate with engines at 256 cycles | NSLOTS / 263 (486.7) or better | 490.4 | run 22, bench `+test=collision` |
+| Slot release | 7 cycles | 5 | run 22, bench `+test=collision` |
+| Fence release | 7 cycles | 4 alone; 4, 5 and 6 for three fences and 4 to 7 for four fences released in one cycle | run 22, bench `fence`, `fence_three`, `fence_four` |
+| SLVT share | at most 25% of cells | 1.7% | run 22, own check |
+| Utilization, core less keep-out | 52% | 52.4% | run 22, own check |
+| Outline | 3:2, wider than tall, fixed at RTL freeze | 234.09 x 156.06 um | run 22, sign-off placement and goals |
+| Scan chains | at most 600 flops, one domain | 26 core chains of 576-577, 6 pclk chains of 585-586 | run 22, own check and scan shift |
+| Cells | about 50,000 planned | 57,163 at synthesis, 72,042 placed | run 22, sign-off size and own cell report |
+| Static IR drop at virus load | 2.4% per rail | 9.15 mV on VSS, 8.32 mV on VDD (1.45% and 1.32% of 0.63 V; sign-off reports 1.31% and 1.19% of its 0.70 V) | run 22, sign-off ir, `runs/ir_drop.rst` |
+| Power at virus load | | 80.6 mW, 67.8 mW of it in the SRAMs | run 22, sign-off power |
+| Routing, DRC, LVS | no marker | none | run 22, sign-off |
+| BIST on the final netlist | passes, finds a fault | passes, and reports exactly the SRAM with a stuck cell (a bank and a gather SRAM) | run 22, sign-off gatesim |
+| Coverage | 90% lines and branches | 100% and 100% | run 22, sign-off coverage |
+| Mutants | 85% of all, 70% in control | 30 of 30, 19 of 20 in control | run 22, sign-off mutants |
+
+`runs/signoff_clean.rst` gives the timing of every mode and corner, the worst paths with their place on the die
+and the cells by class; `doc/integration.rst` gives what chip integration needs to place the block.
 
 ## Release 1.0
 
-To be recorded.
+Release 1.0 is commit 8836b35. From a clean checkout of it, with an empty build folder, `make signoff` gave
+**SIGNOFF PASS** (29 checks passed, 5 not applicable) with every own check of the routed block passing, `make
+handoff` wrote and read back every view, and `signoff run signoff/gardon_bde.toml --release` gave **SIGNOFF PASS**
+with the release bars (run 22, `runs/release_1_0.rst`). No item is pending: the block is signed off.
+
+## Known weaknesses
+
+These were found by the bench, the reports or by reading the design, and are left as they stand:
+
+* One mutant survives in the control logic: `!leaving_tail[q]` stuck at 1 in the work queues' chain of contexts
+  (`rtl/bde_wq.sv`, line 166). It changes the queue's current context only in the cycle in which the chain
+  empties, when that value is no longer read: the next batch of the queue loads it afresh, and the registered
+  fence flags that read it are computed again before the batch's first row can land. Reading the RTL, we find
+  no run that can tell it apart, and no test was added for it; sign-off proved no mutant equivalent.
+* BIST is shown to find a stuck bit at the read port in 2 of the 10 SRAMs (bank 5 and the fault SRAM), by the
+  bench's planted faults. Coupling faults and the other eight SRAMs are not planted.
+* The bench drives four fences released in one cycle in two sets and both R phases; four fences with every slot
+  busy, and links that free only in the status cycle, are not driven.
+* The two thinnest hold paths at FF start at status link 3's input bit 80 (+3.9 and +8.4 ps against a minimum
+  input delay of 0).
+* The SRAMs' timing comes from a typical-only view with a 10% derate. Their power is the Liberty's figure at
+  the virus activity plus the specification's 4 and 3 mW, 6.4 to 7.7 mW a macro in run 22, so power and IR drop
+  are estimates. There is one RC corner.
+* The timing models' clock-to-output arcs do not carry the block's 5% on-chip variation: the top must derate
+  the instance. The hand-off read-back compares two port paths with flat timing, not every arc.
+* The pipeline model covers two queues only (`doc/models.rst`).
 
 ## Building and testing
 
