@@ -149,12 +149,13 @@ a fence whose last older descriptors answer on both links in one cycle while eve
 that the fence waits for the oldest of them to be retired. ``make model-bad`` takes about seven
 minutes, most of it in the two liveness variants.
 
-The pipeline model stays at two queues because a third does not fit the run time of ``make model``. A
-three-queue version of the safety run (3 contexts, 4 slots, 3 engines, the other sizes as above, with the
-dispatch rule as it stood before the read-ahead of fenced rows) had explored 13.9 million states when it was
-stopped at 25 minutes on 4 threads, with over 5 million more queued, against about 2 minutes for the two-queue
-run. The release of three and four fences in one cycle is therefore checked by the bench runs ``fence_three``
-and ``fence_four`` on the RTL and both netlists, and not by the model.
+The pipeline model stays at two queues because a third does not fit the run time of ``make model``. A three-
+queue version of the safety run (3 contexts, 4 slots, 3 engines, the other sizes as above, with the dispatch
+rule as it stood before the read-ahead of fenced rows), written as a trial and not kept in the repository, had
+explored 13.9 million states when it was stopped at 25 minutes on 4 threads, with over 5 million more queued,
+against about 2 minutes for the two-queue run. The release of three and four fences in one cycle is therefore
+checked by the bench runs ``fence_three`` and ``fence_four`` on the RTL and both netlists, and not by the
+model.
 
 Decisions
 ---------
