@@ -527,48 +527,91 @@ package bde_bench_pkg;
       reg_write(REG_ABORT, 0);
     endtask
 
-    // BIST with a stuck cell that the SRAM models plant on +sram_fault=ROW:BIT:VALUE:PATH, where
-    // PATH names the macro under the block. The fail bits must name that SRAM alone: banks 0 to 7
-    // of the array buffer are bits 0 to 7, and the gather SRAMs, which hold bytes done and fault
-    // address, bits 8 and 9 in that order.
-    task test_bist_fault();
-      string spec;
+    // BIST with faults that the SRAM models plant on +sram_fault=SPEC;SPEC;..., one SPEC a macro:
+    // ROW:BIT:VALUE:PATH (stuck cell), rise:ROW:BIT:PATH and fall:ROW:BIT:PATH (transition),
+    // couple:AROW:ABIT:VROW:VBIT:VALUE:PATH (coupling) or alias:ROW:OTHER:PATH (address), where PATH
+    // names the macro under the block. The fail bits must name exactly the SRAMs that hold a fault:
+    // banks 0 to 7 of the array buffer are bits 0 to 7, and the gather SRAMs, which hold bytes done
+    // and fault address, bits 8 and 9 in that order.
+    function int fault_sram(string path, output int rows);
+      rows = 0;
+      for (int bank = 0; bank < 8; bank++)
+        if (path == $sformatf("u_core.u_array_buf.g_bank[%0d].u_ram.u_macro", bank)) begin
+          rows = 256;
+          return bank;
+        end
+      rows = 128;
+      if (path == "u_core.u_gather.u_bytes_ram.u_macro") return 8;
+      if (path == "u_core.u_gather.u_fault_ram.u_macro") return 9;
+      rows = 0;
+      return -1;
+    endfunction
+
+    // SRAM that one SPEC names, or -1 where it names no cell of the block
+    function int fault_spec_sram(string spec);
+      string kind;
       string path;
+      int colon;
       int fields;
-      int row;
-      int bit_index;
-      int value;
+      int n [0:4];
       int rows;
       int sram;
+      bit valid;
+      kind = "stuck";
+      if (spec.len() > 0 && !(spec[0] >= "0" && spec[0] <= "9")) begin
+        colon = 0;
+        while (colon < spec.len() && spec[colon] != ":") colon++;
+        if (colon == 0 || colon >= spec.len() - 1) return -1;
+        kind = spec.substr(0, colon - 1);
+        spec = spec.substr(colon + 1, spec.len() - 1);
+      end
+      if (kind == "stuck") fields = $sscanf(spec, "%d:%d:%d:%s", n[0], n[1], n[2], path) - 4;
+      else if (kind == "rise" || kind == "fall") fields = $sscanf(spec, "%d:%d:%s", n[0], n[1], path) - 3;
+      else if (kind == "couple") fields = $sscanf(spec, "%d:%d:%d:%d:%d:%s", n[0], n[1], n[2], n[3], n[4], path) - 6;
+      else if (kind == "alias") fields = $sscanf(spec, "%d:%d:%s", n[0], n[1], path) - 3;
+      else return -1;
+      if (fields != 0) return -1;
+      sram = fault_sram(path, rows);
+      if (sram < 0 || n[0] < 0 || n[0] >= rows) return -1;
+      if (kind == "stuck") valid = n[1] >= 0 && n[1] < 64 && n[2] >= 0 && n[2] <= 1;
+      else if (kind == "rise" || kind == "fall") valid = n[1] >= 0 && n[1] < 64;
+      else if (kind == "couple") valid = n[1] >= 0 && n[1] < 64 && n[2] >= 0 && n[2] < rows && n[3] >= 0 && n[3] < 64 &&
+                                         n[4] >= 0 && n[4] <= 1 && (n[0] != n[2] || n[1] != n[3]);
+      else valid = n[1] >= 0 && n[1] < rows && n[1] != n[0];
+      return valid ? sram : -1;
+    endfunction
+
+    task test_bist_fault();
+      string spec;
+      string list;
+      int sram;
+      int spec_start;
       int start;
       logic [31:0] status;
       logic [31:0] again;
       logic [9:0] expected;
-      if (!$value$plusargs("sram_fault=%s", spec)) begin
-        report_error("bist_fault: the run needs +sram_fault=ROW:BIT:VALUE:PATH");
+      if (!$value$plusargs("sram_fault=%s", list)) begin
+        report_error("bist_fault: the run needs +sram_fault=SPEC;SPEC;...");
         return;
       end
-      fields = $sscanf(spec, "%d:%d:%d:%s", row, bit_index, value, path);
-      sram = -1;
-      rows = 0;
-      for (int bank = 0; bank < 8; bank++)
-        if (path == $sformatf("u_core.u_array_buf.g_bank[%0d].u_ram.u_macro", bank)) begin
-          sram = bank;
-          rows = 256;
+      expected = '0;
+      spec_start = 0;
+      for (int k = 0; k <= list.len(); k++) begin
+        if (k == list.len() || list[k] == ";") begin
+          spec = k > spec_start ? list.substr(spec_start, k - 1) : "";
+          spec_start = k + 1;
+          sram = fault_spec_sram(spec);
+          if (sram < 0) begin
+            report_error($sformatf("bist_fault: +sram_fault entry \"%s\" names no SRAM cell of the block", spec));
+            return;
+          end
+          if (expected[sram]) begin
+            report_error($sformatf("bist_fault: +sram_fault names SRAM %0d twice, and its model takes only the first", sram));
+            return;
+          end
+          expected[sram] = 1'b1;
         end
-      if (path == "u_core.u_gather.u_bytes_ram.u_macro") begin
-        sram = 8;
-        rows = 128;
       end
-      if (path == "u_core.u_gather.u_fault_ram.u_macro") begin
-        sram = 9;
-        rows = 128;
-      end
-      if (fields != 4 || sram < 0 || row < 0 || row >= rows || bit_index < 0 || bit_index > 63 || value < 0 || value > 1) begin
-        report_error($sformatf("bist_fault: +sram_fault=%s names no SRAM cell of the block", spec));
-        return;
-      end
-      expected = 10'(1) << sram;
 
       reg_expect(REG_BIST_STATUS, 0);
       reg_write(REG_BIST_CTRL, 1);
@@ -582,12 +625,12 @@ package bde_bench_pkg;
         end
         wait_cycles(100);
       end
-      $display("bist_fault: bit %0d of row %0d stuck at %0d in %s, BIST_STATUS %h after about %0d cycles, fail %b, expected %b",
-               bit_index, row, value, path, status, cycle - start, status[25:16], expected);
+      $display("bist_fault: %s, BIST_STATUS %h after about %0d cycles, fail %b, expected %b",
+               list, status, cycle - start, status[25:16], expected);
       if (status[0]) report_error("bist_fault: BIST_STATUS busy and done together");
       if (status[25:16] != expected)
         clause_miss("BIST: fail has a bit for each SRAM that miscompared",
-                    $sformatf("bist_fault: fail reads %b with a stuck cell in SRAM %0d alone, expected %b", status[25:16], sram, expected));
+                    $sformatf("bist_fault: fail reads %b with faults planted in SRAMs %b", status[25:16], expected));
       wait_cycles(200);
       reg_read(REG_BIST_STATUS, again);
       if (again != status) report_error($sformatf("bist_fault: BIST_STATUS went from %h to %h with no new start", status, again));
