@@ -115,7 +115,8 @@ module bde_engine_model #(
         end
       end
 
-      ready_next = settings.engine_ready_percent[LINK] >= 100 ? 1'b1 : random_numbers.chance(settings.engine_ready_percent[LINK]);
+      if (settings.engine_ready_cycle[LINK] >= 0) ready_next = cycle + 1 >= settings.engine_ready_cycle[LINK];
+      else ready_next = settings.engine_ready_percent[LINK] >= 100 ? 1'b1 : random_numbers.chance(settings.engine_ready_percent[LINK]);
     end
   end
 

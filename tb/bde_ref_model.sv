@@ -259,6 +259,7 @@ package bde_ref_pkg;
     int engine_delay_min[NLINKS];
     int engine_delay_max[NLINKS];
     int engine_ready_percent[NLINKS];
+    int engine_ready_cycle[NLINKS];   // ready low before this cycle and high from it, -1 for the percentage
     bit engine_stop[NLINKS];
     int ar_ready_delay;           // cycles of arvalid before arready, -1 for random
     bit ar_stop;
@@ -277,6 +278,7 @@ package bde_ref_pkg;
         engine_delay_min[link] = 20;
         engine_delay_max[link] = 60;
         engine_ready_percent[link] = 100;
+        engine_ready_cycle[link] = -1;
         engine_stop[link] = 0;
       end
       ar_ready_delay = 0;
