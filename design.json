@@ -72,7 +72,6 @@
    "+test=fence",
    "+test=fence_three",
    "+test=fence_four",
-   "+test=abort",
    "+test=errors",
    "+test=reset",
    "+test=collision",

@@ -56,7 +56,7 @@ S1   Eight descriptors at 0x0F40 pass every check, and their 16-beat  serious  T
 S2   presetn falls just before a core_clk edge while the core pops a  serious  Each reset's assertion is synchronized into the other domain,   reset
      submission. An asynchronous clear of the FIFO's core half                 which stops pops and bridge captures before clearing its own
      changes entry-valid inside the setup window of running flops.             half. Only the reset synchronizers clear asynchronously.
-S3   A third batch to a full, disabled queue 3 sits at the head of    serious  One two-entry crossing FIFO per queue. A SUBMIT to a full queue small, abort
+S3   A third batch to a full, disabled queue 3 sits at the head of    serious  One two-entry crossing FIFO per queue. A SUBMIT to a full queue small, errors
      the shared FIFO and blocks queue 0. An abort of queue 0 then              is refused with pslverr, so no queue can block another. Abort
      finds it empty and reports done.                                          applies to every batch submitted before it.
 S4   The bump array is aligned to this block's keep-out, but the die  serious  Not fixed in the block. The integration notes require every     integration notes
@@ -84,7 +84,7 @@ V1   Two queues' fences become releasable in the same cycle while R   serious  A
                                                                                second.
 V2   Two queues wait at fences with long batches and take all 32      serious  Every queue keeps a reserve of two chunks.                      fence
      chunks. A third queue gets no read for 3,000 cycles.
-V3   An aborted batch's context is freed while one of its bursts is   serious  The batch record of an aborted batch waits for the last beat of abort
+V3   An aborted batch's context is freed while one of its bursts is   serious  The batch record of an aborted batch waits for the last beat of errors
      still out, and the late beat reaches a reused context.                    every burst it issued.
 V4   A nested descriptor's slot is reused while AW is held and its    minor    The specification said a slot is kept until the record is       collision
      record is still in the writer. The specification said a slot              written. The pipeline model frees it when the record enters the

@@ -2657,11 +2657,12 @@ package bde_bench_pkg;
         "fence": test_fence();
         "fence_three": test_fence_three();
         "fence_four": test_fence_four();
-        "abort": test_abort();
         "errors": begin
           test_malformed();
           end_phase("malformed");
           test_errors();
+          end_phase("errors");
+          test_abort();
         end
         "reset": begin
           test_reset_core();
