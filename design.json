@@ -72,6 +72,7 @@
    "+test=fence",
    "+test=fence_three",
    "+test=fence_four",
+   "+test=fence_full",
    "+test=errors",
    "+test=reset",
    "+test=collision",

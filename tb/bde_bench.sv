@@ -1094,6 +1094,28 @@ package bde_bench_pkg;
       return found;
     endfunction
 
+    // one held older descriptor for each of four batches, on links 0 to 3 in the first order that fits
+    function bit held_on_four_links(int ids[], ref int targets[], ref int held[]);
+      bit found;
+      found = 0;
+      for (int order = 0; order < 24 && !found; order++) begin
+        int links[$];
+        int rest;
+        links = '{0, 1, 2, 3};
+        rest = order;
+        targets[0] = links[rest / 6];
+        links.delete(rest / 6);
+        rest = rest % 6;
+        targets[1] = links[rest / 2];
+        links.delete(rest / 2);
+        targets[2] = links[rest % 2];
+        links.delete(rest % 2);
+        targets[3] = links[0];
+        found = held_on_links(ids, targets, held);
+      end
+      return found;
+    endfunction
+
     // Three or four queues wait at fences, each fenced descriptor the last of its batch, while
     // another queue reads a long batch over R behind a fence of its own that stays closed. The
     // last older status of each fenced descriptor is taken in one cycle, on different links
@@ -1141,22 +1163,7 @@ package bde_bench_pkg;
             found = held_on_links(ids, targets, held);
           end
         end
-      else
-        for (int order = 0; order < 24 && !found; order++) begin
-          int links[$];
-          int rest;
-          links = '{0, 1, 2, 3};
-          rest = order;
-          targets[0] = links[rest / 6];
-          links.delete(rest / 6);
-          rest = rest % 6;
-          targets[1] = links[rest / 2];
-          links.delete(rest / 2);
-          targets[2] = links[rest % 2];
-          links.delete(rest % 2);
-          targets[3] = links[0];
-          found = held_on_links(ids, targets, held);
-        end
+      else found = held_on_four_links(ids, targets, held);
       if (!found) begin
         report_error($sformatf("%s: the older descriptors of the %0d batches do not cover %0d links", label, ids.size(), ids.size()));
         foreach (held[j]) held[j] = 0;
@@ -1224,6 +1231,126 @@ package bde_bench_pkg;
       wait_resolved(reading, 4000);
       settings.r_latency_min = latency_min;
       settings.r_latency_max = latency_max;
+    endtask
+
+    // Four queues wait at fences, each fenced descriptor the last of a batch of five, with every
+    // slot of the ring busy. Their older descriptors hold the oldest slots, a long batch of a
+    // fifth queue holds all but four of the rest, and a sixth queue's four descriptors take those
+    // and wait on the four links, whose ready stays low until the cycle in which the last older
+    // status of each fenced descriptor is taken. So each fenced descriptor needs a slot that a
+    // retirement frees and a link that is freed only by a handshake in the status cycle. Each
+    // release is timed at the ports, from that status handshake to the fenced descriptor's
+    // dispatch handshake.
+    task fence_full_group(int fenced_queues[$], int filler_queue, int loaded_queue);
+      int ids[];
+      int held[];
+      int targets[];
+      int filler;
+      int filler_count;
+      int loaded;
+      bit loaded_on[NLINKS];
+      int at;
+      logic [31:0] activity;
+      bde_batch b;
+      bde_batch f;
+      bde_batch l;
+      ids = new[fenced_queues.size()];
+      held = new[fenced_queues.size()];
+      targets = new[fenced_queues.size()];
+      foreach (ids[j]) begin
+        ids[j] = new_batch(fenced_queues[j], 5);
+        for (int i = 0; i < 4; i++) set_answer(descriptor(ids[j], i), CODE_SUCCESS, -1, 1);
+        desc_fence[descriptor(ids[j], 4)] = 1;
+      end
+      foreach (ids[j]) submit(ids[j]);
+      foreach (ids[j]) wait_presented(ids[j], 4, 3000);
+
+      // one held older descriptor a batch, one on each link
+      if (!held_on_four_links(ids, targets, held)) begin
+        report_error($sformatf("fence full: the older descriptors of the %0d batches do not cover %0d links", ids.size(), NLINKS));
+        foreach (held[j]) held[j] = 0;
+      end
+      foreach (ids[j])
+        for (int i = 0; i < 4; i++)
+          if (i != held[j]) release_at[descriptor(ids[j], i)] = cycle + 2 + i;
+
+      // the ring filled behind them, with four slots left for the loaded links
+      filler_count = NSLOTS - 4 * ids.size() - NLINKS;
+      filler = new_batch(filler_queue, filler_count);
+      for (int i = 0; i < filler_count; i++) set_answer(descriptor(filler, i), CODE_SUCCESS, -1, 1);
+      submit(filler);
+      wait_presented(filler, filler_count, 3000);
+      f = model.get(filler);
+      while (!f.handshaken[filler_count - 1] && cycle < f.present_cycle[filler_count - 1] + 1000) wait_cycles(1);
+
+      // one descriptor loaded on each link, held there by a low ready
+      for (int link = 0; link < NLINKS; link++) settings.engine_ready_cycle[link] = 32'h7FFF_FFFF;
+      loaded = new_batch(loaded_queue, NLINKS);
+      submit(loaded);
+      wait_presented(loaded, NLINKS, 2000);
+      wait_cycles(20);
+      l = model.get(loaded);
+      for (int link = 0; link < NLINKS; link++) loaded_on[link] = 0;
+      for (int i = 0; i < NLINKS; i++) begin
+        if (l.presented[i] && l.present_link[i] >= 0) loaded_on[l.present_link[i]] = 1;
+        if (l.handshaken[i]) report_error($sformatf("fence full: descriptor %0d of queue %0d taken on link %0d whose ready is low",
+                                                    i, loaded_queue, l.link_of[i]));
+      end
+      for (int link = 0; link < NLINKS; link++)
+        if (!loaded_on[link]) report_error($sformatf("fence full: no descriptor waits on link %0d", link));
+
+      // every slot busy, in the model and in ACTIVITY
+      if (model.slot_owner.num() != NSLOTS) report_error($sformatf("fence full: %0d slots busy, not all %0d", model.slot_owner.num(), NSLOTS));
+      reg_read(REG_ACTIVITY, activity);
+      if (int'(activity[23:16]) != NSLOTS)
+        report_error($sformatf("fence full: ACTIVITY reads %0d slots in use, not %0d", activity[23:16], NSLOTS));
+      $display("fence full: queues %0d to %0d at fences, %0d of %0d slots busy (ACTIVITY reads %0d), a descriptor of queue %0d waiting on each link",
+               fenced_queues[0], fenced_queues[fenced_queues.size() - 1], model.slot_owner.num(), NSLOTS, activity[23:16], loaded_queue);
+      foreach (ids[j]) begin
+        b = model.get(ids[j]);
+        if (b.presented[4]) report_error($sformatf("fence full: fenced descriptor of queue %0d dispatched before its statuses", fenced_queues[j]));
+        if (b.beats[4] != 2) report_error($sformatf("fence full: fenced descriptor of queue %0d not read before the statuses", fenced_queues[j]));
+      end
+
+      // the last older statuses and the links' ready in one cycle
+      at = cycle + 6;
+      foreach (ids[j]) release_at[descriptor(ids[j], held[j])] = at;
+      for (int link = 0; link < NLINKS; link++) settings.engine_ready_cycle[link] = at;
+      foreach (ids[j]) begin
+        b = model.get(ids[j]);
+        while (!b.handshaken[4] && cycle < at + 1000) wait_cycles(1);
+      end
+      while (cycle <= at + 8) wait_cycles(1);
+      if (model.max_busy != NSLOTS) report_error($sformatf("fence full: at most %0d slots busy, not %0d", model.max_busy, NSLOTS));
+
+      for (int i = 0; i < NLINKS; i++)
+        if (l.handshake_cycle[i] != at)
+          report_error($sformatf("fence full: the descriptor loaded on link %0d was taken in cycle %0d, not in the status cycle %0d",
+                                 l.present_link[i], l.handshake_cycle[i], at));
+      foreach (ids[j]) begin
+        int status_cycle;
+        int dispatch_cycle;
+        b = model.get(ids[j]);
+        status_cycle = b.status_cycle[held[j]];
+        for (int i = 0; i < 4; i++)
+          if (!b.status_known[i] || b.status_cycle[i] > status_cycle)
+            report_error($sformatf("fence full: queue %0d descriptor %0d has no status from before that of descriptor %0d", fenced_queues[j], i, held[j]));
+        dispatch_cycle = b.handshake_cycle[4];
+        $display("fence full: queue %0d, last older status in cycle %0d on link %0d, fenced descriptor dispatched in cycle %0d on link %0d in slot %0d, %0d cycles",
+                 fenced_queues[j], status_cycle, b.link_of[held[j]], dispatch_cycle, b.link_of[4], b.slot_of[4], dispatch_cycle - status_cycle);
+        if (status_cycle != at) report_error($sformatf("fence full: queue %0d status taken in cycle %0d, not %0d", fenced_queues[j], status_cycle, at));
+        if (!b.handshaken[4] || dispatch_cycle - status_cycle > fence_limit)
+          clause_miss("Slots: fence release is at most 7 core cycles",
+                      $sformatf("fence full: the fence release of queue %0d took %0s from the status in cycle %0d",
+                                fenced_queues[j], b.handshaken[4] ? $sformatf("%0d cycles", dispatch_cycle - status_cycle) : "over 1000 cycles",
+                                status_cycle));
+      end
+
+      for (int link = 0; link < NLINKS; link++) settings.engine_ready_cycle[link] = -1;
+      for (int i = 0; i < filler_count; i++) release_at[descriptor(filler, i)] = cycle + 2 + i / 4;
+      foreach (ids[j]) wait_resolved(ids[j], 3000);
+      wait_resolved(filler, 3000);
+      wait_resolved(loaded, 3000);
     endtask
 
     // Short batches from the protocol models' counterexamples, one queue each
@@ -1389,6 +1516,16 @@ package bde_bench_pkg;
       fence_group('{4, 5, 6, 7}, 0, 0);
       fence_group('{0, 1, 2, 3}, 4, 1);
       fence_group('{4, 5, 6, 7}, 0, 1);
+    endtask
+
+    // Four fences released in the same cycle with every slot busy and the links freed only in that
+    // cycle, on queues 0 to 3 and then on queues 4 to 7, whose other queues are numbered below them
+    task test_fence_full();
+      read_fence_limit();
+      for (int q = 0; q < NQUEUES; q++) configure_queue(q, 1, 3, 20'h5C0 + q);
+      set_engines(20, 60);
+      fence_full_group('{0, 1, 2, 3}, 4, 5);
+      fence_full_group('{4, 5, 6, 7}, 0, 1);
     endtask
 
     // fences with faults
@@ -2657,6 +2794,7 @@ package bde_bench_pkg;
         "fence": test_fence();
         "fence_three": test_fence_three();
         "fence_four": test_fence_four();
+        "fence_full": test_fence_full();
         "errors": begin
           test_malformed();
           end_phase("malformed");
