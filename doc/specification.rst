@@ -127,19 +127,24 @@ read at its commit.
 A commit from a held link needs no bank read and sets the link's valid at once. The PASID, context
 and slot are loaded with valid, from the fenced pick and the ring's write pointer, so the PASID is
 still taken at dispatch. A held fence is therefore dispatched in the cycle after its commit, where a
-row read at its commit needs two cycles, for the bank read and the link's load register. The held
-link is loaded at once only while the ring has a free slot. A fence that takes the slot freed in the
-cycle of its commit goes through the load register, one cycle later, so that no tag reaches a link
-before the record of its last holder has entered the writer's output stage (Slots in the interface
-specification).
+row read at its commit needs two cycles, for the bank read and the link's load register. A fence
+that takes the slot freed in the cycle of its commit is loaded at once too: the last holder's gather
+row is read in that cycle, and its record enters the writer's output stage in the next, when the tag
+reaches the link (Slots in the interface specification).
+
+With every slot busy, each commit waits for a retirement. The gather writes the status of the slot at
+the retire pointer first and then that of the slot after it, and the writer announces a retirement in
+the cycle before it also when the head retires with the entry behind it done and the output stage
+has room next cycle. A run of statuses at the head of the ring then frees one slot a cycle from the
+third cycle after the status.
 
 Rows commit one a cycle from the third cycle after the status, so four fences released in the same
 cycle with their rows held are dispatched 4, 5, 6 and 7 cycles after the status, whether or not R
 streams, and fewer fences take the first of these figures. When a fifth queue's fence that does not
 clear holds one of the four links, one of the released fences has no link. It is read at its commit
-and takes the link of that fence, and the four take 4, 6, 6 and 7 cycles. A fence that is read at
-its commit, or that takes a slot freed in the cycle of its commit, takes one cycle more than a held
-one.
+and takes the link of that fence, and the four take 4, 6, 6 and 7 cycles. The same holds with every
+slot busy and the links freed only in the status cycle (bench run fence_full). A fence that is read
+at its commit takes one cycle more than a held one.
 
 Pipeline rules
 --------------
