@@ -5,7 +5,7 @@ SIM_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SIM_SEED ?= 1
 
 # The runs are the plusargs lines of design.json. Some hold brackets, so they are read line by line with globbing
-# off, and each log is named after its line with spaces as commas.
+# off, and each log is named after its line's number and +test argument, since some lines are too long for a name.
 SIM_RUNS := python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
 SIM_RUN = poppy sim -nospecify -f $(SIM_BUILD)/files.f --top gardon_bde_tb --seed $(SIM_SEED) $$plusargs +period_ns=1.176
 
@@ -19,9 +19,10 @@ $(SIM_BUILD)/files.f: design.json FORCE
 
 .PHONY: sim sim-bench-bad
 sim: $(SIM_BUILD)/files.f
-	@set -f; failed=0; \
+	@set -f; failed=0; count=0; \
 	while read -r plusargs; do \
-	  name=$$(echo "$$plusargs" | sed 's/^+//; s/ +/,/g'); \
+	  count=$$((count + 1)); \
+	  name=$$(printf '%02d_%s' $$count "$$(echo "$$plusargs" | sed 's/^+//; s/ +.*//')"); \
 	  $(SIM_RUN) > "$(SIM_BUILD)/$$name.log" 2>&1; \
 	  if [ "$$(tail -n 1 "$(SIM_BUILD)/$$name.log")" = "BENCH PASS" ]; then echo "pass $$name"; \
 	  else echo "FAIL $$name (see $(SIM_BUILD)/$$name.log)"; failed=1; fi; \
