@@ -16,3 +16,9 @@ create_blockage -region [list 0 [expr {$height - 32}] $width $height] -max_densi
 # held to 45% as well.
 create_blockage -region [list [expr {2 * $width / 3 + 12}] [expr {$height / 2 - 24}] [expr {$width - 12}] \
     [expr {$height / 2 + 24}]] -max_density 45
+
+# North of the keep-out
+# The dispatch buses that pass the keep-out on its west side turn north above it, in the band between the keep-out
+# and the engine pins, and the router left its violations there (run 23). The cells above the keep-out are held to 45%.
+create_blockage -region [list [expr {2 * $width / 3 - 20}] [expr {$height / 2 + 12}] [expr {2 * $width / 3 + 12}] \
+    [expr {$height - 32}]] -max_density 45
