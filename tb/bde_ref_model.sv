@@ -587,9 +587,18 @@ package bde_ref_pkg;
     int fence_release_worst;
     int fence_release_count;
 
+    // +status_late=N takes each status as returned N cycles after its handshake, only for the check of tag reuse,
+    // so that a run can be shown to fail on a tag reused too early
+    int status_late;
+
     release_check_t release_checks[$];
 
     function new();
+      if (!$value$plusargs("status_late=%d", status_late)) status_late = 0;
+      if (status_late < 0) begin
+        report_error($sformatf("+status_late=%0d: a status may only be taken as late, not early", status_late));
+        status_late = 0;
+      end
       reset_all();
     endfunction
 
@@ -966,9 +975,21 @@ package bde_ref_pkg;
           break;
         end
       if (b.beats[index] != 2) report_error($sformatf("link %0d: batch %0d descriptor %0d dispatched before both beats arrived", link, id, index));
-      if (slot_owner.exists(slot))
-        report_error($sformatf("link %0d: slot %0d reused while it holds batch %0d descriptor %0d", link, slot,
-                               slot_owner[slot].batch, slot_owner[slot].index));
+      // The previous holder's record may still be in the writer's output stage, so only its status is awaited.
+      if (last_dispatched.exists(slot)) begin
+        ref_t holder;
+        bde_batch previous;
+        holder = last_dispatched[slot];
+        previous = batches[holder.batch];
+        if (!previous.status_known[holder.index] || previous.status_cycle[holder.index] + status_late >= cycle)
+          report_clause("Slots: a tag is reused only after the status of its previous holder has returned",
+                        $sformatf("link %0d: slot %0d reused before the status of its previous holder, batch %0d descriptor %0d, had returned (%0s)",
+                                  link, slot, holder.batch, holder.index,
+                                  previous.status_known[holder.index] ?
+                                    $sformatf("taken in cycle %0d%0s", previous.status_cycle[holder.index],
+                                              status_late > 0 ? $sformatf(", counted %0d cycles later", status_late) : "") :
+                                    "not taken"));
+      end
       if (context_owner[ctx] >= 0 && context_owner[ctx] != id)
         report_error($sformatf("link %0d: context %0d of batch %0d also used by batch %0d", link, ctx, context_owner[ctx], id));
       if (b.batch_context >= 0 && b.batch_context != ctx)
