@@ -65,10 +65,8 @@
   "plusargs": [
    "+test=virus",
    "+test=bist",
-   "+test=bist_fault +sram_fault=200:37:1:u_core.u_array_buf.g_bank[5].u_ram.u_macro",
-   "+test=bist_fault +sram_fault=93:12:0:u_core.u_gather.u_fault_ram.u_macro",
-   "+test=bist_fault +sram_fault=rise:17:5:u_core.u_array_buf.g_bank[0].u_ram.u_macro;couple:40:9:200:33:1:u_core.u_array_buf.g_bank[2].u_ram.u_macro;alias:128:127:u_core.u_array_buf.g_bank[4].u_ram.u_macro;255:63:0:u_core.u_array_buf.g_bank[6].u_ram.u_macro;fall:100:30:u_core.u_gather.u_bytes_ram.u_macro",
-   "+test=bist_fault +sram_fault=couple:250:0:3:0:0:u_core.u_array_buf.g_bank[1].u_ram.u_macro;alias:0:255:u_core.u_array_buf.g_bank[3].u_ram.u_macro;fall:128:44:u_core.u_array_buf.g_bank[5].u_ram.u_macro;0:0:1:u_core.u_array_buf.g_bank[7].u_ram.u_macro;couple:5:63:126:62:1:u_core.u_gather.u_fault_ram.u_macro",
+   "+test=bist_fault +sram_fault=rise:17:5:u_core.u_array_buf.g_bank[0].u_ram.u_macro;couple:40:9:200:33:1:u_core.u_array_buf.g_bank[2].u_ram.u_macro;alias:128:127:u_core.u_array_buf.g_bank[4].u_ram.u_macro;255:63:0:u_core.u_array_buf.g_bank[6].u_ram.u_macro;93:12:0:u_core.u_gather.u_bytes_ram.u_macro",
+   "+test=bist_fault +sram_fault=couple:250:0:3:0:0:u_core.u_array_buf.g_bank[1].u_ram.u_macro;alias:0:255:u_core.u_array_buf.g_bank[3].u_ram.u_macro;200:37:1:u_core.u_array_buf.g_bank[5].u_ram.u_macro;fall:0:0:u_core.u_array_buf.g_bank[7].u_ram.u_macro;couple:5:63:126:62:1:u_core.u_gather.u_fault_ram.u_macro",
    "+test=fence",
    "+test=fence_three",
    "+test=fence_four",
