@@ -312,9 +312,7 @@ HANDOFF_VIEWS := $(HANDOFF_GDS) $(HANDOFF_MANIFEST) $(HANDOFF_LEF) $(HANDOFF_LIB
 KIT_GDS := $(sort $(wildcard $(PLATFORM_DIR)/gds/*.gds))
 PYTHON_EXE ?= python3
 
-# The port paths that each timing model must time as the flat block does, and how far the two may differ
-HANDOFF_INPUT := eng_dsp0_ready
-HANDOFF_OUTPUT := eng_dsp0_valid
+# How far each timing model's port slacks may differ from the flat block's
 HANDOFF_TOLERANCE_PS := 5
 
 # A session of the layout tool, or of openroad for the read-backs, on a script with the flow's libraries and LEFs
@@ -407,12 +405,11 @@ check_lef = $(call run_check,$(call HANDOFF_OPEN,flow/handoff_check_lef.tcl,chec
 	HANDOFF_RESULT=$(abspath $(2)),$(2),lef)
 check_flat = $(call run_check,$(call HANDOFF_OPEN,flow/handoff_check_flat.tcl,check_flat_$(1)) HANDOFF_CORNER=$(1) \
 	HANDOFF_NETLIST=$(abspath $(2)) HANDOFF_SPEF=$(abspath $(3)) HANDOFF_MODEL_SDC=$(abspath $(4)) \
-	HANDOFF_FIGURES=$(abspath $(5)) HANDOFF_INPUT=$(HANDOFF_INPUT) HANDOFF_OUTPUT=$(HANDOFF_OUTPUT) \
-	HANDOFF_RESULT=$(abspath $(6)),$(6),spef at $(1))
+	HANDOFF_FIGURES=$(abspath $(5)) HANDOFF_RESULT=$(abspath $(6)),$(6),spef at $(1))
 check_liberty = $(call run_check,$(call HANDOFF_OPEN,flow/handoff_check_liberty.tcl,check_liberty_$(1)) HANDOFF_CORNER=$(1) \
 	HANDOFF_LEF=$(abspath $(2)) HANDOFF_LIB=$(abspath $(3)) HANDOFF_MODEL_SDC=$(abspath $(4)) HANDOFF_FIGURES=$(abspath $(5)) \
-	HANDOFF_TOP=$(abspath $(6:.txt=.v)) HANDOFF_INPUT=$(HANDOFF_INPUT) HANDOFF_OUTPUT=$(HANDOFF_OUTPUT) \
-	HANDOFF_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) HANDOFF_RESULT=$(abspath $(6)),$(6),liberty at $(1))
+	HANDOFF_TOP=$(abspath $(6:.txt=.v)) HANDOFF_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
+	HANDOFF_RESULT=$(abspath $(6)),$(6),liberty at $(1))
 check_sdc = $(call run_check,$(call HANDOFF_OPEN,flow/handoff_check_sdc.tcl,check_sdc_$(1)) HANDOFF_MODE=$(1) \
 	HANDOFF_SDC=$(abspath $(2)) HANDOFF_MODE_SDC=$(CURDIR)/constraints/$(1).sdc HANDOFF_NETLIST=$(abspath $(3)) \
 	HANDOFF_RESULT=$(abspath $(4)),$(4),sdc $(1))
@@ -423,7 +420,7 @@ READBACK := $(HANDOFF)/readback
 HANDOFF_CHECKS := scripts/handoff_gds.py $(sort $(wildcard flow/handoff_check_*.tcl))
 $(HANDOFF_KEYS)/readback: $(HANDOFF_VIEWS) $(HANDOFF_MODEL_SDCS) FORCE
 	$(call content_key,$(HANDOFF_VIEWS) $(HANDOFF_MODEL_SDCS) $(HANDOFF_CHECKS) $(addprefix constraints/,$(addsuffix .sdc,$(HANDOFF_MODES))),\
-		$(HANDOFF_OPEN_VERSION) $(shell klayout -v) $(HANDOFF_INPUT) $(HANDOFF_OUTPUT) $(HANDOFF_TOLERANCE_PS))
+		$(HANDOFF_OPEN_VERSION) $(shell klayout -v) $(HANDOFF_TOLERANCE_PS))
 $(HANDOFF)/readback.pass: $(HANDOFF_KEYS)/readback
 	rm -rf $(READBACK) $@ && mkdir -p $(READBACK)
 	$(call check_gds,$(HANDOFF_GDS),$(HANDOFF_LEF),$(HANDOFF_MANIFEST),$(READBACK)/gds.txt)

@@ -1,9 +1,9 @@
-# Read-back of the netlist and the SPEF at one corner: flat timing of the block, which gives the port figures that
-# its timing model must match, and the share of driven nets that the SPEF annotates
+# Read-back of the netlist and the SPEF at one corner: flat timing of the block, which gives every port's figures
+# that its timing model must match, and the share of driven nets that the SPEF annotates
+
+source [file join [file dirname [info script]] handoff_check_ports.tcl]
 
 set corner $::env(HANDOFF_CORNER)
-set input $::env(HANDOFF_INPUT)
-set output $::env(HANDOFF_OUTPUT)
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
     read_lef $lef
@@ -15,42 +15,60 @@ foreach library [concat $::env($libraries) $::env(ADDITIONAL_LIBS)] {
 read_verilog $::env(HANDOFF_NETLIST)
 link_design gardon_bde
 
-# The model's constraints, with the two ports' delays set to 0 from their clock's edge
-set file [open $::env(HANDOFF_MODEL_SDC)]
-set lines [split [read $file] "\n"]
-close $file
+# The model's constraints, with every port delay at 0 from its clock's edge
+set constraints [port_constraints $::env(HANDOFF_MODEL_SDC)]
 set flat_sdc $::env(HANDOFF_FIGURES).sdc
 set file [open $flat_sdc w]
-foreach line $lines {
-    if {[regexp {^set_(input|output)_delay .*-clock \[get_clocks \{([^\}]+)\}\].*\[get_ports \{([^\}]+)\}\]$} $line \
-            -> kind clock port] && $port in [list $input $output]} {
-        set port_clock($port) $clock
-        continue
-    }
-    puts $file $line
-}
+puts $file [join [dict get $constraints commands] "\n"]
 close $file
-foreach port [list $input $output] {
-    if {![info exists port_clock($port)]} { error "$port has no port delay in $::env(HANDOFF_MODEL_SDC)" }
-}
 read_sdc $flat_sdc
-set_input_delay 0 -clock $port_clock($input) [get_ports $input]
-set_output_delay 0 -clock $port_clock($output) [get_ports $output]
 read_spef $::env(HANDOFF_SPEF)
 
-# Port figures: slack of the worst path from the input and to the output, late and early
-set figures [open $::env(HANDOFF_FIGURES) w]
-foreach {name side from to} [list input_setup max $input {} input_hold min $input {} \
-        output_max max {} $output output_min min {} $output] {
-    if {$from ne ""} {
-        set path [lindex [find_timing_paths -from [get_ports $from] -path_delay $side] 0]
-    } else {
-        set path [lindex [find_timing_paths -to [get_ports $to] -path_delay $side] 0]
+# Port figures, and why a port has none
+set figures [port_figures $constraints]
+set clock_ports [dict values [dict get $constraints clock_ports]]
+set case_ports [dict get $constraints case_ports]
+set file [open $::env(HANDOFF_FIGURES) w]
+set reasons {}
+set untimed 0
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {[dict exists $figures $name]} {
+        dict for {clock slacks} [dict get $figures $name] {
+            puts $file [list figure $name $clock {*}$slacks]
+        }
+        continue
     }
-    if {$path eq ""} { error "no $side path for $name" }
-    puts $figures [format "%s %.2f %s" $name [sta::time_sta_ui [$path slack]] [get_full_name [$path pin]]]
+    set direction [get_property $port direction]
+    set net [get_nets -quiet $name]
+    set loads {}
+    set level ""
+    if {$net ne ""} {
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            regexp {^TIE(HI|LO)} [get_property [get_cells -of_objects $driver] ref_name] -> level
+        }
+    }
+    if {$name in $clock_ports} {
+        set reason "clock"
+    } elseif {$name in $case_ports} {
+        set reason "held by case analysis"
+    } elseif {$direction eq "input" && ![llength $loads]} {
+        set reason "not connected inside the block"
+    } elseif {$direction eq "output" && $level ne ""} {
+        set reason [expr {$level eq "HI" ? "tied to 1 inside the block" : "tied to 0 inside the block"}]
+    } else {
+        set reason "no timed path"
+    }
+    puts $file [list none $name $reason]
+    dict lappend reasons $reason $name
+    incr untimed
 }
-close $figures
+close $file
+set timed [dict size $figures]
+set ports [llength [get_ports *]]
+set port_summary [lmap {reason names} $reasons { format "%d %s" [llength $names] $reason }]
+set port_verdict [expr {$timed && $timed + $untimed == $ports ? "PASS" : "FAIL"}]
 
 # SPEF coverage
 # A driver that the SPEF leaves out passes only where its net has no load, such as an adder's unused carry.
@@ -92,5 +110,7 @@ puts $result "spef at $corner: $verdict $figure"
 foreach name [lrange $loaded 0 9] {
     puts $result "spef at $corner:   unannotated driver with a load: $name"
 }
-puts $result "netlist at $corner: PASS [llength [get_cells *]] instances linked, [llength [get_ports *]] ports"
+puts $result "netlist at $corner: PASS [llength [get_cells *]] instances linked, $ports ports"
+puts $result "ports at $corner: $port_verdict $timed of $ports ports timed from or to a clock with port delays of 0;\
+    without a path: [join $port_summary {, }]"
 close $result

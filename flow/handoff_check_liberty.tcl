@@ -1,9 +1,9 @@
 # Read-back of the timing model at one corner, with the LEF abstract, by the timer: a small top that instantiates the
-# block times the port figures, which must come within HANDOFF_TOLERANCE_PS of the block's flat timing.
+# block times every port's figures, which must come within HANDOFF_TOLERANCE_PS of the block's flat timing.
+
+source [file join [file dirname [info script]] handoff_check_ports.tcl]
 
 set corner $::env(HANDOFF_CORNER)
-set input $::env(HANDOFF_INPUT)
-set output $::env(HANDOFF_OUTPUT)
 set tolerance $::env(HANDOFF_TOLERANCE_PS)
 set faults {}
 read_lef $::env(TECH_LEF)
@@ -49,86 +49,178 @@ set only_lef [dict keys $only_lef]
 if {[llength $only_lef]} { lappend faults "[llength $only_lef] LEF pins not in the model, first [lindex $only_lef 0]" }
 if {[llength $only_lib]} { lappend faults "[llength $only_lib] model pins not in the LEF, first [lindex $only_lib 0]" }
 
-# Small top: the clock of the two ports, and the ports, straight to the block
-set file [open $::env(HANDOFF_MODEL_SDC)]
-set lines [split [read $file] "\n"]
-close $file
-foreach line $lines {
-    if {[regexp {^set_input_delay .*-clock \[get_clocks \{([^\}]+)\}\].*\[get_ports \{([^\}]+)\}\]$} $line -> clock port] &&
-        $port eq $input} {
-        set port_clock $clock
+# Arcs of each model pin
+set arcs {}
+set directions {}
+set starts [regexp -all -indices -inline {pin\("[^"]+"\) \{\s+direction : \w+;} $text]
+lappend starts [list [string length $text] 0]
+foreach start [lrange $starts 0 end-1] next [lrange $starts 1 end] {
+    set chunk [string range $text [lindex $start 0] [lindex $next 0]-1]
+    regexp {^pin\("([^"]+)"\) \{\s+direction : (\w+);} $chunk -> name direction
+    dict set directions $name $direction
+    dict set arcs $name [lsort -unique [lmap {match type} [regexp -all -inline {timing_type : (\w+);} $chunk] { set type }]]
+}
+
+# Small top: every pin of the block on a port of its own
+set buses {}
+dict for {name direction} $directions {
+    if {![regexp {^(.+)\[(\d+)\]$} $name -> base index]} {
+        set base $name
+        set index ""
     }
+    dict set buses $base $direction
+    dict lappend indices $base $index
 }
-if {![info exists port_clock]} { error "$input has no input delay in $::env(HANDOFF_MODEL_SDC)" }
-set clock_port ""
-set pattern [format {^create_clock -name %s .*\[get_ports \{([^\}]+)\}\]} $port_clock]
-foreach line $lines {
-    if {[regexp $pattern $line -> clock_port]} break
-}
-if {$clock_port eq ""} { error "no source port for the clock $port_clock" }
 set top $::env(HANDOFF_TOP)
 set file [open $top w]
-puts $file "module handoff_top ($clock_port, $input, $output);"
-puts $file "  input $clock_port;"
-puts $file "  input $input;"
-puts $file "  output $output;"
+puts $file "module handoff_top ([join [dict keys $buses] {, }]);"
+dict for {base direction} $buses {
+    set range [dict get $indices $base]
+    if {$range eq "{}"} {
+        puts $file "  $direction $base;"
+    } else {
+        puts $file "  $direction \[[tcl::mathfunc::max {*}$range]:[tcl::mathfunc::min {*}$range]\] $base;"
+    }
+}
 puts $file ""
-puts $file "  gardon_bde u_block (.$clock_port\($clock_port\), .$input\($input\), .$output\($output\));"
+puts $file "  gardon_bde u_block ([join [lmap base [dict keys $buses] { format ".%s(%s)" $base $base }] {, }]);"
 puts $file "endmodule"
 close $file
 read_verilog $top
 link_design handoff_top
 
-# The clock, the two ports' drivers and loads, and the derates on every cell, as the model's constraints give them.
-# The model's clock-to-output arcs come without the derates and its setup and hold arcs with them, so the top derates
-# the block instance as the block's own timing does its cells.
-set clock_lines [list [format {^create_clock -name %s } $port_clock] [format {^set_clock_uncertainty .* %s$} $port_clock] \
-    [format {^set_propagated_clock \[get_clocks \{%s\}\]$} $port_clock] {^set_timing_derate -(early|late) [0-9.]+$}]
-foreach line $lines {
-    set take 0
-    foreach pattern $clock_lines {
-        if {[regexp $pattern $line]} { set take 1 }
-    }
-    if {[regexp {^(set_driving_cell|set_load) .*\[get_ports \{([^\}]+)\}\]$} $line -> command port] &&
-        $port in [list $input $output]} {
-        set take 1
-    }
-    if {$take} { eval $line }
+# The model's constraints on the top. The model's clock-to-output arcs come without the derates and its setup and
+# hold arcs with them, so the top derates the block instance as the block's own timing does its cells. The SRAMs'
+# derates have no cell to act on here.
+set constraints [port_constraints $::env(HANDOFF_MODEL_SDC)]
+foreach command [dict get $constraints commands] {
+    if {[string match "current_design *" $command] || [string match "*get_lib_cells*" $command]} continue
+    eval $command
 }
-set_input_delay 0 -clock $port_clock [get_ports $input]
-set_output_delay 0 -clock $port_clock [get_ports $output]
-
-# Figures against the flat ones
-set flat {}
-set file [open $::env(HANDOFF_FIGURES)]
-foreach line [split [read $file] "\n"] {
-    if {[llength $line] == 3} { dict set flat [lindex $line 0] [lindex $line 1] }
+set figures [port_figures $constraints]
+set file [open [file rootname $top].figures w]
+dict for {name clocks} $figures {
+    dict for {clock slacks} $clocks {
+        puts $file [list figure $name $clock {*}$slacks]
+    }
 }
 close $file
-set report {}
-foreach {name side from to} [list input_setup max $input {} input_hold min $input {} \
-        output_max max {} $output output_min min {} $output] {
-    if {$from ne ""} {
-        set path [lindex [find_timing_paths -from [get_ports $from] -path_delay $side] 0]
-    } else {
-        set path [lindex [find_timing_paths -to [get_ports $to] -path_delay $side] 0]
+
+# Flat figures
+set flat {}
+set reasons {}
+set file [open $::env(HANDOFF_FIGURES)]
+foreach line [split [read $file] "\n"] {
+    switch -- [lindex $line 0] {
+        figure { dict set flat [lindex $line 1] [lindex $line 2] [lrange $line 3 4] }
+        none { dict set reasons [lindex $line 1] [lindex $line 2] }
+        "" {}
+        default { error "unparsed line in $::env(HANDOFF_FIGURES): $line" }
     }
-    if {$path eq ""} {
-        lappend faults "$name: no path in the top"
+}
+close $file
+if {![dict size $flat]} { error "no flat figure in $::env(HANDOFF_FIGURES)" }
+
+# Every port against the flat block
+# A port that one side times against a clock and the other does not is a fault, and so is a model arc on a port
+# that the flat block does not time, other than a clock's own arcs.
+set groups {eng_ {} axi_ {} apb_ {} others {}}
+set worst {}
+set over {}
+set compared 0
+set unchecked {}
+set untimed {}
+foreach name [dict keys $directions] {
+    set group [port_group $name]
+    set kinds [expr {[dict get $directions $name] eq "input" ? {setup hold} : {max min}}]
+    set view_clocks [expr {[dict exists $figures $name] ? [dict get $figures $name] : {}}]
+    set flat_clocks [expr {[dict exists $flat $name] ? [dict get $flat $name] : {}}]
+    if {![dict size $flat_clocks]} {
+        if {![dict exists $reasons $name]} {
+            lappend faults "$name: not in the flat figures"
+            continue
+        }
+        set reason [dict get $reasons $name]
+        set model_arcs [dict get $arcs $name]
+        if {$reason eq "clock"} {
+            set model_arcs [lsearch -all -inline -not -regexp $model_arcs {clock_tree_path|pulse_width|minimum_period}]
+        }
+        if {[dict size $view_clocks]} {
+            lappend faults "$name: the view times it against [join [dict keys $view_clocks] { and }], the flat block\
+                not at all ($reason)"
+        } elseif {[llength $model_arcs]} {
+            lappend faults "$name: the model has [join $model_arcs { and }] arcs, the flat block no path ($reason)"
+        }
+        dict lappend untimed $reason $name
         continue
     }
-    if {![dict exists $flat $name]} { error "no flat figure $name in $::env(HANDOFF_FIGURES)" }
-    set view [sta::time_sta_ui [$path slack]]
-    set difference [expr {$view - [dict get $flat $name]}]
-    lappend report [format "%s view %.2f flat %.2f ps (%+.2f)" $name $view [dict get $flat $name] $difference]
-    if {abs($difference) > $tolerance} {
-        lappend faults [format "%s: the view gives %.2f ps, the flat block %.2f ps" $name $view [dict get $flat $name]]
+    dict for {clock view} $view_clocks {
+        if {![dict exists $flat_clocks $clock]} {
+            lappend faults "$name: the view times it against $clock, the flat block does not"
+        }
     }
+    incr compared
+    dict for {clock flat_slacks} $flat_clocks {
+        if {![dict exists $view_clocks $clock]} {
+            lappend faults "$name: the flat block times it against $clock, the view does not"
+            continue
+        }
+        foreach kind $kinds view_slack [dict get $view_clocks $clock] flat_slack $flat_slacks {
+            if {$view_slack eq "none" && $flat_slack eq "none"} {
+                if {$name in [dict get $constraints hold_free]} {
+                    dict lappend unchecked "$kind not checked in either (false path in the constraints)" $name
+                } else {
+                    dict lappend unchecked "$kind without a path in either" $name
+                }
+                continue
+            }
+            if {$view_slack eq "none" || $flat_slack eq "none"} {
+                lappend faults "$name $kind against $clock: the view gives $view_slack, the flat block $flat_slack"
+                continue
+            }
+            set difference [expr {$view_slack - $flat_slack}]
+            set entry [list [expr {abs($difference)}] $name $kind $view_slack $flat_slack $difference]
+            if {![dict exists $worst $group] || [lindex $entry 0] > [lindex [dict get $worst $group] 0]} {
+                dict set worst $group $entry
+            }
+            if {abs($difference) > $tolerance} {
+                dict lappend over $group $name
+                lappend faults [format "%s %s against %s: the view gives %.2f ps, the flat block %.2f ps (%+.2f)" \
+                    $name $kind $clock $view_slack $flat_slack $difference]
+            }
+        }
+    }
+    dict lappend groups $group $name
+}
+foreach name [lsort -unique [concat [dict keys $flat] [dict keys $reasons]]] {
+    if {![dict exists $directions $name]} { lappend faults "$name: a port of the flat block, not of the model" }
 }
 
 set result [open $::env(HANDOFF_RESULT) w]
+set overall {0}
+dict for {group entry} $worst {
+    if {[lindex $entry 0] > [lindex $overall 0]} { set overall $entry }
+}
 puts $result "liberty at $corner: [expr {[llength $faults] ? "FAIL" : "PASS"}] [llength $lib_pins] pins as in the LEF;\
-    slack from $input and to $output: [join $report {; }]"
+    $compared of [dict size $directions] ports compared with flat timing, worst difference\
+    [format %.2f [lindex $overall 0]] ps ([lindex $overall 1] [lindex $overall 2]), tolerance $tolerance ps"
+dict for {group names} $groups {
+    if {![dict exists $worst $group]} {
+        puts $result "liberty at $corner:   $group: 0 ports compared"
+        continue
+    }
+    lassign [dict get $worst $group] size name kind view flat_slack difference
+    set count [expr {[dict exists $over $group] ? [llength [lsort -unique [dict get $over $group]]] : 0}]
+    puts $result [format "liberty at %s:   %s: %d ports compared, %d over the tolerance, worst %.2f ps at %s %s\
+        (view %.2f, flat %.2f ps)" $corner $group [llength $names] $count $size $name $kind $view $flat_slack]
+}
+dict for {reason names} $untimed {
+    puts $result "liberty at $corner:   no arc in either, [llength $names] ports, $reason: [join [port_ranges $names] { }]"
+}
+dict for {note names} $unchecked {
+    set names [lsort -unique $names]
+    puts $result "liberty at $corner:   $note, [llength $names] ports: [join [port_ranges $names] { }]"
+}
 foreach fault $faults {
     puts $result "liberty at $corner:   $fault"
 }
