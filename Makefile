@@ -421,7 +421,7 @@ HANDOFF_CHECKS := scripts/handoff_gds.py $(sort $(wildcard flow/handoff_check_*.
 $(HANDOFF_KEYS)/readback: $(HANDOFF_VIEWS) $(HANDOFF_MODEL_SDCS) FORCE
 	$(call content_key,$(HANDOFF_VIEWS) $(HANDOFF_MODEL_SDCS) $(HANDOFF_CHECKS) $(addprefix constraints/,$(addsuffix .sdc,$(HANDOFF_MODES))),\
 		$(HANDOFF_OPEN_VERSION) $(shell klayout -v) $(HANDOFF_TOLERANCE_PS))
-$(HANDOFF)/readback.pass: $(HANDOFF_KEYS)/readback
+$(HANDOFF)/readback.rpt: $(HANDOFF_KEYS)/readback
 	rm -rf $(READBACK) $@ && mkdir -p $(READBACK)
 	$(call check_gds,$(HANDOFF_GDS),$(HANDOFF_LEF),$(HANDOFF_MANIFEST),$(READBACK)/gds.txt)
 	$(call check_lef,$(HANDOFF_LEF),$(READBACK)/lef.txt)
@@ -435,33 +435,40 @@ $(HANDOFF)/readback.pass: $(HANDOFF_KEYS)/readback
 	done
 	cat $(addprefix $(READBACK)/,gds.txt lef.txt $(foreach corner,$(HANDOFF_CORNERS),liberty_$(corner).txt) \
 		$(foreach corner,$(HANDOFF_CORNERS),flat_$(corner).txt) netlist.txt $(foreach mode,$(HANDOFF_MODES),sdc_$(mode).txt)) \
-		> $(HANDOFF)/readback.rpt
-	@if grep ': FAIL' $(HANDOFF)/readback.rpt; then exit 1; fi
+		> $@
+$(HANDOFF)/readback.pass: $(HANDOFF)/readback.rpt
+	@if grep ': FAIL' $<; then echo "see $< and the files in $(READBACK)"; exit 1; fi
 	touch $@
 
 # Faulty views that the read-backs must reject, one for each check: a GDS narrower than the LEF, a LEF cut off
-# halfway, the SS model labelled as the FF one, a SPEF without every other net, a supply pin left open, and the
-# committed functional SDC, which sources a script
+# halfway, the SS model labelled as the FF one, the SS model with one port's setup arc 10 ps late, a SPEF without
+# every other net, a supply pin left open, and the committed functional SDC, which sources a script. They need the
+# read-back's flat figures, whatever its verdict on the real views, and the shifted arc must be named in the result.
 HANDOFF_BAD := build/handoff_bad
-handoff-bad: $(HANDOFF)/readback.pass
+HANDOFF_BAD_PORT := axi_rvalid
+handoff-bad: $(HANDOFF)/readback.rpt
 	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
 	$(PYTHON_EXE) tests/cases/handoff_gds_fault.py $(HANDOFF_BAD)/narrow.gds
 	perl tests/cases/handoff_faults.pl lef $(HANDOFF_LEF) > $(HANDOFF_BAD)/truncated.lef
 	perl tests/cases/handoff_faults.pl corner $(HANDOFF)/gardon_bde_ss.lib > $(HANDOFF_BAD)/ss_as_ff.lib
+	perl tests/cases/handoff_faults.pl arc $(HANDOFF)/gardon_bde_ss.lib $(HANDOFF_BAD_PORT) > $(HANDOFF_BAD)/shifted_arc.lib
 	perl tests/cases/handoff_faults.pl spef $(HANDOFF_SPEF) > $(HANDOFF_BAD)/half.spef
 	perl tests/cases/handoff_faults.pl supply $(HANDOFF_NETLIST_PG) > $(HANDOFF_BAD)/open_supply.v
 	$(call check_gds,$(HANDOFF_BAD)/narrow.gds,$(HANDOFF_LEF),$(HANDOFF_MANIFEST),$(HANDOFF_BAD)/gds.txt)
 	$(call check_lef,$(HANDOFF_BAD)/truncated.lef,$(HANDOFF_BAD)/lef.txt)
 	$(call check_liberty,ff,$(HANDOFF_LEF),$(HANDOFF_BAD)/ss_as_ff.lib,$(HANDOFF)/work/model_ff.sdc,$(READBACK)/flat_ff.figures,$(HANDOFF_BAD)/liberty.txt)
+	$(call check_liberty,ss,$(HANDOFF_LEF),$(HANDOFF_BAD)/shifted_arc.lib,$(HANDOFF)/work/model_ss.sdc,$(READBACK)/flat_ss.figures,$(HANDOFF_BAD)/arc.txt)
 	$(call check_flat,ss,$(HANDOFF_NETLIST),$(HANDOFF_BAD)/half.spef,$(HANDOFF)/work/model_ss.sdc,$(HANDOFF_BAD)/flat_ss.figures,$(HANDOFF_BAD)/spef.txt)
 	$(call check_netlist,$(HANDOFF_BAD)/open_supply.v,$(HANDOFF_BAD)/netlist.txt)
 	$(call check_sdc,func,constraints/func.sdc,$(HANDOFF_NETLIST),$(HANDOFF_BAD)/sdc.txt)
-	cat $(addprefix $(HANDOFF_BAD)/,gds.txt lef.txt liberty.txt spef.txt netlist.txt sdc.txt) > $(HANDOFF_BAD)/readback.rpt
+	cat $(addprefix $(HANDOFF_BAD)/,gds.txt lef.txt liberty.txt arc.txt spef.txt netlist.txt sdc.txt) > $(HANDOFF_BAD)/readback.rpt
 	@cat $(HANDOFF_BAD)/readback.rpt
-	@for check in gds lef liberty spef netlist sdc; do \
+	@for check in gds lef liberty arc spef netlist sdc; do \
 		grep -q ': FAIL' $(HANDOFF_BAD)/$$check.txt || { echo "the $$check read-back passed a faulty view"; exit 1; }; \
 		! grep -q 'stopped before its verdict' $(HANDOFF_BAD)/$$check.txt || { echo "the $$check read-back gave no verdict"; exit 1; }; \
 	done
+	@grep -q ':   $(HANDOFF_BAD_PORT) setup against ' $(HANDOFF_BAD)/arc.txt || \
+		{ echo "the liberty read-back did not name the shifted arc of $(HANDOFF_BAD_PORT)"; exit 1; }
 	@echo "The read-backs rejected every faulty view."
 
 # Sign-off: the layout from a clean build, the sign-off command in full, then the project's own checks of the
