@@ -149,7 +149,8 @@ Hand-off views
 routed database. The figures here are from ``make handoff`` in release 1.0's run (run 22 in the table of
 runs). Each view is read back once by another tool, and
 ``readback.rpt`` there gives a verdict for each. The target fails on any FAIL, and ``make
-handoff-bad`` shows every read-back rejecting a faulty view.
+handoff-bad`` shows every read-back rejecting a faulty view. The read-back of the timing models
+now fails (Read-back, below).
 
 =============  ==============================  ===========  ===============================================
 View           File                            Corners      Contents
@@ -197,11 +198,17 @@ is taken from the corner that the reader has loaded.
 Read-back
 ~~~~~~~~~
 
-These figures are from ``make handoff`` on the final routed database. The timing models are timed in
-openroad with a top that holds only the block, its clock and two ports, and compared with flat timing
-of the routed netlist and SPEF in openroad under the same constraints. Both use port delays of 0, so
-the slacks are figures for comparison and not the block's slacks. The read-back passes where the two
-differ by at most 5 ps.
+These figures are from ``make handoff`` on release 1.0's routed database, with the read-back that compares
+every port (the views themselves are those of run 22). Each timing model is timed in openroad with a top
+that holds only the block, with every pin on a port of its own, and compared with flat timing of the routed
+netlist and SPEF in openroad. Both take the model's constraints with every port delay at 0 from the edge
+of the port's clock, so the slacks are figures for comparison and not the block's slacks. Each input gives
+a setup and a hold slack against its clock, and each output a late and an early slack. The resets and the
+scan outputs have no port delay. Their maximum delays ignore clock latency, which a model holds inside its
+arcs, so both sides time them against each clock in turn, on the paths that end or start at that clock.
+A figure passes where the two differ by at most 5 ps (``HANDOFF_TOLERANCE_PS`` in the Makefile). A port
+that one side times and the other does not fails, and so does a model arc on a port that the flat block
+does not time.
 
 =============  ============  ===================================================================
 View           Read by       Check and figure
@@ -211,11 +218,12 @@ GDS            KLayout       One top cell, gardon_bde, from (0, 0) to (234.09, 1
 LEF            openroad      Size equal to the die. 3,558 signal pins on M1 to M7, each on its
                              edge. Supply pins on M9 only. M1 to M8 closed over the die, M9 and
                              the bump layer over the keep-out.
-Liberty        openroad      The model's 3,558 pins equal the LEF's. The port slacks below are
-                             within 0.8 ps of the flat block's at every corner.
-Netlist, SPEF  openroad      The netlist links at each corner. The SPEF annotates 73,846 of
-                             73,889 driven nets (99.942%). None of the other 43 drives a
-                             load.
+Liberty        openroad      The model's 3,558 pins equal the LEF's. 3,273 ports compared with
+                             flat timing at each corner. FAIL at all three corners: 46 ports at
+                             TT and FF and 48 at SS differ by more than 5 ps (below).
+Netlist, SPEF  openroad      The netlist links at each corner, and 3,273 of its 3,558 ports are
+                             timed from or to a clock. The SPEF annotates 73,846 of 73,889
+                             driven nets (99.942%). None of the other 43 drives a load.
 Netlist with   openroad      182,445 instances link against the LEFs, and all 364,890 supply
 supplies                     pins are on their rail.
 SDC            openroad      No script, variable or other command. Read on the netlist without a
@@ -223,14 +231,61 @@ SDC            openroad      No script, variable or other command. Read on the n
                              and pclk 10,000 ps in func, both 10,000 ps in shift.
 =============  ============  ===================================================================
 
-======  =========================  =========================  ==========================  ==========================
-Corner  eng_dsp0_ready setup (ps)  eng_dsp0_ready hold (ps)   eng_dsp0_valid late (ps)    eng_dsp0_valid early (ps)
-        view / flat                view / flat                view / flat                 view / flat
-======  =========================  =========================  ==========================  ==========================
-SS      1,237.65 / 1,237.23        -231.92 / -231.12          387.64 / 387.64             622.44 / 623.03
-TT      1,223.11 / 1,222.91        -175.93 / -175.58          625.89 / 626.10             430.57 / 430.69
-FF      1,213.90 / 1,213.70        -148.67 / -148.53          760.36 / 760.50             319.68 / 319.81
-======  =========================  =========================  ==========================  ==========================
+The worst difference in each group of ports, with the number of ports over 5 ps, is:
 
-The read-back times two port paths of one engine link. The models' other arcs, the minimum period
-and pulse widths, and paths under exceptions are not compared with flat timing here.
+======  ===============================  ===============================  ===============================  ============================
+Corner  eng\_ (2,588 ports)              axi\_ (572 ports)                apb\_ (79 ports)                 others (34 ports)
+======  ===============================  ===============================  ===============================  ============================
+SS      4.27 ps, eng_sts1_data[100]      344.20 ps, axi_araddr[0] late;   20.55 ps, apb_paddr[11] hold;    0.83 ps, scan_out[22] late;
+        setup; none over                 3 over                           45 over                          none over
+TT      4.98 ps, eng_sts1_data[100]      200.42 ps, axi_araddr[0] late;   14.78 ps, apb_paddr[11] hold;    0.49 ps, scan_out[23] late;
+        hold; none over                  1 over                           45 over                          none over
+FF      3.42 ps, eng_sts1_data[100]      126.81 ps, axi_araddr[0] late;   11.82 ps, apb_paddr[11] hold;    0.35 ps, scan_out[22] late;
+        hold; none over                  1 over                           45 over                          none over
+======  ===============================  ===============================  ===============================  ============================
+
+The other 285 ports have no arc in the model and no path in the flat block, at every corner:
+
+=========================================================  =====  ==========================================
+Ports                                                      Count  Reason
+=========================================================  =====  ==========================================
+core_clk, pclk                                             2      Clocks. The models' insertion delay,
+                                                                  minimum period and pulse width arcs are
+                                                                  not compared.
+scan_en, test_mode, scan_in[0:31]                          34     Held at 0 by case analysis in the
+                                                                  functional mode
+apb_paddr[0:1], axi_bresp[0], axi_rresp[0], and            100    Not connected inside the block
+eng_sts0_data to eng_sts3_data [24:31] and [128:143]
+axi_awaddr[0:4], axi_wdata[9:15] and [139:255], and        149    Tied to 0 inside the block
+eng_dsp0_data to eng_dsp3_data [519] and [524:527]
+=========================================================  =====  ==========================================
+
+The hold of core_rst_n and presetn and the early slack of scan_out[0:31] are not compared, since the
+constraints set a false path on them. Neither side has a figure there.
+
+The models fail the read-back in three places, and in each the model is pessimistic: a top sees less slack
+than the block has.
+
+* All 45 APB inputs that have an arc fail on hold, by 14.7 to 20.6 ps at SS, 10.4 to 14.8 ps at TT and
+  7.8 to 11.8 ps at FF. At SS apb_pwdata[15] gives -26.65 ps in the top against -7.35 ps flat. Its flat hold paths all end
+  at pclk registers (the worst at ``u_bridge.request_hold[15]``), and the top's arrival at the pin (30.1
+  ps) is the flat block's (30.4 ps), so the excess is in the model's hold arc (46.7 ps, against 27.7 ps
+  from the port to the register in the flat path). The excess lies in how the model writer builds the
+  hold arcs of the pclk inputs, and we have not found its cause. The core_clk inputs agree within 5 ps.
+* axi_araddr[0] has a late clock-to-output 127 to 344 ps slower and an early one 16 to 42 ps faster than
+  the block's path, which runs from its register through the buffer that also drives scan_out[0], an
+  inverter and the output buffer (706 ps late at SS). Its neighbours on the same register group agree. The
+  model's late arc does not follow that path, and we have not found which path it does follow.
+* At SS only, axi_awready and axi_wready give hold 5.9 and 6.7 ps lower in the top than flat.
+
+The two engine ports that the read-back compared before (eng_dsp0_ready and eng_dsp0_valid) give the same
+flat figures as then, within 0.8 ps of the models. Each check writes its figures beside its result
+(``flat_ss.figures`` and ``liberty_ss.figures`` for SS). In this run each corner's flat timing took 100
+to 123 s and its model check 9 to 13 s, against 64 to 74 s and 8 to 10 s with two ports, and ``make
+handoff`` took 394 s with only the read-back to run. The models' minimum period and pulse widths are still
+not compared with flat timing.
+
+Because the Liberty read-back fails, ``make handoff`` stops with an error. ``make handoff-bad`` runs from
+the read-back's flat figures whatever its verdict. Besides the faulty views above, it gives the SS model
+with the setup arc of axi_rvalid 10 ps late, and requires the Liberty read-back to name that port. It
+reports axi_rvalid's setup at 1,104.34 ps in the top against 1,113.75 ps flat, and the target took 135 s.

@@ -85,7 +85,13 @@ These were found by the bench, the reports or by reading the design, and are lef
   the virus activity plus the specification's 4 and 3 mW, 6.4 to 7.7 mW a macro in run 22, so power and IR drop
   are estimates. There is one RC corner.
 * The timing models' clock-to-output arcs do not carry the block's 5% on-chip variation: the top must derate
-  the instance. The hand-off read-back compares two port paths with flat timing, not every arc.
+  the instance. The hand-off read-back compares every signal port of each model with flat timing (3,273 of the
+  3,558 ports at each corner; the other 285 have no arc and no path and are listed with the reason). Release
+  1.0's read-back compared two engine ports and passed. `make handoff` on release 1.0's routed database, with
+  every port compared, finds the engine links within 5 ps (4.98 ps at worst) but fails at every corner: the 45
+  APB inputs' hold arcs are 7.8 to 20.6 ps pessimistic, axi_araddr[0]'s late clock-to-output is 127 to 344 ps
+  slow, and at SS axi_awready and axi_wready are 5.9 and 6.7 ps off (`doc/integration.rst`, Read-back). The
+  cause in the model writer is not found. The models' minimum period and pulse widths are not compared.
 * The pipeline model covers two queues only (`doc/models.rst`).
 
 ## Building and testing
