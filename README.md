@@ -75,10 +75,18 @@ These were found by the bench, the reports or by reading the design, and are lef
   empties, when that value is no longer read: the next batch of the queue loads it afresh, and the registered
   fence flags that read it are computed again before the batch's first row can land. Reading the RTL, we find
   no run that can tell it apart, and no test was added for it; sign-off proved no mutant equivalent.
-* BIST is shown to find a stuck bit at the read port in 2 of the 10 SRAMs (bank 5 and the fault SRAM), by the
-  bench's planted faults. Coupling faults and the other eight SRAMs are not planted.
-* The bench drives four fences released in one cycle in two sets and both R phases; four fences with every slot
-  busy, and links that free only in the status cycle, are not driven.
+* BIST runs March C- with solid backgrounds. The bench plants faults in all ten SRAMs through the SRAM models
+  (stuck cells, cells that can't rise or fall, coupling between words, one row reaching another; two
+  `bist_fault` runs, one fault a macro), and BIST names exactly the SRAMs that hold one. A coupling fault
+  between two bits of one word, in which the aggressor's rise sets the victim to 1, is not found: the bad
+  inputs in `tests/cases/bench_faults.txt` keep it as a run that must fail. Faults in the gather SRAMs are
+  planted as stuck cells and coupling in the runs; the other kinds are planted there only by the bad inputs,
+  which fail the fault-free BIST run.
+* The bench has twelve runs, the sign-off command's most, so the abort cases run as the last phase of the
+  `errors` run.
+* The reference model judges tag reuse by the status of the previous holder, as the interface specification's
+  Slots section says; the bound of NSLOTS + 4 descriptors waiting for their records is checked by the bench
+  in the `collision` run only (peak 131 against 132), and no bad input makes it fail.
 * The two thinnest hold paths at FF start at status link 3's input bit 80 (+3.9 and +8.4 ps against a minimum
   input delay of 0).
 * The SRAMs' timing comes from a typical-only view with a 10% derate. Their power is the Liberty's figure at
