@@ -154,8 +154,9 @@ queue version of the safety run (3 contexts, 4 slots, 3 engines, the other sizes
 rule as it stood before the read-ahead of fenced rows), written as a trial and not kept in the repository, had
 explored 13.9 million states when it was stopped at 25 minutes on 4 threads, with over 5 million more queued,
 against about 2 minutes for the two-queue run. The release of three and four fences in one cycle is therefore
-checked by the bench runs ``fence_three`` and ``fence_four`` on the RTL and both netlists, and not by the
-model.
+checked by the bench runs ``fence_three``, ``fence_four`` and ``fence_full`` (four fences with every slot busy)
+on the RTL and both netlists, and not by the model. The model hands a slot out only once its last holder's record
+has entered the writer's output stage; the timing of the launch from a held link is not in it.
 
 Decisions
 ---------
