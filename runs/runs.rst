@@ -31,6 +31,7 @@ count of tracks over capacity. Area is standard cells and macros after detailed 
 20 Clean checkout of 9244623                   GDS, sign-off  +48.0 ps    0         +1.7 ps     0 (1)    0   18,406
 21 Hold repaired to 10 ps in the flow          GDS, sign-off  +70.2 ps    0         +3.9 ps     0 (1)    0   18,418
 22 Release 1.0, clean checkout of 8836b35      GDS, sign-off  +70.2 ps    0         +3.9 ps     0 (1)    0   18,418
+23 Fence fix, cap north of the keep-out        GDS, sign-off  +41.1 ps    0         +4.9 ps     0 (4)    0   18,204
 == =========================================== ============== =========== ========= =========== ======== === ==========
 
 Rows 10, 13 and 14 were judged by sign-off, row 13 with ``--only slack,electrical,ir``. Row 13 also moved the
@@ -45,7 +46,11 @@ rebuilt it from a clean checkout with the same final DEF, and the machine was sh
 the exceptions, after every other check had passed; its verdict is not recorded. Row 20 built the same layout
 again from a clean checkout and gave SIGNOFF PASS. Row 21 raised the flow's hold margin from 5 to 10 ps, in a
 working tree, and was judged by sign-off in full with ``--record``, which wrote ``runs/signoff.csv``. Row 22 is
-release 1.0 (``runs/signoff_clean.rst`` and ``runs/release_1_0.rst``).
+release 1.0 (``runs/signoff_clean.rst`` and ``runs/release_1_0.rst``). Row 23 is the RTL change for four fences
+with every slot busy, with density capped north of the keep-out, built from a clean checkout (synthesis at
+5dd4620, placement onward at e6cd863, sign-off at ab29d9a, which has the same RTL, constraints and flow settings):
+``make signoff`` passed every check but ``record``, whose setup slack had moved from run 21's figure, and every own
+check (``runs/fence_full.rst``).
 
 Records
 -------
@@ -58,6 +63,7 @@ Records
 * Final sign-off: run 14.
 * Sign-off from a clean checkout, the scan reorder, the hold margin, worst paths and cell classes, and
   release 1.0: runs 15 to 22.
+* Four fences with every slot busy, and the route north of the keep-out: run 23.
 
 The ECO stage (``make eco``) was tried once on the trial build of run 14: one round on extracted wires kept setup
 at +46.9 ps and hold at +5.3 ps in the flow's own timing. The final sign-off left no violation for it, so the final

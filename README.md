@@ -10,7 +10,7 @@ it over APB on its own clock, and March C- BIST covers all ten SRAMs. It is one 
 
 ![Layout of the routed block by unit](runs/layout.png)
 
-The picture shows the routed block with its supply mesh left out: the eight array SRAMs in the west half, the
+The picture shows the routed block of run 23 with its supply mesh left out: the eight array SRAMs in the west half, the
 two gather SRAMs at the east edge, the keep-out, the pin groups on each edge and the standard cells coloured by
 unit (`make picture`; `runs/layout_grid.png` shows the grid).
 
@@ -26,6 +26,19 @@ commit, so that three and four fences released in the same cycle dispatch within
 V6, bench runs `fence_three` and `fence_four`). The flow reorders each scan chain by clock leaf after the clock
 tree, which took the routed utilization from 53.4% back to 52.4% (run 18), and repairs hold to 10 ps, which left
 every path inside the block at least 9.4 ps of hold at FF, against 1.7 ps before (runs 20 and 21).
+
+Main has moved on from release 1.0 by a fourth change after RTL freeze, for the failing bench run `fence_full`:
+four fences released in one cycle with every slot busy, and the engine links freed only in the status cycle,
+took up to 9 cycles. The writer now announces back-to-back retirements, the gather writes the statuses at the
+head of the ring in ring order, and a held fence is launched into a slot freed in the cycle of its commit, so the
+four take 4, 5, 6 and 7 cycles (commit 5dd4620). The reference model now judges tag reuse by the interface
+specification's Slots clause. Its layout needed a density cap north of the keep-out, where the router had left
+441 violations (commit e6cd863). Run 23 built it from a clean checkout: `make signoff` passed every check but
+`record` (setup +41.1 ps at SS against run 21's recorded +70.2 ps), whose slack figures were then renewed with
+`--record --only slack`; hold +4.9 ps at FF, 71,658 cells, 52.2% utilization, skew 50.9 ps, 80.3 mW, static drop
+9.13 mV, and every own check passed. `make handoff` failed there on the every-port read-back of the timing models
+(below). Main is therefore not signed off as a release: no whole sign-off run has passed on it, and release 1.0
+stays the released block. `runs/fence_full.rst` has the record. The pictures are drawn from run 23.
 
 ## Targets and results
 
@@ -44,6 +57,7 @@ the RTL in that run, whose gate-level runs pass the same cases on both netlists.
 | Rate with engines at 256 cycles | NSLOTS / 263 (486.7) or better | 490.4 | run 22, bench `+test=collision` |
 | Slot release | 7 cycles | 5 | run 22, bench `+test=collision` |
 | Fence release | 7 cycles | 4 alone; 4, 5 and 6 for three fences and 4 to 7 for four fences released in one cycle | run 22, bench `fence`, `fence_three`, `fence_four` |
+| Fence release, every slot busy | 7 cycles | 4, 5, 6 and 7 for four fences released in one cycle | run 23, bench `fence_full` (release 1.0's RTL: up to 9) |
 | SLVT share | at most 25% of cells | 1.7% | run 22, own check |
 | Utilization, core less keep-out | 52% | 52.4% | run 22, own check |
 | Outline | 3:2, wider than tall, fixed at RTL freeze | 234.09 x 156.06 um | run 22, sign-off placement and goals |
@@ -52,7 +66,7 @@ the RTL in that run, whose gate-level runs pass the same cases on both netlists.
 | Static IR drop at virus load | 2.4% per rail | 9.15 mV on VSS, 8.32 mV on VDD (1.45% and 1.32% of 0.63 V; sign-off reports 1.31% and 1.19% of its 0.70 V) | run 22, sign-off ir, `runs/ir_drop.rst` |
 | Power at virus load | | 80.6 mW, 67.8 mW of it in the SRAMs | run 22, sign-off power |
 | Routing, DRC, LVS | no marker | none | run 22, sign-off |
-| BIST on the final netlist | passes, finds a fault | passes, and reports exactly the SRAM with a stuck cell (a bank and a gather SRAM) | run 22, sign-off gatesim |
+| BIST on the final netlist | passes, finds a fault | passes, and reports exactly the SRAMs that hold a planted fault (all ten, five kinds) | run 23, sign-off gatesim |
 | Coverage | 90% lines and branches | 100% and 100% | run 22, sign-off coverage |
 | Mutants | 85% of all, 70% in control | 30 of 30, 19 of 20 in control | run 22, sign-off mutants |
 
@@ -74,7 +88,9 @@ These were found by the bench, the reports or by reading the design, and are lef
   (`rtl/bde_wq.sv`, line 166). It changes the queue's current context only in the cycle in which the chain
   empties, when that value is no longer read: the next batch of the queue loads it afresh, and the registered
   fence flags that read it are computed again before the batch's first row can land. Reading the RTL, we find
-  no run that can tell it apart, and no test was added for it; sign-off proved no mutant equivalent.
+  no run that can tell it apart, and no test was added for it; sign-off proved no mutant equivalent. A trial
+  proof with the open tools, on a miter of the core and its mutant from an arbitrary power-up state, gave a
+  counterexample four cycles deep that was not decoded; no proof stands, and the trial is not kept.
 * BIST runs March C- with solid backgrounds. The bench plants faults in all ten SRAMs through the SRAM models
   (stuck cells, cells that can't rise or fall, coupling between words, one row reaching another; two
   `bist_fault` runs, one fault a macro), and BIST names exactly the SRAMs that hold one. A coupling fault
@@ -88,7 +104,7 @@ These were found by the bench, the reports or by reading the design, and are lef
   Slots section says; the bound of NSLOTS + 4 descriptors waiting for their records is checked by the bench
   in the `collision` run only (peak 131 against 132), and no bad input makes it fail.
 * The two thinnest hold paths at FF start at status link 3's input bit 80 (+3.9 and +8.4 ps against a minimum
-  input delay of 0).
+  input delay of 0) in release 1.0, and at link 3's bit 10 and link 1's bit 75 (+4.9 and +5.4 ps) in run 23.
 * The SRAMs' timing comes from a typical-only view with a 10% derate. Their power is the Liberty's figure at
   the virus activity plus the specification's 4 and 3 mW, 6.4 to 7.7 mW a macro in run 22, so power and IR drop
   are estimates. There is one RC corner.
@@ -98,8 +114,10 @@ These were found by the bench, the reports or by reading the design, and are lef
   1.0's read-back compared two engine ports and passed. `make handoff` on release 1.0's routed database, with
   every port compared, finds the engine links within 5 ps (4.98 ps at worst) but fails at every corner: the 45
   APB inputs' hold arcs are 7.8 to 20.6 ps pessimistic, axi_araddr[0]'s late clock-to-output is 127 to 344 ps
-  slow, and at SS axi_awready and axi_wready are 5.9 and 6.7 ps off (`doc/integration.rst`, Read-back). The
-  cause in the model writer is not found. The models' minimum period and pulse widths are not compared.
+  slow, and at SS axi_awready and axi_wready are 5.9 and 6.7 ps off (`doc/integration.rst`, Read-back). On
+  run 23's layout it fails the same way: at SS 5 engine ports (eng_dsp0_data[3] 258.0 ps), axi_araddr[4]
+  (333.1 ps) and 43 APB inputs' hold (up to 21.4 ps) are outside 5 ps, the model always the more pessimistic.
+  The cause in the model writer is not found. The models' minimum period and pulse widths are not compared.
 * The pipeline model covers two queues only (`doc/models.rst`).
 
 ## Building and testing
