@@ -5,6 +5,14 @@ These notes are for the engineers who place Gardon-BDE in the accelerator tile a
 interface specification gives the behaviour at the ports, and the design specification gives the
 floorplan and budgets behind them.
 
+The figures below are those of release 1.0 (run 22 in the table of runs) unless a paragraph names another run.
+The repository's main line has one RTL change after that release (four fences released with every slot busy)
+and a density cap north of the keep-out; run 23 built and checked it, and its own figures (timing, cells, power,
+drop, the read-back of its views) are in the run record on four fences with every slot busy. The outline, pins,
+bumps, supplies, clocks, resets, scan and port budgets are the same in both. That build is not a release: its
+sign-off passed every check but the recorded setup slack, which was then renewed, and its timing models fail
+the every-port read-back.
+
 Outline and pins
 ----------------
 
