@@ -64,6 +64,16 @@ set_input_delay {*}$peripheral -min 0 $apb_in
 set_output_delay {*}$peripheral -max 4500 $apb_out
 set_output_delay {*}$peripheral -min 0 $apb_out
 
+# Hold margin at the input ports in the layout flow
+# Repair asks 8 ps more hold at the functional inputs than inside the block. With the same margin everywhere,
+# sign-off left the inputs 5 ps short of the inside's (+4.9 ps against +9.4 ps at FF), and at the top that margin
+# is all there is for skew between the sending register's clock branch and ours.
+if {[info exists ::env(SCAN_PATHS_TIMED)]} {
+    set_input_delay {*}$core -min -8 $engine_in
+    set_input_delay {*}$core -min -8 $axi_in
+    set_input_delay {*}$peripheral -min -8 $apb_in
+}
+
 # Scan inputs in the layout flow
 # With the test controls free, repair meets hold from each scan input as shift mode times it: against the clock of
 # its chain, from the mean clock arrival. Shift runs at 10 ns, so no setup budget is given here.
