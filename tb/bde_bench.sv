@@ -2486,8 +2486,10 @@ package bde_bench_pkg;
     // with AW held off from the submission until the head has stood still for 100 cycles. The nested
     // records wait in the writer's output stage, so more than NSLOTS descriptors pass the head but never
     // more than NSLOTS + 4 (message model 7, and pipeline model decision 6). Descriptor 4 answers only
-    // after AW is released, so the next holder of its slot waits for that status.
+    // after AW is released, so the next holder of its slot waits for that status. +slot_bound=N may only
+    // tighten the bound, so that the run can be shown to fail on a bad bound.
     task nested_holds_slot(int queue);
+      int bound;
       int id;
       int held;
       int head_index;
@@ -2505,6 +2507,12 @@ package bde_bench_pkg;
       int ends[$];
       bde_batch b;
       bde_batch prior;
+
+      bound = NSLOTS + 4;
+      if ($value$plusargs("slot_bound=%d", bound) && (bound < 0 || bound > NSLOTS + 4)) begin
+        report_error($sformatf("+slot_bound=%0d: the bound may only be tightened from %0d", bound, NSLOTS + 4));
+        bound = NSLOTS + 4;
+      end
 
       settings.aw_stop = 1;
       id = new_batch(queue, NSLOTS + 8);
@@ -2556,17 +2564,17 @@ package bde_bench_pkg;
           peak = count;
           peak_cycle = c;
         end
-        if (count > NSLOTS + 4) begin
+        if (count > bound) begin
           over++;
           if (first_over < 0) first_over = c;
         end
       end
       $display("collision: at most %0d descriptors past the dispatch head without a written record (bound %0d), first in cycle %0d",
-               peak, NSLOTS + 4, peak_cycle);
+               peak, bound, peak_cycle);
       if (over > 0)
         clause_miss("Slots: at most NSLOTS + 4 descriptors that passed the dispatch head wait for their records",
                     $sformatf("collision: more than %0d descriptors past the head without a written record in %0d cycles from cycle %0d, at most %0d",
-                              NSLOTS + 4, over, first_over, peak));
+                              bound, over, first_over, peak));
 
       // previous dispatched holder of each reused slot
       reuses = 0;

@@ -102,7 +102,8 @@ These were found by the bench, the reports or by reading the design, and are lef
   `errors` run.
 * The reference model judges tag reuse by the status of the previous holder, as the interface specification's
   Slots section says; the bound of NSLOTS + 4 descriptors waiting for their records is checked by the bench
-  in the `collision` run only (peak 131 against 132), and no bad input makes it fail.
+  in the `collision` run only (peak 131 against 132). The bad input `+test=collision +slot_bound=130` lowers the
+  bound to NSLOTS + 2, and the run fails on it.
 * The two thinnest hold paths at FF start at status link 3's input bit 80 (+3.9 and +8.4 ps against a minimum
   input delay of 0) in release 1.0, and at link 3's bit 10 and link 1's bit 75 (+4.9 and +5.4 ps) in run 23.
 * The SRAMs' timing comes from a typical-only view with a 10% derate. Their power is the Liberty's figure at
