@@ -378,12 +378,14 @@ $(HANDOFF)/gardon_bde_%.sdc: $(HANDOFF_KEYS)/sdc_%
 
 # Liberty at each corner, each in a session of its own, from the functional mode's SDC without the clocks' drivers
 $(HANDOFF_KEYS)/liberty_%: $(HANDOFF_SPEF) $(HANDOFF)/gardon_bde_func.sdc FORCE
-	$(call content_key,$(FINAL_ODB) $(HANDOFF_SPEF) $(HANDOFF)/gardon_bde_func.sdc flow/handoff_liberty.tcl,$(LAYOUT_TOOL_SETTINGS) $*)
+	$(call content_key,$(FINAL_ODB) $(HANDOFF_SPEF) $(HANDOFF)/gardon_bde_func.sdc flow/handoff_liberty.tcl \
+		$(HANDOFF_MODEL_SETTINGS),$(LAYOUT_TOOL_SETTINGS) $*)
 $(HANDOFF)/gardon_bde_%.lib: $(HANDOFF_KEYS)/liberty_%
 	@$(HANDOFF_DIRS)
 	$(call TIMED,$(HANDOFF_TIMES)/liberty_$*) $(call HANDOFF_RUN,flow/handoff_liberty.tcl,liberty_$*) HANDOFF_CORNER=$* \
 		HANDOFF_SPEF=$(abspath $(HANDOFF_SPEF)) HANDOFF_FUNC_SDC=$(abspath $(HANDOFF)/gardon_bde_func.sdc) \
-		HANDOFF_MODEL_SDC=$(abspath $(HANDOFF)/work/model_$*.sdc) HANDOFF_LIB=$(abspath $@) > $(HANDOFF_LOGS)/liberty_$*.log 2>&1
+		HANDOFF_MODEL_SDC=$(abspath $(HANDOFF)/work/model_$*.sdc) HANDOFF_MODEL_SETTINGS=$(abspath $(HANDOFF_MODEL_SETTINGS)) \
+		HANDOFF_LIB=$(abspath $@) > $(HANDOFF_LOGS)/liberty_$*.log 2>&1
 	test -s $@
 
 .SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_KEYS)/sdc_$(mode)) \
@@ -471,6 +473,30 @@ handoff-bad: $(HANDOFF)/readback.rpt
 		{ echo "the liberty read-back did not name the shifted arc of $(HANDOFF_BAD_PORT)"; exit 1; }
 	@echo "The read-backs rejected every faulty view."
 
+# What make signoff and make handoff use, checked when the Makefile is read, before their first step: they stop at
+# once with the list of what this machine lacks (tools/needs.sh names each program, Python module and file).
+NEEDS_GOALS := $(filter signoff handoff,$(MAKECMDGOALS))
+ifneq ($(NEEDS_GOALS),)
+NEEDS_OUTPUT := $(shell PLOT_PYTHON='$(PLOT_PYTHON)' PYTHON_EXE='$(PYTHON_EXE)' FLOW_HOME='$(FLOW_HOME)' \
+	LAYOUT_TOOL='$(LAYOUT_TOOL)' tools/needs.sh $(NEEDS_GOALS) 2>&1 | sed 's/$$/;/'; echo "needs-exit=$${PIPESTATUS[0]}")
+ifneq ($(lastword $(NEEDS_OUTPUT)),needs-exit=0)
+$(error make $(NEEDS_GOALS) stops before its first step; missing: $(filter-out needs-exit=%,$(NEEDS_OUTPUT)))
+endif
+endif
+
+# The same check on machines that lack something: a plotting Python that isn't there, and a PATH without the EDA
+# tools' folder
+.PHONY: needs-bad
+needs-bad:
+	@mkdir -p $(FLOW_BUILD)
+	@if $(MAKE) --no-print-directory -n signoff PLOT_PYTHON=/nonexistent/python3 > $(FLOW_BUILD)/needs_bad_signoff.log 2>&1; \
+		then echo "make signoff went on without its plotting Python"; exit 1; fi
+	@grep -h 'missing: .*program /nonexistent/python3' $(FLOW_BUILD)/needs_bad_signoff.log
+	@if PATH=/usr/bin:/bin $(MAKE) --no-print-directory -n handoff > $(FLOW_BUILD)/needs_bad_handoff.log 2>&1; \
+		then echo "make handoff went on without the EDA tools"; exit 1; fi
+	@grep -h 'missing: .*program openroad' $(FLOW_BUILD)/needs_bad_handoff.log
+	@echo "make signoff and make handoff stopped at once on both machines."
+
 # Sign-off: the layout from a clean build, the sign-off command in full, then the project's own checks of the
 # routed block and its netlist. Every part runs; the target fails if any of them did.
 SIGNOFF_OUT := build/signoff_full
@@ -550,7 +576,7 @@ clean-flow:
 
 # Landing checks
 # Each step runs even when an earlier one failed, and the last line counts them.
-CI_STEPS := sign-off-function ci-flow eqcheck early check-floorplan check-floorplan-bad
+CI_STEPS := sign-off-function ci-flow eqcheck early check-floorplan check-floorplan-bad needs-bad
 .PHONY: ci sign-off-function
 sign-off-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci

@@ -64,6 +64,25 @@ foreach port [get_ports *] {
     dict lappend reasons $reason $name
     incr untimed
 }
+
+# Clock figures: the minimum period over paths between registers, and the earliest and latest insertion at the
+# registers' and SRAMs' clock pins
+foreach clock [dict keys [dict get $constraints clock_ports]] {
+    # report_clock_min_period's own figure, without port paths, in the design's time unit
+    set period [sta::format_time [sta::find_clk_min_period [get_clocks $clock] 0] 4]
+    if {![string is double -strict $period] || $period <= 0} { error "no minimum period of $clock: $period" }
+    set earliest ""
+    set latest ""
+    foreach pin [all_registers -rise_clock [get_clocks $clock] -clock_pins] {
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {![string is double -strict $early] || ![string is double -strict $late]} continue
+        if {$earliest eq "" || $early < $earliest} { set earliest $early }
+        if {$latest eq "" || $late > $latest} { set latest $late }
+    }
+    if {$earliest eq ""} { error "no clock arrival at the registers of $clock" }
+    puts $file [list clock $clock $period $earliest $latest]
+}
 close $file
 set timed [dict size $figures]
 set ports [llength [get_ports *]]

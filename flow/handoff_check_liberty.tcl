@@ -58,6 +58,7 @@ foreach start [lrange $starts 0 end-1] next [lrange $starts 1 end] {
     set chunk [string range $text [lindex $start 0] [lindex $next 0]-1]
     regexp {^pin\("([^"]+)"\) \{\s+direction : (\w+);} $chunk -> name direction
     dict set directions $name $direction
+    dict set chunks $name $chunk
     dict set arcs $name [lsort -unique [lmap {match type} [regexp -all -inline {timing_type : (\w+);} $chunk] { set type }]]
 }
 
@@ -89,14 +90,29 @@ close $file
 read_verilog $top
 link_design handoff_top
 
-# The model's constraints on the top. The model's clock-to-output arcs come without the derates and its setup and
-# hold arcs with them, so the top derates the block instance as the block's own timing does its cells. The SRAMs'
-# derates have no cell to act on here.
+# The model's constraints on the top. The SRAMs' derates have no cell to act on here. Every arc of the model holds
+# the derates, so the block instance takes no late derate, and the early one that its header gives, which brings
+# the clock-to-output arcs from their late value to their early one.
 set constraints [port_constraints $::env(HANDOFF_MODEL_SDC)]
+set derates {}
 foreach command [dict get $constraints commands] {
     if {[string match "current_design *" $command] || [string match "*get_lib_cells*" $command]} continue
+    regexp {^set_timing_derate -(early|late) ([0-9.]+)$} $command -> side factor
+    if {[info exists side]} {
+        dict set derates $side $factor
+        unset side
+    }
     eval $command
 }
+if {![dict exists $derates early] || ![dict exists $derates late]} {
+    error "no early and late derate in $::env(HANDOFF_MODEL_SDC)"
+}
+set instance_early [format %.4f [expr {[dict get $derates early] / [dict get $derates late]}]]
+if {![regexp "no\\s+\\*?\\s*late derate on this instance, and an early cell-delay derate of $instance_early" $text]} {
+    lappend faults "the header does not give the instance's derates (none late, $instance_early early)"
+}
+set_timing_derate -late -cell_delay 1.0 [get_cells u_block]
+set_timing_derate -early -cell_delay $instance_early [get_cells u_block]
 set figures [port_figures $constraints]
 set file [open [file rootname $top].figures w]
 dict for {name clocks} $figures {
@@ -113,6 +129,7 @@ set file [open $::env(HANDOFF_FIGURES)]
 foreach line [split [read $file] "\n"] {
     switch -- [lindex $line 0] {
         figure { dict set flat [lindex $line 1] [lindex $line 2] [lrange $line 3 4] }
+        clock { dict set flat_clocks [lindex $line 1] [lrange $line 2 4] }
         none { dict set reasons [lindex $line 1] [lindex $line 2] }
         "" {}
         default { error "unparsed line in $::env(HANDOFF_FIGURES): $line" }
@@ -120,6 +137,45 @@ foreach line [split [read $file] "\n"] {
 }
 close $file
 if {![dict size $flat]} { error "no flat figure in $::env(HANDOFF_FIGURES)" }
+if {![info exists flat_clocks]} { error "no clock figure in $::env(HANDOFF_FIGURES)" }
+
+# Clock arcs against the flat block: the minimum period, and the earliest and latest insertion at a clock slew of 0,
+# since the clock ports have no driver in the constraints. The pulse-width arcs have no flat figure: the flat timer
+# finds no pulse-width check at the registers.
+proc first_value {chunk type table} {
+    set pattern [string map [list TYPE $type TABLE $table] {timing_type : TYPE;.*?TABLE\((\w+)\) \{\s*values\("([-0-9.]+)[,"]}]
+    if {![regexp $pattern $chunk -> template value]} {
+        error "no $table table of a $type arc"
+    }
+    if {$template ne "scalar"} {
+        set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\) \{[^\}]*index_1\("([-0-9.]+)[,"]}]
+        if {![regexp $pattern $::text -> index] || $index != 0} {
+            error "the $type arc's table $template does not start at a slew of 0"
+        }
+    }
+    return $value
+}
+set clock_results {}
+dict for {clock clock_figures} $flat_clocks {
+    set port [dict get [dict get $constraints clock_ports] $clock]
+    if {![dict exists $chunks $port]} {
+        lappend faults "$port: no pin in the model"
+        continue
+    }
+    set chunk [dict get $chunks $port]
+    set view [list [first_value $chunk minimum_period rise_constraint] [first_value $chunk min_clock_tree_path cell_rise] \
+        [first_value $chunk max_clock_tree_path cell_rise]]
+    set line "$clock:"
+    foreach what {"minimum period" "earliest insertion" "latest insertion"} view_value $view flat_value $clock_figures {
+        set difference [expr {$view_value - $flat_value}]
+        append line [format " %s %.2f ps (flat %.2f)," $what $view_value $flat_value]
+        if {abs($difference) > $tolerance} {
+            lappend faults [format "%s %s: the view gives %.2f ps, the flat block %.2f ps (%+.2f)" $port $what \
+                $view_value $flat_value $difference]
+        }
+    }
+    lappend clock_results [string trimright $line ,]
+}
 
 # Every port against the flat block
 # A port that one side times against a clock and the other does not is a fault, and so is a model arc on a port
@@ -214,6 +270,11 @@ dict for {group names} $groups {
     puts $result [format "liberty at %s:   %s: %d ports compared, %d over the tolerance, worst %.2f ps at %s %s\
         (view %.2f, flat %.2f ps)" $corner $group [llength $names] $count $size $name $kind $view $flat_slack]
 }
+foreach line $clock_results {
+    puts $result "liberty at $corner:   clock $line"
+}
+puts $result "liberty at $corner:   pulse-width arcs not compared: the flat timer finds no pulse-width check at the\
+    registers"
 dict for {reason names} $untimed {
     puts $result "liberty at $corner:   no arc in either, [llength $names] ports, $reason: [join [port_ranges $names] { }]"
 }

@@ -27,8 +27,59 @@ foreach line $lines {
 close $file
 read_sdc $::env(HANDOFF_MODEL_SDC)
 
+# The layout tool's own session settings for the model, from the tool folder: it must time each gate's inputs one
+# by one, as sign-off does, where one signal drives several of them.
+source $::env(HANDOFF_MODEL_SETTINGS)
+
 set lib $::env(HANDOFF_LIB)
 write_timing_model -library_name gardon_bde_$corner $lib.written
+
+# Derates
+# The writer puts the late and early derates into the setup and hold arcs, and leaves the clock-to-output arcs and
+# the clock's insertion at their nominal values. Those are scaled here, so that every arc holds the derate: the
+# clock-to-output arcs and the latest insertion by the late factor, the earliest insertion by the early one.
+set derates {}
+foreach line $lines {
+    if {[regexp {^set_timing_derate -(early|late) ([0-9.]+)$} $line -> side factor]} { dict set derates $side $factor }
+}
+if {![dict exists $derates late] || ![dict exists $derates early]} {
+    error "no early and late derate in $::env(HANDOFF_FUNC_SDC)"
+}
+set file [open $lib.written]
+set written [split [read $file] "\n"]
+close $file
+set type ""
+set table ""
+set scaled {}
+set counts {}
+foreach line $written {
+    if {[regexp {^\s*timing\(\) \{} $line]} { set type "" }
+    regexp {^\s*timing_type : (\w+);} $line -> type
+    if {[regexp {^\s*(\w+)\(\w+\) \{$} $line -> table]} {
+        set factor 1
+        if {$table in {cell_rise cell_fall}} {
+            switch -glob -- $type {
+                rising_edge - falling_edge - combinational* - max_clock_tree_path { set factor [dict get $derates late] }
+                min_clock_tree_path { set factor [dict get $derates early] }
+                "" { error "a $table table before any timing_type in the written model" }
+            }
+        }
+        if {$factor != 1} { dict incr counts $type }
+    }
+    if {[info exists factor] && $factor != 1 && [regexp {^(\s*(?:values\()?)"([-0-9.,]+)"(.*)$} $line -> head numbers tail]} {
+        set numbers [join [lmap value [split $numbers ,] { format %.2f [expr {$value * $factor}] }] ,]
+        set line "$head\"$numbers\"$tail"
+    }
+    if {[regexp {^\s*\}} $line]} { set factor 1 }
+    lappend scaled $line
+}
+if {![dict exists $counts rising_edge] || ![dict exists $counts max_clock_tree_path] ||
+    ![dict exists $counts min_clock_tree_path]} {
+    error "the written model has no clock-to-output or insertion tables to derate: $counts"
+}
+set file [open $lib.written w]
+puts -nonewline $file [join $scaled "\n"]
+close $file
 
 # Header
 # The SRAM views are read from the kit's files, so the note says what they hold.
@@ -50,17 +101,15 @@ foreach library $::env(ADDITIONAL_LIBS) {
     }
     lappend srams "$name ($conditions, [format %g $sram_voltage] V, [format %g $sram_temperature] C)"
 }
-set derate ""
-foreach line $lines {
-    regexp {^set_timing_derate -late ([0-9.]+)$} $line -> derate
-}
-if {$derate eq ""} { error "no late derate in $::env(HANDOFF_FUNC_SDC)" }
-set derate [format %g [expr {100 * ($derate - 1)}]]
+set late [format %g [expr {100 * ([dict get $derates late] - 1)}]]
+set early [format %.4f [expr {[dict get $derates early] / [dict get $derates late]}]]
 set note [list \
     "Gardon-BDE timing model at [string toupper $corner] ([format %g $voltage] V, [format %g $temperature] C), functional mode" \
-    "Written from the routed block with its extracted parasitics. The setup and hold arcs hold the block's $derate%" \
-    "derate for on-chip variation and the clock-to-output arcs do not, so the top derates this instance's cell delays" \
-    "by $derate%." \
+    "Written from the routed block with its extracted parasitics. Every arc holds the block's $late% derate for" \
+    "on-chip variation: the setup and hold arcs as the block's own timing reads them, the clock-to-output arcs and" \
+    "the latest clock insertion at their late value, and the earliest insertion at its early value. A top sets no" \
+    "late derate on this instance, and an early cell-delay derate of $early on it, which gives the clock-to-output" \
+    "arcs their early value for hold." \
     "" \
     "It rests on typical-only SRAM models. The kit gives each SRAM a single Liberty view, which the block uses at" \
     "every corner with twice the cells' derate:"]
