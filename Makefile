@@ -209,12 +209,39 @@ report-cells: $(RESULTS)/6_final.gds
 		|| { tail $(CHECKS)/cell_classes.log; exit 1; }
 	sed -n '/^placed cells/p' $(CHECKS)/cell_classes.rpt
 
-report-paths: $(RESULTS)/6_final.gds
+# Another build's paths: make report-paths PATHS_FLOW=its/flow PATHS_SIGNOFF=its/signoff_full
+PATHS_FLOW ?= $(FLOW_BUILD)
+PATHS_SIGNOFF ?= $(SIGNOFF_OUT)
+PATHS_ODB := $(PATHS_FLOW)/results/asap7/gardon_bde/base/6_final.odb
+PATHS_GROUPS := core_clk pclk
+report-paths: $(PATHS_FLOW)/results/asap7/gardon_bde/base/6_final.gds
 	@mkdir -p $(CHECKS)
-	$(call LAYOUT_RUN,$(CURDIR)/flow/path_excerpt.tcl) RUN_LOG_NAME_STEM=6_path_excerpt VIEW_ODB=$(abspath $(FINAL_ODB)) \
-		VIEW_TIMING=$(abspath $(SIGNOFF_OUT))/timing VIEW_PATHS=3 VIEW_REPORT=$(abspath $(CHECKS)/worst_paths.rpt) \
-		> $(CHECKS)/worst_paths.log 2>&1 || { tail $(CHECKS)/worst_paths.log; exit 1; }
-	grep -c '^slack' $(CHECKS)/worst_paths.rpt
+	$(call LAYOUT_RUN,$(CURDIR)/flow/path_excerpt.tcl) RUN_LOG_NAME_STEM=6_path_excerpt VIEW_ODB=$(abspath $(PATHS_ODB)) \
+		VIEW_TIMING=$(abspath $(PATHS_SIGNOFF))/timing VIEW_PATHS=3 VIEW_GROUPS="$(PATHS_GROUPS)" \
+		VIEW_REPORT=$(abspath $(CHECKS)/worst_paths.rpt) > $(CHECKS)/worst_paths.log 2>&1 \
+		|| { rm -f $(CHECKS)/worst_paths.rpt; grep -h '^Error' $(CHECKS)/worst_paths.log || tail $(CHECKS)/worst_paths.log; exit 1; }
+	grep -c '^[0-9]*\. slack' $(CHECKS)/worst_paths.rpt
+
+# Faulty timing folders that the excerpt must reject: one without func's hold report at FF, and one whose setup
+# report at SS is cut off inside a path
+PATHS_BAD := $(FLOW_BUILD)/paths_bad
+.PHONY: report-paths-bad
+report-paths-bad: $(PATHS_FLOW)/results/asap7/gardon_bde/base/6_final.gds
+	rm -rf $(PATHS_BAD) && mkdir -p $(PATHS_BAD)
+	for fault in no_hold cut_setup; do \
+		for report in func/SS/setup.rpt func/FF/hold.rpt shift/FF/hold.rpt; do \
+			mkdir -p $(PATHS_BAD)/$$fault/timing/$$(dirname $$report); \
+			cp $(PATHS_SIGNOFF)/timing/$$report $(PATHS_BAD)/$$fault/timing/$$report; done; done
+	rm $(PATHS_BAD)/no_hold/timing/func/FF/hold.rpt
+	sed -i '/data arrival time/,$$d' $(PATHS_BAD)/cut_setup/timing/func/SS/setup.rpt
+	for fault in no_hold cut_setup; do \
+		if $(call LAYOUT_RUN,$(CURDIR)/flow/path_excerpt.tcl) RUN_LOG_NAME_STEM=6_path_excerpt_$$fault \
+			VIEW_ODB=$(abspath $(PATHS_ODB)) VIEW_TIMING=$(abspath $(PATHS_BAD))/$$fault/timing VIEW_PATHS=3 \
+			VIEW_GROUPS="$(PATHS_GROUPS)" VIEW_REPORT=$(abspath $(PATHS_BAD))/$$fault/worst_paths.rpt \
+			> $(PATHS_BAD)/$$fault.log 2>&1; then echo "the excerpt passed the timing folder $$fault"; exit 1; fi; \
+		test ! -e $(PATHS_BAD)/$$fault/worst_paths.rpt || { echo "the excerpt of $$fault was written"; exit 1; }; \
+		grep -h '^Error' $(PATHS_BAD)/$$fault.log || { echo "no error message for $$fault"; exit 1; }; done
+	@echo "The excerpt rejected both faulty timing folders."
 
 # Faulty routed blocks that the checks must reject: a clock leaf slowed by a buffer chain, and LVT cells made SLVT
 check-routed-bad: $(RESULTS)/6_final.gds
