@@ -243,6 +243,38 @@ report-paths-bad: $(PATHS_FLOW)/results/asap7/gardon_bde/base/6_final.gds
 		grep -h '^Error' $(PATHS_BAD)/$$fault.log || { echo "no error message for $$fault"; exit 1; }; done
 	@echo "The excerpt rejected both faulty timing folders."
 
+# Worst setup path at SS in func of one build against the same endpoint in another, cell by cell, from each
+# build's synthesized netlist and sign-off's layout and parasitics. The endpoint is the worst in the second build's
+# sign-off report unless COMPARE_ENDPOINT names a pin, as written in the reports (a dollar sign needs no escape).
+#   make report-path-compare COMPARE_BEFORE_FLOW=its/flow COMPARE_BEFORE_SIGNOFF=its/signoff_full
+COMPARE_AFTER_FLOW ?= $(FLOW_BUILD)
+COMPARE_AFTER_SIGNOFF ?= $(SIGNOFF_OUT)
+COMPARE_ENDPOINT ?=
+COMPARE_DIR := $(FLOW_BUILD)/path_compare
+COMPARE_THREADS := 4
+COMPARE_SESSION = TRACE_LIBS="$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)" TRACE_LEFS="$(SYNTH_LEFS)" TRACE_SDC=$(FUNC_SDC) \
+	openroad -no_splash -no_init -threads $(COMPARE_THREADS) -exit
+COMPARE_FAIL = { grep -h '^Error' $(1) || tail $(1); exit 1; }
+.PHONY: report-path-compare
+report-path-compare:
+	@test -n "$(COMPARE_BEFORE_FLOW)" -a -n "$(COMPARE_BEFORE_SIGNOFF)" \
+		|| { echo "give the earlier build as COMPARE_BEFORE_FLOW and COMPARE_BEFORE_SIGNOFF"; exit 1; }
+	rm -rf $(COMPARE_DIR) && mkdir -p $(COMPARE_DIR)
+	TRACE_SIGNOFF=$(COMPARE_AFTER_SIGNOFF) TRACE_ENDPOINT='$(value COMPARE_ENDPOINT)' TRACE_OUT=$(COMPARE_DIR)/after.trace \
+		$(COMPARE_SESSION) flow/path_trace.tcl > $(COMPARE_DIR)/after.log 2>&1 || $(call COMPARE_FAIL,$(COMPARE_DIR)/after.log)
+	endpoint="$$(cat $(COMPARE_DIR)/after.trace.endpoint)"; \
+	TRACE_SIGNOFF=$(COMPARE_BEFORE_SIGNOFF) TRACE_ENDPOINT="$$endpoint" TRACE_OUT=$(COMPARE_DIR)/before.trace \
+		$(COMPARE_SESSION) flow/path_trace.tcl > $(COMPARE_DIR)/before.log 2>&1 || $(call COMPARE_FAIL,$(COMPARE_DIR)/before.log); \
+	for build in before:$(COMPARE_BEFORE_FLOW) after:$(COMPARE_AFTER_FLOW); do \
+		TRACE_NETLIST=$${build#*:}/results/asap7/gardon_bde/base/1_2_yosys.v TRACE_ENDPOINT="$$endpoint" \
+			TRACE_OUT=$(COMPARE_DIR)/$${build%%:*}.trace.synth $(COMPARE_SESSION) flow/path_synth.tcl \
+			> $(COMPARE_DIR)/$${build%%:*}.synth.log 2>&1 || $(call COMPARE_FAIL,$(COMPARE_DIR)/$${build%%:*}.synth.log); done
+	COMPARE_BEFORE=$(COMPARE_DIR)/before.trace COMPARE_AFTER=$(COMPARE_DIR)/after.trace \
+		COMPARE_REPORT=$(COMPARE_DIR)/setup_compare.rpt $(COMPARE_SESSION) flow/path_compare.tcl \
+		> $(COMPARE_DIR)/compare.log 2>&1 || $(call COMPARE_FAIL,$(COMPARE_DIR)/compare.log)
+	grep -h '^slack' $(COMPARE_DIR)/compare.log
+	sed -n '/^start /,/^fan-in cone, input ports/p' $(COMPARE_DIR)/setup_compare.rpt
+
 # Faulty routed blocks that the checks must reject: a clock leaf slowed by a buffer chain, and LVT cells made SLVT
 check-routed-bad: $(RESULTS)/6_final.gds
 	@mkdir -p $(CHECKS)
