@@ -209,12 +209,71 @@ report-cells: $(RESULTS)/6_final.gds
 		|| { tail $(CHECKS)/cell_classes.log; exit 1; }
 	sed -n '/^placed cells/p' $(CHECKS)/cell_classes.rpt
 
-report-paths: $(RESULTS)/6_final.gds
+# Another build's paths: make report-paths PATHS_FLOW=its/flow PATHS_SIGNOFF=its/signoff_full
+PATHS_FLOW ?= $(FLOW_BUILD)
+PATHS_SIGNOFF ?= $(SIGNOFF_OUT)
+PATHS_ODB := $(PATHS_FLOW)/results/asap7/gardon_bde/base/6_final.odb
+PATHS_GROUPS := core_clk pclk
+report-paths: $(PATHS_FLOW)/results/asap7/gardon_bde/base/6_final.gds
 	@mkdir -p $(CHECKS)
-	$(call LAYOUT_RUN,$(CURDIR)/flow/path_excerpt.tcl) RUN_LOG_NAME_STEM=6_path_excerpt VIEW_ODB=$(abspath $(FINAL_ODB)) \
-		VIEW_TIMING=$(abspath $(SIGNOFF_OUT))/timing VIEW_PATHS=3 VIEW_REPORT=$(abspath $(CHECKS)/worst_paths.rpt) \
-		> $(CHECKS)/worst_paths.log 2>&1 || { tail $(CHECKS)/worst_paths.log; exit 1; }
-	grep -c '^slack' $(CHECKS)/worst_paths.rpt
+	$(call LAYOUT_RUN,$(CURDIR)/flow/path_excerpt.tcl) RUN_LOG_NAME_STEM=6_path_excerpt VIEW_ODB=$(abspath $(PATHS_ODB)) \
+		VIEW_TIMING=$(abspath $(PATHS_SIGNOFF))/timing VIEW_PATHS=3 VIEW_GROUPS="$(PATHS_GROUPS)" \
+		VIEW_REPORT=$(abspath $(CHECKS)/worst_paths.rpt) > $(CHECKS)/worst_paths.log 2>&1 \
+		|| { rm -f $(CHECKS)/worst_paths.rpt; grep -h '^Error' $(CHECKS)/worst_paths.log || tail $(CHECKS)/worst_paths.log; exit 1; }
+	grep -c '^[0-9]*\. slack' $(CHECKS)/worst_paths.rpt
+
+# Faulty timing folders that the excerpt must reject: one without func's hold report at FF, and one whose setup
+# report at SS is cut off inside a path
+PATHS_BAD := $(FLOW_BUILD)/paths_bad
+.PHONY: report-paths-bad
+report-paths-bad: $(PATHS_FLOW)/results/asap7/gardon_bde/base/6_final.gds
+	rm -rf $(PATHS_BAD) && mkdir -p $(PATHS_BAD)
+	for fault in no_hold cut_setup; do \
+		for report in func/SS/setup.rpt func/FF/hold.rpt shift/FF/hold.rpt; do \
+			mkdir -p $(PATHS_BAD)/$$fault/timing/$$(dirname $$report); \
+			cp $(PATHS_SIGNOFF)/timing/$$report $(PATHS_BAD)/$$fault/timing/$$report; done; done
+	rm $(PATHS_BAD)/no_hold/timing/func/FF/hold.rpt
+	sed -i '/data arrival time/,$$d' $(PATHS_BAD)/cut_setup/timing/func/SS/setup.rpt
+	for fault in no_hold cut_setup; do \
+		if $(call LAYOUT_RUN,$(CURDIR)/flow/path_excerpt.tcl) RUN_LOG_NAME_STEM=6_path_excerpt_$$fault \
+			VIEW_ODB=$(abspath $(PATHS_ODB)) VIEW_TIMING=$(abspath $(PATHS_BAD))/$$fault/timing VIEW_PATHS=3 \
+			VIEW_GROUPS="$(PATHS_GROUPS)" VIEW_REPORT=$(abspath $(PATHS_BAD))/$$fault/worst_paths.rpt \
+			> $(PATHS_BAD)/$$fault.log 2>&1; then echo "the excerpt passed the timing folder $$fault"; exit 1; fi; \
+		test ! -e $(PATHS_BAD)/$$fault/worst_paths.rpt || { echo "the excerpt of $$fault was written"; exit 1; }; \
+		grep -h '^Error' $(PATHS_BAD)/$$fault.log || { echo "no error message for $$fault"; exit 1; }; done
+	@echo "The excerpt rejected both faulty timing folders."
+
+# Worst setup path at SS in func of one build against the same endpoint in another, cell by cell, from each
+# build's synthesized netlist and sign-off's layout and parasitics. The endpoint is the worst in the second build's
+# sign-off report unless COMPARE_ENDPOINT names a pin, as written in the reports (a dollar sign needs no escape).
+#   make report-path-compare COMPARE_BEFORE_FLOW=its/flow COMPARE_BEFORE_SIGNOFF=its/signoff_full
+COMPARE_AFTER_FLOW ?= $(FLOW_BUILD)
+COMPARE_AFTER_SIGNOFF ?= $(SIGNOFF_OUT)
+COMPARE_ENDPOINT ?=
+COMPARE_DIR := $(FLOW_BUILD)/path_compare
+COMPARE_THREADS := 4
+COMPARE_SESSION = TRACE_LIBS="$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)" TRACE_LEFS="$(SYNTH_LEFS)" TRACE_SDC=$(FUNC_SDC) \
+	openroad -no_splash -no_init -threads $(COMPARE_THREADS) -exit
+COMPARE_FAIL = { grep -h '^Error' $(1) || tail $(1); exit 1; }
+.PHONY: report-path-compare
+report-path-compare:
+	@test -n "$(COMPARE_BEFORE_FLOW)" -a -n "$(COMPARE_BEFORE_SIGNOFF)" \
+		|| { echo "give the earlier build as COMPARE_BEFORE_FLOW and COMPARE_BEFORE_SIGNOFF"; exit 1; }
+	rm -rf $(COMPARE_DIR) && mkdir -p $(COMPARE_DIR)
+	TRACE_SIGNOFF=$(COMPARE_AFTER_SIGNOFF) TRACE_ENDPOINT='$(value COMPARE_ENDPOINT)' TRACE_OUT=$(COMPARE_DIR)/after.trace \
+		$(COMPARE_SESSION) flow/path_trace.tcl > $(COMPARE_DIR)/after.log 2>&1 || $(call COMPARE_FAIL,$(COMPARE_DIR)/after.log)
+	endpoint="$$(cat $(COMPARE_DIR)/after.trace.endpoint)"; \
+	TRACE_SIGNOFF=$(COMPARE_BEFORE_SIGNOFF) TRACE_ENDPOINT="$$endpoint" TRACE_OUT=$(COMPARE_DIR)/before.trace \
+		$(COMPARE_SESSION) flow/path_trace.tcl > $(COMPARE_DIR)/before.log 2>&1 || $(call COMPARE_FAIL,$(COMPARE_DIR)/before.log); \
+	for build in before:$(COMPARE_BEFORE_FLOW) after:$(COMPARE_AFTER_FLOW); do \
+		TRACE_NETLIST=$${build#*:}/results/asap7/gardon_bde/base/1_2_yosys.v TRACE_ENDPOINT="$$endpoint" \
+			TRACE_OUT=$(COMPARE_DIR)/$${build%%:*}.trace.synth $(COMPARE_SESSION) flow/path_synth.tcl \
+			> $(COMPARE_DIR)/$${build%%:*}.synth.log 2>&1 || $(call COMPARE_FAIL,$(COMPARE_DIR)/$${build%%:*}.synth.log); done
+	COMPARE_BEFORE=$(COMPARE_DIR)/before.trace COMPARE_AFTER=$(COMPARE_DIR)/after.trace \
+		COMPARE_REPORT=$(COMPARE_DIR)/setup_compare.rpt $(COMPARE_SESSION) flow/path_compare.tcl \
+		> $(COMPARE_DIR)/compare.log 2>&1 || $(call COMPARE_FAIL,$(COMPARE_DIR)/compare.log)
+	grep -h '^slack' $(COMPARE_DIR)/compare.log
+	sed -n '/^start /,/^fan-in cone, input ports/p' $(COMPARE_DIR)/setup_compare.rpt
 
 # Faulty routed blocks that the checks must reject: a clock leaf slowed by a buffer chain, and LVT cells made SLVT
 check-routed-bad: $(RESULTS)/6_final.gds
