@@ -12,6 +12,7 @@ KEYS := $(FLOW_BUILD)/keys
 include tools/tools.mk
 include tools/sim.mk
 -include model/model.mk
+include formal/formal.mk
 
 RTL_FILES ?= $(filter %_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 NSLOTS ?= 128
