@@ -1,4 +1,4 @@
-# Proof that the work queues' surviving mutant is equivalent from reset, run outside CI:
+# Equivalence check of the work queues' surviving mutant from reset, run outside CI:
 # make prove-wq-mutant, make prove-wq-mutant-bad
 
 FORMAL_BUILD := build/formal
