@@ -84,13 +84,22 @@ with the release bars (run 22, `runs/release_1_0.rst`). No item is pending: the 
 
 These were found by the bench, the reports or by reading the design, and are left as they stand:
 
-* One mutant survives in the control logic: `!leaving_tail[q]` stuck at 1 in the work queues' chain of contexts
-  (`rtl/bde_wq.sv`, line 166). It changes the queue's current context only in the cycle in which the chain
-  empties, when that value is no longer read: the next batch of the queue loads it afresh, and the registered
-  fence flags that read it are computed again before the batch's first row can land. Reading the RTL, we find
-  no run that can tell it apart, and no test was added for it; sign-off proved no mutant equivalent. A trial
-  proof with the open tools, on a miter of the core and its mutant from an arbitrary power-up state, gave a
-  counterexample four cycles deep that was not decoded; no proof stands, and the trial is not kept.
+* One mutant survives the bench in the control logic: `!leaving_tail[q]` stuck at 1 in the work queues' chain of
+  contexts (`rtl/bde_wq.sv`, line 166). It changes the queue's current context only in the cycle in which the
+  chain empties, when that value is no longer read: the next batch of the queue loads it afresh, and the
+  registered fence flags that read it are computed again before the batch's first row can land. `make
+  prove-wq-mutant` checks this outside CI on a miter of two copies of the work queues and dispatch, the second
+  with the line changed, which share fetch, the array buffer and every input. Reset is held for the first two
+  cycles and may be asserted again at any time. The batch contexts, the slot ring, the engines, the AXI ports
+  and the array buffer's read data are free inputs, so a proof would hold for any behavior of theirs. The check
+  runs abc pdr, and z3 replays any counterexample. The run stayed undecided and was stopped after 28 minutes (an
+  earlier run of the same miter outside the target, after 48 minutes), and the target failed, so no proof
+  stands, no counterexample is known, no bench case was added and the mutant stays listed. The check does not
+  cover test mode, power-up states of the two copies other than all zeros (the shared units power up in any
+  state) or the RTL's own assertions, and it reads undefined values as 0. `make prove-wq-mutant-bad` runs the
+  same miter on the mutant in which `dispatch_done[q]` is stuck at 1 on that line, and fails as it must: abc
+  bmc3 finds a counterexample at step 17 (the eighth clock cycle), which z3 replays, in which the mutant moves a
+  live chain to a context that was never linked and marks that context's batch done (`head_done_set`).
 * BIST runs March C- with solid backgrounds. The bench plants faults in all ten SRAMs through the SRAM models
   (stuck cells, cells that can't rise or fall, coupling between words, one row reaching another; two
   `bist_fault` runs, one fault a macro), and BIST names exactly the SRAMs that hold one. A coupling fault
@@ -140,6 +149,7 @@ Outside CI:
 | `make handoff` | writes the hand-off views into `build/handoff` and reads each one back (integration notes) |
 | `make sim` | runs the bench in the four-state simulator; `make sim-bench-bad` shows its runs failing on the bad inputs in `tests/cases` |
 | `make model` | runs the protocol models |
+| `make prove-wq-mutant` | checks the surviving work-queue mutant for equivalence from reset; `make prove-wq-mutant-bad` shows the check failing on a mutant that dispatch can see |
 | `make picture` | draws the layout pictures from the final DEF |
 
 The project needs the machine's `signoff` command, which is its sign-off: only SIGNOFF PASS is signed
@@ -155,6 +165,7 @@ installs. `tools/README.rst` gives the tools' versions and which one runs each s
 | `models/` | simulation models of the two SRAM macros |
 | `tb/` | self-checking testbench and its reference model |
 | `model/` | protocol models |
+| `formal/` | the work-queue mutant's miter and its proof script |
 | `constraints/` | SDC of the functional and shift modes |
 | `flow/` | floorplan, pin, macro, power-grid, scan and stage scripts, and the flow's settings |
 | `scripts/` | the project's own checks |
