@@ -64,14 +64,23 @@ foreach clock [dict keys $plan] {
 }
 if {[dict exists $plan core_clk]} { set plan [dict merge [dict create core_clk [dict get $plan core_clk]] $plan] }
 
-# A synchronizer's first stage must not end a chain, where the scan output would be a second reader.
+# A synchronizer's first stage must not end a chain, where the scan output would be a second reader. The flops have
+# only an inverted output, so the source flop often reaches D through an inverter or a buffer.
 proc first_stage {inst} {
     set net [[$inst findITerm D] getNet]
-    if {$net eq "NULL"} { return 0 }
-    foreach pin [$net getITerms] {
-        if {[$pin isOutputSignal] && [string match SDFH* [[[$pin getInst] getMaster] getName]]} {
-            return [expr {[clock_source [[$pin getInst] findITerm CLK]] ne [clock_source [$inst findITerm CLK]]}]
+    for {set level 0} {$level < 4 && $net ne "NULL"} {incr level} {
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} { set driver $pin }
         }
+        if {$driver eq ""} { return 0 }
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[string match SDFH* $master]} {
+            return [expr {[clock_source [$cell findITerm CLK]] ne [clock_source [$inst findITerm CLK]]}]
+        }
+        if {![regexp {^(INV|BUF)} $master]} { return 0 }
+        set net [[$cell findITerm A] getNet]
     }
     return 0
 }
