@@ -10,11 +10,11 @@ gardon_bde,core_area_um2,35694
 gardon_bde,die_area_um2,36532.1
 gardon_bde,excepted_endpoints,894
 gardon_bde,exceptions,17
-gardon_bde,hold_slack_ns,0.004909
+gardon_bde,hold_slack_ns,0.009513
 gardon_bde,max_delays_ns,11.176
 gardon_bde,period_ns,1.176
 gardon_bde,power_mw,80.6323
-gardon_bde,setup_slack_ns,0.041114
+gardon_bde,setup_slack_ns,0.058557
 gardon_bde,synth_cells,57163
 gardon_bde,timed_endpoints,81282
-gardon_bde,wire_length_um,772216
+gardon_bde,wire_length_um,792688
