@@ -5,13 +5,12 @@ These notes are for the engineers who place Gardon-BDE in the accelerator tile a
 interface specification gives the behaviour at the ports, and the design specification gives the
 floorplan and budgets behind them.
 
-The figures below are those of release 1.0 (run 22 in the table of runs) unless a paragraph names another run.
-The repository's main line has one RTL change after that release (four fences released with every slot busy)
-and a density cap north of the keep-out; run 23 built and checked it, and its own figures (timing, cells, power,
-drop, the read-back of its views) are in the run record on four fences with every slot busy. The outline, pins,
-bumps, supplies, clocks, resets, scan and port budgets are the same in both. That build is not a release: its
-sign-off passed every check but the recorded setup slack, which was then renewed, and its timing models fail
-the every-port read-back.
+The figures below are those of release 1.1's candidate, commit 24ab55c. Its views and timing come from run 26 in
+the table of runs, which built it from a clean checkout. Its clock, power and drop figures come from run 25, which had the same
+inputs but for the scan stitch (its chains, and what was placed and routed after them, differ), since run 26's
+sign-off had not reported them when these notes were written. Release 1.1 is not signed off yet. Release 1.0 (run 22) has the same outline,
+pins, bumps, supplies, clocks, resets, scan and port budgets, and its timing models fail the read-back described
+below.
 
 Outline and pins
 ----------------
@@ -65,31 +64,34 @@ before the die floorplan is fixed. Mirrored or rotated copies change the pin edg
 supported.
 
 The block has one supply pair, VDD and VSS, at 0.63 V at the slow corner. Its static IR drop at the
-virus load is 9.15 mV on VSS and 8.32 mV on VDD (1.45% and 1.32% of 0.63 V), fed from its own bumps as
-ideal sources, against the specification's 2.4% at that load (3% at 1.25 times it). The worst points
-are the two gather SRAMs at the east edge. The die-level drop between the bumps and the package adds
-to this and must come out of the package's own budget. The block draws 80.6 mW at the virus load,
-67.8 mW of it in the SRAMs. These figures come from release 1.0's sign-off (run 22 in the table of runs),
-and the maps of the drop are in runs/.
+virus load is 9.14 mV on VSS and 8.33 mV on VDD (1.45% and 1.32% of 0.63 V), fed from its own bumps
+as ideal sources, against the specification's 2.4% at that load (3% at 1.25 times it). The worst points are the
+two gather SRAMs at the east edge. The die-level drop between the bumps and the package adds to this and must come
+out of the package's own budget. The block draws 80.2 mW at the virus load, 67.8 mW of it in the SRAMs.
+These figures come from run 25's sign-off. The maps of the drop in runs/ are run 23's.
 
 Clocks and resets
 -----------------
 
 core_clk (850 MHz, 1,176 ps) and pclk (100 MHz) are asynchronous to each other and both enter on the
 west edge. Each drives its own tree inside the block. From the clock pin, core_clk reaches its 14,995
-register and SRAM clock pins between 499 and 554 ps at the slow corner, 341 and 383 ps at the typical
-and 250 and 286 ps at the fast corner; pclk reaches its 3,515 pins between 389 and 422 ps, 271 and 293 ps,
-and 202 and 219 ps. Skew inside the block is at most 55.8 ps (core_clk, slow corner), against the
-specification's 80 ps. These are the own skew check's figures in run 22. Sign-off's clocks check in that run
-puts the mean arrival at the registers, from which the port budgets below count, at 481.5, 332.9 and 248.5 ps
-for core_clk and 372.6, 258.1 and 193.1 ps for pclk at the slow, typical and fast corners, and the worst
-clock-pin slew at 25.2 ps at the typical corner, against 60 ps.
+register and SRAM clock pins between 474 and 513 ps at the slow corner, 325 and 353 ps at the typical and 240 and 263 ps at the fast corner, and pclk reaches its 3,515 pins between 371 and 411 ps, 257 and 285 ps, and 192 and 213 ps. Skew inside the block is at
+most 40.2 ps (pclk, slow corner, and 38.9 ps for core_clk), against the specification's 80 ps. These are the own skew check's figures
+in run 25. Sign-off's clocks check in that run puts the mean arrival at the registers, from which the port budgets
+below count, at 452.8, 313.5 and 234.6 ps for core_clk and 360.3, 249.3 and 186.4 ps for pclk at the slow, typical and fast corners, and
+the worst clock-pin slew at 27.1 ps at the typical corner, against 60 ps.
 
-Hold inside the block is repaired with margin for a top that times it flat with its own clock tree: at the
-fast corner every path between two registers or into an SRAM keeps at least 9.4 ps beyond the 10 ps hold
-uncertainty (run 22). The thinnest hold paths start at input ports, with the minimum input delay of 0 given
-under Port budgets: eng_sts3_data[80] into the gather's fault registers keeps 3.9 ps. A top whose status
-links can arrive earlier than that budget must add the delay outside the block.
+Hold is repaired with margin for a top that times the block flat with its own clock tree. The layout flow repairs
+every path to 10 ps beyond the 10 ps hold uncertainty, and asks 8 ps more at the engine, AXI and APB inputs, since
+the engine's launching register and the block's capturing one hang on different branches of the chip's tree. At
+the fast corner in run 26 the worst hold path keeps 9.5 ps, inside the block (a scan path between two of the batch contexts' count registers,
+from sign-off's slack check on the same layout built in a working tree). The five worst
+hold paths of each clock there all lie inside the block, so every path from an input port keeps more, with the
+minimum input delay of 0 given under Port budgets. In release 1.0 the thinnest port paths kept 3.9 ps
+(eng_sts3_data[80]). A top whose inputs can arrive earlier than that budget must add the delay outside the block.
+
+Each engine, AXI and APB input drives one buffer that stands at its pin, so a top sees the input as a small pin
+load, at most 3.5 fF in the slow model, and the model's lumped pin load is what the block has.
 
 Both clocks must run while either reset is asserted, and each reset must be held for at least 8 pclk
 cycles (80 ns). Both resets assert asynchronously and are released inside the block through
@@ -154,25 +156,23 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views that chip integration takes into ``build/handoff``, from the final
-routed database. The figures here are from ``make handoff`` in release 1.0's run (run 22 in the table of
-runs). Each view is read back once by another tool, and
-``readback.rpt`` there gives a verdict for each. The target fails on any FAIL, and ``make
-handoff-bad`` shows every read-back rejecting a faulty view. The read-back of the timing models
-now fails (Read-back, below).
+routed database, and reads each one back with another tool. ``readback.rpt`` there gives a verdict for each, and
+the target fails on any FAIL. ``make handoff-bad`` shows every read-back rejecting a faulty view. The figures here
+are from ``make handoff`` in run 26.
 
 =============  ==============================  ===========  ===============================================
 View           File                            Corners      Contents
 =============  ==============================  ===========  ===============================================
-GDS            ``gardon_bde.gds``              none         The flow's merged GDS, 107 MB
+GDS            ``gardon_bde.gds``              none         The flow's merged GDS, 114 MB
 Manifest       ``gardon_bde.gds.manifest``     none         The GDS's black boxes
-LEF            ``gardon_bde.lef``              none         Abstract with pins and obstructions, 0.56 MB
+LEF            ``gardon_bde.lef``              none         Abstract with pins and obstructions, 0.59 MB
 Liberty        ``gardon_bde_ss.lib``,          SS, TT, FF   Timing model of the ports in the functional
-               ``_tt.lib``, ``_ff.lib``                     mode, 7.9 to 8.3 MB each
-Netlist        ``gardon_bde.v``                none         Logic cells only, 9.3 MB
-Netlist        ``gardon_bde_pg.v``             none         With supplies, taps, fill and decaps, 18 MB
-SPEF           ``gardon_bde.spef``             one RC set   Parasitics of every routed net, 106 MB
+               ``_tt.lib``, ``_ff.lib``                     mode, 8.2 to 8.6 MB each
+Netlist        ``gardon_bde.v``                none         Logic cells only, 9.8 MB
+Netlist        ``gardon_bde_pg.v``             none         With supplies, taps, fill and decaps, 19 MB
+SPEF           ``gardon_bde.spef``             one RC set   Parasitics of every routed net, 114 MB
 SDC            ``gardon_bde_func.sdc``,        all          Both modes with their values resolved,
-               ``gardon_bde_shift.sdc``                     1.6 MB each
+               ``gardon_bde_shift.sdc``                     1.7 MB each
 =============  ==============================  ===========  ===============================================
 
 The GDS names and places fakeram_256x64 (eight times) and fakeregfile_128x64 (twice) as empty cells,
@@ -190,12 +190,19 @@ typical point only (tt_1.0_25.0, 0.7 V, 25 C). The block uses that view at every
 derate, so every figure that depends on the SRAMs' timing is an estimate. Each model says so in its
 header.
 
-Each timing model is written in a session of its own, since a model written with several corners
-loaded can take the slow corner's clock-to-output at the fast one. Its constraints are the functional
-SDC without the clock ports' driving cells, which the top's clock tree replaces. The models' setup
-and hold arcs include the block's 5% on-chip variation, while their clock-to-output arcs do not. A
-top that derates the block's instance by the same 5% on cell delays, as the block's own SDC does for
-its cells, times the ports as the flat block does.
+Timing models
+~~~~~~~~~~~~~
+
+Each timing model is written in a session of its own, since a model written with several corners loaded can take
+the slow corner's clock-to-output at the fast one. Its constraints are the functional SDC without the clock ports'
+driving cells, which the top's clock tree replaces. The writer times each input of a gate on its own where one
+signal drives several of them, as sign-off's timer does.
+
+Every arc of the models carries the block's 5% derate for on-chip variation. The setup and hold arcs hold it as the
+block's own timing reads them, and the clock-to-output arcs and the latest clock insertion hold their late value
+(1.05 times the nominal delay), the earliest insertion its early value (0.95 times). A top therefore sets no late
+derate on the block's instance, and an early cell-delay derate of 0.9048 (0.95 / 1.05) on it, which brings the
+clock-to-output arcs to their early value for hold. Each model's header says so.
 
 The SDCs stand alone. They source no script and use no variable. Each port delay counts from the
 clock arrival at one register inside the block (``-reference_pin``), the one nearest the mean arrival
@@ -206,17 +213,18 @@ is taken from the corner that the reader has loaded.
 Read-back
 ~~~~~~~~~
 
-These figures are from ``make handoff`` on release 1.0's routed database, with the read-back that compares
-every port (the views themselves are those of run 22). Each timing model is timed in openroad with a top
-that holds only the block, with every pin on a port of its own, and compared with flat timing of the routed
-netlist and SPEF in openroad. Both take the model's constraints with every port delay at 0 from the edge
-of the port's clock, so the slacks are figures for comparison and not the block's slacks. Each input gives
-a setup and a hold slack against its clock, and each output a late and an early slack. The resets and the
-scan outputs have no port delay. Their maximum delays ignore clock latency, which a model holds inside its
-arcs, so both sides time them against each clock in turn, on the paths that end or start at that clock.
-A figure passes where the two differ by at most 5 ps (``HANDOFF_TOLERANCE_PS`` in the Makefile). A port
-that one side times and the other does not fails, and so does a model arc on a port that the flat block
-does not time.
+Each timing model is timed in openroad with a top that holds only the block, with every pin on a port of its own,
+and the derates of the model's header, and compared with flat timing of the routed netlist and SPEF in openroad.
+Both take the model's constraints with every port delay at 0 from the edge of the port's clock, so the slacks are
+figures for comparison and not the block's slacks. Each input gives a setup and a hold slack against its clock,
+and each output a late and an early slack. The resets and the scan outputs have no port delay. Their maximum
+delays ignore clock latency, which a model holds inside its arcs, so both sides time them against each clock in
+turn, on the paths that end or start at that clock. A figure passes where the two differ by at most 5 ps
+(``HANDOFF_TOLERANCE_PS`` in the Makefile). A port that one side times and the other does not fails, and so does a
+model arc on a port that the flat block does not time. Each clock's minimum period, and its earliest and latest
+insertion at a clock slew of 0, are compared with the flat block's minimum period between registers and its
+earliest and latest arrival at the registers' and SRAMs' clock pins, to the same 5 ps. The pulse-width arcs are
+not compared, since the flat timer finds no pulse-width check at the registers.
 
 =============  ============  ===================================================================
 View           Read by       Check and figure
@@ -226,40 +234,47 @@ GDS            KLayout       One top cell, gardon_bde, from (0, 0) to (234.09, 1
 LEF            openroad      Size equal to the die. 3,558 signal pins on M1 to M7, each on its
                              edge. Supply pins on M9 only. M1 to M8 closed over the die, M9 and
                              the bump layer over the keep-out.
-Liberty        openroad      The model's 3,558 pins equal the LEF's. 3,273 ports compared with
-                             flat timing at each corner. FAIL at all three corners: 46 ports at
-                             TT and FF and 48 at SS differ by more than 5 ps (below).
+Liberty        openroad      The model's 3,558 pins equal the LEF's. 3,273 ports and both clocks
+                             compared with flat timing at each corner, all within 5 ps (below).
 Netlist, SPEF  openroad      The netlist links at each corner, and 3,273 of its 3,558 ports are
-                             timed from or to a clock. The SPEF annotates 73,846 of 73,889
-                             driven nets (99.942%). None of the other 43 drives a load.
-Netlist with   openroad      182,445 instances link against the LEFs, and all 364,890 supply
+                             timed from or to a clock. The SPEF annotates 114NETS driven nets.
+                             None of the others drives a load.
+Netlist with   openroad      19INST instances link against the LEFs, and all 19PINS supply
 supplies                     pins are on their rail.
 SDC            openroad      No script, variable or other command. Read on the netlist without a
                              warning, with the clocks of the mode's own SDC: core_clk 1,176 ps
                              and pclk 10,000 ps in func, both 10,000 ps in shift.
 =============  ============  ===================================================================
 
-The worst difference in each group of ports, with the number of ports over 5 ps, is:
+The largest difference in each group of ports, and the clocks, at each corner:
 
-======  ===============================  ===============================  ===============================  ============================
-Corner  eng\_ (2,588 ports)              axi\_ (572 ports)                apb\_ (79 ports)                 others (34 ports)
-======  ===============================  ===============================  ===============================  ============================
-SS      4.27 ps, eng_sts1_data[100]      344.20 ps, axi_araddr[0] late;   20.55 ps, apb_paddr[11] hold;    0.83 ps, scan_out[22] late;
-        setup; none over                 3 over                           45 over                          none over
-TT      4.98 ps, eng_sts1_data[100]      200.42 ps, axi_araddr[0] late;   14.78 ps, apb_paddr[11] hold;    0.49 ps, scan_out[23] late;
-        hold; none over                  1 over                           45 over                          none over
-FF      3.42 ps, eng_sts1_data[100]      126.81 ps, axi_araddr[0] late;   11.82 ps, apb_paddr[11] hold;    0.35 ps, scan_out[22] late;
-        hold; none over                  1 over                           45 over                          none over
-======  ===============================  ===============================  ===============================  ============================
+======  ===============================  ===============================  ===============================  ============================  ========================================
+Corner  eng\_ (2,588 ports)              axi\_ (572 ports)                apb\_ (79 ports)                 others (34 ports)             Clocks, model against flat
+======  ===============================  ===============================  ===============================  ============================  ========================================
+SS      1.25 ps, eng_sts2_data[73]       2.15 ps, axi_bresp[1] hold       1.15 ps, apb_paddr[6] hold       0.93 ps, core_rst_n setup     core_clk period 1,123.96 (1,123.82),
+        setup                                                                                                                            insertion 337.84 to 430.71
+                                                                                                                                         (337.84 to 430.82); pclk 1,057.46
+                                                                                                                                         (1,057.48), 270.34 to 336.59
+                                                                                                                                         (270.31 to 336.55)
+TT      0.66 ps, eng_sts3_data[20]       1.56 ps, axi_rdata[122] hold     0.63 ps, apb_pwdata[7] setup     0.73 ps, scan_out[16] late    core_clk 804.04 (803.89), 242.43 to
+        hold                                                                                                                             311.75 (242.45 to 311.67); pclk 711.32
+                                                                                                                                         (711.28), 194.41 to 240.94 (194.42 to
+                                                                                                                                         240.89)
+FF      0.42 ps, eng_sts3_data[20]       0.78 ps, axi_rdata[76] hold      0.38 ps, apb_pwdata[24] hold     0.45 ps, scan_out[20] late    core_clk 638.52 (638.49), 185.35 to
+        hold                                                                                                                             246.37 (185.38 to 246.32); pclk 519.05
+                                                                                                                                         (518.96), 149.67 to 186.49 (149.67 to
+                                                                                                                                         186.42)
+======  ===============================  ===============================  ===============================  ============================  ========================================
+
+No port is over 5 ps at any corner. The clock figures are in ps, the flat block's in parentheses.
 
 The other 285 ports have no arc in the model and no path in the flat block, at every corner:
 
 =========================================================  =====  ==========================================
 Ports                                                      Count  Reason
 =========================================================  =====  ==========================================
-core_clk, pclk                                             2      Clocks. The models' insertion delay,
-                                                                  minimum period and pulse width arcs are
-                                                                  not compared.
+core_clk, pclk                                             2      Clocks, compared by their period and
+                                                                  insertion above
 scan_en, test_mode, scan_in[0:31]                          34     Held at 0 by case analysis in the
                                                                   functional mode
 apb_paddr[0:1], axi_bresp[0], axi_rresp[0], and            100    Not connected inside the block
@@ -271,29 +286,11 @@ eng_dsp0_data to eng_dsp3_data [519] and [524:527]
 The hold of core_rst_n and presetn and the early slack of scan_out[0:31] are not compared, since the
 constraints set a false path on them. Neither side has a figure there.
 
-The models fail the read-back in three places, and in each the model is pessimistic: a top sees less slack
-than the block has.
+Release 1.0's models fail this read-back at every corner. On its layout the 45 APB inputs' hold arcs came out
+7.8 to 20.6 ps smaller than the flat block's, since the writer timed the inputs of a gate driven by one signal as
+switching together. axi_araddr[0]'s late clock-to-output was up to 344 ps slow, since the buffer that drove it also
+drove scan_out[0] and its load. A top that takes release 1.0 should take its models as pessimistic on those ports.
 
-* All 45 APB inputs that have an arc fail on hold, by 14.7 to 20.6 ps at SS, 10.4 to 14.8 ps at TT and
-  7.8 to 11.8 ps at FF. At SS apb_pwdata[15] gives -26.65 ps in the top against -7.35 ps flat. Its flat hold paths all end
-  at pclk registers (the worst at ``u_bridge.request_hold[15]``), and the top's arrival at the pin (30.1
-  ps) is the flat block's (30.4 ps), so the excess is in the model's hold arc (46.7 ps, against 27.7 ps
-  from the port to the register in the flat path). The excess lies in how the model writer builds the
-  hold arcs of the pclk inputs, and we have not found its cause. The core_clk inputs agree within 5 ps.
-* axi_araddr[0] has a late clock-to-output 127 to 344 ps slower and an early one 16 to 42 ps faster than
-  the block's path, which runs from its register through the buffer that also drives scan_out[0], an
-  inverter and the output buffer (706 ps late at SS). Its neighbours on the same register group agree. The
-  model's late arc does not follow that path, and we have not found which path it does follow.
-* At SS only, axi_awready and axi_wready give hold 5.9 and 6.7 ps lower in the top than flat.
-
-The two engine ports that the read-back compared before (eng_dsp0_ready and eng_dsp0_valid) give the same
-flat figures as then, within 0.8 ps of the models. Each check writes its figures beside its result
-(``flat_ss.figures`` and ``liberty_ss.figures`` for SS). In this run each corner's flat timing took 100
-to 123 s and its model check 9 to 13 s, against 64 to 74 s and 8 to 10 s with two ports, and ``make
-handoff`` took 394 s with only the read-back to run. The models' minimum period and pulse widths are still
-not compared with flat timing.
-
-Because the Liberty read-back fails, ``make handoff`` stops with an error. ``make handoff-bad`` runs from
-the read-back's flat figures whatever its verdict. Besides the faulty views above, it gives the SS model
-with the setup arc of axi_rvalid 10 ps late, and requires the Liberty read-back to name that port. It
-reports axi_rvalid's setup at 1,104.34 ps in the top against 1,113.75 ps flat, and the target took 135 s.
+``make handoff-bad`` runs from the read-back's flat figures whatever its verdict. Besides the faulty views above,
+it gives the SS model with the setup arc of axi_rvalid 10 ps late, and requires the Liberty read-back to name that
+port.

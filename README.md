@@ -10,45 +10,53 @@ it over APB on its own clock, and March C- BIST covers all ten SRAMs. It is one 
 
 ![Layout of the routed block by unit](runs/layout.png)
 
-The picture shows the routed block of run 23 with its supply mesh left out: the eight array SRAMs in the west half, the
+The picture shows the routed block of run 26 with its supply mesh left out: the eight array SRAMs in the west half, the
 two gather SRAMs at the east edge, the keep-out, the pin groups on each edge and the standard cells coloured by
 unit (`make picture`; `runs/layout_grid.png` shows the grid).
 
 ## Status
 
 Release 1.0 is cut from a clean checkout of commit 8836b35, built and signed off with `make signoff`, `make
-handoff` and `signoff run signoff/gardon_bde.toml --release` (run 22 in `runs/runs.rst`). The Release 1.0 section
-below gives the verdicts. `signoff/pending` is empty: no check of sign-off and no own check is open.
+handoff` and `signoff run signoff/gardon_bde.toml --release` (run 22 in `runs/runs.rst`). Its section below gives
+the verdicts and the case that it misses.
 
-Three changes were made after RTL freeze (commit a65d273), each for a failing case named in its commit. Dispatch
-reads waiting fenced rows ahead into free links, and a fenced row that holds its link sets the link valid at its
-commit, so that three and four fences released in the same cycle dispatch within 7 cycles (design review V5 and
-V6, bench runs `fence_three` and `fence_four`). The flow reorders each scan chain by clock leaf after the clock
-tree, which took the routed utilization from 53.4% back to 52.4% (run 18), and repairs hold to 10 ps, which left
-every path inside the block at least 9.4 ps of hold at FF, against 1.7 ps before (runs 20 and 21).
+Main carries release 1.1, which is not cut yet. It has four changes from release 1.0, each for a failing case or
+check named in its commit:
 
-Main has moved on from release 1.0 by a fourth change after RTL freeze, for the failing bench run `fence_full`:
-four fences released in one cycle with every slot busy, and the engine links freed only in the status cycle,
-took up to 9 cycles. The writer now announces back-to-back retirements, the gather writes the statuses at the
-head of the ring in ring order, and a held fence is launched into a slot freed in the cycle of its commit, so the
-four take 4, 5, 6 and 7 cycles (commit 5dd4620). The reference model now judges tag reuse by the interface
-specification's Slots clause. Its layout needed a density cap north of the keep-out, where the router had left
-441 violations (commit e6cd863). Run 23 built it from a clean checkout: `make signoff` passed every check but
-`record` (setup +41.1 ps at SS against run 21's recorded +70.2 ps), whose slack figures were then renewed with
-`--record --only slack`; hold +4.9 ps at FF, 71,658 cells, 52.2% utilization, skew 50.9 ps, 80.3 mW, static drop
-9.13 mV, and every own check passed. `make handoff` failed there on the every-port read-back of the timing models
-(below). Main is therefore not signed off as a release: no whole sign-off run has passed on it, and release 1.0
-stays the released block. `runs/fence_full.rst` has the record. The pictures are drawn from run 23.
+* The fence fix for the bench run `fence_full` (commit 5dd4620). Four fences released in one cycle with every
+  slot busy, and the engine links freed only in the status cycle, took up to 9 cycles in release 1.0. The writer
+  now announces back-to-back retirements, the gather writes the statuses at the head of the ring in ring order,
+  and a held fence is launched into a slot freed in the cycle of its commit, so the four take 4, 5, 6 and 7
+  cycles. Its layout needed a density cap north of the keep-out (commit e6cd863, run 23).
+* Timing models that agree with the block. Each scan output has a buffer of its own (commit d62392f), since a
+  buffer shared with a functional output made that output's clock-to-output arc follow the scan port's load. The
+  model writer times each gate input on its own, as sign-off does. Every arc of the models carries the 5%
+  derate, and the header says how a top derates the instance. Each engine, AXI and APB input has a buffer at its
+  pin (commit e16bb5b), because a long wire between a pin and its first cell made the flat block and the
+  model's lumped pin disagree by 5.2 ps. `make handoff` now passes at every corner within 1.9 ps (run 25).
+* Hold margin at the input ports. The layout flow asks 8 ps more hold at the functional inputs (commit b9d0e89),
+  so the input ports keep at least the hold of the inside of the block at sign-off (Targets and results).
+* A synchronizer's first stage is kept off the end of a scan chain also where its source reaches it through an
+  inverter (commit 6f2f57b), after run 25's sign-off failed `crossings` on one such stage.
+
+Run 26 built commit 24ab55c from a clean checkout. `make handoff` wrote and read back every view with PASS.
+`make signoff` had no verdict when this record was made: sign-off had passed 23 checks (slack, routing, crossings,
+bench, gatesim, DRC, LVS and IR among them) and found 3 not applicable, and was still running its exceptions audit,
+with clocks, constrained, sdc, levels, goals, faults and record after it; the own checks that follow sign-off had
+not run (`runs/release_1_1.rst`). The release run has not been made. So release 1.1 is not signed off and not cut,
+and release 1.0 stays the released block. `signoff/pending` is empty. The layout picture is drawn from run 26; the
+IR maps are still run 23's.
 
 ## Targets and results
 
-Figures are from run 22, release 1.0, unless the run column says otherwise. Bench figures are from the bench on
+Figures are from run 22, release 1.0, unless the run column says otherwise; release 1.1 is not signed off yet. Bench figures are from the bench on
 the RTL in that run, whose gate-level runs pass the same cases on both netlists.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS, 5% OCV, 35 ps uncertainty | 850 MHz, slack >= 0 | +70.2 ps, TNS 0 | run 22, sign-off slack |
-| Hold at FF, 10 ps uncertainty | slack >= 0 | +3.9 ps from an input port, +9.4 ps inside the block (func and shift) | run 22, sign-off slack and `make report-paths` |
+| core_clk setup at SS, 5% OCV, 35 ps uncertainty | 850 MHz, slack >= 0 | +70.2 ps, TNS 0; release 1.1's layout +58.6 ps | run 22, sign-off slack; run 26's layout in a working tree |
+| Hold at FF, 10 ps uncertainty | slack >= 0 | +3.9 ps from an input port, +9.4 ps inside the block (func and shift); release 1.1's layout +9.5 ps inside the block, the input ports more | run 22, sign-off slack and `make report-paths`; run 26's layout in a working tree |
+| Timing models against the flat block | | within 2.15 ps on every compared port at every corner | run 26, `make handoff` |
 | Shift mode at 100 MHz | slack >= 0 | setup +3,955 ps, hold +3.9 ps | run 22, sign-off slack |
 | Clock skew | 80 ps | core_clk 55.8 ps at SS, pclk 33.4 ps | run 22, own check |
 | Clock-pin slew | 60 ps at typical | 25.2 ps | run 22, sign-off clocks |
@@ -73,12 +81,39 @@ the RTL in that run, whose gate-level runs pass the same cases on both netlists.
 `runs/signoff_clean.rst` gives the timing of every mode and corner, the worst paths with their place on the die
 and the cells by class; `doc/integration.rst` gives what chip integration needs to place the block.
 
+## Release 1.1
+
+Release 1.1 is to be cut from commit 24ab55c (main's fence fix, timing models, input buffers and hold margin;
+see Status). It is **not signed off**: from a clean checkout of it, with an empty build folder, run 26 gave:
+
+* `make signoff`: no verdict yet. 23 checks passed and 3 were not applicable, and no check had failed, when
+  the run was stopped with exceptions, clocks, constrained, sdc, levels, goals, faults and record still to
+  come. The own checks of the routed block had not run. On the same layout, built in a working tree (the final
+  DEFs have the same checksum), sign-off's crossings, slack and routing checks passed with setup +58.6 ps and
+  hold +9.5 ps, and run 25 on the layout before passed every own check.
+* `make handoff`: every view written and read back with PASS. The timing models agree with the flat block
+  within 2.15 ps at SS, 1.56 ps at TT and 0.78 ps at FF on all 3,273 compared ports, and within 0.15 ps on each
+  clock's minimum period and insertion.
+* `signoff run signoff/gardon_bde.toml --release`: not run.
+
+A whole `make signoff` to SIGNOFF PASS and the release run on this commit are the steps left to cut it. The
+figures that moved from release 1.0: setup +58.6 ps at SS (+70.2), hold +9.5 ps at FF (+3.9, now inside the
+block, the input ports keeping more), wire length 792,688 um (772,216). Run 25 before it (commit e16bb5b) failed
+sign-off's `crossings`, where a synchronizer's first stage ended a scan chain, and `record`, on the wire that the
+input buffers added. Both were fixed at their cause (commits 6f2f57b and 24ab55c).
+
 ## Release 1.0
 
 Release 1.0 is commit 8836b35. From a clean checkout of it, with an empty build folder, `make signoff` gave
 **SIGNOFF PASS** (29 checks passed, 5 not applicable) with every own check of the routed block passing, `make
 handoff` wrote and read back every view, and `signoff run signoff/gardon_bde.toml --release` gave **SIGNOFF PASS**
-with the release bars (run 22, `runs/release_1_0.rst`). No item is pending: the block is signed off.
+with the release bars (run 22, `runs/release_1_0.rst`).
+
+Release 1.0 misses the interface specification's 7-cycle fence release in one case, found by the bench after it
+was cut: four fences released in one cycle with every slot busy, and the engine links freed only in the status
+cycle, take up to 9 cycles (bench run `fence_full` on release 1.0's RTL). Its timing models also fail the
+every-port read-back that came later, always on the pessimistic side (integration notes, Read-back). Release 1.1
+corrects both.
 
 ## Known weaknesses
 
@@ -113,21 +148,29 @@ These were found by the bench, the reports or by reading the design, and are lef
   Slots section says; the bound of NSLOTS + 4 descriptors waiting for their records is checked by the bench
   in the `collision` run only (peak 131 against 132). The bad input `+test=collision +slot_bound=130` lowers the
   bound to NSLOTS + 2, and the run fails on it.
-* The two thinnest hold paths at FF start at status link 3's input bit 80 (+3.9 and +8.4 ps against a minimum
-  input delay of 0) in release 1.0, and at link 3's bit 10 and link 1's bit 75 (+4.9 and +5.4 ps) in run 23.
+* In release 1.0 the two thinnest hold paths at FF started at status link 3's input bit 80 (+3.9 and +8.4 ps
+  against a minimum input delay of 0), and in run 23 at link 3's bit 10 and link 1's bit 75 (+4.9 and +5.4 ps).
+  From run 25 on, the five worst hold paths of each clock at FF lie inside the block, so the input ports keep
+  more than those, and the block's worst hold is an internal path (+9.5 ps at FF in run 26). The margin at the ports is the
+  layout flow's own, from its input minimum delay of -8 ps, and no port group has a figure of its own in the
+  integration notes beyond that.
 * The SRAMs' timing comes from a typical-only view with a 10% derate. Their power is the Liberty's figure at
   the virus activity plus the specification's 4 and 3 mW, 6.4 to 7.7 mW a macro in run 22, so power and IR drop
   are estimates. There is one RC corner.
-* The timing models' clock-to-output arcs do not carry the block's 5% on-chip variation: the top must derate
-  the instance. The hand-off read-back compares every signal port of each model with flat timing (3,273 of the
-  3,558 ports at each corner; the other 285 have no arc and no path and are listed with the reason). Release
-  1.0's read-back compared two engine ports and passed. `make handoff` on release 1.0's routed database, with
-  every port compared, finds the engine links within 5 ps (4.98 ps at worst) but fails at every corner: the 45
-  APB inputs' hold arcs are 7.8 to 20.6 ps pessimistic, axi_araddr[0]'s late clock-to-output is 127 to 344 ps
-  slow, and at SS axi_awready and axi_wready are 5.9 and 6.7 ps off (`doc/integration.rst`, Read-back). On
-  run 23's layout it fails the same way: at SS 5 engine ports (eng_dsp0_data[3] 258.0 ps), axi_araddr[4]
-  (333.1 ps) and 43 APB inputs' hold (up to 21.4 ps) are outside 5 ps, the model always the more pessimistic.
-  The cause in the model writer is not found. The models' minimum period and pulse widths are not compared.
+* The timing models' read-back compares every signal port with flat timing (3,273 of the 3,558 ports at each
+  corner; the other 285 have no arc and no path and are listed with the reason), and the minimum period and the
+  earliest and latest clock insertion at a clock slew of 0. The models' pulse-width arcs are not compared, since
+  the flat timer finds no pulse-width check at the registers. Release 1.0's models fail this read-back (see its
+  section). The model writer, left at its default, times the inputs of a gate that one signal drives as
+  switching together, which made its hold arcs at the APB inputs up to 20 ps smaller than sign-off's timer gives;
+  the hand-off turns that off.
+* Before each engine, AXI and APB input had a buffer at its pin, such a port's first cell lay up to 90 um inside
+  the block, and the timing model, which a top sees as a lumped pin load, read those ports up to 5.2 ps apart from
+  the flat block. The buffers take 797 cells, and run 25's wire length was 2.5% over release 1.0's.
+* The worst setup path moves from layout to layout among paths that synthesis leaves about 110 to 270 ps of
+  slack (+70.2 ps in run 22, +41.1 in run 23, +46.6 in run 25, +58.6 in run 26, each at a different register),
+  since the repair works to a 10 ps margin and upgrades a path's thresholds only where it falls under it
+  (`runs/setup_compare.rst`).
 * The pipeline model covers two queues only (`doc/models.rst`).
 
 ## Building and testing
@@ -138,8 +181,8 @@ The test command, which `.ci/run` calls on every landing, is
 
 It runs the sign-off command on the function group (lock, design, bench, coverage, mutants), the flow
 through global placement with its checks, the equivalence check of the placed netlist against the RTL,
-the early sign-off of the placed layout and the floorplan checks, and ends with a line that counts the
-steps passed and failed.
+the early sign-off of the placed layout, the floorplan checks and `make needs-bad`, and ends with a line that
+counts the steps passed and failed.
 
 Outside CI:
 
@@ -151,11 +194,15 @@ Outside CI:
 | `make model` | runs the protocol models |
 | `make prove-wq-mutant` | checks the surviving work-queue mutant for equivalence from reset; `make prove-wq-mutant-bad` shows the check failing on a mutant that dispatch can see |
 | `make picture` | draws the layout pictures from the final DEF |
+| `make report-paths`, `make report-path-compare` | excerpts the worst paths of sign-off's reports with their place on the die; sets one setup path of two builds side by side cell by cell (`runs/setup_compare.rst`) |
 
 The project needs the machine's `signoff` command, which is its sign-off: only SIGNOFF PASS is signed
 off. It also needs the team's synthesis, layout, simulation and equivalence tools and the open tools
 beside them, and Debian's make, perl, python3, python3-matplotlib, tcl and time, which `.ci/run`
-installs. `tools/README.rst` gives the tools' versions and which one runs each step.
+installs. `make signoff` and `make handoff` check every program, Python module and flow file that they use when
+the Makefile is read, and stop at once with the list of what is missing (`make needs-bad` shows them stopping on a
+machine without the plotting Python's path and on one without the EDA tools). `tools/README.rst` gives the tools'
+versions and which one runs each step.
 
 ## Layout of the repository
 
