@@ -276,6 +276,42 @@ report-path-compare:
 	grep -h '^slack' $(COMPARE_DIR)/compare.log
 	sed -n '/^start /,/^fan-in cone, input ports/p' $(COMPARE_DIR)/setup_compare.rpt
 
+# Faulty inputs that the path comparison must reject, each with the error it must give: an endpoint that is not in
+# the layout, a sign-off report cut off inside its first path, a sign-off report whose slacks are all 10 ps more
+# than the layout's timing, and two traces that end at different endpoints. The last reuses the traces of a
+# finished make report-path-compare.
+COMPARE_BAD := $(FLOW_BUILD)/path_compare_bad
+COMPARE_BAD_TRACE = TRACE_SIGNOFF=$(COMPARE_BAD)/$(1) TRACE_ENDPOINT='$(2)' TRACE_OUT=$(COMPARE_BAD)/$(1).trace \
+	$(COMPARE_SESSION) flow/path_trace.tcl > $(COMPARE_BAD)/$(1).log 2>&1
+COMPARE_BAD_EXPECT = { if [ $$status -eq 0 ]; then echo "the comparison passed the fault $(1)"; exit 1; fi; \
+	grep -h '^Error.*$(2)' $(COMPARE_BAD)/$(1).log || { echo "no error '$(2)' for $(1)"; tail -3 $(COMPARE_BAD)/$(1).log; exit 1; }; }
+.PHONY: report-path-compare-bad
+report-path-compare-bad:
+	@test -s $(COMPARE_DIR)/after.trace.synth -a -s $(COMPARE_DIR)/before.trace.synth \
+		|| { echo "run make report-path-compare first: its traces are missing in $(COMPARE_DIR)"; exit 1; }
+	rm -rf $(COMPARE_BAD) && mkdir -p $(COMPARE_BAD)
+	for fault in no_endpoint cut_report slack_shifted; do \
+		mkdir -p $(COMPARE_BAD)/$$fault/timing/func/SS; \
+		for part in layout parasitics liberty; do \
+			ln -s $(abspath $(COMPARE_AFTER_SIGNOFF))/$$part $(COMPARE_BAD)/$$fault/$$part || exit 1; done; \
+		cp $(COMPARE_AFTER_SIGNOFF)/timing/func/SS/setup.rpt $(COMPARE_BAD)/$$fault/timing/func/SS/ || exit 1; done
+	sed -i '/data arrival time/,$$d' $(COMPARE_BAD)/cut_report/timing/func/SS/setup.rpt
+	awk '/slack \((MET|VIOLATED)\)$$/ { $$1 = sprintf("%.4f", $$1 + 0.010); print "    " $$0; next } { print }' \
+		$(COMPARE_AFTER_SIGNOFF)/timing/func/SS/setup.rpt > $(COMPARE_BAD)/slack_shifted/timing/func/SS/setup.rpt
+	status=0; $(call COMPARE_BAD_TRACE,no_endpoint,u_core.no_such_register/D) || status=$$?; \
+		$(call COMPARE_BAD_EXPECT,no_endpoint,no pin u_core.no_such_register/D)
+	status=0; $(call COMPARE_BAD_TRACE,cut_report,) || status=$$?; $(call COMPARE_BAD_EXPECT,cut_report,no path found)
+	status=0; $(call COMPARE_BAD_TRACE,slack_shifted,) || status=$$?; \
+		$(call COMPARE_BAD_EXPECT,slack_shifted,against sign-off)
+	mkdir -p $(COMPARE_BAD)/other_endpoint
+	for file in before.trace before.trace.synth after.trace after.trace.synth; do \
+		cp $(COMPARE_DIR)/$$file $(COMPARE_BAD)/other_endpoint/ || exit 1; done
+	sed -i 's/^endpoint .*/endpoint {u_core.no_such_register\/D}/' $(COMPARE_BAD)/other_endpoint/before.trace
+	status=0; COMPARE_BEFORE=$(COMPARE_BAD)/other_endpoint/before.trace COMPARE_AFTER=$(COMPARE_BAD)/other_endpoint/after.trace \
+		COMPARE_REPORT=$(COMPARE_BAD)/other_endpoint/setup_compare.rpt $(COMPARE_SESSION) flow/path_compare.tcl \
+		> $(COMPARE_BAD)/other_endpoint.log 2>&1 || status=$$?; $(call COMPARE_BAD_EXPECT,other_endpoint,the traces end at)
+	@echo "The path comparison rejected all four faulty inputs."
+
 # Faulty routed blocks that the checks must reject: a clock leaf slowed by a buffer chain, and LVT cells made SLVT
 check-routed-bad: $(RESULTS)/6_final.gds
 	@mkdir -p $(CHECKS)

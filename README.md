@@ -194,7 +194,7 @@ Outside CI:
 | `make model` | runs the protocol models |
 | `make prove-wq-mutant` | checks the surviving work-queue mutant for equivalence from reset; `make prove-wq-mutant-bad` shows the check failing on a mutant that dispatch can see |
 | `make picture` | draws the layout pictures from the final DEF |
-| `make report-paths`, `make report-path-compare` | excerpts the worst paths of sign-off's reports with their place on the die; sets one setup path of two builds side by side cell by cell (`runs/setup_compare.rst`) |
+| `make report-paths`, `make report-path-compare` | excerpts the worst paths of sign-off's reports with their place on the die; sets one setup path of two builds side by side cell by cell (`runs/setup_compare.rst`); `make report-paths-bad` and `make report-path-compare-bad` show each rejecting faulty inputs (a missing or cut-off report, an endpoint not in the layout, slacks that disagree with the layout's timing, traces of two endpoints) |
 
 The project needs the machine's `signoff` command, which is its sign-off: only SIGNOFF PASS is signed
 off. It also needs the team's synthesis, layout, simulation and equivalence tools and the open tools
