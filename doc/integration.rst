@@ -5,12 +5,10 @@ These notes are for the engineers who place Gardon-BDE in the accelerator tile a
 interface specification gives the behaviour at the ports, and the design specification gives the
 floorplan and budgets behind them.
 
-The figures below are those of release 1.1's candidate, commit 24ab55c. Its views and timing come from run 26 in
-the table of runs, which built it from a clean checkout. Its clock, power and drop figures come from run 25, which had the same
-inputs but for the scan stitch (its chains, and what was placed and routed after them, differ), since run 26's
-sign-off had not reported them when these notes were written. Release 1.1 is not signed off yet. Release 1.0 (run 22) has the same outline,
-pins, bumps, supplies, clocks, resets, scan and port budgets, and its timing models fail the read-back described
-below.
+The figures below are those of release 1.1, commit d406893, from run 27 in the table of runs, which built it from
+a clean checkout and signed it off (``make signoff``, ``make handoff`` and the release run). Release 1.0 (run 22)
+has the same outline, pins, bumps, supplies, clocks, resets, scan and port budgets, but misses the fence release
+of the interface specification in one case, and its timing models fail the read-back described below.
 
 Outline and pins
 ----------------
@@ -64,29 +62,32 @@ before the die floorplan is fixed. Mirrored or rotated copies change the pin edg
 supported.
 
 The block has one supply pair, VDD and VSS, at 0.63 V at the slow corner. Its static IR drop at the
-virus load is 9.14 mV on VSS and 8.33 mV on VDD (1.45% and 1.32% of 0.63 V), fed from its own bumps
+virus load is 9.15 mV on VSS and 8.34 mV on VDD (1.45% and 1.32% of 0.63 V), fed from its own bumps
 as ideal sources, against the specification's 2.4% at that load (3% at 1.25 times it). The worst points are the
 two gather SRAMs at the east edge. The die-level drop between the bumps and the package adds to this and must come
-out of the package's own budget. The block draws 80.2 mW at the virus load, 67.8 mW of it in the SRAMs.
-These figures come from run 25's sign-off. The maps of the drop in runs/ are run 23's.
+out of the package's own budget. The block draws 80.5 mW at the virus load, 67.8 mW of it in the SRAMs.
+These figures come from run 27's sign-off, and the maps of the drop in runs/ (``ir_vdd.png``, ``ir_vss.png``) from
+the same run's node voltages.
 
 Clocks and resets
 -----------------
 
 core_clk (850 MHz, 1,176 ps) and pclk (100 MHz) are asynchronous to each other and both enter on the
 west edge. Each drives its own tree inside the block. From the clock pin, core_clk reaches its 14,995
-register and SRAM clock pins between 474 and 513 ps at the slow corner, 325 and 353 ps at the typical and 240 and 263 ps at the fast corner, and pclk reaches its 3,515 pins between 371 and 411 ps, 257 and 285 ps, and 192 and 213 ps. Skew inside the block is at
-most 40.2 ps (pclk, slow corner, and 38.9 ps for core_clk), against the specification's 80 ps. These are the own skew check's figures
-in run 25. Sign-off's clocks check in that run puts the mean arrival at the registers, from which the port budgets
-below count, at 452.8, 313.5 and 234.6 ps for core_clk and 360.3, 249.3 and 186.4 ps for pclk at the slow, typical and fast corners, and
-the worst clock-pin slew at 27.1 ps at the typical corner, against 60 ps.
+register and SRAM clock pins between 477 and 517 ps at the slow corner, 331 and 364 ps at the typical and 247 and
+280 ps at the fast corner, and pclk reaches its 3,515 pins between 402 and 423 ps, 279 and 293 ps, and 207 and
+220 ps. Skew inside the block is at most 40.0 ps (core_clk, slow corner, and 20.7 ps for pclk), against the
+specification's 80 ps. These are the own skew check's figures in run 27. Sign-off's clocks check in that run puts
+the mean arrival at the registers, from which the port budgets below count, at 460.2, 320.9 and 241.6 ps for
+core_clk and 384.3, 266.8 and 199.8 ps for pclk at the slow, typical and fast corners, and the worst clock-pin slew
+at 32.2 ps at the typical corner, against 60 ps.
 
 Hold is repaired with margin for a top that times the block flat with its own clock tree. The layout flow repairs
 every path to 10 ps beyond the 10 ps hold uncertainty, and asks 8 ps more at the engine, AXI and APB inputs, since
 the engine's launching register and the block's capturing one hang on different branches of the chip's tree. At
-the fast corner in run 26 the worst hold path keeps 9.5 ps, inside the block (a scan path between two of the batch contexts' count registers,
-from sign-off's slack check on the same layout built in a working tree). The five worst
-hold paths of each clock there all lie inside the block, so every path from an input port keeps more, with the
+the fast corner in run 27 the worst hold path keeps 9.5 ps, inside the block (a scan path between two of the batch
+contexts' count registers, from sign-off's slack check). The five worst hold paths of each clock in sign-off's
+report there all lie inside the block, so every path from an input port keeps more, with the
 minimum input delay of 0 given under Port budgets. In release 1.0 the thinnest port paths kept 3.9 ps
 (eng_sts3_data[80]). A top whose inputs can arrive earlier than that budget must add the delay outside the block.
 
@@ -144,9 +145,9 @@ What rests on estimates
   a 10% derate. Every figure that depends on SRAM timing, in the block's sign-off and in its timing
   models, is an estimate.
 * The SRAMs' power is what the kit's Liberty gives at the virus activity plus the specification's 4 mW
-  (256x64) and 3 mW (128x64), so power and IR drop are estimates. In run 22 sign-off counted 6.4 to 6.6 mW
+  (256x64) and 3 mW (128x64), so power and IR drop are estimates. In run 27 sign-off counted 6.4 to 6.6 mW
   on each 256x64 SRAM (2.4 to 2.6 mW of it from the Liberty) and 7.7 mW on each 128x64 (4.7 mW from the
-  Liberty), above the specification's figures.
+  Liberty), above the specification's figures, as in run 22 (sign-off's table of power by instance).
 * IR drop is static, with each bump an ideal source. The kit's extraction rules hold one model, so
   the parasitics and the SPEF are the same at every corner.
 * The kit has no layout for the SRAMs. The GDS holds them as empty cells, and DRC and LVS took them as
@@ -158,7 +159,7 @@ Hand-off views
 ``make handoff`` writes the views that chip integration takes into ``build/handoff``, from the final
 routed database, and reads each one back with another tool. ``readback.rpt`` there gives a verdict for each, and
 the target fails on any FAIL. ``make handoff-bad`` shows every read-back rejecting a faulty view. The figures here
-are from ``make handoff`` in run 26.
+are from ``make handoff`` in run 27.
 
 =============  ==============================  ===========  ===============================================
 View           File                            Corners      Contents
@@ -237,9 +238,9 @@ LEF            openroad      Size equal to the die. 3,558 signal pins on M1 to M
 Liberty        openroad      The model's 3,558 pins equal the LEF's. 3,273 ports and both clocks
                              compared with flat timing at each corner, all within 5 ps (below).
 Netlist, SPEF  openroad      The netlist links at each corner, and 3,273 of its 3,558 ports are
-                             timed from or to a clock. The SPEF annotates 114NETS driven nets.
-                             None of the others drives a load.
-Netlist with   openroad      19INST instances link against the LEFs, and all 19PINS supply
+                             timed from or to a clock. The SPEF annotates 74,138 of 74,180
+                             driven nets. None of the others drives a load.
+Netlist with   openroad      183,702 instances link against the LEFs, and all 367,404 supply
 supplies                     pins are on their rail.
 SDC            openroad      No script, variable or other command. Read on the netlist without a
                              warning, with the clocks of the mode's own SDC: core_clk 1,176 ps

@@ -35,6 +35,7 @@ count of tracks over capacity. Area is standard cells and macros after detailed 
 24 Own scan-out buffers, input hold +8 ps      GDS, sign-off  +47.1 ps    0         +8.8 ps     0        0   n/a
 25 Buffers at the input pins, clean checkout   GDS, sign-off  +46.6 ps    0         +8.0 ps     0        0   18,377
 26 Synchronizer stages off the chain ends      GDS, sign-off  +58.6 ps    0         +9.5 ps     0        0   n/a
+27 Release 1.1, clean checkout of d406893      GDS, sign-off  +58.6 ps    0         +9.5 ps     0        0   18,367
 == =========================================== ============== =========== ========= =========== ======== === ==========
 
 Rows 10, 13 and 14 were judged by sign-off, row 13 with ``--only slack,electrical,ir``. Row 13 also moved the
@@ -65,7 +66,10 @@ checks in a working tree, whose ``--record`` then renewed the routing and slack 
 Run 26 then built commit 24ab55c, which holds that record file, from a clean checkout with ``make signoff`` and
 ``make handoff`` (``runs/release_1_1.rst``). The final DEFs of the working-tree build and of run 26 have the same
 checksum. Row 26's figures are the working-tree build's. Run 26's sign-off had passed 23 checks and failed none
-when it was stopped before its verdict, and its area was not reported.
+when it was stopped before its verdict, and its area was not reported. Row 27 is release 1.1: a clean checkout of d406893, which differs
+from 24ab55c in records and documents only, built the same final DEF again, and ``make signoff`` gave SIGNOFF PASS
+with every own check passing, ``make handoff`` read back every view with PASS and the release run SIGNOFF PASS
+(``runs/release_1_1.rst``). Its area is the own utilization check's routed cell and macro area.
 
 Records
 -------
@@ -79,14 +83,16 @@ Records
 * Sign-off from a clean checkout, the scan reorder, the hold margin, worst paths and cell classes, and
   release 1.0: runs 15 to 22.
 * Four fences with every slot busy, and the route north of the keep-out: run 23.
-* The timing models' read-back, the input ports' hold, and release 1.1: runs 24 to 26 (``runs/release_1_1.rst``).
+* The timing models' read-back, the input ports' hold, and release 1.1: runs 24 to 27 (``runs/release_1_1.rst``).
 
 The ECO stage (``make eco``) was tried once on the trial build of run 14: one round on extracted wires kept setup
 at +46.9 ps and hold at +5.3 ps in the flow's own timing. The final sign-off left no violation for it, so the final
-block does not go through it. ``runs/signoff.csv`` is written by the sign-off command's ``--record`` and holds the
-main figures of run 21, which run 22 rebuilt.
+block does not go through it. ``runs/signoff.csv`` is written by the sign-off command's ``--record``. It holds the
+main figures of run 21, which run 22 rebuilt, with the routing and slack figures renewed from row 26's layout
+(commit 24ab55c), which run 27 rebuilt; run 27's ``record`` check passed all 21 figures against it.
 
-The pictures are drawn from run 22's final DEF and sign-off run. ``make picture`` draws ``layout.png`` (standard cells by unit, with
+The layout pictures are drawn from run 26's final DEF, which run 27 built again, and the IR maps from run 27's
+sign-off. ``make picture`` draws ``layout.png`` (standard cells by unit, with
 ``scripts/layout_picture.py``) and ``layout_grid.png`` (the supply grid on M5 to M9, by the open tool's viewer
 through ``flow/picture.tcl``). ``make ir-map`` draws ``ir_vdd.png`` and ``ir_vss.png`` with ``scripts/ir_map.py``
 from the node voltages of the final sign-off's ir check, with the bump pads, the SRAMs, the keep-out, the clock

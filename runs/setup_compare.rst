@@ -1,8 +1,9 @@
 Worst setup path: release 1.0 against release 1.1
 =================================================
 
-Sign-off's setup slack at SS in func is +58.6 ps in release 1.1's candidate (run 26), against +70.2 ps in release
-1.0 (run 22). The worst path of each run ends at a different register. Sign-off's func SS setup reports read::
+Sign-off's setup slack at SS in func is +58.6 ps in release 1.1 (run 26's layout, which run 27 built again from a
+clean checkout with the same final DEF and the same worst path and slack), against +70.2 ps in release 1.0 (run
+22). The worst path of each run ends at a different register. Sign-off's func SS setup reports read::
 
     run 22   Startpoint: axi_awready (input port clocked by core_clk)
              Endpoint: u_core.u_writer.pending[1]$_SDFF_PP0_

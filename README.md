@@ -10,18 +10,20 @@ it over APB on its own clock, and March C- BIST covers all ten SRAMs. It is one 
 
 ![Layout of the routed block by unit](runs/layout.png)
 
-The picture shows the routed block of run 26 with its supply mesh left out: the eight array SRAMs in the west half, the
+The picture shows the routed block of run 26, whose final DEF is the same as release 1.1's (run 27), with its supply mesh left out: the eight array SRAMs in the west half, the
 two gather SRAMs at the east edge, the keep-out, the pin groups on each edge and the standard cells coloured by
 unit (`make picture`; `runs/layout_grid.png` shows the grid).
 
 ## Status
 
-Release 1.0 is cut from a clean checkout of commit 8836b35, built and signed off with `make signoff`, `make
-handoff` and `signoff run signoff/gardon_bde.toml --release` (run 22 in `runs/runs.rst`). Its section below gives
-the verdicts and the case that it misses.
+Release 1.1 is cut from a clean checkout of commit d406893, built and signed off with `make signoff` (SIGNOFF
+PASS, every own check passing), `make handoff` (every view read back with PASS) and `signoff run
+signoff/gardon_bde.toml --release` (SIGNOFF PASS with the release bars), as run 27 in `runs/runs.rst`. It is the block to
+integrate. Its section below gives the verdicts and what changed from release 1.0; `signoff/pending` is empty.
 
-Main carries release 1.1, which is not cut yet. It has four changes from release 1.0, each for a failing case or
-check named in its commit:
+Release 1.0 (commit 8836b35, run 22) misses the interface specification's 7-cycle fence release in one case and its
+timing models fail the every-port read-back; its section says how. Release 1.1 has four changes from it, each for a
+failing case or check named in its commit:
 
 * The fence fix for the bench run `fence_full` (commit 5dd4620). Four fences released in one cycle with every
   slot busy, and the engine links freed only in the status cycle, took up to 9 cycles in release 1.0. The writer
@@ -33,74 +35,77 @@ check named in its commit:
   model writer times each gate input on its own, as sign-off does. Every arc of the models carries the 5%
   derate, and the header says how a top derates the instance. Each engine, AXI and APB input has a buffer at its
   pin (commit e16bb5b), because a long wire between a pin and its first cell made the flat block and the
-  model's lumped pin disagree by 5.2 ps. `make handoff` now passes at every corner within 1.9 ps (run 25).
+  model's lumped pin disagree by 5.2 ps. `make handoff` passes at every corner within 2.15 ps (run 27).
 * Hold margin at the input ports. The layout flow asks 8 ps more hold at the functional inputs (commit b9d0e89),
   so the input ports keep at least the hold of the inside of the block at sign-off (Targets and results).
 * A synchronizer's first stage is kept off the end of a scan chain also where its source reaches it through an
   inverter (commit 6f2f57b), after run 25's sign-off failed `crossings` on one such stage.
 
-Run 26 built commit 24ab55c from a clean checkout. `make handoff` wrote and read back every view with PASS.
-`make signoff` had no verdict when this record was made: sign-off had passed 23 checks (slack, routing, crossings,
-bench, gatesim, DRC, LVS and IR among them) and found 3 not applicable, and was still running its exceptions audit,
-with clocks, constrained, sdc, levels, goals, faults and record after it; the own checks that follow sign-off had
-not run (`runs/release_1_1.rst`). The release run has not been made. So release 1.1 is not signed off and not cut,
-and release 1.0 stays the released block. `signoff/pending` is empty. The layout picture is drawn from run 26; the
-IR maps are still run 23's.
+The layout picture is drawn from run 26, whose final DEF run 27 built again with the same checksum; the IR maps
+are run 27's.
 
 ## Targets and results
 
-Figures are from run 22, release 1.0, unless the run column says otherwise; release 1.1 is not signed off yet. Bench figures are from the bench on
+Figures are release 1.1's, from run 27, unless the run column says otherwise. Bench figures are from the bench on
 the RTL in that run, whose gate-level runs pass the same cases on both netlists.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS, 5% OCV, 35 ps uncertainty | 850 MHz, slack >= 0 | +70.2 ps, TNS 0; release 1.1's layout +58.6 ps | run 22, sign-off slack; run 26's layout in a working tree |
-| Hold at FF, 10 ps uncertainty | slack >= 0 | +3.9 ps from an input port, +9.4 ps inside the block (func and shift); release 1.1's layout +9.5 ps inside the block, the input ports more | run 22, sign-off slack and `make report-paths`; run 26's layout in a working tree |
-| Timing models against the flat block | | within 2.15 ps on every compared port at every corner | run 26, `make handoff` |
-| Shift mode at 100 MHz | slack >= 0 | setup +3,955 ps, hold +3.9 ps | run 22, sign-off slack |
-| Clock skew | 80 ps | core_clk 55.8 ps at SS, pclk 33.4 ps | run 22, own check |
-| Clock-pin slew | 60 ps at typical | 25.2 ps | run 22, sign-off clocks |
-| Sustained dispatch rate | 500 per kcycle | 500.0 | run 22, bench `+test=virus` |
-| Sustained record rate | 500 per kcycle | 500.0 | run 22, bench `+test=virus` |
-| Rate with engines at 256 cycles | NSLOTS / 263 (486.7) or better | 490.4 | run 22, bench `+test=collision` |
-| Slot release | 7 cycles | 5 | run 22, bench `+test=collision` |
-| Fence release | 7 cycles | 4 alone; 4, 5 and 6 for three fences and 4 to 7 for four fences released in one cycle | run 22, bench `fence`, `fence_three`, `fence_four` |
-| Fence release, every slot busy | 7 cycles | 4, 5, 6 and 7 for four fences released in one cycle | run 23, bench `fence_full` (release 1.0's RTL: up to 9) |
-| SLVT share | at most 25% of cells | 1.7% | run 22, own check |
-| Utilization, core less keep-out | 52% | 52.4% | run 22, own check |
-| Outline | 3:2, wider than tall, fixed at RTL freeze | 234.09 x 156.06 um | run 22, sign-off placement and goals |
-| Scan chains | at most 600 flops, one domain | 26 core chains of 576-577, 6 pclk chains of 585-586 | run 22, own check and scan shift |
-| Cells | about 50,000 planned | 57,163 at synthesis, 72,042 placed | run 22, sign-off size and own cell report |
-| Static IR drop at virus load | 2.4% per rail | 9.15 mV on VSS, 8.32 mV on VDD (1.45% and 1.32% of 0.63 V; sign-off reports 1.31% and 1.19% of its 0.70 V) | run 22, sign-off ir, `runs/ir_drop.rst` |
-| Power at virus load | | 80.6 mW, 67.8 mW of it in the SRAMs | run 22, sign-off power |
-| Routing, DRC, LVS | no marker | none | run 22, sign-off |
-| BIST on the final netlist | passes, finds a fault | passes, and reports exactly the SRAMs that hold a planted fault (all ten, five kinds) | run 23, sign-off gatesim |
-| Coverage | 90% lines and branches | 100% and 100% | run 22, sign-off coverage |
-| Mutants | 85% of all, 70% in control | 30 of 30, 19 of 20 in control | run 22, sign-off mutants |
+| core_clk setup at SS, 5% OCV, 35 ps uncertainty | 850 MHz, slack >= 0 | +58.6 ps, TNS 0 (release 1.0: +70.2 ps) | run 27, sign-off slack |
+| Hold at FF, 10 ps uncertainty | slack >= 0 | +9.5 ps inside the block (func and shift), every input port's path more (release 1.0: +3.9 ps from an input port) | run 27, sign-off slack and `make report-paths` |
+| Timing models against the flat block | | within 2.15 ps at SS, 1.56 at TT and 0.78 at FF on every compared port; minimum period and insertion within 0.15 ps | run 27, `make handoff` |
+| Shift mode at 100 MHz | slack >= 0 | setup +3,566 ps, hold +9.5 ps | run 27, sign-off slack |
+| Clock skew | 80 ps | core_clk 40.0 ps at SS, pclk 20.7 ps | run 27, own check |
+| Clock-pin slew | 60 ps at typical | 32.2 ps | run 27, sign-off clocks |
+| Sustained dispatch rate | 500 per kcycle | 500.0 | run 27, bench `+test=virus` |
+| Sustained record rate | 500 per kcycle | 500.0 | run 27, bench `+test=virus` |
+| Rate with engines at 256 cycles | NSLOTS / 263 (486.7) or better | 490.4 | run 27, bench `+test=collision` |
+| Slot release | 7 cycles | 5 | run 27, bench `+test=collision` |
+| Fence release | 7 cycles | 4 alone; 4, 5 and 6 for three fences and 4 to 7 for four fences released in one cycle | run 27, bench `fence` (4 alone); runs 22 and 23, bench `fence_three`, `fence_four`, whose 7-cycle checks passed again in run 27 |
+| Fence release, every slot busy | 7 cycles | 4, 5, 6 and 7 for four fences released in one cycle | run 23, bench `fence_full`, whose 7-cycle check passed again in run 27 (release 1.0's RTL: up to 9) |
+| SLVT share | at most 25% of cells | 1.0% | run 27, own check |
+| Utilization, core less keep-out | 52% | 52.3% | run 27, own check |
+| Outline | 3:2, wider than tall, fixed at RTL freeze | 234.09 x 156.06 um | run 27, sign-off placement and goals |
+| Scan chains | at most 600 flops, one domain | 26 core chains of 576-577, 6 pclk chains of 585-586 | run 27, own check and scan shift |
+| Cells | about 50,000 planned | 57,370 at synthesis, 72,328 placed | run 27, sign-off size and own cell report |
+| Static IR drop at virus load | 2.4% per rail | 9.15 mV on VSS, 8.34 mV on VDD (1.45% and 1.32% of 0.63 V; sign-off reports 1.31% and 1.19% of its 0.70 V) | run 27, sign-off ir and `make ir-map` |
+| Power at virus load | | 80.5 mW, 67.8 mW of it in the SRAMs | run 27, sign-off power |
+| Routing, DRC, LVS | no marker | none | run 27, sign-off |
+| BIST on the final netlist | passes, finds a fault | passes, and reports exactly the SRAMs that hold a planted fault (all ten, five kinds) | run 27, sign-off gatesim and bench `bist_fault` |
+| Coverage | 90% lines and branches | 100% and 100% | run 27, sign-off coverage |
+| Mutants | 85% of all, 70% in control | 30 of 30, 19 of 20 in control | run 27, sign-off mutants |
 
-`runs/signoff_clean.rst` gives the timing of every mode and corner, the worst paths with their place on the die
-and the cells by class; `doc/integration.rst` gives what chip integration needs to place the block.
+`runs/release_1_1.rst` gives release 1.1's timing of every mode and corner, its worst paths with their place on the
+die and its cells by class (`runs/signoff_clean.rst` the same for release 1.0); `doc/integration.rst` gives what chip integration needs to place the block.
 
 ## Release 1.1
 
-Release 1.1 is to be cut from commit 24ab55c (main's fence fix, timing models, input buffers and hold margin;
-see Status). It is **not signed off**: from a clean checkout of it, with an empty build folder, run 26 gave:
+Release 1.1 is commit d406893. From a clean checkout of it, with an empty build folder, at 8 threads (run 27,
+`runs/release_1_1.rst`):
 
-* `make signoff`: no verdict yet. 23 checks passed and 3 were not applicable, and no check had failed, when
-  the run was stopped with exceptions, clocks, constrained, sdc, levels, goals, faults and record still to
-  come. The own checks of the routed block had not run. On the same layout, built in a working tree (the final
-  DEFs have the same checksum), sign-off's crossings, slack and routing checks passed with setup +58.6 ps and
-  hold +9.5 ps, and run 25 on the layout before passed every own check.
-* `make handoff`: every view written and read back with PASS. The timing models agree with the flat block
-  within 2.15 ps at SS, 1.56 ps at TT and 0.78 ps at FF on all 3,273 compared ports, and within 0.15 ps on each
-  clock's minimum period and insertion.
-* `signoff run signoff/gardon_bde.toml --release`: not run.
+* `make signoff` gave **SIGNOFF PASS** (29 checks passed, 5 not applicable) with every own check of the routed
+  block passing, in 118 minutes.
+* `make handoff` wrote and read back every view with PASS: the timing models agree with the flat block within
+  2.15 ps at SS, 1.56 ps at TT and 0.78 ps at FF on all 3,273 compared ports, and within 0.15 ps on each clock's
+  minimum period and insertion.
+* `signoff run signoff/gardon_bde.toml --release` gave **SIGNOFF PASS** with the release bars (29 passed, 5
+  not applicable).
 
-A whole `make signoff` to SIGNOFF PASS and the release run on this commit are the steps left to cut it. The
-figures that moved from release 1.0: setup +58.6 ps at SS (+70.2), hold +9.5 ps at FF (+3.9, now inside the
-block, the input ports keeping more), wire length 792,688 um (772,216). Run 25 before it (commit e16bb5b) failed
-sign-off's `crossings`, where a synchronizer's first stage ended a scan chain, and `record`, on the wire that the
-input buffers added. Both were fixed at their cause (commits 6f2f57b and 24ab55c).
+What changed from release 1.0: the fence fix (four fences with every slot busy now released within 7 cycles),
+timing models that pass the every-port read-back, a buffer at every engine, AXI and APB input pin and one for
+each scan output, 8 ps more hold asked at the functional inputs, and synchronizer stages kept off the chain ends
+(Status). The figures that moved: setup +58.6 ps at SS (+70.2), hold +9.5 ps at FF (+3.9, now inside the block,
+the input ports keeping more), core_clk skew 40.0 ps at SS (55.8), 57,370 cells at synthesis (57,163) and 72,328
+placed (72,042), wire length 792,688 um (772,216) and power 80.5 mW (80.6); the IR drop stays at 1.45% on VSS and 1.32% on VDD
+of 0.63 V. The outline, pins, bumps, supplies, clocks, resets, scan and port budgets are release 1.0's. The
+commits on main after d406893 add this record, the documents' figures and `make report-path-compare-bad`, and
+change no source, script or setting that the layout, the views or sign-off read (the Makefile only gains that
+target).
+
+Two clean-checkout runs came before it. Run 25 (commit e16bb5b) failed sign-off's `crossings`, where a
+synchronizer's first stage ended a scan chain, and `record`, on the wire that the input buffers added; both were
+fixed at their cause (commits 6f2f57b and 24ab55c). Run 26 (commit 24ab55c, the same layout as run 27) was
+stopped in sign-off's exceptions audit with no check failed.
 
 ## Release 1.0
 
@@ -151,11 +156,11 @@ These were found by the bench, the reports or by reading the design, and are lef
 * In release 1.0 the two thinnest hold paths at FF started at status link 3's input bit 80 (+3.9 and +8.4 ps
   against a minimum input delay of 0), and in run 23 at link 3's bit 10 and link 1's bit 75 (+4.9 and +5.4 ps).
   From run 25 on, the five worst hold paths of each clock at FF lie inside the block, so the input ports keep
-  more than those, and the block's worst hold is an internal path (+9.5 ps at FF in run 26). The margin at the ports is the
+  more than those, and the block's worst hold is an internal path (+9.5 ps at FF in run 27). The margin at the ports is the
   layout flow's own, from its input minimum delay of -8 ps, and no port group has a figure of its own in the
   integration notes beyond that.
 * The SRAMs' timing comes from a typical-only view with a 10% derate. Their power is the Liberty's figure at
-  the virus activity plus the specification's 4 and 3 mW, 6.4 to 7.7 mW a macro in run 22, so power and IR drop
+  the virus activity plus the specification's 4 and 3 mW, 6.4 to 7.7 mW a macro in runs 22 and 27, so power and IR drop
   are estimates. There is one RC corner.
 * The timing models' read-back compares every signal port with flat timing (3,273 of the 3,558 ports at each
   corner; the other 285 have no arc and no path and are listed with the reason), and the minimum period and the
@@ -168,7 +173,7 @@ These were found by the bench, the reports or by reading the design, and are lef
   the block, and the timing model, which a top sees as a lumped pin load, read those ports up to 5.2 ps apart from
   the flat block. The buffers take 797 cells, and run 25's wire length was 2.5% over release 1.0's.
 * The worst setup path moves from layout to layout among paths that synthesis leaves about 110 to 270 ps of
-  slack (+70.2 ps in run 22, +41.1 in run 23, +46.6 in run 25, +58.6 in run 26, each at a different register),
+  slack (+70.2 ps in run 22, +41.1 in run 23, +46.6 in run 25, +58.6 in runs 26 and 27, each at a different register but the last two, which share a layout),
   since the repair works to a 10 ps margin and upgrades a path's thresholds only where it falls under it
   (`runs/setup_compare.rst`).
 * The pipeline model covers two queues only (`doc/models.rst`).
