@@ -51,8 +51,8 @@ EQUIV_TOOL := eqcheck
 # off the reference and off a copy of the netlist. It refuses paths through links and inputs in its own folder, so
 # it runs in the real build folder with its inputs one folder below.
 EQUIV_DIR = $(realpath $(FLOW_BUILD))/eqcheck
-.PHONY: eqcheck
-eqcheck: $(FLOW_BUILD)/placed.def
+.PHONY: equivalence
+equivalence: $(FLOW_BUILD)/placed.def
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	gatesyn ref --top gardon_bde -G NSLOTS=$(NSLOTS) $(foreach lib,$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS),--lib $(lib)) \
 		--remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/reference.v $(SYNTH_RTL) \
