@@ -672,7 +672,7 @@ clean-flow:
 
 # Landing checks
 # Each step runs even when an earlier one failed, and the last line counts them.
-CI_STEPS := sign-off-function ci-flow eqcheck early check-floorplan check-floorplan-bad needs-bad
+CI_STEPS := sign-off-function ci-flow equivalence early check-floorplan check-floorplan-bad needs-bad
 .PHONY: ci sign-off-function
 sign-off-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci

@@ -185,7 +185,8 @@ The test command, which `.ci/run` calls on every landing, is
     make ci
 
 It runs the sign-off command on the function group (lock, design, bench, coverage, mutants), the flow
-through global placement with its checks, the equivalence check of the placed netlist against the RTL,
+through global placement with its checks, the equivalence check of the placed netlist against the RTL
+(`make equivalence`),
 the early sign-off of the placed layout, the floorplan checks and `make needs-bad`, and ends with a line that
 counts the steps passed and failed.
 
