@@ -70,6 +70,39 @@ S6   A completion base of 0x1010 is rejected, and the batch record    serious  A
      specified.                                                                case.
 ==== ================================================================ ======== =============================================================== ==========================
 
+ECO 1: BIST data backgrounds
+----------------------------
+
+Release 1.2's change, data backgrounds in BIST by a functional ECO on release 1.1's routed database,
+was reviewed the same way before its RTL was written.
+
+==== ================================================================ ======== =============================================================== ==========================
+No.  Failing case                                                     Severity Fix                                                             Covered by
+==== ================================================================ ======== =============================================================== ==========================
+E1   The read of row 255 that ends pass k is compared in the cycle in serious  The index travels with the value bit, one copy at the write     bist on RTL and both
+     which row 0 of pass k+1 is written. With one index the                    stage and one at the compare stage.                             netlists, and the SRAM
+     fault-free run ends with fail = 0011111111 (index moved early)                                                                            models' pass-boundary
+     or all ten SRAMs failing (index moved late).                                                                                              assertion
+E2   The bank's and the gather's words are the same function, so      serious  Each group has its own index and value registers at both        the ECO's net list and
+     synthesis merges them into one set of 128 nets of about 200 um            stages, kept through synthesis, and forms its words locally.    rerouted-net figure, the
+     across the routed die, around the keep-out and across the read            The equivalence check proves them against the patched RTL.      layout picture of the ECO
+     bus.                                                                                                                                      cells
+E3   The bench has twelve runs, its limit, and each SRAM model takes  serious  The two bist_fault runs become one, with a fault in each of the bist_fault and the intra-
+     one fault, so there is no room for an intra-word coupling case.           ten SRAMs. The freed run plants a pair of bit 0 and bit 2^i in  word run on RTL and both
+                                                                               every SRAM, so losing any background fails it. Its must-fail    netlists, the intra-word
+                                                                               case stays must-fail on release 1.1 only.                       run failing on release
+                                                                                                                                               1.1's RTL
+E4   Four 64-bit words of 63 distinct functions need at least 252     minor    The added, removed and rerouted figures come from a trial       the ECO's goals
+     gates, about 380 with decode, more than a first estimate.                 synthesis of the patch, and the ECO's goals use them.
+E5   A new flop beside the BIST control at the west edge joins a      minor    Each new flop goes on a different core_clk chain, none over 578 floorplan and scan check,
+     585-flop pclk chain, and several on one core chain break the              flops.                                                          scan shift on the ECO
+     balance.                                                                                                                                  netlist
+==== ================================================================ ======== =============================================================== ==========================
+
+Checked without a fault: every ordered pair of bits is told apart by some background and read in the
+next element in all ten SRAMs, 17,920 cycles fit the bench's 30,000-cycle wait, the clock_tree check
+needs the added sinks listed as exceptions, and M8, M9, V7 and V8 carry only the supply grid.
+
 Found in verification
 ---------------------
 

@@ -402,7 +402,42 @@ a start while BIST is busy.
 While it runs, fetch starts no batch. When it ends, ``BIST_STATUS.done`` is 1 and ``fail`` has a bit
 for each SRAM that miscompared: bit n for array buffer bank n (0 to 7), bit 8 for the gather SRAM
 that holds bytes done and bit 9 for the one that holds fault addresses. Both hold until the next
-start. The contents of the SRAMs are lost. A run takes about 3,000 core cycles.
+start. The contents of the SRAMs are lost.
+
+The march has six elements, each over every row: w0 ascending, r0 w1 ascending, r1 w0 ascending,
+r0 w1 descending, r1 w0 descending and r0 ascending, one operation a core cycle. The gather SRAMs
+take part in rows 0 to 127 of each element. What 0 and 1 mean in a word, and so the run length,
+depends on the release.
+
+=========== =================================================================== ====================
+Release     Data backgrounds                                                    Run length
+=========== =================================================================== ====================
+1.0, 1.1    One pass. 0 is the word of all zeros and 1 the word of all ones.    2,560 operations,
+                                                                                about 3,000 cycles
+1.2         Seven passes, one for each background B0 to B6 in that order. 0 is  17,920 operations,
+            the word Bk of the pass and 1 its inverse.                          about 18,000 cycles
+=========== =================================================================== ====================
+
+In release 1.2, B0 is all zeros, and in Bk (k = 1 to 6) bit j of the word is bit k-1 of the
+number j, the same in every row:
+
+========== =========================
+Background Word (bit 63 on the left)
+========== =========================
+B0         0x0000_0000_0000_0000
+B1         0xAAAA_AAAA_AAAA_AAAA
+B2         0xCCCC_CCCC_CCCC_CCCC
+B3         0xF0F0_F0F0_F0F0_F0F0
+B4         0xFF00_FF00_FF00_FF00
+B5         0xFFFF_0000_FFFF_0000
+B6         0xFFFF_FFFF_0000_0000
+========== =========================
+
+Any two bits of a word differ in at least one background, so each bit is written 0 to 1 while any
+other given bit of its word is written 0, and a coupling fault between two bits of one word is
+found. A pass starts in the cycle after the last read of the previous one. The fail bits collect the
+miscompares of all seven passes, and ``done`` rises only after the last pass. The register map, the
+refusal rules, and what a reset or an abort does during a run are the same in every release.
 
 Sustained rate
 ~~~~~~~~~~~~~~

@@ -225,6 +225,29 @@ two leaves sees their skew, and in run 17 of the table of runs 5,696 of
 12,219 such hops needed hold buffers while none of the 6,231 hops within a leaf did. The reorder
 keeps each chain's flops and its two ends, and cuts the hops between leaves to about 3,700.
 
+Memory BIST
+-----------
+
+BIST runs March C- over the ten SRAMs from one sequencer, bde_bist, with a three-stage pipeline: the
+operation, the registered SRAM inputs, and the compare in the cycle after the read data arrive. The
+eight banks run together over 256 rows and the two gather SRAMs over the first 128 of them.
+
+Releases 1.0 and 1.1 write and expect a solid word, so one value bit is broadcast to all 640 data
+inputs and all ten compares. A coupling fault between two bits of one word is then not found.
+
+Release 1.2 adds data backgrounds by a functional ECO on release 1.1's routed database. The sequencer
+runs the march once per background and holds the background index with the element, row and
+operation. The read of row 255 that ends pass k is compared in the cycle in which row 0 of pass k+1
+is written, so the index travels down the pipeline with the value bit, one copy at the write stage and
+one at the compare stage. The bank in the west half and the gather SRAMs at the east edge are about
+200 um apart. Each group has its own value and index registers at both stages and forms its 64-bit
+write and expected words locally from them, so only the operation and index bits cross the die and
+not 128 data nets. Synthesis keeps the two groups' registers apart because registers are never
+joined. The expected word is a function of four register bits, decoded and fanned out to the 512
+compared bits of the bank or the 128 of the gather SRAMs, so it arrives about as late as the SRAMs'
+read data (about 218 ps after the edge at SS). The ECO's placement decides whether it needs a
+register stage of its own.
+
 Floorplan
 ---------
 
