@@ -2792,6 +2792,92 @@ package bde_bench_pkg;
                                          12'h20C, 12'h210, 12'h214, 12'h218, 12'h21C};
 
 
+    // stored values in every queue and context
+    // Each queue's data path with a pattern and its complement: two batches a queue with one
+    // array address, completion base and PASID, then two with their complements, so that both
+    // entries of each submission FIFO and each queue's fetch position hold every address bit both
+    // ways. The batches read, dispatch and write their records, so AR, ARUSER, the dispatched
+    // descriptor, AW and AWUSER carry the values.
+    function longint unsigned queue_array_pattern(int queue, bit flip);
+      longint unsigned pattern;
+      pattern = 64'h3A5C_96E1_4B2D_7800 ^ (longint'(queue) << 16);
+      return flip ? ~pattern & ~64'h3F : pattern;
+    endfunction
+
+    function longint unsigned queue_compl_pattern(int queue, bit flip);
+      longint unsigned pattern;
+      pattern = 64'h6C93_5AA5_C3F0_1E00 ^ (longint'(queue) << 16);
+      return flip ? ~pattern & ~64'h1F : pattern;
+    endfunction
+
+    task queue_values();
+      for (int half = 0; half < 2; half++) begin
+        for (int q = 0; q < NQUEUES; q++) configure_queue(q, 1, 3, half ? ~(20'h5A3C6 ^ q) : 20'h5A3C6 ^ q);
+        // the first push of each half lands in one entry, the second in the other
+        for (int k = 0; k < 2; k++)
+          for (int q = 0; q < NQUEUES; q++)
+            submit(model.create_batch(q, queue_array_pattern(q, half ^ k), queue_compl_pattern(q, half ^ k), 1 + k));
+        wait_done(3000, "queue values");
+      end
+
+      // An array with one of its six low bits set gives an alignment error. Each bit goes through
+      // both entries of every queue, and a bit lost in an entry would start a read.
+      for (int j = 0; j < 12; j++)
+        for (int q = 0; q < NQUEUES; q++)
+          submit(model.create_batch(q, queue_array_pattern(q, 0) | (64'h1 << (j / 2)),
+                                    queue_compl_pattern(q, 0) + 64'h1000 * longint'(j + 1), 5));
+      wait_done(3000, "misaligned arrays");
+    endtask
+
+    // All 16 batch contexts in use, filled in order, since a batch takes the lowest free context.
+    // The normal batches wait with no read, since AR is stopped after the first burst, and count
+    // errors hold the other contexts with their batch records held at AW. One ABORT write then
+    // ends every normal batch but the one with the burst in the same cycle, so their contexts
+    // take their batch-end marks together. Rounds 0 and 1, and 2 and 3, give each context
+    // complementary completion bases, counts and queues (the queue's PASID on AW shows the
+    // queue), and each queue pushes its two batches of a round into the two FIFO entries with
+    // complementary values too.
+    int context_counts [16] = '{1024, 1, 12'h2AA, 12'h155, 12'h3FF, 12'h200, 12'h0F0, 12'h30F,
+                                12'h1C7, 12'h238, 12'h333, 12'h0CC, 12'h3C3, 12'h03C, 12'h2D2, 12'h12D};
+
+    task context_round(int round);
+      int ids [16];
+      bit flip;
+      bit normal;
+      int queue;
+      int count;
+      longint unsigned base;
+      longint unsigned array_address;
+      flip = round % 2;
+      settings.ar_stop = 1;
+      settings.aw_stop = 1;
+      for (int c = 0; c < 16; c++) begin
+        if (round < 2) queue = c < 8 ? c : (c + 7) % 8;
+        else queue = c < 8 ? 7 - c : (16 - c) % 8;
+        normal = (c >= 8) ^ flip;
+        base = (round < 2 ? 64'h96A5_3C5A_E1C3_0000 : 64'h5C36_A9E4_7B18_0000) ^ (longint'(c) << 20);
+        count = context_counts[(c + 5 * (round / 2)) % 16];
+        array_address = 64'h0000_5500_0000_0000 + (longint'(round) << 32) + (longint'(c) << 16);
+        if (normal) ids[c] = model.create_batch(queue, array_address, base, count);
+        else ids[c] = model.create_batch(queue, array_address, ~base & ~64'h1F, ~count & 'hFFFF);
+        submit(ids[c]);
+      end
+      for (int q = 0; q < NQUEUES; q++) reg_expect(reg_submit(q), 2, 32'h3);
+      reg_expect(REG_ACTIVITY, 32'hFF, 32'hFF);
+      reg_write(REG_ABORT, 8'hFF);
+      wait_cycles(20);
+      settings.aw_stop = 0;
+      settings.ar_stop = 0;
+      wait_done(4000, $sformatf("context round %0d", round));
+      reg_write(REG_ABORT, 0);
+    endtask
+
+    task test_data_values();
+      queue_values();
+      for (int q = 0; q < NQUEUES; q++) configure_queue(q, 1, 3, 20'h0C500 + q);
+      for (int round = 0; round < 4; round++) context_round(round);
+    endtask
+
     // Runs that hold several phases close each phase with the checks of a run's end.
     task run(string name);
       bring_up();
@@ -2822,6 +2908,8 @@ package bde_bench_pkg;
           test_small();
           end_phase("small");
           test_fairness();
+          end_phase("fairness");
+          test_data_values();
         end
         default: report_error($sformatf("no run named %s", name));
       endcase
