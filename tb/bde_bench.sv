@@ -2791,6 +2791,127 @@ package bde_bench_pkg;
     logic [11:0] core_registers [14] = '{12'h010, 12'h014, 12'h018, 12'h01C, 12'h024, 12'h028, 12'h200, 12'h204, 12'h208,
                                          12'h20C, 12'h210, 12'h214, 12'h218, 12'h21C};
 
+    // error flags across a core reset
+    task error_flags_reset();
+      int id;
+      int release_pcycle;
+      logic [31:0] value;
+      configure_queue(3, 1, 2, 20'hE03);
+      id = new_batch(3, 4);
+      write_error[model.get(id).compl_base + 32 * 2] = 2'b10;
+      submit(id);
+      wait_resolved(id, 2000);
+      injections[1].push_back('{at_cycle: cycle + 10, data: status_word(16'h0007, CODE_SUCCESS, 32'h1, 64'h0)});
+      wait_cycles(60);
+      reg_expect(REG_ERROR, 32'h108);
+
+      // the minimum length, then a core register read in the first cycle after it
+      at_core_edge(0.6);
+      assert_core_reset();
+      fork
+        #80.0;
+        begin
+          wait_pclk(3);
+          state.core_down = 1;
+          reg_expect(REG_STATUS, 0, 32'h1);
+        end
+      join
+      state.drive_core_rst_n = 1;
+      release_pcycle = pcycle;
+      state.apb_start_now = 1;
+      reg_read(REG_ERROR, value, 1);
+      wait_core_ready(release_pcycle);
+      reg_expect(REG_ERROR, 0);
+
+      // a submission at once
+      configure_queue(3, 1, 2, 20'hE13);
+      id = new_batch(3, 5);
+      submit(id);
+      wait_resolved(id, 2000);
+    endtask
+
+    // resets in test mode
+    bit test_mode_pulsing;
+
+    task test_mode_reads(int queue);
+      reg_expect(REG_STATUS, 1, 32'h1);
+      reg_expect(REG_COUNT_LIMIT, 333);
+      reg_expect(reg_submit(queue), 0, 32'h3);
+      reg_expect(reg_qcfg(queue), 32'h00E0_2050);
+    endtask
+
+    // Test mode holds the synchronized resets released, so a reset pulse in it must clear no
+    // register or queue and must not stop the APB port. It also enables every clock gate, which
+    // leaves the registers behind the gates undefined, so the core is kept idle in test mode and
+    // presetn afterwards clears the staging registers and the queues.
+    task test_mode_resets();
+      int waiting [2];
+      int fresh;
+      int release_pcycle;
+
+      // state that a reset would clear
+      reg_write(REG_COUNT_LIMIT, 333);
+      reg_write(REG_ABORT, 32'h40);
+      configure_queue(2, 0, 5, 20'hE02);
+      configure_queue(4, 1, 2, 20'hE04);
+      for (int k = 0; k < 2; k++) begin
+        waiting[k] = new_batch(2, 6);
+        submit(waiting[k]);
+      end
+      poll_abort_done(6, 500);
+      test_mode_reads(2);
+
+      state.drive_test_mode = 1;
+      wait_pclk(3);
+
+      // core_rst_n, presetn, then both, at the minimum length, with accesses throughout
+      for (int pulse = 0; pulse < 3; pulse++) begin
+        test_mode_pulsing = 1;
+        fork
+          begin
+            at_pclk_edge(2.0 + 1.5 * pulse);
+            if (pulse != 1) state.drive_core_rst_n = 0;
+            if (pulse != 0) state.drive_presetn = 0;
+            #80.0;
+            state.drive_core_rst_n = 1;
+            state.drive_presetn = 1;
+            wait_pclk(4);
+            test_mode_pulsing = 0;
+          end
+          while (test_mode_pulsing) test_mode_reads(2);
+        join
+      end
+      reg_expect(REG_ABORT, 32'h40);
+      reg_expect(REG_ABORT_DONE, 32'h40);
+      reg_expect(REG_ACTIVITY, 32'h04);
+      reg_expect(reg_qcfg(4), 32'h00E0_4021);
+      reg_expect(REG_ID, ID_VALUE);
+
+      state.drive_test_mode = 0;
+      wait_pclk(3);
+      test_mode_reads(2);
+
+      // presetn in functional mode, and a submission right after it
+      at_pclk_edge(0.5);
+      assert_apb_reset();
+      model.apb_reset();
+      wait_pclk(7);
+      at_pclk_edge(0.5);
+      state.drive_presetn = 1;
+      release_pcycle = pcycle;
+      state.apb_start_now = 1;
+      reg_expect(REG_ID, ID_VALUE);
+      state.apb_settled = 1;
+      wait_core_ready(release_pcycle);
+      reg_expect(reg_submit(2), 2, 32'h3);
+      fresh = new_batch(4, 20);
+      submit(fresh);
+      configure_queue(2, 1, 5, 20'hE02);
+      submit(new_batch(2, 9));
+      reg_write(REG_ABORT, 0);
+      wait_resolved(fresh, 3000);
+    endtask
+
 
     // Runs that hold several phases close each phase with the checks of a run's end.
     task run(string name);
@@ -2816,6 +2937,9 @@ package bde_bench_pkg;
           test_reset_apb();
           end_phase("reset_apb");
           test_reset_both();
+          end_phase("reset_both");
+          error_flags_reset();
+          test_mode_resets();
         end
         "collision": test_collision();
         "small": begin

@@ -10,6 +10,7 @@ module gardon_bde_tb;
   logic pclk = 1'b0;
   logic core_rst_n = 1'b0;
   logic presetn = 1'b0;
+  logic test_mode = 1'b0;
   logic monitor_enable = 1'b0;
 
   // The runs set these in class code, which a continuous assignment would not follow.
@@ -22,6 +23,15 @@ module gardon_bde_tb;
     wait (presetn != state.drive_presetn);
     presetn = state.drive_presetn;
   end
+
+  always begin
+    wait (test_mode != state.drive_test_mode);
+    test_mode = state.drive_test_mode;
+  end
+
+  // test mode holds the block's synchronized resets released
+  wire core_in_reset = !core_rst_n && !test_mode;
+  wire apb_in_reset = !presetn && !test_mode;
 
   always begin
     wait (monitor_enable != state.monitor_on);
@@ -77,7 +87,7 @@ module gardon_bde_tb;
     .core_rst_n     (core_rst_n),
     .presetn        (presetn),
     .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_in        (32'h0),
     .scan_out       (scan_out),
     .apb_psel       (apb_psel),
@@ -174,7 +184,7 @@ module gardon_bde_tb;
   int core_reset_cycles = 0;
   int apb_reset_cycles = 0;
   int core_release_cycles = 0;
-  wire check_enable = monitor_enable && core_rst_n && core_release_cycles > 2;
+  wire check_enable = monitor_enable && !core_in_reset && core_release_cycles > 2;
 
   bde_handshake_check #(.WIDTH(92), .NAME("AR")) ar_check (
     .clk(core_clk), .enable(check_enable), .valid(axi_arvalid), .ready(axi_arready),
@@ -207,7 +217,7 @@ module gardon_bde_tb;
 
   always @(posedge core_clk) begin
     logic [3:0] ready_mask;
-    if (!core_rst_n) begin
+    if (core_in_reset) begin
       core_reset_cycles++;
       core_release_cycles = 0;
     end
@@ -275,7 +285,7 @@ module gardon_bde_tb;
   end
 
   always @(posedge pclk) begin
-    if (!presetn) apb_reset_cycles++;
+    if (apb_in_reset) apb_reset_cycles++;
     else apb_reset_cycles = 0;
     if (state.monitor_on && apb_reset_cycles >= 2 && apb_pready !== 1'b0)
       report_error("apb_pready is not low while presetn is asserted");
@@ -329,7 +339,7 @@ module gardon_bde_tb;
       cut = 0;
       forever begin
         @(posedge pclk);
-        if (!presetn) begin
+        if (apb_in_reset) begin
           cut = 1;
           break;
         end
