@@ -2792,6 +2792,368 @@ package bde_bench_pkg;
                                          12'h20C, 12'h210, 12'h214, 12'h218, 12'h21C};
 
 
+    // Dispatch control corners
+
+    bit backpressure_on;
+
+    // Each link's ready changes in stretches of 8 to 120 cycles, between low, sparse and high,
+    // on one link or several at once, link 3 included, until the flag falls.
+    task link_backpressure(longint unsigned seed);
+      bde_random random_numbers;
+      int stretch_end [NLINKS];
+      int levels [4] = '{0, 20, 60, 100};
+      random_numbers = new(seed);
+      for (int link = 0; link < NLINKS; link++) stretch_end[link] = cycle;
+      while (backpressure_on) begin
+        for (int link = 0; link < NLINKS; link++)
+          if (cycle >= stretch_end[link]) begin
+            settings.engine_ready_percent[link] = random_numbers.chance(50) ? 100 : levels[random_numbers.range(0, 3)];
+            stretch_end[link] = cycle + random_numbers.range(8, 120);
+          end
+        wait_cycles(4);
+      end
+      for (int link = 0; link < NLINKS; link++) settings.engine_ready_percent[link] = 100;
+    endtask
+
+    // Batches of 1 to 40 descriptors on all eight queues at once, with fences at random places,
+    // engine faults, read errors and nested batches before and after them, answers out of order
+    // (each link with its own delay range, some answers hundreds of cycles late) and ready low
+    // on the links in stretches. From time to time a queue is aborted while its rows wait at the
+    // head. The reference model checks every record, every dispatch against the fences and the
+    // order, and the protocol checkers the links.
+    task dispatch_stress(longint unsigned seed, int target);
+      bde_random random_numbers;
+      int delay_min [NLINKS] = '{1, 20, 4, 60};
+      int delay_max [NLINKS] = '{30, 120, 250, 200};
+      int submitted;
+      int aborts;
+      int fences;
+      random_numbers = new(seed);
+      for (int q = 0; q < NQUEUES; q++) configure_queue(q, 1, random_numbers.range(2, 5), 20'h700 + 16 * q);
+      for (int link = 0; link < NLINKS; link++) begin
+        settings.engine_delay_min[link] = delay_min[link];
+        settings.engine_delay_max[link] = delay_max[link];
+      end
+      submitted = 0;
+      aborts = 0;
+      fences = 0;
+      backpressure_on = 1;
+      fork
+        link_backpressure(seed ^ 64'h5A5A);
+        begin
+          while (submitted < target) begin
+            int queue;
+            queue = random_numbers.range(0, NQUEUES - 1);
+            if (model.unresolved(queue) >= 2) wait_cycles(10);
+            else begin
+              int id;
+              int count;
+              bit accepted;
+              count = random_numbers.range(1, 40);
+              id = new_batch(queue, count, 64 * random_numbers.range(0, 7));
+              for (int i = 0; i < count; i++) begin
+                longint unsigned address;
+                int roll;
+                address = descriptor(id, i);
+                if (random_numbers.chance(14)) begin
+                  desc_fence[address] = 1;
+                  fences++;
+                end
+                roll = random_numbers.range(0, 99);
+                if (roll < 6) set_answer(address, 8'(random_numbers.range(2, 127)), -1, 0);
+                else if (roll < 9) set_answer(address, CODE_SUCCESS, random_numbers.range(250, 600), 0);
+                else if (roll < 11) desc_opcode[address] = 8'h01;
+                else if (roll < 13) read_error[address + 32 * longint'(random_numbers.range(0, 1))] = random_numbers.chance(50) ? 2'b10 : 2'b11;
+              end
+              submit_batch(id, accepted, 2);
+              if (accepted) submitted += count;
+
+              // an abort of the queue just submitted, while its rows reach the dispatch head
+              if (accepted && random_numbers.chance(8)) begin
+                wait_cycles(random_numbers.range(20, 200));
+                reg_write(REG_ABORT, 32'(1) << queue);
+                poll_abort_done(queue, 8000);
+                reg_write(REG_ABORT, 0);
+                aborts++;
+              end
+            end
+          end
+          wait_done(20000, "dispatch stress");
+          backpressure_on = 0;
+        end
+      join
+      set_engines(20, 60);
+      $display("dispatch stress: %0d descriptors submitted with %0d fences, %0d aborts, %0d batches in all so far",
+               submitted, fences, aborts, model.batches.size());
+    endtask
+
+    // The first queue's fenced descriptor waits in the fenced pick, behind an older descriptor
+    // that the engine holds, while the second queue's fenced descriptor waits at its head and is
+    // read ahead into a link. An abort of the second queue drops that row, and the queue's next
+    // batch, with a fence of its own, must dispatch its own rows, also through the fenced pick
+    // once the first queue's fence clears. With fault set, the first batch's descriptor 0 faults
+    // and the first queue is then aborted too, so its fenced descriptor leaves the fenced pick
+    // dropped after it was known not to execute, and a new batch of that queue follows.
+    task fence_abort_held(int first_queue, int second_queue, bit fault);
+      int first;
+      int second;
+      int next;
+      int later;
+      first = new_batch(first_queue, 6);
+      if (fault) set_answer(descriptor(first, 0), 8'h0B, 4, 0);
+      else set_answer(descriptor(first, 0), CODE_SUCCESS, -1, 1);
+      set_answer(descriptor(first, 1), CODE_SUCCESS, -1, 1);
+      desc_fence[descriptor(first, 2)] = 1;
+      submit(first);
+      wait_presented(first, 2, 2000);
+      wait_cycles(40);
+
+      second = new_batch(second_queue, 4);
+      set_answer(descriptor(second, 0), CODE_SUCCESS, -1, 1);
+      desc_fence[descriptor(second, 1)] = 1;
+      submit(second);
+      wait_presented(second, 1, 2000);
+      wait_cycles(40);
+
+      // Records retire in slot order, so the aborted batch completes only after the first
+      // queue's held descriptors; the abort is cleared once the row has left the head.
+      reg_write(REG_ABORT, 32'(1) << second_queue);
+      release_at[descriptor(second, 0)] = cycle + 2;
+      wait_cycles(40);
+      reg_write(REG_ABORT, 0);
+      if (model.get(second).presented[1])
+        report_error($sformatf("fence abort: the fenced descriptor of queue %0d was dispatched though its queue was aborted", second_queue));
+
+      next = new_batch(second_queue, 4);
+      set_answer(descriptor(next, 0), CODE_SUCCESS, -1, 1);
+      desc_fence[descriptor(next, 1)] = 1;
+      submit(next);
+      wait_presented(next, 1, 2000);
+      wait_cycles(40);
+      if (fault) begin
+        reg_write(REG_ABORT, 32'(1) << first_queue);
+        release_at[descriptor(first, 1)] = cycle + 2;
+        poll_abort_done(first_queue, 3000);
+        reg_write(REG_ABORT, 0);
+        if (model.get(first).presented[2])
+          report_error($sformatf("fence abort: the fenced descriptor of queue %0d was dispatched behind a fault", first_queue));
+        later = new_batch(first_queue, 6);
+        desc_fence[descriptor(later, 2)] = 1;
+        submit(later);
+      end
+      else begin
+        release_at[descriptor(first, 0)] = cycle + 2;
+        release_at[descriptor(first, 1)] = cycle + 2;
+      end
+      wait_cycles(20);
+      release_at[descriptor(next, 0)] = cycle + 2;
+      wait_resolved(first, 2000);
+      wait_resolved(next, 2000);
+      if (fault) wait_resolved(later, 2000);
+    endtask
+
+    // A fenced descriptor is read ahead while some links hold descriptors that their engines do
+    // not take, link 3 among them in most patterns, and in the second half while another
+    // queue's fenced descriptor also waits. The loaded links must keep their data until their
+    // handshakes, and each fenced descriptor must go out with its own data.
+    task fence_ahead_busy_links(int fenced_queue, int other_queue, int loaded_queue);
+      int masks [8] = '{4'b1000, 4'b1100, 4'b1001, 4'b1010, 4'b0111, 4'b1110, 4'b1011, 4'b1101};
+      foreach (masks[k]) begin
+        int loaded;
+        int fenced;
+        int other;
+        bit with_other;
+        with_other = k >= 4;
+        for (int link = 0; link < NLINKS; link++) settings.engine_ready_percent[link] = masks[k][link] ? 0 : 100;
+        loaded = new_batch(loaded_queue, NLINKS);
+        submit(loaded);
+        wait_presented(loaded, NLINKS, 2000);
+        if (with_other) begin
+          other = new_batch(other_queue, 3);
+          set_answer(descriptor(other, 0), CODE_SUCCESS, -1, 1);
+          desc_fence[descriptor(other, 1)] = 1;
+          submit(other);
+          wait_presented(other, 1, 2000);
+        end
+        fenced = new_batch(fenced_queue, 3);
+        set_answer(descriptor(fenced, 0), CODE_SUCCESS, -1, 1);
+        desc_fence[descriptor(fenced, 1)] = 1;
+        submit(fenced);
+        wait_presented(fenced, 1, 2000);
+        wait_cycles(40);
+        if (model.get(fenced).presented[1]) report_error("fence ahead: fenced descriptor dispatched before the status of descriptor 0");
+        release_at[descriptor(fenced, 0)] = cycle + 2;
+        if (with_other) release_at[descriptor(other, 0)] = cycle + 12;
+        wait_presented(fenced, 2, 1000);
+        if (with_other) wait_presented(other, 2, 1000);
+        for (int link = 0; link < NLINKS; link++) settings.engine_ready_percent[link] = 100;
+        wait_resolved(fenced, 2000);
+        wait_resolved(loaded, 2000);
+        if (with_other) wait_resolved(other, 2000);
+      end
+    endtask
+
+    // A fenced descriptor waits at the head of each of the eight queues, more than there are
+    // links, and the last older status of each is returned alone, in a random order. Each
+    // fenced descriptor must be dispatched within 7 cycles of that status.
+    task fence_every_queue(longint unsigned seed);
+      bde_random random_numbers;
+      int ids [NQUEUES];
+      int order [$];
+      random_numbers = new(seed);
+      for (int q = 0; q < NQUEUES; q++) begin
+        ids[q] = new_batch(q, 3);
+        set_answer(descriptor(ids[q], 0), CODE_SUCCESS, -1, 1);
+        desc_fence[descriptor(ids[q], 1)] = 1;
+        order.push_back(q);
+      end
+      for (int q = 0; q < NQUEUES; q++) submit(ids[q]);
+      for (int q = 0; q < NQUEUES; q++) wait_presented(ids[q], 1, 2000);
+      wait_cycles(60);
+      for (int k = NQUEUES - 1; k > 0; k--) begin
+        int j;
+        int swap;
+        j = random_numbers.range(0, k);
+        swap = order[k];
+        order[k] = order[j];
+        order[j] = swap;
+      end
+      foreach (order[k]) begin
+        bde_batch b;
+        int q;
+        q = order[k];
+        b = model.get(ids[q]);
+        for (int r = 0; r < NQUEUES; r++)
+          if (model.get(ids[r]).presented[1] && !model.get(ids[r]).status_known[0])
+            report_error($sformatf("fence every queue: queue %0d passed its fence before the status of descriptor 0", r));
+        release_at[descriptor(ids[q], 0)] = cycle + 2;
+        while (!b.handshaken[1] && cycle < b.handshake_cycle[0] + 1000) wait_cycles(1);
+        $display("fence every queue: queue %0d, status in cycle %0d, fenced descriptor dispatched in cycle %0d (%0d cycles)",
+                 q, b.status_cycle[0], b.handshake_cycle[1], b.handshake_cycle[1] - b.status_cycle[0]);
+        if (!b.handshaken[1] || b.handshake_cycle[1] - b.status_cycle[0] > 7)
+          clause_miss("Slots: fence release is at most 7 core cycles",
+                      $sformatf("fence every queue: the fence of queue %0d was released %0s after the status in cycle %0d",
+                                q, b.handshaken[1] ? $sformatf("%0d cycles", b.handshake_cycle[1] - b.status_cycle[0]) : "not",
+                                b.status_cycle[0]));
+        wait_cycles(random_numbers.range(8, 30));
+      end
+      for (int q = 0; q < NQUEUES; q++) wait_resolved(ids[q], 2000);
+    endtask
+
+    // The waiting queue's fenced descriptor waits in the fenced pick on a held older descriptor,
+    // while the passing queue's batch opens with a fenced descriptor, whose fence has nothing
+    // older to wait for, so it is dispatched at once. That batch's next descriptor is fenced
+    // behind the first and must go out with its own data once both fences clear.
+    task fence_first_clear(int waiting_queue, int passing_queue);
+      int waiting;
+      int passing;
+      waiting = new_batch(waiting_queue, 3);
+      set_answer(descriptor(waiting, 0), CODE_SUCCESS, -1, 1);
+      desc_fence[descriptor(waiting, 1)] = 1;
+      submit(waiting);
+      wait_presented(waiting, 1, 2000);
+      wait_cycles(30);
+
+      passing = new_batch(passing_queue, 4);
+      desc_fence[descriptor(passing, 0)] = 1;
+      set_answer(descriptor(passing, 0), CODE_SUCCESS, -1, 1);
+      desc_fence[descriptor(passing, 1)] = 1;
+      submit(passing);
+      wait_presented(passing, 1, 2000);
+      wait_cycles(30);
+      if (model.get(passing).presented[1]) report_error("fence first clear: descriptor 1 dispatched before the status of descriptor 0");
+      release_at[descriptor(waiting, 0)] = cycle + 2;
+      wait_presented(waiting, 2, 1000);
+      wait_cycles(20);
+      release_at[descriptor(passing, 0)] = cycle + 2;
+      wait_resolved(waiting, 2000);
+      wait_resolved(passing, 2000);
+    endtask
+
+    // Four fences released in one cycle, the first of them waiting in the fenced pick and the
+    // other three at their heads, so that the highest-numbered of those three commits last. The
+    // groups put queues 2 and 4 to 6 last, and the run's own groups queues 3 and 7.
+    task fence_last_behind_pick();
+      fence_group('{5, 0, 1, 2}, 6, 0);
+      fence_group('{0, 2, 3, 4}, 1, 1);
+      fence_group('{1, 3, 4, 5}, 2, 0);
+      fence_group('{2, 4, 5, 6}, 3, 1);
+    endtask
+
+    // Five queues wait at fences, the first in the fenced pick. The rows of the next three lose
+    // their links to descriptors that the engines do not take, and the fifth queue's fence, which
+    // never clears, has none. When every engine takes its descriptor in the same cycle, the
+    // waiting rows are read ahead again, and the four fences then released in one cycle must each
+    // be dispatched within 7 cycles of the last older status.
+    task fence_links_freed(int fenced_queues[$], int closed_queue, int loader_queue);
+      int ids[];
+      int held[];
+      int targets[];
+      int closed;
+      int loader;
+      int at;
+      bde_batch b;
+      ids = new[fenced_queues.size()];
+      held = new[fenced_queues.size()];
+      targets = new[fenced_queues.size()];
+      foreach (ids[j]) begin
+        ids[j] = new_batch(fenced_queues[j], 5);
+        for (int i = 0; i < 4; i++) set_answer(descriptor(ids[j], i), CODE_SUCCESS, -1, 1);
+        desc_fence[descriptor(ids[j], 4)] = 1;
+      end
+      closed = new_batch(closed_queue, 2);
+      set_answer(descriptor(closed, 0), CODE_SUCCESS, -1, 1);
+      desc_fence[descriptor(closed, 1)] = 1;
+      foreach (ids[j]) begin
+        submit(ids[j]);
+        wait_presented(ids[j], 4, 3000);
+      end
+      submit(closed);
+      wait_presented(closed, 1, 3000);
+      wait_cycles(30);
+
+      // the held links taken by descriptors that wait for ready
+      for (int link = 0; link < NLINKS; link++) settings.engine_ready_percent[link] = 0;
+      loader = new_batch(loader_queue, NLINKS - 1);
+      submit(loader);
+      wait_presented(loader, NLINKS - 1, 2000);
+      wait_cycles(30);
+      for (int link = 0; link < NLINKS; link++) settings.engine_ready_percent[link] = 100;
+      wait_cycles(30);
+
+      if (!held_on_four_links(ids, targets, held)) begin
+        report_error("fence links freed: the older descriptors of the four batches do not cover the four links");
+        foreach (held[j]) held[j] = 0;
+      end
+      foreach (ids[j])
+        for (int i = 0; i < 4; i++)
+          if (i != held[j]) release_at[descriptor(ids[j], i)] = cycle + 2 + i;
+      wait_cycles(20);
+      at = cycle + 6;
+      foreach (ids[j]) release_at[descriptor(ids[j], held[j])] = at;
+      foreach (ids[j]) begin
+        b = model.get(ids[j]);
+        while (!b.handshaken[4] && cycle < at + 1000) wait_cycles(1);
+      end
+      foreach (ids[j]) begin
+        int status_cycle;
+        b = model.get(ids[j]);
+        status_cycle = b.status_cycle[held[j]];
+        $display("fence links freed: queue %0d, last older status in cycle %0d, fenced descriptor dispatched in cycle %0d, %0d cycles",
+                 fenced_queues[j], status_cycle, b.handshake_cycle[4], b.handshake_cycle[4] - status_cycle);
+        if (status_cycle != at) report_error($sformatf("fence links freed: queue %0d status taken in cycle %0d, not %0d", fenced_queues[j], status_cycle, at));
+        if (!b.handshaken[4] || b.handshake_cycle[4] - status_cycle > 7)
+          clause_miss("Slots: fence release is at most 7 core cycles",
+                      $sformatf("fence links freed: the fence release of queue %0d took %0s from the status in cycle %0d",
+                                fenced_queues[j], b.handshaken[4] ? $sformatf("%0d cycles", b.handshake_cycle[4] - status_cycle) : "over 1000 cycles",
+                                status_cycle));
+      end
+      release_at[descriptor(closed, 0)] = cycle + 2;
+      foreach (ids[j]) wait_resolved(ids[j], 3000);
+      wait_resolved(closed, 3000);
+      wait_resolved(loader, 3000);
+    endtask
+
     // Runs that hold several phases close each phase with the checks of a run's end.
     task run(string name);
       bring_up();
@@ -2800,8 +3162,24 @@ package bde_bench_pkg;
         "bist": test_bist();
         "bist_fault": test_bist_fault();
         "fence": test_fence();
-        "fence_three": test_fence_three();
-        "fence_four": test_fence_four();
+        "fence_three": begin
+          test_fence_three();
+          end_phase("fence_three");
+          dispatch_stress(64'hD15, 1200);
+          end_phase("dispatch stress");
+          for (int round = 0; round < 4; round++) fence_abort_held((3 * round) % NQUEUES, (3 * round + 5) % NQUEUES, round % 2 == 1);
+          for (int q = 0; q < NQUEUES; q++) fence_first_clear(q, (q + 3) % NQUEUES);
+        end
+        "fence_four": begin
+          test_fence_four();
+          end_phase("fence_four");
+          fence_last_behind_pick();
+          fence_links_freed('{5, 0, 1, 3}, 4, 6);
+          fence_links_freed('{7, 2, 4, 5}, 6, 0);
+          fence_ahead_busy_links(1, 6, 4);
+          fence_ahead_busy_links(7, 2, 0);
+          for (int round = 0; round < 2; round++) fence_every_queue(64'hFE0 + round);
+        end
         "fence_full": test_fence_full();
         "errors": begin
           test_malformed();
