@@ -2792,6 +2792,429 @@ package bde_bench_pkg;
                                          12'h20C, 12'h210, 12'h214, 12'h218, 12'h21C};
 
 
+    // fetch order, chunk lists, context chains and the slot ring
+    // Fetch arbitration at the AR port, burst by burst, against the rules of the interface
+    // specification (Fetch). A queue that has lost 16 arbitrations in a row wins; otherwise the
+    // highest priority wins, and within it the queue that won least recently, which is
+    // round-robin for a fixed set of queues and makes two queues alternate. The queues are
+    // enabled while AR is stopped, so that every one takes part from the second burst on, and
+    // AR is held 16 cycles, long enough for a queue's next batch to start before the next
+    // arbitration. A queue takes part while it has bursts left. Its losses from before the
+    // phase are unknown until it first wins, so until then it may win as a starved queue.
+    task arbitration_order(int queues[$], int levels[$], int counts[$], string label);
+      int level_of [NQUEUES];
+      int total [NQUEUES];
+      int issued [NQUEUES];
+      int losses [NQUEUES];
+      bit known [NQUEUES];
+      int last_win [NQUEUES];
+      int wins [NQUEUES];
+      int log_start;
+      int delay;
+      int checked;
+      int starved_wins;
+      for (int q = 0; q < NQUEUES; q++) begin
+        level_of[q] = -1;
+        total[q] = 0;
+        issued[q] = 0;
+        losses[q] = 0;
+        known[q] = 0;
+        last_win[q] = -1;
+        wins[q] = 0;
+      end
+      foreach (queues[j]) begin
+        level_of[queues[j]] = levels[j];
+        configure_queue(queues[j], 0, levels[j], 20'h480 + queues[j]);
+      end
+      foreach (queues[j])
+        for (int k = 0; k < 2; k++) begin
+          int id;
+          id = new_batch(queues[j], counts[j], 64 * ((3 * j + k) % 8));
+          total[queues[j]] += bursts_of(id);
+          submit(id);
+        end
+
+      log_start = model.ar_log_queue.size();
+      delay = settings.ar_ready_delay;
+      settings.ar_ready_delay = 16;
+      settings.ar_stop = 1;
+      foreach (queues[j]) configure_queue(queues[j], 1, levels[j], 20'h480 + queues[j]);
+      wait_cycles(40);
+      settings.ar_stop = 0;
+      wait_done(20000, label);
+      settings.ar_ready_delay = delay;
+
+      checked = 0;
+      starved_wins = 0;
+      for (int k = log_start; k < model.ar_log_queue.size(); k++) begin
+        int winner;
+        int top;
+        int oldest;
+        bit starved;
+        bit allowed;
+        string expected;
+        winner = model.ar_log_queue[k];
+        if (level_of[winner] < 0) begin
+          report_error($sformatf("%s: burst %0d read for queue %0d, which is not in the phase", label, k - log_start, winner));
+          continue;
+        end
+        if (issued[winner] >= total[winner])
+          report_error($sformatf("%s: burst %0d read for queue %0d, which had read all its %0d bursts", label, k - log_start, winner, total[winner]));
+
+        // the first burst was arbitrated before every queue was enabled
+        if (k > log_start) begin
+          top = -1;
+          oldest = 1 << 30;
+          starved = 0;
+          foreach (queues[j])
+            if (issued[queues[j]] < total[queues[j]]) begin
+              if (level_of[queues[j]] > top) top = level_of[queues[j]];
+              if (known[queues[j]] && losses[queues[j]] >= 16) starved = 1;
+            end
+          foreach (queues[j])
+            if (issued[queues[j]] < total[queues[j]] && level_of[queues[j]] == top && last_win[queues[j]] < oldest)
+              oldest = last_win[queues[j]];
+          if (starved) allowed = known[winner] && losses[winner] >= 16;
+          else allowed = level_of[winner] == top && last_win[winner] == oldest;
+          allowed |= !known[winner];
+          if (!allowed) begin
+            expected = "";
+            foreach (queues[j])
+              if (issued[queues[j]] < total[queues[j]])
+                expected = {expected, $sformatf(" queue %0d (priority %0d, %0s%0d lost, %0s)", queues[j], level_of[queues[j]],
+                                                known[queues[j]] ? "" : "at least ", losses[queues[j]],
+                                                last_win[queues[j]] < log_start ? "no win yet" : $sformatf("last won burst %0d", last_win[queues[j]] - log_start))};
+            if (starved)
+              clause_miss("Fetch: a queue that has lost 16 arbitrations in a row wins the next one",
+                          $sformatf("%s: burst %0d went to queue %0d; taking part:%s", label, k - log_start, winner, expected));
+            else
+              clause_miss("Fetch: the highest priority wins, ties go round-robin, and two queues of one priority that both have work alternate bursts",
+                          $sformatf("%s: burst %0d went to queue %0d; taking part:%s", label, k - log_start, winner, expected));
+          end
+          checked++;
+          if (known[winner] && losses[winner] >= 16) starved_wins++;
+          foreach (queues[j])
+            if (queues[j] != winner && issued[queues[j]] < total[queues[j]]) begin
+              losses[queues[j]]++;
+              if (losses[queues[j]] >= 16) known[queues[j]] = 1;
+            end
+        end
+        losses[winner] = 0;
+        known[winner] = 1;
+        last_win[winner] = k;
+        wins[winner]++;
+        issued[winner]++;
+      end
+      $display("%s: %0d arbitrations checked, %0d won by a queue that had lost 16 in a row", label, checked, starved_wins);
+      foreach (queues[j]) $display("%s: queue %0d, priority %0d, won %0d of its %0d bursts", label, queues[j], levels[j], wins[queues[j]], total[queues[j]]);
+      foreach (queues[j]) configure_queue(queues[j], 0, levels[j], 20'h480 + queues[j]);
+    endtask
+
+    task test_fetch_order();
+      set_engines(8, 30);
+      settings.r_latency_min = 8;
+      settings.r_latency_max = 20;
+      arbitration_order('{7, 2, 5, 0}, '{4, 4, 4, 4}, '{24, 24, 24, 24}, "four-way tie");
+      arbitration_order('{6, 2, 4}, '{1, 7, 4}, '{24, 96, 24}, "three priorities");
+      arbitration_order('{4, 1, 7}, '{6, 0, 3}, '{96, 24, 24}, "three priorities, other queues");
+      arbitration_order('{1, 5, 3}, '{6, 6, 2}, '{72, 72, 24}, "alternation beside a starved queue");
+      arbitration_order('{5, 1, 3}, '{6, 6, 2}, '{72, 72, 24}, "alternation beside a starved queue, other order");
+      arbitration_order('{0, 2, 4, 6}, '{5, 5, 5, 1}, '{64, 64, 64, 24}, "round-robin beside a starved queue");
+    endtask
+
+    // a submission once the queue has a free entry, for runs that keep a queue full
+    task submit_when_free(int id);
+      logic [31:0] value;
+      stage(id);
+      forever begin
+        reg_read(reg_submit(model.get(id).queue), value);
+        if (value[1:0] != 0) break;
+        wait_cycles(10);
+      end
+      submit(id);
+    endtask
+
+    // One queue alone at the sustained rate, over a chain of batches of at least 64 descriptors
+    // with no fence: the conditions of the interface specification (Sustained rate) hold, so the
+    // queue dispatches one descriptor every two cycles across the batch boundaries too.
+    task chain_rate(int queue, int batches, int size);
+      int ids[$];
+      int first;
+      int last;
+      int transfers;
+      int latency_min;
+      int latency_max;
+      real dispatch_rate;
+      real record_rate;
+      configure_queue(queue, 1, 3, 20'h4C0 + queue);
+      set_engines(2 * NSLOTS - 16, 2 * NSLOTS - 16);
+      latency_min = settings.r_latency_min;
+      latency_max = settings.r_latency_max;
+      settings.r_latency_min = 20;
+      settings.r_latency_max = 20;
+      for (int k = 0; k < batches; k++) begin
+        int id;
+        id = new_batch(queue, size, 64 * (k % 8), 32 * k);
+        submit_when_free(id);
+        ids.push_back(id);
+      end
+      wait_done(20000, "chain rate");
+      settings.r_latency_min = latency_min;
+      settings.r_latency_max = latency_max;
+
+      // from the first descriptor of the second batch to the last of the last batch
+      first = model.get(ids[1]).present_cycle[0];
+      last = model.get(ids[batches - 1]).present_cycle[size - 1];
+      dispatch_rate = rate_per_kcycle(model.dispatch_cycles, first, last, transfers);
+      if (transfers != (batches - 1) * size)
+        report_error($sformatf("chain rate: %0d dispatches between cycles %0d and %0d, not %0d", transfers, first, last, (batches - 1) * size));
+      first = model.get(ids[1]).record_written[0];
+      last = model.get(ids[batches - 1]).record_written[size - 1];
+      record_rate = rate_per_kcycle(model.record_cycles, first, last, transfers);
+      $display("chain rate: queue %0d alone, %0d batches of %0d, %0.1f dispatches and %0.1f records per kcycle from batch 1 on",
+               queue, batches, size, dispatch_rate, record_rate);
+      if (dispatch_rate < 499.9 || record_rate < 499.9)
+        clause_miss("Sustained rate: one descriptor dispatched and one record written every two core cycles",
+                    $sformatf("chain rate: queue %0d alone with batches of %0d descriptors dispatched %0.1f and wrote %0.1f records per kcycle",
+                              queue, size, dispatch_rate, record_rate));
+    endtask
+
+    // chunks of the array buffer that a queue holds: bursts issued less bursts whose last row
+    // has passed the dispatch head, which frees the chunk
+    function int chunks_held(int queue, output bit reading);
+      int held;
+      reading = 0;
+      held = 0;
+      foreach (model.active[k]) begin
+        bde_batch b;
+        longint unsigned address;
+        longint unsigned array_end;
+        b = model.get(model.active[k]);
+        if (b.queue != queue || b.kind != KIND_NORMAL) continue;
+        array_end = b.array_address + 64 * longint'(b.count);
+        if (b.any_ar && b.next_burst < array_end) reading = 1;
+        address = b.array_address;
+        while (address < b.next_burst) begin
+          longint unsigned burst_end;
+          burst_end = (address | 64'h1FF) + 1;
+          if (burst_end > array_end) burst_end = array_end;
+          if (b.last_presented < int'((burst_end - b.array_address) / 64) - 1) held++;
+          address = burst_end;
+        end
+      end
+      return held;
+    endfunction
+
+    // The array buffer filled to its limit with dispatch stalled, then drained. Every engine's
+    // ready is low, so once the four link registers are loaded no descriptor passes the head,
+    // and the queues read until no queue may take another chunk: 32 chunks of eight rows, at
+    // most 16 a queue, and a queue that holds two or more takes another only while more chunks
+    // are free than the other queues' unused reserves of two (design specification, Rate).
+    // Batches of 1 to 17 descriptors and around multiples of eight start at every 64-byte offset
+    // within 512 bytes, so many chunks are partly filled, and each queue has several batches
+    // started behind one another when the buffer fills.
+    task chunk_fill(int priorities[NQUEUES], int sizes[$], string label);
+      int held [NQUEUES];
+      bit reading [NQUEUES];
+      int total;
+      int free_chunks;
+      int ar_count;
+      int quiet;
+      int next_size;
+      int accepted_count;
+      string summary;
+      for (int q = 0; q < NQUEUES; q++) configure_queue(q, 1, priorities[q], 20'h4E0 + q);
+      for (int link = 0; link < NLINKS; link++) settings.engine_ready_percent[link] = 0;
+
+      // Four batches a queue, each submitted if the queue has room: a batch waits in its
+      // queue until the one before has issued its last burst.
+      next_size = 0;
+      accepted_count = 0;
+      for (int k = 0; k < 4; k++)
+        for (int q = 0; q < NQUEUES; q++) begin
+          int id;
+          bit accepted;
+          id = new_batch(q, sizes[next_size % sizes.size()], 64 * ((q + 3 * k) % 8), 32 * k);
+          next_size++;
+          submit_batch(id, accepted, 2);
+          if (accepted) accepted_count++;
+        end
+
+      // no read for 200 cycles
+      ar_count = model.ar_log_queue.size();
+      quiet = 0;
+      while (quiet < 200) begin
+        wait_cycles(20);
+        if (model.ar_log_queue.size() != ar_count || memory_outstanding != 0) begin
+          ar_count = model.ar_log_queue.size();
+          quiet = 0;
+        end
+        else quiet += 20;
+      end
+
+      total = 0;
+      summary = "";
+      for (int q = 0; q < NQUEUES; q++) begin
+        held[q] = chunks_held(q, reading[q]);
+        total += held[q];
+        summary = {summary, $sformatf(" %0d%0s", held[q], reading[q] ? "+" : "")};
+        if (held[q] > 16) report_error($sformatf("%s: queue %0d holds %0d chunks of the array buffer, over 16", label, q, held[q]));
+      end
+      free_chunks = 32 - total;
+      $display("%s: %0d batches taken, chunks held by queues 0 to 7 with dispatch stalled (+ marks a batch with reads left):%s, %0d free",
+               label, accepted_count, summary, free_chunks);
+      if (total > 32) report_error($sformatf("%s: %0d chunks of eight rows held, more than the array buffer's 32", label, total));
+      for (int q = 0; q < NQUEUES; q++)
+        if (reading[q] && held[q] < 16 && free_chunks > 0) begin
+          int unused;
+          unused = 0;
+          for (int p = 0; p < NQUEUES; p++) if (p != q && held[p] < 2) unused += 2 - held[p];
+          if (held[q] < 2 || free_chunks > unused)
+            report_error($sformatf("%s: queue %0d holds %0d chunks and has reads left, but reads no more with %0d chunks free and %0d in the other queues' unused reserves",
+                                   label, q, held[q], free_chunks, unused));
+        end
+
+      for (int link = 0; link < NLINKS; link++) settings.engine_ready_percent[link] = 100;
+      wait_done(8000, label);
+    endtask
+
+    task test_chunk_fill();
+      chunk_fill('{3, 3, 3, 3, 3, 3, 3, 3}, '{1, 9, 17, 24, 3, 16, 33, 8, 65, 12, 25, 7, 40, 15, 64, 2,
+                                              23, 11, 31, 5, 13, 32, 6, 10, 14, 4, 63, 17, 9, 25, 16, 33}, "chunk fill, one priority");
+      chunk_fill('{1, 1, 7, 1, 1, 1, 1, 1}, '{7, 15, 65, 1, 9, 16, 2, 17, 3, 23, 64, 8, 25, 4, 31, 6,
+                                              5, 11, 63, 13, 14, 10, 12, 33, 24, 17, 40, 9, 32, 15, 1, 16}, "chunk fill, one queue first");
+    endtask
+
+    // batches of one held descriptor at fixed addresses, one set of addresses for each half of
+    // the contexts, so that a resubmission rewrites two staging registers
+    function int held_single(int queue, int half);
+      int id;
+      longint unsigned array_address;
+      array_address = 64'h0000_00E0_0000_0000 + 64'h0000_0001_0000_0000 * longint'(queue) + 64'h1000 * longint'(half);
+      id = model.create_batch(queue, array_address, 64'h0000_00F0_0000_0000 + 64'h0000_0001_0000_0000 * longint'(queue) + 64'h1000 * longint'(half), 1);
+      release_at.delete(array_address);
+      set_answer(array_address, CODE_SUCCESS, -1, 1);
+      return id;
+    endfunction
+
+    // ACTIVITY and ABORT_DONE while each queue's only context in use is held by a descriptor at
+    // its engine. With complete set the held statuses then return and ABORT_DONE must rise,
+    // otherwise the abort is cleared at once and the batches stay held.
+    task check_held_contexts(int ids[$], bit complete, string label);
+      logic [31:0] value;
+      logic [7:0] queues;
+      int start;
+      queues = 0;
+      foreach (ids[k]) queues[model.get(ids[k]).queue] = 1'b1;
+      reg_read(REG_ACTIVITY, value);
+      if (value[7:0] != queues || int'(value[23:16]) != model.slot_owner.num())
+        clause_miss("Registers: a queue is busy in ACTIVITY while one of its batch contexts is in use",
+                    $sformatf("%s: ACTIVITY reads %h with queues %b each holding one context and %0d slots in use", label, value, queues, model.slot_owner.num()));
+      reg_write(REG_ABORT, 32'(queues));
+      start = cycle;
+      reg_read(REG_ABORT_DONE, value);
+      if ((value[7:0] & queues) != 0)
+        clause_miss("Abort: ABORT_DONE bit q reads 1 only when no batch context of the queue is in use",
+                    $sformatf("%s: ABORT_DONE reads %h in an access from cycle %0d, with queues %b each holding a context", label, value, start, queues));
+      if (!complete) begin
+        reg_write(REG_ABORT, 0);
+        return;
+      end
+      foreach (ids[k]) release_at[model.get(ids[k]).array_address] = cycle + 2 + k;
+      foreach (ids[k]) wait_resolved(ids[k], 2000);
+      start = cycle;
+      forever begin
+        reg_read(REG_ABORT_DONE, value);
+        if ((value[7:0] & queues) == queues) break;
+        if (cycle - start > 2000) begin
+          report_error($sformatf("%s: ABORT_DONE reads %h 2000 cycles after the held statuses", label, value));
+          break;
+        end
+      end
+      reg_write(REG_ABORT, 0);
+    endtask
+
+    // Each queue holds each of the 16 batch contexts as its only context in use. In each round
+    // eight batches, one a queue, take contexts 0 to 7 and are checked. Eight more of the queues
+    // in the same order take contexts 8 to 15 while the first eight are held, and are checked
+    // once the first eight have completed. Which free context a batch takes is not specified,
+    // so the sweep records the context of each batch from its tag and checks at the end that
+    // every pair of queue and context was reached.
+    task context_sweep();
+      bit covered [NQUEUES][16];
+      int missing;
+      for (int q = 0; q < NQUEUES; q++) begin
+        configure_queue(q, 1, 3, 20'h6A0 + q);
+        for (int c = 0; c < 16; c++) covered[q][c] = 0;
+      end
+      set_engines(4, 12);
+      for (int round = 0; round < NQUEUES; round++) begin
+        int low[$];
+        int high[$];
+        for (int k = 0; k < NQUEUES; k++) begin
+          low.push_back(held_single((k + round) % NQUEUES, 0));
+          submit(low[k]);
+        end
+        foreach (low[k]) wait_presented(low[k], 1, 2000);
+        foreach (low[k]) covered[model.get(low[k]).queue][model.get(low[k]).batch_context] = 1;
+        check_held_contexts(low, 0, $sformatf("context sweep, round %0d, contexts 0 to 7", round));
+        for (int k = 0; k < NQUEUES; k++) begin
+          high.push_back(held_single((k + round) % NQUEUES, 1));
+          submit(high[k]);
+        end
+        foreach (high[k]) wait_presented(high[k], 1, 2000);
+        foreach (high[k]) covered[model.get(high[k]).queue][model.get(high[k]).batch_context] = 1;
+        foreach (low[k]) release_at[model.get(low[k]).array_address] = cycle + 2 + k;
+        foreach (low[k]) wait_resolved(low[k], 2000);
+        check_held_contexts(high, 1, $sformatf("context sweep, round %0d, contexts 8 to 15", round));
+      end
+      missing = 0;
+      for (int q = 0; q < NQUEUES; q++)
+        for (int c = 0; c < 16; c++) if (!covered[q][c]) missing++;
+      if (missing > 0) report_error($sformatf("context sweep: %0d pairs of queue and context never held alone", missing));
+    endtask
+
+    // Every slot takes its status on every link while the ring is full, so that each slot is
+    // taken again a few cycles after its status. All descriptors of a long batch are held at the
+    // engines, and the statuses of the oldest slots are given in ring order on links that turn
+    // with the slot and the pass: one a cycle in the first and last pass, two and then four in
+    // one cycle, on different links, in the others. The next statuses wait until the slots just
+    // answered are taken again, so a link stays quiet from a slot's status until its next holder
+    // is dispatched, and that holder's own status must be taken later in its turn.
+    task slot_link_sweep(int queue);
+      int id;
+      int count;
+      int next;
+      int groups [4] = '{1, 2, 4, 1};
+      bde_batch b;
+      count = 5 * NSLOTS;
+      id = new_batch(queue, count);
+      for (int i = 0; i < count; i++) set_answer(descriptor(id, i), CODE_SUCCESS, -1, 1);
+      submit(id);
+      b = model.get(id);
+      wait_presented(id, NSLOTS, 3000);
+      next = 0;
+      for (int pass = 0; pass < 4; pass++)
+        for (int step = 0; step < NSLOTS / groups[pass]; step++) begin
+          int at;
+          int start;
+          at = cycle + 2;
+          for (int i = next; i < next + groups[pass]; i++)
+            injections[(b.slot_of[i] + pass) % NLINKS].push_back('{at_cycle: at,
+                                                                   data: status_word(tag_of(id, i), CODE_SUCCESS, 32'h3000 + i, 64'(i))});
+          next += groups[pass];
+          start = cycle;
+          while (!b.presented[next + NSLOTS - 1] && cycle - start < 200) wait_cycles(1);
+          if (!b.presented[next + NSLOTS - 1])
+            report_error($sformatf("slot links: descriptor %0d not dispatched within 200 cycles of the statuses of the oldest slots", next + NSLOTS - 1));
+          for (int i = next - groups[pass]; i < next; i++)
+            if (!b.status_known[i])
+              report_error($sformatf("slot links: the status of descriptor %0d, given from cycle %0d, was not taken", i, at));
+        end
+      for (int i = next; i < count; i++) release_at[descriptor(id, i)] = cycle + 2 + (i - next) / NLINKS;
+      wait_resolved(id, 4000);
+    endtask
+
     // Runs that hold several phases close each phase with the checks of a run's end.
     task run(string name);
       bring_up();
@@ -2809,6 +3232,8 @@ package bde_bench_pkg;
           test_errors();
           end_phase("errors");
           test_abort();
+          end_phase("abort");
+          context_sweep();
         end
         "reset": begin
           test_reset_core();
@@ -2817,11 +3242,18 @@ package bde_bench_pkg;
           end_phase("reset_apb");
           test_reset_both();
         end
-        "collision": test_collision();
+        "collision": begin
+          for (int q = 0; q < NQUEUES; q++) chain_rate(q, 3, 64);
+          test_chunk_fill();
+          set_engines(20, 40);
+          slot_link_sweep(6);
+          test_collision();
+        end
         "small": begin
           test_small();
           end_phase("small");
           test_fairness();
+          test_fetch_order();
         end
         default: report_error($sformatf("no run named %s", name));
       endcase
