@@ -41,3 +41,16 @@ sim-bench-bad: $(SIM_BUILD)/files.f
 	  else echo "fails as it must: $$plusargs"; fi; \
 	done < <(grep -v '^#' tests/cases/bench_faults.txt); \
 	test $$failed -eq 0
+
+# Known misses, from tests/cases/bench_misses.txt: plusargs of bench runs that check a clause that the RTL does
+# not meet yet. Each run must pass, so the target fails while any miss stands, and signoff/pending lists it.
+.PHONY: sim-misses
+sim-misses: $(SIM_BUILD)/files.f
+	@set -f; failed=0; count=0; \
+	while read -r plusargs; do \
+	  count=$$((count + 1)); \
+	  $(SIM_RUN) > "$(SIM_BUILD)/miss_$$count.log" 2>&1; \
+	  if [ "$$(tail -n 1 "$(SIM_BUILD)/miss_$$count.log")" = "BENCH PASS" ]; then echo "passes now: $$plusargs"; \
+	  else echo "still fails: $$plusargs"; grep -m 3 "BENCH FAIL" "$(SIM_BUILD)/miss_$$count.log"; failed=1; fi; \
+	done < <(grep -v '^#' tests/cases/bench_misses.txt | grep .); \
+	test $$failed -eq 0
