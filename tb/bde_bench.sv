@@ -2950,7 +2950,8 @@ package bde_bench_pkg;
       wait_done(3000, "misaligned arrays");
     endtask
 
-    // All 16 batch contexts in use, filled in order, since a batch takes the lowest free context.
+    // All 16 batch contexts in use. Which free context a batch takes is not specified. The RTL
+    // takes the lowest, so the rounds fill them in order, and the checks do not depend on it.
     // The normal batches wait with no read, since AR is stopped after the first burst, and count
     // errors hold the other contexts with their batch records held at AW. One ABORT write then
     // ends every normal batch but the one with the burst in the same cycle, so their contexts
