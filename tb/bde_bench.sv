@@ -3791,6 +3791,94 @@ package bde_bench_pkg;
       wait_resolved(id, 4000);
     endtask
 
+    // Fence release beside other work at the head
+
+    // Four queues wait at fences, each fenced descriptor the last of a batch of five, while a
+    // loader queue's four descriptors wait on the four links, whose ready stays low until the
+    // cycle in which the last older status of each fenced descriptor is taken. Meanwhile the
+    // descriptors of a fifth queue wait at the dispatch head for a link. Each fence release is
+    // timed at the ports, from that status handshake to the fenced descriptor's dispatch
+    // handshake, and the fifth queue's descriptors follow.
+    task fence_beside_waiting(int fenced_queues[$], int loader_queue, int waiting_queue);
+      int ids[];
+      int held[];
+      int targets[];
+      int loader;
+      int waiting;
+      int at;
+      bit loaded_on[NLINKS];
+      bde_batch b;
+      bde_batch l;
+      bde_batch w;
+      ids = new[fenced_queues.size()];
+      held = new[fenced_queues.size()];
+      targets = new[fenced_queues.size()];
+      foreach (ids[j]) begin
+        ids[j] = new_batch(fenced_queues[j], 5);
+        for (int i = 0; i < 4; i++) set_answer(descriptor(ids[j], i), CODE_SUCCESS, -1, 1);
+        desc_fence[descriptor(ids[j], 4)] = 1;
+      end
+      foreach (ids[j]) begin
+        submit(ids[j]);
+        wait_presented(ids[j], 4, 3000);
+      end
+      if (!held_on_four_links(ids, targets, held)) begin
+        report_error("fence beside waiting: the older descriptors of the four batches do not cover the four links");
+        foreach (held[j]) held[j] = 0;
+      end
+      foreach (ids[j])
+        for (int i = 0; i < 4; i++)
+          if (i != held[j]) release_at[descriptor(ids[j], i)] = cycle + 2 + i;
+      wait_cycles(20);
+
+      // one descriptor loaded on each link, held there by a low ready
+      for (int link = 0; link < NLINKS; link++) settings.engine_ready_cycle[link] = 32'h7FFF_FFFF;
+      loader = new_batch(loader_queue, NLINKS);
+      submit(loader);
+      wait_presented(loader, NLINKS, 2000);
+      l = model.get(loader);
+      for (int link = 0; link < NLINKS; link++) loaded_on[link] = 0;
+      for (int i = 0; i < NLINKS; i++)
+        if (l.presented[i] && l.present_link[i] >= 0) loaded_on[l.present_link[i]] = 1;
+      for (int link = 0; link < NLINKS; link++)
+        if (!loaded_on[link]) report_error($sformatf("fence beside waiting: no descriptor waits on link %0d", link));
+
+      // the fifth queue's rows reach the head and wait there
+      waiting = new_batch(waiting_queue, 6);
+      submit(waiting);
+      w = model.get(waiting);
+      at = cycle;
+      while (w.beats[5] < 2 && cycle < at + 2000) wait_cycles(1);
+      wait_cycles(30);
+      if (w.presented[0]) report_error($sformatf("fence beside waiting: queue %0d dispatched while every link was loaded", waiting_queue));
+
+      // the last older statuses and the links' ready in one cycle
+      at = cycle + 6;
+      foreach (ids[j]) release_at[descriptor(ids[j], held[j])] = at;
+      for (int link = 0; link < NLINKS; link++) settings.engine_ready_cycle[link] = at;
+      foreach (ids[j]) begin
+        b = model.get(ids[j]);
+        while (!b.handshaken[4] && cycle < at + 1000) wait_cycles(1);
+      end
+      foreach (ids[j]) begin
+        int status_cycle;
+        b = model.get(ids[j]);
+        status_cycle = b.status_cycle[held[j]];
+        $display("fence beside waiting: queue %0d, last older status in cycle %0d on link %0d, fenced descriptor dispatched in cycle %0d on link %0d, %0d cycles",
+                 fenced_queues[j], status_cycle, b.link_of[held[j]], b.handshake_cycle[4], b.link_of[4], b.handshake_cycle[4] - status_cycle);
+        if (status_cycle != at) report_error($sformatf("fence beside waiting: queue %0d status taken in cycle %0d, not %0d", fenced_queues[j], status_cycle, at));
+        if (!b.handshaken[4] || b.handshake_cycle[4] - status_cycle > fence_limit)
+          clause_miss("Slots: fence release is at most 7 core cycles",
+                      $sformatf("fence beside waiting: the fence release of queue %0d took %0s from the status in cycle %0d",
+                                fenced_queues[j], b.handshaken[4] ? $sformatf("%0d cycles", b.handshake_cycle[4] - status_cycle) : "over 1000 cycles",
+                                status_cycle));
+      end
+      for (int link = 0; link < NLINKS; link++) settings.engine_ready_cycle[link] = -1;
+      foreach (ids[j]) wait_resolved(ids[j], 3000);
+      wait_resolved(loader, 3000);
+      wait_resolved(waiting, 3000);
+    endtask
+
     // Runs that hold several phases close each phase with the checks of a run's end.
     task run(string name);
       bring_up();
@@ -3817,7 +3905,14 @@ package bde_bench_pkg;
           fence_ahead_busy_links(7, 2, 0);
           for (int round = 0; round < 2; round++) fence_every_queue(64'hFE0 + round);
         end
-        "fence_full": test_fence_full();
+        "fence_full": begin
+          test_fence_full();
+          end_phase("fence_full");
+          fence_beside_waiting('{0, 1, 2, 3}, 4, 5);
+          fence_beside_waiting('{4, 5, 6, 7}, 0, 1);
+          fence_beside_waiting('{1, 3, 5, 7}, 2, 0);
+          fence_beside_waiting('{6, 4, 2, 0}, 7, 3);
+        end
         "errors": begin
           test_malformed();
           end_phase("malformed");
