@@ -3791,6 +3791,231 @@ package bde_bench_pkg;
       wait_resolved(id, 4000);
     endtask
 
+    // values and boundaries in every instance
+    // Engine status codes of every value, each recorded as received. A batch of NSLOTS descriptors
+    // is held at the engines, and each link returns its statuses in pairs, in consecutive cycles
+    // and 12 cycles apart, so that the first of a pair arrives at a link with nothing pending and
+    // the second while the first is still there. Descriptor i of round r answers
+    // {r ^ j[3], j, m ^ j[2:0]} ^ 0xF8, with j = i / 8 and m = i % 8, so the two rounds give every
+    // code once, and the descriptors of each residue of i mod 8 every code bit both ways. Bytes
+    // done carry the code and its complement in alternate bytes. The code 0x80 falls on the last
+    // descriptor, so that no later descriptor depends on how it counts.
+    function logic [7:0] sweep_code(int round, int index);
+      logic [3:0] j;
+      logic [2:0] m;
+      j = 4'(index / 8);
+      m = 3'(index % 8);
+      return {1'(round) ^ j[3], j, m ^ j[2:0]} ^ 8'hF8;
+    endfunction
+
+    task status_code_sweep(int queue);
+      logic [7:0] ones [NLINKS][2];
+      logic [7:0] zeros [NLINKS][2];
+      for (int link = 0; link < NLINKS; link++)
+        for (int position = 0; position < 2; position++) begin
+          ones[link][position] = 0;
+          zeros[link][position] = 0;
+        end
+      configure_queue(queue, 1, 3, 20'hC0DE0 + queue);
+
+      for (int round = 0; round < 2; round++) begin
+        int id;
+        int start;
+        bde_batch b;
+        id = new_batch(queue, NSLOTS);
+        for (int i = 0; i < NSLOTS; i++)
+          set_result(descriptor(id, i), sweep_code(round, i), {4{sweep_code(round, i)}} ^ 32'h00FF_00FF, 1);
+        submit(id);
+        wait_presented(id, NSLOTS, 3000);
+        b = model.get(id);
+        while (!b.handshaken[NSLOTS - 1] && cycle < b.present_cycle[NSLOTS - 1] + 1000) wait_cycles(1);
+
+        // pairs on each link, in dispatch order
+        start = cycle + 4;
+        for (int link = 0; link < NLINKS; link++) begin
+          int on_link[$];
+          for (int i = 0; i < NSLOTS; i++) if (b.handshaken[i] && b.link_of[i] == link) on_link.push_back(i);
+          foreach (on_link[k]) begin
+            logic [7:0] code;
+            code = sweep_code(round, on_link[k]);
+            release_at[descriptor(id, on_link[k])] = start + 12 * (k / 2);
+            ones[link][k % 2] |= code;
+            zeros[link][k % 2] |= ~code;
+          end
+        end
+        wait_resolved(id, 4000);
+      end
+
+      for (int link = 0; link < NLINKS; link++)
+        for (int position = 0; position < 2; position++)
+          if (ones[link][position] != 8'hFF || zeros[link][position] != 8'hFF)
+            report_error($sformatf("status codes: position %0d of the pairs on link %0d carried bits %b as 1 and %b as 0, not every bit both ways",
+                                   position, link, ones[link][position], zeros[link][position]));
+    endtask
+
+    // COUNT_LIMIT at its boundaries in the start check of every queue. A count of L is accepted and
+    // L + 1 refused, at the odd limit 31 and the even limit 32. A refused L + 1 also shows each bit
+    // of the count that is 1 in it and each bit of the limit that is 0 in L, so limits 0x2AA and
+    // 0x155 put every count and limit bit from 0 to 10 there, and 1024 adds counts with each of
+    // bits 11 to 15. Each of the limits 64 to 1024, a single bit, accepts a batch of one. The
+    // rounds reuse each queue's staging registers, so a submission writes only COUNT and SUBMIT.
+    task count_limit_sweep();
+      longint unsigned arrays [NQUEUES];
+      longint unsigned bases [NQUEUES];
+      int limits [$];
+      limits = '{31, 32, 12'h2AA, 12'h155, 64, 128, 256, 512, 1024};
+      for (int q = 0; q < NQUEUES; q++) begin
+        configure_queue(q, 1, 3, 20'hC1A00 + q);
+        arrays[q] = next_array[q];
+        bases[q] = next_compl[q];
+        next_array[q] += 64'h10_0000;
+        next_compl[q] += 64'h10_0000;
+      end
+
+      foreach (limits[k]) begin
+        int counts [$];
+        if (limits[k] <= 32) counts = '{limits[k] + 1, limits[k]};
+        else if (limits[k] == 12'h2AA || limits[k] == 12'h155) counts = '{limits[k] + 1};
+        else if (limits[k] == 1024) counts = '{1025, 16'h0801, 16'h1001, 16'h2001, 16'h4001, 16'h8001, 1};
+        else counts = '{1};
+        reg_write(REG_COUNT_LIMIT, limits[k]);
+        reg_expect(REG_COUNT_LIMIT, limits[k]);
+        foreach (counts[r]) begin
+          for (int q = 0; q < NQUEUES; q++) submit(model.create_batch(q, arrays[q], bases[q], counts[r]));
+          wait_done(2000, $sformatf("count %0d at limit %0d", counts[r], limits[k]));
+        end
+      end
+    endtask
+
+    // Every bit of the register bridge's request and response, and the decode of every register
+    // address. Each address one bit away from a register that is unmapped is written, and must
+    // complete with pslverr and change nothing. The write data would change COUNT_LIMIT, ABORT, a
+    // QCFG or a staging register if it landed there, and leaves BIST_CTRL.start at 0. Those next
+    // to ID, COUNT_LIMIT and the last QCFG are also read, which shows an address bit lost on the
+    // way as that register's value. Then the writable bits of the core registers are written and
+    // read back both ways: COUNT_LIMIT carries bits 0 to 11 of the write data, the largest value
+    // saturating to 1024, and QCFG the rest.
+    function bit listed(logic [11:0] list [$], logic [11:0] address);
+      foreach (list[k]) if (list[k] == address) return 1;
+      return 0;
+    endfunction
+
+    task register_bridge_sweep();
+      logic [11:0] registers [$];
+      logic [11:0] neighbours [$];
+      logic [11:0] read_next_to [$];
+      logic [31:0] limit;
+      logic [31:0] value;
+      registers = '{REG_ID, REG_STATUS};
+      foreach (core_registers[k]) registers.push_back(core_registers[k]);
+      registers.push_back(REG_BIST_CTRL);
+      for (int k = 0; k < 6; k++) registers.push_back(12'h100 + 12'(4 * k));
+      read_next_to = '{REG_ID, REG_COUNT_LIMIT, reg_qcfg(NQUEUES - 1)};
+      foreach (registers[k])
+        for (int b = 2; b < 12; b++) begin
+          logic [11:0] address;
+          address = registers[k] ^ (12'h1 << b);
+          if (!mapped(address) && !listed(neighbours, address)) neighbours.push_back(address);
+        end
+      for (int q = 0; q < NQUEUES; q++)
+        for (int k = 6; k < 8; k++)
+          if (!listed(neighbours, 12'h100 + 12'(32 * q) + 12'(4 * k))) neighbours.push_back(12'h100 + 12'(32 * q) + 12'(4 * k));
+
+      reg_read(REG_COUNT_LIMIT, limit);
+      reg_write(REG_ABORT, 0);
+      for (int q = 0; q < NQUEUES; q++) configure_queue(q, 0, 0, 0);
+      foreach (neighbours[k]) reg_write(neighbours[k], 32'h0000_0154, 1);
+      foreach (read_next_to[k])
+        for (int b = 2; b < 12; b++)
+          if (!mapped(read_next_to[k] ^ (12'h1 << b))) reg_read(read_next_to[k] ^ (12'h1 << b), value, 1);
+      $display("register bridge: %0d unmapped addresses next to registers written", neighbours.size());
+      reg_expect(REG_COUNT_LIMIT, limit);
+      reg_expect(REG_ABORT, 0);
+      for (int q = 0; q < NQUEUES; q++) reg_expect(reg_qcfg(q), 0);
+
+      // writable bits both ways
+      foreach (limit_patterns[k]) begin
+        reg_write(REG_COUNT_LIMIT, limit_patterns[k]);
+        reg_expect(REG_COUNT_LIMIT, limit_patterns[k] > 1024 ? 1024 : limit_patterns[k]);
+      end
+      reg_write(REG_COUNT_LIMIT, limit);
+      for (int q = 0; q < NQUEUES; q++)
+        for (int flip = 0; flip < 2; flip++) begin
+          value = flip ? ~(32'hA5A5_A051 ^ (32'(q) << 12)) : 32'hA5A5_A051 ^ (32'(q) << 12);
+          reg_write(reg_qcfg(q), value);
+          reg_expect(reg_qcfg(q), value & 32'hFFFF_F071);
+        end
+      for (int q = 0; q < NQUEUES; q++) configure_queue(q, 0, 0, 0);
+      reg_write(REG_ABORT, 32'hFFFF_FF55);
+      reg_expect(REG_ABORT, 32'h55);
+      reg_write(REG_ABORT, 32'h0000_00AA);
+      reg_expect(REG_ABORT, 32'hAA);
+      reg_write(REG_ABORT, 0);
+    endtask
+
+    logic [31:0] limit_patterns [5] = '{32'h2AA, 32'h155, 32'h400, 32'h800, 32'h0};
+
+    // Fences behind every in-flight count in every batch context. Each phase holds a batch of
+    // NSLOTS descriptors at the engines, with a fenced descriptor after them, and returns their
+    // statuses in groups that leave 64, 32, 16, 8, 4, 2, 1 and then none in flight, each for 10
+    // cycles. The fenced descriptor must wait for the last of them. The batches of the phases
+    // follow one another in one queue, and each starts while AW is stopped, so that the previous
+    // one still holds its context. Which free context a batch takes is not specified. Count
+    // errors, whose batch records wait at AW too, hold the contexts below, so that a block that
+    // takes the lowest free context still reaches every one, and the contexts reached are checked
+    // at the end.
+    function bit statuses_back(bde_batch b, int count);
+      for (int i = 0; i < count; i++) if (!b.status_known[i]) return 0;
+      return 1;
+    endfunction
+
+    task in_flight_sweep(int queue);
+      bit reached [16];
+      int holder_queues;
+      holder_queues = NQUEUES - 1;
+      for (int c = 0; c < 16; c++) reached[c] = 0;
+      for (int q = 0; q < NQUEUES; q++) configure_queue(q, 1, 3, 20'hF1600 + q);
+
+      for (int phase = 0; phase < 16; phase++) begin
+        int id;
+        int released;
+        bde_batch b;
+        settings.aw_stop = 1;
+        for (int h = 0; h < phase - 1; h++) begin
+          int q;
+          q = (queue + 1 + h % holder_queues) % NQUEUES;
+          submit(model.create_batch(q, 64'h0000_7600_0000_0000 + (longint'(q) << 24),
+                                    64'h0000_7700_0000_0000 + (longint'(h) << 16), 0));
+        end
+        id = new_batch(queue, NSLOTS + 1);
+        for (int i = 0; i < NSLOTS; i++) set_answer(descriptor(id, i), CODE_SUCCESS, -1, 1);
+        desc_fence[descriptor(id, NSLOTS)] = 1;
+        submit(id);
+        wait_started(id, 3000);
+        settings.aw_stop = 0;
+        wait_presented(id, NSLOTS, 4000);
+        b = model.get(id);
+        while (!b.handshaken[NSLOTS - 1] && cycle < b.present_cycle[NSLOTS - 1] + 1000) wait_cycles(1);
+        wait_cycles(10);
+
+        released = 0;
+        for (int left = NSLOTS / 2; left >= 0; left = left > 1 ? left / 2 : left - 1) begin
+          int start;
+          start = cycle;
+          for (int i = released; i < NSLOTS - left; i++) release_at[descriptor(id, i)] = cycle + 2;
+          released = NSLOTS - left;
+          while (!statuses_back(b, released) && cycle < start + 1000) wait_cycles(1);
+          if (left > 0) wait_cycles(10);
+        end
+        wait_presented(id, NSLOTS + 1, 1000);
+        if (b.batch_context >= 0) reached[b.batch_context] = 1;
+      end
+      wait_done(4000, "in-flight sweep");
+
+      for (int c = 0; c < 16; c++)
+        if (!reached[c]) report_error($sformatf("in-flight sweep: no phase ran in context %0d", c));
+    endtask
+
     // Runs that hold several phases close each phase with the checks of a run's end.
     task run(string name);
       bring_up();
@@ -3817,7 +4042,10 @@ package bde_bench_pkg;
           fence_ahead_busy_links(7, 2, 0);
           for (int round = 0; round < 2; round++) fence_every_queue(64'hFE0 + round);
         end
-        "fence_full": test_fence_full();
+        "fence_full": begin
+          test_fence_full();
+          in_flight_sweep(7);
+        end
         "errors": begin
           test_malformed();
           end_phase("malformed");
@@ -3826,6 +4054,8 @@ package bde_bench_pkg;
           test_abort();
           end_phase("abort");
           context_sweep();
+          status_code_sweep(2);
+          count_limit_sweep();
         end
         "reset": begin
           test_reset_core();
@@ -3836,6 +4066,7 @@ package bde_bench_pkg;
           end_phase("reset_both");
           error_flags_reset();
           test_mode_resets();
+          register_bridge_sweep();
         end
         "collision": begin
           for (int q = 0; q < NQUEUES; q++) chain_rate(q, 3, 64);
