@@ -3598,7 +3598,9 @@ package bde_bench_pkg;
       int quiet;
       int next_size;
       int accepted_count;
+      int first_ar;
       string summary;
+      first_ar = model.ar_log_queue.size();
       for (int q = 0; q < NQUEUES; q++) configure_queue(q, 1, priorities[q], 20'h4E0 + q);
       for (int link = 0; link < NLINKS; link++) settings.engine_ready_percent[link] = 0;
 
@@ -3627,6 +3629,7 @@ package bde_bench_pkg;
         end
         else quiet += 20;
       end
+      check_reserve_rule(first_ar, label);
 
       total = 0;
       summary = "";
@@ -3791,6 +3794,238 @@ package bde_bench_pkg;
       wait_resolved(id, 4000);
     endtask
 
+    // status buffers, chunk lists and record-only batches
+    // Every descriptor of a batch is held at its engine, then all are answered at once, so
+    // that the four status links deliver back to back against one gather write a cycle and
+    // each link's receive buffer fills and drains many times. The pattern sets the order in
+    // which each engine answers: youngest first, oldest first, odd indices before even, or
+    // random. Every status must be taken once and reach its record.
+    task status_flood(int queue, int count, int pattern, longint unsigned seed);
+      int id;
+      int base;
+      int rank;
+      bde_random random_numbers;
+      random_numbers = new(seed);
+      id = new_batch(queue, count);
+      for (int i = 0; i < count; i++) set_answer(descriptor(id, i), CODE_SUCCESS, -1, 1);
+      submit(id);
+      wait_presented(id, count, 3000);
+      wait_cycles(8);
+
+      // every answer is due at once, the earliest due first
+      base = cycle + 2 - 4 * count;
+      for (int i = 0; i < count; i++) begin
+        case (pattern)
+          0: rank = count - 1 - i;
+          1: rank = i;
+          2: rank = (1 - i % 2) * count + i;
+          default: rank = random_numbers.range(0, 4 * count - 1);
+        endcase
+        release_at[descriptor(id, i)] = base + rank;
+      end
+      wait_resolved(id, 3000);
+    endtask
+
+    task test_status_flood();
+      set_engines(4, 12);
+      configure_queue(2, 1, 3, 20'h7A2);
+      for (int pattern = 0; pattern < 4; pattern++) status_flood(2, 96, pattern, 64'h5F0 + pattern);
+    endtask
+
+    // A batch waits in its queue's chain at a fence while a batch of the same queue that fails
+    // a check starts and completes with only its batch record. A batch of another queue then
+    // starts, perhaps in the context just freed, and waits for its first read while AR is
+    // stopped. The next batch of the first queue is then submitted, and the fence's older
+    // status is given offset cycles from that batch's start, so that the waiting batch leaves
+    // the chain around it. The start is taken as the delay from a SUBMIT write to the first AR,
+    // measured on the other queue's batch in the first round. Every batch must complete in
+    // order with its own records, and the other queue's batch must write no batch record
+    // before its descriptors.
+    task chain_record_only(int queue, int other_queue, bit misaligned, int offset, inout int start_delay);
+      int waiting;
+      int failing;
+      int other;
+      int next;
+      int submitted;
+      waiting = new_batch(queue, 2);
+      set_answer(descriptor(waiting, 0), CODE_SUCCESS, -1, 1);
+      desc_fence[descriptor(waiting, 1)] = 1;
+      submit(waiting);
+      wait_presented(waiting, 1, 2000);
+
+      failing = misaligned ? new_batch(queue, 3, 32) : new_batch(queue, 0);
+      submit(failing);
+      wait_resolved(failing, 2000);
+
+      settings.ar_stop = 1;
+      other = new_batch(other_queue, 3);
+      stage(other);
+      submitted = cycle;
+      submit(other);
+      wait_started(other, 2000);
+      if (start_delay < 0) start_delay = model.ar_log_cycle[model.ar_log_cycle.size() - 1] - submitted;
+
+      next = new_batch(queue, 3);
+      stage(next);
+      release_at[descriptor(waiting, 0)] = cycle + start_delay + offset;
+      submit(next);
+      wait_resolved(waiting, 2000);
+      wait_cycles(40);
+      settings.ar_stop = 0;
+      wait_resolved(other, 2000);
+      wait_resolved(next, 2000);
+    endtask
+
+    task test_chain_record_only();
+      int start_delay;
+      set_engines(4, 12);
+      for (int q = 0; q < NQUEUES; q++) configure_queue(q, 1, 3, 20'h7C0 + q);
+      start_delay = -1;
+      for (int round = 0; round < 2 * NQUEUES; round++)
+        chain_record_only(round % NQUEUES, (round + 3) % NQUEUES, round % 3 == 1, round - 14, start_delay);
+      $display("chain with record-only batches: %0d rounds, first read %0d cycles after SUBMIT", 2 * NQUEUES, start_delay);
+    endtask
+
+    // The chunk rules at every AR of a fill (design specification, Rate): a queue holds at most
+    // 16 chunks, and one that holds two or more takes another only while more chunks are free
+    // than the other queues' unused reserves of two. A burst holds its chunk from its AR until
+    // its last row is dispatched. A chunk is freed a few cycles before that row shows on a
+    // link, so an AR is not judged when a chunk is freed in the 10 cycles after it.
+    function void check_reserve_rule(int first_ar, string label);
+      int free_cycle [NQUEUES][$];
+      int issued [NQUEUES];
+      int judged;
+      int boundary;
+      int ids [$];
+      foreach (model.active[k]) ids.push_back(model.active[k]);
+      ids.sort();
+      for (int q = 0; q < NQUEUES; q++) issued[q] = 0;
+
+      // bursts of each queue in read order, with the cycle in which each one's last row was dispatched
+      foreach (ids[k]) begin
+        bde_batch b;
+        longint unsigned address;
+        longint unsigned array_end;
+        b = model.get(ids[k]);
+        if (b.kind != KIND_NORMAL) continue;
+        array_end = b.array_address + 64 * longint'(b.count);
+        address = b.array_address;
+        while (address < b.next_burst) begin
+          longint unsigned burst_end;
+          int last;
+          burst_end = (address | 64'h1FF) + 1;
+          if (burst_end > array_end) burst_end = array_end;
+          last = int'((burst_end - b.array_address) / 64) - 1;
+          free_cycle[b.queue].push_back(b.presented[last] ? b.present_cycle[last] : 1 << 30);
+          address = burst_end;
+        end
+      end
+
+      judged = 0;
+      boundary = 0;
+      for (int k = first_ar; k < model.ar_log_queue.size(); k++) begin
+        int queue;
+        int at;
+        int held [NQUEUES];
+        int total;
+        int unused;
+        bit settled;
+        queue = model.ar_log_queue[k];
+        at = model.ar_log_cycle[k];
+        if (issued[queue] >= free_cycle[queue].size()) begin
+          report_error($sformatf("%s: AR %0d of queue %0d matches no burst of its batches", label, k - first_ar, queue));
+          return;
+        end
+        total = 0;
+        settled = 1;
+        for (int q = 0; q < NQUEUES; q++) begin
+          held[q] = 0;
+          for (int j = 0; j < issued[q]; j++) begin
+            if (free_cycle[q][j] > at) held[q]++;
+            if (free_cycle[q][j] > at && free_cycle[q][j] <= at + 10) settled = 0;
+          end
+          total += held[q];
+        end
+        unused = 0;
+        for (int q = 0; q < NQUEUES; q++) if (q != queue && held[q] < 2) unused += 2 - held[q];
+        if (settled) begin
+          judged++;
+          if (held[queue] >= 16)
+            report_error($sformatf("%s: queue %0d took a chunk in cycle %0d while it held %0d", label, queue, at, held[queue]));
+          else if (held[queue] >= 2 && 32 - total <= unused)
+            report_error($sformatf("%s: queue %0d took a chunk in cycle %0d while it held %0d, with %0d free and %0d in the other queues' unused reserves",
+                                   label, queue, at, held[queue], 32 - total, unused));
+          if (held[queue] >= 2 && 32 - total == unused + 1) boundary++;
+        end
+        issued[queue]++;
+      end
+      for (int q = 0; q < NQUEUES; q++)
+        if (issued[q] != free_cycle[q].size())
+          report_error($sformatf("%s: queue %0d read %0d bursts, its batches show %0d", label, q, issued[q], free_cycle[q].size()));
+      $display("%s: %0d of %0d reads judged against the chunk rules, %0d of them with one chunk free beyond the reserves",
+               label, judged, model.ar_log_queue.size() - first_ar, boundary);
+    endfunction
+
+    // Batches that end within a chunk and start inside one, on all queues with dispatch
+    // stalled until the array buffer is full, so that most chunks are partly filled, lists
+    // grow to several chunks, and the drain frees and reuses chunks in a mixed order.
+    task test_chunk_lists();
+      chunk_fill('{2, 5, 2, 5, 2, 5, 2, 5}, '{11, 3, 14, 6, 9, 13, 2, 10, 5, 15, 12, 7, 19, 4, 21, 1,
+                                              13, 18, 6, 11, 3, 26, 9, 14, 2, 10, 22, 5, 12, 7, 15, 27}, "chunk lists");
+    endtask
+
+    // With dispatch stalled, the queues start one at a time in the given order, each with more
+    // to read than the chunk rules let it hold, and each reads until it stops. The first takes
+    // its cap of 16 chunks and the second four. Each later one takes its reserve of two and then
+    // stops with exactly as many chunks free as the reserves of the queues not yet started:
+    // 10, 8, 6, 4, 2 and 0.
+    task reserve_steps(int order[NQUEUES], string label);
+      int sizes [NQUEUES] = '{136, 40, 24, 24, 24, 24, 24, 24};
+      int first_ar;
+      first_ar = model.ar_log_queue.size();
+      for (int q = 0; q < NQUEUES; q++) configure_queue(q, 1, 3, 20'h7E0 + q);
+      for (int link = 0; link < NLINKS; link++) settings.engine_ready_percent[link] = 0;
+      for (int step = 0; step < NQUEUES; step++) begin
+        int held [NQUEUES];
+        bit reading [NQUEUES];
+        int ar_count;
+        int quiet;
+        int total;
+        submit(new_batch(order[step], sizes[step]));
+        ar_count = model.ar_log_queue.size();
+        quiet = 0;
+        while (quiet < 100) begin
+          wait_cycles(10);
+          if (model.ar_log_queue.size() != ar_count || memory_outstanding != 0) begin
+            ar_count = model.ar_log_queue.size();
+            quiet = 0;
+          end
+          else quiet += 10;
+        end
+
+        // every queue with reads left stops only where the rules stop it
+        total = 0;
+        for (int q = 0; q < NQUEUES; q++) begin
+          held[q] = chunks_held(q, reading[q]);
+          total += held[q];
+        end
+        for (int q = 0; q < NQUEUES; q++)
+          if (reading[q] && held[q] < 16) begin
+            int unused;
+            unused = 0;
+            for (int p = 0; p < NQUEUES; p++) if (p != q && held[p] < 2) unused += 2 - held[p];
+            if (held[q] < 2 || 32 - total > unused)
+              report_error($sformatf("%s, step %0d: queue %0d holds %0d chunks and has reads left, but reads no more with %0d chunks free and %0d in the other queues' unused reserves",
+                                     label, step, q, held[q], 32 - total, unused));
+          end
+        if (!reading[order[step]])
+          report_error($sformatf("%s, step %0d: queue %0d read its whole batch of %0d descriptors", label, step, order[step], sizes[step]));
+      end
+      check_reserve_rule(first_ar, label);
+      for (int link = 0; link < NLINKS; link++) settings.engine_ready_percent[link] = 100;
+      wait_done(8000, label);
+    endtask
+
     // Runs that hold several phases close each phase with the checks of a run's end.
     task run(string name);
       bring_up();
@@ -3826,6 +4061,7 @@ package bde_bench_pkg;
           test_abort();
           end_phase("abort");
           context_sweep();
+          test_chain_record_only();
         end
         "reset": begin
           test_reset_core();
@@ -3840,6 +4076,9 @@ package bde_bench_pkg;
         "collision": begin
           for (int q = 0; q < NQUEUES; q++) chain_rate(q, 3, 64);
           test_chunk_fill();
+          test_chunk_lists();
+          reserve_steps('{5, 2, 7, 0, 3, 6, 1, 4}, "reserve steps");
+          test_status_flood();
           set_engines(20, 40);
           slot_link_sweep(6);
           test_collision();

@@ -404,8 +404,9 @@ module gardon_bde_tb;
       "virus": watchdog_cycles = 60000;
       "reset": watchdog_cycles = 80000;
       "fence": watchdog_cycles = 60000;
-      "errors": watchdog_cycles = 80000;
+      "errors": watchdog_cycles = 84000;
       "small": watchdog_cycles = 80000;
+      "collision": watchdog_cycles = 52000;
       default: watchdog_cycles = 40000;
     endcase
     fork
