@@ -3791,6 +3791,226 @@ package bde_bench_pkg;
       wait_resolved(id, 4000);
     endtask
 
+    // resets across the crossings and the link holds
+    int bridged_accesses;
+
+    function longint unsigned crossing_base(int queue, int slot);
+      return 64'h0010_0000 + 64'h1000 * longint'(queue) + 32 * longint'(slot);
+    endfunction
+
+    // A batch that a reset of the APB domain left optional either started before the reset, and
+    // has written its record by now, or was discarded with its queue. Later writes for it fail.
+    function void settle_optional();
+      int keep[$];
+      foreach (model.active[k]) begin
+        bde_batch b;
+        b = model.get(model.active[k]);
+        if (b.optional && !b.resolved && b.records_seen == 0 && !b.any_ar) begin
+          b.discarded = 1;
+          b.done = 1;
+        end
+        else keep.push_back(b.id);
+      end
+      model.active = keep;
+    endfunction
+
+    // One domain's reset at the minimum length, landing the given number of core cycles after the
+    // setup phase of a SUBMIT that a core register read follows, so that it meets each cycle of a
+    // batch's crossing and of the bridge's. Before it, the queue has taken prior batches that
+    // crossed and started, which leaves its Gray pointers in each state, and the bridge has
+    // carried an even or odd number of accesses since the last reset, as parity asks. The batches
+    // are count errors, so each writes only its batch record, at an address of its own.
+    task crossing_reset(bit core_side, int queue, int prior, int parity, int offset);
+      int id;
+      int last;
+      int release_pcycle;
+      bit accepted;
+      bit slave_error;
+      logic [31:0] value;
+      if (!model.enable[queue]) begin
+        configure_queue(queue, 1, 2, 20'hD00 + queue);
+        bridged_accesses++;
+      end
+
+      // pointers and toggles
+      for (int k = 0; k < prior; k++) begin
+        last = model.create_batch(queue, 0, crossing_base(queue, k), 0);
+        submit(last);
+      end
+      if (prior > 0) wait_resolved(last, 2000);
+      if (bridged_accesses % 2 != parity) begin
+        reg_read(REG_ACTIVITY, value);
+        bridged_accesses++;
+      end
+
+      // the reset lands in the SUBMIT or the read, or in the crossing that follows them
+      id = model.create_batch(queue, 0, crossing_base(queue, prior), 0);
+      fork
+        begin
+          wait_submit_setup();
+          wait_cycles(offset);
+          at_core_edge(0.3);
+          if (core_side) assert_core_reset();
+          else begin
+            assert_apb_reset();
+            model.apb_reset();
+          end
+          #80.0;
+          state.drive_core_rst_n = 1;
+          state.drive_presetn = 1;
+          release_pcycle = pcycle;
+        end
+        begin
+          submit_batch(id, accepted, 2);
+          if (!state.apb_result_cut) reg_access(0, reg_qcfg(queue), 0, value, 2, slave_error);
+        end
+      join
+      bridged_accesses = 0;
+
+      // A SUBMIT in the first cycle after the release. After presetn it is held until the core
+      // is ready, 40 pclk cycles at most, then takes its access phase and the cleared staging
+      // registers, a count error at address 0. After core_rst_n it is refused at once.
+      state.apb_start_now = 1;
+      if (core_side) begin
+        id = model.create_batch(queue, 0, crossing_base(queue, prior), 0);
+        submit(id, 1);
+      end
+      else begin
+        id = model.create_batch(queue, 0, 0, 0);
+        submit(id);
+        state.apb_settled = 1;
+        if (pcycle > release_pcycle + 43)
+          report_error($sformatf("reset crossings: the SUBMIT held after presetn ended %0d pclk cycles after the release", pcycle - release_pcycle));
+        wait_resolved(id, 2000);
+        settle_optional();
+      end
+
+      // both halves empty, and nothing left to fetch once the queue is enabled again
+      if (core_side) begin
+        wait_core_ready(release_pcycle);
+        configure_queue(queue, 1, 2, 20'hD00 + queue);
+        bridged_accesses++;
+      end
+      reg_expect(reg_submit(queue), 2, 32'h3);
+    endtask
+
+    // Each domain's reset alone in each core cycle of the crossing window, with every queue's
+    // pointers in each state and the bridge's toggles both ways.
+    task crossing_reset_sweep();
+      int window;
+      int setup_cycle;
+      int id;
+      logic [31:0] value;
+      set_engines(4, 12);
+      settings.b_latency_min = 2;
+      settings.b_latency_max = 6;
+      for (int q = 0; q < NQUEUES; q++) configure_queue(q, 1, 2, 20'hD00 + q);
+      bridged_accesses = 0;
+
+      // the window, from the SUBMIT's setup phase to the pclk edge at which the read's response is back
+      id = model.create_batch(0, 0, crossing_base(0, 0), 0);
+      fork
+        begin
+          wait_submit_setup();
+          setup_cycle = cycle;
+        end
+        begin
+          submit(id);
+          reg_read(reg_qcfg(0), value);
+        end
+      join
+      window = cycle - setup_cycle - int'(10.0 / core_period) + 1;
+      wait_resolved(id, 2000);
+      $display("reset crossings: %0d core cycles from the SUBMIT setup phase to the pclk edge that ends the read", window);
+
+      for (int side = 0; side < 2; side++)
+        for (int offset = 0; offset < window; offset++) begin
+          int queue;
+          int prior;
+          queue = (offset / 4) % NQUEUES;
+          prior = offset < 4 * NQUEUES ? offset % 4 : 0;
+          crossing_reset(side == 1, queue, prior, (queue + prior + offset / (4 * NQUEUES)) % 2, offset);
+        end
+    endtask
+
+    // An APB reset that finds the bridge's toggles at 1 must not let the core half take the last
+    // request again. That request is a write that clears ERROR.stray, and a stray status sets the
+    // flag again before the reset, so a repeated write would show.
+    task bridge_toggle_reset();
+      int release_pcycle;
+      logic [31:0] value;
+      injections[2].push_back('{at_cycle: cycle + 10, data: status_word(16'h0055, CODE_SUCCESS, 32'h1, 64'h0)});
+      wait_cycles(40);
+      if (bridged_accesses % 2 == 1) reg_read(REG_ACTIVITY, value);
+      reg_write(REG_ERROR, 32'h1FF);
+      model.stray_expected = 0;
+      injections[2].push_back('{at_cycle: cycle + 10, data: status_word(16'h0055, CODE_SUCCESS, 32'h1, 64'h0)});
+      wait_cycles(40);
+
+      at_pclk_edge(0.5);
+      assert_apb_reset();
+      model.apb_reset();
+      wait_pclk(7);
+      at_pclk_edge(0.5);
+      state.drive_presetn = 1;
+      release_pcycle = pcycle;
+      state.apb_start_now = 1;
+      reg_expect(REG_ID, ID_VALUE);
+      state.apb_settled = 1;
+      wait_core_ready(release_pcycle);
+      reg_expect(REG_ERROR, 32'h100);
+    endtask
+
+    // Four queues wait at fences whose older descriptors are still with the engines, so that each
+    // fenced descriptor has been read ahead into a link and holds it. A core reset must clear the
+    // holds with everything else: right after it, the same queues start batches whose first
+    // descriptor is fenced, with a later fence in each, and every descriptor must come from its
+    // new batch, over all four links.
+    task fence_hold_reset();
+      int queues [4] = '{1, 4, 6, 3};
+      int waiting [4];
+      int fresh [4];
+      int release_pcycle;
+      bit used [NLINKS];
+      bde_batch b;
+      set_engines(20, 60);
+      foreach (queues[j]) configure_queue(queues[j], 1, 4, 20'hF10 + j);
+      foreach (waiting[j]) begin
+        waiting[j] = new_batch(queues[j], 5);
+        for (int i = 0; i < 4; i++) set_answer(descriptor(waiting[j], i), CODE_SUCCESS, -1, 1);
+        desc_fence[descriptor(waiting[j], 4)] = 1;
+      end
+      foreach (waiting[j]) submit(waiting[j]);
+      foreach (waiting[j]) wait_presented(waiting[j], 4, 3000);
+      wait_cycles(20);
+
+      // the minimum length
+      at_core_edge(0.3);
+      assert_core_reset();
+      #80.0;
+      state.drive_core_rst_n = 1;
+      release_pcycle = pcycle;
+      wait_core_ready(release_pcycle);
+
+      foreach (queues[j]) configure_queue(queues[j], 1, 4, 20'hF20 + j);
+      foreach (fresh[j]) begin
+        fresh[j] = new_batch(queues[j], 12);
+        desc_fence[descriptor(fresh[j], 0)] = 1;
+        desc_fence[descriptor(fresh[j], 4 + j)] = 1;
+      end
+      foreach (fresh[j]) submit(fresh[j]);
+      foreach (fresh[j]) wait_resolved(fresh[j], 4000);
+
+      // link use
+      foreach (used[link]) used[link] = 0;
+      foreach (fresh[j]) begin
+        b = model.get(fresh[j]);
+        for (int i = 0; i < b.count; i++) if (b.link_of[i] >= 0) used[b.link_of[i]] = 1;
+      end
+      foreach (used[link])
+        if (!used[link]) report_error($sformatf("fence holds: link %0d carried no descriptor after the core reset", link));
+    endtask
+
     // Runs that hold several phases close each phase with the checks of a run's end.
     task run(string name);
       bring_up();
@@ -3836,6 +4056,11 @@ package bde_bench_pkg;
           end_phase("reset_both");
           error_flags_reset();
           test_mode_resets();
+          end_phase("reset_modes");
+          crossing_reset_sweep();
+          bridge_toggle_reset();
+          end_phase("reset_crossings");
+          fence_hold_reset();
         end
         "collision": begin
           for (int q = 0; q < NQUEUES; q++) chain_rate(q, 3, 64);
