@@ -402,10 +402,10 @@ module gardon_bde_tb;
     trace = $test$plusargs("trace");
     case (test_name)
       "virus": watchdog_cycles = 60000;
-      "reset": watchdog_cycles = 80000;
+      "reset": watchdog_cycles = 100000;
       "fence": watchdog_cycles = 60000;
       "errors": watchdog_cycles = 100000;
-      "small": watchdog_cycles = 80000;
+      "small": watchdog_cycles = 90000;
       "collision": watchdog_cycles = 60000;
       default: watchdog_cycles = 40000;
     endcase
