@@ -158,6 +158,57 @@ $(ECO_RESULTS)/6_final.gds: $(KEYS)/eco
 		ECO_OUTPUT_ODB=$(abspath $(ECO_RESULTS))/6_1_fill.odb ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0
 	$(LAYOUT_FLOW) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report do-gds
 
+# Functional ECO of release 1.2: BIST data backgrounds
+# Release 1.1's sources stay in the checkout, so that make rebuilds its database from them. The ECO's changes to the
+# RTL and the bench stand in one patch, which make applies to a copy in build/eco/src; the copy's design.json names
+# the copy's files. A hunk that does not apply exactly stops the target.
+ECO_BUILD := build/eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_KEYS := $(ECO_BUILD)/keys
+ECO_PATCH := eco/bist_backgrounds.patch
+ECO_COPIED := rtl tb models tests design.json doc/interface.rst flow/config.mk constraints
+ECO_COPIED_FILES = $(shell find $(ECO_COPIED) -type f | sort)
+.PHONY: eco-source eco-lint eco-synth
+eco-source: $(ECO_SRC)/design.json
+
+$(ECO_KEYS)/source: FORCE
+	$(call content_key,$(ECO_PATCH) eco/design_copy.py $(ECO_COPIED_FILES),$(ECO_COPIED))
+$(ECO_SRC)/design.json: $(ECO_KEYS)/source
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r --parents $(ECO_COPIED) $(ECO_SRC)/
+	patch -d $(ECO_SRC) -p1 --fuzz=0 --no-backup-if-mismatch --reject-file=- < $(ECO_PATCH) > $(ECO_BUILD)/patch.log \
+		|| { cat $(ECO_BUILD)/patch.log; rm -rf $(ECO_SRC); exit 1; }
+	python3 eco/design_copy.py $(ECO_SRC) $(ECO_PATCH)
+	@sed 's/^/  /' $(ECO_BUILD)/patch.log
+
+# Lint of the copy: any error, or a warning that release 1.1's RTL does not give, stops the synthesis. Warnings are
+# compared by file, kind and text, since the patch moves line numbers.
+ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+ECO_LINT = verilator --lint-only -Wall -Wno-fatal -Wno-TIMESCALEMOD --top-module gardon_bde -GNSLOTS=$(NSLOTS) $(1) \
+	$(MACRO_MODELS) -v $(SIM_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v 2>&1 | grep '^%' | grep -v ' models/\| /' \
+	| sed -E 's/^(%[A-Za-z-]+): ([^ ]*\/)?([^/ ]+):[0-9]+:[0-9]+:/\1: \3:/' | sort
+eco-lint: $(ECO_BUILD)/lint.txt
+$(ECO_BUILD)/lint.txt: $(ECO_KEYS)/source $(ECO_SRC)/design.json
+	$(call ECO_LINT,$(RTL_FILES)) > $(ECO_BUILD)/lint_release.txt
+	$(call ECO_LINT,$(ECO_RTL)) > $(ECO_BUILD)/lint_copy.txt
+	comm -13 $(ECO_BUILD)/lint_release.txt $(ECO_BUILD)/lint_copy.txt > $@.new
+	@if grep -q '^%Error' $(ECO_BUILD)/lint_copy.txt || test -s $@.new; then \
+		echo "the copy's RTL gives lint errors or new warnings:"; cat $@.new; grep '^%Error' $(ECO_BUILD)/lint_copy.txt; exit 1; fi
+	mv $@.new $@
+	@echo "lint: $$(wc -l < $(ECO_BUILD)/lint_copy.txt) warnings, none new against release 1.1"
+
+# Synthesis of the copy with the release's script and settings
+ECO_SYNTH := $(ECO_BUILD)/synth
+eco-synth: $(ECO_SYNTH)/netlist.v
+
+$(ECO_KEYS)/synth: $(ECO_SRC)/design.json FORCE
+	$(call content_key,$(ECO_RTL) $(FUNC_SDC) $(SYNTH_TOOL_INPUTS),$(notdir $(ECO_RTL)) NSLOTS=$(NSLOTS) $(SYNTH_SETTINGS))
+$(ECO_SYNTH)/netlist.v: $(ECO_KEYS)/synth $(ECO_BUILD)/lint.txt
+	rm -rf $(ECO_SYNTH) && mkdir -p $(ECO_SYNTH)
+	$(call SYNTHESIZE,$(ECO_SYNTH),$(FUNC_SDC),$(ECO_RTL),NSLOTS=$(NSLOTS)) > $(ECO_SYNTH)/synth.log 2>&1 \
+		|| { tail -20 $(ECO_SYNTH)/synth.log; rm -f $@; exit 1; }
+	@grep -h -m1 "FLOW-040" $(ECO_SYNTH)/synth.log
+
 # Checks of the routed block
 # Floorplan and scan targets, clock skew in each mode at each corner, and the threshold mix
 FINAL_ODB := $(RESULTS)/6_final.odb
