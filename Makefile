@@ -209,6 +209,32 @@ $(ECO_SYNTH)/netlist.v: $(ECO_KEYS)/synth $(ECO_BUILD)/lint.txt
 		|| { tail -20 $(ECO_SYNTH)/synth.log; rm -f $@; exit 1; }
 	@grep -h -m1 "FLOW-040" $(ECO_SYNTH)/synth.log
 
+# Cones of the BIST registers and the SRAM inputs in the synthesized copy, and the trial figures of the ECO against
+# release 1.1's final database: cells added and removed and nets rerouted, taken before any change is made
+ECO_REGISTERS := u_bist.*
+ECO_CONES := $(ECO_BUILD)/cones.txt
+ECO_TRIAL := $(ECO_BUILD)/trial
+ECO_ANALYSIS := eco/cones.tcl eco/difference.tcl
+.PHONY: eco-trial
+eco-trial: $(ECO_TRIAL)/trial.rpt
+
+$(ECO_KEYS)/cones: $(ECO_SYNTH)/netlist.v FORCE
+	$(call content_key,$< eco/cones.tcl eco/synth_cones.tcl,$(ECO_REGISTERS) $(LAYOUT_TOOL_SETTINGS))
+$(ECO_CONES): $(ECO_KEYS)/cones
+	$(call LAYOUT_RUN,$(CURDIR)/eco/synth_cones.tcl) RUN_LOG_NAME_STEM=eco_cones ECO_NETLIST=$(abspath $(ECO_SYNTH)/netlist.v) \
+		ECO_CONES=$(abspath $@) ECO_REGISTERS='$(ECO_REGISTERS)' > $(ECO_BUILD)/cones.log 2>&1 \
+		|| { tail $(ECO_BUILD)/cones.log; exit 1; }
+	tail -1 $(ECO_BUILD)/cones.log
+
+$(ECO_KEYS)/trial: $(ECO_CONES) $(RESULTS)/6_final.odb FORCE
+	$(call content_key,$(ECO_CONES) $(RESULTS)/6_final.odb $(ECO_ANALYSIS) eco/trial.tcl,$(ECO_REGISTERS) $(LAYOUT_TOOL_SETTINGS))
+$(ECO_TRIAL)/trial.rpt: $(ECO_KEYS)/trial
+	rm -rf $(ECO_TRIAL) && mkdir -p $(ECO_TRIAL)
+	$(call LAYOUT_RUN,$(CURDIR)/eco/trial.tcl) RUN_LOG_NAME_STEM=eco_trial ECO_RELEASE_ODB=$(abspath $(RESULTS)/6_final.odb) \
+		ECO_CONES=$(abspath $(ECO_CONES)) ECO_REGISTERS='$(ECO_REGISTERS)' ECO_TRIAL=$(abspath $(ECO_TRIAL)) \
+		> $(ECO_BUILD)/trial.log 2>&1 || { tail $(ECO_BUILD)/trial.log; rm -f $@; exit 1; }
+	cat $@
+
 # Checks of the routed block
 # Floorplan and scan targets, clock skew in each mode at each corner, and the threshold mix
 FINAL_ODB := $(RESULTS)/6_final.odb
