@@ -1,0 +1,35 @@
+# Tools of the BIST ECO, included by the Makefile after the ECO's targets
+
+# eqcheck on the BIST ECO: its netlist against a reference written from the patched copy of the RTL, with the hints
+# of both syntheses, since the ECO's netlist holds release 1.1's gates and the copy's cones. The netlist is the
+# ECO's final one unless EQUIV_ECO_NETLIST names another, such as one written from an earlier step's database.
+EQUIV_ECO_DIR = $(realpath $(ECO_BUILD))/eqcheck
+EQUIV_ECO_NETLIST ?= $(ECO_BIST_RESULTS)/6_final.v
+.PHONY: equivalence-eco
+equivalence-eco: $(EQUIV_ECO_NETLIST) $(ECO_SYNTH)/netlist.v
+	rm -rf $(EQUIV_ECO_DIR) && mkdir -p $(EQUIV_ECO_DIR)/in
+	gatesyn ref --top gardon_bde -G NSLOTS=$(NSLOTS) $(foreach lib,$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS),--lib $(lib)) \
+		--remove-port scan_out --findings $(EQUIV_ECO_DIR)/in/findings.txt -o $(EQUIV_ECO_DIR)/in/reference.v $(ECO_RTL) \
+		> $(EQUIV_ECO_DIR)/reference.log 2>&1 || { tail $(EQUIV_ECO_DIR)/reference.log; exit 1; }
+	perl -0777 -pe 's/(module gardon_bde \([^;]*?)\bscan_out,\s*/$$1/; s/(module gardon_bde \([^;]*?),\s*scan_out\)/$$1)/;' \
+		-e 's/^( *)output (\[31:0\] )?scan_out;/$$1wire $$2scan_out;/m' $(EQUIV_ECO_NETLIST) > $(EQUIV_ECO_DIR)/in/netlist.v
+	cp -r $(ECO_SYNTH)/stages $(EQUIV_ECO_DIR)/in/stages_eco
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_ECO_DIR)/in/stages_release
+	{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: 'gardon_bde'"; \
+	  echo "verilog_design2_top: 'gardon_bde'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: dont_care"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['core_clk', 'pclk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages_eco', 'in/stages_release']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $(EQUIV_ECO_DIR)/job.yaml
+	cd $(EQUIV_ECO_DIR) && taskset -c 0-$$(($(THREADS) - 1)) eqcheck --config job.yaml
