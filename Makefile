@@ -235,6 +235,63 @@ $(ECO_TRIAL)/trial.rpt: $(ECO_KEYS)/trial
 		> $(ECO_BUILD)/trial.log 2>&1 || { tail $(ECO_BUILD)/trial.log; rm -f $@; exit 1; }
 	cat $@
 
+# The ECO's layout, a step at a time from release 1.1's final database. Each step saves its database, with the
+# lists of new cells and touched nets beside it, and runs again only when its inputs change. The last step writes
+# the fill stage of a flow variant of its own, from which the flow's final report and GDS are made.
+ECO_LAYOUT := $(ECO_BUILD)/layout
+ECO_BIST_VARIANT := bist
+ECO_BIST_RESULTS := $(FLOW_BUILD)/results/asap7/gardon_bde/$(ECO_BIST_VARIANT)
+ECO_CHAIN_LIMIT := 578
+ECO_CPUS := 0-$(shell echo $$(($(THREADS) - 1)))
+ECO_STEP = taskset -c $(ECO_CPUS) $(call LAYOUT_RUN,$(CURDIR)/eco/bist_$(1).tcl) RUN_LOG_NAME_STEM=eco_bist_$(1) \
+	ECO_INPUT_ODB=$(abspath $(2)) ECO_OUTPUT_ODB=$(abspath $(3))
+ECO_STEP_FAIL = { tail -20 $(1); rm -f $(2); exit 1; }
+.PHONY: eco-bist eco-bist-timing
+
+$(ECO_KEYS)/bist_netlist: $(ECO_CONES) $(RESULTS)/6_final.odb FORCE
+	$(call content_key,$(ECO_CONES) $(RESULTS)/6_final.odb $(ECO_ANALYSIS) eco/bist_netlist.tcl,$(ECO_REGISTERS) $(LAYOUT_TOOL_SETTINGS))
+$(ECO_LAYOUT)/1_netlist.odb: $(ECO_KEYS)/bist_netlist
+	mkdir -p $(ECO_LAYOUT)
+	$(call ECO_STEP,netlist,$(RESULTS)/6_final.odb,$@) ECO_CONES=$(abspath $(ECO_CONES)) ECO_REGISTERS='$(ECO_REGISTERS)' \
+		> $(ECO_LAYOUT)/1_netlist.log 2>&1 || $(call ECO_STEP_FAIL,$(ECO_LAYOUT)/1_netlist.log,$@)
+	grep -h '^changed pins\|^added\|^touched' $(ECO_LAYOUT)/1_netlist.log
+
+$(ECO_KEYS)/bist_place: $(ECO_LAYOUT)/1_netlist.odb FORCE
+	$(call content_key,$< $(<:.odb=.nets) eco/bist_place.tcl,$(ECO_CHAIN_LIMIT) $(LAYOUT_TOOL_SETTINGS))
+$(ECO_LAYOUT)/2_place.odb: $(ECO_KEYS)/bist_place
+	$(call ECO_STEP,place,$(ECO_LAYOUT)/1_netlist.odb,$@) ECO_CHAIN_LIMIT=$(ECO_CHAIN_LIMIT) \
+		> $(ECO_LAYOUT)/2_place.log 2>&1 || $(call ECO_STEP_FAIL,$(ECO_LAYOUT)/2_place.log,$@)
+	grep -h '^core_clk scan chains\|^legalization\|^placed' $(ECO_LAYOUT)/2_place.log
+
+$(ECO_KEYS)/bist_repair: $(ECO_LAYOUT)/2_place.odb FORCE
+	$(call content_key,$< $(<:.odb=.nets) $(<:.odb=.cells) eco/bist_repair.tcl $(FUNC_SDC),$(LAYOUT_TOOL_SETTINGS))
+$(ECO_LAYOUT)/3_repair.odb: $(ECO_KEYS)/bist_repair
+	$(call ECO_STEP,repair,$(ECO_LAYOUT)/2_place.odb,$@) > $(ECO_LAYOUT)/3_repair.log 2>&1 \
+		|| $(call ECO_STEP_FAIL,$(ECO_LAYOUT)/3_repair.log,$@)
+	grep -h '^worst\|^repair added' $(ECO_LAYOUT)/3_repair.log
+
+# Timing of the new paths on the repaired placement, by endpoint group
+eco-bist-timing: $(ECO_LAYOUT)/3_repair.timing
+$(ECO_LAYOUT)/3_repair.timing: $(ECO_LAYOUT)/3_repair.odb eco/bist_timing.tcl
+	$(call ECO_STEP,timing,$<,$<) ECO_REPORT=$(abspath $@) > $(ECO_LAYOUT)/3_timing.log 2>&1 \
+		|| $(call ECO_STEP_FAIL,$(ECO_LAYOUT)/3_timing.log,$@)
+	cat $@
+
+$(ECO_KEYS)/bist_route: $(ECO_LAYOUT)/3_repair.odb FORCE
+	$(call content_key,$< $(<:.odb=.nets) eco/bist_route.tcl $(FUNC_SDC) $(LAYOUT_SETTINGS),$(LAYOUT_TOOL_SETTINGS))
+$(ECO_BIST_RESULTS)/6_1_fill.odb: $(ECO_KEYS)/bist_route
+	rm -rf $(ECO_BIST_RESULTS) && mkdir -p $(ECO_BIST_RESULTS)
+	cp $(RESULTS)/5_route.sdc $(ECO_BIST_RESULTS)/5_route.sdc
+	$(call ECO_STEP,route,$(ECO_LAYOUT)/3_repair.odb,$@) > $(ECO_LAYOUT)/4_route.log 2>&1 \
+		|| $(call ECO_STEP_FAIL,$(ECO_LAYOUT)/4_route.log,$@)
+	grep -h '^nets rerouted\|^worst' $(ECO_LAYOUT)/4_route.log
+
+$(ECO_BIST_RESULTS)/6_final.gds: $(ECO_BIST_RESULTS)/6_1_fill.odb
+	taskset -c $(ECO_CPUS) $(LAYOUT_FLOW) FLOW_VARIANT=$(ECO_BIST_VARIANT) do-6_final.sdc do-6_report do-gds
+eco-bist: $(ECO_BIST_RESULTS)/6_final.gds
+
+include tools/eco.mk
+
 # Checks of the routed block
 # Floorplan and scan targets, clock skew in each mode at each corner, and the threshold mix
 FINAL_ODB := $(RESULTS)/6_final.odb

@@ -91,6 +91,8 @@ proc through_buffers {net} {
     return NULL
 }
 
+set refunctioned {}
+
 # SRAM inputs: the new gate drives the net of the gate that it replaces, so that the buffers between that gate and
 # the SRAM pin stay.
 array unset adopted
@@ -99,9 +101,21 @@ dict for {key change} $changes {
     lassign $change iterm copy_net
     set driver [through_buffers [$iterm getNet]]
     if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock] || [[[$driver getInst] getMaster] isSequential]} continue
+
+    # Only where the path from that gate to the pin has no other load
+    set alone 1
+    set net [$iterm getNet]
+    while {$alone} {
+        if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} { set alone 0; break }
+        set source [net_driver $net]
+        if {$source eq $driver} break
+        set net [[[$source getInst] findITerm A] getNet]
+    }
+    if {!$alone} continue
     if {[dict exists $changes "driver:[[$driver getInst] getName]:[[$driver getMTerm] getName]"]} continue
     dict unset changes $key
     set adopted($copy_net) [list "driver:[[$driver getInst] getName]:[[$driver getMTerm] getName]" [$driver getInst]]
+    dict set refunctioned [[$driver getNet] getName] 1
     dict set changes [lindex $adopted($copy_net) 0] [list $driver $copy_net]
 }
 
@@ -200,10 +214,12 @@ proc index_dying_gates {} {
     }
 }
 
-# A live database net among candidates
+# A live database net among candidates, of its old function still: nets that a new gate drives or a kept gate
+# with a new input computes are none.
 proc live_net {candidates} {
-    global block removed
+    global block removed refunctioned
     foreach candidate $candidates {
+        if {[dict exists $refunctioned $candidate]} continue
         set driver [net_driver [$block findNet $candidate]]
         if {$driver eq "NULL" || ![info exists removed([[$driver getInst] getName])]} { return $candidate }
     }
@@ -213,7 +229,7 @@ proc live_net {candidates} {
 # Copy nets onto database nets
 proc map_net {net} {
     global mapped copy_source copy_signature by_signature by_complement removed added copy_driver copy_gate \
-        registers_new block adopted dying kept changes
+        registers_new block adopted dying kept changes refunctioned
     if {[info exists mapped($net)]} { return $mapped($net) }
     if {[string match database:* $net]} { return [set mapped($net) [list database [string range $net 9 end]]] }
     set key $copy_source($net)
@@ -279,8 +295,9 @@ proc map_net {net} {
             set inst [lindex $dying($pairing) 0]
             set dying($pairing) [lrange $dying($pairing) 1 end]
             if {![llength $dying($pairing)]} { unset dying($pairing) }
-            if {![info exists removed([$inst getName])]} continue
+            if {![info exists removed([$inst getName])] || [dict exists $refunctioned [[net_driver_of $inst] getName]]} continue
             unset removed([$inst getName])
+            dict set refunctioned [[net_driver_of $inst] getName] 1
             lappend kept [$inst getName]
             set pin [lindex $pairing 1]
             set input [dict get $pins $pin]
@@ -455,7 +472,33 @@ proc graft_price {net source copy_net inverted} {
     return $graft_cost
 }
 
-# Copy nets within a few gates of an endpoint that read a new register
+# Sources of a copy net
+proc copy_sources {net} {
+    global copy_sources copy_source copy_driver copy_gate
+    if {[info exists copy_sources($net)]} { return $copy_sources($net) }
+    if {$copy_source($net) ne ""} { return [set copy_sources($net) [list $copy_source($net)]] }
+    lassign $copy_driver($net) gate output_pin
+    lassign $copy_gate($gate) master pins
+    set sources {}
+    foreach {pin input} $pins {
+        if {$input ne $net && [pin_expression $master $pin] eq ""} { lappend sources {*}[copy_sources $input] }
+    }
+    return [set copy_sources($net) [lsort -unique $sources]]
+}
+
+# A candidate may read the new registers and what the frontier net reads besides the removed registers (the BIST
+# select), but not the functional data: the copy's own SRAM input gates are no candidates.
+proc candidate_fits {net allowed} {
+    global registers_new
+    foreach source [copy_sources $net] {
+        if {[dict exists $allowed $source]} continue
+        if {[regexp {^register:(.*):} $source -> name] && [info exists registers_new($name)]} continue
+        return 0
+    }
+    return 1
+}
+
+# Copy nets within a few gates of an endpoint that read new registers
 proc near_new_nets {net depth} {
     global copy_driver copy_gate
     set found {}
@@ -517,9 +560,14 @@ proc solve_frontiers {} {
                 if {[$other isInputSignal] && $other ne $input} { lappend others $eco_signature([[$other getNet] getName]) }
             }
             set output [net_driver_of $gate]
+            set allowed {}
+            foreach read $::eco_support([[$input getNet] getName]) {
+                if {![dict exists $removed_keys $read]} { dict set allowed $read 1 }
+            }
+            set fitting [lmap net $candidates { expr {[candidate_fits $net $allowed] ? $net : [continue]} }]
             set local {}
             if {[llength $frontier] == 1} {
-                foreach net $candidates { lappend local $net "" }
+                foreach net $fitting { lappend local $net "" }
             } else {
                 foreach name $near_gates {
                     lassign $copy_gate($name) master pins
@@ -528,7 +576,7 @@ proc solve_frontiers {} {
                     set copy_output ""
                     foreach {pin net} $pins {
                         if {[pin_expression $master $pin] ne ""} { set copy_output $net; continue }
-                        if {[lsearch -exact $candidates $net] >= 0} { lappend reads $net }
+                        if {[lsearch -exact $fitting $net] >= 0} { lappend reads $net }
                         set value [copy_value $net]
                         foreach other $others {
                             if {$other == $value} { set shares 1 }
