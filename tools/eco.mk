@@ -1,10 +1,12 @@
 # Tools of the BIST ECO, included by the Makefile after the ECO's targets
 
-# eqcheck on the BIST ECO: its netlist against a reference written from the patched copy of the RTL, with the hints
-# of both syntheses, since the ECO's netlist holds release 1.1's gates and the copy's cones. The netlist is the
-# ECO's final one unless EQUIV_ECO_NETLIST names another, such as one written from an earlier step's database.
+# eqcheck on the BIST ECO: its netlist against a reference written from the patched copy of the RTL. The netlist is
+# the ECO's final one unless EQUIV_ECO_NETLIST names another, such as one written from an earlier step's database.
+# eqcheck takes the stages of one synthesis as hints (two folders stop it with "guide names middle netlists, each
+# once"): the copy's by default, or release 1.1's with EQUIV_ECO_STAGES=$(SYNTH_DIR)/stages.
 EQUIV_ECO_DIR = $(realpath $(ECO_BUILD))/eqcheck
 EQUIV_ECO_NETLIST ?= $(ECO_BIST_RESULTS)/6_final.v
+EQUIV_ECO_STAGES ?= $(ECO_SYNTH)/stages
 .PHONY: equivalence-eco
 equivalence-eco: $(EQUIV_ECO_NETLIST) $(ECO_SYNTH)/netlist.v
 	rm -rf $(EQUIV_ECO_DIR) && mkdir -p $(EQUIV_ECO_DIR)/in
@@ -13,8 +15,7 @@ equivalence-eco: $(EQUIV_ECO_NETLIST) $(ECO_SYNTH)/netlist.v
 		> $(EQUIV_ECO_DIR)/reference.log 2>&1 || { tail $(EQUIV_ECO_DIR)/reference.log; exit 1; }
 	perl -0777 -pe 's/(module gardon_bde \([^;]*?)\bscan_out,\s*/$$1/; s/(module gardon_bde \([^;]*?),\s*scan_out\)/$$1)/;' \
 		-e 's/^( *)output (\[31:0\] )?scan_out;/$$1wire $$2scan_out;/m' $(EQUIV_ECO_NETLIST) > $(EQUIV_ECO_DIR)/in/netlist.v
-	cp -r $(ECO_SYNTH)/stages $(EQUIV_ECO_DIR)/in/stages_eco
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_ECO_DIR)/in/stages_release
+	cp -r $(EQUIV_ECO_STAGES) $(EQUIV_ECO_DIR)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
 	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
@@ -27,7 +28,7 @@ equivalence-eco: $(EQUIV_ECO_NETLIST) $(ECO_SYNTH)/netlist.v
 	  echo "clock: ['core_clk', 'pclk']"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
-	  echo "hints: ['in/stages_eco', 'in/stages_release']"; \
+	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: 3600"; \
 	  echo "report_json: 'report.json'"; \
