@@ -83,18 +83,39 @@ proc clock_port {iterm} {
     return ""
 }
 
-# Leaf buffers of core_clk's tree: the buffers that drive scan flops' clock pins
+# Source port of a clock net through buffers alone, or "" behind a clock gate
+proc ungated_port {net} {
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver NULL
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} { set driver $pin }
+        }
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return "" }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return ""
+}
+
+# Leaf buffers of core_clk's tree: the buffers that drive scan flops' clock pins, reached from the port through
+# buffers alone. Leaves behind a clock gate clock only while its enable holds, so they are passed by.
 set leaves {}
+set gated {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]] || [lsearch -exact $new_flops $inst] >= 0} continue
     set net [[$inst findITerm CLK] getNet]
-    if {[dict exists $leaves $net]} continue
+    if {[dict exists $leaves $net] || [dict exists $gated $net]} continue
+    if {[ungated_port $net] ne "core_clk"} {
+        dict set gated $net 1
+        continue
+    }
     foreach pin [$net getITerms] {
-        if {[$pin isOutputSignal] && [string match BUF* [[[$pin getInst] getMaster] getName]]} {
-            if {[clock_port [$inst findITerm CLK]] eq "core_clk"} { dict set leaves $net [$pin getInst] }
-        }
+        if {[$pin isOutputSignal]} { dict set leaves $net [$pin getInst] }
     }
 }
+puts "core_clk leaves: [dict size $leaves] ungated, [dict size $gated] other clock nets at scan flops"
 foreach flop $new_flops {
     set best ""
     dict for {net buffer} $leaves {

@@ -422,12 +422,13 @@ proc graft_gate {master pins output} {
     incr graft_cost
     if {$graft_dry} { return dry }
     set gate "graft[incr graft_count]"
-    lappend pins $output $gate
+    set net "${gate}_y"
+    lappend pins $output $net
     set copy_gate($gate) [list $master $pins]
-    set copy_driver($gate) [list $gate $output]
-    set copy_source($gate) ""
-    set copy_signature($gate) $gate
-    return $gate
+    set copy_driver($net) [list $gate $output]
+    set copy_source($net) ""
+    set copy_signature($net) $net
+    return $net
 }
 
 proc graft_inverted {net} {
