@@ -290,8 +290,6 @@ $(ECO_BIST_RESULTS)/6_final.gds: $(ECO_BIST_RESULTS)/6_1_fill.odb
 	taskset -c $(ECO_CPUS) $(LAYOUT_FLOW) FLOW_VARIANT=$(ECO_BIST_VARIANT) do-6_final.sdc do-6_report do-gds
 eco-bist: $(ECO_BIST_RESULTS)/6_final.gds
 
-include tools/eco.mk
-
 # Checks of the routed block
 # Floorplan and scan targets, clock skew in each mode at each corner, and the threshold mix
 FINAL_ODB := $(RESULTS)/6_final.odb
@@ -818,3 +816,6 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Checks of the BIST ECO that run its tools: equivalence and the gate-level BIST run
+include tools/eco.mk
