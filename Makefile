@@ -185,7 +185,7 @@ $(ECO_SRC)/design.json: $(ECO_KEYS)/source
 # compared by file, kind and text, since the patch moves line numbers.
 ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 ECO_LINT = verilator --lint-only -Wall -Wno-fatal -Wno-TIMESCALEMOD --top-module gardon_bde -GNSLOTS=$(NSLOTS) $(1) \
-	$(MACRO_MODELS) -v $(SIM_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v 2>&1 | grep '^%' | grep -v ' models/\| /' \
+	$(MACRO_MODELS) -v $(SIM_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v 2>&1 | grep '^%' | grep -v ' models/\|/stdcell/' \
 	| sed -E 's/^(%[A-Za-z-]+): ([^ ]*\/)?([^/ ]+):[0-9]+:[0-9]+:/\1: \3:/' | sort
 eco-lint: $(ECO_BUILD)/lint.txt
 $(ECO_BUILD)/lint.txt: $(ECO_KEYS)/source $(ECO_SRC)/design.json
