@@ -34,3 +34,16 @@ equivalence-eco: $(EQUIV_ECO_NETLIST) $(ECO_SYNTH)/netlist.v
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'eqcheck.log'"; } > $(EQUIV_ECO_DIR)/job.yaml
 	cd $(EQUIV_ECO_DIR) && taskset -c 0-$$(($(THREADS) - 1)) eqcheck --config job.yaml
+
+# The bench's BIST run on the ECO's final netlist in poppy, from a random two-state start as sign-off's gate-level
+# runs do (four states leave the BIST's unreset registers unknown in the cell models), with the kit's cell models
+# and the copy's SRAM models and bench
+ECO_SIM := $(ECO_BUILD)/sim
+.PHONY: eco-sim-bist
+eco-sim-bist: $(SIM_DIR)/cells.v $(ECO_BIST_RESULTS)/6_final.v $(ECO_SRC)/design.json
+	@mkdir -p $(ECO_SIM)
+	python3 -c 'import json; d = json.load(open("$(ECO_SRC)/design.json")); print("\n".join(["$(abspath $(SIM_DIR)/cells.v)", "$(ECO_SRC)/models/fakeram_256x64.v", "$(ECO_SRC)/models/fakeregfile_128x64.v", "$(abspath $(ECO_BIST_RESULTS)/6_final.v)"] + d["bench"]["files"]))' > $(ECO_SIM)/netlist.f
+	taskset -c 0-$$(($(THREADS) - 1)) $(call SIMULATE,$(ECO_SIM)/netlist.f,gardon_bde_tb,--two-state=random:1 --two-state-module gardon_bde +test=bist +period_ns=1.176) \
+		> $(ECO_SIM)/bist.log 2>&1 || { grep -v '^poppy' $(ECO_SIM)/bist.log | tail -20; exit 1; }
+	grep -h '^bist: done' $(ECO_SIM)/bist.log
+	test "$$(tail -n 1 $(ECO_SIM)/bist.log)" = "BENCH PASS"
