@@ -36,6 +36,7 @@ count of tracks over capacity. Area is standard cells and macros after detailed 
 25 Buffers at the input pins, clean checkout   GDS, sign-off  +46.6 ps    0         +8.0 ps     0        0   18,377
 26 Synchronizer stages off the chain ends      GDS, sign-off  +58.6 ps    0         +9.5 ps     0        0   n/a
 27 Release 1.1, clean checkout of d406893      GDS, sign-off  +58.6 ps    0         +9.5 ps     0        0   18,367
+28 BIST backgrounds ECO on run 27              GDS, frozen    -20.8 ps    -22.7 ps  +7.1 ps     n/a      0   18,605
 == =========================================== ============== =========== ========= =========== ======== === ==========
 
 Rows 10, 13 and 14 were judged by sign-off, row 13 with ``--only slack,electrical,ir``. Row 13 also moved the
@@ -71,6 +72,10 @@ from 24ab55c in records and documents only, built the same final DEF again, and 
 with every own check passing, ``make handoff`` read back every view with PASS and the release run SIGNOFF PASS
 (``runs/release_1_1.rst``). Its area is the own utilization check's routed cell and macro area.
 
+Row 28 is the functional ECO of release 1.2 (``make eco-bist``) on run 27's final database, in a working tree, with
+the flow's final report's figures (its global route is incremental, so no overflow is counted) and sign-off's
+``frozen`` check only (``runs/eco_bist.rst``).
+
 Records
 -------
 
@@ -84,6 +89,7 @@ Records
   release 1.0: runs 15 to 22.
 * Four fences with every slot busy, and the route north of the keep-out: run 23.
 * The timing models' read-back, the input ports' hold, and release 1.1: runs 24 to 27 (``runs/release_1_1.rst``).
+* The BIST data backgrounds as an ECO on release 1.1, with its trial figures: run 28 (``runs/eco_bist.rst``).
 
 The ECO stage (``make eco``) was tried once on the trial build of run 14: one round on extracted wires kept setup
 at +46.9 ps and hold at +5.3 ps in the flow's own timing. The final sign-off left no violation for it, so the final

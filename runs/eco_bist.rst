@@ -1,0 +1,138 @@
+BIST data backgrounds: trial figures and the first ECO runs
+===========================================================
+
+Release 1.2 adds seven data backgrounds to the BIST as a functional ECO on release 1.1's final database (run 27).
+The RTL change stands in ``eco/bist_backgrounds.patch``; the bench's part is not in it yet. This record covers the
+trial figures, the ECO's four steps on the routed block, and the checks that were run on the result.
+
+Trial figures
+-------------
+
+``make eco-trial`` compares the cones of the BIST registers and of every SRAM input in the synthesized copy
+(``make eco-synth``: 58,078 cells, 18,517 registers, against release 1.1's 57,380 and 18,500) with the same cones
+in release 1.1's final database, net by net. A net's signature is its value under 65,536 random patterns together
+with the set of ports, registers and SRAM outputs that it reads. Registers keep their names in both syntheses, so
+they pair by name; gates and nets pair by signature. A cone stops at registers, ports, SRAM pins and at any net of
+the database with the same signature, which is logic that the change leaves alone.
+
+The sources matter as much as the patterns. A 64-bit compare reads as constant under random data, so on patterns
+alone the ten ``mismatch`` registers looked unchanged; they differ in the registers that they read.
+
+.. code-block:: text
+
+    changed pins: 771 (13 register inputs, 644 inputs of kept gates, 83 nets to the SRAMs with a new driver, 31 SRAM pins)
+    kept gates: 132
+    cells_added: 2582 (2553 gates, 10 inverters, 19 registers)
+    cells_removed: 1159 (2 registers)
+    nets_rerouted: 6096 (3540 database nets, 2499 new nets, 57 clock, scan enable and chain nets of new registers)
+
+The 57 nets of the new registers are an estimate (a clock leaf, a scan enable net and a chain net each), since the
+ECO chooses them.
+
+What stays and what is replaced
+-------------------------------
+
+* Bank write data. Each bank bit's write-data gate of release 1.1 (an AO21 of the functional data, not-busy, and
+  busy AND the write value) stays in place with its hold buffers. Only its BIST-side input is reconnected, to a
+  copy of release 1.1's gating (an AND2 with busy) on the copy's word bit, with one inverter per word net where
+  the copy holds the complement. All 512 bank bits were solved this way and each was checked against the copy's
+  function before it was taken. The copy's own write-data gate (an AOI21 on the flop's inverted output) was not
+  used, because it would have moved the functional data path too.
+* Compare. Release 1.1 compares two bits of a word against the single compare value in one gate (OA33 with the
+  value on both sides). With a word bit per bit position no input of such a gate can be reconnected, so the
+  compare logic is replaced by the copy's XNORs and OR trees (about 580 XOR and XNOR gates).
+* Gather write data. Release 1.1 takes the old write value into the gather SRAMs' entry-select gates, which no
+  word bit can share. For 15 pins the release's gate and the copy's have the same function and differ on one
+  input, so the gate stays and that input is reconnected. For 83 pins the copy's gate drives the net of the gate
+  that it replaces, so the buffers in front of the SRAM pin stay; 31 pins take a new net, because the path from
+  their old gate also fed other logic. This part of the copy's logic (about 600 cells) is the largest that the
+  ECO adds besides the compare.
+* Registers. ``write_value`` and ``compare_value`` go; 19 new registers come in (the background index, the bank's
+  and the gather's value and index at the write and compare stages). ``element`` bits 1 and 2 and ``running``
+  take new next-state logic.
+
+The review's estimate of about 380 gates covers the word decode alone. The per-bit gating of the 512 bank bits,
+the replaced compare logic and the gather's write data make up the rest.
+
+ECO steps
+---------
+
+``make eco-bist`` runs four saved steps from ``6_final.odb``; each writes its database in ``build/eco/layout`` with
+the lists of new cells and touched nets beside it, and runs again only when its inputs change.
+
+============ ============================================ ================================================
+Step         Database                                     Result
+============ ============================================ ================================================
+netlist      ``1_netlist.odb``                            2,553 gates and 19 flops added, 1,160 cells removed
+                                                          (one scan path buffer more than the trial), no
+                                                          loop, every endpoint's signature equal to the copy's
+place        ``2_place.odb``                              2,582 new cells legalized, release cells locked
+repair       ``3_repair.odb``                             1,059 cells added by repair
+route        ``results/.../bist/6_1_fill.odb``            5,176 nets rerouted, no router violation
+final        ``results/.../bist/6_final.*``               flow's final report and GDS (variant ``bist``)
+============ ============================================ ================================================
+
+Placement. New cells go to the mean of their placed neighbours, then are legalized with every release cell
+locked. Legalization moved them by 2.92 um on average (median 0.46 um, 95th percentile 14.73 um, at most 22.09
+um); 657 went more than 12 rows, since the block is full around the BIST and the fillers were the only space. No
+release cell moved (sign-off's ``frozen`` placement item).
+
+Clock and scan. Each new flop takes the nearest leaf of core_clk's ungated tree (137 leaves; 1.2 to 49.3 um away).
+Each goes into a core_clk chain of its own between its two nearest neighbouring flops; five chains reach 578 flops,
+none more, and no pclk chain is touched. The two removed registers leave their chains, whose next flop takes
+their scan input.
+
+Repair ran on the changed nets alone, every other net and cell held with dont_touch and the release's cells
+locked. Timing of the new paths on placement parasitics at SS, by endpoint group (``make eco-bist-timing``), with
+release 1.1's database on the same estimates for comparison:
+
+======================== ============== ============ ============== ==============
+Endpoints                ECO setup (ps) ECO hold     Release setup  Release hold
+======================== ============== ============ ============== ==============
+SRAM write data          +29.0          +23.9        +47.2          +23.9
+``mismatch`` registers   -51.5          +68.5        +99.5          +80.7
+new background, value    -99.9          +45.5        n/a            n/a
+``element``, ``running`` +14.9          +74.9        +105.2         +47.7
+whole block              -99.9          +10.0        +14.9          +10.0
+======================== ============== ============ ============== ==============
+
+The estimates read about 44 ps worse than sign-off on release 1.1 (+14.9 against +58.6). After routing, the
+flow's final report gives setup WNS -20.8 ps and TNS -22.7 ps at SS and hold +7.1 ps at FF; release 1.1's
+gives +51.8 ps and +9.8 ps. Cell and macro area grew from 18,367 to 18,605 um2. The worst path runs from ``u_bist.busy`` through release 1.1's start logic into the new
+``background[2]`` register. The compare path runs from ``bank_compare_value`` through the word decode (about 370
+ps, shared by the eight banks and placed between them) into the XNORs and a long wire to ``mismatch[4]``. The
+timing figures are the estimate of one repair: repair is not repeatable here, and three runs left -102.5, -99.9
+and -98.9 ps.
+
+A fault found and fixed
+-----------------------
+
+The first ECO builds clocked the new flops from the nearest leaf buffer of any core_clk branch, and most of those
+lie behind clock gates. The gate-level BIST run on that netlist ran past the bench's 30,000 cycles with the two
+gather SRAMs failing, and the equivalence check found a difference at a bank's write data in frame 49. The leaf
+is now taken from the ungated tree alone.
+
+Checks
+------
+
+================================= ========================================================================
+Check                             Result
+================================= ========================================================================
+``make eco-lint``                 6 warnings, none new against release 1.1; a patch that adds an unused
+                                  signal stops it
+``signoff --only design``         PASS, 14 of 14, on the copy's design.json
+``make equivalence-eco``          final netlist against the patched RTL, scan held off: EQUIVALENT (exit
+                                  0), 66 s; the netlist with gated clocks on the new flops gave
+                                  NOT-EQUIVALENT
+``make eco-sim-bist``             bench ``+test=bist`` on the final netlist from a random two-state start:
+                                  BENCH PASS, done after about 17,679 cycles with no SRAM failing, as on
+                                  the patched RTL; FAIL on the netlist with gated clocks
+``signoff --only frozen``         PASS, 11 of 11: ports, pins, pin order, outline, placement, clock tree,
+                                  except list, M8, M9, V7, V8
+``frozen`` figures                cells_added 3,518 (goal 5,164), cells_removed 1,160 (2,318),
+                                  nets_rerouted 6,483 (12,192), cells moved 0, resized 0
+================================= ========================================================================
+
+Not run: the rest of sign-off, the bench's other eleven runs on the netlists, the intra-word coupling case (the
+bench's part of the patch is not written yet, so the goal that every SRAM finds it is not in the configuration),
+and scan shift through the new chains.
