@@ -104,6 +104,20 @@ ps, shared by the eight banks and placed between them) into the XNORs and a long
 timing figures are the estimate of one repair: repair is not repeatable here, and three runs left -102.5, -99.9
 and -98.9 ps.
 
+Sign-off's slack check on the routed ECO fails by 13.2 ps on that one path, at SS in the functional mode:
+
+.. code-block:: text
+
+    fail setup/func/SS: -0.013226 ns (at least 0), u_bist.busy$_SDFFE_PP0P_/QN to u_bist.background[2]$_SDFFE_PP0P_/D;
+      1 of 38178 endpoints miss, by 0.01323 ns in all
+
+``background[1]`` keeps +4.8 ps, ``background[0]`` +26.4 ps and ``running`` +44.5 ps, and no ``mismatch``
+register is among the worst endpoints, so the compare path meets at sign-off although the placement estimate
+read -51.5 ps. The path starts at ``busy``, runs through release 1.1's start and sequencer gates, which the ECO
+may not resize, and ends in the copy's logic for the background index. Repair of the changed nets on
+global-route parasitics, before the detailed route, is the next thing to try; the plan's own remedy, the word
+registered at each group, is an RTL change.
+
 A fault found and fixed
 -----------------------
 
@@ -131,6 +145,9 @@ Check                             Result
                                   except list, M8, M9, V7, V8
 ``frozen`` figures                cells_added 3,518 (goal 5,164), cells_removed 1,160 (2,318),
                                   nets_rerouted 6,483 (12,192), cells moved 0, resized 0
+``signoff --only slack``          FAIL, 41 of 42: setup in func at SS -13.2 ps, one endpoint of 38,178
+                                  (``u_bist.busy`` to ``u_bist.background[2]``); every other mode and
+                                  corner passes, hold at FF +6.3 ps (release 1.1: +58.6 and +9.5 ps)
 ================================= ========================================================================
 
 Not run: the rest of sign-off, the bench's other eleven runs on the netlists, the intra-word coupling case (the

@@ -73,8 +73,9 @@ with every own check passing, ``make handoff`` read back every view with PASS an
 (``runs/release_1_1.rst``). Its area is the own utilization check's routed cell and macro area.
 
 Row 28 is the functional ECO of release 1.2 (``make eco-bist``) on run 27's final database, in a working tree, with
-the flow's final report's figures (its global route is incremental, so no overflow is counted) and sign-off's
-``frozen`` check only (``runs/eco_bist.rst``).
+the flow's final report's figures (its global route is incremental, so no overflow is counted), judged by
+sign-off's ``frozen`` check, which passed, and its ``slack`` check, which failed by 13.2 ps at SS on one path
+into a new register (``runs/eco_bist.rst``).
 
 Records
 -------
