@@ -10,9 +10,10 @@
 #
 # A copy net of the same function as a database net is that net: the cone stops there, at logic that the change
 # leaves alone, and at ports, registers, SRAM outputs and constants. A net of the opposite function takes an
-# inverter. A database gate that would die, of the same function as a copy gate and with all inputs but one the
-# same, stays and takes the copy's net on that one input: the SRAM write-data gates and the compare gates keep
-# their places so, and only their BIST-side inputs are reconnected.
+# inverter. Where a changed pin's old function read a removed register through gates of its own, those gates stay
+# and only the input where the removed register entered is reconnected (the bank's write-data gates). A database
+# gate that would die, of the same function as a copy gate and with all inputs but one the same, stays too and
+# takes the copy's net on that one input.
 
 set block [ord::get_db_block]
 
