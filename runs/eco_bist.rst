@@ -145,6 +145,8 @@ Check                             Result
                                   except list, M8, M9, V7, V8
 ``frozen`` figures                cells_added 3,518 (goal 5,164), cells_removed 1,160 (2,318),
                                   nets_rerouted 6,483 (12,192), cells moved 0, resized 0
+``signoff --only equiv``          PASS, 6 of 6: every output, register, clock, reset and SRAM input of
+                                  the final netlist equal to the synthesized copy's, with scan held off
 ``signoff --only slack``          FAIL, 41 of 42: setup in func at SS -13.2 ps, one endpoint of 38,178
                                   (``u_bist.busy`` to ``u_bist.background[2]``); every other mode and
                                   corner passes, hold at FF +6.3 ps (release 1.1: +58.6 and +9.5 ps)
