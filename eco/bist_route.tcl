@@ -1,4 +1,5 @@
-# BIST ECO, routing: the changed nets rerouted on the routed block, fill cells back, the final database written
+# BIST ECO, routing: the changed nets rerouted on the routed block, repaired again on their global routes, fill
+# cells back, the final database written
 # Global routing runs incrementally: the changed nets lose their wires and are marked by reconnecting a pin, since
 # the edits were made in earlier sessions. Detailed routing then works on what has no wire.
 
@@ -31,6 +32,41 @@ foreach name $names {
 }
 global_route -end_incremental
 puts "nets rerouted: $rerouted"
+
+# Repair on global-route parasitics
+# Placement estimates read the path from busy into the new background registers about 90 ps worse than sign-off,
+# and repair gave up on it there. The changed nets and new cells alone may change, as in the repair step.
+set new_cells {}
+set file [open [file rootname $::env(ECO_INPUT_ODB)].cells]
+foreach name [split [string trim [read $file]] \n] { dict set new_cells $name 1 }
+close $file
+set changed {}
+foreach name $names { dict set changed $name 1 }
+estimate_parasitics -global_routing
+report_worst_slack -max
+global_route -start_incremental
+set held {}
+foreach inst [$block getInsts] {
+    if {[dict exists $new_cells [$inst getName]]} continue
+    $inst setDoNotTouch 1
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+foreach net [$block getNets] {
+    if {![dict exists $changed [$net getName]] || [$net getSigType] in {CLOCK POWER GROUND}} { $net setDoNotTouch 1 }
+}
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+foreach net [$block getNets] { $net setDoNotTouch 0 }
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
 
 # Detailed route
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
