@@ -68,7 +68,9 @@ netlist      ``1_netlist.odb``                            2,553 gates and 19 flo
                                                           loop, every endpoint's signature equal to the copy's
 place        ``2_place.odb``                              2,582 new cells legalized, release cells locked
 repair       ``3_repair.odb``                             1,059 cells added by repair
-route        ``results/.../bist/6_1_fill.odb``            5,176 nets rerouted, no router violation
+route        ``results/.../bist/6_1_fill.odb``            5,176 nets rerouted, repaired again on global-route
+                                                          parasitics (83 buffers, 58 hold buffers), no router
+                                                          violation
 final        ``results/.../bist/6_final.*``               flow's final report and GDS (variant ``bist``)
 ============ ============================================ ================================================
 
@@ -89,34 +91,41 @@ release 1.1's database on the same estimates for comparison:
 ======================== ============== ============ ============== ==============
 Endpoints                ECO setup (ps) ECO hold     Release setup  Release hold
 ======================== ============== ============ ============== ==============
-SRAM write data          +29.0          +23.9        +47.2          +23.9
-``mismatch`` registers   -51.5          +68.5        +99.5          +80.7
-new background, value    -99.9          +45.5        n/a            n/a
-``element``, ``running`` +14.9          +74.9        +105.2         +47.7
-whole block              -99.9          +10.0        +14.9          +10.0
+SRAM write data          +11.5          +23.9        +47.2          +23.9
+``mismatch`` registers   -17.5          +72.0        +99.5          +80.7
+new background, value    -98.9          +38.1        n/a            n/a
+``element``, ``running`` -21.3          +74.7        +105.2         +47.7
+whole block              -98.9          +10.0        +14.9          +10.0
 ======================== ============== ============ ============== ==============
 
-The estimates read about 44 ps worse than sign-off on release 1.1 (+14.9 against +58.6). After routing, the
-flow's final report gives setup WNS -20.8 ps and TNS -22.7 ps at SS and hold +7.1 ps at FF; release 1.1's
-gives +51.8 ps and +9.8 ps. Cell and macro area grew from 18,367 to 18,605 um2. The worst path runs from ``u_bist.busy`` through release 1.1's start logic into the new
-``background[2]`` register. The compare path runs from ``bank_compare_value`` through the word decode (about 370
-ps, shared by the eight banks and placed between them) into the XNORs and a long wire to ``mismatch[4]``. The
-timing figures are the estimate of one repair: repair is not repeatable here, and three runs left -102.5, -99.9
-and -98.9 ps.
+The estimates read about 44 ps worse than sign-off on release 1.1 (+14.9 against +58.6). The worst path runs from
+``u_bist.busy`` through release 1.1's start and sequencer gates, which the ECO may not resize, into the copy's
+logic for the new ``background[2]`` register. The compare path runs from ``bank_compare_value`` through the word
+decode (about 370 ps, shared by the eight banks and placed between them) into the XNORs and a long wire to
+``mismatch[4]``. Repair is not repeatable here: three runs of the step left -102.5, -99.9 and -98.9 ps, and the
+compare path read between -51.5 and -17.5 ps; the table is the last run's, whose layout was signed off in part.
 
-Sign-off's slack check on the routed ECO fails by 13.2 ps on that one path, at SS in the functional mode:
+Routing. The first complete build rerouted without further repair. The flow's final report gave setup -20.8 ps
+and TNS -22.7 ps at SS, and sign-off's slack check failed on that one path:
 
 .. code-block:: text
 
     fail setup/func/SS: -0.013226 ns (at least 0), u_bist.busy$_SDFFE_PP0P_/QN to u_bist.background[2]$_SDFFE_PP0P_/D;
       1 of 38178 endpoints miss, by 0.01323 ns in all
 
-``background[1]`` keeps +4.8 ps, ``background[0]`` +26.4 ps and ``running`` +44.5 ps, and no ``mismatch``
-register is among the worst endpoints, so the compare path meets at sign-off although the placement estimate
-read -51.5 ps. The path starts at ``busy``, runs through release 1.1's start and sequencer gates, which the ECO
-may not resize, and ends in the copy's logic for the background index. Repair of the changed nets on
-global-route parasitics, before the detailed route, is the next thing to try; the plan's own remedy, the word
-registered at each group, is an RTL change.
+Placement estimates had read that path about 90 ps worse than sign-off, and repair had given up on it there. The
+route step now repairs the changed nets again on their global routes, with the same holds, before the detailed
+route: the global-route estimate went from -84.8 to -54.7 ps. The flow's final report then gives setup +0.4 ps,
+TNS 0 and hold +9.8 ps (release 1.1: +51.8 and +9.8 ps), and sign-off's slack check passes every mode and corner:
+
+.. code-block:: text
+
+    pass setup/func/SS: 0.00602 ns (at least 0), u_bist.busy$_SDFFE_PP0P_/QN to u_bist.background[2]$_SDFFE_PP0P_/D
+    pass hold/func/FF: 0.009509 ns (at least 0), u_core.u_batch_ctx.g_context[6].count_q[12]$_DFF_P_/QN to ...
+
+The new background registers hold the three worst setup endpoints (+6.0, +21.7 and +29.3 ps), against +58.6 ps
+for release 1.1. No ``mismatch`` register is among the worst, so the compare path meets at sign-off although the
+placement estimate read -17.5 ps. Cell and macro area grew from 18,367 to 18,593 um2.
 
 A fault found and fixed
 -----------------------
@@ -136,20 +145,19 @@ Check                             Result
                                   signal stops it
 ``signoff --only design``         PASS, 14 of 14, on the copy's design.json
 ``make equivalence-eco``          final netlist against the patched RTL, scan held off: EQUIVALENT (exit
-                                  0), 66 s; the netlist with gated clocks on the new flops gave
+                                  0), about a minute; the netlist with gated clocks on the new flops gave
                                   NOT-EQUIVALENT
 ``make eco-sim-bist``             bench ``+test=bist`` on the final netlist from a random two-state start:
                                   BENCH PASS, done after about 17,679 cycles with no SRAM failing, as on
                                   the patched RTL; FAIL on the netlist with gated clocks
 ``signoff --only frozen``         PASS, 11 of 11: ports, pins, pin order, outline, placement, clock tree,
                                   except list, M8, M9, V7, V8
-``frozen`` figures                cells_added 3,518 (goal 5,164), cells_removed 1,160 (2,318),
-                                  nets_rerouted 6,483 (12,192), cells moved 0, resized 0
+``frozen`` figures                cells_added 3,532 (goal 5,164), cells_removed 1,160 (2,318),
+                                  nets_rerouted 6,513 (12,192), cells moved 0, resized 0
 ``signoff --only equiv``          PASS, 6 of 6: every output, register, clock, reset and SRAM input of
                                   the final netlist equal to the synthesized copy's, with scan held off
-``signoff --only slack``          FAIL, 41 of 42: setup in func at SS -13.2 ps, one endpoint of 38,178
-                                  (``u_bist.busy`` to ``u_bist.background[2]``); every other mode and
-                                  corner passes, hold at FF +6.3 ps (release 1.1: +58.6 and +9.5 ps)
+``signoff --only slack``          setup +6.0 ps at SS, hold +9.5 ps at FF, every mode and corner passing;
+                                  the first build failed by 13.2 ps (above)
 ================================= ========================================================================
 
 Not run: the rest of sign-off, the bench's other eleven runs on the netlists, the intra-word coupling case (the

@@ -36,7 +36,7 @@ count of tracks over capacity. Area is standard cells and macros after detailed 
 25 Buffers at the input pins, clean checkout   GDS, sign-off  +46.6 ps    0         +8.0 ps     0        0   18,377
 26 Synchronizer stages off the chain ends      GDS, sign-off  +58.6 ps    0         +9.5 ps     0        0   n/a
 27 Release 1.1, clean checkout of d406893      GDS, sign-off  +58.6 ps    0         +9.5 ps     0        0   18,367
-28 BIST backgrounds ECO on run 27              GDS, frozen    -20.8 ps    -22.7 ps  +7.1 ps     n/a      0   18,605
+28 BIST backgrounds ECO on run 27              GDS, sign-off  +6.0 ps     0         +9.5 ps     n/a      0   18,593
 == =========================================== ============== =========== ========= =========== ======== === ==========
 
 Rows 10, 13 and 14 were judged by sign-off, row 13 with ``--only slack,electrical,ir``. Row 13 also moved the
@@ -73,9 +73,9 @@ with every own check passing, ``make handoff`` read back every view with PASS an
 (``runs/release_1_1.rst``). Its area is the own utilization check's routed cell and macro area.
 
 Row 28 is the functional ECO of release 1.2 (``make eco-bist``) on run 27's final database, in a working tree, with
-the flow's final report's figures (its global route is incremental, so no overflow is counted), judged by
-sign-off's ``frozen`` check, which passed, and its ``slack`` check, which failed by 13.2 ps at SS on one path
-into a new register (``runs/eco_bist.rst``).
+sign-off's slack figures and the flow's area (its global route is incremental, so no overflow is counted). It was
+judged by sign-off's ``frozen``, ``equiv`` and ``slack`` checks only, which passed; a first build without repair on
+global-route parasitics had missed setup by 13.2 ps (``runs/eco_bist.rst``).
 
 Records
 -------
