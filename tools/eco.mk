@@ -1,0 +1,49 @@
+# Tools of the BIST ECO, included by the Makefile after the ECO's targets
+
+# eqcheck on the BIST ECO: its netlist against a reference written from the patched copy of the RTL. The netlist is
+# the ECO's final one unless EQUIV_ECO_NETLIST names another, such as one written from an earlier step's database.
+# eqcheck takes the stages of one synthesis as hints (two folders stop it with "guide names middle netlists, each
+# once"): the copy's by default, or release 1.1's with EQUIV_ECO_STAGES=$(SYNTH_DIR)/stages.
+EQUIV_ECO_DIR = $(realpath $(ECO_BUILD))/eqcheck
+EQUIV_ECO_NETLIST ?= $(ECO_BIST_RESULTS)/6_final.v
+EQUIV_ECO_STAGES ?= $(ECO_SYNTH)/stages
+.PHONY: equivalence-eco
+equivalence-eco: $(EQUIV_ECO_NETLIST) $(ECO_SYNTH)/netlist.v
+	rm -rf $(EQUIV_ECO_DIR) && mkdir -p $(EQUIV_ECO_DIR)/in
+	gatesyn ref --top gardon_bde -G NSLOTS=$(NSLOTS) $(foreach lib,$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS),--lib $(lib)) \
+		--remove-port scan_out --findings $(EQUIV_ECO_DIR)/in/findings.txt -o $(EQUIV_ECO_DIR)/in/reference.v $(ECO_RTL) \
+		> $(EQUIV_ECO_DIR)/reference.log 2>&1 || { tail $(EQUIV_ECO_DIR)/reference.log; exit 1; }
+	perl -0777 -pe 's/(module gardon_bde \([^;]*?)\bscan_out,\s*/$$1/; s/(module gardon_bde \([^;]*?),\s*scan_out\)/$$1)/;' \
+		-e 's/^( *)output (\[31:0\] )?scan_out;/$$1wire $$2scan_out;/m' $(EQUIV_ECO_NETLIST) > $(EQUIV_ECO_DIR)/in/netlist.v
+	cp -r $(EQUIV_ECO_STAGES) $(EQUIV_ECO_DIR)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: 'gardon_bde'"; \
+	  echo "verilog_design2_top: 'gardon_bde'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: dont_care"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['core_clk', 'pclk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $(EQUIV_ECO_DIR)/job.yaml
+	cd $(EQUIV_ECO_DIR) && taskset -c 0-$$(($(THREADS) - 1)) eqcheck --config job.yaml
+
+# The bench's BIST run on the ECO's final netlist in poppy, from a random two-state start as sign-off's gate-level
+# runs do (four states leave the BIST's unreset registers unknown in the cell models), with the kit's cell models
+# and the copy's SRAM models and bench
+ECO_SIM := $(ECO_BUILD)/sim
+.PHONY: eco-sim-bist
+eco-sim-bist: $(SIM_DIR)/cells.v $(ECO_BIST_RESULTS)/6_final.v $(ECO_SRC)/design.json
+	@mkdir -p $(ECO_SIM)
+	python3 -c 'import json; d = json.load(open("$(ECO_SRC)/design.json")); print("\n".join(["$(abspath $(SIM_DIR)/cells.v)", "$(ECO_SRC)/models/fakeram_256x64.v", "$(ECO_SRC)/models/fakeregfile_128x64.v", "$(abspath $(ECO_BIST_RESULTS)/6_final.v)"] + d["bench"]["files"]))' > $(ECO_SIM)/netlist.f
+	taskset -c 0-$$(($(THREADS) - 1)) $(call SIMULATE,$(ECO_SIM)/netlist.f,gardon_bde_tb,--two-state=random:1 --two-state-module gardon_bde +test=bist +period_ns=1.176) \
+		> $(ECO_SIM)/bist.log 2>&1 || { grep -v '^poppy' $(ECO_SIM)/bist.log | tail -20; exit 1; }
+	grep -h '^bist: done' $(ECO_SIM)/bist.log
+	test "$$(tail -n 1 $(ECO_SIM)/bist.log)" = "BENCH PASS"
