@@ -187,6 +187,11 @@ max = 2318
 figure = "nets_rerouted"
 max = 12192
 
+# BIST run length: seven passes of 2,560 operations, from the start write to the first read of done
+[[goal]]
+figure = "bench_bist_cycles"
+max = 20000
+
 # Modes
 [[mode]]
 name = "func"
