@@ -2,7 +2,7 @@ BIST data backgrounds: trial figures and the first ECO runs
 ===========================================================
 
 Release 1.2 adds seven data backgrounds to the BIST as a functional ECO on release 1.1's final database (run 27).
-The RTL change stands in ``eco/bist_backgrounds.patch``; the bench's part is not in it yet. This record covers the
+The RTL change and the bench's stand in ``eco/bist_backgrounds.patch``. This record covers the
 trial figures, the ECO's four steps on the routed block, and the checks that were run on the result.
 
 Trial figures
@@ -160,6 +160,15 @@ Check                             Result
                                   the first build failed by 13.2 ps (above)
 ================================= ========================================================================
 
-Not run: the rest of sign-off, the bench's other eleven runs on the netlists, the intra-word coupling case (the
-bench's part of the patch is not written yet, so the goal that every SRAM finds it is not in the configuration),
-and scan shift through the new chains.
+The bench's part of the patch came after these layout runs and changes no RTL, so the layout stands. It merges the
+two ``bist_fault`` runs into one with a fault in each of the ten SRAMs, adds a run that plants an intra-word
+coupling pair (bit 0 and bit 2^i, i = 0 to 5, both directions for i up to 3) in every SRAM, prints the run length
+as ``FIGURE bist_cycles`` and adds a pass-boundary assertion to the SRAM models. ``signoff run
+signoff/gardon_bde_bist.toml --only lock,design,bench`` on the patched copy passed lock, design and all twelve
+runs (16 of 16 items), with ``bench_bist_cycles`` 17,994 against the goal of 20,000. The intra-word run fails on
+release 1.1's RTL with every fail bit clear, and the pass-boundary assertion fires on a copy whose write stage
+takes the compare stage's background (row 0 written with background 1 after row 255 read background 1).
+
+Not run: the rest of sign-off (coverage and mutants of the patched RTL, the bench on both netlists, timing at
+every corner with sign-off's parasitics, IR, DRC, LVS and goals), the own checks on the ECO layout, scan shift
+through the new chains, ``make handoff`` of release 1.2, and a clean-checkout build.

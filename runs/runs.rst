@@ -36,7 +36,7 @@ count of tracks over capacity. Area is standard cells and macros after detailed 
 25 Buffers at the input pins, clean checkout   GDS, sign-off  +46.6 ps    0         +8.0 ps     0        0   18,377
 26 Synchronizer stages off the chain ends      GDS, sign-off  +58.6 ps    0         +9.5 ps     0        0   n/a
 27 Release 1.1, clean checkout of d406893      GDS, sign-off  +58.6 ps    0         +9.5 ps     0        0   18,367
-28 BIST backgrounds ECO on run 27              GDS, sign-off  +6.0 ps     0         +9.5 ps     n/a      0   18,593
+32 BIST backgrounds ECO on run 27              GDS, sign-off  +6.0 ps     0         +9.5 ps     n/a      0   18,593
 == =========================================== ============== =========== ========= =========== ======== === ==========
 
 Rows 10, 13 and 14 were judged by sign-off, row 13 with ``--only slack,electrical,ir``. Row 13 also moved the
@@ -90,7 +90,9 @@ Records
   release 1.0: runs 15 to 22.
 * Four fences with every slot busy, and the route north of the keep-out: run 23.
 * The timing models' read-back, the input ports' hold, and release 1.1: runs 24 to 27 (``runs/release_1_1.rst``).
-* The BIST data backgrounds as an ECO on release 1.1, with its trial figures: run 28 (``runs/eco_bist.rst``).
+* The bench against several mutant draws: runs 28 to 31, sign-off's mutant check alone, which builds no layout
+  (``runs/mutant_draws.rst``).
+* The BIST data backgrounds as an ECO on release 1.1, with its trial figures: run 32 (``runs/eco_bist.rst``).
 
 The ECO stage (``make eco``) was tried once on the trial build of run 14: one round on extracted wires kept setup
 at +46.9 ps and hold at +5.3 ps in the flow's own timing. The final sign-off left no violation for it, so the final

@@ -1,0 +1,186 @@
+Mutants on several draws
+========================
+
+The sign-off command's mutant check draws 30 mutants over all modules and 20 more in control logic, from each
+expression's own text, and the bench must catch 85% of the first and 70% of the second. ``--seed N`` gives
+another draw. Up to release 1.1 the bench was measured on the default draw only, where it caught 30 of 30 and
+19 of 20 (run 27). A check of release 1.1's clean build (commit 61d451b) with two other draws found it well
+short:
+
+========= ============================ ==================
+Draw      All                          Control
+========= ============================ ==================
+default   30 of 30                     19 of 20
+seed 5    24 of 30 (80%, bar 85%)      15 of 20
+seed 9    20 of 30 (66.7%, bar 85%)    18 of 20
+========= ============================ ==================
+
+So the bench met the bar on the draw whose survivors it had been improved against, and not on others. Each
+draw below was run with ``signoff run signoff/gardon_bde.toml --only mutants [--seed N] --out DIR -j 2`` (or
+``-j 4``) on the commit that the table names. A run counts a mutant that a proof shows to change no output as
+neither caught nor survived, and draws another, so a draw holds 31 or 32 mutants in mutants.csv.
+
+Run 28: the bench of release 1.1
+--------------------------------
+
+Run 28 repeated the three draws on commit 61d451b. It gave 30 of 30 and 19 of 20 on the default draw, 23 of 30
+and 15 of 20 on seed 5 (one more survivor than above, ``retired[c] <= '0`` stuck at 0 in the batch contexts'
+reset) and 20 of 30 and 18 of 20 on seed 9. The survivors fell into a few kinds:
+
+* Values that the bench never varied in every queue, context and bit: a submission payload bit of queue 5's
+  second FIFO entry, an address bit of context 13, a count bit of context 15, context 11's head-done flag.
+* Reset values and the first cycles after a reset: the gather's ``complete_valid``, the batch contexts'
+  ``held`` and ``retired``, the second stage of a reset synchronizer.
+* Test mode, which no bench run drove: ``test_mode`` stuck at 0 where it holds the core's synchronized reset
+  released.
+* Control corners: fence read-ahead into a busy link 3 and the links held by fenced rows, the waiting fenced
+  row of each queue, the array buffer's chunk lists, the 16-loss rule of fetch arbitration, the work queues'
+  chains of started batches, a status taken on link 1.
+
+Bench changes, first round
+--------------------------
+
+Each kind was fixed at its cause, from the interface specification, inside the twelve runs:
+
+* ``small`` walks every queue and both entries of its submission FIFO through a pattern and its complement
+  (array address, completion base, PASID), sends each low array bit through both entries for an alignment error,
+  and fills all 16 batch contexts in four rounds with complementary completion bases, counts and queues, ended
+  by one ABORT write for seven queues at once. It also checks fetch arbitration burst by burst at the AR port.
+* ``reset`` sets ``ERROR.write`` and ``ERROR.stray``, holds core_rst_n for the minimum 80 ns, and reads a core
+  register in the first cycle after the release (it must complete at once with ``apb_pslverr``), then ``ERROR``
+  as 0 once ``core_ready`` is 1, and submits at once. With ``test_mode`` at 1 it pulses core_rst_n, presetn and
+  both, with register accesses throughout, which must complete normally and find every register and queue kept.
+* ``fence_three`` and ``fence_four`` add a random dispatch phase on all eight queues (fences, engine faults, read
+  errors, nested batches, answers out of order, ready low on one or more links in stretches, aborts of the queue
+  just submitted) and directed cases: a fence read ahead while loaded links wait for ready, a waiting fence on
+  every queue, fenced rows losing and regaining links, aborts of a queue whose fenced row holds a link.
+* ``collision`` checks the sustained rate across chained batches of one queue, fills the array buffer with every
+  link's ready low and checks the fill against the chunk rules, and takes every slot's status on every link with
+  the ring full. ``errors`` has each queue hold each of the 16 contexts as its only one, reading ACTIVITY and
+  ABORT_DONE.
+
+The fetch checks found a fault of the design. When a queue wins because it lost 16 arbitrations in a row, the
+round-robin restarts after that queue, so two queues of one priority beside it do not alternate (queue 5 wins
+bursts 16 and 18 around queue 3's win, queue 1 none between). That is against the interface specification
+(Fetch), and the RTL is frozen. The two phases that show it run only with ``+fetch_alternation``, from ``make
+sim-misses``, which fails while the fault stands, and ``signoff/pending`` lists it.
+
+Run 29: after the first round
+-----------------------------
+
+Run 29 ran the default draw and seeds 5 and 9 again on commit 0752bc4, and three draws that had never been run
+before, seeds 21, 33 and 47, first run on that commit, after the bench change was committed.
+
+========= ============================ ================== =============
+Draw      All                          Control            Verdict
+========= ============================ ================== =============
+default   30 of 30                     19 of 20           pass
+seed 5    26 of 30 (86.7%)             18 of 20           pass
+seed 9    25 of 30 (83.3%)             20 of 20           fail
+seed 21   25 of 30 (83.3%)             18 of 20           fail
+seed 33   24 of 30 (80%)               19 of 20           fail
+seed 47   28 of 30                     17 of 20           pass
+========= ============================ ================== =============
+
+Seeds 21, 33 and 47 had never been drawn before, and each was first run after the bench change was committed.
+Nine of their 20 survivors showed kinds that the first round had not reached: a status code bit in the second
+entry of link 2's status buffer, code bit 7, a COUNT_LIMIT bit, an address bit of the register bridge, a bit of
+one context's in-flight count, a core reset while fenced rows hold links, the reserve rule and the chunk lists,
+and a queue's chain of started batches.
+
+Bench changes, second round
+---------------------------
+
+* ``errors`` returns every status code from 0x00 to 0xFF, each code bit both ways in both entries of every
+  link's status buffer, and checks COUNT_LIMIT at its boundary (a count equal to the limit taken, one above it
+  refused) for even and odd limits and for limits with each bit set. It also sweeps a fenced batch's release
+  across the start of a batch of its own queue that completes with only its batch record.
+* ``reset`` writes 119 unmapped addresses one address bit away from a register, and every register's writable
+  bits both ways. It resets the APB domain alone and the core domain alone in each of 52 core cycles of a
+  submission's crossing, with every queue's FIFO pointers in each of their four states and the register bridge's
+  toggles in both, and resets the core while fenced rows hold all four links.
+* ``fence_full`` holds 128 descriptors at the engines behind a fenced descriptor in every context and returns
+  statuses so that 64, 32, 16 down to 0 stay in flight, and times four fence releases while another queue's
+  descriptors wait at the head.
+* ``collision`` checks the chunk rule at every read of a fill, steps the queues through the reserve boundary one
+  at a time, drains chunk lists in mixed orders and floods every status link with held statuses in four orders.
+
+Run 30: after the second round
+------------------------------
+
+Run 30 ran the six draws again on commit b3b6931, with ``-j 1`` each beside other work (23 to 35 minutes a draw).
+The bench has not changed since; later commits touch no file of the bench, the RTL or design.json.
+
+========= ============================ ================== ============= ============================
+Draw      All                          Control            Verdict       Survivors (number in the draw)
+========= ============================ ================== ============= ============================
+default   30 of 30                     19 of 20           pass          98
+seed 5    27 of 30 (90%)               18 of 20           pass          18, 23, 29; 101, 110
+seed 9    25 of 30 (83.3%)             20 of 20           fail          1, 21, 25, 26, 29
+seed 21   27 of 30 (90%)               19 of 20           pass          13, 15, 25; 104
+seed 33   28 of 30 (93.3%)             19 of 20           pass          20, 26; 107
+seed 47   29 of 30 (96.7%)             18 of 20           pass          17; 101, 109
+========= ============================ ================== ============= ============================
+
+Seed 9 stays under the bar. Each of its five survivors changes nothing at the ports under any input that the
+specification allows (next section), and the sign-off command's own proof, which has about a minute, did not
+decide them.
+
+Survivors
+---------
+
+Each survivor below has a written reason, found by reading the RTL and, where it says so, by simulation. None has a
+proof. Numbers are the draw's.
+
+* ``rtl/bde_wq.sv:166``, ``!leaving_tail[q]`` stuck at 1 (default 98, seed 47 109): the README's own entry, with
+  ``make prove-wq-mutant``, which stays undecided.
+* Reset clears of the batch contexts' ``retired`` and ``failed`` counts lost or sent to another context (seed 9
+  25, seed 33 26): every batch start clears its context's counts in the cycle that marks it in use, and they are
+  read only into the batch record of a context in use.
+* Reset values of the gather's ``complete_valid`` (seed 9 1) and of the batch contexts' ``held`` (seed 9 21): the
+  first sets a context's in-flight count and fault flag in the first cycle after reset, when no context is in use,
+  and a context's start clears both; ``held`` is 0 whenever a context starts, since a context is freed only after
+  its batch record's response, which is issued only with ``held`` at 0.
+* The high word of context 13's bytes moved, bit 23 stuck at 0 (seed 9 29): a batch moves at most 1,024 x
+  (2^32 - 1) bytes, under 2^42, so the high word never passes bit 9.
+* The gather's ``read_next`` stuck at the wrap (seed 9 26): the slot at the retire pointer is still written
+  first, and only the order of the other buffered statuses changes, which no bound of the specification depends
+  on.
+* The presetn synchronizer into the core domain: its first stage never reset (seed 5 18) releases the core half
+  of the crossings one core cycle early, while the APB half releases two pclk edges after presetn and
+  ``core_ready`` samples the core side only after that, so every APB transfer is the same (40 releases swept over
+  the phases of both clocks, 452 transfers identical); its second stage never reset (seed 47 17) clears the core
+  half one core cycle late, long before the 8-cycle minimum ends, and a batch already visible to the core when
+  presetn falls may then start one cycle later, at a time that the specification leaves free.
+* The APB reset synchronizer's first stage stuck at 1 (seed 21 15): the APB side leaves reset one pclk edge early,
+  so ``core_ready`` rises one pclk cycle early (the bound is 40), and with overlapping resets a first core access
+  completes at once with ``apb_pslverr``, which the specification allows until ``core_ready`` reads 1.
+* The clock of queue 4's ARRAY_LO staging gate inverted (seed 21 13): the register takes ``apb_pwdata`` at the
+  falling pclk edge of the setup phase, and APB inputs settle by 4.5 ns after the rising edge (integration notes,
+  Port budgets), so it takes the same value half a cycle early.
+* The array buffer's count bit 4 of queue 5 stuck at 0 in ``next_chunk`` (seed 5 23): it matters only at 16
+  chunks, and a chunk is allocated only to a queue that held at most 15. ``lookup_valid`` stuck at 1 in
+  ``second_chunk`` (seed 5 110): ``lookup_refill`` is 1 only with ``lookup_valid``. The reserve term's constant 2
+  made 3 (seed 21 25): the term then adds ``list_count - 2``, which is 0 at a count of 2, so every room figure is
+  unchanged. ``list_count >= 3`` stuck at 1 in queue 0's ``lookup_refill`` (seed 33 107): the extra refill at
+  one or two chunks writes second-chunk values that are never read, or that equal what a same-cycle allocation
+  writes.
+* Entry 7 of the gather (link 3's second status buffer) counted as occupied while empty (seed 33 20): link 3 then
+  uses one entry, and its ready is low for two cycles after each capture. No status is lost or reordered, and the
+  specification puts no bound on a status link's ready.
+* ``urgent_drop`` stuck at 0 in dispatch's ``poisoned`` (seed 5 29): the flag is then also set when a voided row
+  of an aborted batch is dropped from the fenced pick. That batch's context stays aborted until it is started
+  again, so its later rows are dropped before the flag is read, and the flag is cleared at the batch's end or
+  reloaded at the next batch's first grant.
+
+Three survivors of the dispatch unit have neither a test nor a reason. A third round tried and did not finish
+them:
+
+* ``'held_queue[l] == released_queue'`` stuck at 0 in ``held_next`` (seed 47 101). A fenced row that leaves the
+  fenced pick without a launch keeps its link held until its queue's next grant. That shows at the ports only if
+  the rest of its batch has not landed and another fence is the last of four released in one cycle. The phase
+  built for it could not hold back the batch's second burst, so the hold never lasted.
+* ``launch[2]`` stuck at 0 in ``held_next`` (seed 21 104): link 2 stays held one cycle after a launch, which
+  delays the read ahead of the same queue's next fenced row by a cycle.
+* ``ahead_queue == 3`` stuck at 1 in ``waiting`` (seed 5 101): reads ahead for waiting fences come at most every
+  other cycle. The four-fence releases stayed at 4 to 7 cycles with it.

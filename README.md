@@ -19,7 +19,14 @@ unit (`make picture`; `runs/layout_grid.png` shows the grid).
 Release 1.1 is cut from a clean checkout of commit d406893, built and signed off with `make signoff` (SIGNOFF
 PASS, every own check passing), `make handoff` (every view read back with PASS) and `signoff run
 signoff/gardon_bde.toml --release` (SIGNOFF PASS with the release bars), as run 27 in `runs/runs.rst`. It is the block to
-integrate. Its section below gives the verdicts and what changed from release 1.0; `signoff/pending` is empty.
+integrate. Its section below gives the verdicts and what changed from release 1.0.
+
+After release 1.1 the bench was measured on several mutant draws and strengthened (`runs/mutant_draws.rst`). Its
+new fetch-order checks found that release 1.1's arbitration breaks the interface specification's alternation
+rule beside a queue that wins after 16 losses (Known weaknesses). That case stands in `signoff/pending` and fails
+`make sim-misses`, since the RTL is frozen. Release 1.2, BIST with data backgrounds as a functional ECO on release
+1.1's routed database, is built by `make eco-bist` (run 32, `runs/eco_bist.rst`) and is not signed off yet: its
+full sign-off and hand-off have not been run.
 
 Release 1.0 (commit 8836b35, run 22) misses the interface specification's 7-cycle fence release in one case and its
 timing models fail the every-port read-back; its section says how. Release 1.1 has four changes from it, each for a
@@ -73,7 +80,7 @@ the RTL in that run, whose gate-level runs pass the same cases on both netlists.
 | Routing, DRC, LVS | no marker | none | run 27, sign-off |
 | BIST on the final netlist | passes, finds a fault | passes, and reports exactly the SRAMs that hold a planted fault (all ten, five kinds) | run 27, sign-off gatesim and bench `bist_fault` |
 | Coverage | 90% lines and branches | 100% and 100% | run 27, sign-off coverage |
-| Mutants | 85% of all, 70% in control | 30 of 30, 19 of 20 in control | run 27, sign-off mutants |
+| Mutants | 85% of all, 70% in control, on every draw | default draw 30 of 30 and 19 of 20; seed 5 27 and 18; seed 9 25 (83.3%, under the bar) and 20; seed 21 27 and 19; seed 33 28 and 19; seed 47 29 and 18; seeds 58, 64 and 77 in `runs/mutant_draws.rst` | run 30 (seeds 58, 64, 77: run 31), sign-off mutants with `--seed` (`runs/mutant_draws.rst`) |
 
 `runs/release_1_1.rst` gives release 1.1's timing of every mode and corner, its worst paths with their place on the
 die and its cells by class (`runs/signoff_clean.rst` the same for release 1.0); `doc/integration.rst` gives what chip integration needs to place the block.
@@ -124,7 +131,17 @@ corrects both.
 
 These were found by the bench, the reports or by reading the design, and are left as they stand:
 
-* One mutant survives the bench in the control logic: `!leaving_tail[q]` stuck at 1 in the work queues' chain of
+* The bench misses the mutant bar on one of the nine draws measured (`runs/mutant_draws.rst`): seed 9 catches 25 of
+  30 (83.3%, bar 85%) and 20 of 20 in control. Its five survivors change nothing at the ports under any input
+  that the specification allows, each for a reason written in that record, and none is proved. Over all draws,
+  survivors with a written reason and no test are reset values that a batch start clears again, a bytes-moved
+  bit that no batch reaches, reset synchronizer stages that move a release within the specification's bounds, a
+  staging clock inverted within the APB input budget, array buffer and gather changes that leave every output
+  equal, and a dispatch flag that an aborted batch never reads. Three dispatch survivors (seed 47 101, seed 21
+  104, seed 5 101: links held by fenced rows, and the read ahead of waiting fences) have neither a test nor a
+  reason; each could show only as a fence release over 7 cycles in a case that the bench does not yet build.
+* One mutant survives the bench in the control logic of every draw that holds it (default draw, seed 47):
+  `!leaving_tail[q]` stuck at 1 in the work queues' chain of
   contexts (`rtl/bde_wq.sv`, line 166). It changes the queue's current context only in the cycle in which the
   chain empties, when that value is no longer read: the next batch of the queue loads it afresh, and the
   registered fence flags that read it are computed again before the batch's first row can land. `make
@@ -140,13 +157,23 @@ These were found by the bench, the reports or by reading the design, and are lef
   same miter on the mutant in which `dispatch_done[q]` is stuck at 1 on that line, and fails as it must: abc
   bmc3 finds a counterexample at step 17 (the eighth clock cycle), which z3 replays, in which the mutant moves a
   live chain to a context that was never linked and marks that context's batch done (`head_done_set`).
-* BIST runs March C- with solid backgrounds. The bench plants faults in all ten SRAMs through the SRAM models
+* Release 1.1's fetch arbitration moves its round-robin to a queue that wins after losing 16 arbitrations in a
+  row, so two queues of one priority beside it do not alternate bursts: in the bench, queue 5 wins bursts 16 and
+  18 around queue 3's win with queue 1 waiting, and in a tie of three one queue waits four bursts. The interface
+  specification (Fetch) says that two such queues alternate. The RTL is frozen, so the case stands in
+  `signoff/pending`; the bench phases that show it run only with `+fetch_alternation`, from `make sim-misses`,
+  which fails until a functional ECO fixes it. Every other fetch rule is checked burst by burst in the `small`
+  run.
+* Release 1.1's BIST runs March C- with solid backgrounds. The bench plants faults in all ten SRAMs through the SRAM models
   (stuck cells, cells that can't rise or fall, coupling between words, one row reaching another; two
   `bist_fault` runs, one fault a macro), and BIST names exactly the SRAMs that hold one. A coupling fault
   between two bits of one word, in which the aggressor's rise sets the victim to 1, is not found: the bad
   inputs in `tests/cases/bench_faults.txt` keep it as a run that must fail. Faults in the gather SRAMs are
   planted as stuck cells and coupling in the runs; the other kinds are planted there only by the bad inputs,
-  which fail the fault-free BIST run.
+  which fail the fault-free BIST run. Release 1.2's BIST runs with seven data backgrounds and finds an
+  intra-word pair (bit 0 and bit 2^i) in every SRAM on the RTL (bench run of the patched copy, `signoff run
+  signoff/gardon_bde_bist.toml --only lock,design,bench`), where release 1.1 fails that run (`make
+  sim-bench-bad`); its netlists have not run it yet.
 * The bench has twelve runs, the sign-off command's most, so the abort cases run as the last phase of the
   `errors` run.
 * The reference model judges tag reuse by the status of the previous holder, as the interface specification's
@@ -198,6 +225,8 @@ Outside CI:
 | `make handoff` | writes the hand-off views into `build/handoff` and reads each one back (integration notes) |
 | `make sim` | runs the bench in the four-state simulator; `make sim-bench-bad` shows its runs failing on the bad inputs in `tests/cases` |
 | `make model` | runs the protocol models |
+| `make sim-misses` | runs the bench lines of `tests/cases/bench_misses.txt`, clauses that the RTL does not meet yet; fails while any of them does |
+| `make eco-source`, `make eco-synth`, `make eco-trial`, `make eco-bist` | release 1.2's ECO: applies `eco/bist_backgrounds.patch` to a copy in `build/eco/src`, synthesizes it, takes the trial figures and runs the ECO on release 1.1's final database (`runs/eco_bist.rst`); `signoff/gardon_bde_bist.toml` signs it off |
 | `make prove-wq-mutant` | checks the surviving work-queue mutant for equivalence from reset; `make prove-wq-mutant-bad` shows the check failing on a mutant that dispatch can see |
 | `make picture` | draws the layout pictures from the final DEF |
 | `make report-paths`, `make report-path-compare` | excerpts the worst paths of sign-off's reports with their place on the die; sets one setup path of two builds side by side cell by cell (`runs/setup_compare.rst`); `make report-paths-bad` and `make report-path-compare-bad` show each rejecting faulty inputs (a missing or cut-off report, an endpoint not in the layout, slacks that disagree with the layout's timing, traces of two endpoints) |
@@ -219,6 +248,7 @@ versions and which one runs each step.
 | `tb/` | self-checking testbench and its reference model |
 | `model/` | protocol models |
 | `formal/` | the work-queue mutant's miter and its proof script |
+| `eco/` | release 1.2's patch of the RTL and bench, and the ECO's scripts |
 | `constraints/` | SDC of the functional and shift modes |
 | `flow/` | floorplan, pin, macro, power-grid, scan and stage scripts, and the flow's settings |
 | `scripts/` | the project's own checks |
