@@ -290,6 +290,20 @@ $(ECO_BIST_RESULTS)/6_final.gds: $(ECO_BIST_RESULTS)/6_1_fill.odb
 	taskset -c $(ECO_CPUS) $(LAYOUT_FLOW) FLOW_VARIANT=$(ECO_BIST_VARIANT) do-6_final.sdc do-6_report do-gds
 eco-bist: $(ECO_BIST_RESULTS)/6_final.gds
 
+# The two SRAM groups' words: each group's value and background registers must drive only its own SRAMs and
+# compare registers
+.PHONY: eco-groups
+eco-groups: $(ECO_BIST_RESULTS)/6_final.gds
+	$(call ECO_STEP,groups,$(ECO_BIST_RESULTS)/6_final.odb,$(ECO_BIST_RESULTS)/6_final.odb) \
+		ECO_REPORT=$(abspath $(ECO_BUILD)/groups.rpt) > $(ECO_BUILD)/groups.log 2>&1 || { tail $(ECO_BUILD)/groups.log; cat $(ECO_BUILD)/groups.rpt; exit 1; }
+	cat $(ECO_BUILD)/groups.rpt
+
+# Layout picture with the cells that the ECO added (netlist and repair steps) marked
+.PHONY: eco-picture
+eco-picture: $(ECO_BIST_RESULTS)/6_final.gds
+	$(PLOT_PYTHON) scripts/layout_picture.py --def $(ECO_BIST_RESULTS)/6_final.def --lef $(SYNTH_LEFS) \
+		--image runs/layout_eco.png --mark $(ECO_LAYOUT)/3_repair.cells --mark-label "cells added by the ECO"
+
 # Checks of the routed block
 # Floorplan and scan targets, clock skew in each mode at each corner, and the threshold mix
 FINAL_ODB := $(RESULTS)/6_final.odb

@@ -36,6 +36,7 @@ PREFIXES = [
     ("u_apb_reset_core_sync.", "apb"), ("u_core_up_sync.", "apb"), ("core_crossing_active", "apb"),
 ]
 CLOCK_BUFFERS = ("clkbuf_", "clkload", "sram_clock")
+MARK_COLOUR = "#ff0000"
 NOT_DRAWN = ("DECAP", "FILLER", "TAPCELL")
 
 SRAM_LABELS = {
@@ -116,7 +117,7 @@ def pin_groups(layout):
     return groups
 
 
-def draw(layout, unit, image_path, caption):
+def draw(layout, unit, image_path, caption, marked=(), marked_label=""):
     die_width, die_height = layout.die[2], layout.die[3]
     figure = plt.figure(figsize=(14, 7.6), dpi=100)
     axes = figure.add_axes([0.01, 0.04, 0.74, 0.95])
@@ -141,6 +142,12 @@ def draw(layout, unit, image_path, caption):
     clock = [[(x1 - 0.25, y1 - 0.25), (x2 + 0.25, y1 - 0.25), (x2 + 0.25, y2 + 0.25), (x1 - 0.25, y2 + 0.25)]
              for (x1, y1), _, (x2, y2), _ in boxes["clock"]]
     axes.add_collection(PolyCollection(clock, facecolors="black", edgecolors="none", antialiased=False))
+
+    # Marked cells on top of everything, grown by 0.4 um on each side
+    marked_boxes = [[(c.x - 0.4, c.y - 0.4), (c.x + c.width + 0.4, c.y - 0.4),
+                     (c.x + c.width + 0.4, c.y + c.height + 0.4), (c.x - 0.4, c.y + c.height + 0.4)]
+                    for c in layout.components if c.name in marked]
+    axes.add_collection(PolyCollection(marked_boxes, facecolors=MARK_COLOUR, edgecolors="none", antialiased=False))
 
     for component in layout.components:
         if not layout.masters[component.master].block:
@@ -186,6 +193,8 @@ def draw(layout, unit, image_path, caption):
                                  if component.name in unit and not layout.masters[component.master].block)
     handles = [Patch(facecolor=color, label=f"{label} ({counts[key]:,})") for key, (label, color) in UNITS.items()]
     macros = sum(layout.masters[component.master].block for component in layout.components)
+    if marked:
+        handles.append(Patch(facecolor=MARK_COLOUR, label=f"{marked_label} ({len(marked_boxes):,})"))
     handles.append(Patch(facecolor="white", edgecolor="black", hatch="//", label=f"SRAM ({macros})"))
     handles.append(Patch(facecolor="white", edgecolor="black", hatch="xx", label="keep-out"))
     handles.append(Patch(facecolor="#404040", label="pins, by group (count)"))
@@ -208,15 +217,29 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--image", required=True)
+    parser.add_argument("--mark", help="file of instance names, one a line, drawn on top in red")
+    parser.add_argument("--mark-label", default="marked cells")
     arguments = parser.parse_args()
+
+    marked = set()
+    if arguments.mark:
+        with open(arguments.mark) as names:
+            marked = {line.strip() for line in names if line.strip()}
 
     layout = Layout(arguments.def_path, arguments.lef, with_nets=True)
     unit = units_of(layout)
     macros = sum(layout.masters[component.master].block for component in layout.components)
-    caption = (f"Drawn by scripts/layout_picture.py (make picture) from {os.path.basename(arguments.def_path)}: "
+    target = "make eco-picture" if arguments.mark else "make picture"
+    caption = (f"Drawn by scripts/layout_picture.py ({target}) from {os.path.basename(arguments.def_path)}: "
                f"{layout.die[2]:.2f} x {layout.die[3]:.2f} um, {len(unit) - macros:,} standard cells and "
                f"{macros} SRAMs")
-    draw(layout, unit, arguments.image, caption)
+    if arguments.mark:
+        found = sum(component.name in marked for component in layout.components)
+        if found == 0:
+            raise SystemExit(f"none of the {len(marked)} names in {arguments.mark} is a cell of {arguments.def_path}")
+        caption += f", {found:,} of them marked"
+        print(f"marked: {found} of {len(marked)} names")
+    draw(layout, unit, arguments.image, caption, marked, arguments.mark_label)
     for key, count in sorted(collections.Counter(unit.values()).items()):
         print(f"{UNITS[key][0]}: {count}")
 
