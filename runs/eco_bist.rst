@@ -127,6 +127,32 @@ The new background registers hold the three worst setup endpoints (+6.0, +21.7 a
 for release 1.1. No ``mismatch`` register is among the worst, so the compare path meets at sign-off although the
 placement estimate read -17.5 ps. Cell and macro area grew from 18,367 to 18,593 um2.
 
+Groups and picture
+------------------
+
+``make eco-groups`` follows each SRAM group's eight value and background registers through the logic that they
+drive, up to the next register, clock gate or SRAM pin, leaving out the scan path. On the final database:
+
+.. code-block:: text
+
+    bank: registers at (105, 72) (105, 75) (116, 83) (152, 91) (26, 23) (29, 70) (68, 115) (71, 70) drive 3238 cells, 90% of them between x 18.6 and 151.7 um, y 21.1 and 131.8 um
+      ends at 524 pins: 524 of its own group, 0 elsewhere
+    gather: registers at (133, 128) (136, 116) (163, 117) (193, 112) (193, 114) (202, 129) (35, 20) drive 735 cells, 90% of them between x 136.9 and 221.9 um, y 40.0 and 124.2 um
+      ends at 134 pins: 134 of its own group, 0 elsewhere
+    PASS: each group's words stay within the group
+
+The bank's words end at the 512 bank data inputs and the eight bank compare registers only, and the gather's at
+the 128 gather data inputs and its two compare registers only, so no write-data or expected-data net crosses
+between the groups (review finding E2). The bank's logic includes release 1.1's 512 write-data gates, whose
+BIST-side inputs it now drives. Two of the gather's registers share a place, and one sits at the west edge
+beside the sequencer. The check has not yet been run on a faulty database; its first version, which followed the
+scan path through the scan flops, reported the whole block and failed.
+
+``make eco-picture`` draws ``runs/layout_eco.png``: release 1.1's layout by unit with the 3,284 cells that the
+ECO's netlist and repair steps added, and that the final database still holds, in red. They lie in the channels
+between the banks and north of them, where the bank's write and compare logic meets the banks' pins, at the east
+edge beside the gather SRAMs, and in the middle north of the keep-out, where legalization found room.
+
 A fault found and fixed
 -----------------------
 
