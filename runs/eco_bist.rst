@@ -144,8 +144,8 @@ drive, up to the next register, clock gate or SRAM pin, leaving out the scan pat
 The bank's words end at the 512 bank data inputs and the eight bank compare registers only, and the gather's at
 the 128 gather data inputs and its two compare registers only, so no write-data or expected-data net crosses
 between the groups (review finding E2). The bank's logic includes release 1.1's 512 write-data gates, whose
-BIST-side inputs it now drives. Two of the gather's registers share a place, and one sits at the west edge
-beside the sequencer. The check has not yet been run on a faulty database; its first version, which followed the
+BIST-side inputs it now drives. Two of the gather's registers share a place, and one sits at (35, 20), near the
+west edge, far from its loads. The check has not yet been run on a faulty database; its first version, which followed the
 scan path through the scan flops, reported the whole block and failed.
 
 ``make eco-picture`` draws ``runs/layout_eco.png``: release 1.1's layout by unit with the 3,284 cells that the
