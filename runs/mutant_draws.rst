@@ -126,6 +126,22 @@ Seed 9 stays under the bar. Each of its five survivors changes nothing at the po
 specification allows (next section), and the sign-off command's own proof, which has about a minute, did not
 decide them.
 
+Run 31: three more new draws
+----------------------------
+
+Run 31 drew seeds 58, 64 and 77, never run before, on commit 065fd14, after the second round was committed (the
+bench is b3b6931's), with ``-j 4`` each.
+
+========= ============================ ================== ============= ============================
+Draw      All                          Control            Verdict       Survivors (number in the draw)
+========= ============================ ================== ============= ============================
+seed 58   28 of 30 (93.3%)             18 of 20           pass          4, 23; 93, 103
+seed 64   30 of 30                     19 of 20           pass          101
+seed 77   27 of 30 (90%)               16 of 20           pass          9, 10, 26; 90, 96, 102, 106
+========= ============================ ================== ============= ============================
+
+So eight of the nine draws meet both bars, and seed 9 misses the first by one mutant.
+
 Survivors
 ---------
 

@@ -80,7 +80,7 @@ the RTL in that run, whose gate-level runs pass the same cases on both netlists.
 | Routing, DRC, LVS | no marker | none | run 27, sign-off |
 | BIST on the final netlist | passes, finds a fault | passes, and reports exactly the SRAMs that hold a planted fault (all ten, five kinds) | run 27, sign-off gatesim and bench `bist_fault` |
 | Coverage | 90% lines and branches | 100% and 100% | run 27, sign-off coverage |
-| Mutants | 85% of all, 70% in control, on every draw | default draw 30 of 30 and 19 of 20; seed 5 27 and 18; seed 9 25 (83.3%, under the bar) and 20; seed 21 27 and 19; seed 33 28 and 19; seed 47 29 and 18; seeds 58, 64 and 77 in `runs/mutant_draws.rst` | run 30 (seeds 58, 64, 77: run 31), sign-off mutants with `--seed` (`runs/mutant_draws.rst`) |
+| Mutants | 85% of all, 70% in control, on every draw | default draw 30 of 30 and 19 of 20; seed 5 27 and 18; seed 9 25 (83.3%, under the bar) and 20; seed 21 27 and 19; seed 33 28 and 19; seed 47 29 and 18; new draws after the change: seed 58 28 and 18, seed 64 30 and 19, seed 77 27 and 16 | runs 30 and 31, sign-off mutants with `--seed` (`runs/mutant_draws.rst`) |
 
 `runs/release_1_1.rst` gives release 1.1's timing of every mode and corner, its worst paths with their place on the
 die and its cells by class (`runs/signoff_clean.rst` the same for release 1.0); `doc/integration.rst` gives what chip integration needs to place the block.
