@@ -189,8 +189,41 @@ proof. Numbers are the draw's.
   again, so its later rows are dropped before the flag is read, and the flag is cleared at the batch's end or
   reloaded at the next batch's first grant.
 
-Three survivors of the dispatch unit have neither a test nor a reason. A third round tried and did not finish
-them:
+Run 31's new draws, read cycle by cycle after the run:
+
+* The start-order pointer of the work queues (seed 77 9, 90, 102: its reset value, and a bit of it inverted in
+  idle cycles or after a pick): the next batch still starts only from a queue that can start, one every three
+  cycles, and no queue can take every start, since a queue's next batch waits for its previous one's last burst
+  and a resubmission takes at least one APB write. Only the order of starts between queues changes, which the
+  interface specification (Fetch) leaves free.
+* BIST's ``write_value`` inverted (seed 77 10): the write and compare values invert together, so BIST runs the
+  complement of March C- in the same time. Each fault that the SRAM models hold (stuck, transition, coupling
+  either way, aliasing) then sets the same fail bit, at another point of the run, and the specification defines
+  the fail bits only at the end.
+* Reset or start clears of context 15's ``held`` and ``unacknowledged`` and context 2's ``held`` (seed 58 23 and
+  93, seed 77 96): each is read only for a context in use, and the start that marks the context in use writes it.
+* The gather's ``link_full`` of link 1 read from entry 7 (seed 58 4): it chooses among buffered statuses that are
+  neither at the retire pointer nor next to it, so only the order of younger gather writes, and with it a status
+  link's ready, changes.
+* An extra write of ``next_context`` for queue 7 (seed 64 101): it writes the context that the queue is leaving,
+  which is read again only after an append rewrites it.
+
+Six survivors have neither a test nor a reason. Three could be seen at the ports by reading, and the bench lacks
+the case:
+
+* ``state[2*l] != EMPTY`` stuck at 1 in the gather's ``capture`` (seed 58 103): a status on link 0 is copied into
+  both of its entries, the copy takes the gather write from the slot after the head, and the next retirement's
+  early notice is lost. With every slot busy and the two oldest slots' statuses in one cycle, the oldest on link
+  0, four fences released together take 4, 6, 7 and 8 cycles against 7 (a trial copy of ``fence_full`` showed 6
+  and 7 where the design gives 5 and 6).
+* ``accept_valid[3]`` stuck at 0 in the slot ring's ``accept_hit`` (seed 77 26): slot 95, answered on link 3, stays
+  waiting, so a second status for it is taken and does not set ``ERROR.stray``. The errors run's slot sweep should
+  reach this and does not; why was not found.
+* ``urgent_view.action == ACTION_DISPATCH`` stuck at 1 in ``ahead_urgent`` (seed 77 106): a fenced row in the
+  fenced pick that completes without dispatch is read ahead anyway and takes a cycle from the normal pick, which
+  can push a slot release to 8 cycles.
+
+The other three are dispatch survivors that a third round tried and did not finish:
 
 * ``'held_queue[l] == released_queue'`` stuck at 0 in ``held_next`` (seed 47 101). A fenced row that leaves the
   fenced pick without a launch keeps its link held until its queue's next grant. That shows at the ports only if

@@ -137,9 +137,12 @@ These were found by the bench, the reports or by reading the design, and are lef
   survivors with a written reason and no test are reset values that a batch start clears again, a bytes-moved
   bit that no batch reaches, reset synchronizer stages that move a release within the specification's bounds, a
   staging clock inverted within the APB input budget, array buffer and gather changes that leave every output
-  equal, and a dispatch flag that an aborted batch never reads. Three dispatch survivors (seed 47 101, seed 21
-  104, seed 5 101: links held by fenced rows, and the read ahead of waiting fences) have neither a test nor a
-  reason; each could show only as a fence release over 7 cycles in a case that the bench does not yet build.
+  equal, a dispatch flag that an aborted batch never reads, the order of batch starts between queues and BIST's
+  value polarity. Six survivors have neither a test nor a reason: three that reading shows to be visible at the
+  ports in cases the bench does not build (seed 58 103 and seed 77 106, a fence or slot release of 8 cycles with
+  every slot busy; seed 77 26, a second status for slot 95 after its first came on link 3, taken instead of
+  dropped as stray), and three dispatch ones about links held by fenced rows and the read ahead of waiting fences
+  (seed 47 101, seed 21 104, seed 5 101).
 * One mutant survives the bench in the control logic of every draw that holds it (default draw, seed 47):
   `!leaving_tail[q]` stuck at 1 in the work queues' chain of
   contexts (`rtl/bde_wq.sv`, line 166). It changes the queue's current context only in the cycle in which the
