@@ -4559,6 +4559,85 @@ package bde_bench_pkg;
         if (!used[link]) report_error($sformatf("fence holds: link %0d carried no descriptor after the core reset", link));
     endtask
 
+    // Duplicate statuses
+
+    // A status and its duplicates for one tag, each given on a link and taken before the next
+    task give_status(int link, logic [143:0] data);
+      injections[link].push_back('{at_cycle: cycle + 2, data: data});
+      while (injections[link].size() > 0) wait_cycles(2);
+      wait_cycles(8);
+    endtask
+
+    // A batch fills every slot, and each slot takes its status on link (slot + round) mod 4, so
+    // four rounds give every slot every link. A duplicate for its tag follows on the same link and
+    // another on the next link. The oldest descriptor holds its status until then, so no slot
+    // retires and a duplicate that was taken would show in the record's code and bytes. The
+    // oldest slot gets its status last, and each of its four duplicates, one a link, has its own
+    // check of ERROR.stray.
+    task duplicate_round(int queue, int round);
+      int id;
+      int head_link;
+      logic [31:0] bytes_base;
+      bde_batch b;
+      id = new_batch(queue, NSLOTS);
+      for (int i = 0; i < NSLOTS; i++) set_answer(descriptor(id, i), CODE_SUCCESS, -1, 1);
+      submit(id);
+      wait_presented(id, NSLOTS, 4000);
+      b = model.get(id);
+      bytes_base = 32'h1000 * 32'(round + 1);
+
+      // first statuses behind the oldest
+      for (int i = 1; i < NSLOTS; i++)
+        injections[(b.slot_of[i] + round) % NLINKS].push_back('{at_cycle: cycle + 2,
+                                                                data: status_word(tag_of(id, i), CODE_SUCCESS, bytes_base + 32'(i), 64'(i))});
+      for (int i = 1; i < NSLOTS; i++) begin
+        int start;
+        start = cycle;
+        while (!b.status_known[i] && cycle - start < 1000) wait_cycles(4);
+        if (!b.status_known[i]) report_error($sformatf("duplicates: status of descriptor %0d, slot %0d, not taken", i, b.slot_of[i]));
+      end
+
+      // duplicates on the same link, then on the next
+      for (int offset = 0; offset < 2; offset++) begin
+        for (int i = 1; i < NSLOTS; i++)
+          injections[(b.slot_of[i] + round + offset) % NLINKS].push_back('{at_cycle: cycle + 2,
+                                                                           data: status_word(tag_of(id, i), 8'h05 + 8'(offset),
+                                                                                             32'h8000 + 32'h1000 * 32'(offset) + 32'(i),
+                                                                                             64'h100 + 64'(i))});
+        for (int link = 0; link < NLINKS; link++)
+          while (injections[link].size() > 0) wait_cycles(4);
+      end
+      wait_cycles(20);
+      if (b.records_seen != 0) report_error($sformatf("duplicates: %0d records written while the oldest slot waits for status", b.records_seen));
+      if (!model.stray_expected) report_error("duplicates: no duplicate status was stray");
+      reg_expect(REG_ERROR, 32'h100, 32'h100);
+      reg_write(REG_ERROR, 32'h100);
+      model.stray_expected = 0;
+
+      // the oldest slot
+      head_link = (b.slot_of[0] + round) % NLINKS;
+      give_status(head_link, status_word(tag_of(id, 0), CODE_SUCCESS, bytes_base, 64'h0));
+      if (!b.status_known[0]) report_error($sformatf("duplicates: status of descriptor 0, slot %0d, not taken", b.slot_of[0]));
+      for (int offset = 0; offset < NLINKS; offset++) begin
+        int link;
+        link = (head_link + offset) % NLINKS;
+        give_status(link, status_word(tag_of(id, 0), 8'h05 + 8'(offset), 32'h8000 + 32'(offset), 64'h100));
+        if (!model.stray_expected) report_error($sformatf("duplicates: no stray status seen for slot %0d on link %0d", b.slot_of[0], link));
+        reg_expect(REG_ERROR, 32'h100, 32'h100);
+        reg_write(REG_ERROR, 32'h100);
+        model.stray_expected = 0;
+      end
+      wait_resolved(id, 3000);
+    endtask
+
+    task duplicate_sweep();
+      wait_done(4000, "duplicates");
+      for (int round = 0; round < NLINKS; round++) begin
+        configure_queue(2 * round + 1, 1, 2, 20'hD10 + round);
+        duplicate_round(2 * round + 1, round);
+      end
+    endtask
+
     // Runs that hold several phases close each phase with the checks of a run's end.
     task run(string name);
       bring_up();
@@ -4634,6 +4713,7 @@ package bde_bench_pkg;
           set_engines(20, 40);
           slot_link_sweep(6);
           test_collision();
+          duplicate_sweep();
         end
         "small": begin
           test_small();
