@@ -4559,6 +4559,311 @@ package bde_bench_pkg;
         if (!used[link]) report_error($sformatf("fence holds: link %0d carried no descriptor after the core reset", link));
     endtask
 
+    // Releases behind a run of retirements at the head of the ring
+
+    // A short batch of queue, so that the next dispatch goes to link. Descriptors take the links
+    // in rotation, so the first one shows where the rotation stands.
+    task steer_to_link(int queue, int link);
+      int id;
+      int count;
+      bde_batch b;
+      id = new_batch(queue, 1);
+      submit(id);
+      wait_presented(id, 1, 2000);
+      b = model.get(id);
+      while (!b.handshaken[0] && cycle < b.present_cycle[0] + 1000) wait_cycles(1);
+      count = (link - b.link_of[0] - 1 + 2 * NLINKS) % NLINKS;
+      if (count == 0) return;
+      id = new_batch(queue, count);
+      submit(id);
+      wait_presented(id, count, 2000);
+      b = model.get(id);
+      while (!b.handshaken[count - 1] && cycle < b.present_cycle[count - 1] + 1000) wait_cycles(1);
+    endtask
+
+    // Four queues wait at fences with every slot busy and the links freed only in the status
+    // cycle, as in the grouped release above, but the two oldest busy slots both hold their
+    // status until that cycle: the last older descriptor of the first batch, on oldest_link, and
+    // the first descriptor of the second batch, dispatched next, on another link. The four last
+    // older statuses arrive in one cycle, so the fences wait on a run of retirements that starts
+    // at the head of the ring. The first fenced descriptor is a nested batch, which completes
+    // without dispatch and is not read ahead into a link, so the later batches' older
+    // descriptors reach every link. The other three releases are timed at the ports, from that
+    // status handshake to the fenced descriptor's dispatch handshake.
+    task fence_head_run(int fenced_queues[$], int filler_queue, int loaded_queue, int oldest_link);
+      int ids[4];
+      int held[4];
+      int filler;
+      int filler_count;
+      int loaded;
+      bit loaded_on[NLINKS];
+      bit taken[NLINKS];
+      int at;
+      bde_batch b;
+      bde_batch l;
+
+      // The batches in turn, so that their slots follow one another. Waiting fences hold links,
+      // and a descriptor takes a held link only when every other link is busy, so the last two
+      // batches are loaded with ready low until each has a descriptor on every link.
+      steer_to_link(fenced_queues[0], (oldest_link + 1) % NLINKS);
+      foreach (ids[j]) begin
+        ids[j] = new_batch(fenced_queues[j], 5);
+        for (int i = 0; i < 4; i++) set_answer(descriptor(ids[j], i), CODE_SUCCESS, -1, 1);
+        desc_fence[descriptor(ids[j], 4)] = 1;
+        if (j == 0) desc_opcode[descriptor(ids[j], 4)] = 8'h01;
+        if (j >= 2) for (int link = 0; link < NLINKS; link++) settings.engine_ready_cycle[link] = 32'h7FFF_FFFF;
+        submit(ids[j]);
+        wait_presented(ids[j], 4, 3000);
+        for (int link = 0; link < NLINKS; link++) settings.engine_ready_cycle[link] = -1;
+        b = model.get(ids[j]);
+        while (!b.handshaken[3] && cycle < b.present_cycle[3] + 1000) wait_cycles(1);
+      end
+
+      // held: the two oldest, then one on each link left
+      held[0] = 3;
+      held[1] = 0;
+      for (int link = 0; link < NLINKS; link++) taken[link] = 0;
+      taken[model.get(ids[0]).link_of[3]] = 1;
+      taken[model.get(ids[1]).link_of[0]] = 1;
+      if (model.get(ids[0]).link_of[3] != oldest_link || model.get(ids[1]).link_of[0] == oldest_link)
+        report_error($sformatf("fence head run: the two oldest descriptors went to links %0d and %0d, not %0d and another",
+                               model.get(ids[0]).link_of[3], model.get(ids[1]).link_of[0], oldest_link));
+      for (int j = 2; j < 4; j++) begin
+        held[j] = -1;
+        for (int i = 0; i < 4 && held[j] < 0; i++)
+          if (!taken[model.get(ids[j]).link_of[i]]) held[j] = i;
+        if (held[j] < 0) begin
+          report_error($sformatf("fence head run: queue %0d has no older descriptor on a link left", fenced_queues[j]));
+          held[j] = 0;
+        end
+        taken[model.get(ids[j]).link_of[held[j]]] = 1;
+      end
+      foreach (ids[j])
+        for (int i = 0; i < 4; i++)
+          if (i != held[j]) release_at[descriptor(ids[j], i)] = cycle + 2 + i;
+      b = model.get(ids[0]);
+      while (b.records_seen < 3 && cycle < b.status_cycle[0] + 1000) wait_cycles(1);
+
+      // the ring filled behind them, with four slots left for the loaded links
+      filler_count = NSLOTS - 13 - NLINKS;
+      filler = new_batch(filler_queue, filler_count);
+      for (int i = 0; i < filler_count; i++) set_answer(descriptor(filler, i), CODE_SUCCESS, -1, 1);
+      submit(filler);
+      wait_presented(filler, filler_count, 3000);
+      b = model.get(filler);
+      while (!b.handshaken[filler_count - 1] && cycle < b.present_cycle[filler_count - 1] + 1000) wait_cycles(1);
+
+      // one descriptor loaded on each link, held there by a low ready
+      for (int link = 0; link < NLINKS; link++) settings.engine_ready_cycle[link] = 32'h7FFF_FFFF;
+      loaded = new_batch(loaded_queue, NLINKS);
+      submit(loaded);
+      wait_presented(loaded, NLINKS, 2000);
+      wait_cycles(20);
+      l = model.get(loaded);
+      for (int link = 0; link < NLINKS; link++) loaded_on[link] = 0;
+      for (int i = 0; i < NLINKS; i++) if (l.presented[i] && l.present_link[i] >= 0) loaded_on[l.present_link[i]] = 1;
+      for (int link = 0; link < NLINKS; link++)
+        if (!loaded_on[link]) report_error($sformatf("fence head run: no descriptor waits on link %0d", link));
+
+      // every slot busy, the held two at the head of the ring
+      if (model.slot_owner.num() != NSLOTS) report_error($sformatf("fence head run: %0d slots busy, not all %0d", model.slot_owner.num(), NSLOTS));
+      if (model.busy_order.size() < 2 || model.busy_order[0].batch != ids[0] || model.busy_order[0].index != 3
+          || model.busy_order[1].batch != ids[1] || model.busy_order[1].index != 0)
+        report_error("fence head run: the two held descriptors are not the oldest busy slots");
+      for (int j = 1; j < 4; j++)
+        if (model.get(ids[j]).presented[4]) report_error($sformatf("fence head run: fenced descriptor of queue %0d dispatched before its statuses", fenced_queues[j]));
+
+      // the last older statuses and the links' ready in one cycle
+      at = cycle + 6;
+      foreach (ids[j]) release_at[descriptor(ids[j], held[j])] = at;
+      for (int link = 0; link < NLINKS; link++) settings.engine_ready_cycle[link] = at;
+      for (int j = 1; j < 4; j++) begin
+        b = model.get(ids[j]);
+        while (!b.handshaken[4] && cycle < at + 1000) wait_cycles(1);
+      end
+      b = model.get(ids[0]);
+      $display("fence head run: queue %0d, last older status in cycle %0d on link %0d, nested fenced descriptor completed",
+               fenced_queues[0], b.status_cycle[3], b.link_of[3]);
+      if (b.status_cycle[3] != at) report_error($sformatf("fence head run: queue %0d status taken in cycle %0d, not %0d", fenced_queues[0], b.status_cycle[3], at));
+      for (int j = 1; j < 4; j++) begin
+        int status_cycle;
+        b = model.get(ids[j]);
+        status_cycle = b.status_cycle[held[j]];
+        $display("fence head run: queue %0d, last older status in cycle %0d on link %0d, fenced descriptor dispatched in cycle %0d on link %0d in slot %0d, %0d cycles",
+                 fenced_queues[j], status_cycle, b.link_of[held[j]], b.handshake_cycle[4], b.link_of[4], b.slot_of[4], b.handshake_cycle[4] - status_cycle);
+        if (status_cycle != at) report_error($sformatf("fence head run: queue %0d status taken in cycle %0d, not %0d", fenced_queues[j], status_cycle, at));
+        if (!b.handshaken[4] || b.handshake_cycle[4] - status_cycle > fence_limit)
+          clause_miss("Slots: fence release is at most 7 core cycles",
+                      $sformatf("fence head run: the fence release of queue %0d took %0s from the status in cycle %0d",
+                                fenced_queues[j], b.handshaken[4] ? $sformatf("%0d cycles", b.handshake_cycle[4] - status_cycle) : "over 1000 cycles",
+                                status_cycle));
+      end
+
+      for (int link = 0; link < NLINKS; link++) settings.engine_ready_cycle[link] = -1;
+      for (int i = 0; i < filler_count; i++) release_at[descriptor(filler, i)] = cycle + 2 + i / 4;
+      foreach (ids[j]) wait_resolved(ids[j], 3000);
+      wait_resolved(filler, 3000);
+      wait_resolved(loaded, 3000);
+    endtask
+
+    // Slot release beside fenced heads, with every slot busy. The roles are queues: a filler whose
+    // first batch, of one descriptor, holds the oldest slot, on oldest_link, and whose second batch
+    // fills the ring; a fenced nested descriptor that
+    // waits in the fenced pick; a fenced descriptor read ahead into held_link, whose ready is
+    // high; two fenced descriptors that wait with no link to be read into; a loader whose
+    // descriptors wait on the other three links with ready low; and a plain descriptor that waits
+    // for a slot. Every fence waits on an older status. The oldest slot's status is taken in
+    // cycle s and the three loaded links take their descriptors in cycles s + 2 to s + 4, in the
+    // order of empty_order, so the two waiting fences are read ahead while the plain descriptor
+    // waits. A fenced nested descriptor completes without dispatch, so it takes no link and no
+    // bank read. The reuse of the oldest slot is timed at the ports against the release bound.
+    task release_beside_fences(int roles[7], int oldest_link, int held_link, int empty_order[3]);
+      int filler_queue;
+      int oldest;
+      int nested_queue;
+      int holding_queue;
+      int waiting_queues[2];
+      int plain_queue;
+      int loader_queue;
+      int filler;
+      int filler_count;
+      int nested;
+      int holding;
+      int waiting[2];
+      int loader;
+      int plain;
+      int fenced[$];
+      bit loaded_on[NLINKS];
+      int at;
+      int reuse;
+      bde_batch b;
+      bde_batch f;
+      bde_batch l;
+      bde_batch p;
+      filler_queue = roles[0];
+      nested_queue = roles[1];
+      holding_queue = roles[2];
+      waiting_queues[0] = roles[3];
+      waiting_queues[1] = roles[4];
+      plain_queue = roles[5];
+      loader_queue = roles[6];
+
+      // the oldest slot
+      steer_to_link(filler_queue, oldest_link);
+      oldest = new_batch(filler_queue, 1);
+      set_answer(descriptor(oldest, 0), CODE_SUCCESS, -1, 1);
+      submit(oldest);
+      wait_presented(oldest, 1, 2000);
+      f = model.get(oldest);
+      while (!f.handshaken[0] && cycle < f.present_cycle[0] + 1000) wait_cycles(1);
+      if (f.link_of[0] != oldest_link)
+        report_error($sformatf("release beside fences: the oldest slot went to link %0d, not %0d", f.link_of[0], oldest_link));
+
+      // the fenced nested descriptor first, then the three fenced ones to dispatch
+      nested = new_batch(nested_queue, 2);
+      desc_opcode[descriptor(nested, 1)] = 8'h01;
+      fenced.push_back(nested);
+      holding = new_batch(holding_queue, 2);
+      fenced.push_back(holding);
+      foreach (waiting[k]) begin
+        waiting[k] = new_batch(waiting_queues[k], 2);
+        fenced.push_back(waiting[k]);
+      end
+      foreach (fenced[k]) begin
+        set_answer(descriptor(fenced[k], 0), CODE_SUCCESS, -1, 1);
+        desc_fence[descriptor(fenced[k], 1)] = 1;
+        submit(fenced[k]);
+        wait_presented(fenced[k], 1, 2000);
+        b = model.get(fenced[k]);
+        while (b.beats[1] < 2 && cycle < b.present_cycle[0] + 2000) wait_cycles(1);
+        wait_cycles(10);
+      end
+
+      // the rest of the ring
+      filler_count = NSLOTS - 5 - NLINKS;
+      filler = new_batch(filler_queue, filler_count);
+      for (int i = 0; i < filler_count; i++) set_answer(descriptor(filler, i), CODE_SUCCESS, -1, 1);
+      submit(filler);
+      wait_presented(filler, filler_count, 3000);
+      b = model.get(filler);
+      while (!b.handshaken[filler_count - 1] && cycle < b.present_cycle[filler_count - 1] + 1000) wait_cycles(1);
+
+      // the loader on every link with ready low, then held_link freed for a read ahead
+      for (int link = 0; link < NLINKS; link++) settings.engine_ready_cycle[link] = 32'h7FFF_FFFF;
+      loader = new_batch(loader_queue, NLINKS);
+      submit(loader);
+      wait_presented(loader, NLINKS, 2000);
+      wait_cycles(10);
+      l = model.get(loader);
+      for (int link = 0; link < NLINKS; link++) loaded_on[link] = 0;
+      for (int i = 0; i < NLINKS; i++) if (l.presented[i] && l.present_link[i] >= 0) loaded_on[l.present_link[i]] = 1;
+      for (int link = 0; link < NLINKS; link++)
+        if (!loaded_on[link]) report_error($sformatf("release beside fences: no descriptor waits on link %0d", link));
+      settings.engine_ready_cycle[held_link] = cycle + 2;
+
+      // the plain descriptor waits for a slot
+      plain = new_batch(plain_queue, 1);
+      submit(plain);
+      p = model.get(plain);
+      at = cycle;
+      while (p.beats[0] < 2 && cycle < at + 2000) wait_cycles(1);
+      wait_cycles(60);
+      if (p.presented[0]) report_error($sformatf("release beside fences: queue %0d dispatched with every slot busy", plain_queue));
+      if (model.slot_owner.num() != NSLOTS)
+        report_error($sformatf("release beside fences: %0d slots busy, not all %0d", model.slot_owner.num(), NSLOTS));
+      if (model.busy_order.size() == 0 || model.busy_order[0].batch != oldest || model.busy_order[0].index != 0)
+        report_error("release beside fences: the filler's first batch does not hold the oldest busy slot");
+      foreach (fenced[k])
+        if (model.get(fenced[k]).presented[1]) report_error($sformatf("release beside fences: queue %0d passed its fence early", model.get(fenced[k]).queue));
+
+      // the oldest slot's status, then the loaded links in turn
+      at = cycle + 6;
+      release_at[descriptor(oldest, 0)] = at;
+      foreach (empty_order[k]) settings.engine_ready_cycle[empty_order[k]] = at + 2 + k;
+      wait_cycles(30);
+      reuse = -1;
+      if (p.handshaken[0] && p.slot_of[0] == f.slot_of[0]) reuse = p.handshake_cycle[0];
+      $display("release beside fences: oldest slot %0d answered on link %0d in cycle %0d, link %0d held, reused by queue %0d in cycle %0d on link %0d",
+               f.slot_of[0], f.link_of[0], f.status_cycle[0], held_link, plain_queue, reuse, p.link_of[0]);
+      if (f.status_cycle[0] != at) report_error($sformatf("release beside fences: the oldest status was taken in cycle %0d, not %0d", f.status_cycle[0], at));
+      if (reuse < 0 || reuse - at > 7)
+        clause_miss("Slots: release is at most 7 core cycles",
+                    $sformatf("release beside fences: the oldest slot, answered in cycle %0d, was %0s",
+                              at, reuse < 0 ? "not reused within 30 cycles" : $sformatf("reused in cycle %0d", reuse)));
+
+      for (int link = 0; link < NLINKS; link++) settings.engine_ready_cycle[link] = -1;
+      foreach (fenced[k]) release_at[descriptor(fenced[k], 0)] = cycle + 2 + k;
+      for (int i = 0; i < filler_count; i++) release_at[descriptor(filler, i)] = cycle + 2 + i / 4;
+      foreach (fenced[k]) wait_resolved(fenced[k], 3000);
+      wait_resolved(oldest, 3000);
+      wait_resolved(filler, 3000);
+      wait_resolved(loader, 3000);
+      wait_resolved(plain, 3000);
+    endtask
+
+    // the oldest slot on each link in turn, with the queues' roles moved round
+    task test_fence_head_runs();
+      read_fence_limit();
+      for (int q = 0; q < NQUEUES; q++) configure_queue(q, 1, 3, 20'h5E0 + q);
+      set_engines(20, 60);
+      fence_head_run('{0, 1, 2, 3}, 4, 5, 0);
+      fence_head_run('{6, 7, 0, 1}, 2, 3, 1);
+      fence_head_run('{3, 5, 7, 1}, 0, 6, 2);
+      fence_head_run('{4, 2, 6, 0}, 7, 1, 3);
+    endtask
+
+    // The holding queue is numbered below the two waiting ones, so that the read ahead into
+    // held_link takes its fence, the lowest waiting one. Each run takes count of the four cases
+    // from first.
+    int beside_roles [4][7] = '{'{7, 0, 1, 2, 3, 4, 5}, '{0, 6, 2, 4, 7, 3, 1}, '{3, 1, 4, 5, 6, 0, 2}, '{5, 2, 0, 3, 7, 6, 4}};
+    int beside_orders [4][3] = '{'{1, 2, 3}, '{3, 0, 2}, '{0, 3, 1}, '{2, 1, 0}};
+
+    task test_release_beside_fences(int first, int count);
+      for (int q = 0; q < NQUEUES; q++) configure_queue(q, 1, 3, 20'h5F0 + q);
+      set_engines(20, 60);
+      for (int k = first; k < first + count; k++) release_beside_fences(beside_roles[k], (k + 1) % NLINKS, k, beside_orders[k]);
+    endtask
+
     // Runs that hold several phases close each phase with the checks of a run's end.
     task run(string name);
       bring_up();
@@ -4574,6 +4879,8 @@ package bde_bench_pkg;
           end_phase("dispatch stress");
           for (int round = 0; round < 4; round++) fence_abort_held((3 * round) % NQUEUES, (3 * round + 5) % NQUEUES, round % 2 == 1);
           for (int q = 0; q < NQUEUES; q++) fence_first_clear(q, (q + 3) % NQUEUES);
+          end_phase("fence_first_clear");
+          test_release_beside_fences(0, 2);
         end
         "fence_four": begin
           test_fence_four();
@@ -4584,6 +4891,8 @@ package bde_bench_pkg;
           fence_ahead_busy_links(1, 6, 4);
           fence_ahead_busy_links(7, 2, 0);
           for (int round = 0; round < 2; round++) fence_every_queue(64'hFE0 + round);
+          end_phase("fence_every_queue");
+          test_fence_head_runs();
         end
         "fence_full": begin
           test_fence_full();
@@ -4594,6 +4903,8 @@ package bde_bench_pkg;
           fence_beside_waiting('{6, 4, 2, 0}, 7, 3);
           end_phase("fence_beside");
           in_flight_sweep(7);
+          end_phase("in_flight_sweep");
+          test_release_beside_fences(2, 2);
         end
         "errors": begin
           test_malformed();
