@@ -208,22 +208,24 @@ Run 31's new draws, read cycle by cycle after the run:
 * An extra write of ``next_context`` for queue 7 (seed 64 101): it writes the context that the queue is leaving,
   which is read again only after an append rewrites it.
 
-Six survivors have neither a test nor a reason. Three could be seen at the ports by reading, and the bench lacks
-the case:
+Three of them could be seen at the ports by reading, and the bench lacked the case. A fourth round added it
+(run 33 below):
 
 * ``state[2*l] != EMPTY`` stuck at 1 in the gather's ``capture`` (seed 58 103): a status on link 0 is copied into
   both of its entries, the copy takes the gather write from the slot after the head, and the next retirement's
-  early notice is lost. With every slot busy and the two oldest slots' statuses in one cycle, the oldest on link
-  0, four fences released together take 4, 6, 7 and 8 cycles against 7 (a trial copy of ``fence_full`` showed 6
-  and 7 where the design gives 5 and 6).
-* ``accept_valid[3]`` stuck at 0 in the slot ring's ``accept_hit`` (seed 77 26): slot 95, answered on link 3, stays
-  waiting, so a second status for it is taken and does not set ``ERROR.stray``. The errors run's slot sweep should
-  reach this and does not; why was not found.
+  early notice is lost. ``fence_four`` now releases fences with every slot busy and the two oldest slots answered
+  in one cycle, the oldest on each link in turn; the design takes 5, 6 and 7 cycles, this mutant 6, 9 and 7.
+* ``accept_valid[3]`` stuck at 0 in the slot ring's ``accept_hit`` (seed 77 26): slot 95, answered on link 3,
+  stays waiting, so a second status for it is taken. The errors run's slot sweep missed it because slot 95 retired
+  before its duplicate came and ``ERROR.stray`` was read once for 128 duplicates. ``collision`` now holds the head
+  slot, gives every other slot a duplicate status on its own link and on the next one, and checks every record,
+  and reads ``ERROR.stray`` for each duplicate of the head slot.
 * ``urgent_view.action == ACTION_DISPATCH`` stuck at 1 in ``ahead_urgent`` (seed 77 106): a fenced row in the
-  fenced pick that completes without dispatch is read ahead anyway and takes a cycle from the normal pick, which
-  can push a slot release to 8 cycles.
+  fenced pick that completes without dispatch is read ahead anyway and takes a cycle from the normal pick.
+  ``fence_three`` and ``fence_full`` now measure the oldest slot's reuse with every slot busy beside such a row;
+  the design reuses it 7 cycles after the status, this mutant 8.
 
-The other three are dispatch survivors that a third round tried and did not finish:
+Three dispatch survivors have neither a test nor a reason. A third round tried and did not finish them:
 
 * ``'held_queue[l] == released_queue'`` stuck at 0 in ``held_next`` (seed 47 101). A fenced row that leaves the
   fenced pick without a launch keeps its link held until its queue's next grant. That shows at the ports only if
@@ -233,3 +235,32 @@ The other three are dispatch survivors that a third round tried and did not fini
   delays the read ahead of the same queue's next fenced row by a cycle.
 * ``ahead_queue == 3`` stuck at 1 in ``waiting`` (seed 5 101): reads ahead for waiting fences come at most every
   other cycle. The four-fence releases stayed at 4 to 7 cycles with it.
+
+Run 33: the final bench
+-----------------------
+
+Run 33 ran the two draws whose survivors the fourth round answered (seeds 58 and 77) and three draws never run
+before, seeds 88, 91 and 99, first run after the fourth round was committed, on commit c90aea2 with ``-j 3``
+each. Runs 30 and 31 stand for the other draws: the third and fourth rounds only added phases.
+
+========= ============================ ================== ============= ============================
+Draw      All                          Control            Verdict       Survivors (number in the draw)
+========= ============================ ================== ============= ============================
+seed 58   28 of 30 (93.3%)             19 of 20           pass          4, 23; 93
+seed 77   28 of 30 (93.3%)             17 of 20           pass          9, 10; 90, 96, 102
+seed 88   26 of 30 (86.7%)             18 of 20           pass          3, 16, 18, 28; 104, 105
+seed 91   29 of 30 (96.7%)             17 of 20           pass          8; 95, 99, 108
+seed 99   28 of 30 (93.3%)             19 of 20           pass          12, 15; 92
+========= ============================ ================== ============= ============================
+
+Eleven of the twelve draws measured meet both bars; seed 9 misses the first by one mutant (run 30). The new
+draws' survivors were sorted by reading only. Three are of kinds with a reason above: the array buffer's refill
+at one or two chunks (seed 88 3, seed 91 8) and the presetn synchronizer's second stage (seed 88 18). Two are of a
+new kind: a clock gate's test enable stuck at 0 (seed 88 16, seed 99 12) acts only with ``test_mode`` at 1, where
+the specification defines scan shift and no function, and the scan shift check runs on the netlists only. Eight
+are not analysed: ``start_hit[1]`` stuck at 0 in the clear of ``unacknowledged`` (seed 88 28), the clear of
+``held`` with its reset inverted (seed 91 95), a clock-gate enable inverted in the reset of ``unacknowledged``
+(seed 99 92), ``size_queue == 3`` inverted in fetch's ``fetch_valid`` (seed 88 104), ``pick`` stuck at 1 in the
+work queues' ``start_base`` (seed 88 105), ``!fence_row`` stuck at 1 in dispatch's ``switching`` (seed 91 99),
+``!commit_held`` stuck at 1 in dispatch's ``link_turn`` (seed 91 108) and the core-reset synchronizer into the APB
+domain with its first stage stuck at 1 (seed 99 15).

@@ -90,7 +90,7 @@ Records
   release 1.0: runs 15 to 22.
 * Four fences with every slot busy, and the route north of the keep-out: run 23.
 * The timing models' read-back, the input ports' hold, and release 1.1: runs 24 to 27 (``runs/release_1_1.rst``).
-* The bench against several mutant draws: runs 28 to 31, sign-off's mutant check alone, which builds no layout
+* The bench against several mutant draws: runs 28 to 31 and 33, sign-off's mutant check alone, which builds no layout
   (``runs/mutant_draws.rst``).
 * The BIST data backgrounds as an ECO on release 1.1, with its trial figures: run 32 (``runs/eco_bist.rst``).
 

@@ -80,7 +80,7 @@ the RTL in that run, whose gate-level runs pass the same cases on both netlists.
 | Routing, DRC, LVS | no marker | none | run 27, sign-off |
 | BIST on the final netlist | passes, finds a fault | passes, and reports exactly the SRAMs that hold a planted fault (all ten, five kinds) | run 27, sign-off gatesim and bench `bist_fault` |
 | Coverage | 90% lines and branches | 100% and 100% | run 27, sign-off coverage |
-| Mutants | 85% of all, 70% in control, on every draw | default draw 30 of 30 and 19 of 20; seed 5 27 and 18; seed 9 25 (83.3%, under the bar) and 20; seed 21 27 and 19; seed 33 28 and 19; seed 47 29 and 18; new draws after the change: seed 58 28 and 18, seed 64 30 and 19, seed 77 27 and 16 | runs 30 and 31, sign-off mutants with `--seed` (`runs/mutant_draws.rst`) |
+| Mutants | 85% of all, 70% in control, on every draw | default draw 30 of 30 and 19 of 20; seed 5 27 and 18; seed 9 25 (83.3%, under the bar) and 20; seed 21 27 and 19; seed 33 28 and 19; seed 47 29 and 18; new draws after the change: seed 58 28 and 19, seed 64 30 and 19, seed 77 28 and 17, seed 88 26 and 18, seed 91 29 and 17, seed 99 28 and 19 | runs 30, 31 and 33, sign-off mutants with `--seed` (`runs/mutant_draws.rst`) |
 
 `runs/release_1_1.rst` gives release 1.1's timing of every mode and corner, its worst paths with their place on the
 die and its cells by class (`runs/signoff_clean.rst` the same for release 1.0); `doc/integration.rst` gives what chip integration needs to place the block.
@@ -131,18 +131,16 @@ corrects both.
 
 These were found by the bench, the reports or by reading the design, and are left as they stand:
 
-* The bench misses the mutant bar on one of the nine draws measured (`runs/mutant_draws.rst`): seed 9 catches 25 of
+* The bench misses the mutant bar on one of the twelve draws measured (`runs/mutant_draws.rst`): seed 9 catches 25 of
   30 (83.3%, bar 85%) and 20 of 20 in control. Its five survivors change nothing at the ports under any input
   that the specification allows, each for a reason written in that record, and none is proved. Over all draws,
   survivors with a written reason and no test are reset values that a batch start clears again, a bytes-moved
   bit that no batch reaches, reset synchronizer stages that move a release within the specification's bounds, a
   staging clock inverted within the APB input budget, array buffer and gather changes that leave every output
   equal, a dispatch flag that an aborted batch never reads, the order of batch starts between queues and BIST's
-  value polarity. Six survivors have neither a test nor a reason: three that reading shows to be visible at the
-  ports in cases the bench does not build (seed 58 103 and seed 77 106, a fence or slot release of 8 cycles with
-  every slot busy; seed 77 26, a second status for slot 95 after its first came on link 3, taken instead of
-  dropped as stray), and three dispatch ones about links held by fenced rows and the read ahead of waiting fences
-  (seed 47 101, seed 21 104, seed 5 101).
+  value polarity. Three dispatch survivors about links held by fenced rows and the read ahead of waiting fences
+  (seed 47 101, seed 21 104, seed 5 101) have neither a test nor a reason, and eight survivors of the last three
+  new draws (seeds 88, 91, 99) are not analysed yet; the record lists them.
 * One mutant survives the bench in the control logic of every draw that holds it (default draw, seed 47):
   `!leaving_tail[q]` stuck at 1 in the work queues' chain of
   contexts (`rtl/bde_wq.sv`, line 166). It changes the queue's current context only in the cycle in which the
