@@ -264,3 +264,15 @@ are not analysed: ``start_hit[1]`` stuck at 0 in the clear of ``unacknowledged``
 work queues' ``start_base`` (seed 88 105), ``!fence_row`` stuck at 1 in dispatch's ``switching`` (seed 91 99),
 ``!commit_held`` stuck at 1 in dispatch's ``link_turn`` (seed 91 108) and the core-reset synchronizer into the APB
 domain with its first stage stuck at 1 (seed 99 15).
+
+The final bench
+---------------
+
+On commit c90aea2 the sign-off command's lock, design, bench and gatesim checks pass (gatesim 24 of 24: every run
+on the synthesized and the routed netlist of release 1.1, from three random starts and from all ones), and
+coverage passes in the landing checks (lines and branches 100%). The bench's figures did not move (dispatch and
+record rate 500 per kcycle, 17,130 cycles in the virus run, 490.4 per kcycle with engines at 256 cycles, 161.2
+for small batches), so ``runs/signoff.csv`` keeps its figures. The runs take about 34 s of CPU together in the
+mutant bench on a loaded machine, against the sign-off command's 40 s, and each run keeps at least 25% of its
+watchdog. The strict fetch phases fail as they must in ``make sim-misses``, and every bad input of
+``tests/cases/bench_faults.txt`` fails in ``make sim-bench-bad``.
