@@ -278,7 +278,7 @@
        first_ar = -1;
 --- a/tests/cases/bench_faults.txt
 +++ b/tests/cases/bench_faults.txt
-@@ -9,8 +9,6 @@
+@@ -10,8 +10,6 @@
  +test=bist +sram_fault=couple:40:9:200:33:1:u_core.u_array_buf.g_bank[2].u_ram.u_macro;alias:5:126:u_core.u_gather.u_fault_ram.u_macro | BIST reports failing SRAMs 1000000100
  +test=bist_fault +sram_fault=couple:40:9:200:33:1:u_core.u_array_buf.g_bank[2].u_ram.u_macro;alias:3:3:u_core.u_array_buf.g_bank[4].u_ram.u_macro | names no SRAM cell of the block
  +test=bist_fault +sram_fault=rise:17:5:u_core.u_array_buf.g_bank[0].u_ram.u_macro;fall:9:1:u_core.u_array_buf.g_bank[0].u_ram.u_macro | names SRAM 0 twice
