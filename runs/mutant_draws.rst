@@ -257,13 +257,30 @@ Eleven of the twelve draws measured meet both bars; seed 9 misses the first by o
 draws' survivors were sorted by reading only. Three are of kinds with a reason above: the array buffer's refill
 at one or two chunks (seed 88 3, seed 91 8) and the presetn synchronizer's second stage (seed 88 18). Two are of a
 new kind: a clock gate's test enable stuck at 0 (seed 88 16, seed 99 12) acts only with ``test_mode`` at 1, where
-the specification defines scan shift and no function, and the scan shift check runs on the netlists only. Eight
-are not analysed: ``start_hit[1]`` stuck at 0 in the clear of ``unacknowledged`` (seed 88 28), the clear of
-``held`` with its reset inverted (seed 91 95), a clock-gate enable inverted in the reset of ``unacknowledged``
-(seed 99 92), ``size_queue == 3`` inverted in fetch's ``fetch_valid`` (seed 88 104), ``pick`` stuck at 1 in the
-work queues' ``start_base`` (seed 88 105), ``!fence_row`` stuck at 1 in dispatch's ``switching`` (seed 91 99),
-``!commit_held`` stuck at 1 in dispatch's ``link_turn`` (seed 91 108) and the core-reset synchronizer into the APB
-domain with its first stage stuck at 1 (seed 99 15).
+the specification defines scan shift and no function, and the scan shift check runs on the netlists only. The
+other eight were read cycle by cycle after run 33, from the mutated netlist:
+
+* Clears of a context's ``unacknowledged`` and ``held`` counts lost at a start or at a reset (seed 88 28, seed 91
+  95, seed 99 92): the counts are 0 whenever the context starts, since the context is freed only by the response
+  that takes the last count to 0, a start comes at least two cycles after that, and no retire, record or
+  response names a free context. What a reset no longer clears is cleared by the next start before it is read.
+* ``pick`` stuck at 1 in the work queues' ``start_base`` (seed 88 105): the register reloads every cycle, but it
+  is read only in a start cycle, which always follows a cycle with ``pick`` at 1, so it holds the same value then.
+* ``!fence_row`` stuck at 1 in dispatch's ``switching`` (seed 91 99, queue 0): a fenced first row of queue 0's
+  next batch passes the head up to two cycles earlier, with the same outcome, since nothing of that batch is in
+  flight. Only timing and the order between queues change, which the specification leaves free.
+* The core-reset synchronizer into the APB domain with its first stage stuck at 1 (seed 99 15): the APB side
+  sees the core leave reset one pclk edge early, so ``core_ready`` can rise one pclk cycle sooner, still after
+  the core half of the crossings is up and within the bound of 40.
+* ``!commit_held`` stuck at 1 in dispatch's ``link_turn`` (seed 91 108): after a held fenced row launches, the next
+  descriptor skips one empty link. It still takes an empty link, which the interface specification's Engine links
+  section leaves free, although its Dispatch section says that descriptors take the links in rotation. The
+  unmutated design also skips links that waiting fences hold, so the two sentences need reconciling; if rotation
+  were binding, six descriptors with the fourth fenced on one queue would show the mutant.
+* ``size_queue == 3`` inverted in fetch's ``fetch_valid`` (seed 88 104) is visible at the ports and has no test:
+  when ABORT reaches fetch in the cycle that queue 3's burst is sized, the batch's record is written before the
+  burst's last beat, ABORT_DONE rises early, and the queue's next batch completes with no descriptor records. The
+  abort would have to be swept over about 30 cycles around the burst.
 
 The final bench
 ---------------

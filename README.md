@@ -139,8 +139,10 @@ These were found by the bench, the reports or by reading the design, and are lef
   staging clock inverted within the APB input budget, array buffer and gather changes that leave every output
   equal, a dispatch flag that an aborted batch never reads, the order of batch starts between queues and BIST's
   value polarity. Three dispatch survivors about links held by fenced rows and the read ahead of waiting fences
-  (seed 47 101, seed 21 104, seed 5 101) have neither a test nor a reason, and eight survivors of the last three
-  new draws (seeds 88, 91, 99) are not analysed yet; the record lists them.
+  (seed 47 101, seed 21 104, seed 5 101) have neither a test nor a reason, and one (seed 88 104) is visible at
+  the ports by reading, an abort that reaches fetch in the cycle when queue 3's burst is sized, and has no test
+  yet. The interface specification says in Dispatch that descriptors take the links in rotation and in Engine
+  links that the choice of link is free; one survivor (seed 91 108) turns on that difference.
 * One mutant survives the bench in the control logic of every draw that holds it (default draw, seed 47):
   `!leaving_tail[q]` stuck at 1 in the work queues' chain of
   contexts (`rtl/bde_wq.sv`, line 166). It changes the queue's current context only in the cycle in which the
