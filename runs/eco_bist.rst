@@ -198,3 +198,43 @@ takes the compare stage's background (row 0 written with background 1 after row 
 Not run: the rest of sign-off (coverage and mutants of the patched RTL, the bench on both netlists, timing at
 every corner with sign-off's parasitics, IR, DRC, LVS and goals), the own checks on the ECO layout, scan shift
 through the new chains, ``make handoff`` of release 1.2, and a clean-checkout build.
+
+Full sign-off of the ECO
+------------------------
+
+``signoff run signoff/gardon_bde_bist.toml --out build/signoff_bist -j 8`` ran on the ECO's build in a working tree
+of commit 22081bc (the patch with its bench part, the layout above), 08:23 to 10:18. Verdict: SIGNOFF FAIL, 29
+checks passed, ``record`` failed, four not applicable (antenna, rebuilt, levels, faults):
+
+.. code-block:: text
+
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for gardon_bde_bist: run once with --record, and commit it
+    SIGNOFF FAIL gardon_bde_bist (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+Every other check passed: lock, design, bench (12 runs, with the intra-word run finding a pair in every SRAM),
+gatesim 24 of 24 (every run on the synthesized copy and the ECO's final netlist from three random starts and all
+ones, the intra-word run among them), coverage (100% lines and branches), mutants of the patched RTL on the
+default draw (30 of 30, 19 of 20), equiv, rtl, frozen 11 of 11, placement, routing, drc, lvs, slack 42 of 42,
+corners, electrical, clocks, sdc, constrained, exceptions, power, ir and goals 8 of 8. Its figures:
+
+========================== ===================== =====================
+Figure                     Release 1.1 (run 27)  ECO (this run)
+========================== ===================== =====================
+setup slack, SS func       +58.6 ps              +6.0 ps
+hold slack, FF             +9.5 ps               +9.5 ps
+cells at synthesis         57,370                58,068
+cells placed               72,328                74,700
+wire length                792,688 um            897,395 um
+power at virus load        80.47 mW              80.86 mW
+IR drop, worst rail        9.15 mV (1.31%)       9.17 mV (1.31%)
+cells added / removed      n/a                   3,532 / 1,160 (goals 5,164 / 2,318)
+nets rerouted              n/a                   6,513 (goal 12,192)
+cells moved / resized      n/a                   0 / 0
+BIST run length            about 3,000 cycles    17,994 cycles (goal 20,000)
+========================== ===================== =====================
+
+The ``record`` check needs a row of the configuration's figures in ``runs/signoff.csv``, which only a full run with
+``--record`` writes. That run and a clean-checkout build were not made, so the miss stands in ``signoff/pending``.
+Both IR figures are the sign-off command's, in percent of its 0.70 V. The wire length grew 13%, more than the 6,513 rerouted nets alone suggest, and has not been looked into.
+Not run on the ECO: mutants on seeds 5 and 9, the project's own checks of the routed block, ``make handoff``.

@@ -25,8 +25,9 @@ After release 1.1 the bench was measured on several mutant draws and strengthene
 new fetch-order checks found that release 1.1's arbitration breaks the interface specification's alternation
 rule beside a queue that wins after 16 losses (Known weaknesses). That case stands in `signoff/pending` and fails
 `make sim-misses`, since the RTL is frozen. Release 1.2, BIST with data backgrounds as a functional ECO on release
-1.1's routed database, is built by `make eco-bist` (run 32, `runs/eco_bist.rst`) and is not signed off yet: its
-full sign-off and hand-off have not been run.
+1.1's routed database, is built by `make eco-bist` (run 32, `runs/eco_bist.rst`) and is not signed off yet. Its
+full sign-off in a working tree passed 29 checks and failed only `record`, which needs a `--record` run (listed
+in `signoff/pending`); a clean-checkout build, the own checks and the hand-off of release 1.2 have not been run.
 
 Release 1.0 (commit 8836b35, run 22) misses the interface specification's 7-cycle fence release in one case and its
 timing models fail the every-port read-back; its section says how. Release 1.1 has four changes from it, each for a
