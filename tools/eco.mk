@@ -47,3 +47,19 @@ eco-sim-bist: $(SIM_DIR)/cells.v $(ECO_BIST_RESULTS)/6_final.v $(ECO_SRC)/design
 		> $(ECO_SIM)/bist.log 2>&1 || { grep -v '^poppy' $(ECO_SIM)/bist.log | tail -20; exit 1; }
 	grep -h '^bist: done' $(ECO_SIM)/bist.log
 	test "$$(tail -n 1 $(ECO_SIM)/bist.log)" = "BENCH PASS"
+
+# The SRAM models' pass-boundary assertion on a faulty copy (tests/cases/eco_boundary_fault.patch, the bank's write
+# stage on the compare stage's background): the bench's BIST run on its RTL in poppy must fail with the assertion
+ECO_BOUNDARY := $(ECO_BUILD)/boundary_fault
+.PHONY: eco-sim-bist-bad
+eco-sim-bist-bad: $(ECO_SRC)/design.json
+	rm -rf $(ECO_BOUNDARY) && mkdir -p $(ECO_BOUNDARY)
+	cp -r $(ECO_SRC) $(ECO_BOUNDARY)/src
+	patch -d $(ECO_BOUNDARY)/src -p1 --fuzz=0 --no-backup-if-mismatch < tests/cases/eco_boundary_fault.patch
+	python3 -c 'import json; d = json.load(open("$(ECO_SRC)/design.json")); print("\n".join(f.replace("$(ECO_SRC)/", "$(ECO_BOUNDARY)/src/") for f in d["files"] + ["$(ECO_SRC)/models/fakeram_256x64.v", "$(ECO_SRC)/models/fakeregfile_128x64.v"] + d["bench"]["files"]))' > $(ECO_BOUNDARY)/files.f
+	echo "-v $(SIM_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v" >> $(ECO_BOUNDARY)/files.f
+	echo "-v $(SIM_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v" >> $(ECO_BOUNDARY)/files.f
+	if $(call SIMULATE,$(ECO_BOUNDARY)/files.f,gardon_bde_tb,+test=bist +period_ns=1.176) > $(ECO_BOUNDARY)/bist.log 2>&1 \
+		&& [ "$$(tail -n 1 $(ECO_BOUNDARY)/bist.log)" = "BENCH PASS" ]; then echo "the faulty copy passed the BIST run"; exit 1; fi
+	grep -h -m 2 'BIST pass boundary' $(ECO_BOUNDARY)/bist.log || { echo "the faulty copy failed without the pass-boundary assertion"; exit 1; }
+	@echo "The pass-boundary assertion fired on the faulty copy."
