@@ -182,7 +182,8 @@ $(ECO_SRC)/design.json: $(ECO_KEYS)/source
 	@sed 's/^/  /' $(ECO_BUILD)/patch.log
 
 # Lint of the copy: any error, or a warning that release 1.1's RTL does not give, stops the synthesis. Warnings are
-# compared by file, kind and text, since the patch moves line numbers.
+# compared by file, kind and text, since the patch moves line numbers. The list keeps its date while its content
+# stays, so that a new copy of unchanged RTL is not synthesized again.
 ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 ECO_LINT = verilator --lint-only -Wall -Wno-fatal -Wno-TIMESCALEMOD --top-module gardon_bde -GNSLOTS=$(NSLOTS) $(1) \
 	$(MACRO_MODELS) -v $(SIM_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v 2>&1 | grep '^%' | grep -v ' models/\|/stdcell/' \
@@ -194,7 +195,7 @@ $(ECO_BUILD)/lint.txt: $(ECO_KEYS)/source $(ECO_SRC)/design.json
 	comm -13 $(ECO_BUILD)/lint_release.txt $(ECO_BUILD)/lint_copy.txt > $@.new
 	@if grep -q '^%Error' $(ECO_BUILD)/lint_copy.txt || test -s $@.new; then \
 		echo "the copy's RTL gives lint errors or new warnings:"; cat $@.new; grep '^%Error' $(ECO_BUILD)/lint_copy.txt; exit 1; fi
-	mv $@.new $@
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 	@echo "lint: $$(wc -l < $(ECO_BUILD)/lint_copy.txt) warnings, none new against release 1.1"
 
 # Synthesis of the copy with the release's script and settings
@@ -298,6 +299,19 @@ eco-groups: $(ECO_BIST_RESULTS)/6_final.gds
 		ECO_REPORT=$(abspath $(ECO_BUILD)/groups.rpt) > $(ECO_BUILD)/groups.log 2>&1 || { tail $(ECO_BUILD)/groups.log; cat $(ECO_BUILD)/groups.rpt; exit 1; }
 	cat $(ECO_BUILD)/groups.rpt
 
+# A database whose gather SRAM takes a write-data bit from the bank's value register, which the check must reject
+.PHONY: eco-groups-bad
+eco-groups-bad: $(ECO_BIST_RESULTS)/6_final.gds
+	$(call LAYOUT_RUN,$(CURDIR)/tests/cases/groups_fault.tcl) RUN_LOG_NAME_STEM=eco_groups_fault \
+		ECO_INPUT_ODB=$(abspath $(ECO_BIST_RESULTS)/6_final.odb) ECO_OUTPUT_ODB=$(abspath $(ECO_BUILD)/groups_fault.odb) \
+		> $(ECO_BUILD)/groups_fault.log 2>&1 || { tail $(ECO_BUILD)/groups_fault.log; exit 1; }
+	grep -h '^moved' $(ECO_BUILD)/groups_fault.log
+	if $(call ECO_STEP,groups,$(ECO_BUILD)/groups_fault.odb,$(ECO_BUILD)/groups_fault.odb) \
+		ECO_REPORT=$(abspath $(ECO_BUILD)/groups_bad.rpt) > $(ECO_BUILD)/groups_bad.log 2>&1; \
+		then echo "the group check passed a gather SRAM on the bank's value"; exit 1; fi
+	grep -h 'reaches the other group\|^FAIL' $(ECO_BUILD)/groups_bad.rpt
+	@echo "The group check rejected the shared value."
+
 # Layout picture with the cells that the ECO added (netlist and repair steps) marked
 .PHONY: eco-picture
 eco-picture: $(ECO_BIST_RESULTS)/6_final.gds
@@ -305,11 +319,14 @@ eco-picture: $(ECO_BIST_RESULTS)/6_final.gds
 		--image runs/layout_eco.png --mark $(ECO_LAYOUT)/3_repair.cells --mark-label "cells added by the ECO"
 
 # Checks of the routed block
-# Floorplan and scan targets, clock skew in each mode at each corner, and the threshold mix
-FINAL_ODB := $(RESULTS)/6_final.odb
-FINAL_DEF := $(RESULTS)/6_final.def
-FINAL_NETLIST := $(RESULTS)/6_final.v
-FINAL_SPEF := $(RESULTS)/6_final.spef
+# Floorplan and scan targets, clock skew in each mode at each corner, and the threshold mix. They read release
+# 1.1's layout, or release 1.2's with LAYOUT_RESULTS=$(ECO_BIST_RESULTS) (make signoff passes it, with folders of
+# their own).
+LAYOUT_RESULTS ?= $(RESULTS)
+FINAL_ODB := $(LAYOUT_RESULTS)/6_final.odb
+FINAL_DEF := $(LAYOUT_RESULTS)/6_final.def
+FINAL_NETLIST := $(LAYOUT_RESULTS)/6_final.v
+FINAL_SPEF := $(LAYOUT_RESULTS)/6_final.spef
 CHECKS := $(FLOW_BUILD)/checks
 SKEW_LIMIT_PS := 80
 SLVT_LIMIT_PCT := 25
@@ -320,7 +337,7 @@ SKEW_CORNERS := slow typical fast
 check-routed: $(CHECKS)/routed.rpt check-skew check-cells
 
 # The flow's final DEF leaves out the routing obstructions, so the check reads a DEF of the final database.
-$(CHECKS)/routed.rpt: $(RESULTS)/6_final.gds
+$(CHECKS)/routed.rpt: $(LAYOUT_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
 	$(call LAYOUT_RUN,$(CURDIR)/flow/write_views.tcl) RUN_LOG_NAME_STEM=6_views VIEW_ODB=$(abspath $(FINAL_ODB)) \
 		VIEW_DEF=$(abspath $(CHECKS)/routed.def) VIEW_NETLIST=$(abspath $(CHECKS)/routed.v) > $(CHECKS)/views.log 2>&1
@@ -331,7 +348,7 @@ $(CHECKS)/routed.rpt: $(RESULTS)/6_final.gds
 	grep '^chain' $@ > $(CHECKS)/chains.txt
 	head -1 $@; tail -1 $@
 
-check-skew: $(RESULTS)/6_final.gds
+check-skew: $(LAYOUT_RESULTS)/6_final.gds
 	@mkdir -p $(CHECKS)
 	@rm -f $(CHECKS)/skew.rpt
 	for mode in $(MODES); do for corner in $(SKEW_CORNERS); do \
@@ -341,7 +358,7 @@ check-skew: $(RESULTS)/6_final.gds
 		status=$$?; grep -h ' skew \|over .* ps$$\|^Error' $(CHECKS)/skew_$${mode}_$${corner}.log | tee -a $(CHECKS)/skew.rpt; \
 		[ $$status -eq 0 ] || fail=1; done; done; exit $${fail:-0}
 
-check-cells: $(RESULTS)/6_final.gds
+check-cells: $(LAYOUT_RESULTS)/6_final.gds
 	@mkdir -p $(CHECKS)
 	$(call LAYOUT_RUN,$(CURDIR)/scripts/check_cells.tcl) RUN_LOG_NAME_STEM=6_cells CHECK_ODB=$(abspath $(FINAL_ODB)) \
 		CHECK_SLVT_PCT=$(SLVT_LIMIT_PCT) > $(CHECKS)/cells.log 2>&1; status=$$?; \
@@ -349,7 +366,7 @@ check-cells: $(RESULTS)/6_final.gds
 
 # Cell classes of the routed block with the endpoints of its hold buffers, and the worst paths of the sign-off run
 .PHONY: report-cells report-paths
-report-cells: $(RESULTS)/6_final.gds
+report-cells: $(LAYOUT_RESULTS)/6_final.gds
 	@mkdir -p $(CHECKS)
 	$(call LAYOUT_RUN,$(CURDIR)/flow/report_cells.tcl) RUN_LOG_NAME_STEM=6_cell_classes VIEW_ODB=$(abspath $(FINAL_ODB)) \
 		VIEW_REPORT=$(abspath $(CHECKS)/cell_classes.rpt) > $(CHECKS)/cell_classes.log 2>&1 \
@@ -359,9 +376,9 @@ report-cells: $(RESULTS)/6_final.gds
 # Another build's paths: make report-paths PATHS_FLOW=its/flow PATHS_SIGNOFF=its/signoff_full
 PATHS_FLOW ?= $(FLOW_BUILD)
 PATHS_SIGNOFF ?= $(SIGNOFF_OUT)
-PATHS_ODB := $(PATHS_FLOW)/results/asap7/gardon_bde/base/6_final.odb
+PATHS_ODB ?= $(PATHS_FLOW)/results/asap7/gardon_bde/base/6_final.odb
 PATHS_GROUPS := core_clk pclk
-report-paths: $(PATHS_FLOW)/results/asap7/gardon_bde/base/6_final.gds
+report-paths: $(PATHS_ODB:.odb=.gds)
 	@mkdir -p $(CHECKS)
 	$(call LAYOUT_RUN,$(CURDIR)/flow/path_excerpt.tcl) RUN_LOG_NAME_STEM=6_path_excerpt VIEW_ODB=$(abspath $(PATHS_ODB)) \
 		VIEW_TIMING=$(abspath $(PATHS_SIGNOFF))/timing VIEW_PATHS=3 VIEW_GROUPS="$(PATHS_GROUPS)" \
@@ -373,7 +390,7 @@ report-paths: $(PATHS_FLOW)/results/asap7/gardon_bde/base/6_final.gds
 # report at SS is cut off inside a path
 PATHS_BAD := $(FLOW_BUILD)/paths_bad
 .PHONY: report-paths-bad
-report-paths-bad: $(PATHS_FLOW)/results/asap7/gardon_bde/base/6_final.gds
+report-paths-bad: $(PATHS_ODB:.odb=.gds)
 	rm -rf $(PATHS_BAD) && mkdir -p $(PATHS_BAD)
 	for fault in no_hold cut_setup; do \
 		for report in func/SS/setup.rpt func/FF/hold.rpt shift/FF/hold.rpt; do \
@@ -459,7 +476,7 @@ report-path-compare-bad:
 	@echo "The path comparison rejected all four faulty inputs."
 
 # Faulty routed blocks that the checks must reject: a clock leaf slowed by a buffer chain, and LVT cells made SLVT
-check-routed-bad: $(RESULTS)/6_final.gds
+check-routed-bad: $(LAYOUT_RESULTS)/6_final.gds
 	@mkdir -p $(CHECKS)
 	for fault in skew cells; do $(call LAYOUT_RUN,$(CURDIR)/tests/cases/routed_faults.tcl) RUN_LOG_NAME_STEM=6_faults_$$fault \
 		VIEW_ODB=$(abspath $(FINAL_ODB)) FAULT=$$fault FAULTY_ODB=$(abspath $(CHECKS))/faulty_$$fault.odb \
@@ -498,7 +515,7 @@ sim-scan: $(SIM_DIR)/cells.v $(CHECKS)/routed.rpt
 		|| { grep -h 'Error\|error\|FAIL' $(SIM_DIR)/scan.log | head -20; exit 1; }
 	tail -1 $(SIM_DIR)/scan.log
 
-sim-reset: $(SIM_DIR)/cells.v $(RESULTS)/6_final.gds
+sim-reset: $(SIM_DIR)/cells.v $(LAYOUT_RESULTS)/6_final.gds
 	printf '%s\n' $(abspath $(SIM_DIR)/cells.v) $(MACRO_MODELS) $(abspath $(FINAL_NETLIST)) scripts/reset_x_tb.sv > $(SIM_DIR)/reset.f
 	$(call SIMULATE,$(SIM_DIR)/reset.f,reset_x_tb,) > $(SIM_DIR)/reset.log 2>&1 \
 		|| { grep -h 'Error\|error\|FAIL' $(SIM_DIR)/reset.log | head -20; exit 1; }
@@ -535,6 +552,10 @@ picture: $(FINAL_DEF)
 # where it has one. Each stage is keyed on its inputs' contents like the flow's, and each step's run time goes to
 # times/. The read-back opens every view once with another tool, and fails the target on any FAIL.
 HANDOFF := build/handoff
+# Release 1.2's block, the ECO's; release 1.1's views come from make handoff HANDOFF_RESULTS=$(RESULTS)
+# HANDOFF=build/handoff_1_1
+HANDOFF_RESULTS ?= $(ECO_BIST_RESULTS)
+HANDOFF_ODB := $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF_KEYS := $(HANDOFF)/keys
 HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_TIMES := $(HANDOFF)/times
@@ -559,7 +580,7 @@ HANDOFF_TOLERANCE_PS := 5
 
 # A session of the layout tool, or of openroad for the read-backs, on a script with the flow's libraries and LEFs
 HANDOFF_RUN = $(call LAYOUT_RUN,$(CURDIR)/$(1)) NUM_CORES=$(HANDOFF_THREADS) RUN_LOG_NAME_STEM=handoff_$(2) \
-	VIEW_ODB=$(abspath $(FINAL_ODB))
+	VIEW_ODB=$(abspath $(HANDOFF_ODB))
 HANDOFF_OPEN = $(LAYOUT_FLOW) OPENROAD_EXE=$(shell command -v openroad) NUM_CORES=$(HANDOFF_THREADS) \
 	run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=handoff_$(2)
 HANDOFF_OPEN_VERSION = $(shell openroad -version 2>&1 | tail -1)
@@ -574,17 +595,17 @@ handoff: $(HANDOFF)/readback.pass
 	@sed "s/^/readback /" $(READBACK)/*.time
 
 # GDS: the flow's merged GDS, and a manifest of the SRAMs that it holds as black boxes
-$(HANDOFF_KEYS)/gds: $(RESULTS)/6_final.gds FORCE
-	$(call content_key,$(RESULTS)/6_final.gds scripts/handoff_gds.py,$(KIT_GDS) $(shell klayout -v))
+$(HANDOFF_KEYS)/gds: $(HANDOFF_RESULTS)/6_final.gds FORCE
+	$(call content_key,$(HANDOFF_RESULTS)/6_final.gds scripts/handoff_gds.py,$(KIT_GDS) $(shell klayout -v))
 $(HANDOFF_GDS): $(HANDOFF_KEYS)/gds
 	@$(HANDOFF_DIRS)
-	$(call TIMED,$(HANDOFF_TIMES)/gds) sh -c 'cp $(RESULTS)/6_final.gds $@ && \
+	$(call TIMED,$(HANDOFF_TIMES)/gds) sh -c 'cp $(HANDOFF_RESULTS)/6_final.gds $@ && \
 		$(PYTHON_EXE) scripts/handoff_gds.py manifest $@ $(HANDOFF_MANIFEST) $(KIT_GDS)'
 $(HANDOFF_MANIFEST): $(HANDOFF_GDS)
 
 # SPEF, from the kit's one set of extraction rules
-$(HANDOFF_KEYS)/spef: $(RESULTS)/6_final.gds FORCE
-	$(call content_key,$(FINAL_ODB) flow/handoff_spef.tcl $(PLATFORM_DIR)/rcx_patterns.rules,$(LAYOUT_TOOL_SETTINGS))
+$(HANDOFF_KEYS)/spef: $(HANDOFF_RESULTS)/6_final.gds FORCE
+	$(call content_key,$(HANDOFF_ODB) flow/handoff_spef.tcl $(PLATFORM_DIR)/rcx_patterns.rules,$(LAYOUT_TOOL_SETTINGS))
 $(HANDOFF_SPEF): $(HANDOFF_KEYS)/spef
 	@$(HANDOFF_DIRS)
 	$(call TIMED,$(HANDOFF_TIMES)/spef) $(call HANDOFF_RUN,flow/handoff_spef.tcl,spef) HANDOFF_SPEF=$(abspath $@) \
@@ -592,16 +613,16 @@ $(HANDOFF_SPEF): $(HANDOFF_KEYS)/spef
 	test -s $@
 
 # LEF abstract
-$(HANDOFF_KEYS)/lef: $(RESULTS)/6_final.gds FORCE
-	$(call content_key,$(FINAL_ODB) flow/handoff_lef.tcl,$(LAYOUT_TOOL_SETTINGS))
+$(HANDOFF_KEYS)/lef: $(HANDOFF_RESULTS)/6_final.gds FORCE
+	$(call content_key,$(HANDOFF_ODB) flow/handoff_lef.tcl,$(LAYOUT_TOOL_SETTINGS))
 $(HANDOFF_LEF): $(HANDOFF_KEYS)/lef
 	@$(HANDOFF_DIRS)
 	$(call TIMED,$(HANDOFF_TIMES)/lef) $(call HANDOFF_RUN,flow/handoff_lef.tcl,lef) HANDOFF_LEF=$(abspath $@) > $(HANDOFF_LOGS)/lef.log 2>&1
 	test -s $@
 
 # Netlists, with and without supplies
-$(HANDOFF_KEYS)/netlist: $(RESULTS)/6_final.gds FORCE
-	$(call content_key,$(FINAL_ODB) flow/handoff_netlist.tcl,$(LAYOUT_TOOL_SETTINGS))
+$(HANDOFF_KEYS)/netlist: $(HANDOFF_RESULTS)/6_final.gds FORCE
+	$(call content_key,$(HANDOFF_ODB) flow/handoff_netlist.tcl,$(LAYOUT_TOOL_SETTINGS))
 $(HANDOFF_NETLIST): $(HANDOFF_KEYS)/netlist
 	@$(HANDOFF_DIRS)
 	$(call TIMED,$(HANDOFF_TIMES)/netlist) $(call HANDOFF_RUN,flow/handoff_netlist.tcl,netlist) HANDOFF_NETLIST=$(abspath $@) \
@@ -611,7 +632,7 @@ $(HANDOFF_NETLIST_PG): $(HANDOFF_NETLIST)
 
 # SDC of each mode, resolved on the routed block with its parasitics
 $(HANDOFF_KEYS)/sdc_%: $(HANDOFF_SPEF) FORCE
-	$(call content_key,$(FINAL_ODB) $(HANDOFF_SPEF) constraints/$*.sdc /opt/signoff/sdc.tcl flow/handoff_sdc.tcl,$(LAYOUT_TOOL_SETTINGS))
+	$(call content_key,$(HANDOFF_ODB) $(HANDOFF_SPEF) constraints/$*.sdc /opt/signoff/sdc.tcl flow/handoff_sdc.tcl,$(LAYOUT_TOOL_SETTINGS))
 $(HANDOFF)/gardon_bde_%.sdc: $(HANDOFF_KEYS)/sdc_%
 	@$(HANDOFF_DIRS)
 	$(call TIMED,$(HANDOFF_TIMES)/sdc_$*) $(call HANDOFF_RUN,flow/handoff_sdc.tcl,sdc_$*) HANDOFF_SPEF=$(abspath $(HANDOFF_SPEF)) \
@@ -620,7 +641,7 @@ $(HANDOFF)/gardon_bde_%.sdc: $(HANDOFF_KEYS)/sdc_%
 
 # Liberty at each corner, each in a session of its own, from the functional mode's SDC without the clocks' drivers
 $(HANDOFF_KEYS)/liberty_%: $(HANDOFF_SPEF) $(HANDOFF)/gardon_bde_func.sdc FORCE
-	$(call content_key,$(FINAL_ODB) $(HANDOFF_SPEF) $(HANDOFF)/gardon_bde_func.sdc flow/handoff_liberty.tcl \
+	$(call content_key,$(HANDOFF_ODB) $(HANDOFF_SPEF) $(HANDOFF)/gardon_bde_func.sdc flow/handoff_liberty.tcl \
 		$(HANDOFF_MODEL_SETTINGS),$(LAYOUT_TOOL_SETTINGS) $*)
 $(HANDOFF)/gardon_bde_%.lib: $(HANDOFF_KEYS)/liberty_%
 	@$(HANDOFF_DIRS)
@@ -739,30 +760,57 @@ needs-bad:
 	@grep -h 'missing: .*program openroad' $(FLOW_BUILD)/needs_bad_handoff.log
 	@echo "make signoff and make handoff stopped at once on both machines."
 
-# Sign-off: the layout from a clean build, the sign-off command in full, then the project's own checks of the
-# routed block and its netlist. Every part runs; the target fails if any of them did.
+# Sign-off of both releases: release 1.1's layout from a clean build and release 1.2's ECO on it, the sign-off
+# command in full on each configuration with a folder of its own, side by side, and the project's own checks of
+# each routed block and its netlist. The own checks that need no sign-off report run while the two runs go on.
+# Every part runs; the target fails if any of them did. SIGNOFF_BIST_FLAGS=--release gives release 1.2's run the
+# release bars.
 SIGNOFF_OUT := build/signoff_full
-.PHONY: signoff
-signoff: $(RESULTS)/6_final.gds
+SIGNOFF_BIST_CONFIG := signoff/gardon_bde_bist.toml
+SIGNOFF_BIST_OUT := build/signoff_bist
+SIGNOFF_BIST_FLAGS ?=
+SIGNOFF_THREADS := 7
+SIGNOFF_LOGS := build/signoff_logs
+ECO_CHECK_SETTINGS = LAYOUT_RESULTS=$(ECO_BIST_RESULTS) CHECKS=$(FLOW_BUILD)/checks_bist SIM_DIR=$(FLOW_BUILD)/sim_bist \
+	SIGNOFF_OUT=$(SIGNOFF_BIST_OUT) PATHS_ODB=$(ECO_BIST_RESULTS)/6_final.odb IR_IMAGES=runs/ir_1_2
+OWN_CHECKS := check-routed sim-scan sim-reset report-cells
+OWN_REPORTS := ir-map report-paths
+.PHONY: signoff own-checks own-checks-bist
+signoff: $(RESULTS)/6_final.gds $(ECO_BIST_RESULTS)/6_final.gds $(ECO_SYNTH)/netlist.v
+	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory ir-map || status=1; \
-	$(MAKE) --no-print-directory check-routed || status=1; \
-	$(MAKE) --no-print-directory sim-scan || status=1; \
-	$(MAKE) --no-print-directory sim-reset || status=1; \
-	$(MAKE) --no-print-directory report-cells || status=1; \
-	$(MAKE) --no-print-directory report-paths || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) > $(SIGNOFF_LOGS)/gardon_bde.log 2>&1 & release=$$!; \
+	signoff run $(SIGNOFF_BIST_CONFIG) $(SIGNOFF_BIST_FLAGS) --out $(SIGNOFF_BIST_OUT) -j $(SIGNOFF_THREADS) \
+		> $(SIGNOFF_LOGS)/gardon_bde_bist.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory own-checks OWN=OWN_CHECKS || status=1; \
+	$(MAKE) --no-print-directory own-checks OWN=OWN_CHECKS $(ECO_CHECK_SETTINGS) || status=1; \
+	wait $$release || status=1; cat $(SIGNOFF_LOGS)/gardon_bde.log; \
+	wait $$eco || status=1; cat $(SIGNOFF_LOGS)/gardon_bde_bist.log; \
+	$(MAKE) --no-print-directory own-checks OWN=OWN_REPORTS || status=1; \
+	$(MAKE) --no-print-directory own-checks OWN=OWN_REPORTS $(ECO_CHECK_SETTINGS) || status=1; \
 	exit $$status
+
+# Each own check of one routed block, all run whatever fails: make own-checks OWN=OWN_CHECKS, or own-checks-bist
+# for release 1.2's block
+OWN ?= OWN_CHECKS
+own-checks-bist:
+	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_SETTINGS)
+own-checks:
+	@echo "own checks of $(LAYOUT_RESULTS): $($(OWN))"
+	status=0; for check in $($(OWN)); do $(MAKE) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; done; \
+		exit $$status
 
 # Maps of the static drop on each rail from the node voltages of sign-off's ir check, with a percent scale of the
 # specification's supply at the slow corner
 IR_DIR ?= $(SIGNOFF_OUT)/ir
+IR_IMAGES ?= runs
 SUPPLY_V := 0.63
-ir-map: $(FINAL_DEF) $(IR_DIR)/VDD.voltage.csv $(IR_DIR)/VSS.voltage.csv
+ir-map: $(LAYOUT_RESULTS)/6_final.gds $(IR_DIR)/VDD.voltage.csv $(IR_DIR)/VSS.voltage.csv
 	@mkdir -p $(FLOW_BUILD)
+	@mkdir -p $(CHECKS) $(IR_IMAGES)
 	$(PLOT_PYTHON) scripts/ir_map.py --ir $(IR_DIR) --def $(FINAL_DEF) --lef $(SYNTH_LEFS) --percent-of $(SUPPLY_V) \
-		--images runs > $(FLOW_BUILD)/ir_map.txt
-	grep -h "worst node\|cell nodes\|keep-out" $(FLOW_BUILD)/ir_map.txt
+		--images $(IR_IMAGES) > $(CHECKS)/ir_map.txt
+	grep -h "worst node\|cell nodes\|keep-out" $(CHECKS)/ir_map.txt
 
 # Views and reports of the placed stage
 $(KEYS)/placed_views: $(RESULTS)/3_place.odb FORCE
@@ -818,10 +866,14 @@ clean-flow:
 
 # Landing checks
 # Each step runs even when an earlier one failed, and the last line counts them.
-CI_STEPS := sign-off-function ci-flow equivalence early check-floorplan check-floorplan-bad needs-bad
-.PHONY: ci sign-off-function
+CI_STEPS := sign-off-function sign-off-function-bist ci-flow equivalence early check-floorplan check-floorplan-bad needs-bad
+.PHONY: ci sign-off-function sign-off-function-bist
 sign-off-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
+
+# Release 1.2's patched copy: its mutants take about ten minutes more than CI allows, so they run in make signoff
+sign-off-function-bist: $(ECO_SRC)/design.json
+	signoff run $(SIGNOFF_BIST_CONFIG) --only lock,design,bench,coverage --out build/signoff_ci_bist
 
 ci:
 	@passed=0; failed=0; \
