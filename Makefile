@@ -141,6 +141,8 @@ $(KEYS)/6_final: $(RESULTS)/5_route.odb FORCE
 	$(call content_key,$< $(LAYOUT_SETTINGS) $(FINAL_SCRIPTS),$(LAYOUT_TOOL_SETTINGS))
 $(RESULTS)/6_final.gds: $(KEYS)/6_final
 	$(LAYOUT_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+# The final database, which the ECO starts from, is written with the GDS
+$(RESULTS)/6_final.odb: $(RESULTS)/6_final.gds ;
 
 # ECO on the routed block: repair on extracted wires and a new route, kept as a variant of its own from which the
 # final views and the GDS are made again
