@@ -215,22 +215,23 @@ The test command, which `.ci/run` calls on every landing, is
 
     make ci
 
-It runs the sign-off command on the function group (lock, design, bench, coverage, mutants), the flow
-through global placement with its checks, the equivalence check of the placed netlist against the RTL
-(`make equivalence`),
-the early sign-off of the placed layout, the floorplan checks and `make needs-bad`, and ends with a line that
-counts the steps passed and failed.
+It runs the sign-off command on the function group (lock, design, bench, coverage, mutants), the same group but
+mutants on release 1.2's patched copy (`signoff/gardon_bde_bist.toml`), the flow through global placement with its
+checks, the equivalence check of the placed netlist against the RTL (`make equivalence`), the early sign-off of the
+placed layout, the floorplan checks and `make needs-bad`, and ends with a line that counts the steps passed and
+failed. The patched copy's mutants take about ten minutes more than CI's 20, so they run only in `make signoff`.
 
 Outside CI:
 
 | Command | What it does |
 |---|---|
-| `make signoff` | builds the block from RTL to GDS, runs the sign-off command in full, then the own checks of the routed block (floorplan and scan targets, skew, threshold mix, scan shift, four-state reset), the cell and worst-path reports and the IR maps |
-| `make handoff` | writes the hand-off views into `build/handoff` and reads each one back (integration notes) |
+| `make signoff` | builds release 1.1 from RTL to GDS and release 1.2's ECO on it, runs the sign-off command in full on both configurations side by side (`build/signoff_full`, `build/signoff_bist`), then the own checks of each routed block (floorplan and scan targets, skew, threshold mix, scan shift, four-state reset), the cell and worst-path reports and the IR maps (release 1.2's in `runs/ir_1_2`); `SIGNOFF_BIST_FLAGS=--release` gives release 1.2's run the release bars. `make own-checks` and `make own-checks-bist` run the own checks of one block |
+| `make handoff` | writes release 1.2's hand-off views into `build/handoff` and reads each one back (integration notes); `make handoff HANDOFF_RESULTS=build/flow/results/asap7/gardon_bde/base HANDOFF=build/handoff_1_1` does the same for release 1.1 |
 | `make sim` | runs the bench in the four-state simulator; `make sim-bench-bad` shows its runs failing on the bad inputs in `tests/cases` |
 | `make model` | runs the protocol models |
 | `make sim-misses` | runs the bench lines of `tests/cases/bench_misses.txt`, clauses that the RTL does not meet yet; fails while any of them does |
 | `make eco-source`, `make eco-synth`, `make eco-trial`, `make eco-bist` | release 1.2's ECO: applies `eco/bist_backgrounds.patch` to a copy in `build/eco/src`, synthesizes it, takes the trial figures and runs the ECO on release 1.1's final database (`runs/eco_bist.rst`); `signoff/gardon_bde_bist.toml` signs it off |
+| `make eco-groups`, `make eco-picture` | shows that each SRAM group's words reach only its own SRAMs and compare registers; draws `runs/layout_eco.png` with the ECO's cells marked. `make eco-groups-bad` shows the group check rejecting a gather SRAM wired to the bank's value, and `make eco-sim-bist-bad` shows the SRAM models' pass-boundary assertion firing on a copy whose write stage takes the compare stage's background |
 | `make prove-wq-mutant` | checks the surviving work-queue mutant for equivalence from reset; `make prove-wq-mutant-bad` shows the check failing on a mutant that dispatch can see |
 | `make picture` | draws the layout pictures from the final DEF |
 | `make report-paths`, `make report-path-compare` | excerpts the worst paths of sign-off's reports with their place on the die; sets one setup path of two builds side by side cell by cell (`runs/setup_compare.rst`); `make report-paths-bad` and `make report-path-compare-bad` show each rejecting faulty inputs (a missing or cut-off report, an endpoint not in the layout, slacks that disagree with the layout's timing, traces of two endpoints) |
