@@ -1764,6 +1764,101 @@ package bde_bench_pkg;
       wait_resolved(id, 2000);
     endtask
 
+    // An abort written while another queue's AR waits for arready, with arready given back in one
+    // core cycle of the write, so that the first burst of the aborted queue's batch is arbitrated,
+    // sized, issued or presented in the cycle that the abort takes effect, or not at all. The
+    // batch record must follow the last beat of any burst that was issued, and ABORT_DONE, read
+    // at once, must wait for those beats. One write sets the queue's bit and clears the one of
+    // the queue before.
+    task abort_first_burst(int queue, int offset, output bit issued);
+      int blocker;
+      int id;
+      logic [31:0] value;
+      settings.ar_stop = 1;
+      blocker = new_batch((queue + 1) % NQUEUES, 1);
+      submit(blocker);
+      id = new_batch(queue, 8);
+      submit(id);
+      wait_cycles(30);
+      if (!model.get(blocker).any_ar || model.get(blocker).outstanding_ar != 0 || model.get(id).any_ar)
+        report_error($sformatf("abort sweep: batch %0d has no AR waiting for arready", blocker));
+
+      // the write starts on every other pclk edge, so that the cycle the abort takes effect
+      // moves by at most one against the release
+      do at_pclk_edge(2.0); while (pcycle % 2 != 0);
+      fork
+        reg_write(REG_ABORT, 32'(1) << queue);
+        begin
+          wait_cycles(offset);
+          settings.ar_stop = 0;
+        end
+      join
+      reg_read(REG_ABORT_DONE, value);
+      wait_resolved(id, 1000);
+      wait_resolved(blocker, 1000);
+      issued = model.get(id).any_ar;
+    endtask
+
+    // Two queues at a time, in turn. Each moves the release earlier one cycle at a time from a
+    // release after the abort to the first that lets the burst out, repeats the one before in
+    // case the abort moved by a cycle, and goes on for three more.
+    task abort_burst_sweep();
+      int start;
+      set_engines(10, 30);
+      settings.r_latency_min = 30;
+      settings.r_latency_max = 30;
+      for (int q = 0; q < NQUEUES; q++) configure_queue(q, 1, 3, 20'h6A0 + q);
+      start = 24;
+      for (int pair = 0; pair < NQUEUES / 2; pair++) begin
+        int queues[2];
+        int offset[2];
+        int first[2];
+        int left[2];
+        bit passed[2];
+        string trace[2];
+        queues = '{pair, pair + NQUEUES / 2};
+        offset = '{start, start};
+        first = '{-1, -1};
+        left = '{-1, -1};
+        passed = '{0, 0};
+        trace = '{"", ""};
+        while (left[0] != 0 || left[1] != 0)
+          for (int k = 0; k < 2; k++) begin
+            bit issued;
+            abort_first_burst(queues[k], offset[k], issued);
+            trace[k] = {trace[k], $sformatf(" %0d:%0d", offset[k], issued)};
+            if (left[k] >= 0) begin
+              if (left[k] > 0) left[k]--;
+              offset[k] = (offset[k] == first[k] + 1) ? first[k] - 1 : offset[k] - 1;
+            end else if (issued && !passed[k]) offset[k]++;
+            else if (issued) begin
+              first[k] = offset[k];
+              offset[k]++;
+              left[k] = 3;
+            end else begin
+              passed[k] = 1;
+              offset[k]--;
+            end
+            if (offset[k] < 0 || offset[k] > 60) begin
+              report_error($sformatf("abort sweep: queue %0d found no release that lets its burst out just before the abort", queues[k]));
+              left = '{0, 0};
+              break;
+            end
+          end
+        for (int k = 0; k < 2; k++) $display("abort sweep: queue %0d, release offset:burst%s", queues[k], trace[k]);
+        start = (first[0] > first[1] ? first[0] : first[1]) + 3;
+      end
+      reg_write(REG_ABORT, 0);
+      for (int q = 0; q < NQUEUES; q++) begin
+        int id;
+        id = new_batch(q, 16);
+        submit(id);
+      end
+      wait_done(2000, "abort sweep");
+      settings.r_latency_min = 8;
+      settings.r_latency_max = 12;
+    endtask
+
     // abort
     task test_abort();
       int first;
@@ -4948,7 +5043,11 @@ package bde_bench_pkg;
       bring_up();
       case (name)
         "virus": test_virus();
-        "bist": test_bist();
+        "bist": begin
+          test_bist();
+          end_phase("bist");
+          abort_burst_sweep();
+        end
         "bist_fault": test_bist_fault();
         "fence": test_fence();
         "fence_three": begin
