@@ -293,3 +293,45 @@ for small batches), so ``runs/signoff.csv`` keeps its figures. The runs take abo
 mutant bench on a loaded machine, against the sign-off command's 40 s, and each run keeps at least 25% of its
 watchdog. The strict fetch phases fail as they must in ``make sim-misses``, and every bad input of
 ``tests/cases/bench_faults.txt`` fails in ``make sim-bench-bad``.
+
+Fifth round
+-----------
+
+The ``bist`` run now ends with an abort sweep. For each queue, a batch waits to start its first burst while
+another queue's AR waits for arready, and the abort is written with arready given back one core cycle earlier
+each time, from a release after the abort takes effect to the first release that lets the burst out, that
+release's neighbour again (the abort can move by a cycle against the release), and two cycles more. So the abort
+meets the burst's arbitration, sizing, issue and AR on every queue. The batch record must follow the burst's
+last beat and ABORT_DONE, read at once, must wait for it (interface specification, Abort), and every queue's
+next batch completes whole. It adds about 20,000 cycles and 0.8 s of CPU to the run, which stays at 64% of its
+watchdog.
+
+The mutant bench of each of the four draws below was rebuilt with this bench and run without a mutant (every
+run passes) and with the survivor named:
+
+========= ========= =================================================================================
+Draw      Mutant    Result
+========= ========= =================================================================================
+seed 88   104       caught by ``bist``: a batch record of queue 3 before its burst's beats
+seed 21   104       survives, reason below
+seed 47   101       survives, no test and no reason yet
+seed 5    101       survives, no test and no reason yet
+========= ========= =================================================================================
+
+``launch[2]`` stuck at 0 in dispatch's ``held_next`` (seed 21 104) keeps link 2 held for one cycle after a
+held fenced row launches on it. The launch is a commit from the fenced pick, so ``released`` clears the hold in
+the next cycle. In that cycle link 2 is already valid, so it is neither spare nor closed and no link choice
+changes. Only the same queue's next fenced row, if it is already at the head, is read ahead a cycle later. Its
+fence clears at the earliest two cycles after the launched row's status, four cycles after the launch, so it is
+still read ahead before it commits and its release is unchanged.
+
+The other two stay open. With seed 5 101, queue 7's waiting fenced row is read ahead a cycle later when another
+row was read ahead in the cycle before, or two when the array buffer is busy in the cycle after that. Whether
+this can break the fence release bound with every slot busy, which the design meets with no cycle to spare for
+the last of four fences (``fence_full``, 7 cycles for queue 7, also with this mutant), was not settled. With seed
+47 101, a fenced row on link 1 that leaves the fenced pick without a launch keeps the link held until its queue's
+next grant or the end of its batch at the head, and no read ahead can take the link meanwhile.
+
+With this bench the simulator's flow passes all twelve runs (``make sim``) and every bad input of
+``tests/cases/bench_faults.txt`` still fails (``make sim-bench-bad``). The full mutant draws were not run again,
+and neither was the sign-off command's gatesim check.

@@ -1780,8 +1780,9 @@ package bde_bench_pkg;
       id = new_batch(queue, 8);
       submit(id);
       wait_cycles(30);
-      if (!model.get(blocker).any_ar || model.get(blocker).outstanding_ar != 0 || model.get(id).any_ar)
-        report_error($sformatf("abort sweep: batch %0d has no AR waiting for arready", blocker));
+      if (!model.get(blocker).any_ar || model.get(blocker).outstanding_ar != 0)
+        report_error($sformatf("abort sweep: batch %0d of queue %0d has no AR waiting for arready", blocker, (queue + 1) % NQUEUES));
+      if (model.get(id).any_ar) report_error($sformatf("abort sweep: batch %0d of queue %0d read while arready was low", id, queue));
 
       // the write starts on every other pclk edge, so that the cycle the abort takes effect
       // moves by at most one against the release
@@ -1801,9 +1802,13 @@ package bde_bench_pkg;
 
     // Two queues at a time, in turn. Each moves the release earlier one cycle at a time from a
     // release after the abort to the first that lets the burst out, repeats the one before in
-    // case the abort moved by a cycle, and goes on for three more.
+    // case the abort moved by a cycle, and goes on for two more.
     task abort_burst_sweep();
       int start;
+      int latency_min;
+      int latency_max;
+      latency_min = settings.r_latency_min;
+      latency_max = settings.r_latency_max;
       set_engines(10, 30);
       settings.r_latency_min = 30;
       settings.r_latency_max = 30;
@@ -1855,8 +1860,8 @@ package bde_bench_pkg;
         submit(id);
       end
       wait_done(2000, "abort sweep");
-      settings.r_latency_min = 8;
-      settings.r_latency_max = 12;
+      settings.r_latency_min = latency_min;
+      settings.r_latency_max = latency_max;
     endtask
 
     // abort
