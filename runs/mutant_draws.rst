@@ -303,8 +303,9 @@ each time, from a release after the abort takes effect to the first release that
 release's neighbour again (the abort can move by a cycle against the release), and two cycles more. So the abort
 meets the burst's arbitration, sizing, issue and AR on every queue. The batch record must follow the burst's
 last beat and ABORT_DONE, read at once, must wait for it (interface specification, Abort), and every queue's
-next batch completes whole. It adds about 20,000 cycles and 0.8 s of CPU to the run, which stays at 64% of its
-watchdog.
+next batch completes whole. It adds about 20,000 cycles and 0.8 s of CPU to the run (25,727 cycles, 1.2 s). The
+run's watchdog goes from 40,000 to 60,000 cycles, since the ECO's bench runs the seven-pass BIST in the same run:
+the patched copy's ``bist`` run passes in 41,867 cycles (70% of the watchdog), with the sweep's pattern unchanged.
 
 The mutant bench of each of the four draws below was rebuilt with this bench and run without a mutant (every
 run passes) and with the survivor named:
@@ -333,5 +334,6 @@ the last of four fences (``fence_full``, 7 cycles for queue 7, also with this mu
 next grant or the end of its batch at the head, and no read ahead can take the link meanwhile.
 
 With this bench the simulator's flow passes all twelve runs (``make sim``) and every bad input of
-``tests/cases/bench_faults.txt`` still fails (``make sim-bench-bad``). The full mutant draws were not run again,
-and neither was the sign-off command's gatesim check.
+``tests/cases/bench_faults.txt`` still fails (``make sim-bench-bad``), and the sign-off command's lock, design and
+bench checks pass with unchanged figures. The full mutant draws were not run again, and neither were the
+sign-off command's gatesim check, the ECO's sign-off checks and its gate-level BIST run.

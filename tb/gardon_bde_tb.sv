@@ -402,6 +402,7 @@ module gardon_bde_tb;
     trace = $test$plusargs("trace");
     case (test_name)
       "virus": watchdog_cycles = 60000;
+      "bist": watchdog_cycles = 60000;
       "reset": watchdog_cycles = 100000;
       "fence": watchdog_cycles = 60000;
       "errors": watchdog_cycles = 100000;
