@@ -327,7 +327,7 @@ fence clears at the earliest two cycles after the launched row's status, four cy
 still read ahead before it commits and its release is unchanged.
 
 The other two stay open. With seed 5 101, queue 7's waiting fenced row is read ahead a cycle later when another
-row was read ahead in the cycle before, or two when the array buffer is busy in the cycle after that. Whether
+row was read ahead in the cycle before, or later still when the banks are busy in the cycle after that. Whether
 this can break the fence release bound with every slot busy, which the design meets with no cycle to spare for
 the last of four fences (``fence_full``, 7 cycles for queue 7, also with this mutant), was not settled. With seed
 47 101, a fenced row on link 1 that leaves the fenced pick without a launch keeps the link held until its queue's
@@ -336,4 +336,6 @@ next grant or the end of its batch at the head, and no read ahead can take the l
 With this bench the simulator's flow passes all twelve runs (``make sim``) and every bad input of
 ``tests/cases/bench_faults.txt`` still fails (``make sim-bench-bad``), and the sign-off command's lock, design and
 bench checks pass with unchanged figures. The full mutant draws were not run again, and neither were the
-sign-off command's gatesim check, the ECO's sign-off checks and its gate-level BIST run.
+sign-off command's gatesim check, the ECO's sign-off checks and its gate-level BIST run. The ``fence`` run takes
+45,336 of its 60,000 watchdog cycles (76%), so it keeps less than a quarter of its watchdog, as it did before this
+round.
