@@ -337,5 +337,5 @@ With this bench the simulator's flow passes all twelve runs (``make sim``) and e
 ``tests/cases/bench_faults.txt`` still fails (``make sim-bench-bad``), and the sign-off command's lock, design and
 bench checks pass with unchanged figures. The full mutant draws were not run again, and neither were the
 sign-off command's gatesim check, the ECO's sign-off checks and its gate-level BIST run. The ``fence`` run takes
-45,336 of its 60,000 watchdog cycles (76%), so it keeps less than a quarter of its watchdog, as it did before this
-round.
+45,336 of its 60,000 watchdog cycles (76%), so it kept less than the quarter of its watchdog that the paragraph
+above gives, also before this round; its watchdog is now 64,000 cycles (71% used).

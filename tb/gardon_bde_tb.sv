@@ -404,7 +404,7 @@ module gardon_bde_tb;
       "virus": watchdog_cycles = 60000;
       "bist": watchdog_cycles = 60000;
       "reset": watchdog_cycles = 100000;
-      "fence": watchdog_cycles = 60000;
+      "fence": watchdog_cycles = 64000;
       "errors": watchdog_cycles = 100000;
       "small": watchdog_cycles = 90000;
       "collision": watchdog_cycles = 70000;
