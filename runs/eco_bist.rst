@@ -236,5 +236,29 @@ BIST run length            about 3,000 cycles    17,994 cycles (goal 20,000)
 
 The ``record`` check needs a row of the configuration's figures in ``runs/signoff.csv``, which only a full run with
 ``--record`` writes. That run and a clean-checkout build were not made, so the miss stands in ``signoff/pending``.
-Both IR figures are the sign-off command's, in percent of its 0.70 V. The wire length grew 13%, more than the 6,513 rerouted nets alone suggest, and has not been looked into.
-Not run on the ECO: mutants on seeds 5 and 9, the project's own checks of the routed block, ``make handoff``.
+Both IR figures are the sign-off command's, in percent of its 0.70 V.
+
+Where the wire length went
+--------------------------
+
+``python3 scripts/def_wire_compare.py`` on release 1.1's and the ECO's final DEFs (the same layouts as above,
+which sign-off's figures match to the micron) puts the 13% growth in the ECO's new nets:
+
+.. code-block:: text
+
+    total: 792,688 um before, 897,395 um after
+    nets only before: 1076, 7,477 um
+    nets only after: 3449, 113,118 um
+    shared nets: 73104, 1891 changed, -935 um in all (+10,780 grown, -11,715 shrunk)
+    nets only after, 0 to 30 um: 2004, 16,954 um
+    nets only after, 30 to 100 um: 1300, 79,180 um
+    nets only after, 100 to inf um: 145, 16,984 um
+
+The nets that both layouts share lost 935 um in the reroute. The 3,449 new nets average 33 um against 10.7 um for
+release 1.1's nets, and the 1,445 of them over 30 um hold 96,164 um. The longest, such as net17057 (182 um), are the
+repair's buffers fanning the bank group's value and background out to gates beside each of the eight banks across
+the west half: one set of registers serves all eight banks (E2 asks for one set per group), and each of the 64 bits
+of a word is now a function of its own, where release 1.1 broadcast one value bit.
+
+The project's own checks, ``make handoff`` and the mutant draws of seeds 5 and 9 on the ECO were run later
+(``runs/release_1_2.rst``).

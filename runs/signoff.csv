@@ -18,3 +18,23 @@ gardon_bde,setup_slack_ns,0.058557
 gardon_bde,synth_cells,57163
 gardon_bde,timed_endpoints,81282
 gardon_bde,wire_length_um,792688
+gardon_bde_bist,bench_bist_cycles,17994
+gardon_bde_bist,bench_cycles,17130
+gardon_bde_bist,bench_dispatch_per_kcycle,500
+gardon_bde_bist,bench_record_per_kcycle,500
+gardon_bde_bist,bench_small_batch_per_kcycle,161.2
+gardon_bde_bist,bench_window249_per_kcycle,500
+gardon_bde_bist,bench_window256_per_kcycle,490.4
+gardon_bde_bist,cell_area_um2,12285
+gardon_bde_bist,core_area_um2,35694
+gardon_bde_bist,die_area_um2,36532.1
+gardon_bde_bist,excepted_endpoints,894
+gardon_bde_bist,exceptions,17
+gardon_bde_bist,hold_slack_ns,0.009509
+gardon_bde_bist,max_delays_ns,11.176
+gardon_bde_bist,period_ns,1.176
+gardon_bde_bist,power_mw,80.8624
+gardon_bde_bist,setup_slack_ns,0.00602
+gardon_bde_bist,synth_cells,58068
+gardon_bde_bist,timed_endpoints,81348
+gardon_bde_bist,wire_length_um,897395
