@@ -339,3 +339,49 @@ bench checks pass with unchanged figures. The full mutant draws were not run aga
 sign-off command's gatesim check, the ECO's sign-off checks and its gate-level BIST run. The ``fence`` run takes
 45,336 of its 60,000 watchdog cycles (76%), so it kept less than the quarter of its watchdog that the paragraph
 above gives, also before this round; its watchdog is now 64,000 cycles (71% used).
+
+Sixth round
+-----------
+
+Both open dispatch survivors can break the fence release bound (interface specification, Slots). With every slot
+busy and the links freed only in the status cycle, as in ``fence_full``, four fences released in one cycle commit
+in the third to sixth cycles after the status, so the last of them is dispatched within 7 cycles only if it was
+read ahead by the fifth. Take the first of the four in the fenced pick with a fault among its older descriptors, so
+that it completes as not executed, and a fifth queue's fence, numbered below the last, that stays closed at its
+head. The four links freed in the status cycle then go to read aheads in cycles 1 to 4, of the first fence and
+then, lowest queue first, of the closed fence and the second and third fences. The last fence is read ahead in
+cycle 5, into the link that the first fence gave back when it completed. Each survivor moves that read ahead to
+cycle 6, where the fence is read at its commit instead and takes 8 cycles:
+
+* seed 5 101: any read ahead clears queue 7's waiting flag in its own cycle, so after the read ahead in cycle 4
+  no waiting fence is recorded for cycle 5.
+* seed 47 101: the first fence's hold of link 1 is not cleared when it completes without a launch, so link 1 is
+  not free for a read ahead in cycle 5.
+
+``fence_full`` now ends with five such groups. Before each, single descriptors of another queue set the link
+rotation (interface specification, Dispatch) so that the faulting batch starts on link 0, 1, 2, 3 and then 0 again,
+which puts its fenced descriptor on link 1, 2, 3, 0 and 1, and the last fence released is that of queue 7, 6, 5, 4
+and 3. The design dispatches the three fences in 5, 6 and 7 cycles in every group. The groups add 7,661 cycles and
+about 0.5 s of CPU to the run (36,841 cycles, 2.5 s in the mutant bench), so its watchdog goes from 40,000 to
+50,000 cycles (74% used).
+
+========= ========= =================================================================================
+Draw      Mutant    Result
+========= ========= =================================================================================
+seed 5    none      every run passes
+seed 5    101       caught by ``fence_full``: queue 7's fence released in 8 cycles
+seed 47   none      every run passes
+seed 47   101       caught by ``fence_full``: queue 7's fence released in 8 cycles
+========= ========= =================================================================================
+
+The same two changes were also made for every queue and every link in a copy of the RTL outside the repository and
+run with this bench, one at a time. The hold change fails ``fence_full`` on each link, and the read-ahead change
+on queues 3 to 7, each with 8 cycles in its group, while the unchanged copy passes. For queues 0 to 2 the
+read-ahead change still passes ``fence``, ``fence_three``, ``fence_four`` and ``fence_full``: this case needs
+three lower-numbered queues beside the last fence, and whether another case shows it was not examined. The
+groups' two new checks were seen to fail in the same way, the start link with the rotation set one link off, and
+the fenced descriptor's completion with the fault kept from the fenced pick, where it was dispatched.
+
+With this bench the simulator's flow passes all twelve runs (``make sim``) and every bad input of
+``tests/cases/bench_faults.txt`` still fails (``make sim-bench-bad``). The full mutant draws, the sign-off
+command's checks and the ECO's checks were not run.

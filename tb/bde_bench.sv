@@ -1094,8 +1094,9 @@ package bde_bench_pkg;
       return found;
     endfunction
 
-    // one held older descriptor for each of four batches, on links 0 to 3 in the first order that fits
-    function bit held_on_four_links(int ids[], ref int targets[], ref int held[]);
+    // one held older descriptor for each of four batches, on links 0 to 3 in the first order that
+    // fits, the first batch's on first_link if that is given
+    function bit held_on_four_links(int ids[], ref int targets[], ref int held[], input int first_link = -1);
       bit found;
       found = 0;
       for (int order = 0; order < 24 && !found; order++) begin
@@ -1111,7 +1112,7 @@ package bde_bench_pkg;
         targets[2] = links[rest % 2];
         links.delete(rest % 2);
         targets[3] = links[0];
-        found = held_on_links(ids, targets, held);
+        if (first_link < 0 || targets[0] == first_link) found = held_on_links(ids, targets, held);
       end
       return found;
     endfunction
@@ -1240,14 +1241,18 @@ package bde_bench_pkg;
     // status of each fenced descriptor is taken. So each fenced descriptor needs a slot that a
     // retirement frees and a link that is freed only by a handshake in the status cycle. Each
     // release is timed at the ports, from that status handshake to the fenced descriptor's
-    // dispatch handshake.
-    task fence_full_group(int fenced_queues[$], int filler_queue, int loaded_queue);
+    // dispatch handshake. With closed_queue, that queue's fence stays closed at its head
+    // throughout. With first_faults, the first batch's descriptor 0 is the held one and faults, so
+    // its fenced descriptor completes as not executed in the same cycles.
+    task fence_full_group(int fenced_queues[$], int filler_queue, int loaded_queue, int closed_queue = -1, bit first_faults = 0);
       int ids[];
       int held[];
       int targets[];
       int filler;
       int filler_count;
       int loaded;
+      int closed;
+      string queue_list;
       bit loaded_on[NLINKS];
       int at;
       logic [31:0] activity;
@@ -1262,11 +1267,12 @@ package bde_bench_pkg;
         for (int i = 0; i < 4; i++) set_answer(descriptor(ids[j], i), CODE_SUCCESS, -1, 1);
         desc_fence[descriptor(ids[j], 4)] = 1;
       end
+      if (first_faults) set_answer(descriptor(ids[0], 0), 8'h0B, -1, 1);
       foreach (ids[j]) submit(ids[j]);
       foreach (ids[j]) wait_presented(ids[j], 4, 3000);
 
       // one held older descriptor a batch, one on each link
-      if (!held_on_four_links(ids, targets, held)) begin
+      if (!held_on_four_links(ids, targets, held, first_faults ? model.get(ids[0]).link_of[0] : -1)) begin
         report_error($sformatf("fence full: the older descriptors of the %0d batches do not cover %0d links", ids.size(), NLINKS));
         foreach (held[j]) held[j] = 0;
       end
@@ -1274,8 +1280,18 @@ package bde_bench_pkg;
         for (int i = 0; i < 4; i++)
           if (i != held[j]) release_at[descriptor(ids[j], i)] = cycle + 2 + i;
 
+      // a fence that stays closed, with one slot
+      if (closed_queue >= 0) begin
+        closed = new_batch(closed_queue, 2);
+        set_answer(descriptor(closed, 0), CODE_SUCCESS, -1, 1);
+        desc_fence[descriptor(closed, 1)] = 1;
+        submit(closed);
+        wait_presented(closed, 1, 2000);
+        wait_cycles(20);
+      end
+
       // the ring filled behind them, with four slots left for the loaded links
-      filler_count = NSLOTS - 4 * ids.size() - NLINKS;
+      filler_count = NSLOTS - 4 * ids.size() - NLINKS - (closed_queue >= 0 ? 1 : 0);
       filler = new_batch(filler_queue, filler_count);
       for (int i = 0; i < filler_count; i++) set_answer(descriptor(filler, i), CODE_SUCCESS, -1, 1);
       submit(filler);
@@ -1304,8 +1320,12 @@ package bde_bench_pkg;
       reg_read(REG_ACTIVITY, activity);
       if (int'(activity[23:16]) != NSLOTS)
         report_error($sformatf("fence full: ACTIVITY reads %0d slots in use, not %0d", activity[23:16], NSLOTS));
-      $display("fence full: queues %0d to %0d at fences, %0d of %0d slots busy (ACTIVITY reads %0d), a descriptor of queue %0d waiting on each link",
-               fenced_queues[0], fenced_queues[fenced_queues.size() - 1], model.slot_owner.num(), NSLOTS, activity[23:16], loaded_queue);
+      foreach (fenced_queues[j])
+        if (j == 0) queue_list = $sformatf("%0d", fenced_queues[j]);
+        else if (j == fenced_queues.size() - 1) queue_list = $sformatf("%s and %0d", queue_list, fenced_queues[j]);
+        else queue_list = $sformatf("%s, %0d", queue_list, fenced_queues[j]);
+      $display("fence full: queues %s at fences, %0d of %0d slots busy (ACTIVITY reads %0d), a descriptor of queue %0d waiting on each link",
+               queue_list, model.slot_owner.num(), NSLOTS, activity[23:16], loaded_queue);
       foreach (ids[j]) begin
         b = model.get(ids[j]);
         if (b.presented[4]) report_error($sformatf("fence full: fenced descriptor of queue %0d dispatched before its statuses", fenced_queues[j]));
@@ -1318,7 +1338,7 @@ package bde_bench_pkg;
       for (int link = 0; link < NLINKS; link++) settings.engine_ready_cycle[link] = at;
       foreach (ids[j]) begin
         b = model.get(ids[j]);
-        while (!b.handshaken[4] && cycle < at + 1000) wait_cycles(1);
+        while (!(first_faults && j == 0) && !b.handshaken[4] && cycle < at + 1000) wait_cycles(1);
       end
       while (cycle <= at + 8) wait_cycles(1);
       if (model.max_busy != NSLOTS) report_error($sformatf("fence full: at most %0d slots busy, not %0d", model.max_busy, NSLOTS));
@@ -1336,9 +1356,17 @@ package bde_bench_pkg;
           if (!b.status_known[i] || b.status_cycle[i] > status_cycle)
             report_error($sformatf("fence full: queue %0d descriptor %0d has no status from before that of descriptor %0d", fenced_queues[j], i, held[j]));
         dispatch_cycle = b.handshake_cycle[4];
+        if (status_cycle != at) report_error($sformatf("fence full: queue %0d status taken in cycle %0d, not %0d", fenced_queues[j], status_cycle, at));
+        if (first_faults && j == 0) begin
+          $display("fence full: queue %0d, faulting status in cycle %0d on link %0d, fenced descriptor not dispatched",
+                   fenced_queues[j], status_cycle, b.link_of[held[j]]);
+          if (b.presented[4])
+            clause_miss("Dispatch: a fenced descriptor is not dispatched when an older descriptor of its batch did not succeed",
+                        $sformatf("fence full: the fenced descriptor of queue %0d was dispatched behind a fault", fenced_queues[j]));
+          continue;
+        end
         $display("fence full: queue %0d, last older status in cycle %0d on link %0d, fenced descriptor dispatched in cycle %0d on link %0d in slot %0d, %0d cycles",
                  fenced_queues[j], status_cycle, b.link_of[held[j]], dispatch_cycle, b.link_of[4], b.slot_of[4], dispatch_cycle - status_cycle);
-        if (status_cycle != at) report_error($sformatf("fence full: queue %0d status taken in cycle %0d, not %0d", fenced_queues[j], status_cycle, at));
         if (!b.handshaken[4] || dispatch_cycle - status_cycle > fence_limit)
           clause_miss("Slots: fence release is at most 7 core cycles",
                       $sformatf("fence full: the fence release of queue %0d took %0s from the status in cycle %0d",
@@ -1348,9 +1376,49 @@ package bde_bench_pkg;
 
       for (int link = 0; link < NLINKS; link++) settings.engine_ready_cycle[link] = -1;
       for (int i = 0; i < filler_count; i++) release_at[descriptor(filler, i)] = cycle + 2 + i / 4;
+      if (closed_queue >= 0) release_at[descriptor(closed, 0)] = cycle + 2;
       foreach (ids[j]) wait_resolved(ids[j], 3000);
       wait_resolved(filler, 3000);
       wait_resolved(loaded, 3000);
+      if (closed_queue >= 0) wait_resolved(closed, 3000);
+    endtask
+
+    // Descriptors take the links in rotation, so after a single descriptor on link m the next
+    // batch starts on link m + 1. Plain descriptors of the given queue are sent until the next
+    // batch starts on the given link.
+    task start_on_link(int queue, int link);
+      int marker;
+      int count;
+      marker = new_batch(queue, 1);
+      submit(marker);
+      wait_resolved(marker, 2000);
+      count = (link - model.get(marker).link_of[0] - 1 + 2 * NLINKS) % NLINKS;
+      if (count > 0) begin
+        marker = new_batch(queue, count);
+        submit(marker);
+        wait_resolved(marker, 2000);
+      end
+    endtask
+
+    // Four fences released in one cycle with every slot busy, as above, while a fifth queue's
+    // fence stays closed at its head and the first batch's fence, in the fenced pick, completes as
+    // not executed behind a fault. The other three must each be dispatched within 7 cycles, the
+    // last of them just after the closed fence is read ahead. The faulting batch starts on links 0
+    // to 3 and then on link 0 again, so that its fenced descriptor is read ahead into each link
+    // before it completes, and the last queue released is 7, 6, 5, 4 and 3 in turn.
+    task fence_full_faulted();
+      int sets [5][4] = '{'{4, 5, 6, 7}, '{0, 1, 2, 6}, '{1, 2, 3, 5}, '{0, 1, 3, 4}, '{5, 0, 1, 3}};
+      // filler, loaded and closed queues
+      int roles [5][3] = '{'{0, 1, 3}, '{7, 4, 5}, '{0, 6, 4}, '{5, 7, 2}, '{6, 7, 2}};
+      for (int k = 0; k < 5; k++) begin
+        int faulting;
+        start_on_link(roles[k][0], k % NLINKS);
+        faulting = model.batches.size();
+        fence_full_group('{sets[k][0], sets[k][1], sets[k][2], sets[k][3]}, roles[k][0], roles[k][1], roles[k][2], 1);
+        if (model.get(faulting).link_of[0] != k % NLINKS)
+          report_error($sformatf("fence full: the faulting batch of queue %0d started on link %0d, not %0d",
+                                 sets[k][0], model.get(faulting).link_of[0], k % NLINKS));
+      end
     endtask
 
     // Short batches from the protocol models' counterexamples, one queue each
@@ -1526,6 +1594,7 @@ package bde_bench_pkg;
       set_engines(20, 60);
       fence_full_group('{0, 1, 2, 3}, 4, 5);
       fence_full_group('{4, 5, 6, 7}, 0, 1);
+      fence_full_faulted();
     endtask
 
     // fences with faults

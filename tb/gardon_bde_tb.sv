@@ -405,6 +405,7 @@ module gardon_bde_tb;
       "bist": watchdog_cycles = 60000;
       "reset": watchdog_cycles = 100000;
       "fence": watchdog_cycles = 64000;
+      "fence_full": watchdog_cycles = 50000;
       "errors": watchdog_cycles = 100000;
       "small": watchdog_cycles = 90000;
       "collision": watchdog_cycles = 70000;
