@@ -5,10 +5,46 @@ These notes are for the engineers who place Gardon-BDE in the accelerator tile a
 interface specification gives the behaviour at the ports, and the design specification gives the
 floorplan and budgets behind them.
 
-The figures below are those of release 1.1, commit d406893, from run 27 in the table of runs, which built it from
-a clean checkout and signed it off (``make signoff``, ``make handoff`` and the release run). Release 1.0 (run 22)
-has the same outline, pins, bumps, supplies, clocks, resets, scan and port budgets, but misses the fence release
-of the interface specification in one case, and its timing models fail the read-back described below.
+Release 1.2 is release 1.1 with BIST data backgrounds, made by a functional ECO on release 1.1's routed block. The
+section below says what changed for integration and gives release 1.2's figures where they moved. The other
+sections give release 1.1's figures, commit d406893, from run 27 in the table of runs, which built it from a clean
+checkout and signed it off (``make signoff``, ``make handoff`` and the release run); they hold for release 1.2
+where that section does not say otherwise. Release 1.0 (run 22) has the same outline, pins, bumps, supplies,
+clocks, resets, scan and port budgets, but misses the fence release of the interface specification in one case,
+and its timing models fail the read-back described below.
+
+Release 1.2
+-----------
+
+Nothing changes at the pins. Sign-off's frozen check compares the ECO's layout with release 1.1's: ports, pins,
+pin order, outline, the place of every cell that the ECO does not remove, the clock tree and the supply layers M8,
+M9, V7 and V8 are unchanged. The bumps, supplies, clocks, resets, scan pins and port budgets are release 1.1's.
+
+What changes is inside:
+
+* BIST runs March C- once for each of seven data backgrounds (interface specification, BIST), so a run takes
+  17,920 operations, one a core cycle, where release 1.1's took 2,560; the bench measures 17,994 cycles from the
+  APB write that starts it to the read that sees it done (about 21 us at 850 MHz). Software that polls
+  BIST_STATUS must wait that long. The register map, the refusal rules and the behaviour on abort and reset
+  are unchanged.
+* The ECO removed 2 flops and added 19, each new one on a core_clk chain of its own: the core chains now hold 575
+  to 578 flops, the pclk chains 585 or 586 as before. A test program must take each chain's order from release 1.2's netlist.
+* The ECO's background counter gives the thinnest setup path: +6.0 ps at SS in func (release 1.1: +58.6 ps), and
+  the timing models' minimum period for core_clk is 1,175.11 ps at SS, 834.91 ps at TT and 720.38 ps at FF
+  (release 1.1: 1,123.96, 804.04 and 638.52). Hold stays at +9.5 ps at FF, inside the block.
+* core_clk's skew is 41.2 ps at SS (release 1.1: 40.0) and its worst clock-pin slew 48.4 ps at TT (32.2), at one
+  of the new flops. The mean arrival at the port registers is 462.8, 322.8 and 243.1 ps for core_clk and 385.6,
+  267.8 and 200.6 ps for pclk at the slow, typical and fast corners.
+* Cells: 58,068 at synthesis and 74,700 placed, wire length 897,395 um (13% over release 1.1, in the nets that
+  carry the bank group's value and background to its eight banks), power 80.86 mW at virus load, static IR drop
+  9.17 mV on VSS and 8.34 mV on VDD (1.31% and 1.19% of sign-off's 0.70 V, 1.46% and 1.32% of 0.63 V).
+
+Take release 1.2's views: ``make handoff`` at the release commit writes them into ``build/handoff`` (release
+1.1's come from ``make handoff HANDOFF_RESULTS=build/flow/results/asap7/gardon_bde/base HANDOFF=build/handoff_1_1``).
+Their timing models read back within 2.14 ps of the flat block at SS, 1.56 ps at TT and 0.78 ps at FF on all
+3,273 compared ports, and within 0.25 ps on each clock's minimum period and insertion. These figures are from run
+36, which built and signed off release 1.2 from a clean checkout of its commit and handed it off from another
+(``runs/release_1_2.rst``); run 34 had the same.
 
 Outline and pins
 ----------------

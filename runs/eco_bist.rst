@@ -260,5 +260,5 @@ repair's buffers fanning the bank group's value and background out to gates besi
 the west half: one set of registers serves all eight banks (E2 asks for one set per group), and each of the 64 bits
 of a word is now a function of its own, where release 1.1 broadcast one value bit.
 
-The project's own checks, ``make handoff`` and the mutant draws of seeds 5 and 9 on the ECO were run later
-(``runs/release_1_2.rst``).
+The project's own checks and ``make handoff`` of the ECO were run later (``runs/release_1_2.rst``), and so were the
+patched copy's mutant draws on seeds 5, 9 and nine more (``runs/mutant_draws.rst``, run 35).

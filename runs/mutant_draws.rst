@@ -383,5 +383,60 @@ groups' two new checks were seen to fail in the same way, the start link with th
 the fenced descriptor's completion with the fault kept from the fenced pick, where it was dispatched.
 
 With this bench the simulator's flow passes all twelve runs (``make sim``) and every bad input of
-``tests/cases/bench_faults.txt`` still fails (``make sim-bench-bad``). The full mutant draws, the sign-off
-command's checks and the ECO's checks were not run.
+``tests/cases/bench_faults.txt`` still fails (``make sim-bench-bad``). On commit 5f6f064 the sign-off command's
+lock, design, bench and gatesim checks then passed on release 1.1's layout (gatesim 24 of 24, every run on the
+synthesized and the routed netlist from three random starts and from all ones) with unchanged figures. The full
+mutant draws other than the landing checks' default draw were not run again with this round, and neither was the
+ECO's gatesim.
+
+Release 1.2's patched copy
+--------------------------
+
+Run 35 drew mutants of release 1.2's patched copy (``signoff run signoff/gardon_bde_bist.toml --only mutants
+--seed N -j 3``, two draws at a time) in a clean clone brought to commit b77377c, whose bench has the fifth round
+but not the sixth. The copy's RTL differs from release 1.1's only in ``bde_bist.sv``, so a seed draws mostly the
+same mutants as on release 1.1, under other numbers. The default draw ran in the ECO's full sign-off (runs 34 and
+36).
+
+========= ============================ ================== ============= ============================
+Draw      All                          Control            Verdict       Survivors (number in the draw)
+========= ============================ ================== ============= ============================
+default   30 of 30                     19 of 20           pass          98 (run 34)
+seed 5    27 of 30 (90%)               18 of 20           pass          18, 24, 30; 101, 110
+seed 9    27 of 30 (90%)               20 of 20           pass          1, 21, 30
+seed 21   27 of 30 (90%)               19 of 20           pass          13, 15, 25; 104
+seed 33   29 of 30 (96.7%)             19 of 20           pass          20; 108
+seed 47   29 of 30 (96.7%)             18 of 20           pass          17; 101, 109
+seed 58   28 of 30 (93.3%)             19 of 20           pass          4, 23; 93
+seed 64   30 of 30                     19 of 20           pass          101
+seed 77   28 of 30 (93.3%)             17 of 20           pass          10, 11; 90, 96, 102
+seed 88   26 of 30 (86.7%)             19 of 20           pass          4, 16, 18, 29; 105
+seed 91   29 of 30 (96.7%)             18 of 20           pass          9; 99, 108
+seed 99   28 of 30 (93.3%)             19 of 20           pass          13, 15; 92
+========= ============================ ================== ============= ============================
+
+Every draw meets both bars, seed 9 among them. Seeds 88, 91 and 99 were first started beside the release's two
+sign-off runs and stopped when the machine ran out of memory (``runs/release_1_2.rst``); they ran again one at a
+time with ``-j 4`` on the same commit. Seed 88's 104, the abort in the cycle that queue 3's burst is sized, is
+caught there by the fifth round.
+
+Each survivor is of a kind with a reason above, or was caught by the sixth round, but one:
+
+* Of a kind above: the presetn and APB reset synchronizers (seed 5 18, seed 21 15, seed 47 17), the staging clock
+  (seed 21 13), the array buffer's count bit, refill and reserve term (seed 5 24 and 110, seed 21 25, seed 33
+  108), ``urgent_drop`` (seed 5 30), the reset values of ``complete_valid`` and ``held`` (seed 9 1 and 21), context
+  13's high word of bytes moved (seed 9 30), the gather's occupied entry and ``link_full`` (seed 33 20, seed 58 4),
+  the clears of ``held`` and ``unacknowledged`` (seed 58 23 and 93, seed 77 96), the extra write of
+  ``next_context`` (seed 64 101), the start-order pointer (seed 77 10, 90 and 102), ``launch[2]`` in
+  ``held_next`` (seed 21 104), the refill at one or two chunks (seed 88 4, seed 91 9), a clock gate's test enable
+  (seed 88 16, seed 99 13), the presetn and core reset synchronizers' second and first stages (seed 88 18, seed
+  99 15), the clears of ``unacknowledged`` at a start or reset (seed 88 29, seed 99 92), ``pick`` in
+  ``start_base`` (seed 88 105), ``!fence_row`` in ``switching`` and ``!commit_held`` in ``link_turn`` (seed 91
+  99 and 108; the second with the caveat on link rotation above) and ``rtl/bde_wq.sv:166`` (default 98, seed 47
+  109).
+* Caught by the sixth round, which came after these draws: seed 5 101 and seed 47 101, the two dispatch
+  survivors that it was built for.
+* New: bit 54 of the bytes SRAM's functional write data inverted (seed 77 11, ``bde_sram_128x64.sv``). That word
+  is ``{32'd0, gather_bytes}`` and only its low 32 bits are read back, so the SRAM keeps a 1 in a bit that no
+  functional read takes. BIST takes the SRAM over with its own data while it runs and writes every row before it
+  reads it, so what a functional write left there is never compared.

@@ -37,6 +37,9 @@ count of tracks over capacity. Area is standard cells and macros after detailed 
 26 Synchronizer stages off the chain ends      GDS, sign-off  +58.6 ps    0         +9.5 ps     0        0   n/a
 27 Release 1.1, clean checkout of d406893      GDS, sign-off  +58.6 ps    0         +9.5 ps     0        0   18,367
 32 BIST backgrounds ECO on run 27              GDS, sign-off  +6.0 ps     0         +9.5 ps     n/a      0   18,593
+34 ECO sign-off with --record                  GDS, sign-off  +6.0 ps     0         +9.5 ps     n/a      0   18,593
+35 Clean clone of df32d2b, both layouts        GDS            n/a         n/a       n/a         n/a      n/a n/a
+36 Release 1.2, clean checkout of a1d0b92      GDS, sign-off  +6.0 ps     0         +9.5 ps     n/a      0   18,593
 == =========================================== ============== =========== ========= =========== ======== === ==========
 
 Rows 10, 13 and 14 were judged by sign-off, row 13 with ``--only slack,electrical,ir``. Row 13 also moved the
@@ -72,10 +75,18 @@ from 24ab55c in records and documents only, built the same final DEF again, and 
 with every own check passing, ``make handoff`` read back every view with PASS and the release run SIGNOFF PASS
 (``runs/release_1_1.rst``). Its area is the own utilization check's routed cell and macro area.
 
-Row 28 is the functional ECO of release 1.2 (``make eco-bist``) on run 27's final database, in a working tree, with
-sign-off's slack figures and the flow's area (its global route is incremental, so no overflow is counted). It was
-judged by sign-off's ``frozen``, ``equiv`` and ``slack`` checks only, which passed; a first build without repair on
-global-route parasitics had missed setup by 13.2 ps (``runs/eco_bist.rst``).
+Runs 28 to 31 and 33 are mutant draws of the bench, which build no layout (``runs/mutant_draws.rst``). Row 32 is the
+functional ECO of release 1.2 (``make eco-bist``) on run 27's final database, in a working tree, with sign-off's
+slack figures and the own utilization check's area (its global route is incremental, so no overflow is counted). It
+was first judged by sign-off's ``frozen``, ``equiv`` and ``slack`` checks, which passed; a first build without
+repair on global-route parasitics had missed setup by 13.2 ps. Its full sign-off then passed every check but
+``record``, for want of a row (``runs/eco_bist.rst``). Row 34 judged the same layout in full with ``--record`` in a
+working tree of d743417: SIGNOFF PASS, 29 checks passed, and the row that it wrote in ``runs/signoff.csv``. Row 35 is
+a clean clone of df32d2b built with ``make eco-bist`` alone, from an empty build folder: release 1.1's final DEF came
+out with run 27's checksum (5c39cc44...) and the ECO's with run 34's (3fdb2351...), in about 9 minutes at 8 threads (an
+earlier clone of a495294 had stopped with no rule for release 1.1's final database, fixed in df32d2b). The
+patched copy's mutant draws on seeds other than the default were run in that clone after it was brought to
+b77377c. Row 36 is release 1.2 (``runs/release_1_2.rst``).
 
 Records
 -------
@@ -93,6 +104,7 @@ Records
 * The bench against several mutant draws: runs 28 to 31 and 33, sign-off's mutant check alone, which builds no layout
   (``runs/mutant_draws.rst``).
 * The BIST data backgrounds as an ECO on release 1.1, with its trial figures: run 32 (``runs/eco_bist.rst``).
+* Release 1.2: runs 34 to 36 (``runs/release_1_2.rst``).
 
 The ECO stage (``make eco``) was tried once on the trial build of run 14: one round on extracted wires kept setup
 at +46.9 ps and hold at +5.3 ps in the flow's own timing. The final sign-off left no violation for it, so the final

@@ -12,22 +12,25 @@ it over APB on its own clock, and March C- BIST covers all ten SRAMs. It is one 
 
 The picture shows the routed block of run 26, whose final DEF is the same as release 1.1's (run 27), with its supply mesh left out: the eight array SRAMs in the west half, the
 two gather SRAMs at the east edge, the keep-out, the pin groups on each edge and the standard cells coloured by
-unit (`make picture`; `runs/layout_grid.png` shows the grid).
+unit (`make picture`; `runs/layout_grid.png` shows the grid). `runs/layout_eco.png` marks on it the cells that
+release 1.2's ECO added (`make eco-picture`, from the ECO's final DEF, which runs 34 and 36 built with the same
+checksum).
 
 ## Status
 
-Release 1.1 is cut from a clean checkout of commit d406893, built and signed off with `make signoff` (SIGNOFF
-PASS, every own check passing), `make handoff` (every view read back with PASS) and `signoff run
-signoff/gardon_bde.toml --release` (SIGNOFF PASS with the release bars), as run 27 in `runs/runs.rst`. It is the block to
-integrate. Its section below gives the verdicts and what changed from release 1.0.
+Release 1.2 is cut from a clean checkout of commit a1d0b92: release 1.1 with BIST data backgrounds, made by a
+functional ECO on release 1.1's routed database. In `make signoff` the ECO's configuration gave SIGNOFF PASS with
+the release bars (`signoff run signoff/gardon_bde_bist.toml --release`) and every own check of both routed blocks
+passed; release 1.1's configuration gave SIGNOFF PASS in a run of its own in the same clone, after the kernel had
+killed its run in the target for want of memory; and `make handoff` wrote and read back release 1.2's views, as
+run 36 in `runs/runs.rst`. It is the block to integrate. Its section below gives the verdicts and
+what changed from release 1.1; the integration notes say what changed for integration (nothing at the pins).
 
-After release 1.1 the bench was measured on several mutant draws and strengthened (`runs/mutant_draws.rst`). Its
-new fetch-order checks found that release 1.1's arbitration breaks the interface specification's alternation
+Release 1.1 (commit d406893, run 27) stays signed off and rebuilds from the same sources to the same final DEF.
+After it, the bench was measured on several mutant draws and strengthened (`runs/mutant_draws.rst`). Its new
+fetch-order checks found that the arbitration of both releases breaks the interface specification's alternation
 rule beside a queue that wins after 16 losses (Known weaknesses). That case stands in `signoff/pending` and fails
-`make sim-misses`, since the RTL is frozen. Release 1.2, BIST with data backgrounds as a functional ECO on release
-1.1's routed database, is built by `make eco-bist` (run 32, `runs/eco_bist.rst`) and is not signed off yet. Its
-full sign-off in a working tree passed 29 checks and failed only `record`, which needs a `--record` run (listed
-in `signoff/pending`); a clean-checkout build, the own checks and the hand-off of release 1.2 have not been run.
+`make sim-misses`, since the RTL is frozen and release 1.2's ECO changes only the BIST.
 
 Release 1.0 (commit 8836b35, run 22) misses the interface specification's 7-cycle fence release in one case and its
 timing models fail the every-port read-back; its section says how. Release 1.1 has four changes from it, each for a
@@ -54,37 +57,90 @@ are run 27's.
 
 ## Targets and results
 
-Figures are release 1.1's, from run 27, unless the run column says otherwise. Bench figures are from the bench on
-the RTL in that run, whose gate-level runs pass the same cases on both netlists.
+Figures are release 1.2's, from run 36 (a clean checkout of a1d0b92), unless the run column says otherwise, with
+release 1.1's (run 27) in parentheses where they differ. Bench figures are from the bench on the patched RTL in
+that run, whose gate-level runs pass the same cases on both netlists.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS, 5% OCV, 35 ps uncertainty | 850 MHz, slack >= 0 | +58.6 ps, TNS 0 (release 1.0: +70.2 ps) | run 27, sign-off slack |
-| Hold at FF, 10 ps uncertainty | slack >= 0 | +9.5 ps inside the block (func and shift), every input port's path more (release 1.0: +3.9 ps from an input port) | run 27, sign-off slack and `make report-paths` |
-| Timing models against the flat block | | within 2.15 ps at SS, 1.56 at TT and 0.78 at FF on every compared port; minimum period and insertion within 0.15 ps | run 27, `make handoff` |
-| Shift mode at 100 MHz | slack >= 0 | setup +3,566 ps, hold +9.5 ps | run 27, sign-off slack |
-| Clock skew | 80 ps | core_clk 40.0 ps at SS, pclk 20.7 ps | run 27, own check |
-| Clock-pin slew | 60 ps at typical | 32.2 ps | run 27, sign-off clocks |
-| Sustained dispatch rate | 500 per kcycle | 500.0 | run 27, bench `+test=virus` |
-| Sustained record rate | 500 per kcycle | 500.0 | run 27, bench `+test=virus` |
-| Rate with engines at 256 cycles | NSLOTS / 263 (486.7) or better | 490.4 | run 27, bench `+test=collision` |
-| Slot release | 7 cycles | 5 | run 27, bench `+test=collision` |
-| Fence release | 7 cycles | 4 alone; 4, 5 and 6 for three fences and 4 to 7 for four fences released in one cycle | run 27, bench `fence` (4 alone); runs 22 and 23, bench `fence_three`, `fence_four`, whose 7-cycle checks passed again in run 27 |
-| Fence release, every slot busy | 7 cycles | 4, 5, 6 and 7 for four fences released in one cycle | run 23, bench `fence_full`, whose 7-cycle check passed again in run 27 (release 1.0's RTL: up to 9) |
-| SLVT share | at most 25% of cells | 1.0% | run 27, own check |
-| Utilization, core less keep-out | 52% | 52.3% | run 27, own check |
-| Outline | 3:2, wider than tall, fixed at RTL freeze | 234.09 x 156.06 um | run 27, sign-off placement and goals |
-| Scan chains | at most 600 flops, one domain | 26 core chains of 576-577, 6 pclk chains of 585-586 | run 27, own check and scan shift |
-| Cells | about 50,000 planned | 57,370 at synthesis, 72,328 placed | run 27, sign-off size and own cell report |
-| Static IR drop at virus load | 2.4% per rail | 9.15 mV on VSS, 8.34 mV on VDD (1.45% and 1.32% of 0.63 V; sign-off reports 1.31% and 1.19% of its 0.70 V) | run 27, sign-off ir and `make ir-map` |
-| Power at virus load | | 80.5 mW, 67.8 mW of it in the SRAMs | run 27, sign-off power |
-| Routing, DRC, LVS | no marker | none | run 27, sign-off |
-| BIST on the final netlist | passes, finds a fault | passes, and reports exactly the SRAMs that hold a planted fault (all ten, five kinds) | run 27, sign-off gatesim and bench `bist_fault` |
-| Coverage | 90% lines and branches | 100% and 100% | run 27, sign-off coverage |
-| Mutants | 85% of all, 70% in control, on every draw | default draw 30 of 30 and 19 of 20; seed 5 27 and 18; seed 9 25 (83.3%, under the bar) and 20; seed 21 27 and 19; seed 33 28 and 19; seed 47 29 and 18; new draws after the change: seed 58 28 and 19, seed 64 30 and 19, seed 77 28 and 17, seed 88 26 and 18, seed 91 29 and 17, seed 99 28 and 19 | runs 30, 31 and 33, sign-off mutants with `--seed` (`runs/mutant_draws.rst`) |
+| core_clk setup at SS, 5% OCV, 35 ps uncertainty | 850 MHz, slack >= 0 | +6.0 ps, TNS 0, from the ECO's background counter (release 1.1: +58.6 ps) | run 36, sign-off slack |
+| Hold at FF, 10 ps uncertainty | slack >= 0 | +9.5 ps inside the block (func and shift), every input port's path more | run 36, sign-off slack |
+| Timing models against the flat block | | within 2.14 ps at SS, 1.56 at TT and 0.78 at FF on every compared port; minimum period and insertion within 0.25 ps | run 36, `make handoff` |
+| Shift mode at 100 MHz | slack >= 0 | setup +3,550 ps, hold +9.5 ps | run 36, sign-off slack |
+| Clock skew | 80 ps | core_clk 41.2 ps at SS (40.0), pclk 20.6 ps | run 36, own check |
+| Clock-pin slew | 60 ps at typical | 48.4 ps, at a flop that the ECO added (32.2) | run 36, sign-off clocks |
+| Sustained dispatch rate | 500 per kcycle | 500.0 | run 36, bench `+test=virus` |
+| Sustained record rate | 500 per kcycle | 500.0 | run 36, bench `+test=virus` |
+| Rate with engines at 256 cycles | NSLOTS / 263 (486.7) or better | 490.4 | run 36, bench `+test=collision` |
+| Slot release | 7 cycles | 5 | run 36, bench `+test=collision` |
+| Fence release | 7 cycles | 4 alone; 4, 5 and 6 for three fences and 4 to 7 for four fences released in one cycle | run 36, bench `fence`, `fence_three`, `fence_four` |
+| Fence release, every slot busy | 7 cycles | 4, 5, 6 and 7 for four fences released in one cycle | run 36, bench `fence_full` (release 1.0's RTL: up to 9) |
+| SLVT share | at most 25% of cells | 3.2% (1.0%) | run 36, own check |
+| Utilization, core less keep-out | 52% | 52.9% (52.3%) | run 36, own check |
+| Outline | 3:2, wider than tall, fixed at RTL freeze | 234.09 x 156.06 um, unchanged by the ECO | run 36, sign-off placement, frozen and goals |
+| Scan chains | at most 600 flops, one domain | 26 core chains of 575-578, 6 pclk chains of 585-586 | run 36, own check and scan shift |
+| Cells | about 50,000 planned | 58,068 at synthesis (57,370), 74,700 placed (72,328) | run 36, sign-off size and own cell report |
+| ECO size | at most twice the trial synthesis's 2,582 added, 1,159 removed, 6,096 rerouted | 3,532 cells added, 1,160 removed, none moved or resized, 6,513 nets rerouted | run 36, sign-off frozen and goals |
+| Static IR drop at virus load | 2.4% per rail | 9.17 mV on VSS, 8.34 mV on VDD (1.46% and 1.32% of 0.63 V; sign-off reports 1.31% and 1.19% of its 0.70 V) | run 36, sign-off ir and `make ir-map` |
+| Power at virus load | | 80.9 mW (80.5) | run 36, sign-off power |
+| Routing, DRC, LVS | no marker | none | run 36, sign-off |
+| BIST on the final netlist | passes, finds a fault | passes in 17,994 cycles (goal 20,000), reports exactly the SRAMs that hold a planted fault (all ten, five kinds), and finds an intra-word coupling pair in every SRAM on the RTL and both netlists, which release 1.1 misses | run 36, sign-off bench and gatesim, runs `bist` and `bist_fault` |
+| Coverage | 90% lines and branches | 100% and 100% | run 36, sign-off coverage |
+| Mutants | 85% of all, 70% in control, on every draw | release 1.1's RTL, bench before its fifth round: default draw 30 of 30 and 19 of 20; seed 5 27 and 18; seed 9 25 (83.3%, under the bar) and 20; seed 21 27 and 19; seed 33 28 and 19; seed 47 29 and 18; new draws after the change: seed 58 28 and 19, seed 64 30 and 19, seed 77 28 and 17, seed 88 26 and 18, seed 91 29 and 17, seed 99 28 and 19. Release 1.2's patched copy, bench with the fifth round: default 30 and 19; seed 5 27 and 18; seed 9 27 and 20; seed 21 27 and 19; seed 33 29 and 19; seed 47 29 and 18; seed 58 28 and 19; seed 64 30 and 19; seed 77 28 and 17; seed 88 26 and 19; seed 91 29 and 18; seed 99 28 and 19 | runs 30, 31 and 33 (release 1.1), 34 to 36 (release 1.2), sign-off mutants with `--seed` (`runs/mutant_draws.rst`) |
 
 `runs/release_1_1.rst` gives release 1.1's timing of every mode and corner, its worst paths with their place on the
 die and its cells by class (`runs/signoff_clean.rst` the same for release 1.0); `doc/integration.rst` gives what chip integration needs to place the block.
+
+## Release 1.2
+
+Release 1.2 is commit a1d0b92. From a clean checkout of it, with an empty build folder, at 7 threads for each
+sign-off run (run 36, `runs/release_1_2.rst`):
+
+* `make signoff SIGNOFF_BIST_FLAGS=--release` built release 1.1's layout again (final DEF checksum 5c39cc44...,
+  as in run 27) and the ECO on it (3fdb2351..., as in run 34), and ran both sign-offs side by side. `signoff run
+  signoff/gardon_bde_bist.toml --release` gave **SIGNOFF PASS** with the release bars (30 passed, 4 not
+  applicable, the record's 22 figures within 2% of run 34's), and every own check of both routed blocks passed.
+  Release 1.1's run in the same target was killed by the kernel for want of memory after 12 minutes, with two
+  mutant draws and the hand-off running beside it, so the target exited with an error. `signoff run
+  signoff/gardon_bde.toml`, run again alone in the same clone, gave **SIGNOFF PASS** (29 passed, 5 not
+  applicable). The two runs side by side hold about 17 GB in their main processes.
+* `make handoff`, in a second clean checkout of the same commit, wrote and read back release 1.2's views with
+  PASS, in 33 minutes: the timing models agree with the flat block within 2.14 ps at SS, 1.56 ps at TT and 0.78
+  ps at FF on all 3,273 compared ports.
+
+What changed from release 1.1: the BIST runs March C- once for each of seven data backgrounds, so it finds a
+coupling fault between two bits of one word, and a run takes 17,920 operations instead of 2,560 (interface
+specification, BIST; design specification, Memory BIST). The change is a functional ECO on release 1.1's routed
+database (`eco/bist_backgrounds.patch`, `make eco-bist`, `runs/eco_bist.rst`): each SRAM group, the banks in the
+west half and the gather SRAMs at the east edge, has value and background registers of its own at the write and
+compare stages and forms its words beside its SRAMs; the old broadcast of one value bit was removed. Sign-off's
+frozen check holds ports, pins, pin order, outline, the place of every kept cell, the clock tree and the supply
+layers to release 1.1's. The ECO added 3,532 cells and removed 1,160, moved or resized none and rerouted 6,513
+nets, each under twice the trial synthesis's figure (2,582, 1,159 and 6,096). The figures that moved: setup +6.0 ps
+at SS (+58.6), on the ECO's background counter; core_clk skew 41.2 ps (40.0) and clock-pin slew 48.4 ps (32.2);
+58,068 cells at synthesis (57,370) and 74,700 placed (72,328); SLVT share 3.2% (1.0%); utilization 52.9% (52.3%);
+wire length 897,395 um (792,688), in the nets that carry the bank group's words to its eight banks; power 80.9 mW
+(80.5); IR drop 9.17 mV on VSS (9.15). Hold stays at +9.5 ps.
+
+The review of the ECO's plan (design review, ECO 1, rows E1 to E5) and where each finding is covered:
+
+* E1, the background index at the write and compare stages: each stage has its own copy, and the SRAM models'
+  pass-boundary assertion checks every pass boundary in every BIST run; `make eco-sim-bist-bad` shows it firing on
+  a copy whose write stage takes the compare stage's background.
+* E2, each group's own registers: `make eco-groups` shows that the bank's 3,238 cells and the gather's 735 end only
+  at their own group's SRAM and compare pins, and `make eco-groups-bad` shows it rejecting a gather SRAM wired to
+  the bank's value.
+* E3, the bench at twelve runs: the two `bist_fault` runs are one, and the freed run plants an intra-word pair
+  (bit 0 and bit 2^i) in every SRAM, found on the RTL and both netlists, and missed by release 1.1's RTL (`make
+  sim-bench-bad`).
+* E4, the trial figures before the first ECO run (`make eco-trial`, `runs/eco_bist.rst`), and the goals at twice
+  them in `signoff/gardon_bde_bist.toml`.
+* E5, scan: each new flop is on a core_clk chain of its own (at most 578 flops, none on a pclk chain), and scan
+  shift passes through all 32 chains of the ECO's netlist.
+
+The commits on main after a1d0b92 add this record, the documents' release 1.2 figures and the bench's sixth round
+(two fence release cases in `fence_full`, `runs/mutant_draws.rst`), and change no RTL, constraint, layout script or
+setting that the layouts, the views or sign-off's figures read.
 
 ## Release 1.1
 
@@ -132,18 +188,21 @@ corrects both.
 
 These were found by the bench, the reports or by reading the design, and are left as they stand:
 
-* The bench misses the mutant bar on one of the twelve draws measured (`runs/mutant_draws.rst`): seed 9 catches 25 of
-  30 (83.3%, bar 85%) and 20 of 20 in control. Its five survivors change nothing at the ports under any input
-  that the specification allows, each for a reason written in that record, and none is proved. Over all draws,
-  survivors with a written reason and no test are reset values that a batch start clears again, a bytes-moved
-  bit that no batch reaches, reset synchronizer stages that move a release within the specification's bounds, a
-  staging clock inverted within the APB input budget, array buffer and gather changes that leave every output
-  equal, a dispatch flag that an aborted batch never reads, the order of batch starts between queues and BIST's
-  value polarity. Three dispatch survivors about links held by fenced rows and the read ahead of waiting fences
-  (seed 47 101, seed 21 104, seed 5 101) have neither a test nor a reason, and one (seed 88 104) is visible at
-  the ports by reading, an abort that reaches fetch in the cycle when queue 3's burst is sized, and has no test
-  yet. The interface specification says in Dispatch that descriptors take the links in rotation and in Engine
-  links that the choice of link is free; one survivor (seed 91 108) turns on that difference.
+* The bench misses the mutant bar on one of the twelve draws of release 1.1's RTL (`runs/mutant_draws.rst`, runs 30,
+  31 and 33, on the bench before its fifth and sixth rounds): seed 9 catches 25 of 30 (83.3%, bar 85%) and 20 of
+  20 in control. Its five survivors change nothing at the ports under any input that the specification allows,
+  each for a reason written in that record, and none is proved. On release 1.2's patched copy, with the fifth
+  round, seed 9 catches 27 of 30, and every draw run meets both bars (run 35). Over all draws, survivors with a
+  written reason and no test are reset values that a batch start clears again, a bytes-moved bit that no batch
+  reaches, reset synchronizer stages that move a release within the specification's bounds, a staging clock
+  inverted within the APB input budget, array buffer and gather changes that leave every output equal, a
+  dispatch flag that an aborted batch never reads, a link hold that a launch keeps one cycle longer, the order of
+  batch starts between queues, BIST's value polarity and an SRAM data bit that no read takes. The three dispatch
+  survivors and the abort case that had no test now have one (fifth and sixth rounds): each is caught by the
+  mutant bench of its draw, and the full draws were not run again with the sixth round. The interface
+  specification says in Dispatch that descriptors take the links in rotation and in Engine links that the choice
+  of link is free; one survivor (seed 91 108) turns on that difference, and the sixth round's fence groups rely
+  on the rotation to place their faulting batch.
 * One mutant survives the bench in the control logic of every draw that holds it (default draw, seed 47):
   `!leaving_tail[q]` stuck at 1 in the work queues' chain of
   contexts (`rtl/bde_wq.sv`, line 166). It changes the queue's current context only in the cycle in which the
@@ -175,9 +234,16 @@ These were found by the bench, the reports or by reading the design, and are lef
   inputs in `tests/cases/bench_faults.txt` keep it as a run that must fail. Faults in the gather SRAMs are
   planted as stuck cells and coupling in the runs; the other kinds are planted there only by the bad inputs,
   which fail the fault-free BIST run. Release 1.2's BIST runs with seven data backgrounds and finds an
-  intra-word pair (bit 0 and bit 2^i) in every SRAM on the RTL (bench run of the patched copy, `signoff run
-  signoff/gardon_bde_bist.toml --only lock,design,bench`), where release 1.1 fails that run (`make
-  sim-bench-bad`); its netlists have not run it yet.
+  intra-word pair (bit 0 and bit 2^i) in every SRAM on the RTL and on both of its netlists (runs 34 and 36, sign-off
+  bench and gatesim), where release 1.1 fails that run (`make sim-bench-bad`). The pairs planted are those of bit 0
+  with bits 1, 2, 4, 8, 16 and 32; other pairs of bits are found by the same backgrounds by the interface
+  specification's argument, and are not planted.
+* Release 1.2's three thinnest setup paths (+6.0, +21.7 and +29.3 ps at SS) end at the BIST's pass counter, whose
+  three bits the ECO placed beside their loads in both SRAM groups, so the paths from `busy` and the batch
+  contexts' `in_use` cross up to 166 um in 28 to 31 stages (`runs/release_1_2.rst`). The timing models give
+  core_clk a minimum period of 1,175.1 ps at SS against the 1,176 ps clock, where release 1.1's gave 1,124.0 ps.
+* `make signoff` runs both sign-offs side by side; on this 47 GB machine, with two mutant draws and the hand-off
+  beside them, the kernel killed one of them for want of memory (run 36).
 * The bench has twelve runs, the sign-off command's most, so the abort cases run as the last phase of the
   `errors` run.
 * The reference model judges tag reuse by the status of the previous holder, as the interface specification's
