@@ -82,11 +82,16 @@ No.  Failing case                                                     Severity F
 E1   The read of row 255 that ends pass k is compared in the cycle in serious  The index travels with the value bit, one copy at the write     bist on RTL and both
      which row 0 of pass k+1 is written. With one index the                    stage and one at the compare stage.                             netlists, and the SRAM
      fault-free run ends with fail = 0011111111 (index moved early)                                                                            models' pass-boundary
-     or all ten SRAMs failing (index moved late).                                                                                              assertion
+     or all ten SRAMs failing (index moved late).                                                                                              assertion, seen firing
+                                                                                                                                               on a faulty copy (make
+                                                                                                                                               eco-sim-bist-bad)
 E2   The bank's and the gather's words are the same function, so      serious  Each group has its own index and value registers at both        the ECO's net list and
      synthesis merges them into one set of 128 nets of about 200 um            stages, kept through synthesis, and forms its words locally.    rerouted-net figure, the
      across the routed die, around the keep-out and across the read            The equivalence check proves them against the patched RTL.      layout picture of the ECO
-     bus.                                                                                                                                      cells
+     bus.                                                                                                                                      cells, make eco-groups
+                                                                                                                                               (each group's words end
+                                                                                                                                               at its own pins) and
+                                                                                                                                               eco-groups-bad
 E3   The bench has twelve runs, its limit, and each SRAM model takes  serious  The two bist_fault runs become one, with a fault in each of the bist_fault and the intra-
      one fault, so there is no room for an intra-word coupling case.           ten SRAMs. The freed run plants a pair of bit 0 and bit 2^i in  word run on RTL and both
                                                                                every SRAM, so losing any background fails it. Its must-fail    netlists, the intra-word

@@ -187,7 +187,7 @@ Figures before and after the ECO
 Figure                     Release 1.1 (run 27)  Release 1.2 (run 36)
 ========================== ===================== =====================
 setup slack, SS func       +58.6 ps              +6.0 ps
-setup slack, TT / FF func  +219.1 / +304.3 ps   +218.5 / +304.7 ps
+setup slack, TT / FF func  +219.1 / +304.3 ps    +218.5 / +304.7 ps
 hold slack, FF             +9.5 ps               +9.5 ps
 cells at synthesis         57,370                58,068
 cells placed               72,328                74,700
