@@ -145,8 +145,9 @@ The bank's words end at the 512 bank data inputs and the eight bank compare regi
 the 128 gather data inputs and its two compare registers only, so no write-data or expected-data net crosses
 between the groups (review finding E2). The bank's logic includes release 1.1's 512 write-data gates, whose
 BIST-side inputs it now drives. Two of the gather's registers share a place, and one sits at (35, 20), near the
-west edge, far from its loads. The check has not yet been run on a faulty database; its first version, which followed the
-scan path through the scan flops, reported the whole block and failed.
+west edge, far from its loads. The check had not yet been run on a faulty database when these figures were taken;
+its first version, which followed the scan path through the scan flops, reported the whole block and failed.
+``make eco-groups-bad`` now runs it on a database with a gather SRAM wired to the bank's value, which it rejects.
 
 ``make eco-picture`` draws ``runs/layout_eco.png``: release 1.1's layout by unit with the 3,284 cells that the
 ECO's netlist and repair steps added, and that the final database still holds, in red. They lie in the channels
@@ -194,6 +195,15 @@ signoff/gardon_bde_bist.toml --only lock,design,bench`` on the patched copy pass
 runs (16 of 16 items), with ``bench_bist_cycles`` 17,994 against the goal of 20,000. The intra-word run fails on
 release 1.1's RTL with every fail bit clear, and the pass-boundary assertion fires on a copy whose write stage
 takes the compare stage's background (row 0 written with background 1 after row 255 read background 1).
+
+Release 1.1's bench plants faults in all ten SRAMs through the SRAM models (stuck cells, cells that can't rise or
+fall, coupling between words, one row reaching another; two ``bist_fault`` runs, one fault a macro), and release
+1.1's BIST, with solid data, names exactly the SRAMs that hold one. A coupling fault between two bits of one word,
+in which the aggressor's rise sets the victim to 1, is not found by it, and the bad inputs in
+``tests/cases/bench_faults.txt`` keep that case as a run that must fail. Faults in the gather SRAMs are planted as
+stuck cells and coupling in the runs. The other kinds are planted there only by the bad inputs, which fail the
+fault-free BIST run. The intra-word run plants the pairs of bit 0 with bits 1, 2, 4, 8, 16 and 32. Other pairs of
+bits are found by the same backgrounds by the interface specification's argument, and are not planted.
 
 Not run: the rest of sign-off (coverage and mutants of the patched RTL, the bench on both netlists, timing at
 every corner with sign-off's parasitics, IR, DRC, LVS and goals), the own checks on the ECO layout, scan shift

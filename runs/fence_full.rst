@@ -1,5 +1,5 @@
 Four fences with every slot busy: run 23
-=======================================
+========================================
 
 The bench run ``fence_full`` drives four fenced descriptors in four queues that are released by statuses taken
 in one cycle, while every one of the 128 slots is busy (the model and ``ACTIVITY`` read 128 of 128) and the four
@@ -38,10 +38,12 @@ Fix (commit 5dd4620, a change after RTL freeze for the failing case)
 The reference model had freed a slot only when its record was written on W, which is stricter than the interface
 specification (a tag is reused once the status of its previous holder has returned, with at most NSLOTS + 4
 descriptors waiting for their records). It now follows the specification, and the bad input
-``+test=fence_full +status_late=4`` shows its check failing. After the fix all twelve runs pass in the simulator
-and in Verilator (sign-off bench 16 of 16), and ``fence_full`` releases in 4, 5, 6 and 7 cycles in both sets.
-``virus`` still measures 500.0 dispatches and records per kcycle, ``collision`` 490.4 with engines at 256 cycles
-and a slot release of 5 cycles.
+``+test=fence_full +status_late=4`` shows its check failing. The bound of NSLOTS + 4 descriptors waiting for
+their records is checked in the ``collision`` run only (peak 131 against 132), and the bad input
+``+test=collision +slot_bound=130`` lowers it to NSLOTS + 2, on which the run fails. After the fix all twelve runs
+pass in the simulator and in Verilator (sign-off bench 16 of 16), and ``fence_full`` releases in 4, 5, 6 and 7
+cycles in both sets. ``virus`` still measures 500.0 dispatches and records per kcycle, ``collision`` 490.4 with
+engines at 256 cycles and a slot release of 5 cycles.
 
 Routing (run 23)
 ----------------

@@ -148,8 +148,8 @@ Survivors
 Each survivor below has a written reason, found by reading the RTL and, where it says so, by simulation. None has a
 proof. Numbers are the draw's.
 
-* ``rtl/bde_wq.sv:166``, ``!leaving_tail[q]`` stuck at 1 (default 98, seed 47 109): the README's own entry, with
-  ``make prove-wq-mutant``, which stays undecided.
+* ``rtl/bde_wq.sv:166``, ``!leaving_tail[q]`` stuck at 1 (default 98, seed 47 109): the work queues' surviving
+  mutant (last section), with ``make prove-wq-mutant``, which stays undecided.
 * Reset clears of the batch contexts' ``retired`` and ``failed`` counts lost or sent to another context (seed 9
   25, seed 33 26): every batch start clears its context's counts in the cycle that marks it in use, and they are
   read only into the batch record of a context in use.
@@ -440,3 +440,27 @@ Each survivor is of a kind with a reason above, or was caught by the sixth round
   is ``{32'd0, gather_bytes}`` and only its low 32 bits are read back, so the SRAM keeps a 1 in a bit that no
   functional read takes. BIST takes the SRAM over with its own data while it runs and writes every row before it
   reads it, so what a functional write left there is never compared.
+
+The work queues' surviving mutant
+---------------------------------
+
+One mutant survives the bench in the control logic of every draw that holds it (default draw, seed 47):
+``!leaving_tail[q]`` stuck at 1 in the work queues' chain of contexts (``rtl/bde_wq.sv``, line 166). It changes the
+queue's current context only in the cycle in which the chain empties, when that value is no longer read. The next
+batch of the queue loads it afresh, and the registered fence flags that read it are computed again before the
+batch's first row can land.
+
+``make prove-wq-mutant`` checks this outside CI on a miter of two copies of the work queues and dispatch, the
+second with the line changed, which share fetch, the array buffer and every input. Reset is held for the first
+two cycles and may be asserted again at any time. The batch contexts, the slot ring, the engines, the AXI ports
+and the array buffer's read data are free inputs, so a proof would hold for any behaviour of theirs. The check runs
+abc pdr, and z3 replays any counterexample. The run stayed undecided and was stopped after 28 minutes (an earlier
+run of the same miter outside the target, after 48 minutes), and the target failed. So no proof stands, no
+counterexample is known, no bench case was added and the mutant stays listed. The check does not cover test mode,
+power-up states of the two copies other than all zeros (the shared units power up in any state) or the RTL's own
+assertions, and it reads undefined values as 0.
+
+``make prove-wq-mutant-bad`` runs the same miter on the mutant in which ``dispatch_done[q]`` is stuck at 1 on that
+line, and fails as it must: abc bmc3 finds a counterexample at step 17 (the eighth clock cycle), which z3 replays,
+in which the mutant moves a live chain to a context that was never linked and marks that context's batch done
+(``head_done_set``).

@@ -77,3 +77,13 @@ The release run's output, with blank lines left out and the build folder's path 
 
 ``signoff/pending`` was empty, so the release has no open item. Its figures are those of ``runs/signoff.csv``,
 which ``--record`` wrote from run 21, the same layout (the final DEFs have the same checksum).
+
+After the release
+-----------------
+
+Release 1.0 misses the interface specification's 7-cycle fence release in one case, which the bench found after
+the release was cut: four fences released in one cycle with every slot busy, and the engine links freed only in
+the status cycle, take up to 9 cycles (bench run ``fence_full`` on release 1.0's RTL, record "Four fences with
+every slot busy: run 23"). Its timing models also fail the every-port read-back that came later, always on the
+pessimistic side (integration notes, Read-back). Release 1.1 corrects both (record "Release 1.1", Changes from
+release 1.0).

@@ -6,6 +6,44 @@ block, buffers at the input pins and the hold margin that they keep. Three whole
 checkouts for it, each cloned into a folder of its own under the project's folder with an empty build folder, at 8
 threads. Run 27 signed it off.
 
+Changes from release 1.0
+------------------------
+
+Release 1.1 has four changes from release 1.0, each for a failing case or check named in its commit:
+
+* The fence fix, for the bench run ``fence_full`` (commit 5dd4620). Four fences released in one cycle with every
+  slot busy, and the engine links freed only in the status cycle, took up to 9 cycles in release 1.0. The writer
+  now announces back-to-back retirements, the gather writes the statuses at the head of the ring in ring order,
+  and a held fence is launched into a slot freed in the cycle of its commit, so the four take 4, 5, 6 and 7
+  cycles. Its layout needed a density cap north of the keep-out (commit e6cd863, run 23).
+* Timing models that agree with the block. Each scan output has a buffer of its own (commit d62392f), since a
+  buffer shared with a functional output made that output's clock-to-output arc follow the scan port's load. The
+  model writer times each gate input on its own, as sign-off does. Every arc of the models carries the 5%
+  derate, and the header says how a top derates the instance. Each engine, AXI and APB input has a buffer at its
+  pin (commit e16bb5b). Before, such a port's first cell lay up to 90 um inside the block, and the timing model,
+  which a top sees as a lumped pin load, read those ports up to 5.2 ps apart from the flat block. The buffers
+  take 797 cells, and run 25's wire length was 2.5% over release 1.0's. ``make handoff`` passes at every corner
+  within 2.15 ps (run 27).
+* Hold margin at the input ports. The layout flow asks 8 ps more hold at the functional inputs (commit b9d0e89).
+  In release 1.0 the two thinnest hold paths at FF started at status link 3's input bit 80 (+3.9 and +8.4 ps
+  against a minimum input delay of 0), and in run 23 at link 3's bit 10 and link 1's bit 75 (+4.9 and +5.4 ps).
+  From run 25 on, the five worst hold paths of each clock at FF lie inside the block, so the input ports keep
+  more than those, and the block's worst hold is an internal path (+9.5 ps at FF in run 27). The margin at the
+  ports is the layout flow's own, from its input minimum delay of -8 ps, and no port group has a figure of its
+  own in the integration notes beyond that.
+* A synchronizer's first stage is kept off the end of a scan chain also where its source reaches it through an
+  inverter (commit 6f2f57b), after run 25's sign-off failed ``crossings`` on one such stage.
+
+The figures that moved, with release 1.0's (run 22) in parentheses: setup +58.6 ps at SS (+70.2), hold +9.5 ps at
+FF (+3.9, now inside the block, the input ports keeping more), core_clk skew 40.0 ps at SS (55.8), 57,370 cells
+at synthesis (57,163) and 72,328 placed (72,042), wire length 792,688 um (772,216) and power 80.5 mW (80.6). The
+IR drop stays at 1.45% on VSS and 1.32% on VDD of 0.63 V. The outline, pins, bumps, supplies, clocks, resets,
+scan and port budgets are release 1.0's.
+
+The commits on main after d406893 add this record, the documents' figures and ``make report-path-compare-bad``,
+and change no source, script or setting that the layout, the views or sign-off read (the Makefile only gains
+that target).
+
 Run 25: commit e16bb5b
 ----------------------
 

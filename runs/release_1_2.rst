@@ -123,12 +123,15 @@ Two clean clones of a1d0b92, each with an empty build folder under ``/var/cache`
   Release 1.1's sign-off run in the same target did not finish: about 12 minutes in, with lock, placement,
   design, size, structure, grid and crossings passed, the kernel killed it for want of memory. Beside the two
   sign-off runs the machine ran ``make handoff`` in the second clone and two mutant draws of the patched copy
-  (run 35), and the two sign-off runs' main processes held about 8 and 9 GB of the machine's 47. The mutant draws
-  were stopped, and ``signoff run signoff/gardon_bde.toml --out build/signoff_full -j 7`` ran again in the same
-  clone, 12:50 to 14:32: **SIGNOFF PASS**, 29 checks passed (frozen, antenna, rebuilt, levels and faults not
-  applicable), the record check passing all 21 figures of release 1.1's row. So ``make signoff`` as one target
-  exited with an error, on the killed run alone; its IR maps and worst paths of release 1.1, which it drew after
-  both runs had ended, read the second run's reports.
+  (run 35), and the two sign-off runs' main processes held about 8 and 9 GB of the machine's 47. That this work
+  beside them caused the kill was not shown, and the target does not fit the machine by itself either (``make
+  signoff`` on 7c7dfc7, below). The mutant draws were stopped, and ``signoff run signoff/gardon_bde.toml --out
+  build/signoff_full -j 7`` ran again in the same clone, 12:50 to 14:32: **SIGNOFF PASS**, 29 checks passed
+  (frozen, antenna, rebuilt, levels and faults not applicable), the record check passing all 21 figures of release
+  1.1's row. So ``make signoff`` as one target exited with an error, on the killed run alone; its IR maps and worst
+  paths of release 1.1, which it drew after both runs had ended, read the second run's reports. Release 1.2's
+  sign-off rests on this run's two verdicts, the ECO's from the target and release 1.1's from its run of its own,
+  with the own checks of both blocks from the target.
 
 * Second clone: ``make handoff`` built the same two layouts and wrote and read back release 1.2's
   views in 33 minutes: every view PASS (``build/handoff/readback.rpt``). The timing models agree with the flat
@@ -138,6 +141,17 @@ Two clean clones of a1d0b92, each with an empty build folder under ``/var/cache`
 
 ``signoff/pending`` in the release commit holds one row, ``fetch_alternation``, a row of the project's own that
 names no configuration: release 1.1's fetch arbitration, which release 1.2 keeps (README, Known weaknesses).
+
+``make signoff`` on 7c7dfc7
+---------------------------
+
+``make signoff`` as of commit 7c7dfc7 does not fit this 47 GB machine by itself. In a clean-checkout run of ``make
+signoff`` on 7c7dfc7, with nothing else running on the machine, the two sign-off runs started side by side with the
+own checks of both blocks beside them. About five minutes later the kernel killed the ECO configuration's sign-off
+run for want of memory, when its main process held 8.7 GB. Release 1.1's sign-off run went on to **SIGNOFF PASS**
+(29 passed). The target exited with status 2, on the killed run and also on the ECO's IR map, which then had no IR
+report to read. Release 1.2's verdicts stand on run 36 above, where each configuration passed in a run that
+completed. ``make signoff`` is being scheduled so that it fits the machine, and no figure of that is recorded yet.
 
 Timing of release 1.2
 ---------------------
