@@ -320,6 +320,9 @@ eco-picture: $(ECO_BIST_RESULTS)/6_final.gds
 	$(PLOT_PYTHON) scripts/layout_picture.py --def $(ECO_BIST_RESULTS)/6_final.def --lef $(SYNTH_LEFS) \
 		--image runs/layout_eco.png --mark $(ECO_LAYOUT)/3_repair.cells --mark-label "cells added by the ECO"
 
+# Functional ECO of release 1.3 on release 1.2's routed block
+include eco/fetch.mk
+
 # Checks of the routed block
 # Floorplan and scan targets, clock skew in each mode at each corner, and the threshold mix. They read release
 # 1.1's layout, or release 1.2's with LAYOUT_RESULTS=$(ECO_BIST_RESULTS) (make signoff passes it, with folders of
@@ -762,41 +765,78 @@ needs-bad:
 	@grep -h 'missing: .*program openroad' $(FLOW_BUILD)/needs_bad_handoff.log
 	@echo "make signoff and make handoff stopped at once on both machines."
 
-# Sign-off of both releases: release 1.1's layout from a clean build and release 1.2's ECO on it, the sign-off
-# command in full on each configuration with a folder of its own, side by side, and the project's own checks of
-# each routed block and its netlist. The own checks that need no sign-off report run while the two runs go on.
-# Every part runs; the target fails if any of them did. SIGNOFF_BIST_FLAGS=--release gives release 1.2's run the
-# release bars.
+# Sign-off of the three releases: release 1.1's layout from a clean build, release 1.2's ECO on it and release 1.3's
+# ECO on that, the sign-off command in full on each configuration with a folder of its own, and the project's own
+# checks of each routed block and its netlist. The runs go in waves that fit the machine's memory: the runs of a wave
+# side by side, the next wave when the last run of the one before has ended. SIGNOFF_WAVES lists the waves, each a
+# comma-joined list of configuration names, with the threads of each run in SIGNOFF_THREADS_<name>. The own checks
+# that need no sign-off report run beside the last wave, the reports that read one after it. Each run's peak memory
+# (the sign-off command and every tool below it) and wall time go to build/signoff_logs/<name>.memory, and the
+# target ends with their table. Every part runs; the target fails if any of them did. SIGNOFF_FETCH_FLAGS=--release
+# gives release 1.3's run the release bars, SIGNOFF_BIST_FLAGS release 1.2's.
 SIGNOFF_OUT := build/signoff_full
 SIGNOFF_BIST_CONFIG := signoff/gardon_bde_bist.toml
 SIGNOFF_BIST_OUT := build/signoff_bist
 SIGNOFF_BIST_FLAGS ?=
-SIGNOFF_THREADS := 7
+SIGNOFF_FETCH_CONFIG := signoff/gardon_bde_fetch.toml
+SIGNOFF_FETCH_OUT := build/signoff_fetch
+SIGNOFF_FETCH_FLAGS ?=
 SIGNOFF_LOGS := build/signoff_logs
+SIGNOFF_WAVES := gardon_bde,gardon_bde_fetch gardon_bde_bist
+SIGNOFF_THREADS_gardon_bde := 7
+SIGNOFF_THREADS_gardon_bde_bist := 7
+SIGNOFF_THREADS_gardon_bde_fetch := 7
+SIGNOFF_ARGS_gardon_bde = $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
+SIGNOFF_ARGS_gardon_bde_bist = $(SIGNOFF_BIST_CONFIG) $(SIGNOFF_BIST_FLAGS) --out $(SIGNOFF_BIST_OUT)
+SIGNOFF_ARGS_gardon_bde_fetch = $(SIGNOFF_FETCH_CONFIG) $(SIGNOFF_FETCH_FLAGS) --out $(SIGNOFF_FETCH_OUT)
+SIGNOFF_RUN = python3 scripts/peak_memory.py --label $(1) --summary $(SIGNOFF_LOGS)/$(1).memory --profile $(SIGNOFF_LOGS)/$(1).profile -- \
+	signoff run $(SIGNOFF_ARGS_$(1)) -j $(SIGNOFF_THREADS_$(1)) > $(SIGNOFF_LOGS)/$(1).log 2>&1
 ECO_CHECK_SETTINGS = LAYOUT_RESULTS=$(ECO_BIST_RESULTS) CHECKS=$(FLOW_BUILD)/checks_bist SIM_DIR=$(FLOW_BUILD)/sim_bist \
 	SIGNOFF_OUT=$(SIGNOFF_BIST_OUT) PATHS_ODB=$(ECO_BIST_RESULTS)/6_final.odb IR_IMAGES=runs/ir_1_2
+FETCH_CHECK_SETTINGS = LAYOUT_RESULTS=$(FETCH_RESULTS) CHECKS=$(FLOW_BUILD)/checks_fetch SIM_DIR=$(FLOW_BUILD)/sim_fetch \
+	SIGNOFF_OUT=$(SIGNOFF_FETCH_OUT) PATHS_ODB=$(FETCH_RESULTS)/6_final.odb IR_IMAGES=runs/ir_1_3
 OWN_CHECKS := check-routed sim-scan sim-reset report-cells
 OWN_REPORTS := ir-map report-paths
-.PHONY: signoff own-checks own-checks-bist
-signoff: $(RESULTS)/6_final.gds $(ECO_BIST_RESULTS)/6_final.gds $(ECO_SYNTH)/netlist.v
-	@mkdir -p $(SIGNOFF_LOGS)
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) > $(SIGNOFF_LOGS)/gardon_bde.log 2>&1 & release=$$!; \
-	signoff run $(SIGNOFF_BIST_CONFIG) $(SIGNOFF_BIST_FLAGS) --out $(SIGNOFF_BIST_OUT) -j $(SIGNOFF_THREADS) \
-		> $(SIGNOFF_LOGS)/gardon_bde_bist.log 2>&1 & eco=$$!; \
-	$(MAKE) --no-print-directory own-checks OWN=OWN_CHECKS || status=1; \
-	$(MAKE) --no-print-directory own-checks OWN=OWN_CHECKS $(ECO_CHECK_SETTINGS) || status=1; \
-	wait $$release || status=1; cat $(SIGNOFF_LOGS)/gardon_bde.log; \
-	wait $$eco || status=1; cat $(SIGNOFF_LOGS)/gardon_bde_bist.log; \
-	$(MAKE) --no-print-directory own-checks OWN=OWN_REPORTS || status=1; \
-	$(MAKE) --no-print-directory own-checks OWN=OWN_REPORTS $(ECO_CHECK_SETTINGS) || status=1; \
+OWN_BLOCKS := own-checks own-checks-bist own-checks-fetch
+.PHONY: signoff own-checks own-checks-bist own-checks-fetch own-checks-all
+signoff: $(RESULTS)/6_final.gds $(ECO_BIST_RESULTS)/6_final.gds $(ECO_SYNTH)/netlist.v $(FETCH_RESULTS)/6_final.gds \
+		$(FETCH_SYNTH)/netlist.v
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	status=0; start=$$(date +%s); waves=($(SIGNOFF_WAVES)); last=$$(( $${#waves[@]} - 1 )); \
+	for index in "$${!waves[@]}"; do \
+		pids=(); names=$${waves[$$index]//,/ }; \
+		echo "sign-off wave $$((index + 1)): $$names, from $$(date +%H:%M)"; \
+		for name in $$names; do \
+			case $$name in \
+			gardon_bde) $(call SIGNOFF_RUN,gardon_bde) & pids+=($$!) ;; \
+			gardon_bde_bist) $(call SIGNOFF_RUN,gardon_bde_bist) & pids+=($$!) ;; \
+			gardon_bde_fetch) $(call SIGNOFF_RUN,gardon_bde_fetch) & pids+=($$!) ;; \
+			*) echo "SIGNOFF_WAVES names no configuration $$name"; status=1 ;; \
+			esac; \
+		done; \
+		if [ $$index -eq $$last ]; then \
+			python3 scripts/peak_memory.py --label own-checks --summary $(SIGNOFF_LOGS)/own-checks.memory -- \
+				$(MAKE) --no-print-directory own-checks-all OWN=OWN_CHECKS || status=1; \
+		fi; \
+		for pid in "$${pids[@]}"; do wait $$pid || status=1; done; \
+	done; \
+	for name in $$(echo $(SIGNOFF_WAVES) | tr ',' ' '); do cat $(SIGNOFF_LOGS)/$$name.log; done; \
+	$(MAKE) --no-print-directory own-checks-all OWN=OWN_REPORTS || status=1; \
+	echo "Peak memory and wall time of each part ($$(( ($$(date +%s) - start) / 60 )) min in all):"; \
+	cat $(SIGNOFF_LOGS)/*.memory; \
 	exit $$status
 
+# The own checks of all three blocks, one block after the other, each block's whatever the other's gave
+own-checks-all:
+	status=0; for block in $(OWN_BLOCKS); do $(MAKE) --no-print-directory $$block OWN=$(OWN) || status=1; done; exit $$status
+
 # Each own check of one routed block, all run whatever fails: make own-checks OWN=OWN_CHECKS, or own-checks-bist
-# for release 1.2's block
+# for release 1.2's block and own-checks-fetch for release 1.3's
 OWN ?= OWN_CHECKS
 own-checks-bist:
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_SETTINGS)
+own-checks-fetch:
+	$(MAKE) --no-print-directory own-checks $(FETCH_CHECK_SETTINGS)
 own-checks:
 	@echo "own checks of $(LAYOUT_RESULTS): $($(OWN))"
 	status=0; for check in $($(OWN)); do $(MAKE) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; done; \
@@ -868,14 +908,19 @@ clean-flow:
 
 # Landing checks
 # Each step runs even when an earlier one failed, and the last line counts them.
-CI_STEPS := sign-off-function sign-off-function-bist ci-flow equivalence early check-floorplan check-floorplan-bad needs-bad
-.PHONY: ci sign-off-function sign-off-function-bist
+# The mutants run on release 1.3's twice-patched copy, the block to integrate; those of releases 1.1 and 1.2 would
+# take about ten minutes more each than CI allows, so they run in make signoff.
+CI_STEPS := sign-off-function sign-off-function-bist sign-off-function-fetch ci-flow equivalence early check-floorplan \
+	check-floorplan-bad needs-bad
+.PHONY: ci sign-off-function sign-off-function-bist sign-off-function-fetch
 sign-off-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out build/signoff_ci
 
-# Release 1.2's patched copy: its mutants take about ten minutes more than CI allows, so they run in make signoff
 sign-off-function-bist: $(ECO_SRC)/design.json
 	signoff run $(SIGNOFF_BIST_CONFIG) --only lock,design,bench,coverage --out build/signoff_ci_bist
+
+sign-off-function-fetch: $(FETCH_SRC)/design.json
+	signoff run $(SIGNOFF_FETCH_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci_fetch
 
 ci:
 	@passed=0; failed=0; \

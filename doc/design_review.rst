@@ -108,6 +108,42 @@ Checked without a fault: every ordered pair of bits is told apart by some backgr
 next element in all ten SRAMs, 17,920 cycles fit the bench's 30,000-cycle wait, the clock_tree check
 needs the added sinks listed as exceptions, and M8, M9, V7 and V8 carry only the supply grid.
 
+ECO 2: fetch arbitration and the BIST pass counter
+--------------------------------------------------
+
+Release 1.3's change, fetch arbitration with a pointer for each priority level and the BIST pass
+counter placed again, by a functional ECO on release 1.2's routed database, was reviewed by reading the
+plan before its RTL was written.
+
+==== ================================================================ ======== =============================================================== ==========================
+No.  Failing case                                                     Severity Fix                                                             Covered by
+==== ================================================================ ======== =============================================================== ==========================
+F1   With one shared pointer for starved queues, two queues of one    serious  A ninth pointer chooses only the level, that of the first       small (two equal queues
+     level that both lose 16 do not alternate: queue 1 at priority 0,          starved queue after it, and that level's own pointer chooses    both starved beside a
+     queues 2 and 3 at 3, queue 4 at 7; queue 2 wins once, queue 4             among the level's starved queues.                               higher level, step by
+     wins 15 bursts, queues 1 and 3 starve, and queue 2, starved too,                                                                          step); make prove-fetch
+     wins again before queue 3.                                                                                                                (winners against the rule,
+                                                                                                                                               starved wins included)
+F2   Moving the pass counter's three registers does not shorten its   serious  The counter's whole next-state cone (ECO 1's gates, their       setup_slack_ns goal of
+     path: release 1.2's worst path runs from busy through the start           repair cells and release 1.1's cells that served only it) is    0.025 ns at SS; the ECO's
+     gates near (129, 119) um, east to (221, 87) and a frozen                  removed and built again from its sources as new cells beside    timing on the placement
+     inverter at (221, 47), back to ECO 1's gate at (103, 65) and 54           the sequencer, with its registers; each SRAM group's index      estimate (make eco-fetch-
+     um on to the register at (77, 118), about 380 um.                         registers carry the value across the die.                       placed-timing) and the
+                                                                                                                                               sign-off paths
+F3   The pointer that starts the search, chosen by the top level,     minor    Each queue decides from flops and eligibility whether it is     the placement estimate and
+     puts the pointer mux and the rotation behind the priority                 first of its level after its own level's pointer; the top level sign-off slack of the
+     encoder in the one arbitration cycle.                                     drives only the last gate of its grant.                         arbitration path
+F4   ECO 1's repair worked to the flow's 10 ps margin and left its    minor    The ECO's repair on the changed nets works to a 30 ps setup     sign-off slack and the
+     paths at +0.4 ps in the flow and +6.0 ps at sign-off, under the           margin.                                                         ECO's goals
+     +25 ps goal.
+F5   27 new flops on 26 core_clk chains: one new flop per chain stops minor    New flops go to the chain that has taken the fewest so far,     floorplan and scan check,
+     at the 27th.                                                              within 580 flops (the limit is 600).                            scan shift on the ECO's
+                                                                                                                                               netlist
+==== ================================================================ ======== =============================================================== ==========================
+
+Checked without a fault: three sign-off runs alone were not shown to exceed the machine's memory, so
+make signoff measures each run's peak and schedules the runs to fit.
+
 Found in verification
 ---------------------
 

@@ -74,6 +74,68 @@ How many rows are needed follows from the read latency. With the first beat 64 c
 row a cycle is 50 rows, or seven chunks. The 256 rows leave room for one queue to hold its cap of 128
 rows at a fence while the others run at full rate.
 
+Fetch arbitration
+-----------------
+
+Fetch arbitrates once per burst, in a cycle in which no burst is in preparation and AR is free,
+among the eligible queues: enabled, not aborted, with descriptors left to read and room in the array
+buffer. Each queue counts the arbitrations it has lost in a row, up to 16, and the count clears when
+the queue wins. A queue with a count of 16 is starved. The rules are those of the interface
+specification (Fetch).
+
+Release 1.3 keeps a 3-bit pointer for each of the eight priority levels (``level_pointer``), which
+holds the queue of that level that won last, and a ninth pointer for starved queues
+(``starved_pointer``). All nine clear on the core reset. A search after pointer X visits the queues
+X+1, X+2 and so on, and X itself last, modulo 8. With no queue starved, the winner is the first
+eligible queue of the highest priority present, searching after that level's pointer. When queues are
+starved, the starved pointer chooses only the level, that of the first starved queue after it, and
+the winner is the first starved queue of that level after the level's own pointer. Every win moves
+the pointer of the winner's level to the winner, and a starved win also moves the starved pointer.
+
+A level's pointer therefore moves only when its own level wins. Take queues 1 and 5 at priority 6
+and queue 3 at priority 2. Queue 5 wins a burst, then queue 3 wins the next after 16 losses. The
+priority 6 pointer still holds 5, so queue 1 wins the burst after that. Releases 1.1 and 1.2 keep a
+single last-winner pointer that every win moves, so there the search restarts after queue 3 and
+queue 5 wins twice in a row, against the alternation rule. Two starved queues of one level also
+alternate, since the level's own pointer chooses between them (Design review, ECO 2: fetch
+arbitration, F1).
+
+The arbitration takes one core_clk cycle, from the flops to ``size_queue``, the loss counts and the
+pointers. Selecting the search's start by the top level would put the pointer mux and the rotation
+behind the priority search (Design review, ECO 2: fetch arbitration, F3). Instead every queue q
+works out three flags of its own from flops and eligibility alone:
+
+* first eligible queue of its level after ``level_pointer[P[q]]``
+* first starved queue of its level after the same pointer
+* first starved queue of all after ``starved_pointer``
+
+P[q] is q's own priority register, so ``level_pointer[P[q]]`` is an 8-to-1 mux of flops. For a fixed
+pair of queues, whether queue j comes before q in the search is a function of the three pointer
+bits, and whether j and q share a level is a compare of two priority registers. All of this settles
+while the eligibility is still being formed. Each flag is then one AND of three per other queue and
+a seven-input NOR, about three gates after eligibility. The level search runs beside it: eligibility
+into eight level ORs and a priority encoder give ``top_level`` about six gates after eligibility,
+and the level of the one-hot first starved queue after the starved pointer, an AND-OR, is ready at
+about the same time. Each queue compares the chosen level with its own priority and ANDs that into
+its grant, so ``top_level`` drives only that last gate. The grants are one-hot, and an OR of four per
+bit encodes the winner.
+
+=============================================== ================
+Arm                                             Gates (estimate)
+=============================================== ================
+flops to eligibility (room compares, AND)       5
+eligibility to a queue's flag                   3
+eligibility to ``top_level``                    6
+level compare and grant                         3
+grants to the winner and the pointer's input    3
+flops to winner, longest arm                    about 17
+=============================================== ================
+
+Release 1.2's path through ``top_level`` continued with the candidate compare and a round-robin
+search of eight steps from the last winner, where release 1.3 has the compare, the grant and the
+encoder. Each eligibility bit fans out to about 20 gates, which adds a buffer level or two. These
+depths are read from the RTL and were not timed here.
+
 Slot ring and window
 --------------------
 

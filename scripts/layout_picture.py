@@ -37,6 +37,7 @@ PREFIXES = [
 ]
 CLOCK_BUFFERS = ("clkbuf_", "clkload", "sram_clock")
 MARK_COLOUR = "#ff0000"
+SECOND_MARK_COLOUR = "#1f4fff"
 NOT_DRAWN = ("DECAP", "FILLER", "TAPCELL")
 
 SRAM_LABELS = {
@@ -117,7 +118,7 @@ def pin_groups(layout):
     return groups
 
 
-def draw(layout, unit, image_path, caption, marked=(), marked_label=""):
+def draw(layout, unit, image_path, caption, marked=(), marked_label="", second=(), second_label=""):
     die_width, die_height = layout.die[2], layout.die[3]
     figure = plt.figure(figsize=(14, 7.6), dpi=100)
     axes = figure.add_axes([0.01, 0.04, 0.74, 0.95])
@@ -148,6 +149,11 @@ def draw(layout, unit, image_path, caption, marked=(), marked_label=""):
                      (c.x + c.width + 0.4, c.y + c.height + 0.4), (c.x - 0.4, c.y + c.height + 0.4)]
                     for c in layout.components if c.name in marked]
     axes.add_collection(PolyCollection(marked_boxes, facecolors=MARK_COLOUR, edgecolors="none", antialiased=False))
+    second_boxes = [[(c.x - 0.4, c.y - 0.4), (c.x + c.width + 0.4, c.y - 0.4),
+                     (c.x + c.width + 0.4, c.y + c.height + 0.4), (c.x - 0.4, c.y + c.height + 0.4)]
+                    for c in layout.components if c.name in second]
+    axes.add_collection(PolyCollection(second_boxes, facecolors=SECOND_MARK_COLOUR, edgecolors="none",
+                                       antialiased=False))
 
     for component in layout.components:
         if not layout.masters[component.master].block:
@@ -195,6 +201,8 @@ def draw(layout, unit, image_path, caption, marked=(), marked_label=""):
     macros = sum(layout.masters[component.master].block for component in layout.components)
     if marked:
         handles.append(Patch(facecolor=MARK_COLOUR, label=f"{marked_label} ({len(marked_boxes):,})"))
+    if second:
+        handles.append(Patch(facecolor=SECOND_MARK_COLOUR, label=f"{second_label} ({len(second_boxes):,})"))
     handles.append(Patch(facecolor="white", edgecolor="black", hatch="//", label=f"SRAM ({macros})"))
     handles.append(Patch(facecolor="white", edgecolor="black", hatch="xx", label="keep-out"))
     handles.append(Patch(facecolor="#404040", label="pins, by group (count)"))
@@ -219,17 +227,25 @@ def main():
     parser.add_argument("--image", required=True)
     parser.add_argument("--mark", help="file of instance names, one a line, drawn on top in red")
     parser.add_argument("--mark-label", default="marked cells")
+    parser.add_argument("--second-mark", help="file of instance names drawn on top of the first in blue")
+    parser.add_argument("--second-mark-label", default="second marked cells")
+    parser.add_argument("--target", help="the make target named in the caption")
     arguments = parser.parse_args()
 
     marked = set()
     if arguments.mark:
         with open(arguments.mark) as names:
             marked = {line.strip() for line in names if line.strip()}
+    second = set()
+    if arguments.second_mark:
+        with open(arguments.second_mark) as names:
+            second = {line.strip() for line in names if line.strip()}
+        marked -= second
 
     layout = Layout(arguments.def_path, arguments.lef, with_nets=True)
     unit = units_of(layout)
     macros = sum(layout.masters[component.master].block for component in layout.components)
-    target = "make eco-picture" if arguments.mark else "make picture"
+    target = arguments.target or ("make eco-picture" if arguments.mark else "make picture")
     caption = (f"Drawn by scripts/layout_picture.py ({target}) from {os.path.basename(arguments.def_path)}: "
                f"{layout.die[2]:.2f} x {layout.die[3]:.2f} um, {len(unit) - macros:,} standard cells and "
                f"{macros} SRAMs")
@@ -239,7 +255,13 @@ def main():
             raise SystemExit(f"none of the {len(marked)} names in {arguments.mark} is a cell of {arguments.def_path}")
         caption += f", {found:,} of them marked"
         print(f"marked: {found} of {len(marked)} names")
-    draw(layout, unit, arguments.image, caption, marked, arguments.mark_label)
+    if arguments.second_mark:
+        found = sum(component.name in second for component in layout.components)
+        if found == 0:
+            raise SystemExit(f"none of the {len(second)} names in {arguments.second_mark} is a cell of {arguments.def_path}")
+        caption += f", {found:,} in blue"
+        print(f"second marked: {found} of {len(second)} names")
+    draw(layout, unit, arguments.image, caption, marked, arguments.mark_label, second, arguments.second_mark_label)
     for key, count in sorted(collections.Counter(unit.values()).items()):
         print(f"{UNITS[key][0]}: {count}")
 
