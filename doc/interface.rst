@@ -302,11 +302,33 @@ The batches of one queue are read and dispatched in the order they were submitte
 its next batch once its previous batch has issued its last burst. A batch that fails a check, or that
 is aborted, starts and completes without waiting for that. COUNT_LIMIT is sampled when a batch
 starts. Disabling a queue stops its bursts, but rows already in the array buffer are still
-dispatched. Arbitration
-between queues is per burst, among enabled queues that have a started batch with descriptors left to
-read and room in the array buffer. The highest priority wins, and ties go
-round-robin. A queue that has lost 16 arbitrations in a row wins the next one, whatever its
-priority. Within one priority, two queues that both have work alternate bursts.
+dispatched.
+
+Arbitration between queues is per burst. A queue takes part in an arbitration when it is enabled,
+has a started batch with descriptors left to read and has room in the array buffer. Fetch keeps
+for each queue a loss count, the number of arbitrations that the queue took part in and lost since
+its last win, which stops at 16. It also keeps nine pointers, each a queue number and 0 after
+reset: one for each priority level, which holds the queue of that level that won last, and a
+starved pointer. The queues after pointer X are taken in the order X+1, X+2, ..., X+7, X, modulo 8.
+Each arbitration is decided by the first rule that applies:
+
+#. A queue that takes part has lost 16. The starved pointer chooses only the level, that of the
+   first queue after it that takes part and has lost 16. Among the queues of that level that take
+   part and have lost 16, the first after that level's pointer wins. The starved pointer moves to
+   the winner.
+#. Otherwise the highest priority present wins, and among its queues the first after that level's
+   pointer.
+
+Every win moves the pointer of the winner's level (its priority at that arbitration) to the
+winner. Wins of another level leave a level's pointer alone. Two queues of one priority that both
+have work therefore alternate bursts, however often a higher level or a queue that has lost 16
+wins in between, and also when both win by the first rule. A queue that takes part loses at most
+16 + K arbitrations in a row, where K is the number of other queues that win by the first rule
+while it has lost 16. K is at most 7, so the bound is 23.
+
+Releases 1.1 and 1.2 do not meet this rule. They keep a single round-robin pointer, the last
+winner, which every win moves. Two queues of one level then do not always alternate beside a
+queue that wins by the first rule or beside a higher level. Release 1.3 meets the rule.
 
 Dispatch
 ~~~~~~~~

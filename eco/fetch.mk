@@ -172,7 +172,8 @@ fetch-bench-bad: $(FETCH_SRC)/design.json $(ECO_SRC)/design.json
 	grep -h -m 3 'Fetch:' $(FETCH_BAD)/small.log || { echo "release 1.2's fetch failed the small run, but not on a Fetch clause"; exit 1; }
 	@echo "Release 1.2's fetch fails the alternation phases."
 
-# Known misses of the patched copy: the runs of its tests/cases/bench_misses.txt on its RTL and bench must pass now
+# Known misses of the patched copy: the runs of its tests/cases/bench_misses.txt on its RTL and bench must pass now.
+# The patch takes release 1.1's one miss, the alternation phases, out of the list, since they run by default there.
 .PHONY: fetch-sim-misses
 fetch-sim-misses: $(FETCH_SRC)/design.json
 	@mkdir -p $(FETCH_BUILD)/sim
@@ -186,4 +187,4 @@ fetch-sim-misses: $(FETCH_SRC)/design.json
 	  if [ "$$(tail -n 1 "$(FETCH_BUILD)/sim/miss_$$count.log")" = "BENCH PASS" ]; then echo "passes now: $$plusargs"; \
 	  else echo "still fails: $$plusargs"; grep -m 3 "BENCH FAIL" "$(FETCH_BUILD)/sim/miss_$$count.log"; failed=1; fi; \
 	done < <(grep -v '^#' $(FETCH_SRC)/tests/cases/bench_misses.txt | grep .); \
-	test $$count -gt 0 && test $$failed -eq 0
+	if [ $$count -eq 0 ]; then echo "the copy lists no known miss"; fi; test $$failed -eq 0
