@@ -557,9 +557,10 @@ picture: $(FINAL_DEF)
 # where it has one. Each stage is keyed on its inputs' contents like the flow's, and each step's run time goes to
 # times/. The read-back opens every view once with another tool, and fails the target on any FAIL.
 HANDOFF := build/handoff
-# Release 1.2's block, the ECO's; release 1.1's views come from make handoff HANDOFF_RESULTS=$(RESULTS)
+# Release 1.3's block; release 1.2's views come from make handoff HANDOFF_RESULTS=$(ECO_BIST_RESULTS)
+# HANDOFF=build/handoff_1_2, release 1.1's from make handoff HANDOFF_RESULTS=$(RESULTS)
 # HANDOFF=build/handoff_1_1
-HANDOFF_RESULTS ?= $(ECO_BIST_RESULTS)
+HANDOFF_RESULTS ?= $(FETCH_RESULTS)
 HANDOFF_ODB := $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF_KEYS := $(HANDOFF)/keys
 HANDOFF_LOGS := $(HANDOFF)/logs

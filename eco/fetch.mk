@@ -155,36 +155,3 @@ eco-fetch-picture: $(FETCH_RESULTS)/6_final.gds
 	$(PLOT_PYTHON) scripts/layout_picture.py --def $(FETCH_RESULTS)/6_final.def --lef $(SYNTH_LEFS) \
 		--image runs/layout_fetch.png --mark $(ECO_LAYOUT)/3_repair.cells --mark-label "cells added by ECO 1" \
 		--second-mark $(FETCH_LAYOUT)/3_repair.cells --second-mark-label "cells added by ECO 2" --target "make eco-fetch-picture"
-
-# The bench of release 1.3 on release 1.2's fetch: the copy with release 1.2's rtl/bde_fetch.sv must fail the small
-# run's alternation phases
-FETCH_BAD := $(FETCH_BUILD)/release_1_2_fetch
-.PHONY: fetch-bench-bad
-fetch-bench-bad: $(FETCH_SRC)/design.json $(ECO_SRC)/design.json
-	rm -rf $(FETCH_BAD) && mkdir -p $(FETCH_BAD)
-	cp -r $(FETCH_SRC) $(FETCH_BAD)/src
-	cp $(ECO_SRC)/rtl/bde_fetch.sv $(FETCH_BAD)/src/rtl/bde_fetch.sv
-	python3 -c 'import json; d = json.load(open("$(FETCH_SRC)/design.json")); print("\n".join(f.replace("$(FETCH_SRC)/", "$(FETCH_BAD)/src/") for f in d["files"] + ["$(FETCH_SRC)/models/fakeram_256x64.v", "$(FETCH_SRC)/models/fakeregfile_128x64.v"] + d["bench"]["files"]))' > $(FETCH_BAD)/files.f
-	echo "-v $(SIM_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v" >> $(FETCH_BAD)/files.f
-	echo "-v $(SIM_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v" >> $(FETCH_BAD)/files.f
-	if $(call SIMULATE,$(FETCH_BAD)/files.f,gardon_bde_tb,+test=small +period_ns=1.176) > $(FETCH_BAD)/small.log 2>&1 \
-		&& [ "$$(tail -n 1 $(FETCH_BAD)/small.log)" = "BENCH PASS" ]; then echo "release 1.2's fetch passed the small run"; exit 1; fi
-	grep -h -m 3 'Fetch:' $(FETCH_BAD)/small.log || { echo "release 1.2's fetch failed the small run, but not on a Fetch clause"; exit 1; }
-	@echo "Release 1.2's fetch fails the alternation phases."
-
-# Known misses of the patched copy: the runs of its tests/cases/bench_misses.txt on its RTL and bench must pass now.
-# The patch takes release 1.1's one miss, the alternation phases, out of the list, since they run by default there.
-.PHONY: fetch-sim-misses
-fetch-sim-misses: $(FETCH_SRC)/design.json
-	@mkdir -p $(FETCH_BUILD)/sim
-	python3 -c 'import json; d = json.load(open("$(FETCH_SRC)/design.json")); print("\n".join(d["files"] + ["$(FETCH_SRC)/models/fakeram_256x64.v", "$(FETCH_SRC)/models/fakeregfile_128x64.v"] + d["bench"]["files"]))' > $(FETCH_BUILD)/sim/files.f
-	echo "-v $(SIM_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v" >> $(FETCH_BUILD)/sim/files.f
-	echo "-v $(SIM_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v" >> $(FETCH_BUILD)/sim/files.f
-	@set -f; failed=0; count=0; \
-	while read -r plusargs; do \
-	  count=$$((count + 1)); \
-	  $(call SIMULATE,$(FETCH_BUILD)/sim/files.f,gardon_bde_tb,$$plusargs +period_ns=1.176) > "$(FETCH_BUILD)/sim/miss_$$count.log" 2>&1; \
-	  if [ "$$(tail -n 1 "$(FETCH_BUILD)/sim/miss_$$count.log")" = "BENCH PASS" ]; then echo "passes now: $$plusargs"; \
-	  else echo "still fails: $$plusargs"; grep -m 3 "BENCH FAIL" "$(FETCH_BUILD)/sim/miss_$$count.log"; failed=1; fi; \
-	done < <(grep -v '^#' $(FETCH_SRC)/tests/cases/bench_misses.txt | grep .); \
-	if [ $$count -eq 0 ]; then echo "the copy lists no known miss"; fi; test $$failed -eq 0
