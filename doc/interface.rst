@@ -321,8 +321,11 @@ Each arbitration is decided by the first rule that applies:
 
 Every win moves the pointer of the winner's level (its priority at that arbitration) to the
 winner. Wins of another level leave a level's pointer alone. Two queues of one priority that both
-have work therefore alternate bursts, however often a higher level or a queue that has lost 16
-wins in between, and also when both win by the first rule. A queue that takes part loses at most
+have work therefore alternate bursts, however often a higher level or a queue of another level
+that has lost 16 wins in between, and also when both win by the first rule. A third queue of
+their priority that wins by the first rule moves their level's pointer too, and may pass one of
+them: with queues 1, 6 and 7 at one priority, 1 wins, 7 wins after 16 losses, and 1 wins again
+before 6. A queue that takes part loses at most
 16 + K arbitrations in a row, where K is the number of other queues that win by the first rule
 while it has lost 16. K is at most 7, so the bound is 23.
 
