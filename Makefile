@@ -768,11 +768,13 @@ needs-bad:
 
 # Sign-off of the three releases: release 1.1's layout from a clean build, release 1.2's ECO on it and release 1.3's
 # ECO on that, the sign-off command in full on each configuration with a folder of its own, and the project's own
-# checks of each routed block and its netlist. The runs go in waves that fit the machine's memory: the runs of a wave
-# side by side, the next wave when the last run of the one before has ended. SIGNOFF_WAVES lists the waves, each a
-# comma-joined list of configuration names, with the threads of each run in SIGNOFF_THREADS_<name>. The own checks
-# that need no sign-off report run beside the last wave, the reports that read one after it. Each run's peak memory
-# (the sign-off command and every tool below it) and wall time go to build/signoff_logs/<name>.memory, and the
+# checks of each routed block and its netlist. The runs start in waves that fit the machine's memory: SIGNOFF_WAVES
+# lists the waves, each a comma-joined list of configuration names, with the threads of each run in
+# SIGNOFF_THREADS_<name>. A wave starts SIGNOFF_STAGGER minutes after the one before it, or as soon as every run of
+# the earlier waves has ended, so that the runs' heaviest phases (the routing check's tiles and the gate-level
+# compiles) fall at different times. The own checks that need no sign-off report run once the last wave has started,
+# the reports that read one after every run. Each run's peak memory (the sign-off command and every tool below it),
+# its largest sum in each minute and its wall time go to build/signoff_logs/<name>.memory and .profile, and the
 # target ends with their table. Every part runs; the target fails if any of them did. SIGNOFF_FETCH_FLAGS=--release
 # gives release 1.3's run the release bars, SIGNOFF_BIST_FLAGS release 1.2's.
 SIGNOFF_OUT := build/signoff_full
@@ -783,10 +785,11 @@ SIGNOFF_FETCH_CONFIG := signoff/gardon_bde_fetch.toml
 SIGNOFF_FETCH_OUT := build/signoff_fetch
 SIGNOFF_FETCH_FLAGS ?=
 SIGNOFF_LOGS := build/signoff_logs
-SIGNOFF_WAVES := gardon_bde,gardon_bde_fetch gardon_bde_bist
-SIGNOFF_THREADS_gardon_bde := 7
-SIGNOFF_THREADS_gardon_bde_bist := 7
-SIGNOFF_THREADS_gardon_bde_fetch := 7
+SIGNOFF_WAVES := gardon_bde_fetch gardon_bde gardon_bde_bist
+SIGNOFF_STAGGER := 20
+SIGNOFF_THREADS_gardon_bde := 5
+SIGNOFF_THREADS_gardon_bde_bist := 5
+SIGNOFF_THREADS_gardon_bde_fetch := 5
 SIGNOFF_ARGS_gardon_bde = $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
 SIGNOFF_ARGS_gardon_bde_bist = $(SIGNOFF_BIST_CONFIG) $(SIGNOFF_BIST_FLAGS) --out $(SIGNOFF_BIST_OUT)
 SIGNOFF_ARGS_gardon_bde_fetch = $(SIGNOFF_FETCH_CONFIG) $(SIGNOFF_FETCH_FLAGS) --out $(SIGNOFF_FETCH_OUT)
@@ -803,9 +806,13 @@ OWN_BLOCKS := own-checks own-checks-bist own-checks-fetch
 signoff: $(RESULTS)/6_final.gds $(ECO_BIST_RESULTS)/6_final.gds $(ECO_SYNTH)/netlist.v $(FETCH_RESULTS)/6_final.gds \
 		$(FETCH_SYNTH)/netlist.v
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
-	status=0; start=$$(date +%s); waves=($(SIGNOFF_WAVES)); last=$$(( $${#waves[@]} - 1 )); \
+	status=0; start=$$(date +%s); waves=($(SIGNOFF_WAVES)); last=$$(( $${#waves[@]} - 1 )); pids=(); \
 	for index in "$${!waves[@]}"; do \
-		pids=(); names=$${waves[$$index]//,/ }; \
+		while [ $$(date +%s) -lt $$(( start + index * $(SIGNOFF_STAGGER) * 60 )) ]; do \
+			running=0; for pid in "$${pids[@]}"; do kill -0 $$pid 2> /dev/null && running=1; done; \
+			[ $$running -eq 1 ] || break; sleep 20; \
+		done; \
+		names=$${waves[$$index]//,/ }; \
 		echo "sign-off wave $$((index + 1)): $$names, from $$(date +%H:%M)"; \
 		for name in $$names; do \
 			case $$name in \
@@ -815,12 +822,10 @@ signoff: $(RESULTS)/6_final.gds $(ECO_BIST_RESULTS)/6_final.gds $(ECO_SYNTH)/net
 			*) echo "SIGNOFF_WAVES names no configuration $$name"; status=1 ;; \
 			esac; \
 		done; \
-		if [ $$index -eq $$last ]; then \
-			python3 scripts/peak_memory.py --label own-checks --summary $(SIGNOFF_LOGS)/own-checks.memory -- \
-				$(MAKE) --no-print-directory own-checks-all OWN=OWN_CHECKS || status=1; \
-		fi; \
-		for pid in "$${pids[@]}"; do wait $$pid || status=1; done; \
 	done; \
+	python3 scripts/peak_memory.py --label own-checks --summary $(SIGNOFF_LOGS)/own-checks.memory -- \
+		$(MAKE) --no-print-directory own-checks-all OWN=OWN_CHECKS || status=1; \
+	for pid in "$${pids[@]}"; do wait $$pid || status=1; done; \
 	for name in $$(echo $(SIGNOFF_WAVES) | tr ',' ' '); do cat $(SIGNOFF_LOGS)/$$name.log; done; \
 	$(MAKE) --no-print-directory own-checks-all OWN=OWN_REPORTS || status=1; \
 	echo "Peak memory and wall time of each part ($$(( ($$(date +%s) - start) / 60 )) min in all):"; \

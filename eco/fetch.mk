@@ -55,7 +55,7 @@ FETCH_REGISTERS := u_core.u_fetch.* u_bist.background*
 FETCH_COUNTER := u_bist.background*
 FETCH_CONES := $(FETCH_BUILD)/cones.txt
 FETCH_TRIAL := $(FETCH_BUILD)/trial
-FETCH_ANALYSIS := eco/cones.tcl eco/fetch_patterns.tcl eco/difference.tcl eco/fetch_counter.tcl
+FETCH_ANALYSIS := eco/cones.tcl eco/fetch_patterns.tcl eco/fetch_difference.tcl eco/fetch_counter.tcl
 .PHONY: fetch-trial
 fetch-trial: $(FETCH_TRIAL)/trial.rpt
 
@@ -101,7 +101,26 @@ $(FETCH_LAYOUT)/1_netlist.odb: $(FETCH_KEYS)/netlist
 		> $(FETCH_LAYOUT)/1_netlist.log 2>&1 || $(call ECO_STEP_FAIL,$(FETCH_LAYOUT)/1_netlist.log,$@)
 	grep -h '^changed pins\|^added\|^touched\|^counter' $(FETCH_LAYOUT)/1_netlist.log
 
-$(FETCH_KEYS)/place: $(FETCH_LAYOUT)/1_netlist.odb FORCE
+# Each register input of the edited netlist against the copy's, before anything is placed
+$(FETCH_LAYOUT)/1_netlist.verified: $(FETCH_LAYOUT)/1_netlist.odb eco/fetch_verify.tcl
+	$(call FETCH_STEP,fetch_verify,$<,$<) ECO_CONES=$(abspath $(FETCH_CONES)) ECO_REGISTERS='$(FETCH_REGISTERS)' \
+		ECO_REPORT=$(abspath $@) > $(FETCH_LAYOUT)/1_verify.log 2>&1 || $(call ECO_STEP_FAIL,$(FETCH_LAYOUT)/1_verify.log,$@)
+	grep -h 'patterns:' $(FETCH_LAYOUT)/1_verify.log
+
+# The same check on a database with two loss-count registers' inputs swapped, which it must reject
+.PHONY: fetch-verify-bad
+fetch-verify-bad: $(FETCH_LAYOUT)/1_netlist.verified
+	$(call LAYOUT_RUN,$(CURDIR)/tests/cases/fetch_verify_fault.tcl) RUN_LOG_NAME_STEM=fetch_verify_fault \
+		ECO_INPUT_ODB=$(abspath $(FETCH_LAYOUT)/1_netlist.odb) ECO_OUTPUT_ODB=$(abspath $(FETCH_BUILD)/verify_fault.odb) \
+		> $(FETCH_BUILD)/verify_fault.log 2>&1 || { tail $(FETCH_BUILD)/verify_fault.log; exit 1; }
+	grep -h '^swapped' $(FETCH_BUILD)/verify_fault.log
+	if $(call FETCH_STEP,fetch_verify,$(FETCH_BUILD)/verify_fault.odb,$(FETCH_BUILD)/verify_fault.odb) \
+		ECO_CONES=$(abspath $(FETCH_CONES)) ECO_REGISTERS='$(FETCH_REGISTERS)' ECO_REPORT=$(abspath $(FETCH_BUILD)/verify_bad.rpt) \
+		> $(FETCH_BUILD)/verify_bad.log 2>&1; then echo "the netlist check passed swapped register inputs"; exit 1; fi
+	grep -h 'patterns:\|differs:' $(FETCH_BUILD)/verify_bad.log
+	@echo "The netlist check rejected the swapped inputs."
+
+$(FETCH_KEYS)/place: $(FETCH_LAYOUT)/1_netlist.odb $(FETCH_LAYOUT)/1_netlist.verified FORCE
 	$(call content_key,$< $(<:.odb=.nets) eco/fetch_place.tcl,$(FETCH_CHAIN_LIMIT) $(FETCH_SEQUENCER) $(FETCH_COUNTER_CELLS) $(FETCH_BIN) $(FETCH_DENSITY) $(LAYOUT_TOOL_SETTINGS))
 $(FETCH_LAYOUT)/2_place.odb: $(FETCH_KEYS)/place
 	$(call FETCH_STEP,fetch_place,$(FETCH_LAYOUT)/1_netlist.odb,$@) ECO_CHAIN_LIMIT=$(FETCH_CHAIN_LIMIT) \

@@ -6,7 +6,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_RELEASE_ODB)
 source [file join [file dirname [info script]] cones.tcl]
 source [file join [file dirname [info script]] fetch_patterns.tcl]
-source [file join [file dirname [info script]] difference.tcl]
+source [file join [file dirname [info script]] fetch_difference.tcl]
 source [file join [file dirname [info script]] fetch_counter.tcl]
 
 set out $::env(ECO_TRIAL)
