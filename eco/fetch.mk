@@ -78,7 +78,7 @@ $(FETCH_TRIAL)/trial.rpt: $(FETCH_KEYS)/trial
 
 # The ECO's layout, a step at a time from release 1.2's final database, as in ECO 1: netlist, placement, repair on
 # the changed nets to a setup margin of FETCH_SETUP_MARGIN ps, then route, fill and the final views of a flow variant
-# of its own. Repair and route are ECO 1's steps, run with that margin.
+# of its own. Repair and route are ECO 1's steps with every violating endpoint repaired, run with that margin.
 FETCH_LAYOUT := $(FETCH_BUILD)/layout
 FETCH_VARIANT := fetch
 FETCH_RESULTS := $(FLOW_BUILD)/results/asap7/gardon_bde/$(FETCH_VARIANT)
@@ -136,9 +136,9 @@ $(FETCH_LAYOUT)/2_place.timing: $(FETCH_LAYOUT)/2_place.odb eco/fetch_timing.tcl
 	cat $@
 
 $(FETCH_KEYS)/repair: $(FETCH_LAYOUT)/2_place.odb FORCE
-	$(call content_key,$< $(<:.odb=.nets) $(<:.odb=.cells) eco/bist_repair.tcl $(FUNC_SDC),$(FETCH_SETUP_MARGIN) $(LAYOUT_TOOL_SETTINGS))
+	$(call content_key,$< $(<:.odb=.nets) $(<:.odb=.cells) eco/fetch_repair.tcl $(FUNC_SDC),$(FETCH_SETUP_MARGIN) $(LAYOUT_TOOL_SETTINGS))
 $(FETCH_LAYOUT)/3_repair.odb: $(FETCH_KEYS)/repair
-	$(call FETCH_STEP,bist_repair,$(FETCH_LAYOUT)/2_place.odb,$@) SETUP_SLACK_MARGIN=$(FETCH_SETUP_MARGIN) \
+	$(call FETCH_STEP,fetch_repair,$(FETCH_LAYOUT)/2_place.odb,$@) SETUP_SLACK_MARGIN=$(FETCH_SETUP_MARGIN) \
 		> $(FETCH_LAYOUT)/3_repair.log 2>&1 || $(call ECO_STEP_FAIL,$(FETCH_LAYOUT)/3_repair.log,$@)
 	grep -h '^worst\|^repair added' $(FETCH_LAYOUT)/3_repair.log
 
@@ -149,11 +149,11 @@ $(FETCH_LAYOUT)/3_repair.timing: $(FETCH_LAYOUT)/3_repair.odb eco/fetch_timing.t
 	cat $@
 
 $(FETCH_KEYS)/route: $(FETCH_LAYOUT)/3_repair.odb FORCE
-	$(call content_key,$< $(<:.odb=.nets) eco/bist_route.tcl $(FUNC_SDC) $(LAYOUT_SETTINGS),$(FETCH_SETUP_MARGIN) $(LAYOUT_TOOL_SETTINGS))
+	$(call content_key,$< $(<:.odb=.nets) eco/fetch_route.tcl $(FUNC_SDC) $(LAYOUT_SETTINGS),$(FETCH_SETUP_MARGIN) $(LAYOUT_TOOL_SETTINGS))
 $(FETCH_RESULTS)/6_1_fill.odb: $(FETCH_KEYS)/route
 	rm -rf $(FETCH_RESULTS) && mkdir -p $(FETCH_RESULTS)
 	cp $(RESULTS)/5_route.sdc $(FETCH_RESULTS)/5_route.sdc
-	$(call FETCH_STEP,bist_route,$(FETCH_LAYOUT)/3_repair.odb,$@) SETUP_SLACK_MARGIN=$(FETCH_SETUP_MARGIN) \
+	$(call FETCH_STEP,fetch_route,$(FETCH_LAYOUT)/3_repair.odb,$@) SETUP_SLACK_MARGIN=$(FETCH_SETUP_MARGIN) \
 		> $(FETCH_LAYOUT)/4_route.log 2>&1 || $(call ECO_STEP_FAIL,$(FETCH_LAYOUT)/4_route.log,$@)
 	grep -h '^nets rerouted\|^worst' $(FETCH_LAYOUT)/4_route.log
 
