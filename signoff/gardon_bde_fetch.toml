@@ -22,40 +22,41 @@ except = [
     # Cells that the ECO removes from fetch: the last-winner register and the gates of the old arbitration that
     # nothing reads any more
     "_057794_", "_057796_", "_057797_", "_057799_", "_057800_", "_057801_", "_057803_", "_057804_", "_057806_",
-    "_057807_", "_057809_", "_057810_", "_057811_", "_057812_", "_057813_", "_057815_", "_057816_", "_057828_",
-    "_057829_", "_057831_", "_057833_", "_057835_", "_057836_", "_057839_", "_057841_", "_057843_", "_057845_",
-    "_057847_", "_057849_", "_057850_", "_057851_", "_057852_", "_057853_", "_057856_", "_057858_", "_057860_",
-    "_057863_", "_057864_", "_066843_", "_072850_", "_072851_", "_072852_", "_072853_", "_072854_", "_072855_",
-    "_072857_", "_072858_", "_073004_", "_073007_", "_073009_", "_073010_", "_073013_", "_073014_", "_073015_",
-    "_073017_", "_073018_", "_073019_", "_073020_", "_073021_", "_073022_", "_073023_", "_073050_", "_073051_",
-    "_073059_", "_073061_", "_073097_", "_073098_", "_073099_", "_073100_", "_073101_", "_073102_", "_073103_",
-    "_073104_", "_073105_", "_073107_", "_073108_", "_073109_", "_073110_", "_073111_", "_073156_", "_073158_",
-    "_073160_", "_073161_", "_073162_", "_076959_", "_076960_", "_076961_", "_076962_", "_076963_", "_076964_",
-    "_076974_", "_076994_", "_076995_", "_076996_", "_076998_", "_077000_", "_077001_", "_077003_", "_077004_",
-    "_077005_", "_077007_", "_077008_", "_077009_", "_077011_", "_077013_", "_077015_", "_077016_", "_077017_",
-    "_077018_", "_077019_", "_077020_", "_077021_", "_077022_", "_077023_", "_077024_", "_077025_", "_077051_",
-    "_077052_", "_077053_", "_077054_", "_077056_", "_077057_", "_077058_", "_077059_", "_077060_", "_077061_",
-    "_077062_", "_077064_", "_077065_", "_077066_", "_077067_", "_077068_", "_077069_", "_077070_", "_077071_",
-    "_077072_", "_077073_", "_077074_", "_077075_", "_077076_", "_077077_", "_077078_", "_077079_", "_077080_",
-    "_077081_", "_077082_", "_077083_", "_077085_", "_077087_", "_077088_", "_077089_", "_077090_", "_077092_",
-    "_077093_", "_077095_", "_077096_", "_077098_", "_077099_", "_077100_", "_077102_", "_077103_", "_077104_",
-    "_077105_", "_077106_", "_077107_", "_077109_", "_077111_", "_077112_", "_077113_", "_077118_", "_077119_",
-    "_077120_", "_077122_", "_077123_", "_077124_", "_077125_", "_077126_", "_077127_", "_077128_", "_077130_",
-    "_077132_", "_077133_", "_077135_", "_077136_", "_077137_", "_077138_", "_077139_", "_077140_", "_077141_",
-    "_077142_", "_077143_", "_077145_", "_077146_", "_077149_", "_077150_", "_077151_", "_077152_", "_077153_",
-    "_077154_", "_080527_", "_080528_", "_080548_", "_080550_", "_080551_", "_080552_", "_080553_", "_080554_",
-    "_080555_", "_080557_", "_080558_", "_080560_", "_080561_", "_080563_", "_080564_", "_080565_", "_080566_",
-    "_080567_", "_080568_", "_080569_", "_080571_", "_080573_", "_080574_", "_080575_", "_080576_", "_080578_",
-    "_080579_", "_080580_", "_080581_", "_080582_", "_080583_", "_080584_", "_080585_", "_080586_", "_080587_",
-    "_080588_", "_080589_", "_080590_", "_080591_", "_080592_", "_080593_", "_080594_", "_080595_", "_080596_",
-    "_080597_", "_080598_", "_080599_", "_080601_", "_080602_", "_080603_", "_080604_", "_080605_", "_080606_",
-    "_080607_", "_080608_", "_080609_", "_080610_", "_080611_", "_080612_", "_080613_", "_080614_", "_080615_",
-    "_080616_", "_080617_", "_080618_", "_080619_", "_080620_", "_080621_", "_080622_", "_080623_", "_080624_",
-    "_080625_", "_080626_", "_080627_", "_080628_", "_080629_", "_080630_", "_080631_", "_080632_", "_080633_",
-    "_080634_", "_080635_", "_080636_", "_080637_", "_080638_", "_080639_", "_080640_", "_080641_", "_080642_",
-    "_080643_", "_080644_", "_080645_", "_080646_", "_080659_", "_080660_", "_080661_", "_080662_", "remap11751",
-    "remap12340", "remap12341", "remap16411", "remap16412", "u_core.u_fetch.last_winner[0]$_SDFFE_PP0P_",
-    "u_core.u_fetch.last_winner[1]$_SDFFE_PP0P_", "u_core.u_fetch.last_winner[2]$_SDFFE_PP0P_",
+    "_057807_", "_057809_", "_057810_", "_057811_", "_057812_", "_057813_", "_057815_", "_057816_", "_057822_",
+    "_057823_", "_057824_", "_057828_", "_057829_", "_057831_", "_057833_", "_057835_", "_057836_", "_057839_",
+    "_057841_", "_057843_", "_057845_", "_057847_", "_057849_", "_057850_", "_057851_", "_057852_", "_057853_",
+    "_057856_", "_057858_", "_057860_", "_057863_", "_057864_", "_066843_", "_072850_", "_072851_", "_072852_",
+    "_072853_", "_072854_", "_072855_", "_072857_", "_072858_", "_073004_", "_073007_", "_073009_", "_073010_",
+    "_073013_", "_073014_", "_073015_", "_073017_", "_073018_", "_073019_", "_073020_", "_073021_", "_073022_",
+    "_073023_", "_073050_", "_073051_", "_073059_", "_073061_", "_073097_", "_073098_", "_073099_", "_073100_",
+    "_073101_", "_073102_", "_073103_", "_073104_", "_073105_", "_073107_", "_073108_", "_073109_", "_073110_",
+    "_073111_", "_073156_", "_073158_", "_073160_", "_073161_", "_073162_", "_076959_", "_076960_", "_076961_",
+    "_076962_", "_076963_", "_076964_", "_076974_", "_076994_", "_076995_", "_076996_", "_076998_", "_077000_",
+    "_077001_", "_077003_", "_077004_", "_077005_", "_077007_", "_077008_", "_077009_", "_077011_", "_077013_",
+    "_077015_", "_077016_", "_077017_", "_077018_", "_077019_", "_077020_", "_077021_", "_077022_", "_077023_",
+    "_077024_", "_077025_", "_077051_", "_077052_", "_077053_", "_077054_", "_077056_", "_077057_", "_077058_",
+    "_077059_", "_077060_", "_077061_", "_077062_", "_077064_", "_077065_", "_077066_", "_077067_", "_077068_",
+    "_077069_", "_077070_", "_077071_", "_077072_", "_077073_", "_077074_", "_077075_", "_077076_", "_077077_",
+    "_077078_", "_077079_", "_077080_", "_077081_", "_077082_", "_077083_", "_077085_", "_077087_", "_077088_",
+    "_077089_", "_077090_", "_077092_", "_077093_", "_077095_", "_077096_", "_077098_", "_077099_", "_077100_",
+    "_077102_", "_077103_", "_077104_", "_077105_", "_077106_", "_077107_", "_077109_", "_077111_", "_077112_",
+    "_077113_", "_077118_", "_077119_", "_077120_", "_077122_", "_077123_", "_077124_", "_077125_", "_077126_",
+    "_077127_", "_077128_", "_077130_", "_077132_", "_077133_", "_077135_", "_077136_", "_077137_", "_077138_",
+    "_077139_", "_077140_", "_077141_", "_077142_", "_077143_", "_077145_", "_077146_", "_077149_", "_077150_",
+    "_077151_", "_077152_", "_077153_", "_077154_", "_080527_", "_080528_", "_080548_", "_080550_", "_080551_",
+    "_080552_", "_080553_", "_080554_", "_080555_", "_080557_", "_080558_", "_080560_", "_080561_", "_080563_",
+    "_080564_", "_080565_", "_080566_", "_080567_", "_080568_", "_080569_", "_080571_", "_080573_", "_080574_",
+    "_080575_", "_080576_", "_080578_", "_080579_", "_080580_", "_080581_", "_080582_", "_080583_", "_080584_",
+    "_080585_", "_080586_", "_080587_", "_080588_", "_080589_", "_080590_", "_080591_", "_080592_", "_080593_",
+    "_080594_", "_080595_", "_080596_", "_080597_", "_080598_", "_080599_", "_080601_", "_080602_", "_080603_",
+    "_080604_", "_080605_", "_080606_", "_080607_", "_080608_", "_080609_", "_080610_", "_080611_", "_080612_",
+    "_080613_", "_080614_", "_080615_", "_080616_", "_080617_", "_080618_", "_080619_", "_080620_", "_080621_",
+    "_080622_", "_080623_", "_080624_", "_080625_", "_080626_", "_080627_", "_080628_", "_080629_", "_080630_",
+    "_080631_", "_080632_", "_080633_", "_080634_", "_080635_", "_080636_", "_080637_", "_080638_", "_080639_",
+    "_080640_", "_080641_", "_080642_", "_080643_", "_080644_", "_080645_", "_080646_", "_080659_", "_080660_",
+    "_080661_", "_080662_", "remap11751", "remap12340", "remap12341", "remap16411", "remap16412",
+    "u_core.u_fetch.last_winner[0]$_SDFFE_PP0P_", "u_core.u_fetch.last_winner[1]$_SDFFE_PP0P_",
+    "u_core.u_fetch.last_winner[2]$_SDFFE_PP0P_",
     # The BIST pass counter's old registers and every cell that served their inputs alone: ECO 1's next-state gates,
     # their repair cells and the cells of release 1.1 that fed only them
     "_070561_", "eco__089312_", "eco__089315_", "load_slew17983", "load_slew18310", "rebuffer19026",
@@ -85,18 +86,18 @@ except = [
 # FROZEN END
 
 # The ECO's own targets: at most twice the trial synthesis's figures with the counter's new cone counted in
-# (make fetch-trial: 979 cells added, 337 removed and 1,777 nets rerouted)
+# (make fetch-trial: 983 cells added, 340 removed and 1,781 nets rerouted)
 [[goal]]
 figure = "cells_added"
-max = 1958
+max = 1966
 
 [[goal]]
 figure = "cells_removed"
-max = 674
+max = 680
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3554
+max = 3562
 
 [[goal]]
 figure = "cells_moved"

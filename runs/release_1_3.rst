@@ -1,0 +1,74 @@
+Release 1.3
+===========
+
+Release 1.3 is release 1.2 with fetch arbitration that meets the interface specification (Fetch) and the BIST pass
+counter placed again, made by a second functional ECO on release 1.2's routed database. rtl/, release 1.1's and
+release 1.2's constraints, layout scripts, ``eco/bist_backgrounds.patch`` and ECO 1's scripts are unchanged, and
+make still rebuilds release 1.1's and release 1.2's final DEFs from them. The plan and its review are the
+architecture's "ECO 2" and the design review, ECO 2 (rows F1 to F5). Runs are numbered as in ``runs/runs.rst``.
+
+The change
+----------
+
+``eco/fetch_arbitration.patch``, applied by ``make fetch-source`` after ``eco/bist_backgrounds.patch`` to a copy in
+``build/fetch/src``, changes ``rtl/bde_fetch.sv`` and the bench, and nothing else in rtl/:
+
+* Fetch keeps a pointer for each of the eight priority levels and a starved pointer (27 flops) in place of the
+  last-winner register (3 flops). Each queue decides from flops and eligibility whether it is the first of its
+  level after its level's pointer, the top level entering only the last gate of its grant (design specification,
+  Fetch arbitration).
+* The small run judges every burst at the AR port against the rule, with the alternation phases on by default and
+  five new ones: a pair beside an intermittent higher level, two equal queues both at 16 losses (the design
+  review's F1 case, step by step), five queues starved at once, priorities changed under a starved queue, and
+  queues disabled or aborted while their level's pointer holds them. Release 1.2's fetch fails it (``make
+  fetch-bench-bad``: "starved pair: burst 18 went to queue 2, the rule gives queue 3"), and the copy lists no known
+  miss (``make fetch-sim-misses``).
+* ``make prove-fetch`` (SBY, k-induction in z3, 95 s) proves on the patched ``bde_fetch`` that every winner at the
+  allocation port is the rule's, that a starved queue loses only to a starved one, the bound of 16 + K losses in a
+  row (at most 23), and that two queues of one level alternate unless a third queue of their level wins by the
+  16-loss rule between them. ``make prove-fetch-bad`` gives release 1.2's counterexample (two arbitrations: queue 2
+  wins at priority 2, then queue 3 at priority 0 where the rule gives 2). The unqualified alternation of any two
+  queues of a level does not follow from the rule: with queues 1, 6 and 7 at one priority, queue 7's win after 16
+  losses moves the level's pointer past queue 6, and queue 1 wins twice. A simulation of the proof's harness on the
+  patched RTL showed that sequence; ``make prove-fetch-pair`` keeps the property as a listed miss (its induction
+  fails), and the interface specification now states the exception.
+
+The ECO
+-------
+
+``make fetch-trial`` takes the figures from the twice-patched copy's synthesis against release 1.2's final
+database: 168 changed pins (43 register inputs and 125 inputs of kept gates), 983 cells added (896 gates, 12
+inverters, 27 registers, and the counter's 45 gates and 3 registers), 340 removed (6 registers, 33 of them the
+counter's old cone) and 1,781 nets rerouted. ``make eco-fetch`` then runs in saved steps from that database:
+
+#. Netlist (``eco/fetch_netlist.tcl``): the copy's cones of fetch's registers go in, dead gates out. The BIST pass
+   counter's three registers and every cell that served their inputs alone (ECO 1's next-state gates, their repair
+   cells and release 1.1's cells that fed only them) are removed, and the copy's whole next-state cone is added
+   as new gates that read the sources directly, with three new registers (``u_bist.background_2``) that take the
+   old ones' output nets and scan places (design review F2).
+#. Check (``eco/fetch_verify.tcl``): each of the 840 register inputs of fetch and the counter is compared with
+   the copy's under 65,536 uniform patterns and as many biased towards 0 and towards 1. ``make fetch-verify-bad``
+   shows it rejecting two swapped loss-count inputs.
+#. Placement (``eco/fetch_place.tcl``): the counter's cells start at the sequencer's 13 registers, about (128.5,
+   119.0) um, each gate moved halfway towards the cells that share its nets. The other new cells go beside their
+   loads and are then spread so that no 5 um square holds more than 85% of its area (935 cells, 601 moved, mean
+   10.5 um, most 21.9 um). Each new flop takes the nearest ungated core_clk leaf and the chain that has taken the
+   fewest new flops, within 580 (design review F5). Every release cell is locked while the new ones are legalized.
+#. Repair on the changed nets to a 30 ps setup margin (ECO 1's ``eco/bist_repair.tcl``, design review F4), then
+   ECO 1's incremental route with repair on global-route parasitics, fill and the flow's final views.
+
+Three layouts were built before this one:
+
+* Run 38, without spreading: 476 new cells fell in one 10 um square at 94% of its area, incremental global route
+  left 384 tracks over capacity (482 after repair), and detailed routing stood at 1,069 to 1,247 violations after
+  20 iterations. It was stopped.
+* Run 39, spread to 75%: on the placement estimate the arbitration stood at -3,349 ps before repair, and repair
+  added 1,892 cells to reach -32.8 ps. It was judged there and not routed.
+* Run 40, spread to 85%: 369 repair cells, the arbitration at +62.4 ps on the placement estimate, overflow 143 and
+  102 tracks, detailed routing clean after 27 iterations. Sign-off's frozen and slack checks passed (setup +33.9
+  ps, hold +7.8 ps), but its full run with ``--record`` (run 41) failed ``equiv``: the inputs of fetch's loss
+  counts ``lost[4][1]`` and ``lost[4][2]`` differed from the synthesized copy. The netlist step had reused a dying
+  database gate for a copy gate where one of the inputs that it kept was driven by another reused gate, whose
+  function the ECO had changed. ``eco/fetch_difference.tcl`` now reuses a dying gate only where the inputs that it
+  keeps are driven by cells that stay, and the netlist check above, which finds exactly those two registers on
+  run 40's netlist, runs before placement.
