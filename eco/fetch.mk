@@ -150,12 +150,22 @@ $(FETCH_LAYOUT)/3_repair.timing: $(FETCH_LAYOUT)/3_repair.odb eco/fetch_timing.t
 
 $(FETCH_KEYS)/route: $(FETCH_LAYOUT)/3_repair.odb FORCE
 	$(call content_key,$< $(<:.odb=.nets) eco/fetch_route.tcl $(FUNC_SDC) $(LAYOUT_SETTINGS),$(FETCH_SETUP_MARGIN) $(LAYOUT_TOOL_SETTINGS))
-$(FETCH_RESULTS)/6_1_fill.odb: $(FETCH_KEYS)/route
-	rm -rf $(FETCH_RESULTS) && mkdir -p $(FETCH_RESULTS)
-	cp $(RESULTS)/5_route.sdc $(FETCH_RESULTS)/5_route.sdc
+$(FETCH_LAYOUT)/4_route.odb: $(FETCH_KEYS)/route
 	$(call FETCH_STEP,fetch_route,$(FETCH_LAYOUT)/3_repair.odb,$@) SETUP_SLACK_MARGIN=$(FETCH_SETUP_MARGIN) \
 		> $(FETCH_LAYOUT)/4_route.log 2>&1 || $(call ECO_STEP_FAIL,$(FETCH_LAYOUT)/4_route.log,$@)
 	grep -h '^nets rerouted\|^worst' $(FETCH_LAYOUT)/4_route.log
+
+# Last repair on the routed block's extracted wires, on the ECO's cells and changed nets alone, to the same margin
+$(FETCH_KEYS)/timing_eco: $(FETCH_LAYOUT)/4_route.odb FORCE
+	$(call content_key,$< $(FETCH_LAYOUT)/3_repair.cells $(FETCH_LAYOUT)/3_repair.nets eco/fetch_timing_eco.tcl $(FUNC_SDC) $(LAYOUT_SETTINGS),$(FETCH_SETUP_MARGIN) $(LAYOUT_TOOL_SETTINGS))
+$(FETCH_RESULTS)/6_1_fill.odb: $(FETCH_KEYS)/timing_eco
+	rm -rf $(FETCH_RESULTS) && mkdir -p $(FETCH_RESULTS)
+	cp $(RESULTS)/5_route.sdc $(FETCH_RESULTS)/5_route.sdc
+	$(call FETCH_STEP,fetch_timing_eco,$(FETCH_LAYOUT)/4_route.odb,$@) ECO_CELLS=$(abspath $(FETCH_LAYOUT)/3_repair.cells) \
+		ECO_NETS=$(abspath $(FETCH_LAYOUT)/3_repair.nets) ECO_SETUP_MARGIN=$(FETCH_SETUP_MARGIN) \
+		ECO_HOLD_MARGIN=$$(grep -m1 '^export HOLD_SLACK_MARGIN' flow/config.mk | sed 's/.*= *//') \
+		> $(FETCH_LAYOUT)/5_timing_eco.log 2>&1 || $(call ECO_STEP_FAIL,$(FETCH_LAYOUT)/5_timing_eco.log,$@)
+	grep -h '^worst' $(FETCH_LAYOUT)/5_timing_eco.log
 
 $(FETCH_RESULTS)/6_final.gds: $(FETCH_RESULTS)/6_1_fill.odb
 	taskset -c $(ECO_CPUS) $(LAYOUT_FLOW) FLOW_VARIANT=$(FETCH_VARIANT) do-6_final.sdc do-6_report do-gds
