@@ -441,6 +441,155 @@ Each survivor is of a kind with a reason above, or was caught by the sixth round
   functional read takes. BIST takes the SRAM over with its own data while it runs and writes every row before it
   reads it, so what a functional write left there is never compared.
 
+Release 1.3's twice-patched copy
+--------------------------------
+
+These draws cover release 1.3's copy, which ``make fetch-source`` builds in ``build/fetch/src`` by applying
+``eco/bist_backgrounds.patch`` and then ``eco/fetch_arbitration.patch``. Each ran as ``signoff run
+signoff/gardon_bde_fetch.toml --only mutants [--seed N] --out build/mut_N -j 3`` in a working tree at commit
+41fe025. The copy's RTL differs from release 1.2's only in ``bde_fetch.sv``, which has the new arbitration. Its
+bench differs only in the small run's fetch phases. A seed therefore draws mostly the same mutants in the other
+modules as on release 1.2, most of them under the same numbers, and new ones in fetch.
+
+========= ============================ ================== ============= ============================
+Draw      All (bar 85%)                Control (bar 70%)  Verdict       Survivors (number in the draw)
+========= ============================ ================== ============= ============================
+default   30 of 30 (100%)              19 of 20 (95%)     pass          98
+seed 5    27 of 30 (90%)               18 of 20 (90%)     pass          18, 24, 30; 103, 109
+seed 9    26 of 30 (86.7%)             20 of 20 (100%)    pass          1, 5, 21, 30
+seed 21   27 of 30 (90%)               18 of 20 (90%)     pass          13, 15, 25; 104, 107
+seed 33   29 of 30 (96.7%)             19 of 20 (95%)     pass          20; 108
+seed 47   29 of 30 (96.7%)             20 of 20 (100%)    pass          17
+seed 58   27 of 30 (90%)               19 of 20 (95%)     pass          4, 23, 24; 93
+seed 64   30 of 30 (100%)              19 of 20 (95%)     pass          102
+seed 77   27 of 30 (90%)               16 of 20 (80%)     pass          10, 11, 21; 90, 96, 97, 102
+seed 88   26 of 30 (86.7%)             19 of 20 (95%)     pass          4, 16, 18, 29; 105
+seed 91   28 of 30 (93.3%)             18 of 20 (90%)     pass          9, 22; 99, 109
+seed 99   28 of 30 (93.3%)             18 of 20 (90%)     pass          13, 15; 90, 93
+========= ============================ ================== ============= ============================
+
+Every draw meets both bars. The default draw matches the landing checks' (survivor 98 alone). Seed 99's 11, an
+address bit of array buffer bank 5 inverted at every access, was set aside by the command and replaced. Seed 47
+keeps neither of its control survivors of release 1.2. Its 101 is caught by ``fence_full`` (sixth round), and the
+draw no longer holds ``rtl/bde_wq.sv:166`` (its 109 is now a slot ring mutant, which ``collision`` catches).
+
+The draws ran two at a time beside two full sign-off runs and a record run of release 1.3, with a load average
+of 13 to 17 on 15 cores. A draw took 9.4 to 14.4 minutes and 1,470 to 2,200 s of CPU. Each draw first runs the
+twelve runs twice without a mutant. Together they took 31.6 to 44.1 s of CPU a pass, and five of the 24 passes
+went over the sign-off command's 40 s. The small run took 4.2 to 6.6 s, and in the default draw it used 74,256 of
+its 110,000 watchdog cycles (68%).
+
+Survivors of kinds above
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of these matches a survivor of release 1.2's draws with a reason above, by module, signal and change, and
+mostly by number too. Seed 58's 24 was traced in the mutated netlist to the reset clear of context 15's ``held``.
+The reasons still hold, because the modules are unchanged:
+
+* ``rtl/bde_wq.sv:166``, ``!leaving_tail[q]`` stuck at 1 (default 98): the work queues' surviving mutant (last
+  section). It is still without a proof.
+* The synchronizers: presetn into the core, first stage never reset (seed 5 18) and second stage never reset
+  (seed 47 17, seed 88 18). The APB reset synchronizer's first stage stuck at 1 (seed 21 15). The core reset into
+  the APB domain, first stage stuck at 1 (seed 99 15).
+* The array buffer: count bit 4 of queue 5 in ``next_chunk`` (seed 5 24), the reserve term's constant (seed 21
+  25), and the extra refill at one or two chunks (seed 33 108, seed 88 4, seed 91 9).
+* ``urgent_drop`` in ``poisoned`` (seed 5 30), ``launch[2]`` in ``held_next`` (seed 21 104), ``!fence_row`` in
+  ``switching`` (seed 91 99) and ``!commit_held`` in ``link_turn`` (seed 91 109, with the caveat on link
+  rotation above).
+* Reset values and clears in the batch contexts: the reset value of ``held`` (seed 9 21), the reset clear of
+  context 15's ``held`` writing 64 (seed 58 24), and the clears of ``held`` and ``unacknowledged`` at a reset or
+  start (seed 58 93, seed 77 96, seed 88 29, seed 99 93). Also context 13's high word of bytes moved (seed 9 30).
+* The gather: the reset value of ``complete_valid`` (seed 9 1), the occupied entry (seed 33 20) and ``link_full``
+  (seed 58 4).
+* The work queues: the start-order pointer (seed 77 10, 90 and 102), the extra write of ``next_context`` for
+  queue 7 (seed 64 102) and ``pick`` in ``start_base`` (seed 88 105).
+* Bit 54 of the bytes SRAM's functional write data (seed 77 11), a clock gate's test enable (seed 88 16, seed 99
+  13), and queue 4's ARRAY_LO staging clock (seed 21 13).
+
+New survivors in fetch
+~~~~~~~~~~~~~~~~~~~~~~
+
+The twelve draws held 48 mutants of ``bde_fetch.sv``, and 39 of them were caught. The small run caught 10 of them,
+and the other runs caught the rest. The nine survivors all sit in the arbitration. Every one of them can be seen at
+the AR port, and no run has a case that shows it, so all nine stand with no test and no reason. Each changes how
+the arbiter compares one queue with one other queue (in the search inside a level or in the starved pointer's
+search), or it changes one level pointer's reset. So the mutant shows only where those two queues meet with the
+pointer on the right side.
+
+The small run judges every arbitration exactly against the interface specification (Fetch). But its phases put
+only some pairs of queues at one priority, and the 16-loss rule meets fewer still. A disabled queue matters too,
+since its priority still counts under these mutants, and every priority is 0 after a core reset. Each case below
+was run in a simulation of fetch alone beside a copy with the change made by hand, outside the repository. The
+unchanged copy followed the rule in every case, and the changed copy read the burst for another queue at the
+arbitration named.
+
+=========== ========================================= ================================================================
+Draw        Change (``rtl/bde_fetch.sv``)             What it does, and a case that shows it
+=========== ========================================= ================================================================
+seed 21 107 line 136, ``a_distance < b_distance``     Queue 0 always comes before queue 6 in the search by priority.
+            stuck at 1 in ``first_eligible``          With queues 0 and 6 at one priority after a core reset, the rule
+                                                      gives 6 and the mutant grants no queue, so the burst is queue
+                                                      0's. No arbitration phase of the small run has queues 0 and 6 at
+                                                      one priority.
+seed 77 97  line 136, ``a_distance < b_distance``     Queue 5 never comes before queue 3 in the search by priority.
+            stuck at 0 in ``first_eligible``          With queues 3 and 5 at one priority and that level's pointer at
+                                                      3, the rule gives 5 and the mutant grants both (burst of queue
+                                                      7).
+seed 9 5    line 136, the condition stuck at 0 in     Under the 16-loss rule, a starved queue 4 of queue 1's level no
+            ``first_starved_in_level``                longer comes before queue 1. With both at one priority, both at
+                                                      16 losses and the level's pointer at 1, the rule gives 4 and the
+                                                      mutant grants both (burst of queue 5).
+seed 58 23  line 136, the value after the inner       Queue 2 counts as the first starved queue of its level whenever
+            assignment stuck at 1                     queue 5 shares its level and comes before it. With queues 2 and
+                                                      5 at one priority, both at 16 losses and the pointer at 2, the
+                                                      rule gives 5 and the mutant gives 7.
+seed 5 103  line 141, the value stuck at 0            Queue 1 of queue 5's level, when it comes first, blocks queue 5
+                                                      under the 16-loss rule without 16 losses of its own. If queue 5
+                                                      has lost 16 at priority 0 after a core reset while queue 1 is
+                                                      disabled at priority 0, the rule gives 5 and the mutant gives 0.
+seed 77 21  line 141, ``starved[1]`` inverted against If queue 0 shares queue 1's level, has not lost 16 and comes
+            queue 0                                   first, queue 1 counts first in its level exactly when it has not
+                                                      lost 16. With queue 1 at 16 losses and the pointer at 1, and
+                                                      queue 0 disabled at the same priority, the rule gives 1 and the
+                                                      mutant gives 0.
+seed 99 90  line 141, the value inverted for queue 6  The same comparison of queue 6 against queue 0. With queue 6 at
+            against queue 0                           16 losses and the pointer at 6, and queue 0 disabled at the same
+                                                      priority, the rule gives 6 and the mutant gives 0.
+seed 91 22  line 92, ``3'd1`` made 0 in               With the starved pointer at 5, a starved queue 6 no longer comes
+            ``b - pointer - 3'd1``, queue 5 against 6 before queue 5, so the chosen level becomes the OR of their
+                                                      levels. Queue 5 (priority 2) wins by the 16-loss rule, and then
+                                                      queue 5 and queue 6 (priority 1) reach 16 losses together. The
+                                                      rule gives 6, the mutant's level is 3, where no queue has lost
+                                                      16, and the burst is queue 0's.
+seed 5 109  line 184, priority 3's pointer is not     After a win at priority 3 by queue 2 and a core reset, queues 2
+            reset                                     and 3 at priority 3 give 2 by the rule and 3 with the mutant.
+                                                      The small run's only core reset before its checks is followed by
+                                                      a first priority-3 arbitration between queues 2 and 3. It
+                                                      differs only when the pointer held queue 2, and nothing checks
+                                                      the pointer's reset from any other value.
+=========== ========================================= ================================================================
+
+So the bench is weak in three ways. None of them has a test yet. The RTL, the bench and the patch are unchanged.
+
+* The search by priority meets only some pairs of queues. A phase could put all eight queues at one priority and
+  enable them two at a time through all 28 pairs, with three bursts for each pair, so that each queue of a pair
+  wins once with the other taking part (about 90 bursts).
+* The 16-loss rule meets a queue of its own priority only in ``starved_pair``, ``five queues starved at once`` and
+  ``priorities changed beside starved queues``. A phase could have one queue above seven others and spread the
+  seven over a few priorities, two or three to a priority, so that all seven reach 16 losses together and then win
+  by the first rule. It would be repeated with other groupings, so that every pair shares a priority once. Some
+  events would have one queue of each group disabled at the group's priority, or joining late with fewer losses,
+  and some would have two queues of other priorities reach 16 losses together just after one of them won by the
+  first rule. At 23 bursts an event, about ten events would be needed.
+* The pointers' reset values are checked only for the values that they happen to hold. Before the core reset of
+  the fetch checks, a phase could have queue 1 win once at each priority and once by the 16-loss rule. After the
+  reset, queues 0 and 1 would take part at each priority in turn. Pointer 0 gives queue 1, while a pointer left
+  at queue 1 gives queue 0. The starved pointer would be checked the same way.
+
+Each of these adds cycles to the small run, and the runs already reach the 40 s limit on a loaded machine, so they
+have to be short or make room elsewhere. The bench's exact checker already judges any such set-up, so the new
+phases need to arrange only which queues take part and when.
+
 The work queues' surviving mutant
 ---------------------------------
 
