@@ -5,13 +5,46 @@ These notes are for the engineers who place Gardon-BDE in the accelerator tile a
 interface specification gives the behaviour at the ports, and the design specification gives the
 floorplan and budgets behind them.
 
-Release 1.2 is release 1.1 with BIST data backgrounds, made by a functional ECO on release 1.1's routed block. The
-section below says what changed for integration and gives release 1.2's figures where they moved. The other
-sections give release 1.1's figures, commit d406893, from run 27 in the table of runs, which built it from a clean
-checkout and signed it off (``make signoff``, ``make handoff`` and the release run); they hold for release 1.2
-where that section does not say otherwise. Release 1.0 (run 22) has the same outline, pins, bumps, supplies,
-clocks, resets, scan and port budgets, but misses the fence release of the interface specification in one case,
-and its timing models fail the read-back described below.
+Release 1.3 is release 1.2 with fetch arbitration that meets the interface specification (Fetch) and the BIST
+pass counter placed again, made by a second functional ECO on release 1.2's routed block; release 1.2 is release
+1.1 with BIST data backgrounds, made by a functional ECO on release 1.1's. The two sections below say what each
+changed for integration and give its figures where they moved. The other sections give release 1.1's figures,
+commit d406893, from run 27 in the table of runs, which built it from a clean checkout and signed it off (``make
+signoff``, ``make handoff`` and the release run); they hold for releases 1.2 and 1.3 where those sections do not
+say otherwise. Releases 1.1 and 1.2 keep a fetch fault: beside a queue that wins after 16 losses, or a higher
+priority, two queues of one priority do not always alternate (interface specification, Fetch). Release 1.0 (run
+22) has the same outline, pins, bumps, supplies, clocks, resets, scan and port budgets, but misses the fence release
+of the interface specification in one case, and its timing models fail the read-back described below.
+
+Release 1.3
+-----------
+
+Nothing changes at the pins. Sign-off's frozen check compares the ECO's layout with release 1.2's: ports, pins, pin
+order, outline, the place of every cell that the ECO does not remove, the clock tree and the supply layers M8, M9,
+V7 and V8 are unchanged. The bumps, supplies, clocks, resets, scan pins and port budgets are release 1.1's.
+
+What changes is inside:
+
+* Fetch arbitration keeps a pointer for each priority level and a starved pointer (interface specification,
+  Fetch). Software sees it only in the order of bursts between queues; the register map is unchanged. A queue that
+  takes part loses at most 16 + K arbitrations in a row, K being the queues that win by the 16-loss rule meanwhile,
+  23 at most.
+* The ECO removed 6 flops (fetch's last-winner register and the pass counter's three registers, placed again as
+  new ones) and added 30, each on the nearest ungated core_clk leaf: the core chains now hold 576 to 579 flops, the
+  pclk chains 585 or 586 as before. A test program must take each chain's order from release 1.3's netlist.
+* Timing at SS in func: setup +30.7 ps, on release 1.2's BIST sequencer path from busy (release 1.2: +6.0 ps at the
+  pass counter, which now has +228.9 ps). The arbitration's worst path has +60.5 ps. Hold is +9.3 ps at FF,
+  inside the block. The timing models' minimum period for core_clk is 1,155.05 ps at SS, 813.75 ps at TT and 723.69 ps at FF
+  (release 1.2: 1,175.11, 834.91 and 720.38).
+* core_clk's skew is 37.9 ps at SS (release 1.2: 41.2). Cells: 58,499 at synthesis and 75,828 placed, 4.3% of them
+  SLVT; the core's utilization less the keep-out is 53.2% (release 1.2: 52.9%).
+
+Take release 1.3's views: ``make handoff`` at the release commit writes them into ``build/handoff`` (release 1.2's
+come from ``make handoff HANDOFF_RESULTS=build/flow/results/asap7/gardon_bde/bist HANDOFF=build/handoff_1_2``).
+Their timing models read back within 2.14 ps of the flat block at SS, 1.56 ps at TT and 0.78 ps at FF on all
+3,273 compared ports, and within 0.25 ps on each clock's minimum period and insertion. These figures are from run
+43, the release layout's ``make handoff`` in a working tree (``runs/release_1_3.rst``), which took 16 minutes and
+1.6 GB with the layouts built.
 
 Release 1.2
 -----------

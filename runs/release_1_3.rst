@@ -72,3 +72,59 @@ Three layouts were built before this one:
   function the ECO had changed. ``eco/fetch_difference.tcl`` now reuses a dying gate only where the inputs that it
   keeps are driven by cells that stay, and the netlist check above, which finds exactly those two registers on
   run 40's netlist, runs before placement.
+
+Run 42 rebuilt the layout with the corrected netlist step in a working tree of 4717e16. The trial of the new netlist
+gives 983 cells added, 340 removed and 1,781 nets rerouted, the netlist check passes on all 840 register inputs
+under each of its three pattern sets, and sign-off's ``frozen``, ``equiv`` (6 of 6, 655 s) and ``slack`` checks
+passed: setup +32.8 ps at SS (the BIST sequencer's path from busy), the arbitration +35.4 ps, hold +9.3 ps. The
+flow's own extraction read the arbitration at +8.5 ps. Run 43 added the last stage, repair on the routed block's
+extracted wires (``eco/fetch_timing_eco.tcl``, in a working tree of 2b1c7b2): it resized five cells and added one
+hold buffer, and the flow's own extraction then read +21.0 ps, on the sequencer path. Run 43 is release 1.3's layout,
+built twice with the same DEF (md5 6566eec5...). Its checks:
+
+============================== ==============================================================================
+Check                          Run 43
+============================== ==============================================================================
+Sign-off frozen                PASS, 11 of 11 (340 removed cells and 30 added clock sinks excepted)
+Sign-off equiv                 PASS, 6 of 6
+Sign-off slack                 PASS, 42 of 42: setup +30.7 ps at SS, hold +9.3 ps at FF
+Utilization, core less         **53.2%** (18,699 of 35,118 um2), over the own check's band of 51 to 53%: FAIL
+keep-out
+Floorplan and scan targets     every other target holds: 26 core chains of 576 to 579, 6 pclk chains of 585
+                               or 586
+core_clk skew, SS / TT / FF    37.9 / 34.5 / 35.6 ps
+pclk skew, SS / TT / FF        20.6 / 14.2 / 13.5 ps
+SLVT share                     4.3% (3,243 of 75,828)
+Scan shift, every chain        PASS, 32 chains (run by hand from the floorplan check's chain list, since
+                               ``make sim-scan`` stops when that check fails)
+Four-state reset               PASS, 15 control outputs known for 400 core cycles
+Placed cells                   75,828
+``make handoff``               PASS at every corner; models within 2.14, 1.56 and 0.78 ps of the flat block at
+                               SS, TT and FF over 3,273 ports; core_clk minimum period 1,155.05, 813.75 and
+                               723.69 ps; 16 minutes, 1.6 GB
+============================== ==============================================================================
+
+Timing of run 43
+----------------
+
+Worst paths at SS in func, from sign-off's slack check (``sta.tsv``), by endpoint group:
+
+================================ ============ ===================================================================
+Group                            Setup        Worst endpoint, from
+================================ ============ ===================================================================
+Whole block                      +30.7 ps     ``u_bist.element[2]`` from ``u_bist.busy`` (release 1.2's sequencer)
+Slot ring (release 1.1)          +54.7 ps     ``u_slot_ring.count[6]`` from ``read_pointer[0]``
+Fetch arbitration                +60.5 ps     ``u_fetch.lost[6][3]`` from ``u_fetch.fetch_valid[0]``
+BIST pass counter                +228.9 ps    ``u_bist.background_2[2]`` from ``u_core_regs.queue_enable[0]``
+================================ ============ ===================================================================
+
+Release 1.2's three worst paths ended at the pass counter: +6.0, +21.7 and +29.3 ps. Its new cone beside the
+sequencer takes +228.9, +234.2 and +281.5 ps. Hold is +9.3 ps at FF, on a scan input in fetch
+(``g_queue[7].remaining_q[6]``), in func and shift; shift setup is +3,548 ps. Setup at TT and FF is +217.7 and
++303.2 ps, on the writer's skid clock-gate enable.
+
+Places on the die (register origins in run 43's DEF): the sequencer path runs from ``busy`` at (117.7, 44.5) um to
+``element[2]`` at (126.1, 119.1); the arbitration's from ``fetch_valid[0]`` at (128.7, 60.2) to ``lost[6][3]`` at
+(128.8, 52.1), with the ECO's cells spread over about 30 um around them; the pass counter's from ``queue_enable[0]``
+at (119.9, 55.9) to ``background_2[2]`` at (128.7, 120.4), beside the sequencer, where release 1.2's counter bit
+stood at (77, 118) and its path ran about 380 um; the slot ring's from (177.6, 92.9) to (112.7, 85.3).
