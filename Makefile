@@ -771,12 +771,14 @@ needs-bad:
 # checks of each routed block and its netlist. The runs start in waves that fit the machine's memory: SIGNOFF_WAVES
 # lists the waves, each a comma-joined list of configuration names, with the threads of each run in
 # SIGNOFF_THREADS_<name>. A wave starts SIGNOFF_STAGGER minutes after the one before it, or as soon as every run of
-# the earlier waves has ended, so that the runs' heaviest phases (the routing check's tiles and the gate-level
-# compiles) fall at different times. The own checks that need no sign-off report run once the last wave has started,
-# the reports that read one after every run. Each run's peak memory (the sign-off command and every tool below it),
-# its largest sum in each minute and its wall time go to build/signoff_logs/<name>.memory and .profile, and the
-# target ends with their table. Every part runs; the target fails if any of them did. SIGNOFF_FETCH_FLAGS=--release
-# gives release 1.3's run the release bars, SIGNOFF_BIST_FLAGS release 1.2's.
+# the earlier waves has ended. One sign-off run holds about 9 GB in its main process and up to 20 GB in all, and
+# about 14 GB through its exceptions audit, the last 95 minutes of a two-hour run (runs 37 and 41), so two runs fit
+# side by side and a third starts when their audits near their end. Release 1.3's ECO is built while the first wave
+# runs, and its run waits for it. The own checks that need no sign-off report run once the last wave has started, the
+# reports that read one after every run. Each run's peak memory (the sign-off command and every tool below it), its
+# largest sum in each minute and its wall time go to build/signoff_logs/<name>.memory and .profile, and the target
+# ends with their table. Every part runs; the target fails if any of them did. SIGNOFF_FETCH_FLAGS=--release gives
+# release 1.3's run the release bars, SIGNOFF_BIST_FLAGS release 1.2's.
 SIGNOFF_OUT := build/signoff_full
 SIGNOFF_BIST_CONFIG := signoff/gardon_bde_bist.toml
 SIGNOFF_BIST_OUT := build/signoff_bist
@@ -785,11 +787,11 @@ SIGNOFF_FETCH_CONFIG := signoff/gardon_bde_fetch.toml
 SIGNOFF_FETCH_OUT := build/signoff_fetch
 SIGNOFF_FETCH_FLAGS ?=
 SIGNOFF_LOGS := build/signoff_logs
-SIGNOFF_WAVES := gardon_bde_fetch gardon_bde gardon_bde_bist
-SIGNOFF_STAGGER := 20
+SIGNOFF_WAVES := gardon_bde,gardon_bde_bist gardon_bde_fetch
+SIGNOFF_STAGGER := 100
 SIGNOFF_THREADS_gardon_bde := 5
 SIGNOFF_THREADS_gardon_bde_bist := 5
-SIGNOFF_THREADS_gardon_bde_fetch := 5
+SIGNOFF_THREADS_gardon_bde_fetch := 7
 SIGNOFF_ARGS_gardon_bde = $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
 SIGNOFF_ARGS_gardon_bde_bist = $(SIGNOFF_BIST_CONFIG) $(SIGNOFF_BIST_FLAGS) --out $(SIGNOFF_BIST_OUT)
 SIGNOFF_ARGS_gardon_bde_fetch = $(SIGNOFF_FETCH_CONFIG) $(SIGNOFF_FETCH_FLAGS) --out $(SIGNOFF_FETCH_OUT)
@@ -803,10 +805,11 @@ OWN_CHECKS := check-routed sim-scan sim-reset report-cells
 OWN_REPORTS := ir-map report-paths
 OWN_BLOCKS := own-checks own-checks-bist own-checks-fetch
 .PHONY: signoff own-checks own-checks-bist own-checks-fetch own-checks-all
-signoff: $(RESULTS)/6_final.gds $(ECO_BIST_RESULTS)/6_final.gds $(ECO_SYNTH)/netlist.v $(FETCH_RESULTS)/6_final.gds \
-		$(FETCH_SYNTH)/netlist.v
+signoff: $(RESULTS)/6_final.gds $(ECO_BIST_RESULTS)/6_final.gds $(ECO_SYNTH)/netlist.v
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
-	status=0; start=$$(date +%s); waves=($(SIGNOFF_WAVES)); last=$$(( $${#waves[@]} - 1 )); pids=(); \
+	status=0; start=$$(date +%s); waves=($(SIGNOFF_WAVES)); pids=(); \
+	python3 scripts/peak_memory.py --label fetch-layout --summary $(SIGNOFF_LOGS)/fetch-layout.memory -- \
+		$(MAKE) --no-print-directory eco-fetch $(FETCH_SYNTH)/netlist.v > $(SIGNOFF_LOGS)/fetch-layout.log 2>&1 & layout=$$!; \
 	for index in "$${!waves[@]}"; do \
 		while [ $$(date +%s) -lt $$(( start + index * $(SIGNOFF_STAGGER) * 60 )) ]; do \
 			running=0; for pid in "$${pids[@]}"; do kill -0 $$pid 2> /dev/null && running=1; done; \
@@ -818,11 +821,14 @@ signoff: $(RESULTS)/6_final.gds $(ECO_BIST_RESULTS)/6_final.gds $(ECO_SYNTH)/net
 			case $$name in \
 			gardon_bde) $(call SIGNOFF_RUN,gardon_bde) & pids+=($$!) ;; \
 			gardon_bde_bist) $(call SIGNOFF_RUN,gardon_bde_bist) & pids+=($$!) ;; \
-			gardon_bde_fetch) $(call SIGNOFF_RUN,gardon_bde_fetch) & pids+=($$!) ;; \
+			gardon_bde_fetch) \
+				if [ -n "$$layout" ]; then wait $$layout || { status=1; echo "release 1.3's layout failed:"; tail -20 $(SIGNOFF_LOGS)/fetch-layout.log; }; layout=; fi; \
+				if [ -f $(FETCH_RESULTS)/6_final.gds ]; then $(call SIGNOFF_RUN,gardon_bde_fetch) & pids+=($$!); fi ;; \
 			*) echo "SIGNOFF_WAVES names no configuration $$name"; status=1 ;; \
 			esac; \
 		done; \
 	done; \
+	if [ -n "$$layout" ]; then wait $$layout || status=1; fi; \
 	python3 scripts/peak_memory.py --label own-checks --summary $(SIGNOFF_LOGS)/own-checks.memory -- \
 		$(MAKE) --no-print-directory own-checks-all OWN=OWN_CHECKS || status=1; \
 	for pid in "$${pids[@]}"; do wait $$pid || status=1; done; \
