@@ -771,14 +771,15 @@ needs-bad:
 # checks of each routed block and its netlist. The runs start in waves that fit the machine's memory: SIGNOFF_WAVES
 # lists the waves, each a comma-joined list of configuration names, with the threads of each run in
 # SIGNOFF_THREADS_<name>. A wave starts SIGNOFF_STAGGER minutes after the one before it, or as soon as every run of
-# the earlier waves has ended. One sign-off run holds about 9 GB in its main process and up to 20 GB in all, and
-# about 14 GB through its exceptions audit, the last 95 minutes of a two-hour run (runs 37 and 41), so two runs fit
-# side by side and a third starts when their audits near their end. Release 1.3's ECO is built while the first wave
-# runs, and its run waits for it. The own checks that need no sign-off report run once the last wave has started, the
-# reports that read one after every run. Each run's peak memory (the sign-off command and every tool below it), its
-# largest sum in each minute and its wall time go to build/signoff_logs/<name>.memory and .profile, and the target
-# ends with their table. Every part runs; the target fails if any of them did. SIGNOFF_FETCH_FLAGS=--release gives
-# release 1.3's run the release bars, SIGNOFF_BIST_FLAGS release 1.2's.
+# the earlier waves has ended. One sign-off run at 5 threads peaks at 25 GB (PSS of its tree) ten minutes in, while
+# its early checks run side by side, and holds 13 to 15 GB through its exceptions audit, the last 95 of its 124
+# minutes (run 41's profile), so three runs an hour apart stay under 40 GB where two side by side would not. Release
+# 1.3's ECO is built while the first wave runs, and its run waits for it. The own checks that need no sign-off report
+# run once the last wave has started, the reports that read one after every run. Each run's peak memory (the sign-off
+# command and every tool below it), its largest sum in each minute and its wall time go to
+# build/signoff_logs/<name>.memory and .profile, and the target ends with their table. Every part runs; the target
+# fails if any of them did. SIGNOFF_FETCH_FLAGS=--release gives release 1.3's run the release bars, SIGNOFF_BIST_FLAGS
+# release 1.2's.
 SIGNOFF_OUT := build/signoff_full
 SIGNOFF_BIST_CONFIG := signoff/gardon_bde_bist.toml
 SIGNOFF_BIST_OUT := build/signoff_bist
@@ -787,11 +788,11 @@ SIGNOFF_FETCH_CONFIG := signoff/gardon_bde_fetch.toml
 SIGNOFF_FETCH_OUT := build/signoff_fetch
 SIGNOFF_FETCH_FLAGS ?=
 SIGNOFF_LOGS := build/signoff_logs
-SIGNOFF_WAVES := gardon_bde,gardon_bde_bist gardon_bde_fetch
-SIGNOFF_STAGGER := 100
+SIGNOFF_WAVES := gardon_bde gardon_bde_fetch gardon_bde_bist
+SIGNOFF_STAGGER := 60
 SIGNOFF_THREADS_gardon_bde := 5
 SIGNOFF_THREADS_gardon_bde_bist := 5
-SIGNOFF_THREADS_gardon_bde_fetch := 7
+SIGNOFF_THREADS_gardon_bde_fetch := 5
 SIGNOFF_ARGS_gardon_bde = $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
 SIGNOFF_ARGS_gardon_bde_bist = $(SIGNOFF_BIST_CONFIG) $(SIGNOFF_BIST_FLAGS) --out $(SIGNOFF_BIST_OUT)
 SIGNOFF_ARGS_gardon_bde_fetch = $(SIGNOFF_FETCH_CONFIG) $(SIGNOFF_FETCH_FLAGS) --out $(SIGNOFF_FETCH_OUT)
