@@ -136,6 +136,13 @@ search of eight steps from the last winner, where release 1.3 has the compare, t
 encoder. Each eligibility bit fans out to about 20 gates, which adds a buffer level or two. These
 depths are read from the RTL and were not timed here.
 
+The ECO's size comes from a trial synthesis of the patched copy with the release's script (58,499 cells, 431
+more than release 1.2's copy) against release 1.2's final database: 983 cells added (896 gates, 12 inverters and
+27 registers for fetch, and the pass counter's new cone of 45 gates and 3 registers), 340 removed (fetch's last
+winner and the old arbitration's dead gates, and the counter's old cone of 33 cells) and 1,781 nets rerouted
+(``make fetch-trial``). Sign-off's goals for release 1.3 allow twice each of these figures. The routed arbitration
+path has +60.5 ps at SS (run 43 in the table of runs).
+
 Slot ring and window
 --------------------
 

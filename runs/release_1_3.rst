@@ -128,3 +128,26 @@ Places on the die (register origins in run 43's DEF): the sequencer path runs fr
 (128.8, 52.1), with the ECO's cells spread over about 30 um around them; the pass counter's from ``queue_enable[0]``
 at (119.9, 55.9) to ``background_2[2]`` at (128.7, 120.4), beside the sequencer, where release 1.2's counter bit
 stood at (77, 118) and its path ran about 380 um; the slot ring's from (177.6, 92.9) to (112.7, 85.3).
+
+make signoff
+------------
+
+Run 37 measured release 1.1's and release 1.2's sign-offs side by side at 5 threads each, in a clean clone of
+7c7dfc7 with nothing else running at first. The machine's used memory reached 36.7 GB at 32 minutes, while both
+runs' routing checks held their tiles (about 7 GB each beside main processes of 7.5 and 6.5 GB), with the ECO's
+route of run 38 (2.2 GB) beside them; through the exceptions audit the two runs held about 12 GB each (main
+processes of 7.0 and 7.8 GB, two audit sessions of 2.2 GB each). The runs were stopped 80 minutes in. Run 41, one
+run of release 1.3's configuration at 5 threads under ``scripts/peak_memory.py``, gave the whole profile (PSS of the
+sign-off command and every tool below it, the largest sum of each minute): 3.7 GB at the start, 25.1 GB at 10
+minutes while its early checks ran side by side, 14 to 20 GB to minute 33, 13 to 15 GB through the exceptions audit
+to minute 110, 11 GB to the end at 124 minutes.
+
+Three runs of that profile side by side would need 75 GB, two side by side 50 GB, and three an hour apart at most
+39.2 GB. ``make signoff`` therefore starts release 1.1's run, release 1.3's an hour later (its ECO is built in the
+meantime) and release 1.2's an hour after that, at 5 threads each: about 4 hours 15 minutes from a clean checkout,
+against the three hours planned. The time is the exceptions audit's, 95 minutes of each run; at 40 GB only two of
+the three audits fit side by side, and a third run's first 33 minutes do not fit beside two audits. Each run's
+peak and per-minute profile are written to ``build/signoff_logs``.
+
+This target was not run from a clean checkout in this release's work: its three runs and the ECO's build take about
+4 hours 15 minutes, and the release run of release 1.3 with ``SIGNOFF_FETCH_FLAGS=--release`` stays to be made.
