@@ -37,7 +37,8 @@ What changes is inside:
   inside the block. The timing models' minimum period for core_clk is 1,155.05 ps at SS, 813.75 ps at TT and 723.69 ps at FF
   (release 1.2: 1,175.11, 834.91 and 720.38).
 * core_clk's skew is 37.9 ps at SS (release 1.2: 41.2). Cells: 58,499 at synthesis and 75,828 placed, 4.3% of them
-  SLVT; the core's utilization less the keep-out is 53.2% (release 1.2: 52.9%).
+  SLVT; the core's utilization less the keep-out is 53.2% (release 1.2: 52.9%). Wire length 923,487 um, power
+  80.94 mW at virus load, static IR drop 9.17 mV on VSS and 8.34 mV on VDD, as release 1.2's (run 44).
 
 Take release 1.3's views: ``make handoff`` at the release commit writes them into ``build/handoff`` (release 1.2's
 come from ``make handoff HANDOFF_RESULTS=build/flow/results/asap7/gardon_bde/bist HANDOFF=build/handoff_1_2``).

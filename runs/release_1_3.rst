@@ -129,6 +129,47 @@ Places on the die (register origins in run 43's DEF): the sequencer path runs fr
 at (119.9, 55.9) to ``background_2[2]`` at (128.7, 120.4), beside the sequencer, where release 1.2's counter bit
 stood at (77, 118) and its path ran about 380 um; the slot ring's from (177.6, 92.9) to (112.7, 85.3).
 
+Run 44: the full sign-off of run 43's layout
+--------------------------------------------
+
+``signoff run signoff/gardon_bde_fetch.toml --record --out build/signoff_fetch_record -j 5`` in the working tree of
+run 43 (commit 2b1c7b2), 19:42 to 21:38, under ``scripts/peak_memory.py``: **SIGNOFF PASS**, 29 checks passed, and
+antenna, rebuilt, levels, faults and record not applicable (record because the run wrote the figures). Its 20 figures
+are the rows of ``gardon_bde_fetch`` in ``runs/signoff.csv``. Among the passes: frozen 11/11 (1,468 cells added, 340
+removed, none moved or resized, 2,485 nets rerouted, within the goals of 1,966, 680 and 3,562), equiv and rtl, lvs,
+drc, routing, slack 42/42 (setup +30.7 ps, hold +9.3 ps), gatesim 24/24, coverage 100/100, the default draw's mutants
+30/30 and 19/20, power 80.94 mW at virus load, static IR drop 9.17 mV (1.31% of sign-off's 0.70 V), wire length
+923,487 um, and goals 10/10. Its peak was 20.5 GB, 9 minutes in, and it took 116 minutes. ``make ir-map`` drew
+``runs/ir_1_3`` from its node voltages: 9.17 mV on VSS and 8.34 mV on VDD at the gather SRAMs, as in release 1.2.
+
+Run 41, the same command on run 40's layout (18:02 to 20:06), had given SIGNOFF FAIL on equiv, rtl and gatesim:
+the small run's gate-level phases saw the loss counts' fault too ("three priorities: burst 9 went to queue 4, the
+rule gives queue 2"). Its figures went to ``runs/signoff.csv`` as well, and were not committed; run 44's replace
+them.
+
+Run 45: the final bench
+-----------------------
+
+The bench gained five fetch phases after run 44 (commit d0f39a1, the patch's bench part alone). ``signoff run
+signoff/gardon_bde_fetch.toml --only lock,design,bench,coverage,mutants,gatesim --out build/so_function -j 3`` on run
+43's layout with that bench passed all six: bench 16/16, coverage 100/100, gatesim 24/24 on both netlists, and the
+default draw's mutants 30/30 and 19/20 (survivor 98, the work queues'), with the same bench figures. The draws that
+held fetch survivors were run again on it (``--only mutants --seed N -j 3``):
+
+========= ============ ============ ====================================================================
+Draw      All          Control      Survivors (all; control); the fetch ones of the first bench
+========= ============ ============ ====================================================================
+seed 5    27/30        20/20        18, 24, 30; none (103 and 109 caught)
+seed 9    27/30        20/20        1, 21, 30 (5 caught); none
+seed 21   27/30        19/20        13, 15, 25; 104 (107 caught)
+seed 58   28/30        20/20        4, 24 (23 caught); none (93 caught)
+seed 77   28/30        17/20        10, 11 (21 caught); 90, 96, 102 (97 caught)
+seed 91   29/30        18/20        9 (22 caught); 99, 109
+seed 99   28/30        19/20        13, 15; 93 (90 caught)
+========= ============ ============ ====================================================================
+
+Every survivor left is one of the earlier kinds with its reason in the mutant record; none is in fetch.
+
 make signoff
 ------------
 

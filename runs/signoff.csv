@@ -38,3 +38,23 @@ gardon_bde_bist,setup_slack_ns,0.00602
 gardon_bde_bist,synth_cells,58068
 gardon_bde_bist,timed_endpoints,81348
 gardon_bde_bist,wire_length_um,897395
+gardon_bde_fetch,bench_bist_cycles,17994
+gardon_bde_fetch,bench_cycles,17198
+gardon_bde_fetch,bench_dispatch_per_kcycle,500
+gardon_bde_fetch,bench_record_per_kcycle,500
+gardon_bde_fetch,bench_small_batch_per_kcycle,161.2
+gardon_bde_fetch,bench_window249_per_kcycle,500
+gardon_bde_fetch,bench_window256_per_kcycle,490.4
+gardon_bde_fetch,cell_area_um2,12391
+gardon_bde_fetch,core_area_um2,35694
+gardon_bde_fetch,die_area_um2,36532.1
+gardon_bde_fetch,excepted_endpoints,894
+gardon_bde_fetch,exceptions,17
+gardon_bde_fetch,hold_slack_ns,0.009281
+gardon_bde_fetch,max_delays_ns,11.176
+gardon_bde_fetch,period_ns,1.176
+gardon_bde_fetch,power_mw,80.9358
+gardon_bde_fetch,setup_slack_ns,0.030653
+gardon_bde_fetch,synth_cells,58489
+gardon_bde_fetch,timed_endpoints,81444
+gardon_bde_fetch,wire_length_um,923487
