@@ -73,6 +73,9 @@ Three layouts were built before this one:
   keeps are driven by cells that stay, and the netlist check above, which finds exactly those two registers on
   run 40's netlist, runs before placement.
 
+Runs 42 and 43: the release layout
+----------------------------------
+
 Run 42 rebuilt the layout with the corrected netlist step in a working tree of 4717e16. The trial of the new netlist
 gives 983 cells added, 340 removed and 1,781 nets rerouted, the netlist check passes on all 840 register inputs
 under each of its three pattern sets, and sign-off's ``frozen``, ``equiv`` (6 of 6, 655 s) and ``slack`` checks

@@ -18,10 +18,11 @@ added in red and ECO 2's in blue. `make eco-picture` and `make picture` draw rel
 
 * Release 1.3, not yet released, is release 1.2 with fetch arbitration that meets the interface specification (Fetch)
   and the BIST pass counter placed again, made by a second functional ECO on release 1.2's routed database, with
-  nothing changed at the pins ([Release 1.3](runs/release_1_3.rst); [integration notes, Release 1.3](doc/integration.rst)).
-  Its layout (run 43) passed sign-off in full in a working tree (run 44); its release run, `make signoff` from a
-  clean checkout with the release bars, has not been made. Releases 1.1 and 1.2 keep the fetch fault: beside a queue that wins after 16 losses, or a higher priority, two
-  queues of one priority do not always alternate, and `make sim-misses` fails on release 1.1's RTL.
+  nothing changed at the pins ([Release 1.3](runs/release_1_3.rst); [integration notes, Release
+  1.3](doc/integration.rst)). Its layout (run 43) passed sign-off in full in a working tree (run 44); its release run,
+  `make signoff` from a clean checkout with the release bars, has not been made. Releases 1.1 and 1.2 keep the fetch
+  fault: beside a queue that wins after 16 losses, or a higher priority, two queues of one priority do not always
+  alternate, and `make sim-misses` fails on release 1.1's RTL.
 * Release 1.2, commit a1d0b92, run 36: release 1.1 with BIST data backgrounds. Its sign-off passed inside `make
   signoff` and release 1.1's in a run of its own ([Release 1.2](runs/release_1_2.rst)).
 * Release 1.1, commit d406893, signed off by run 27, rebuilds to the same final DEF ([Release 1.1](runs/release_1_1.rst)).
@@ -33,8 +34,8 @@ added in red and ECO 2's in blue. `make eco-picture` and `make picture` draw rel
 Every run is listed in [Runs](runs/runs.rst). Figures are release 1.3's layout, from runs 43 (sign-off's frozen, equiv
 and slack checks, the own checks and `make handoff`) and 44 (its full sign-off with `--record` in a working tree:
 SIGNOFF PASS, 29 checks passed), with release 1.2's (run 36) in parentheses where they differ. Run 45 ran the function
-checks again on the final bench. Power and IR drop rest on the SRAMs' Liberty power plus
-the specification's figures, and every path through an SRAM on a typical-only timing view, so these are estimates.
+checks again on the final bench. Power and IR drop rest on the SRAMs' Liberty power plus the specification's figures,
+and every path through an SRAM on a typical-only timing view, so these are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -58,17 +59,17 @@ the specification's figures, and every path through an SRAM on a typical-only ti
 | Routing, DRC, LVS | no marker | none; wire length 923,487 um (897,395) | run 44, sign-off |
 | BIST on the final netlist | passes, finds a fault | passes in 17,994 cycles (goal 20,000) and names exactly the SRAMs that hold a planted fault | run 44, sign-off bench and gatesim |
 | Coverage | 90% lines and branches | 100% and 100% | run 44, sign-off coverage |
-| Mutants | 85% of all, 70% in control, on every draw | release 1.3's copy: all twelve draws meet both bars, the lowest 26 of 30 and 16 of 20 ([Mutants on several draws](runs/mutant_draws.rst)) | sign-off mutants with `--seed` |
+| Mutants | 85% of all, 70% in control, on every draw | release 1.3's copy: all twelve draws meet both bars, the lowest 26 of 30 and 16 of 20; on the final bench the seven draws that held fetch survivors keep none ([Mutants on several draws](runs/mutant_draws.rst)) | sign-off mutants with `--seed`, run 45 |
 
 Releases 1.1 and 1.2's timing, worst paths and cells are in their records ([Release 1.1](runs/release_1_1.rst),
 [Release 1.2](runs/release_1_2.rst)). The [integration notes](doc/integration.rst) give what chip integration needs.
 
 ## Known weaknesses
 
-* Release 1.3's utilization is 53.2% of the core less the keep-out, over the own check's band of 51 to 53% around the specification's 52%, so `check-routed` and with it `make signoff` fail on that block. The outline is fixed since RTL freeze, and the ECO adds 102 um2 of cells: 90 um2 of arbitration logic from synthesis, the rest repair buffers ([Release 1.3, Own checks](runs/release_1_3.rst)).
+* Release 1.3's utilization is 53.2% of the core less the keep-out, over the own check's band of 51 to 53% around the specification's 52%, so `check-routed` and with it `make signoff` fail on that block. The outline is fixed since RTL freeze, and the ECO adds 102 um2 of cells: 90 um2 of arbitration logic from synthesis, the rest repair buffers ([Release 1.3, Runs 42 and 43](runs/release_1_3.rst)).
 * Two queues of one priority alternate except where a third queue of their priority wins after 16 losses between them: it moves their level's pointer too (interface specification, Fetch). `make prove-fetch-pair` keeps the unqualified property as a failing check ([Release 1.3, The change](runs/release_1_3.rst)).
 * `make signoff` starts its three sign-off runs an hour apart to stay under 40 GB, which makes it about 4 hours 15 minutes long from a clean checkout, against the three hours planned; it has not been run in full in that form ([Release 1.3, make signoff](runs/release_1_3.rst)).
-* The block's thinnest setup path, +30.7 ps at SS, is release 1.2's BIST sequencer path from busy, whose cells the ECO may not touch ([Release 1.3, Timing](runs/release_1_3.rst)).
+* The block's thinnest setup path, +30.7 ps at SS, is release 1.2's BIST sequencer path from busy, whose cells the ECO may not touch ([Release 1.3, Timing of run 43](runs/release_1_3.rst)).
 * One mutant of the work queues survives every draw that holds it, and its equivalence check stays undecided. Every older survivor has a written reason and none a proof ([Mutants on several draws](runs/mutant_draws.rst)).
 * The interface specification says in Dispatch that descriptors take the links in rotation and in Engine links that the choice is free. One survivor turns on that difference ([Mutants on several draws, Run 33](runs/mutant_draws.rst)).
 * Intra-word coupling is planted only as pairs of bit 0 with another bit ([BIST data backgrounds, Checks](runs/eco_bist.rst)).
