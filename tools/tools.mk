@@ -41,6 +41,9 @@ LAYOUT_TOOL_SETTINGS := $(shell $(LAYOUT_TOOL) -version 2>&1 | tail -1) $(LAYOUT
 # One session of the layout tool on a script, with the flow's libraries and LEFs in its environment
 LAYOUT_RUN = $(LAYOUT_FLOW) run RUN_SCRIPT=$(1)
 
+# laypnr's repair on a routed block, which the fetch ECO's last stage calls
+ROUTED_REPAIR_HOOK := tools/routed_repair.tcl
+
 # Session settings of laypnr's own for the timing models of the hand-off
 HANDOFF_MODEL_SETTINGS := tools/handoff_model.tcl
 
