@@ -157,12 +157,13 @@ $(FETCH_LAYOUT)/4_route.odb: $(FETCH_KEYS)/route
 
 # Last repair on the routed block's extracted wires, on the ECO's cells and changed nets alone, to the same margin
 $(FETCH_KEYS)/timing_eco: $(FETCH_LAYOUT)/4_route.odb FORCE
-	$(call content_key,$< $(FETCH_LAYOUT)/3_repair.cells $(FETCH_LAYOUT)/3_repair.nets eco/fetch_timing_eco.tcl $(FUNC_SDC) $(LAYOUT_SETTINGS),$(FETCH_SETUP_MARGIN) $(LAYOUT_TOOL_SETTINGS))
+	$(call content_key,$< $(FETCH_LAYOUT)/3_repair.cells $(FETCH_LAYOUT)/3_repair.nets eco/fetch_timing_eco.tcl $(ROUTED_REPAIR_HOOK) $(FUNC_SDC) $(LAYOUT_SETTINGS),$(FETCH_SETUP_MARGIN) $(LAYOUT_TOOL_SETTINGS))
 $(FETCH_RESULTS)/6_1_fill.odb: $(FETCH_KEYS)/timing_eco
 	rm -rf $(FETCH_RESULTS) && mkdir -p $(FETCH_RESULTS)
 	cp $(RESULTS)/5_route.sdc $(FETCH_RESULTS)/5_route.sdc
 	$(call FETCH_STEP,fetch_timing_eco,$(FETCH_LAYOUT)/4_route.odb,$@) ECO_CELLS=$(abspath $(FETCH_LAYOUT)/3_repair.cells) \
 		ECO_NETS=$(abspath $(FETCH_LAYOUT)/3_repair.nets) ECO_SETUP_MARGIN=$(FETCH_SETUP_MARGIN) \
+		ROUTED_REPAIR_HOOK=$(abspath $(ROUTED_REPAIR_HOOK)) \
 		ECO_HOLD_MARGIN=$$(grep -m1 '^export HOLD_SLACK_MARGIN' flow/config.mk | sed 's/.*= *//') \
 		> $(FETCH_LAYOUT)/5_timing_eco.log 2>&1 || $(call ECO_STEP_FAIL,$(FETCH_LAYOUT)/5_timing_eco.log,$@)
 	grep -h '^worst' $(FETCH_LAYOUT)/5_timing_eco.log

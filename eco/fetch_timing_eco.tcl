@@ -38,8 +38,9 @@ foreach inst [$block getInsts] {
 foreach net [$block getNets] {
     if {![dict exists $changed [$net getName]] || [$net getSigType] in {CLOCK POWER GROUND}} { $net setDoNotTouch 1 }
 }
-repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
-    -extract_args [list -ext_model_file $::env(RCX_RULES)] -route_args [list -droute_end_iter 64]
+# The repair itself is the layout tool's own command, kept in the tools folder (ROUTED_REPAIR_HOOK).
+source $::env(ROUTED_REPAIR_HOOK)
+routed_repair $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(RCX_RULES)
 foreach inst $held { $inst setPlacementStatus PLACED }
 foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
 foreach net [$block getNets] { $net setDoNotTouch 0 }
