@@ -57,6 +57,22 @@ counter's old cone) and 1,781 nets rerouted. ``make eco-fetch`` then runs in sav
 #. Repair on the changed nets to a 30 ps setup margin (ECO 1's ``eco/bist_repair.tcl``, design review F4), then
    ECO 1's incremental route with repair on global-route parasitics, fill and the flow's final views.
 
+The paths were judged on the placement estimate before any routing (``make eco-fetch-placed-timing`` and ``make
+eco-fetch-timing``, worst setup by endpoint group at SS):
+
+=================== ============================ ============================ ============================
+Group               Release 1.2's database       Placed, before repair        After repair
+=================== ============================ ============================ ============================
+Fetch arbitration   +74.3 ps                     -1,026.6 ps                  +56.8 ps
+Pass counter        in BIST's group, -87.9 ps    +258.3 ps                    +253.1 ps
+Group backgrounds   +678.1 ps                    +563.7 ps                    +678.1 ps
+BIST, other         -87.9 ps                     -86.6 ps                     -5.7 ps
+=================== ============================ ============================ ============================
+
+On release 1.2's own database the estimate puts the BIST group, the old counter among it, at -87.9 ps, where
+sign-off read +6.0 ps: it is pessimistic on these long paths. The BIST group's -5.7 ps after repair is release 1.2's
+sequencer path from busy, which the ECO may not touch; sign-off read it at +30.7 ps (run 43).
+
 Three layouts were built before this one:
 
 * Run 38, without spreading: 476 new cells fell in one 10 um square at 94% of its area, incremental global route
