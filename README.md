@@ -91,8 +91,8 @@ release 1.2's patched copy (`signoff/gardon_bde_bist.toml`), the same with mutan
 (`signoff/gardon_bde_fetch.toml`), the flow through global placement with its checks, the equivalence check of the
 placed netlist against the RTL (`make equivalence`), the early sign-off of the placed layout, the floorplan checks and
 `make needs-bad`, and ends with a line that counts the steps passed and failed. The mutants of releases 1.1 and 1.2
-take about ten minutes each more than CI allows, so they run only in `make signoff`. A clean clone of d202ec0 ran it
-in 19 minutes beside two sign-off runs (9 passed, 0 failed).
+take about ten minutes each more than CI allows, so they run only in `make signoff`. A clean clone of f2a6187 ran it
+in 18 minutes beside a sign-off run (9 passed, 0 failed).
 
 Outside CI (no time or memory is recorded where the column is blank):
 
