@@ -189,6 +189,15 @@ seed 99   28/30        19/20        13, 15; 93 (90 caught)
 
 Every survivor left is one of the earlier kinds with its reason in the mutant record; none is in fetch.
 
+Run 46: the layouts from a clean checkout
+-----------------------------------------
+
+A clean clone of 0a5543b with an empty build folder built all three layouts with ``make eco-fetch`` alone, at 8
+threads, in 18.5 minutes and 2.5 GB: release 1.1's final DEF with run 27's checksum (5c39cc44...), release 1.2's with
+run 34's (3fdb2351...) and release 1.3's with run 43's (6566eec5...). The commits after 0a5543b change records, the
+bench's phases (not the layout) and the place of the routed-block repair's command (into the tools folder), not its
+arguments.
+
 make signoff
 ------------
 
@@ -205,7 +214,7 @@ to minute 110, 11 GB to the end at 124 minutes.
 Three runs of that profile side by side would need 75 GB, two side by side 50 GB, and three an hour apart at most
 39.2 GB. ``make signoff`` therefore starts release 1.1's run, release 1.3's an hour later (its ECO is built in the
 meantime) and release 1.2's an hour after that, at 5 threads each: about 4 hours 15 minutes from a clean checkout,
-against the three hours planned. The time is the exceptions audit's, 95 minutes of each run; at 40 GB only two of
+against the three hours planned (the three layouts take about 18 minutes of it, run 46). The time is the exceptions audit's, 95 minutes of each run; at 40 GB only two of
 the three audits fit side by side, and a third run's first 33 minutes do not fit beside two audits. Each run's
 peak and per-minute profile are written to ``build/signoff_logs``.
 
