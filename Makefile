@@ -339,16 +339,22 @@ MODES := func shift
 SKEW_CORNERS := slow typical fast
 .PHONY: check-routed check-skew check-cells check-routed-bad
 
-check-routed: $(CHECKS)/routed.rpt check-skew check-cells
+# Each part runs whatever another gave.
+check-routed:
+	status=0; for check in $(CHECKS)/routed.rpt check-skew check-cells; do $(MAKE) --no-print-directory $$check || status=1; done; \
+		exit $$status
 
-# The flow's final DEF leaves out the routing obstructions, so the check reads a DEF of the final database.
+# The flow's final DEF leaves out the routing obstructions, so the check reads a DEF of the final database. The chain
+# list, which the scan shift reads, is written from the check's log whenever the check ran to its end, so that a
+# fault of another target (the utilization of release 1.3) does not stop the shift.
 $(CHECKS)/routed.rpt: $(LAYOUT_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
+	@rm -f $(CHECKS)/chains.txt
 	$(call LAYOUT_RUN,$(CURDIR)/flow/write_views.tcl) RUN_LOG_NAME_STEM=6_views VIEW_ODB=$(abspath $(FINAL_ODB)) \
 		VIEW_DEF=$(abspath $(CHECKS)/routed.def) VIEW_NETLIST=$(abspath $(CHECKS)/routed.v) > $(CHECKS)/views.log 2>&1
 	$(call LAYOUT_RUN,$(CURDIR)/scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=6_check_floorplan \
 		CHECK_DEF=$(abspath $(CHECKS)/routed.def) CHECK_CONFIG=$(CURDIR)/flow/config.mk CHECK_STAGE=routed > $@.log 2>&1 \
-		|| { sed -n '/^utilization/,$$p' $@.log; exit 1; }
+		|| { sed -n '/^utilization/,$$p' $@.log; grep -q ' faults:$$' $@.log && grep '^chain' $@.log > $(CHECKS)/chains.txt; exit 1; }
 	sed -n '/^utilization/,$$p' $@.log > $@
 	grep '^chain' $@ > $(CHECKS)/chains.txt
 	head -1 $@; tail -1 $@
@@ -514,7 +520,8 @@ $(SIM_DIR)/cells.v: $(CELL_MODELS)
 	rm $@.r
 	mv $@.new $@
 
-sim-scan: $(SIM_DIR)/cells.v $(CHECKS)/routed.rpt
+sim-scan: $(SIM_DIR)/cells.v
+	$(MAKE) --no-print-directory $(CHECKS)/routed.rpt || test -s $(CHECKS)/chains.txt
 	printf '%s\n' $(abspath $(SIM_DIR)/cells.v) $(MACRO_MODELS) $(abspath $(FINAL_NETLIST)) scripts/scan_shift_tb.sv > $(SIM_DIR)/scan.f
 	$(call SIMULATE,$(SIM_DIR)/scan.f,scan_shift_tb,+lengths=$(CHECKS)/chains.txt) > $(SIM_DIR)/scan.log 2>&1 \
 		|| { grep -h 'Error\|error\|FAIL' $(SIM_DIR)/scan.log | head -20; exit 1; }
