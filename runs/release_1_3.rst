@@ -114,8 +114,8 @@ Floorplan and scan targets     every other target holds: 26 core chains of 576 t
 core_clk skew, SS / TT / FF    37.9 / 34.5 / 35.6 ps
 pclk skew, SS / TT / FF        20.6 / 14.2 / 13.5 ps
 SLVT share                     4.3% (3,243 of 75,828)
-Scan shift, every chain        PASS, 32 chains (run by hand from the floorplan check's chain list, since
-                               ``make sim-scan`` stops when that check fails)
+Scan shift, every chain        PASS, 32 chains (first by hand from the floorplan check's chain list, then by
+                               ``make own-checks-fetch`` once the shift took that list from a failing check)
 Four-state reset               PASS, 15 control outputs known for 400 core cycles
 Placed cells                   75,828
 ``make handoff``               PASS at every corner; models within 2.14, 1.56 and 0.78 ps of the flat block at
