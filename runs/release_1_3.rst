@@ -198,6 +198,17 @@ run 34's (3fdb2351...) and release 1.3's with run 43's (6566eec5...). The commit
 bench's phases (not the layout) and the place of the routed-block repair's command (into the tools folder), not its
 arguments.
 
+Run 47: the release bars on the final commit's files
+----------------------------------------------------
+
+``signoff run signoff/gardon_bde_fetch.toml --release --out build/signoff_fetch_release -j 5`` in a working tree of
+0a5543b (the final bench, run 44's rows in ``runs/signoff.csv``) on run 43's layout, 21:40 to 23:43: **SIGNOFF
+PASS**, 30 checks passed, antenna, rebuilt, levels and faults not applicable, and the record check passing all 22 of
+its figures against run 44's rows. Peak 18.2 GB, 8.5 minutes in; 122.5 minutes. This is release 1.3's sign-off with
+the release bars, but in a working tree and on its own: ``make signoff`` from a clean checkout, with releases 1.1 and
+1.2 beside it, has not been run. After it the ``fetch_alternation`` row left ``signoff/pending``: release 1.3 meets
+the rule, while releases 1.1 and 1.2 keep the fault and ``make sim-misses`` still fails on release 1.1's RTL.
+
 make signoff
 ------------
 

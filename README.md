@@ -20,10 +20,10 @@ added in red and ECO 2's in blue. `make eco-picture` and `make picture` draw rel
   and the BIST pass counter placed again, made by a second functional ECO on release 1.2's routed database, with
   nothing changed at the pins ([Release 1.3](runs/release_1_3.rst); [integration notes, Release
   1.3](doc/integration.rst)). Its layout (run 43), which a clean checkout rebuilds with the same checksum (run 46),
-  passed sign-off in full in a working tree (run 44); its release run, `make signoff` from a clean checkout with the
-  release bars, has not been made. Releases 1.1 and 1.2 keep the fetch fault: beside a queue that wins after 16
-  losses, or a higher priority, two queues of one priority do not always alternate, and `make sim-misses` fails on
-  release 1.1's RTL.
+  passed sign-off in full in a working tree (run 44) and with the release bars (run 47, SIGNOFF PASS, 30 passed); its
+  release run, `make signoff` from a clean checkout with releases 1.1 and 1.2 beside it, has not been made. Releases
+  1.1 and 1.2 keep the fetch fault: beside a queue that wins after 16 losses, or a higher priority, two queues of one
+  priority do not always alternate, and `make sim-misses` fails on release 1.1's RTL.
 * Release 1.2, commit a1d0b92, run 36: release 1.1 with BIST data backgrounds. Its sign-off passed inside `make
   signoff` and release 1.1's in a run of its own ([Release 1.2](runs/release_1_2.rst)).
 * Release 1.1, commit d406893, signed off by run 27, rebuilds to the same final DEF ([Release 1.1](runs/release_1_1.rst)).
