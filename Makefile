@@ -346,14 +346,17 @@ check-routed:
 
 # The flow's final DEF leaves out the routing obstructions, so the check reads a DEF of the final database. The chain
 # list, which the scan shift reads, is written from the check's log whenever the check ran to its end, so that a
-# fault of another target (the utilization of release 1.3) does not stop the shift.
+# fault of another target does not stop the shift. CHECK_ECO names a functional ECO's release, whose utilization
+# the check prints against the band without holding it there (the outline stays the one fixed at RTL freeze).
+CHECK_ECO ?=
 $(CHECKS)/routed.rpt: $(LAYOUT_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
 	@rm -f $(CHECKS)/chains.txt
 	$(call LAYOUT_RUN,$(CURDIR)/flow/write_views.tcl) RUN_LOG_NAME_STEM=6_views VIEW_ODB=$(abspath $(FINAL_ODB)) \
 		VIEW_DEF=$(abspath $(CHECKS)/routed.def) VIEW_NETLIST=$(abspath $(CHECKS)/routed.v) > $(CHECKS)/views.log 2>&1
 	$(call LAYOUT_RUN,$(CURDIR)/scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=6_check_floorplan \
-		CHECK_DEF=$(abspath $(CHECKS)/routed.def) CHECK_CONFIG=$(CURDIR)/flow/config.mk CHECK_STAGE=routed > $@.log 2>&1 \
+		CHECK_DEF=$(abspath $(CHECKS)/routed.def) CHECK_CONFIG=$(CURDIR)/flow/config.mk CHECK_STAGE=routed \
+		CHECK_ECO='$(CHECK_ECO)' > $@.log 2>&1 \
 		|| { sed -n '/^utilization/,$$p' $@.log; grep -q ' faults:$$' $@.log && grep '^chain' $@.log > $(CHECKS)/chains.txt; exit 1; }
 	sed -n '/^utilization/,$$p' $@.log > $@
 	grep '^chain' $@ > $(CHECKS)/chains.txt
@@ -806,9 +809,9 @@ SIGNOFF_ARGS_gardon_bde_fetch = $(SIGNOFF_FETCH_CONFIG) $(SIGNOFF_FETCH_FLAGS) -
 SIGNOFF_RUN = python3 scripts/peak_memory.py --label $(1) --summary $(SIGNOFF_LOGS)/$(1).memory --profile $(SIGNOFF_LOGS)/$(1).profile -- \
 	signoff run $(SIGNOFF_ARGS_$(1)) -j $(SIGNOFF_THREADS_$(1)) > $(SIGNOFF_LOGS)/$(1).log 2>&1
 ECO_CHECK_SETTINGS = LAYOUT_RESULTS=$(ECO_BIST_RESULTS) CHECKS=$(FLOW_BUILD)/checks_bist SIM_DIR=$(FLOW_BUILD)/sim_bist \
-	SIGNOFF_OUT=$(SIGNOFF_BIST_OUT) PATHS_ODB=$(ECO_BIST_RESULTS)/6_final.odb IR_IMAGES=runs/ir_1_2
+	SIGNOFF_OUT=$(SIGNOFF_BIST_OUT) PATHS_ODB=$(ECO_BIST_RESULTS)/6_final.odb IR_IMAGES=runs/ir_1_2 CHECK_ECO='release 1.2'
 FETCH_CHECK_SETTINGS = LAYOUT_RESULTS=$(FETCH_RESULTS) CHECKS=$(FLOW_BUILD)/checks_fetch SIM_DIR=$(FLOW_BUILD)/sim_fetch \
-	SIGNOFF_OUT=$(SIGNOFF_FETCH_OUT) PATHS_ODB=$(FETCH_RESULTS)/6_final.odb IR_IMAGES=runs/ir_1_3
+	SIGNOFF_OUT=$(SIGNOFF_FETCH_OUT) PATHS_ODB=$(FETCH_RESULTS)/6_final.odb IR_IMAGES=runs/ir_1_3 CHECK_ECO='release 1.3'
 OWN_CHECKS := check-routed sim-scan sim-reset report-cells
 OWN_REPORTS := ir-map report-paths
 OWN_BLOCKS := own-checks own-checks-bist own-checks-fetch
