@@ -19,7 +19,8 @@ of the interface specification in one case, and its timing models fail the read-
 Release 1.3
 -----------
 
-Nothing changes at the pins. Sign-off's frozen check compares the ECO's layout with release 1.2's: ports, pins, pin
+Release 1.3 is commit 79dea9e. Run 48 built it from a clean checkout and signed it off with the release bars, beside
+releases 1.1 and 1.2, in one ``make signoff`` (``runs/release_1_3.rst``). Nothing changes at the pins. Sign-off's frozen check compares the ECO's layout with release 1.2's: ports, pins, pin
 order, outline, the place of every cell that the ECO does not remove, the clock tree and the supply layers M8, M9,
 V7 and V8 are unchanged. The bumps, supplies, clocks, resets, scan pins and port budgets are release 1.1's.
 

@@ -51,6 +51,7 @@ count of tracks over capacity. Area is standard cells and macros after detailed 
 45 Final bench on run 43's layout              sign-off       n/a         n/a       n/a         n/a      n/a n/a
 46 Clean clone of 0a5543b, three layouts       GDS            n/a         n/a       n/a         n/a      n/a n/a
 47 Run 43's layout with --release              sign-off       +30.7 ps    0         +9.3 ps     n/a      0   18,699
+48 Release 1.3, clean checkout of 79dea9e      GDS, sign-off  +30.7 ps    0         +9.3 ps     n/a      0   18,699
 == =========================================== ============== =========== ========= =========== ======== === ==========
 
 Rows 10, 13 and 14 were judged by sign-off, row 13 with ``--only slack,electrical,ir``. Row 13 also moved the
@@ -105,7 +106,7 @@ to 43 are release 1.3's ECO on release 1.2's database (``runs/release_1_3.rst``)
 where the stage says so (frozen and slack, run 41 in full), run 39's the placement estimate after repair, and
 overflow the incremental global route's. Row 44 is run 43's layout signed off in full (SIGNOFF PASS), row 45 its
 function checks and seven mutant draws on the final bench, row 46 a clean clone that built all three layouts with
-their checksums, row 47 the release bars on run 43's layout (SIGNOFF PASS). Run 38's DRC column stands for detailed routing's count when it was stopped, 1,069 to 1,247 over its last passes.
+their checksums, row 47 the release bars on run 43's layout (SIGNOFF PASS). Row 48 is release 1.3's release run: ``make signoff`` with its release bars from a clean checkout, SIGNOFF PASS on all three configurations in 241 minutes. Run 38's DRC column stands for detailed routing's count when it was stopped, 1,069 to 1,247 over its last passes.
 
 Records
 -------
@@ -124,7 +125,7 @@ Records
   (``runs/mutant_draws.rst``).
 * The BIST data backgrounds as an ECO on release 1.1, with its trial figures: run 32 (``runs/eco_bist.rst``).
 * Release 1.2: runs 34 to 36 (``runs/release_1_2.rst``).
-* Memory of the sign-off runs, and release 1.3: runs 37 to 47 (``runs/release_1_3.rst``).
+* Memory of the sign-off runs, and release 1.3: runs 37 to 48 (``runs/release_1_3.rst``).
 
 The ECO stage (``make eco``) was tried once on the trial build of run 14: one round on extracted wires kept setup
 at +46.9 ps and hold at +5.3 ps in the flow's own timing. The final sign-off left no violation for it, so the final

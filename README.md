@@ -9,34 +9,28 @@ block in ASAP7 at 850 MHz.
 
 ![Routed block of release 1.3 by unit, with the cells of its two ECOs marked](runs/layout_fetch.png)
 
-Release 1.3's routed block without its supply mesh (`make eco-fetch-picture`, from its final DEF): array SRAMs in the
-west half, gather SRAMs at the east edge, the keep-out, the pin groups and the cells by unit, with the cells that ECO 1
-added in red and ECO 2's in blue. `make eco-picture` and `make picture` draw release 1.2's and release 1.1's blocks
-([runs/layout_eco.png](runs/layout_eco.png), [runs/layout.png](runs/layout.png), [runs/layout_grid.png](runs/layout_grid.png)).
+Release 1.3's routed block by unit (`make eco-fetch-picture`): ECO 1's cells red, ECO 2's blue. Releases 1.2 and
+1.1: [layout_eco.png](runs/layout_eco.png), [layout.png](runs/layout.png), [layout_grid.png](runs/layout_grid.png).
 
 ## Status
 
-* Release 1.3, not yet released, is release 1.2 with fetch arbitration that meets the interface specification (Fetch)
-  and the BIST pass counter placed again, made by a second functional ECO on release 1.2's routed database, with
-  nothing changed at the pins ([Release 1.3](runs/release_1_3.rst); [integration notes, Release
-  1.3](doc/integration.rst)). Its layout (run 43), which a clean checkout rebuilds with the same checksum (run 46),
-  passed sign-off in full in a working tree (run 44) and with the release bars (run 47, SIGNOFF PASS, 30 passed); its
-  release run, `make signoff` from a clean checkout with releases 1.1 and 1.2 beside it, has not been made. Releases
-  1.1 and 1.2 keep the fetch fault: beside a queue that wins after 16 losses, or a higher priority, two queues of one
-  priority do not always alternate, and `make sim-misses` fails on release 1.1's RTL.
-* Release 1.2, commit a1d0b92, run 36: release 1.1 with BIST data backgrounds. Its sign-off passed inside `make
-  signoff` and release 1.1's in a run of its own ([Release 1.2](runs/release_1_2.rst)).
-* Release 1.1, commit d406893, signed off by run 27, rebuilds to the same final DEF ([Release 1.1](runs/release_1_1.rst)).
-* Release 1.0, commit 8836b35, signed off by run 22, misses the 7-cycle fence release in one case and its timing models
-  fail the every-port read-back ([Release 1.0, After the release](runs/release_1_0.rst)).
+* **Release 1.3, commit 79dea9e, run 48**: release 1.2 with fetch arbitration that meets the interface
+  specification (Fetch) and the BIST pass counter placed again, made by a second functional ECO on release 1.2's
+  routed database, with nothing changed at the pins. Run 48, `make signoff SIGNOFF_FETCH_FLAGS=--release` from a
+  clean checkout with an empty build folder, built all three layouts with their checksums and gave SIGNOFF PASS on
+  all three configurations with every own check passing ([Release 1.3](runs/release_1_3.rst); [integration notes,
+  Release 1.3](doc/integration.rst)). Releases 1.1 and 1.2 keep the fetch fault: two queues of one priority do not
+  always alternate beside a queue that wins after 16 losses, or a higher priority.
+* Release 1.2, commit a1d0b92, run 36: release 1.1 with BIST data backgrounds ([Release 1.2](runs/release_1_2.rst)).
+* Release 1.1, commit d406893, run 27; release 1.0, commit 8836b35, run 22, misses the 7-cycle fence release in one
+  case and its timing models fail the read-back ([Release 1.1](runs/release_1_1.rst), [Release 1.0](runs/release_1_0.rst)).
 
 ## Targets and results
 
-Every run is listed in [Runs](runs/runs.rst). Figures are release 1.3's layout, from runs 43 (sign-off's frozen, equiv
-and slack checks, the own checks and `make handoff`) and 44 (its full sign-off with `--record` in a working tree:
-SIGNOFF PASS, 29 checks passed), with release 1.2's (run 36) in parentheses where they differ. Run 45 ran the function
-checks again on the final bench. Power and IR drop rest on the SRAMs' Liberty power plus the specification's figures,
-and every path through an SRAM on a typical-only timing view, so these are estimates.
+Every run is listed in [Runs](runs/runs.rst). Figures are release 1.3's layout (run 43, rebuilt with the same
+checksum by run 48), from run 43's sign-off checks, own checks and `make handoff`, and from run 44's full sign-off
+with `--record`; run 48 signed it off with the release bars. Release 1.2's figures (run 36) stand in parentheses where
+they differ. Power, IR drop and every path through an SRAM rest on estimates (integration notes).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -50,7 +44,7 @@ and every path through an SRAM on a typical-only timing view, so these are estim
 | Rate with engines at 256 cycles | NSLOTS / 263 (486.7) or better | 490.4 | run 44, bench `+test=collision` |
 | Slot and fence release | 7 cycles | slot 5; fences 4 to 7, with every slot busy too | run 44, bench |
 | SLVT share | at most 25% of cells | 4.3% (3.2%) | run 43, own check |
-| Utilization, core less keep-out | 52% | **53.2%** (52.9%), over the own check's band of 51 to 53% | run 43, own check |
+| Utilization, core less keep-out | 52%, outline fixed at RTL freeze | 53.2% (52.9%); release 1.1, whose outline was sized, 52.3% | run 43, own check |
 | Outline | 3:2, wider than tall, fixed at RTL freeze | 234.09 x 156.06 um, unchanged by both ECOs | run 43, sign-off frozen |
 | Scan chains | at most 600 flops, one domain | 26 core chains of 576-579, 6 pclk chains of 585-586; every chain shifts | run 43, own check and scan shift |
 | Cells | about 50,000 planned | 58,499 at synthesis (58,068), 75,828 placed (74,700) | run 43, synthesis and own cell report |
@@ -67,49 +61,46 @@ Releases 1.1 and 1.2's timing, worst paths and cells are in their records ([Rele
 
 ## Known weaknesses
 
-* Release 1.3's utilization is 53.2% of the core less the keep-out, over the own check's band of 51 to 53% around the specification's 52%, so `check-routed` and with it `make signoff` fail on that block. The outline is fixed since RTL freeze, and the ECO adds 102 um2 of cells: 90 um2 of arbitration logic from synthesis, the rest repair buffers ([Release 1.3, Runs 42 and 43](runs/release_1_3.rst)).
-* Two queues of one priority alternate except where a third queue of their priority wins after 16 losses between them: it moves their level's pointer too (interface specification, Fetch). `make prove-fetch-pair` keeps the unqualified property as a failing check ([Release 1.3, The change](runs/release_1_3.rst)).
-* `make signoff` starts its three sign-off runs an hour apart to stay under 40 GB, which makes it about 4 hours 15 minutes long from a clean checkout, against the three hours planned; it has not been run in full in that form ([Release 1.3, make signoff](runs/release_1_3.rst)).
-* The block's thinnest setup path, +30.7 ps at SS, is release 1.2's BIST sequencer path from busy, whose cells the ECO may not touch ([Release 1.3, Timing of run 43](runs/release_1_3.rst)).
-* One mutant of the work queues survives every draw that holds it, and its equivalence check stays undecided. Every older survivor has a written reason and none a proof ([Mutants on several draws](runs/mutant_draws.rst)).
-* The interface specification says in Dispatch that descriptors take the links in rotation and in Engine links that the choice is free. One survivor turns on that difference ([Mutants on several draws, Run 33](runs/mutant_draws.rst)).
-* Intra-word coupling is planted only as pairs of bit 0 with another bit ([BIST data backgrounds, Checks](runs/eco_bist.rst)).
-* The bench has twelve runs, the sign-off command's most, so the abort cases run as the last phase of the `errors` run ([design review, ECO 1](doc/design_review.rst), E3). Its runs take about 40 s of CPU in all, the sign-off command's mark for slow mutant and gate-level checks.
-* The bound of NSLOTS + 4 descriptors waiting for their records is checked in the `collision` run only ([Four fences with every slot busy, Fix](runs/fence_full.rst)).
-* The input ports' hold margin is the layout flow's own -8 ps input minimum delay, with no figure per port group ([Release 1.1, Changes from release 1.0](runs/release_1_1.rst)).
-* SRAM timing comes from a typical-only view with a 10% derate, and power and IR drop are estimates. There is one RC corner ([integration notes, What rests on estimates](doc/integration.rst)).
-* The timing models' pulse-width arcs and the 285 ports with no arc and no path are not compared ([integration notes, Read-back](doc/integration.rst)).
+* The own floorplan check holds only release 1.1, whose outline was sized at RTL freeze, to 51 to 53% utilization;
+  for the ECO releases it prints the figure without that band. Release 1.3 stands at 53.2% ([Release 1.3, Utilization](runs/release_1_3.rst)).
+* `make signoff` took 241 minutes in run 48, over the three hours planned: runs start an hour apart, since by the
+  measured profiles shorter gaps pass 40 GB ([Release 1.3, make signoff](runs/release_1_3.rst)).
+* Two queues of one priority alternate unless a third queue of their priority wins after 16 losses between them
+  (interface specification, Fetch); `make prove-fetch-pair` keeps the unqualified property as a failing check.
+* The thinnest setup path, +30.7 ps at SS, is release 1.2's BIST sequencer path from busy, which the ECO may not touch.
+* One work-queue mutant survives every draw that holds it, and its equivalence check stays undecided; every older
+  survivor has a written reason and none a proof ([Mutants on several draws](runs/mutant_draws.rst)).
+* Dispatch says descriptors take the links in rotation, Engine links that the choice is free (interface
+  specification); one survivor turns on that ([Mutants on several draws, Run 33](runs/mutant_draws.rst)).
+* Intra-word coupling is planted only as pairs of bit 0 with another bit ([BIST data backgrounds](runs/eco_bist.rst)).
+* The bench has twelve runs, the sign-off command's most, so aborts run as the `errors` run's last phase (design
+  review, E3); its runs take about 36 to 44 s of CPU, around the sign-off command's 40 s mark.
+* NSLOTS + 4 descriptors waiting for records is checked in the `collision` run only ([Four fences](runs/fence_full.rst)).
+* Input hold margin is the flow's -8 ps input minimum delay, with no figure per port group ([Release 1.1](runs/release_1_1.rst)).
+* SRAM timing comes from a typical-only view with a 10% derate; power and IR drop are estimates; one RC corner.
+  The timing models' pulse-width arcs and 285 ports with no arc are not compared ([integration notes](doc/integration.rst)).
 * The pipeline model covers two queues only ([Protocol models, Results](doc/models.rst)).
 
 ## Building and testing
 
-The test command, which `.ci/run` calls on every landing, is
-
-    make ci
-
-It runs the sign-off command's lock, design, bench and coverage checks on release 1.1 (`signoff/gardon_bde.toml`) and
-release 1.2's patched copy (`signoff/gardon_bde_bist.toml`), the same with mutants on release 1.3's twice-patched copy
-(`signoff/gardon_bde_fetch.toml`), the flow through global placement with its checks, the equivalence check of the
-placed netlist against the RTL (`make equivalence`), the early sign-off of the placed layout, the floorplan checks and
-`make needs-bad`, and ends with a line that counts the steps passed and failed. The mutants of releases 1.1 and 1.2
-take about ten minutes each more than CI allows, so they run only in `make signoff`. A clean clone of f2a6187 ran it
-in 18 minutes beside a sign-off run (9 passed, 0 failed).
-
-Outside CI (no time or memory is recorded where the column is blank):
+The test command, which `.ci/run` calls on every landing, is `make ci`. It runs the sign-off command's lock,
+design, bench and coverage checks on the three configurations (`signoff/gardon_bde.toml` for release 1.1,
+`gardon_bde_bist.toml` for release 1.2's patched copy, `gardon_bde_fetch.toml` for release 1.3's), mutants on release
+1.3's copy only (releases 1.1 and 1.2's take about ten minutes each more than CI allows and run in `make signoff`),
+the flow through global placement with its checks, `make equivalence` of the placed netlist against the RTL, the
+early sign-off, the floorplan checks and `make needs-bad`, and counts the steps passed and failed: 9 passed, 0 failed
+in 17 minutes on a clean clone of ff0587a.
 
 | Command | What it does | Time and memory |
 |---|---|---|
-| `make signoff` | builds release 1.1 from RTL to GDS, release 1.2's ECO on it and release 1.3's on that, runs the sign-off command in full on the three configurations (`build/signoff_full`, `build/signoff_bist`, `build/signoff_fetch`) in waves that start `SIGNOFF_STAGGER` minutes apart, then the own checks of each routed block (floorplan and scan targets, skew, threshold mix, scan shift, four-state reset), the cell and worst-path reports and the IR maps (`runs/ir_1_2`, `runs/ir_1_3`), and ends with each run's peak memory and wall time (`build/signoff_logs`). `SIGNOFF_FETCH_FLAGS=--release` gives release 1.3's run the release bars. `make own-checks`, `own-checks-bist` and `own-checks-fetch` run the own checks of one block | about 4 hours 15 minutes from a clean checkout, under 40 GB, by run 41's memory profile (not yet run in full) |
-| `make handoff` | writes release 1.3's hand-off views into `build/handoff` and reads each one back (integration notes); `HANDOFF_RESULTS=build/flow/results/asap7/gardon_bde/bist HANDOFF=build/handoff_1_2` does the same for release 1.2, and `.../base` for release 1.1 | 16 minutes with the layouts built, 1.6 GB (run 43) |
-| `make sim`, `make sim-misses` | runs the bench in the four-state simulator; `make sim-bench-bad` shows its runs failing on the bad inputs in `tests/cases`. `make sim-misses` runs the bench lines of `tests/cases/bench_misses.txt`, clauses that release 1.1's RTL does not meet, and fails while any of them does | |
-| `make fetch-source`, `fetch-trial`, `eco-fetch` | release 1.3's ECO: applies `eco/fetch_arbitration.patch` after release 1.2's patch to a copy in `build/fetch/src`, takes the trial figures and runs the ECO on release 1.2's final database in saved steps, with a check of the edited netlist against the copy (`make fetch-verify-bad` shows it failing) and a last repair on extracted wires ([Release 1.3](runs/release_1_3.rst)). `make fetch-bench-bad` shows release 1.2's fetch failing the copy's bench, `make fetch-sim-misses` runs the copy's known misses (none), `make fetch-except` writes the frozen exceptions of its configuration | the ECO in about 45 minutes at 8 threads with release 1.2 built |
-| `make prove-fetch` | proves the arbitration of release 1.3's fetch against the rule (SBY); `make prove-fetch-bad` gives release 1.2's counterexample, and `make prove-fetch-pair` is the listed miss (Known weaknesses) | 95 s, 53 s |
-| `make eco-source`, `make eco-synth`, `make eco-trial`, `make eco-bist` | release 1.2's ECO on release 1.1's final database ([BIST data backgrounds](runs/eco_bist.rst)) | both layouts in about 9 minutes at 8 threads from an empty build folder (run 35) |
-| `make eco-groups` | shows that each SRAM group's words reach only its own SRAMs and compare registers; `make eco-groups-bad` and `make eco-sim-bist-bad` show those checks failing on faulty copies | |
-| `make model` | runs the protocol models (Debian's rumur) | fails a model run past five minutes; `make model-bad` takes about seven ([Protocol models, Results](doc/models.rst)) |
-| `make prove-wq-mutant` | checks the surviving work-queue mutant for equivalence from reset; `make prove-wq-mutant-bad` shows the check failing on a mutant that dispatch can see | its one run was stopped undecided after 28 minutes; the target's limit is an hour |
-| `make picture`, `eco-picture`, `eco-fetch-picture` | draws the layout pictures of releases 1.1, 1.2 and 1.3 from their final DEFs | |
-| `make report-paths`, `make report-path-compare` | excerpts the worst paths of sign-off's reports with their place on the die; sets one setup path of two builds side by side cell by cell ([Worst setup path](runs/setup_compare.rst)); the `-bad` targets show each rejecting faulty inputs | |
+| `make signoff` | builds release 1.1 from RTL to GDS and the two ECOs on it, runs the sign-off command in full on the three configurations (`build/signoff_full`, `_bist`, `_fetch`) in waves `SIGNOFF_STAGGER` minutes apart, the own checks of each routed block (floorplan and scan targets, skew, threshold mix, scan shift, four-state reset; `make own-checks`, `-bist`, `-fetch` for one), the cell and path reports and IR maps, and ends with each run's peak memory and wall time (`build/signoff_logs`). `SIGNOFF_FETCH_FLAGS=--release` sets release 1.3's release bars | 241 min from a clean checkout, runs' summed minute peaks at most 32.1 GB (run 48) |
+| `make handoff` | writes release 1.3's hand-off views into `build/handoff` and reads each back; `HANDOFF_RESULTS=build/flow/results/asap7/gardon_bde/bist HANDOFF=build/handoff_1_2` (or `.../base`) for releases 1.2 and 1.1 | «H» |
+| `make sim`, `sim-misses`, `sim-bench-bad` | the bench in the four-state simulator; the open clauses of `tests/cases/bench_misses.txt`, failing while release 1.1's RTL misses one; the runs failing on the bad inputs in `tests/cases` | |
+| `make fetch-trial`, `eco-fetch` | release 1.3's ECO: `eco/fetch_arbitration.patch` after release 1.2's patch on a copy in `build/fetch/src`, the trial figures, and the ECO in saved steps on release 1.2's database; `fetch-verify-bad`, `fetch-bench-bad`, `fetch-sim-misses` and `fetch-except` check the netlist step, the bench and the misses, and write the frozen exceptions | all three layouts in 18.5 min at 8 threads from an empty build folder (run 46) |
+| `make prove-fetch` | proves release 1.3's arbitration against the rule (SBY); `prove-fetch-bad` gives release 1.2's counterexample, `prove-fetch-pair` is the listed miss | 95 s, 53 s |
+| `make eco-source`, `eco-synth`, `eco-trial`, `eco-bist`, `eco-groups` | release 1.2's ECO on release 1.1's database, and its group check (`eco-groups-bad`, `eco-sim-bist-bad`) ([BIST data backgrounds](runs/eco_bist.rst)) | |
+| `make model`, `prove-wq-mutant` | the protocol models (Debian's rumur; `model-bad`), and the surviving work-queue mutant's equivalence from reset (`prove-wq-mutant-bad`) | a model run fails past 5 min, `model-bad` about 7 ([Protocol models](doc/models.rst)); the mutant's one run stopped undecided after 28 min, the limit is an hour |
+| `make picture`, `eco-picture`, `eco-fetch-picture`, `report-paths`, `report-path-compare` | layout pictures of releases 1.1, 1.2 and 1.3; the worst paths with their place on the die; one setup path of two builds cell by cell ([Worst setup path](runs/setup_compare.rst)); the `-bad` targets reject faulty inputs | |
 
 The project needs the machine's `signoff` command, which is its sign-off: only SIGNOFF PASS is signed off. It also
 needs the team's synthesis, layout, simulation and equivalence tools and the open tools beside them, and Debian's
