@@ -45,8 +45,8 @@ Take release 1.3's views: ``make handoff`` at the release commit writes them int
 come from ``make handoff HANDOFF_RESULTS=build/flow/results/asap7/gardon_bde/bist HANDOFF=build/handoff_1_2``).
 Their timing models read back within 2.14 ps of the flat block at SS, 1.56 ps at TT and 0.78 ps at FF on all
 3,273 compared ports, and within 0.25 ps on each clock's minimum period and insertion. These figures are from run
-43, the release layout's ``make handoff`` in a working tree (``runs/release_1_3.rst``), which took 16 minutes and
-1.6 GB with the layouts built.
+48, ``make handoff`` in the release run's clone after its ``make signoff`` (14.7 minutes, 1.6 GB), and run 43 gave
+the same (``runs/release_1_3.rst``).
 
 Release 1.2
 -----------

@@ -311,6 +311,11 @@ shift  TT     +4,181.1 / +4,180.9 +20.8 / +20.8 ps    the same
 shift  FF     +4,542.4 / +4,542.0 +9.5 / +9.3 ps      the same
 ====== ====== =================== =================== ======================================================
 
+Then ``make handoff`` in the same clone, with nothing else running but a CI run of a later commit in another folder:
+every view written and read back with PASS at every corner (no FAIL line), the timing models within 2.14, 1.56 and
+0.78 ps of the flat block at SS, TT and FF over 3,273 compared ports, core_clk's minimum period 1,155.05, 813.75 and
+723.69 ps, all as run 43's; 14.7 minutes, peak 1.6 GB.
+
 Release 1.3's worst hold at FF, in both modes, is the scan input of ``u_fetch.g_queue[7].remaining_q[6]`` from its
 neighbour on the chain; at SS and TT it is a queue FIFO's pointer synchronizer's scan input. The worst paths'
 places on the die are in "Timing of run 43": run 48 rebuilt that layout with the same checksum.

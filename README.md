@@ -37,7 +37,7 @@ they differ. Power, IR drop and every path through an SRAM rest on estimates (in
 | core_clk setup at SS, 5% OCV, 35 ps uncertainty | 850 MHz, slack >= 0; release 1.3's goal 25 ps | +30.7 ps, TNS 0, on the BIST sequencer's path from busy; arbitration +60.5 ps, pass counter +228.9 ps (+6.0 ps, at the pass counter) | run 43, sign-off slack |
 | Hold at FF, 10 ps uncertainty | slack >= 0 | +9.3 ps inside the block (func and shift) (+9.5 ps) | run 43, sign-off slack |
 | Shift mode at 100 MHz | slack >= 0 | setup +3,548 ps, hold +9.3 ps | run 43, sign-off slack |
-| Timing models against the flat block | | within 2.14 ps at SS, 1.56 at TT and 0.78 at FF on every compared port; core_clk minimum period 1,155.05 ps at SS (1,175.11) | run 43, `make handoff` |
+| Timing models against the flat block | | within 2.14 ps at SS, 1.56 at TT and 0.78 at FF on every compared port; core_clk minimum period 1,155.05 ps at SS (1,175.11) | runs 43 and 48, `make handoff` |
 | Clock skew | 80 ps | core_clk 37.9 ps at SS (41.2), pclk 20.6 ps | run 43, own check |
 | Fetch arbitration | interface specification, Fetch | every burst of the small run judged against the rule, release 1.2's fetch failing it; winners, the 16-loss rule and the loss bound proven on `bde_fetch` | `make fetch-bench-bad`, `make prove-fetch` |
 | Sustained dispatch and record rates | 500 per kcycle each | 500.0 and 500.0 | run 44, bench `+test=virus` |
@@ -94,7 +94,7 @@ in 17 minutes on a clean clone of ff0587a.
 | Command | What it does | Time and memory |
 |---|---|---|
 | `make signoff` | builds release 1.1 from RTL to GDS and the two ECOs on it, runs the sign-off command in full on the three configurations (`build/signoff_full`, `_bist`, `_fetch`) in waves `SIGNOFF_STAGGER` minutes apart, the own checks of each routed block (floorplan and scan targets, skew, threshold mix, scan shift, four-state reset; `make own-checks`, `-bist`, `-fetch` for one), the cell and path reports and IR maps, and ends with each run's peak memory and wall time (`build/signoff_logs`). `SIGNOFF_FETCH_FLAGS=--release` sets release 1.3's release bars | 241 min from a clean checkout, runs' summed minute peaks at most 32.1 GB (run 48) |
-| `make handoff` | writes release 1.3's hand-off views into `build/handoff` and reads each back; `HANDOFF_RESULTS=build/flow/results/asap7/gardon_bde/bist HANDOFF=build/handoff_1_2` (or `.../base`) for releases 1.2 and 1.1 | «H» |
+| `make handoff` | writes release 1.3's hand-off views into `build/handoff` and reads each back; `HANDOFF_RESULTS=build/flow/results/asap7/gardon_bde/bist HANDOFF=build/handoff_1_2` (or `.../base`) for releases 1.2 and 1.1 | 14.7 min with the layouts built, 1.6 GB (run 48) |
 | `make sim`, `sim-misses`, `sim-bench-bad` | the bench in the four-state simulator; the open clauses of `tests/cases/bench_misses.txt`, failing while release 1.1's RTL misses one; the runs failing on the bad inputs in `tests/cases` | |
 | `make fetch-trial`, `eco-fetch` | release 1.3's ECO: `eco/fetch_arbitration.patch` after release 1.2's patch on a copy in `build/fetch/src`, the trial figures, and the ECO in saved steps on release 1.2's database; `fetch-verify-bad`, `fetch-bench-bad`, `fetch-sim-misses` and `fetch-except` check the netlist step, the bench and the misses, and write the frozen exceptions | all three layouts in 18.5 min at 8 threads from an empty build folder (run 46) |
 | `make prove-fetch` | proves release 1.3's arbitration against the rule (SBY); `prove-fetch-bad` gives release 1.2's counterexample, `prove-fetch-pair` is the listed miss | 95 s, 53 s |
