@@ -89,7 +89,7 @@ design, bench and coverage checks on the three configurations (`signoff/gardon_b
 1.3's copy only (releases 1.1 and 1.2's take about ten minutes each more than CI allows and run in `make signoff`),
 the flow through global placement with its checks, `make equivalence` of the placed netlist against the RTL, the
 early sign-off, the floorplan checks and `make needs-bad`, and counts the steps passed and failed: 9 passed, 0 failed
-in 17 minutes on a clean clone of ff0587a.
+in 15 minutes on a clean clone of 2aeb67b, beside `make handoff`.
 
 | Command | What it does | Time and memory |
 |---|---|---|
