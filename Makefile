@@ -323,6 +323,9 @@ eco-picture: $(ECO_BIST_RESULTS)/6_final.gds
 # Functional ECO of release 1.3 on release 1.2's routed block
 include eco/fetch.mk
 
+# Functional ECO of release 1.4 on release 1.3's routed block
+include eco/dispatch.mk
+
 # Checks of the routed block
 # Floorplan and scan targets, clock skew in each mode at each corner, and the threshold mix. They read release
 # 1.1's layout, or release 1.2's with LAYOUT_RESULTS=$(ECO_BIST_RESULTS) (make signoff passes it, with folders of
@@ -567,10 +570,10 @@ picture: $(FINAL_DEF)
 # where it has one. Each stage is keyed on its inputs' contents like the flow's, and each step's run time goes to
 # times/. The read-back opens every view once with another tool, and fails the target on any FAIL.
 HANDOFF := build/handoff
-# Release 1.3's block; release 1.2's views come from make handoff HANDOFF_RESULTS=$(ECO_BIST_RESULTS)
-# HANDOFF=build/handoff_1_2, release 1.1's from make handoff HANDOFF_RESULTS=$(RESULTS)
-# HANDOFF=build/handoff_1_1
-HANDOFF_RESULTS ?= $(FETCH_RESULTS)
+# Release 1.4's block; release 1.3's views come from make handoff HANDOFF_RESULTS=$(FETCH_RESULTS)
+# HANDOFF=build/handoff_1_3, release 1.2's from HANDOFF_RESULTS=$(ECO_BIST_RESULTS) HANDOFF=build/handoff_1_2,
+# release 1.1's from HANDOFF_RESULTS=$(RESULTS) HANDOFF=build/handoff_1_1
+HANDOFF_RESULTS ?= $(DISPATCH_RESULTS)
 HANDOFF_ODB := $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF_KEYS := $(HANDOFF)/keys
 HANDOFF_LOGS := $(HANDOFF)/logs
@@ -776,20 +779,20 @@ needs-bad:
 	@grep -h 'missing: .*program openroad' $(FLOW_BUILD)/needs_bad_handoff.log
 	@echo "make signoff and make handoff stopped at once on both machines."
 
-# Sign-off of the three releases: release 1.1's layout from a clean build, release 1.2's ECO on it and release 1.3's
-# ECO on that, the sign-off command in full on each configuration with a folder of its own, and the project's own
-# checks of each routed block and its netlist. The runs start in waves that fit the machine's memory: SIGNOFF_WAVES
-# lists the waves, each a comma-joined list of configuration names, with the threads of each run in
+# Sign-off of the four releases: release 1.1's layout from a clean build and the ECOs of releases 1.2, 1.3 and 1.4,
+# each on the one before, the sign-off command in full on each configuration with a folder of its own, and the
+# project's own checks of each routed block and its netlist. The runs start in waves that fit the machine's memory:
+# SIGNOFF_WAVES lists the waves, each a comma-joined list of configuration names, with the threads of each run in
 # SIGNOFF_THREADS_<name>. A wave starts SIGNOFF_STAGGER minutes after the one before it, or as soon as every run of
 # the earlier waves has ended. One sign-off run at 5 threads peaks at 25 GB (PSS of its tree) ten minutes in, while
 # its early checks run side by side, and holds 13 to 15 GB through its exceptions audit, the last 95 of its 124
-# minutes (run 41's profile), so three runs an hour apart stay under 40 GB where two side by side would not. Release
-# 1.3's ECO is built while the first wave runs, and its run waits for it. The own checks that need no sign-off report
-# run once the last wave has started, the reports that read one after every run. Each run's peak memory (the sign-off
-# command and every tool below it), its largest sum in each minute and its wall time go to
+# minutes (run 41's profile), so runs an hour apart stay under 40 GB where two side by side would not. The ECOs of
+# releases 1.3 and 1.4 are built while the first wave runs, and their runs wait for them. The own checks that need no
+# sign-off report run once the last wave has started, the reports that read one after every run. Each run's peak
+# memory (the sign-off command and every tool below it), its largest sum in each minute and its wall time go to
 # build/signoff_logs/<name>.memory and .profile, and the target ends with their table. Every part runs; the target
-# fails if any of them did. SIGNOFF_FETCH_FLAGS=--release gives release 1.3's run the release bars, SIGNOFF_BIST_FLAGS
-# release 1.2's.
+# fails if any of them did. SIGNOFF_DISPATCH_FLAGS=--release gives release 1.4's run the release bars,
+# SIGNOFF_FETCH_FLAGS release 1.3's and SIGNOFF_BIST_FLAGS release 1.2's.
 SIGNOFF_OUT := build/signoff_full
 SIGNOFF_BIST_CONFIG := signoff/gardon_bde_bist.toml
 SIGNOFF_BIST_OUT := build/signoff_bist
@@ -797,30 +800,37 @@ SIGNOFF_BIST_FLAGS ?=
 SIGNOFF_FETCH_CONFIG := signoff/gardon_bde_fetch.toml
 SIGNOFF_FETCH_OUT := build/signoff_fetch
 SIGNOFF_FETCH_FLAGS ?=
+SIGNOFF_DISPATCH_CONFIG := signoff/gardon_bde_dispatch.toml
+SIGNOFF_DISPATCH_OUT := build/signoff_dispatch
+SIGNOFF_DISPATCH_FLAGS ?=
 SIGNOFF_LOGS := build/signoff_logs
-SIGNOFF_WAVES := gardon_bde gardon_bde_fetch gardon_bde_bist
+SIGNOFF_WAVES := gardon_bde gardon_bde_dispatch gardon_bde_fetch gardon_bde_bist
 SIGNOFF_STAGGER := 60
 SIGNOFF_THREADS_gardon_bde := 5
 SIGNOFF_THREADS_gardon_bde_bist := 5
 SIGNOFF_THREADS_gardon_bde_fetch := 5
+SIGNOFF_THREADS_gardon_bde_dispatch := 5
 SIGNOFF_ARGS_gardon_bde = $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
 SIGNOFF_ARGS_gardon_bde_bist = $(SIGNOFF_BIST_CONFIG) $(SIGNOFF_BIST_FLAGS) --out $(SIGNOFF_BIST_OUT)
 SIGNOFF_ARGS_gardon_bde_fetch = $(SIGNOFF_FETCH_CONFIG) $(SIGNOFF_FETCH_FLAGS) --out $(SIGNOFF_FETCH_OUT)
+SIGNOFF_ARGS_gardon_bde_dispatch = $(SIGNOFF_DISPATCH_CONFIG) $(SIGNOFF_DISPATCH_FLAGS) --out $(SIGNOFF_DISPATCH_OUT)
 SIGNOFF_RUN = python3 scripts/peak_memory.py --label $(1) --summary $(SIGNOFF_LOGS)/$(1).memory --profile $(SIGNOFF_LOGS)/$(1).profile -- \
 	signoff run $(SIGNOFF_ARGS_$(1)) -j $(SIGNOFF_THREADS_$(1)) > $(SIGNOFF_LOGS)/$(1).log 2>&1
 ECO_CHECK_SETTINGS = LAYOUT_RESULTS=$(ECO_BIST_RESULTS) CHECKS=$(FLOW_BUILD)/checks_bist SIM_DIR=$(FLOW_BUILD)/sim_bist \
 	SIGNOFF_OUT=$(SIGNOFF_BIST_OUT) PATHS_ODB=$(ECO_BIST_RESULTS)/6_final.odb IR_IMAGES=runs/ir_1_2 CHECK_ECO='release 1.2'
 FETCH_CHECK_SETTINGS = LAYOUT_RESULTS=$(FETCH_RESULTS) CHECKS=$(FLOW_BUILD)/checks_fetch SIM_DIR=$(FLOW_BUILD)/sim_fetch \
 	SIGNOFF_OUT=$(SIGNOFF_FETCH_OUT) PATHS_ODB=$(FETCH_RESULTS)/6_final.odb IR_IMAGES=runs/ir_1_3 CHECK_ECO='release 1.3'
+DISPATCH_CHECK_SETTINGS = LAYOUT_RESULTS=$(DISPATCH_RESULTS) CHECKS=$(FLOW_BUILD)/checks_dispatch SIM_DIR=$(FLOW_BUILD)/sim_dispatch \
+	SIGNOFF_OUT=$(SIGNOFF_DISPATCH_OUT) PATHS_ODB=$(DISPATCH_RESULTS)/6_final.odb IR_IMAGES=runs/ir_1_4 CHECK_ECO='release 1.4'
 OWN_CHECKS := check-routed sim-scan sim-reset report-cells
 OWN_REPORTS := ir-map report-paths
-OWN_BLOCKS := own-checks own-checks-bist own-checks-fetch
-.PHONY: signoff own-checks own-checks-bist own-checks-fetch own-checks-all
+OWN_BLOCKS := own-checks own-checks-bist own-checks-fetch own-checks-dispatch
+.PHONY: signoff own-checks own-checks-bist own-checks-fetch own-checks-dispatch own-checks-all
 signoff: $(RESULTS)/6_final.gds $(ECO_BIST_RESULTS)/6_final.gds $(ECO_SYNTH)/netlist.v
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	status=0; start=$$(date +%s); waves=($(SIGNOFF_WAVES)); pids=(); \
-	python3 scripts/peak_memory.py --label fetch-layout --summary $(SIGNOFF_LOGS)/fetch-layout.memory -- \
-		$(MAKE) --no-print-directory eco-fetch $(FETCH_SYNTH)/netlist.v > $(SIGNOFF_LOGS)/fetch-layout.log 2>&1 & layout=$$!; \
+	python3 scripts/peak_memory.py --label eco-layouts --summary $(SIGNOFF_LOGS)/eco-layouts.memory -- \
+		$(MAKE) --no-print-directory eco-dispatch $(FETCH_SYNTH)/netlist.v $(DISPATCH_SYNTH)/netlist.v > $(SIGNOFF_LOGS)/eco-layouts.log 2>&1 & layout=$$!; \
 	for index in "$${!waves[@]}"; do \
 		while [ $$(date +%s) -lt $$(( start + index * $(SIGNOFF_STAGGER) * 60 )) ]; do \
 			running=0; for pid in "$${pids[@]}"; do kill -0 $$pid 2> /dev/null && running=1; done; \
@@ -833,8 +843,11 @@ signoff: $(RESULTS)/6_final.gds $(ECO_BIST_RESULTS)/6_final.gds $(ECO_SYNTH)/net
 			gardon_bde) $(call SIGNOFF_RUN,gardon_bde) & pids+=($$!) ;; \
 			gardon_bde_bist) $(call SIGNOFF_RUN,gardon_bde_bist) & pids+=($$!) ;; \
 			gardon_bde_fetch) \
-				if [ -n "$$layout" ]; then wait $$layout || { status=1; echo "release 1.3's layout failed:"; tail -20 $(SIGNOFF_LOGS)/fetch-layout.log; }; layout=; fi; \
+				if [ -n "$$layout" ]; then wait $$layout || { status=1; echo "the layouts of releases 1.3 and 1.4 failed:"; tail -20 $(SIGNOFF_LOGS)/eco-layouts.log; }; layout=; fi; \
 				if [ -f $(FETCH_RESULTS)/6_final.gds ]; then $(call SIGNOFF_RUN,gardon_bde_fetch) & pids+=($$!); fi ;; \
+			gardon_bde_dispatch) \
+				if [ -n "$$layout" ]; then wait $$layout || { status=1; echo "the layouts of releases 1.3 and 1.4 failed:"; tail -20 $(SIGNOFF_LOGS)/eco-layouts.log; }; layout=; fi; \
+				if [ -f $(DISPATCH_RESULTS)/6_final.gds ]; then $(call SIGNOFF_RUN,gardon_bde_dispatch) & pids+=($$!); fi ;; \
 			*) echo "SIGNOFF_WAVES names no configuration $$name"; status=1 ;; \
 			esac; \
 		done; \
@@ -854,12 +867,14 @@ own-checks-all:
 	status=0; for block in $(OWN_BLOCKS); do $(MAKE) --no-print-directory $$block OWN=$(OWN) || status=1; done; exit $$status
 
 # Each own check of one routed block, all run whatever fails: make own-checks OWN=OWN_CHECKS, or own-checks-bist
-# for release 1.2's block and own-checks-fetch for release 1.3's
+# for release 1.2's block, own-checks-fetch for release 1.3's and own-checks-dispatch for release 1.4's
 OWN ?= OWN_CHECKS
 own-checks-bist:
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_SETTINGS)
 own-checks-fetch:
 	$(MAKE) --no-print-directory own-checks $(FETCH_CHECK_SETTINGS)
+own-checks-dispatch:
+	$(MAKE) --no-print-directory own-checks $(DISPATCH_CHECK_SETTINGS)
 own-checks:
 	@echo "own checks of $(LAYOUT_RESULTS): $($(OWN))"
 	status=0; for check in $($(OWN)); do $(MAKE) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; done; \
@@ -931,11 +946,11 @@ clean-flow:
 
 # Landing checks
 # Each step runs even when an earlier one failed, and the last line counts them.
-# The mutants run on release 1.3's twice-patched copy, the block to integrate; those of releases 1.1 and 1.2 would
-# take about ten minutes more each than CI allows, so they run in make signoff.
-CI_STEPS := sign-off-function sign-off-function-bist sign-off-function-fetch ci-flow equivalence early check-floorplan \
-	check-floorplan-bad needs-bad
-.PHONY: ci sign-off-function sign-off-function-bist sign-off-function-fetch
+# The mutants run on release 1.4's copy, the block to integrate; those of the earlier releases would take about ten
+# minutes more each than CI allows, so they run in make signoff.
+CI_STEPS := sign-off-function sign-off-function-bist sign-off-function-fetch sign-off-function-dispatch ci-flow \
+	equivalence early check-floorplan check-floorplan-bad needs-bad
+.PHONY: ci sign-off-function sign-off-function-bist sign-off-function-fetch sign-off-function-dispatch
 sign-off-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out build/signoff_ci
 
@@ -943,7 +958,10 @@ sign-off-function-bist: $(ECO_SRC)/design.json
 	signoff run $(SIGNOFF_BIST_CONFIG) --only lock,design,bench,coverage --out build/signoff_ci_bist
 
 sign-off-function-fetch: $(FETCH_SRC)/design.json
-	signoff run $(SIGNOFF_FETCH_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci_fetch
+	signoff run $(SIGNOFF_FETCH_CONFIG) --only lock,design,bench,coverage --out build/signoff_ci_fetch
+
+sign-off-function-dispatch: $(DISPATCH_SRC)/design.json
+	signoff run $(SIGNOFF_DISPATCH_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci_dispatch
 
 ci:
 	@passed=0; failed=0; \
