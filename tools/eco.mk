@@ -98,3 +98,42 @@ fetch-sim-misses: $(FETCH_SRC)/design.json
 	  else echo "still fails: $$plusargs"; grep -m 3 "BENCH FAIL" "$(FETCH_BUILD)/sim/miss_$$count.log"; failed=1; fi; \
 	done < <(grep -v '^#' $(FETCH_SRC)/tests/cases/bench_misses.txt | grep .); \
 	if [ $$count -eq 0 ]; then echo "the copy lists no known miss"; fi; test $$failed -eq 0
+
+# Bench runs of release 1.4's copy in poppy
+
+# The bench of release 1.4 on release 1.3's dispatch: the copy with release 1.3's rtl/bde_dispatch.sv must fail the
+# abort phase of the errors run and the fence phase beside a kept fenced pick of the fence_four run
+DISPATCH_BAD := $(DISPATCH_BUILD)/release_1_3_dispatch
+.PHONY: dispatch-bench-bad
+dispatch-bench-bad: $(DISPATCH_SRC)/design.json $(FETCH_SRC)/design.json
+	rm -rf $(DISPATCH_BAD) && mkdir -p $(DISPATCH_BAD)
+	cp -r $(DISPATCH_SRC) $(DISPATCH_BAD)/src
+	cp $(FETCH_SRC)/rtl/bde_dispatch.sv $(DISPATCH_BAD)/src/rtl/bde_dispatch.sv
+	python3 -c 'import json; d = json.load(open("$(DISPATCH_SRC)/design.json")); print("\n".join(f.replace("$(DISPATCH_SRC)/", "$(DISPATCH_BAD)/src/") for f in d["files"] + ["$(DISPATCH_SRC)/models/fakeram_256x64.v", "$(DISPATCH_SRC)/models/fakeregfile_128x64.v"] + d["bench"]["files"]))' > $(DISPATCH_BAD)/files.f
+	echo "-v $(SIM_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v" >> $(DISPATCH_BAD)/files.f
+	echo "-v $(SIM_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v" >> $(DISPATCH_BAD)/files.f
+	status=0; \
+	for check in "errors:Abort: while a queue's ABORT bit is 1" "fence_four:Slots: fence release is at most 7"; do \
+	  run=$${check%%:*}; clause=$${check#*:}; \
+	  if $(call SIMULATE,$(DISPATCH_BAD)/files.f,gardon_bde_tb,+test=$$run +period_ns=1.176) > $(DISPATCH_BAD)/$$run.log 2>&1 \
+	    && [ "$$(tail -n 1 $(DISPATCH_BAD)/$$run.log)" = "BENCH PASS" ]; then echo "release 1.3's dispatch passed the $$run run"; status=1; \
+	  elif ! grep -h -m 2 -F "$$clause" $(DISPATCH_BAD)/$$run.log; then echo "release 1.3's dispatch failed the $$run run, but not on \"$$clause\""; status=1; fi; \
+	done; \
+	test $$status -eq 0
+	@echo "Release 1.3's dispatch fails the abort and fence phases."
+
+# Known misses of release 1.4's copy: the runs of its tests/cases/bench_misses.txt must pass now
+.PHONY: dispatch-sim-misses
+dispatch-sim-misses: $(DISPATCH_SRC)/design.json
+	@mkdir -p $(DISPATCH_BUILD)/sim
+	python3 -c 'import json; d = json.load(open("$(DISPATCH_SRC)/design.json")); print("\n".join(d["files"] + ["$(DISPATCH_SRC)/models/fakeram_256x64.v", "$(DISPATCH_SRC)/models/fakeregfile_128x64.v"] + d["bench"]["files"]))' > $(DISPATCH_BUILD)/sim/files.f
+	echo "-v $(SIM_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v" >> $(DISPATCH_BUILD)/sim/files.f
+	echo "-v $(SIM_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v" >> $(DISPATCH_BUILD)/sim/files.f
+	@set -f; failed=0; count=0; \
+	while read -r plusargs; do \
+	  count=$$((count + 1)); \
+	  $(call SIMULATE,$(DISPATCH_BUILD)/sim/files.f,gardon_bde_tb,$$plusargs +period_ns=1.176) > "$(DISPATCH_BUILD)/sim/miss_$$count.log" 2>&1; \
+	  if [ "$$(tail -n 1 "$(DISPATCH_BUILD)/sim/miss_$$count.log")" = "BENCH PASS" ]; then echo "passes now: $$plusargs"; \
+	  else echo "still fails: $$plusargs"; grep -m 3 "BENCH FAIL" "$(DISPATCH_BUILD)/sim/miss_$$count.log"; failed=1; fi; \
+	done < <(grep -v '^#' $(DISPATCH_SRC)/tests/cases/bench_misses.txt | grep .); \
+	if [ $$count -eq 0 ]; then echo "the copy lists no known miss"; fi; test $$failed -eq 0
