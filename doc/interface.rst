@@ -49,7 +49,8 @@ A reset of the APB domain alone (presetn asserted, core_rst_n not):
 
 * clears the APB-side registers and the APB state machine. ``apb_pready`` is low from the first
   pclk edge after presetn falls until the APB side is ready again, so the port accepts nothing in
-  that time. A core register write that is in flight when presetn falls may or may not take effect.
+  that time. A SUBMIT or core register write that is in flight when presetn falls may or may not take
+  effect.
 * clears both halves of each submission queue and of the register bridge, as above. Batches waiting
   in the queues are discarded. Batches that fetch has already started run to completion and write
   their records.
@@ -59,7 +60,8 @@ When both resets are asserted together, everything above applies. After reset, `
 rises within 40 pclk cycles of the later of the two releases, with both clocks running. After
 presetn is released, and at power-on, the first APB transfer is held with ``apb_pready`` low until
 ``core_ready`` rises or the core is seen in reset, and then completes normally. A core register access
-that is waiting when core_rst_n falls completes with ``apb_pslverr``.
+that is waiting when core_rst_n falls completes within 3 pclk cycles of the fall, with ``apb_pslverr``
+unless the core had already answered it.
 
 Ports
 -----
@@ -299,10 +301,10 @@ batch record. Fetch then reads the descriptor array in bursts. The first burst e
 ends with the array.
 
 The batches of one queue are read and dispatched in the order they were submitted. A queue starts
-its next batch once its previous batch has issued its last burst. A batch that fails a check, or that
-is aborted, starts and completes without waiting for that. COUNT_LIMIT is sampled when a batch
-starts. Disabling a queue stops its bursts, but rows already in the array buffer are still
-dispatched.
+its next batch once its previous batch has presented its last burst on AR. A batch that fails a
+check, or that is aborted, starts and completes without waiting for that. COUNT_LIMIT is sampled
+when a batch starts. Disabling a queue stops its bursts, but rows already in the array buffer are
+still dispatched.
 
 Arbitration between queues is per burst. A queue takes part in an arbitration when it is enabled,
 has a started batch with descriptors left to read and has room in the array buffer. Fetch keeps
@@ -338,8 +340,8 @@ Dispatch
 
 Descriptors of one batch pass the dispatch head in index order. A descriptor that passes the head
 either goes to an engine or completes at once without dispatch (nested batch, read error, not
-executed). The order between batches, and between queues, is free. Descriptors take the links in
-rotation, and their handshakes on different links may complete out of order.
+executed). The order between batches, and between queues, is free. Handshakes on different links
+may complete out of order.
 
 At the head, the first rule that applies decides:
 
@@ -373,8 +375,9 @@ Release, from the status handshake that completes the oldest busy slot to a disp
 reuses it, is at most 7 core cycles when every slot was busy, a descriptor is waiting at the
 dispatch head, an engine link is free with its ready high, and the write channel accepts at once.
 Fence release, from the status handshake that completes the last older descriptor of a waiting
-fenced descriptor to that descriptor's dispatch handshake, is also at most 7 cycles under the same
-conditions.
+fenced descriptor to that descriptor's dispatch handshake, is at most 7 cycles when both beats of the
+fenced descriptor arrived before that status, an engine link is free with its ready high, the write
+channel accepts at once, and a slot is free or the slot that it takes already has its status.
 
 A status whose tag names a slot that is not waiting for status (free, already done, of another
 batch context, at or above NSLOTS, or with tag bits 15:12 not zero) is dropped and sets
@@ -394,8 +397,8 @@ Descriptor completion
 ~~~~~~~~~~~~~~~~~~~~~
 
 Every descriptor of a batch that completes normally gets a completion record. A batch that is
-aborted has records for the descriptors that passed the dispatch head before the abort was taken,
-which are the first ``completed`` descriptors of the batch.
+aborted has records for the descriptors that passed the dispatch head up to the cycle in which the
+abort was taken, which are the first ``completed`` descriptors of the batch.
 
 Abort
 ~~~~~
@@ -412,11 +415,13 @@ ABORT has one bit per queue and is a level. While a queue's bit is 1:
 The abort applies to every batch whose SUBMIT completed before the write that set the bit, and to
 every batch submitted while it is set. ``ABORT_DONE`` bit q reads 1 when ABORT bit q is 1, the queue
 holds no batch, no batch context of the queue is in use, and no AR burst or record write of the
-queue is outstanding. Software clears the ABORT bit to use the queue again. An aborted batch's
-batch record is written only after the last beat of every burst that the batch issued, and its
-batch context stays in use until the B response of that record. Batches waiting in a
-disabled queue are also completed by an abort, except while BIST runs. A descriptor that reached the
-dispatch head in the two cycles before the abort was taken still passes it.
+queue is outstanding. Software clears the ABORT bit to use the queue again. Cleared before
+``ABORT_DONE`` reads 1, it leaves free which of the queue's batches complete as aborted. Each still
+completes once, with its batch record. An aborted batch's batch record is written only after the
+last beat of every burst that the batch issued, and its batch context stays in use until the B
+response of that record. Batches waiting in a disabled queue are also completed by an abort, except
+while BIST runs. An abort is taken when its write takes effect (Registers). A descriptor may still
+pass the dispatch head in that cycle, and none passes it later.
 
 BIST
 ~~~~
@@ -513,6 +518,9 @@ A queue is busy in ACTIVITY while it holds a batch or one of its batch contexts 
 staging registers reset to 0. An ERROR bit that is set in the same cycle as a write clears it stays
 set.
 
-Writes to core registers take effect in the order they complete. A write that changes a queue's
-configuration applies to bursts issued after it completes. Reading a core register returns its value
-at some cycle between the start and the end of the access.
+Writes to core registers take effect in the order they complete. A write, SUBMIT included, may take
+effect from the first cycle of its transfer, and has taken effect when it completes. A write that
+changes a queue's configuration applies to bursts issued after it completes. A PASID write applies
+in full to the queue's batches that start after it completes. For its batches already started,
+ARUSER, the dispatched PASID and AWUSER may each carry the old or the new value. Reading a core
+register returns its value at some cycle between the start and the end of the access.

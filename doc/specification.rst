@@ -61,13 +61,13 @@ and a burst never stalls. One read ID returns data in order.
 
 Rows are allocated in chunks of eight rows, one burst each. Each queue keeps its own chunk list (a
 next-chunk table, a free-chunk map and a cap of 16 chunks a queue, all in flops), so a queue that
-waits at a fence holds up no other queue's dispatch. A chunk is freed when dispatch has read its last
-row. The cap alone lets two queues waiting at fences take all 32 chunks and stop every other queue's
-reads, so each queue also has a reserve of two chunks: a queue that holds two or more takes another
-only while more chunks are free than the other queues' unused reserves. A queue beside two waiting
-fences then runs at about 70% of its rate alone. The
-first burst of a batch ends at the next 512-byte boundary and all later bursts are aligned, so no
-burst crosses a 4 KB page. A chunk may therefore be partly filled, and each chunk keeps a row count.
+waits at a fence holds up no other queue's dispatch. A chunk is freed when dispatch has read its
+last row. The cap alone lets two queues waiting at fences take all 32 chunks and stop every other
+queue's reads, so each queue also has a reserve of two chunks: a queue that holds two or more takes
+another only while more chunks are free than the other queues' unused reserves. A queue beside two
+waiting fences then still gets rows, and its rate there is not specified. The first burst of a batch
+ends at the next 512-byte boundary and all later bursts are aligned, so no burst crosses a 4 KB
+page. A chunk may therefore be partly filled, and each chunk keeps a row count.
 
 How many rows are needed follows from the read latency. With the first beat 64 cycles after AR and
 16 beats a burst, a row is reserved for about 100 cycles before dispatch reads it, which at half a
@@ -176,7 +176,9 @@ A fenced head row is taken into a pick register of its own while it waits, and t
 its context's counts. The row commits two cycles after the last older status, as a dispatch, as not
 executed, or as a drop when its queue is aborted. Rows commit one a cycle and the fenced pick goes
 first, so fences released in the same cycle commit in successive cycles, from the third cycle after
-the status on.
+the status on. The fenced pick holds one row. While it keeps a fence that has not cleared, the
+fences of other queues that clear wait at their heads and pass through the round-robin pick, which
+commits and launches a held row in the same way as the fenced pick (below).
 
 A dispatch needs a bank read, and while R streams a row completes in every other cycle. A row that
 completes in the cycle of a read is written in the next cycle, and no read can take that cycle, so
@@ -193,13 +195,15 @@ takes the link of a fence that has not cleared and is not in the fenced pick, so
 together keep their links. The row that lost its link is read ahead again once a link is free, or
 read at its commit.
 
-A commit from a held link needs no bank read and sets the link's valid at once. The PASID, context
-and slot are loaded with valid, from the fenced pick and the ring's write pointer, so the PASID is
-still taken at dispatch. A held fence is therefore dispatched in the cycle after its commit, where a
-row read at its commit needs two cycles, for the bank read and the link's load register. A fence
-that takes the slot freed in the cycle of its commit is loaded at once too: the last holder's gather
-row is read in that cycle, and its record enters the writer's output stage in the next, when the tag
-reaches the link (Slots in the interface specification).
+A commit from a held link needs no bank read and sets the link's valid at once, beside a read ahead
+in the same cycle. The PASID, context and slot are loaded with valid, from the pick and the ring's
+write pointer, so the PASID is still taken at dispatch. A held row of the round-robin pick keeps its
+link while it waits in that pick and commits without the banks in the same way. A held fence is
+therefore dispatched in the cycle after its commit, where a row read at its commit needs two cycles,
+for the bank read and the link's load register. A fence that takes the slot freed in the cycle of
+its commit is loaded at once too: the last holder's gather row is read in that cycle, and its record
+enters the writer's output stage in the next, when the tag reaches the link (Slots in the interface
+specification).
 
 With every slot busy, each commit waits for a retirement. The gather writes the status of the slot at
 the retire pointer first and then that of the slot after it, and the writer announces a retirement in
@@ -213,7 +217,10 @@ streams, and fewer fences take the first of these figures. When a fifth queue's 
 clear holds one of the four links, one of the released fences has no link. It is read at its commit
 and takes the link of that fence, and the four take 4, 6, 6 and 7 cycles. The same holds with every
 slot busy and the links freed only in the status cycle (bench run fence_full). A fence that is read
-at its commit takes one cycle more than a held one.
+at its commit takes one cycle more than a held one. When the fenced pick keeps a fifth queue's fence
+that does not clear, four fences released within two cycles pass through the round-robin pick and
+take 5, 6, 6 and 7 cycles each from its own status, three from held links and the fourth read ahead
+into the first link that the others free (bench run fence_four).
 
 Pipeline rules
 --------------
@@ -244,8 +251,11 @@ a pending batch record, so the writer keeps retiring later slots and sends the b
 free AW and W cycle once the count is zero. Abort is a level per queue, set over APB. It stops new
 bursts for the queue, lets issued bursts finish and drops their rows, lets no further descriptor of
 the queue pass the dispatch head, waits for dispatched descriptors to return status and writes each
-batch record with the bytes actually moved. ABORT_DONE rises only when no burst of the queue is
-outstanding on either channel.
+batch record with the bytes actually moved. A row can wait in either pick for a slot, a link or the
+banks after its head action was decided, so each pick checks the abort again while it waits. An
+abort seen there turns the row into a drop, which commits in the next cycle. A row that commits in
+the cycle in which the abort is first seen still commits as decided. ABORT_DONE rises only when no
+burst of the queue is outstanding on either channel.
 
 Clocks and resets
 -----------------
