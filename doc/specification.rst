@@ -253,8 +253,9 @@ bursts for the queue, lets issued bursts finish and drops their rows, lets no fu
 the queue pass the dispatch head, waits for dispatched descriptors to return status and writes each
 batch record with the bytes actually moved. A row can wait in either pick for a slot, a link or the
 banks after its head action was decided, so each pick checks the abort again while it waits. An
-abort seen there turns the row into a drop, which commits in the next cycle. A row that commits in
-the cycle in which the abort is first seen still commits as decided. ABORT_DONE rises only when no
+abort seen there turns the row into a drop from the next cycle on. The fenced pick's drop commits at
+once, and the round-robin pick's when its row would have, without a slot or a link. A row that
+commits in the cycle in which the abort is first seen still commits as decided. ABORT_DONE rises only when no
 burst of the queue is outstanding on either channel.
 
 Clocks and resets

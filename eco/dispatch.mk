@@ -87,6 +87,8 @@ DISPATCH_CHAIN_LIMIT := 580
 DISPATCH_SETUP_MARGIN := 30
 DISPATCH_BIN := 5
 DISPATCH_DENSITY := 0.85
+DISPATCH_CLOCK_ANCHORS := u_core.u_dispatch.pick_claimed* u_core.u_dispatch.pick?0?* \
+	u_core.u_dispatch.pick_link* u_core.u_dispatch.pick?0?*
 DISPATCH_STEP = taskset -c $(ECO_CPUS) $(call LAYOUT_RUN,$(CURDIR)/eco/$(1).tcl) RUN_LOG_NAME_STEM=dispatch_step_$(1) \
 	ECO_INPUT_ODB=$(abspath $(2)) ECO_OUTPUT_ODB=$(abspath $(3))
 .PHONY: eco-dispatch eco-dispatch-timing eco-dispatch-placed-timing
@@ -123,10 +125,10 @@ dispatch-verify-bad: $(DISPATCH_LAYOUT)/1_netlist.verified
 	@echo "The netlist check rejected the swapped inputs."
 
 $(DISPATCH_KEYS)/place: $(DISPATCH_LAYOUT)/1_netlist.odb $(DISPATCH_LAYOUT)/1_netlist.verified FORCE
-	$(call content_key,$< $(<:.odb=.nets) eco/dispatch_place.tcl,$(DISPATCH_CHAIN_LIMIT) $(DISPATCH_BIN) $(DISPATCH_DENSITY) $(LAYOUT_TOOL_SETTINGS))
+	$(call content_key,$< $(<:.odb=.nets) eco/dispatch_place.tcl,$(DISPATCH_CHAIN_LIMIT) $(DISPATCH_BIN) $(DISPATCH_DENSITY) $(DISPATCH_CLOCK_ANCHORS) $(LAYOUT_TOOL_SETTINGS))
 $(DISPATCH_LAYOUT)/2_place.odb: $(DISPATCH_KEYS)/place
 	$(call DISPATCH_STEP,dispatch_place,$(DISPATCH_LAYOUT)/1_netlist.odb,$@) ECO_CHAIN_LIMIT=$(DISPATCH_CHAIN_LIMIT) \
-		ECO_BIN=$(DISPATCH_BIN) ECO_DENSITY=$(DISPATCH_DENSITY) \
+		ECO_BIN=$(DISPATCH_BIN) ECO_DENSITY=$(DISPATCH_DENSITY) ECO_CLOCK_ANCHORS='$(DISPATCH_CLOCK_ANCHORS)' \
 		> $(DISPATCH_LAYOUT)/2_place.log 2>&1 || $(call ECO_STEP_FAIL,$(DISPATCH_LAYOUT)/2_place.log,$@)
 	grep -h '^spreading\|^core_clk scan chains\|^legalization\|^placed' $(DISPATCH_LAYOUT)/2_place.log
 

@@ -155,6 +155,14 @@ proc buffer_cell_early {master} {
     return [expr {$cell ne "NULL" && $cell ne "" && [$cell is_buffer]}]
 }
 
+proc index_values {} {
+    global by_value eco_signature
+    array unset by_value
+    foreach name [array names eco_signature] {
+        lappend by_value([expr {$eco_signature($name) % $::eco_prime}]) $name
+    }
+}
+index_values
 set substituted {}
 for {set round 1} {$round <= 12} {incr round} {
     set candidates {}
@@ -162,12 +170,19 @@ for {set round 1} {$round <= 12} {incr round} {
         if {$copy_source($net) ne "" || ![info exists copy_driver_early($net)]} continue
         if {[info exists by_signature($copy_signature($net))] || ![copy_reads_new_early $net]} continue
         lassign [copy_evaluate $net 1] value support
-        set restricted [value_digest $value $support]
-        if {![llength $support] || ![info exists by_signature($restricted)]} continue
+        set residue [expr {$value % $::eco_prime}]
+        if {![llength $support] || ![info exists by_value($residue)]} continue
         # The database net whose driver is no buffer, or the first. Constants and tie cells are never taken.
+        # The copy net may still read sources that only the new registers let through, so a database net of
+        # the same value qualifies where its sources are among the copy net's.
         set chosen ""
-        foreach name $by_signature($restricted) {
+        foreach name $by_value($residue) {
             if {[dict exists $substituted $name]} continue
+            set inside 1
+            foreach key $eco_support($name) {
+                if {[lsearch -sorted -exact $support $key] < 0} { set inside 0; break }
+            }
+            if {!$inside} continue
             set driver [net_driver [$block findNet $name]]
             if {$driver eq "NULL" || [[[$driver getInst] getMaster] isSequential] || [[[$driver getInst] getMaster] isBlock]} continue
             if {[string match TIE* [[[$driver getInst] getMaster] getName]]} continue
@@ -207,6 +222,7 @@ for {set round 1} {$round <= 12} {incr round} {
         set complement [expr {$::eco_mask ^ $eco_signature($name)}]
         lappend by_complement([regsub {^[0-9]+} $release_digest($name) [expr {$complement % $::eco_prime}]]) $name
     }
+    index_values
 }
 puts "substituted nets: [dict size $substituted]"
 

@@ -199,7 +199,29 @@ foreach inst [$block getInsts] {
     }
 }
 puts "core_clk leaves: [dict size $leaves] ungated, [dict size $gated] other clock nets at scan flops"
+
+# A new flop behind a clock gate (ECO_CLOCK_ANCHORS: pairs of a new flop's pattern and a register of the release
+# behind the same gate) takes that register's clock net.
+set anchored {}
+foreach {pattern anchor} $::env(ECO_CLOCK_ANCHORS) {
+    set anchor_inst ""
+    foreach inst [$block getInsts] {
+        if {[string match $anchor [string map {\\ {}} [$inst getName]]]} { set anchor_inst $inst; break }
+    }
+    if {$anchor_inst eq ""} { error "no register of the release matches $anchor" }
+    set clock [[$anchor_inst findITerm CLK] getNet]
+    set count 0
+    foreach flop $new_flops {
+        if {![string match $pattern [string map {\\ {}} [$flop getName]]]} continue
+        [$flop findITerm CLK] connect $clock
+        dict set anchored $flop 1
+        incr count
+        puts "[$flop getName]: clock [$clock getName], as [$anchor_inst getName]"
+    }
+    if {$count == 0} { error "no new flop matches $pattern" }
+}
 foreach flop $new_flops {
+    if {[dict exists $anchored $flop]} continue
     set best ""
     dict for {net buffer} $leaves {
         if {$best eq "" || [distance $flop $buffer] < [distance $flop [dict get $leaves $best]]} { set best $net }

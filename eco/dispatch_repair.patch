@@ -10,16 +10,17 @@
  module bde_dispatch
    import bde_pkg::*;
  #(
-@@ -111,6 +112,8 @@
+@@ -111,6 +112,9 @@
    pick_t             pick;
    pick_t             urgent_pick;
    pick_t             urgent_view;
 +  logic              pick_stop;
-+  logic              pick_abort;
++  logic              pick_drop;
++  pick_t             pick_view;
    pick_t             committed;
    logic              pick_clk;
    logic              urgent_clk;
-@@ -148,6 +151,8 @@
+@@ -148,6 +152,8 @@
    logic              commit_launch;
    logic [LINKS-1:0]  launch;
    logic [19:0]       launch_pasid;
@@ -28,50 +29,49 @@
    logic [3:0]        load_context;
    logic [SLOT_W-1:0] load_slot;
    logic [19:0]       load_pasid;
-@@ -168,6 +173,13 @@
+@@ -168,6 +174,12 @@
    logic [QUEUES-1:0] waiting;
    logic              urgent_held;
    logic              urgent_held_next;
 +  logic              pick_held;
-+  logic              pick_held_next;
++  logic              pick_claimed;
 +  logic [1:0]        pick_link;
-+  logic [1:0]        pick_link_next;
 +  logic              pick_launch;
 +  logic              pick_claim;
 +  logic [1:0]        claim_link;
    logic [1:0]        urgent_link;
    logic [1:0]        urgent_link_next;
    logic [2:0]        urgent_queue_next;
-@@ -302,9 +314,14 @@
-     picked_row.last = head_last[chosen];
-   end
- 
-+  // The round-robin pick waits for a slot, a link or the banks. An abort seen while it waits turns
-+  // its row into a drop, which commits in the next cycle, as the fenced pick's does.
-+  assign pick_stop = abort_queue[pick.queue_id] || aborted[pick.context_id];
-+  assign pick_abort = pick_valid && !commit_normal && pick_stop;
-+
-   bde_icg u_pick_icg (
-     .clk        (clk),
--    .enable     (take_normal),
-+    .enable     (take_normal || pick_abort),
-     .test_enable(test_mode),
-     .gated_clk  (pick_clk)
-   );
-@@ -317,7 +334,11 @@
-   );
+@@ -318,6 +330,28 @@
  
    always_ff @(posedge pick_clk) begin
--    pick <= picked_row;
-+    if (take_normal) begin
-+      pick <= picked_row;
+     pick <= picked_row;
++    pick_claimed <= pick_claim;
++    pick_link <= claim_link;
++  end
++
++  // The round-robin pick waits for a slot, a link or the banks. An abort seen while it waits turns
++  // its row into a drop from the next cycle on, as in the fenced pick. The drop keeps the row's
++  // commit, and withholds its slot and its link.
++  assign pick_stop = abort_queue[pick.queue_id] || aborted[pick.context_id];
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      pick_drop <= 1'b0;
 +    end else begin
-+      pick.action <= ACTION_DROP;
++      pick_drop <= !take_normal && (pick_drop || (pick_valid && pick_stop));
++    end
++  end
++
++  always_comb begin
++    pick_view = pick;
++    if (pick_drop) begin
++      pick_view.action = ACTION_DROP;
 +    end
    end
  
    always_ff @(posedge urgent_clk) begin
-@@ -430,7 +451,8 @@
+@@ -430,7 +464,8 @@
    always_comb begin
      for (int l = 0; l < LINKS; l++) begin
        link_closed[l] = link_free[l] && held[l] && !fence_clear[held_queue[l]]
@@ -81,7 +81,16 @@
      end
    end
  
-@@ -508,16 +530,17 @@
+@@ -477,7 +512,7 @@
+   always_comb begin
+     for (int q = 0; q < QUEUES; q++) begin
+       waiting[q] = fenced[q] && (action[q] == ACTION_DISPATCH) && !queue_held[q]
+-                   && !(ahead_read && (ahead_queue == 3'(q)));
++                   && !(ahead_read && (ahead_queue == 3'(q))) && !(pick_valid && (pick.queue_id == 3'(q)));
+     end
+   end
+ 
+@@ -508,16 +543,17 @@
      endcase
    endfunction
  
@@ -97,14 +106,15 @@
 +  assign commit_normal = pick_valid && !commit_urgent && !(ahead_claim && (pick.action == ACTION_DISPATCH) && !pick_held)
 +                         && can_commit(pick.action, slot_free, |link_free, read_busy && !pick_held);
    assign commit_fire = commit_urgent || commit_normal;
-   assign committed = commit_urgent ? urgent_view : pick;
+-  assign committed = commit_urgent ? urgent_view : pick;
++  assign committed = commit_urgent ? urgent_view : pick_view;
    assign commit_dispatch = commit_fire && (committed.action == ACTION_DISPATCH);
 -  assign commit_held = commit_dispatch && commit_urgent && urgent_held;
 +  assign commit_held = commit_dispatch && (commit_urgent ? urgent_held : pick_held);
  
    assign alloc_valid = commit_fire && (committed.action != ACTION_DROP);
    assign alloc_engine = (committed.action == ACTION_DISPATCH);
-@@ -527,7 +550,7 @@
+@@ -527,7 +563,7 @@
  
    // bank read: the fenced pick's, a read ahead, or the normal pick's
    assign urgent_read = commit_urgent && (urgent_view.action == ACTION_DISPATCH) && !urgent_held;
@@ -113,7 +123,7 @@
    assign ahead_read = ahead_claim && !urgent_read;
    assign read_valid = urgent_read || normal_read || ahead_claim;
  
-@@ -544,26 +567,35 @@
+@@ -544,26 +580,35 @@
    assign free_chunk = committed.row[7:3];
  
    // A fenced row that holds its link sets the link valid at its commit, with PASID, context and
@@ -122,7 +132,7 @@
    // freed in the cycle of the commit goes out with it too: its last holder's gather row is read in
    // that cycle and its record is built in the next, when the tag reaches the link.
    assign commit_launch = urgent_go && urgent_held && (urgent_view.action == ACTION_DISPATCH) && slot_free;
-+  assign pick_launch = commit_normal && pick_held && (pick.action == ACTION_DISPATCH);
++  assign pick_launch = commit_normal && pick_held && (pick_view.action == ACTION_DISPATCH);
  
    always_comb begin
      launch = '0;
@@ -156,7 +166,7 @@
      end else if (commit_dispatch) begin
        load_next = link_choice;
      end
-@@ -576,7 +608,8 @@
+@@ -576,7 +621,8 @@
        end else if (launch[l]
                     || load[l]
                     || (released && (held_queue[l] == released_queue))
@@ -166,15 +176,15 @@
          held_next[l] = 1'b0;
        end
      end
-@@ -591,6 +624,34 @@
+@@ -591,6 +637,30 @@
      end
    end
  
 +  // A link held for the queue when the round-robin pick takes its head row, or read ahead for it in
 +  // that cycle, holds that row, unless the pick still has a row of that queue or its holds are let
-+  // go. The queue's next fence may be read ahead while the pick waits, so the pick keeps its link by
-+  // number from then on. Only a load takes the link from it. The hold is found from flops, so that
-+  // only the late take and load remain behind the flag.
++  // go. The pick keeps the link's number, and holds the link while it stays held for its queue and
++  // is not loaded. No other row of its queue is read ahead meanwhile, and the fenced pick taking a
++  // row of its queue ends the hold, so that a link held again is never taken for the pick's own.
 +  always_comb begin
 +    pick_claim = 1'b0;
 +    claim_link = '0;
@@ -189,24 +199,15 @@
 +      pick_claim = 1'b1;
 +      claim_link = spare_index;
 +    end
-+    if (take_normal) begin
-+      pick_held_next = pick_claim && !load_next[claim_link];
-+      pick_link_next = claim_link;
-+    end else begin
-+      pick_held_next = pick_valid && !commit_normal && pick_held && !load_next[pick_link];
-+      pick_link_next = pick_link;
-+    end
 +  end
++
++  assign pick_held = pick_valid && pick_claimed && held[pick_link] && (held_queue[pick_link] == pick.queue_id)
++                     && !load[pick_link] && !(urgent_valid && (urgent_pick.queue_id == pick.queue_id));
 +
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        commit_valid <= 1'b0;
-@@ -600,18 +661,20 @@
-       link_turn <= '0;
-       held <= '0;
-       urgent_held <= 1'b0;
-+      pick_held <= 1'b0;
-       released <= 1'b0;
+@@ -604,14 +674,14 @@
      end else begin
        commit_valid <= alloc_valid;
        load <= load_next;
@@ -219,22 +220,20 @@
        held <= held_next;
        urgent_held <= urgent_held_next;
 -      released <= commit_urgent;
-+      pick_held <= pick_held_next;
 +      released <= commit_urgent || (commit_normal && pick_held);
      end
    end
  
-@@ -620,7 +683,8 @@
+@@ -620,7 +690,7 @@
        held_queue[l] <= held_queue_next[l];
      end
      urgent_link <= urgent_link_next;
 -    released_queue <= urgent_pick.queue_id;
-+    pick_link <= pick_link_next;
 +    released_queue <= commit_urgent ? urgent_pick.queue_id : pick.queue_id;
    end
  
    always_ff @(posedge clk) begin
-@@ -676,7 +740,7 @@
+@@ -676,7 +746,7 @@
      // a load and a launch never meet on one link
      always_ff @(posedge link_clk) begin
        pasid_q <= load[l] ? load_pasid : launch_pasid;
