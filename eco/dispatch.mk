@@ -109,11 +109,10 @@ $(DISPATCH_LAYOUT)/1_netlist.verified: $(DISPATCH_LAYOUT)/1_netlist.odb eco/disp
 		|| $(call ECO_STEP_FAIL,$(DISPATCH_LAYOUT)/1_verify.log,$@)
 	grep -h 'patterns:' $(DISPATCH_LAYOUT)/1_verify.log
 
-# The same check on a database with two loss-count registers' inputs swapped (release 1.3's faulty case), which it
-# must reject
+# The same check on a database with the inputs of the pick's drop and hold registers swapped, which it must reject
 .PHONY: dispatch-verify-bad
 dispatch-verify-bad: $(DISPATCH_LAYOUT)/1_netlist.verified
-	$(call LAYOUT_RUN,$(CURDIR)/tests/cases/fetch_verify_fault.tcl) RUN_LOG_NAME_STEM=dispatch_verify_fault \
+	$(call LAYOUT_RUN,$(CURDIR)/tests/cases/dispatch_verify_fault.tcl) RUN_LOG_NAME_STEM=dispatch_verify_fault \
 		ECO_INPUT_ODB=$(abspath $(DISPATCH_LAYOUT)/1_netlist.odb) ECO_OUTPUT_ODB=$(abspath $(DISPATCH_BUILD)/verify_fault.odb) \
 		> $(DISPATCH_BUILD)/verify_fault.log 2>&1 || { tail $(DISPATCH_BUILD)/verify_fault.log; exit 1; }
 	grep -h '^swapped' $(DISPATCH_BUILD)/verify_fault.log
