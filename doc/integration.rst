@@ -5,16 +5,52 @@ These notes are for the engineers who place Gardon-BDE in the accelerator tile a
 interface specification gives the behaviour at the ports, and the design specification gives the
 floorplan and budgets behind them.
 
-Release 1.3 is release 1.2 with fetch arbitration that meets the interface specification (Fetch) and the BIST
-pass counter placed again, made by a second functional ECO on release 1.2's routed block; release 1.2 is release
-1.1 with BIST data backgrounds, made by a functional ECO on release 1.1's. The two sections below say what each
-changed for integration and give its figures where they moved. The other sections give release 1.1's figures,
-commit d406893, from run 27 in the table of runs, which built it from a clean checkout and signed it off (``make
-signoff``, ``make handoff`` and the release run); they hold for releases 1.2 and 1.3 where those sections do not
-say otherwise. Releases 1.1 and 1.2 keep a fetch fault: beside a queue that wins after 16 losses, or a higher
-priority, two queues of one priority do not always alternate (interface specification, Fetch). Release 1.0 (run
-22) has the same outline, pins, bumps, supplies, clocks, resets, scan and port budgets, but misses the fence release
-of the interface specification in one case, and its timing models fail the read-back described below.
+Release 1.4 is release 1.3 with two dispatch faults mended (an abort now stops a descriptor that waits at the
+dispatch head, and fences released beside a fence that keeps the fenced pick meet the 7-cycle release), made by a
+third functional ECO on release 1.3's routed block. Release 1.3 is release 1.2 with fetch arbitration that meets the
+interface specification (Fetch) and the BIST pass counter placed again, made by a second functional ECO; release
+1.2 is release 1.1 with BIST data backgrounds, made by a functional ECO on release 1.1's. The three sections below
+say what each changed for integration and give its figures where they moved. The other sections give release 1.1's
+figures, commit d406893, from run 27 in the table of runs, which built it from a clean checkout and signed it off
+(``make signoff``, ``make handoff`` and the release run); they hold for releases 1.2 to 1.4 where those sections do
+not say otherwise. Releases 1.1 to 1.3 keep the dispatch faults, and releases 1.1 and 1.2 a fetch fault: beside a
+queue that wins after 16 losses, or a higher priority, two queues of one priority do not always alternate
+(interface specification, Fetch). Release 1.0 (run 22) has the same outline, pins, bumps, supplies, clocks, resets,
+scan and port budgets, but misses the fence release of the interface specification in one case, and its timing
+models fail the read-back described below.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit 4b423b9, the layout of run 53, signed off by run 54 in a working tree
+(``runs/release_1_4.rst``). ``make signoff`` from a clean checkout and the release bars have not been run for it.
+Nothing changes at the pins. Sign-off's frozen check compares the ECO's layout with release 1.3's: ports, pins, pin
+order, outline, the place of every cell that the ECO does not remove, the clock tree and the supply layers M8, M9,
+V7 and V8 are unchanged.
+
+What changes is inside:
+
+* Dispatch. A descriptor that waits at the dispatch head for a slot, a link or its fence no longer passes it after
+  its queue's abort is taken: an abort is taken when the ABORT write takes effect, a descriptor may still pass in
+  that cycle and none later (interface specification, Abort). Fences released beside a fence that keeps the fenced
+  pick are dispatched within 7 cycles (5, 6, 6 and 7 for four). The register map and the rates are unchanged.
+* The ECO added 4 flops: ``pick_drop`` on the nearest ungated core_clk leaf, and ``pick_claimed`` and
+  ``pick_link[1:0]`` on the round-robin pick's gated clock. The core chains now hold 576 to 580 flops, the pclk
+  chains 585 or 586 as before. A test program must take each chain's order from release 1.4's netlist.
+* Timing at SS in func: setup +25.5 ps, on the slot ring's ``head_context[0]`` from dispatch's ``link_valid[3]``,
+  through the commit (release 1.3: +30.7 ps). Hold is +9.3 ps at FF, inside the block. The timing models' minimum
+  period for core_clk is 1,162.82 ps at SS, 822.68 ps at TT and 726.06 ps at FF (release 1.3: 1,155.05, 813.75 and
+  723.69).
+* core_clk's skew is 39.3 ps at SS (release 1.3: 37.9). Cells: 76,357 placed, 5.0% of them SLVT; the core's
+  utilization less the keep-out is 53.4% (release 1.3: 53.2%). Wire length 938,381 um, power 81.02 mW at virus load, static IR drop
+  9.17 mV on VSS and 8.34 mV on VDD, as release 1.3's (run 54).
+
+Take release 1.4's views: ``make handoff`` at the release commit writes them into ``build/handoff`` (release 1.3's
+come from ``make handoff HANDOFF_RESULTS=build/flow/results/asap7/gardon_bde/fetch HANDOFF=build/handoff_1_3``).
+Their timing models read back within 2.15 ps of the flat block at SS, 1.54 ps at TT and 1.09 ps at FF on all 3,273
+compared ports, and within 0.25 ps on each clock's minimum period and insertion (``make handoff`` on run 53's
+layout beside run 54, 10.4 minutes).
+
 
 Release 1.3
 -----------

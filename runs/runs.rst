@@ -52,6 +52,12 @@ count of tracks over capacity. Area is standard cells and macros after detailed 
 46 Clean clone of 0a5543b, three layouts       GDS            n/a         n/a       n/a         n/a      n/a n/a
 47 Run 43's layout with --release              sign-off       +30.7 ps    0         +9.3 ps     n/a      0   18,699
 48 Release 1.3, clean checkout of 79dea9e      GDS, sign-off  +30.7 ps    0         +9.3 ps     n/a      0   18,699
+49 Release 1.4 ECO, abort reloads the pick     GDS            -5.1 ps     n/a       +9.8 ps     n/a      n/a n/a
+50 Hold flag from flops and the take           GDS            -14.4 ps    n/a       +9.7 ps     n/a      n/a n/a
+51 Hold flag kept by itself                    GDS, sign-off  -27.6 ps    n/a       +9.2 ps     n/a      n/a n/a
+52 Hold flag on the pick's clock gate          netlist        n/a         n/a       n/a         n/a      n/a n/a
+53 As 52, substitution by value                GDS, sign-off  +25.5 ps    0         +9.3 ps     n/a      0   18,749
+54 Full sign-off of run 53 with --record       sign-off       +25.5 ps    0         +9.3 ps     n/a      0   18,749
 == =========================================== ============== =========== ========= =========== ======== === ==========
 
 Rows 10, 13 and 14 were judged by sign-off, row 13 with ``--only slack,electrical,ir``. Row 13 also moved the
@@ -126,6 +132,7 @@ Records
 * The BIST data backgrounds as an ECO on release 1.1, with its trial figures: run 32 (``runs/eco_bist.rst``).
 * Release 1.2: runs 34 to 36 (``runs/release_1_2.rst``).
 * Memory of the sign-off runs, and release 1.3: runs 37 to 48 (``runs/release_1_3.rst``).
+* Release 1.4: runs 49 to 54 (``runs/release_1_4.rst``).
 
 The ECO stage (``make eco``) was tried once on the trial build of run 14: one round on extracted wires kept setup
 at +46.9 ps and hold at +5.3 ps in the flow's own timing. The final sign-off left no violation for it, so the final

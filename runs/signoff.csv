@@ -38,6 +38,26 @@ gardon_bde_bist,setup_slack_ns,0.00602
 gardon_bde_bist,synth_cells,58068
 gardon_bde_bist,timed_endpoints,81348
 gardon_bde_bist,wire_length_um,897395
+gardon_bde_dispatch,bench_bist_cycles,17994
+gardon_bde_dispatch,bench_cycles,17198
+gardon_bde_dispatch,bench_dispatch_per_kcycle,500
+gardon_bde_dispatch,bench_record_per_kcycle,500
+gardon_bde_dispatch,bench_small_batch_per_kcycle,161.2
+gardon_bde_dispatch,bench_window249_per_kcycle,500
+gardon_bde_dispatch,bench_window256_per_kcycle,490.4
+gardon_bde_dispatch,cell_area_um2,12440.5
+gardon_bde_dispatch,core_area_um2,35694
+gardon_bde_dispatch,die_area_um2,36532.1
+gardon_bde_dispatch,excepted_endpoints,894
+gardon_bde_dispatch,exceptions,17
+gardon_bde_dispatch,hold_slack_ns,0.009297
+gardon_bde_dispatch,max_delays_ns,11.176
+gardon_bde_dispatch,period_ns,1.176
+gardon_bde_dispatch,power_mw,81.0215
+gardon_bde_dispatch,setup_slack_ns,0.025521
+gardon_bde_dispatch,synth_cells,59554
+gardon_bde_dispatch,timed_endpoints,81460
+gardon_bde_dispatch,wire_length_um,938381
 gardon_bde_fetch,bench_bist_cycles,17994
 gardon_bde_fetch,bench_cycles,17198
 gardon_bde_fetch,bench_dispatch_per_kcycle,500
