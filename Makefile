@@ -326,6 +326,9 @@ include eco/fetch.mk
 # Functional ECO of release 1.4 on release 1.3's routed block
 include eco/dispatch.mk
 
+# Functional ECO of release 1.5 on release 1.4's routed block
+include eco/links.mk
+
 # Checks of the routed block
 # Floorplan and scan targets, clock skew in each mode at each corner, and the threshold mix. They read release
 # 1.1's layout, or release 1.2's with LAYOUT_RESULTS=$(ECO_BIST_RESULTS) (make signoff passes it, with folders of
