@@ -54,3 +54,33 @@ sim-misses: $(SIM_BUILD)/files.f
 	  else echo "still fails: $$plusargs"; grep -m 3 "BENCH FAIL" "$(SIM_BUILD)/miss_$$count.log"; failed=1; fi; \
 	done < <(grep -v '^#' tests/cases/bench_misses.txt | grep .); \
 	test $$failed -eq 0
+
+# The bench on release 1.4's dispatch: rtl/bde_dispatch.sv with the RTL part of eco/links_repair.patch taken back
+# must fail the fence order phase of the fence_four run in its first three orders, and the full-ring phase of the
+# fence_full run
+SIM_DISPATCH_BAD := $(SIM_BUILD)/release_1_4_dispatch
+SIM_DISPATCH_CHECKS := "fence_four:fence order -010: the fence release of queue 4 took 8 cycles" \
+	"fence_four:fence order 1010: the fence release of queue 4 took 8 cycles" \
+	"fence_four:fence order 1--0 with R streaming: the fence release of queue 1 took" \
+	"fence_full:Dispatch: a descriptor that passes the head either goes to an engine or completes at once"
+.PHONY: sim-dispatch-bad
+sim-dispatch-bad: $(SIM_BUILD)/files.f eco/links_repair.patch rtl/bde_dispatch.sv
+	rm -rf $(SIM_DISPATCH_BAD) && mkdir -p $(SIM_DISPATCH_BAD)/rtl
+	cp rtl/bde_dispatch.sv $(SIM_DISPATCH_BAD)/rtl/
+	awk '/^--- a\/tb\//{exit} {print}' eco/links_repair.patch > $(SIM_DISPATCH_BAD)/dispatch.patch
+	patch -R -d $(SIM_DISPATCH_BAD) -p1 --fuzz=0 --no-backup-if-mismatch < $(SIM_DISPATCH_BAD)/dispatch.patch
+	sed 's#^rtl/bde_dispatch.sv$$#$(SIM_DISPATCH_BAD)/rtl/bde_dispatch.sv#' $(SIM_BUILD)/files.f > $(SIM_DISPATCH_BAD)/files.f
+	grep -q '^$(SIM_DISPATCH_BAD)/rtl/bde_dispatch.sv$$' $(SIM_DISPATCH_BAD)/files.f
+	status=0; \
+	for run in fence_four fence_full; do \
+	  if poppy sim -nospecify -f $(SIM_DISPATCH_BAD)/files.f --top gardon_bde_tb --seed 1 +test=$$run +period_ns=1.176 \
+	    > $(SIM_DISPATCH_BAD)/$$run.log 2>&1 && [ "$$(tail -n 1 $(SIM_DISPATCH_BAD)/$$run.log)" = "BENCH PASS" ]; then \
+	    echo "release 1.4's dispatch passed the $$run run"; status=1; fi; \
+	done; \
+	for check in $(SIM_DISPATCH_CHECKS); do \
+	  run=$${check%%:*}; text=$${check#*:}; \
+	  if ! grep -h -F "BENCH FAIL" $(SIM_DISPATCH_BAD)/$$run.log | grep -m 1 -F "$$text"; then \
+	    echo "release 1.4's dispatch did not fail the $$run run on \"$$text\""; status=1; fi; \
+	done; \
+	test $$status -eq 0
+	@echo "Release 1.4's dispatch fails three fence orders and the full-ring phase."
