@@ -160,179 +160,9 @@ $(ECO_RESULTS)/6_final.gds: $(KEYS)/eco
 		ECO_OUTPUT_ODB=$(abspath $(ECO_RESULTS))/6_1_fill.odb ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0
 	$(LAYOUT_FLOW) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report do-gds
 
-# Functional ECO of release 1.2: BIST data backgrounds
-# Release 1.1's sources stay in the checkout, so that make rebuilds its database from them. The ECO's changes to the
-# RTL and the bench stand in one patch, which make applies to a copy in build/eco/src; the copy's design.json names
-# the copy's files. A hunk that does not apply exactly stops the target.
-ECO_BUILD := build/eco
-ECO_SRC := $(ECO_BUILD)/src
-ECO_KEYS := $(ECO_BUILD)/keys
-ECO_PATCH := eco/bist_backgrounds.patch
-ECO_COPIED := rtl tb models tests design.json doc/interface.rst flow/config.mk constraints
-ECO_COPIED_FILES = $(shell find $(ECO_COPIED) -type f | sort)
-.PHONY: eco-source eco-lint eco-synth
-eco-source: $(ECO_SRC)/design.json
-
-$(ECO_KEYS)/source: FORCE
-	$(call content_key,$(ECO_PATCH) eco/design_copy.py $(ECO_COPIED_FILES),$(ECO_COPIED))
-$(ECO_SRC)/design.json: $(ECO_KEYS)/source
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r --parents $(ECO_COPIED) $(ECO_SRC)/
-	patch -d $(ECO_SRC) -p1 --fuzz=0 --no-backup-if-mismatch --reject-file=- < $(ECO_PATCH) > $(ECO_BUILD)/patch.log \
-		|| { cat $(ECO_BUILD)/patch.log; rm -rf $(ECO_SRC); exit 1; }
-	python3 eco/design_copy.py $(ECO_SRC) $(ECO_PATCH)
-	@sed 's/^/  /' $(ECO_BUILD)/patch.log
-
-# Lint of the copy: any error, or a warning that release 1.1's RTL does not give, stops the synthesis. Warnings are
-# compared by file, kind and text, since the patch moves line numbers. The list keeps its date while its content
-# stays, so that a new copy of unchanged RTL is not synthesized again.
-ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
-ECO_LINT = verilator --lint-only -Wall -Wno-fatal -Wno-TIMESCALEMOD --top-module gardon_bde -GNSLOTS=$(NSLOTS) $(1) \
-	$(MACRO_MODELS) -v $(SIM_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v 2>&1 | grep '^%' | grep -v ' models/\|/stdcell/' \
-	| sed -E 's/^(%[A-Za-z-]+): ([^ ]*\/)?([^/ ]+):[0-9]+:[0-9]+:/\1: \3:/' | sort
-eco-lint: $(ECO_BUILD)/lint.txt
-$(ECO_BUILD)/lint.txt: $(ECO_KEYS)/source $(ECO_SRC)/design.json
-	$(call ECO_LINT,$(RTL_FILES)) > $(ECO_BUILD)/lint_release.txt
-	$(call ECO_LINT,$(ECO_RTL)) > $(ECO_BUILD)/lint_copy.txt
-	comm -13 $(ECO_BUILD)/lint_release.txt $(ECO_BUILD)/lint_copy.txt > $@.new
-	@if grep -q '^%Error' $(ECO_BUILD)/lint_copy.txt || test -s $@.new; then \
-		echo "the copy's RTL gives lint errors or new warnings:"; cat $@.new; grep '^%Error' $(ECO_BUILD)/lint_copy.txt; exit 1; fi
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-	@echo "lint: $$(wc -l < $(ECO_BUILD)/lint_copy.txt) warnings, none new against release 1.1"
-
-# Synthesis of the copy with the release's script and settings
-ECO_SYNTH := $(ECO_BUILD)/synth
-eco-synth: $(ECO_SYNTH)/netlist.v
-
-$(ECO_KEYS)/synth: $(ECO_SRC)/design.json FORCE
-	$(call content_key,$(ECO_RTL) $(FUNC_SDC) $(SYNTH_TOOL_INPUTS),$(notdir $(ECO_RTL)) NSLOTS=$(NSLOTS) $(SYNTH_SETTINGS))
-$(ECO_SYNTH)/netlist.v: $(ECO_KEYS)/synth $(ECO_BUILD)/lint.txt
-	rm -rf $(ECO_SYNTH) && mkdir -p $(ECO_SYNTH)
-	$(call SYNTHESIZE,$(ECO_SYNTH),$(FUNC_SDC),$(ECO_RTL),NSLOTS=$(NSLOTS)) > $(ECO_SYNTH)/synth.log 2>&1 \
-		|| { tail -20 $(ECO_SYNTH)/synth.log; rm -f $@; exit 1; }
-	@grep -h -m1 "FLOW-040" $(ECO_SYNTH)/synth.log
-
-# Cones of the BIST registers and the SRAM inputs in the synthesized copy, and the trial figures of the ECO against
-# release 1.1's final database: cells added and removed and nets rerouted, taken before any change is made
-ECO_REGISTERS := u_bist.*
-ECO_CONES := $(ECO_BUILD)/cones.txt
-ECO_TRIAL := $(ECO_BUILD)/trial
-ECO_ANALYSIS := eco/cones.tcl eco/difference.tcl
-.PHONY: eco-trial
-eco-trial: $(ECO_TRIAL)/trial.rpt
-
-$(ECO_KEYS)/cones: $(ECO_SYNTH)/netlist.v FORCE
-	$(call content_key,$< eco/cones.tcl eco/synth_cones.tcl,$(ECO_REGISTERS) $(LAYOUT_TOOL_SETTINGS))
-$(ECO_CONES): $(ECO_KEYS)/cones
-	$(call LAYOUT_RUN,$(CURDIR)/eco/synth_cones.tcl) RUN_LOG_NAME_STEM=eco_cones ECO_NETLIST=$(abspath $(ECO_SYNTH)/netlist.v) \
-		ECO_CONES=$(abspath $@) ECO_REGISTERS='$(ECO_REGISTERS)' > $(ECO_BUILD)/cones.log 2>&1 \
-		|| { tail $(ECO_BUILD)/cones.log; exit 1; }
-	tail -1 $(ECO_BUILD)/cones.log
-
-$(ECO_KEYS)/trial: $(ECO_CONES) $(RESULTS)/6_final.odb FORCE
-	$(call content_key,$(ECO_CONES) $(RESULTS)/6_final.odb $(ECO_ANALYSIS) eco/trial.tcl,$(ECO_REGISTERS) $(LAYOUT_TOOL_SETTINGS))
-$(ECO_TRIAL)/trial.rpt: $(ECO_KEYS)/trial
-	rm -rf $(ECO_TRIAL) && mkdir -p $(ECO_TRIAL)
-	$(call LAYOUT_RUN,$(CURDIR)/eco/trial.tcl) RUN_LOG_NAME_STEM=eco_trial ECO_RELEASE_ODB=$(abspath $(RESULTS)/6_final.odb) \
-		ECO_CONES=$(abspath $(ECO_CONES)) ECO_REGISTERS='$(ECO_REGISTERS)' ECO_TRIAL=$(abspath $(ECO_TRIAL)) \
-		> $(ECO_BUILD)/trial.log 2>&1 || { tail $(ECO_BUILD)/trial.log; rm -f $@; exit 1; }
-	cat $@
-
-# The ECO's layout, a step at a time from release 1.1's final database. Each step saves its database, with the
-# lists of new cells and touched nets beside it, and runs again only when its inputs change. The last step writes
-# the fill stage of a flow variant of its own, from which the flow's final report and GDS are made.
-ECO_LAYOUT := $(ECO_BUILD)/layout
-ECO_BIST_VARIANT := bist
-ECO_BIST_RESULTS := $(FLOW_BUILD)/results/asap7/gardon_bde/$(ECO_BIST_VARIANT)
-ECO_CHAIN_LIMIT := 578
-ECO_CPUS := 0-$(shell echo $$(($(THREADS) - 1)))
-ECO_STEP = taskset -c $(ECO_CPUS) $(call LAYOUT_RUN,$(CURDIR)/eco/bist_$(1).tcl) RUN_LOG_NAME_STEM=eco_bist_$(1) \
-	ECO_INPUT_ODB=$(abspath $(2)) ECO_OUTPUT_ODB=$(abspath $(3))
-ECO_STEP_FAIL = { tail -20 $(1); rm -f $(2); exit 1; }
-.PHONY: eco-bist eco-bist-timing
-
-$(ECO_KEYS)/bist_netlist: $(ECO_CONES) $(RESULTS)/6_final.odb FORCE
-	$(call content_key,$(ECO_CONES) $(RESULTS)/6_final.odb $(ECO_ANALYSIS) eco/bist_netlist.tcl,$(ECO_REGISTERS) $(LAYOUT_TOOL_SETTINGS))
-$(ECO_LAYOUT)/1_netlist.odb: $(ECO_KEYS)/bist_netlist
-	mkdir -p $(ECO_LAYOUT)
-	$(call ECO_STEP,netlist,$(RESULTS)/6_final.odb,$@) ECO_CONES=$(abspath $(ECO_CONES)) ECO_REGISTERS='$(ECO_REGISTERS)' \
-		> $(ECO_LAYOUT)/1_netlist.log 2>&1 || $(call ECO_STEP_FAIL,$(ECO_LAYOUT)/1_netlist.log,$@)
-	grep -h '^changed pins\|^added\|^touched' $(ECO_LAYOUT)/1_netlist.log
-
-$(ECO_KEYS)/bist_place: $(ECO_LAYOUT)/1_netlist.odb FORCE
-	$(call content_key,$< $(<:.odb=.nets) eco/bist_place.tcl,$(ECO_CHAIN_LIMIT) $(LAYOUT_TOOL_SETTINGS))
-$(ECO_LAYOUT)/2_place.odb: $(ECO_KEYS)/bist_place
-	$(call ECO_STEP,place,$(ECO_LAYOUT)/1_netlist.odb,$@) ECO_CHAIN_LIMIT=$(ECO_CHAIN_LIMIT) \
-		> $(ECO_LAYOUT)/2_place.log 2>&1 || $(call ECO_STEP_FAIL,$(ECO_LAYOUT)/2_place.log,$@)
-	grep -h '^core_clk scan chains\|^legalization\|^placed' $(ECO_LAYOUT)/2_place.log
-
-$(ECO_KEYS)/bist_repair: $(ECO_LAYOUT)/2_place.odb FORCE
-	$(call content_key,$< $(<:.odb=.nets) $(<:.odb=.cells) eco/bist_repair.tcl $(FUNC_SDC),$(LAYOUT_TOOL_SETTINGS))
-$(ECO_LAYOUT)/3_repair.odb: $(ECO_KEYS)/bist_repair
-	$(call ECO_STEP,repair,$(ECO_LAYOUT)/2_place.odb,$@) > $(ECO_LAYOUT)/3_repair.log 2>&1 \
-		|| $(call ECO_STEP_FAIL,$(ECO_LAYOUT)/3_repair.log,$@)
-	grep -h '^worst\|^repair added' $(ECO_LAYOUT)/3_repair.log
-
-# Timing of the new paths on the repaired placement, by endpoint group
-eco-bist-timing: $(ECO_LAYOUT)/3_repair.timing
-$(ECO_LAYOUT)/3_repair.timing: $(ECO_LAYOUT)/3_repair.odb eco/bist_timing.tcl
-	$(call ECO_STEP,timing,$<,$<) ECO_REPORT=$(abspath $@) > $(ECO_LAYOUT)/3_timing.log 2>&1 \
-		|| $(call ECO_STEP_FAIL,$(ECO_LAYOUT)/3_timing.log,$@)
-	cat $@
-
-$(ECO_KEYS)/bist_route: $(ECO_LAYOUT)/3_repair.odb FORCE
-	$(call content_key,$< $(<:.odb=.nets) eco/bist_route.tcl $(FUNC_SDC) $(LAYOUT_SETTINGS),$(LAYOUT_TOOL_SETTINGS))
-$(ECO_BIST_RESULTS)/6_1_fill.odb: $(ECO_KEYS)/bist_route
-	rm -rf $(ECO_BIST_RESULTS) && mkdir -p $(ECO_BIST_RESULTS)
-	cp $(RESULTS)/5_route.sdc $(ECO_BIST_RESULTS)/5_route.sdc
-	$(call ECO_STEP,route,$(ECO_LAYOUT)/3_repair.odb,$@) > $(ECO_LAYOUT)/4_route.log 2>&1 \
-		|| $(call ECO_STEP_FAIL,$(ECO_LAYOUT)/4_route.log,$@)
-	grep -h '^nets rerouted\|^worst' $(ECO_LAYOUT)/4_route.log
-
-$(ECO_BIST_RESULTS)/6_final.gds: $(ECO_BIST_RESULTS)/6_1_fill.odb
-	taskset -c $(ECO_CPUS) $(LAYOUT_FLOW) FLOW_VARIANT=$(ECO_BIST_VARIANT) do-6_final.sdc do-6_report do-gds
-eco-bist: $(ECO_BIST_RESULTS)/6_final.gds
-
-# The two SRAM groups' words: each group's value and background registers must drive only its own SRAMs and
-# compare registers
-.PHONY: eco-groups
-eco-groups: $(ECO_BIST_RESULTS)/6_final.gds
-	$(call ECO_STEP,groups,$(ECO_BIST_RESULTS)/6_final.odb,$(ECO_BIST_RESULTS)/6_final.odb) \
-		ECO_REPORT=$(abspath $(ECO_BUILD)/groups.rpt) > $(ECO_BUILD)/groups.log 2>&1 || { tail $(ECO_BUILD)/groups.log; cat $(ECO_BUILD)/groups.rpt; exit 1; }
-	cat $(ECO_BUILD)/groups.rpt
-
-# A database whose gather SRAM takes a write-data bit from the bank's value register, which the check must reject
-.PHONY: eco-groups-bad
-eco-groups-bad: $(ECO_BIST_RESULTS)/6_final.gds
-	$(call LAYOUT_RUN,$(CURDIR)/tests/cases/groups_fault.tcl) RUN_LOG_NAME_STEM=eco_groups_fault \
-		ECO_INPUT_ODB=$(abspath $(ECO_BIST_RESULTS)/6_final.odb) ECO_OUTPUT_ODB=$(abspath $(ECO_BUILD)/groups_fault.odb) \
-		> $(ECO_BUILD)/groups_fault.log 2>&1 || { tail $(ECO_BUILD)/groups_fault.log; exit 1; }
-	grep -h '^moved' $(ECO_BUILD)/groups_fault.log
-	if $(call ECO_STEP,groups,$(ECO_BUILD)/groups_fault.odb,$(ECO_BUILD)/groups_fault.odb) \
-		ECO_REPORT=$(abspath $(ECO_BUILD)/groups_bad.rpt) > $(ECO_BUILD)/groups_bad.log 2>&1; \
-		then echo "the group check passed a gather SRAM on the bank's value"; exit 1; fi
-	grep -h 'reaches the other group\|^FAIL' $(ECO_BUILD)/groups_bad.rpt
-	@echo "The group check rejected the shared value."
-
-# Layout picture with the cells that the ECO added (netlist and repair steps) marked
-.PHONY: eco-picture
-eco-picture: $(ECO_BIST_RESULTS)/6_final.gds
-	$(PLOT_PYTHON) scripts/layout_picture.py --def $(ECO_BIST_RESULTS)/6_final.def --lef $(SYNTH_LEFS) \
-		--image runs/layout_eco.png --mark $(ECO_LAYOUT)/3_repair.cells --mark-label "cells added by the ECO"
-
-# Functional ECO of release 1.3 on release 1.2's routed block
-include eco/fetch.mk
-
-# Functional ECO of release 1.4 on release 1.3's routed block
-include eco/dispatch.mk
-
-# Functional ECO of release 1.5 on release 1.4's routed block
-include eco/links.mk
-
 # Checks of the routed block
-# Floorplan and scan targets, clock skew in each mode at each corner, and the threshold mix. They read release
-# 1.1's layout, or release 1.2's with LAYOUT_RESULTS=$(ECO_BIST_RESULTS) (make signoff passes it, with folders of
-# their own).
+# Floorplan and scan targets, clock skew in each mode at each corner, and the threshold mix, on the layout in
+# $(RESULTS) or the one that LAYOUT_RESULTS names.
 LAYOUT_RESULTS ?= $(RESULTS)
 FINAL_ODB := $(LAYOUT_RESULTS)/6_final.odb
 FINAL_DEF := $(LAYOUT_RESULTS)/6_final.def
@@ -573,10 +403,7 @@ picture: $(FINAL_DEF)
 # where it has one. Each stage is keyed on its inputs' contents like the flow's, and each step's run time goes to
 # times/. The read-back opens every view once with another tool, and fails the target on any FAIL.
 HANDOFF := build/handoff
-# Release 1.4's block; release 1.3's views come from make handoff HANDOFF_RESULTS=$(FETCH_RESULTS)
-# HANDOFF=build/handoff_1_3, release 1.2's from HANDOFF_RESULTS=$(ECO_BIST_RESULTS) HANDOFF=build/handoff_1_2,
-# release 1.1's from HANDOFF_RESULTS=$(RESULTS) HANDOFF=build/handoff_1_1
-HANDOFF_RESULTS ?= $(DISPATCH_RESULTS)
+HANDOFF_RESULTS ?= $(RESULTS)
 HANDOFF_ODB := $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF_KEYS := $(HANDOFF)/keys
 HANDOFF_LOGS := $(HANDOFF)/logs
@@ -782,102 +609,36 @@ needs-bad:
 	@grep -h 'missing: .*program openroad' $(FLOW_BUILD)/needs_bad_handoff.log
 	@echo "make signoff and make handoff stopped at once on both machines."
 
-# Sign-off of the four releases: release 1.1's layout from a clean build and the ECOs of releases 1.2, 1.3 and 1.4,
-# each on the one before, the sign-off command in full on each configuration with a folder of its own, and the
-# project's own checks of each routed block and its netlist. The runs start in waves that fit the machine's memory:
-# SIGNOFF_WAVES lists the waves, each a comma-joined list of configuration names, with the threads of each run in
-# SIGNOFF_THREADS_<name>. A wave starts SIGNOFF_STAGGER minutes after the one before it, or as soon as every run of
-# the earlier waves has ended. One sign-off run at 5 threads peaks at 25 GB (PSS of its tree) ten minutes in, while
-# its early checks run side by side, and holds 13 to 15 GB through its exceptions audit, the last 95 of its 124
-# minutes (run 41's profile), so runs an hour apart stay under 40 GB where two side by side would not. The ECOs of
-# releases 1.3 and 1.4 are built while the first wave runs, and their runs wait for them. The own checks that need no
-# sign-off report run once the last wave has started, the reports that read one after every run. Each run's peak
-# memory (the sign-off command and every tool below it), its largest sum in each minute and its wall time go to
-# build/signoff_logs/<name>.memory and .profile, and the target ends with their table. Every part runs; the target
-# fails if any of them did. SIGNOFF_DISPATCH_FLAGS=--release gives release 1.4's run the release bars,
-# SIGNOFF_FETCH_FLAGS release 1.3's and SIGNOFF_BIST_FLAGS release 1.2's.
+# Sign-off: the layout from a clean build, the sign-off command in full in a folder of its own, and the project's own
+# checks of the routed block and its netlist. The own checks that need no sign-off report run beside the sign-off
+# run, and the reports that read one after it. The run's peak memory (the sign-off command and every tool below it),
+# its largest sum in each minute and its wall time go to build/signoff_logs/gardon_bde.memory and .profile, and the
+# target ends with their table. Every part runs; the target fails if any of them did. SIGNOFF_FLAGS=--release sets
+# the release bars.
 SIGNOFF_OUT := build/signoff_full
-SIGNOFF_BIST_CONFIG := signoff/gardon_bde_bist.toml
-SIGNOFF_BIST_OUT := build/signoff_bist
-SIGNOFF_BIST_FLAGS ?=
-SIGNOFF_FETCH_CONFIG := signoff/gardon_bde_fetch.toml
-SIGNOFF_FETCH_OUT := build/signoff_fetch
-SIGNOFF_FETCH_FLAGS ?=
-SIGNOFF_DISPATCH_CONFIG := signoff/gardon_bde_dispatch.toml
-SIGNOFF_DISPATCH_OUT := build/signoff_dispatch
-SIGNOFF_DISPATCH_FLAGS ?=
+SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS := build/signoff_logs
-SIGNOFF_WAVES := gardon_bde gardon_bde_dispatch gardon_bde_fetch gardon_bde_bist
-SIGNOFF_STAGGER := 60
-SIGNOFF_THREADS_gardon_bde := 5
-SIGNOFF_THREADS_gardon_bde_bist := 5
-SIGNOFF_THREADS_gardon_bde_fetch := 5
-SIGNOFF_THREADS_gardon_bde_dispatch := 5
-SIGNOFF_ARGS_gardon_bde = $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
-SIGNOFF_ARGS_gardon_bde_bist = $(SIGNOFF_BIST_CONFIG) $(SIGNOFF_BIST_FLAGS) --out $(SIGNOFF_BIST_OUT)
-SIGNOFF_ARGS_gardon_bde_fetch = $(SIGNOFF_FETCH_CONFIG) $(SIGNOFF_FETCH_FLAGS) --out $(SIGNOFF_FETCH_OUT)
-SIGNOFF_ARGS_gardon_bde_dispatch = $(SIGNOFF_DISPATCH_CONFIG) $(SIGNOFF_DISPATCH_FLAGS) --out $(SIGNOFF_DISPATCH_OUT)
+SIGNOFF_THREADS := 5
 SIGNOFF_RUN = python3 scripts/peak_memory.py --label $(1) --summary $(SIGNOFF_LOGS)/$(1).memory --profile $(SIGNOFF_LOGS)/$(1).profile -- \
-	signoff run $(SIGNOFF_ARGS_$(1)) -j $(SIGNOFF_THREADS_$(1)) > $(SIGNOFF_LOGS)/$(1).log 2>&1
-ECO_CHECK_SETTINGS = LAYOUT_RESULTS=$(ECO_BIST_RESULTS) CHECKS=$(FLOW_BUILD)/checks_bist SIM_DIR=$(FLOW_BUILD)/sim_bist \
-	SIGNOFF_OUT=$(SIGNOFF_BIST_OUT) PATHS_ODB=$(ECO_BIST_RESULTS)/6_final.odb IR_IMAGES=runs/ir_1_2 CHECK_ECO='release 1.2'
-FETCH_CHECK_SETTINGS = LAYOUT_RESULTS=$(FETCH_RESULTS) CHECKS=$(FLOW_BUILD)/checks_fetch SIM_DIR=$(FLOW_BUILD)/sim_fetch \
-	SIGNOFF_OUT=$(SIGNOFF_FETCH_OUT) PATHS_ODB=$(FETCH_RESULTS)/6_final.odb IR_IMAGES=runs/ir_1_3 CHECK_ECO='release 1.3'
-DISPATCH_CHECK_SETTINGS = LAYOUT_RESULTS=$(DISPATCH_RESULTS) CHECKS=$(FLOW_BUILD)/checks_dispatch SIM_DIR=$(FLOW_BUILD)/sim_dispatch \
-	SIGNOFF_OUT=$(SIGNOFF_DISPATCH_OUT) PATHS_ODB=$(DISPATCH_RESULTS)/6_final.odb IR_IMAGES=runs/ir_1_4 CHECK_ECO='release 1.4'
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) > $(SIGNOFF_LOGS)/$(1).log 2>&1
 OWN_CHECKS := check-routed sim-scan sim-reset report-cells
 OWN_REPORTS := ir-map report-paths
-OWN_BLOCKS := own-checks own-checks-bist own-checks-fetch own-checks-dispatch
-.PHONY: signoff own-checks own-checks-bist own-checks-fetch own-checks-dispatch own-checks-all
-signoff: $(RESULTS)/6_final.gds $(ECO_BIST_RESULTS)/6_final.gds $(ECO_SYNTH)/netlist.v
+.PHONY: signoff own-checks
+signoff: $(RESULTS)/6_final.gds
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
-	status=0; start=$$(date +%s); waves=($(SIGNOFF_WAVES)); pids=(); \
-	python3 scripts/peak_memory.py --label eco-layouts --summary $(SIGNOFF_LOGS)/eco-layouts.memory -- \
-		$(MAKE) --no-print-directory eco-dispatch $(FETCH_SYNTH)/netlist.v $(DISPATCH_SYNTH)/netlist.v > $(SIGNOFF_LOGS)/eco-layouts.log 2>&1 & layout=$$!; \
-	for index in "$${!waves[@]}"; do \
-		while [ $$(date +%s) -lt $$(( start + index * $(SIGNOFF_STAGGER) * 60 )) ]; do \
-			running=0; for pid in "$${pids[@]}"; do kill -0 $$pid 2> /dev/null && running=1; done; \
-			[ $$running -eq 1 ] || break; sleep 20; \
-		done; \
-		names=$${waves[$$index]//,/ }; \
-		echo "sign-off wave $$((index + 1)): $$names, from $$(date +%H:%M)"; \
-		for name in $$names; do \
-			case $$name in \
-			gardon_bde) $(call SIGNOFF_RUN,gardon_bde) & pids+=($$!) ;; \
-			gardon_bde_bist) $(call SIGNOFF_RUN,gardon_bde_bist) & pids+=($$!) ;; \
-			gardon_bde_fetch) \
-				if [ -n "$$layout" ]; then wait $$layout || { status=1; echo "the layouts of releases 1.3 and 1.4 failed:"; tail -20 $(SIGNOFF_LOGS)/eco-layouts.log; }; layout=; fi; \
-				if [ -f $(FETCH_RESULTS)/6_final.gds ]; then $(call SIGNOFF_RUN,gardon_bde_fetch) & pids+=($$!); fi ;; \
-			gardon_bde_dispatch) \
-				if [ -n "$$layout" ]; then wait $$layout || { status=1; echo "the layouts of releases 1.3 and 1.4 failed:"; tail -20 $(SIGNOFF_LOGS)/eco-layouts.log; }; layout=; fi; \
-				if [ -f $(DISPATCH_RESULTS)/6_final.gds ]; then $(call SIGNOFF_RUN,gardon_bde_dispatch) & pids+=($$!); fi ;; \
-			*) echo "SIGNOFF_WAVES names no configuration $$name"; status=1 ;; \
-			esac; \
-		done; \
-	done; \
-	if [ -n "$$layout" ]; then wait $$layout || status=1; fi; \
+	status=0; start=$$(date +%s); \
+	$(call SIGNOFF_RUN,gardon_bde) & run=$$!; \
 	python3 scripts/peak_memory.py --label own-checks --summary $(SIGNOFF_LOGS)/own-checks.memory -- \
-		$(MAKE) --no-print-directory own-checks-all OWN=OWN_CHECKS || status=1; \
-	for pid in "$${pids[@]}"; do wait $$pid || status=1; done; \
-	for name in $$(echo $(SIGNOFF_WAVES) | tr ',' ' '); do cat $(SIGNOFF_LOGS)/$$name.log; done; \
-	$(MAKE) --no-print-directory own-checks-all OWN=OWN_REPORTS || status=1; \
+		$(MAKE) --no-print-directory own-checks OWN=OWN_CHECKS || status=1; \
+	wait $$run || status=1; \
+	cat $(SIGNOFF_LOGS)/gardon_bde.log; \
+	$(MAKE) --no-print-directory own-checks OWN=OWN_REPORTS || status=1; \
 	echo "Peak memory and wall time of each part ($$(( ($$(date +%s) - start) / 60 )) min in all):"; \
 	cat $(SIGNOFF_LOGS)/*.memory; \
 	exit $$status
 
-# The own checks of all three blocks, one block after the other, each block's whatever the other's gave
-own-checks-all:
-	status=0; for block in $(OWN_BLOCKS); do $(MAKE) --no-print-directory $$block OWN=$(OWN) || status=1; done; exit $$status
-
-# Each own check of one routed block, all run whatever fails: make own-checks OWN=OWN_CHECKS, or own-checks-bist
-# for release 1.2's block, own-checks-fetch for release 1.3's and own-checks-dispatch for release 1.4's
+# Each own check of the routed block, all run whatever fails: make own-checks OWN=OWN_CHECKS or OWN=OWN_REPORTS
 OWN ?= OWN_CHECKS
-own-checks-bist:
-	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_SETTINGS)
-own-checks-fetch:
-	$(MAKE) --no-print-directory own-checks $(FETCH_CHECK_SETTINGS)
-own-checks-dispatch:
-	$(MAKE) --no-print-directory own-checks $(DISPATCH_CHECK_SETTINGS)
 own-checks:
 	@echo "own checks of $(LAYOUT_RESULTS): $($(OWN))"
 	status=0; for check in $($(OWN)); do $(MAKE) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; done; \
@@ -949,22 +710,10 @@ clean-flow:
 
 # Landing checks
 # Each step runs even when an earlier one failed, and the last line counts them.
-# The mutants run on release 1.4's copy, the block to integrate; those of the earlier releases would take about ten
-# minutes more each than CI allows, so they run in make signoff.
-CI_STEPS := sign-off-function sign-off-function-bist sign-off-function-fetch sign-off-function-dispatch ci-flow \
-	equivalence early check-floorplan check-floorplan-bad needs-bad
-.PHONY: ci sign-off-function sign-off-function-bist sign-off-function-fetch sign-off-function-dispatch
+CI_STEPS := sign-off-function ci-flow equivalence early check-floorplan check-floorplan-bad needs-bad
+.PHONY: ci sign-off-function
 sign-off-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out build/signoff_ci
-
-sign-off-function-bist: $(ECO_SRC)/design.json
-	signoff run $(SIGNOFF_BIST_CONFIG) --only lock,design,bench,coverage --out build/signoff_ci_bist
-
-sign-off-function-fetch: $(FETCH_SRC)/design.json
-	signoff run $(SIGNOFF_FETCH_CONFIG) --only lock,design,bench,coverage --out build/signoff_ci_fetch
-
-sign-off-function-dispatch: $(DISPATCH_SRC)/design.json
-	signoff run $(SIGNOFF_DISPATCH_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci_dispatch
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
 ci:
 	@passed=0; failed=0; \
@@ -973,6 +722,3 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
-
-# Checks of the BIST ECO that run its tools: equivalence and the gate-level BIST run
-include tools/eco.mk

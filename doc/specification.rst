@@ -178,7 +178,9 @@ executed, or as a drop when its queue is aborted. Rows commit one a cycle and th
 first, so fences released in the same cycle commit in successive cycles, from the third cycle after
 the status on. The fenced pick holds one row. While it keeps a fence that has not cleared, the
 fences of other queues that clear wait at their heads and pass through the round-robin pick, which
-commits and launches a held row in the same way as the fenced pick (below).
+commits and launches a held row in the same way as the fenced pick (below). That pick takes cleared
+fences before other rows, and among them those that cleared one or two cycles earlier first, so that
+fences leave in the order of their statuses.
 
 A dispatch needs a bank read, and while R streams a row completes in every other cycle. A row that
 completes in the cycle of a read is written in the next cycle, and no read can take that cycle, so
@@ -187,18 +189,29 @@ third of three fences released in one cycle would be dispatched 8 or 9 cycles af
 depending on the phase of the R beats.
 
 A waiting fenced row is therefore read ahead into an empty link register, which it then holds with
-valid low until it commits. The fenced pick is read ahead first and then the lowest waiting fenced
-head, in any cycle in which no fenced commit reads the banks. A read ahead goes before the read of a
-normal pick, so each read ahead takes one bank read from the other queues. A read takes a held link
-only when every other link is busy, so a waiting fence keeps no link from another queue. It then
-takes the link of a fence that has not cleared and is not in the fenced pick, so that fences released
-together keep their links. The row that lost its link is read ahead again once a link is free, or
-read at its commit.
+valid low until it commits. A waiting fence that has cleared is read ahead first, then the fenced
+pick, then the lowest waiting fenced head, in any cycle in which no fenced commit reads the banks. A
+read ahead goes before the read of a normal pick, so each read ahead takes one bank read from the
+other queues. The exception is a cleared fence in the round-robin pick with no link, whose read goes
+before any read ahead.
+
+A read at a commit takes an empty link that no fence holds, or a link whose descriptor the engine
+takes in that cycle, since that link is empty when the load comes. So a waiting fence keeps no link
+from another queue. When every link is held or busy, the read takes the link of a fence that has not
+cleared and does not clear in the next cycle, outside the fenced pick, then the fenced pick's link
+while its fence has not cleared, and only then a cleared fence's link. A cleared fence with no link
+is also read ahead into the fenced pick's link when no link is empty. In this way fences released
+together keep their links, and the fenced pick, which commits first and can still read its row at
+the commit, gives its link up before they do. The row that lost its link is read ahead again once a
+link is free, or read at its commit.
 
 A commit from a held link needs no bank read and sets the link's valid at once, beside a read ahead
 in the same cycle. The PASID, context and slot are loaded with valid, from the pick and the ring's
 write pointer, so the PASID is still taken at dispatch. A held row of the round-robin pick keeps its
-link while it waits in that pick and commits without the banks in the same way. A held fence is
+link while it waits in that pick and commits without the banks in the same way, also when the fenced
+pick takes the next row of its queue meanwhile. That row is then not read ahead until the link is
+launched. Once the round-robin pick has lost its link it reads its row at the commit, so a link held
+again for a later row of the queue is never launched for it. A held fence is
 therefore dispatched in the cycle after its commit, where a row read at its commit needs two cycles,
 for the bank read and the link's load register. A fence that takes the slot freed in the cycle of
 its commit is loaded at once too: the last holder's gather row is read in that cycle, and its record
@@ -219,8 +232,13 @@ and takes the link of that fence, and the four take 4, 6, 6 and 7 cycles. The sa
 slot busy and the links freed only in the status cycle (bench run fence_full). A fence that is read
 at its commit takes one cycle more than a held one. When the fenced pick keeps a fifth queue's fence
 that does not clear, four fences released within two cycles pass through the round-robin pick and
-take 5, 6, 6 and 7 cycles each from its own status, three from held links and the fourth read ahead
-into the first link that the others free (bench run fence_four).
+take 5, 6, 6 and 7 cycles each from its own status (bench run fence_four). Three launch from held
+links, and the fourth, which had none, takes the fenced pick's link. Fences whose statuses come in the
+same cycle take 5, 6 and 7 cycles, so at most three fences released in one cycle meet the 7-cycle
+release beside a kept fenced pick. The same holds with R streaming and a sixth queue's plain
+descriptor passing the head while the statuses return: of the 80 orders in which the statuses of
+four such fences come in the first cycle, the second or not at all, none takes more than 7 cycles
+(fence_four's fence order phase and its sweep, Release 1.5 record).
 
 Pipeline rules
 --------------

@@ -7,6 +7,17 @@ synth = "build/flow/synth/netlist.v"
 def = "build/flow/results/asap7/gardon_bde/base/6_final.def"
 gds = "build/flow/results/asap7/gardon_bde/base/6_final.gds"
 
+# Setup slack at the slow corner, above the specification's limit: the timing models of release 1.2 left chip
+# integration 0.9 ps of the period, and releases 1.3 and 1.4 kept 25 ps
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.025
+
+# BIST run length: seven passes of 2,560 operations, from the start write to the first read of done
+[[goal]]
+figure = "bench_bist_cycles"
+max = 20000
+
 # Modes
 [[mode]]
 name = "func"
