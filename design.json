@@ -65,8 +65,8 @@
   "plusargs": [
    "+test=virus",
    "+test=bist",
-   "+test=bist_fault +sram_fault=rise:17:5:u_core.u_array_buf.g_bank[0].u_ram.u_macro;couple:40:9:200:33:1:u_core.u_array_buf.g_bank[2].u_ram.u_macro;alias:128:127:u_core.u_array_buf.g_bank[4].u_ram.u_macro;255:63:0:u_core.u_array_buf.g_bank[6].u_ram.u_macro;93:12:0:u_core.u_gather.u_bytes_ram.u_macro;couple:250:0:3:0:0:u_core.u_array_buf.g_bank[1].u_ram.u_macro;alias:0:255:u_core.u_array_buf.g_bank[3].u_ram.u_macro;200:37:1:u_core.u_array_buf.g_bank[5].u_ram.u_macro;fall:0:0:u_core.u_array_buf.g_bank[7].u_ram.u_macro;couple:5:63:126:62:1:u_core.u_gather.u_fault_ram.u_macro",
-   "+test=bist_fault +sram_fault=couple:11:0:11:1:1:u_core.u_array_buf.g_bank[0].u_ram.u_macro;couple:48:0:48:2:1:u_core.u_array_buf.g_bank[1].u_ram.u_macro;couple:85:0:85:4:1:u_core.u_array_buf.g_bank[2].u_ram.u_macro;couple:122:0:122:8:1:u_core.u_array_buf.g_bank[3].u_ram.u_macro;couple:159:0:159:16:1:u_core.u_array_buf.g_bank[4].u_ram.u_macro;couple:196:0:196:32:1:u_core.u_array_buf.g_bank[5].u_ram.u_macro;couple:233:1:233:0:1:u_core.u_array_buf.g_bank[6].u_ram.u_macro;couple:14:2:14:0:1:u_core.u_array_buf.g_bank[7].u_ram.u_macro;couple:51:4:51:0:1:u_core.u_gather.u_bytes_ram.u_macro;couple:88:8:88:0:1:u_core.u_gather.u_fault_ram.u_macro",
+   "+test=bist_fault +sram_fault=rise:17:5:u_core.u_array_buf.g_bank[0].u_ram.u_macro;couple:40:9:200:33:1:u_core.u_array_buf.g_bank[2].u_ram.u_macro;alias:128:127:u_core.u_array_buf.g_bank[4].u_ram.u_macro;255:63:0:u_core.u_array_buf.g_bank[6].u_ram.u_macro;93:12:0:u_core.u_gather.u_bytes_ram.u_macro",
+   "+test=bist_fault +sram_fault=couple:250:0:3:0:0:u_core.u_array_buf.g_bank[1].u_ram.u_macro;alias:0:255:u_core.u_array_buf.g_bank[3].u_ram.u_macro;200:37:1:u_core.u_array_buf.g_bank[5].u_ram.u_macro;fall:0:0:u_core.u_array_buf.g_bank[7].u_ram.u_macro;couple:5:63:126:62:1:u_core.u_gather.u_fault_ram.u_macro",
    "+test=fence",
    "+test=fence_three",
    "+test=fence_four",

@@ -54,12 +54,11 @@ prove-wq-mutant-bad: $(FORMAL_BUILD)/wq_line166_bad.sv $(FORMAL_FILES)
 		&& test -s $(FORMAL_BUILD)/wq_mutant_bad/engine_0/trace.vcd \
 		|| { echo "prove-wq-mutant-bad: the distinguishable mutant gave no counterexample (exit $$status)"; exit 1; }
 
-# Property check of fetch arbitration, run outside CI: make prove-fetch (rtl/, or FETCH_ARBITER_RTL), make
-# prove-fetch-bad (release 1.2's arbiter, rtl/bde_fetch.sv with eco/fetch_arbitration.patch taken back), and make
-# prove-fetch-pair, a listed miss: the alternation of any two queues
+# Property check of fetch arbitration, run outside CI: make prove-fetch (release 1.3, or FETCH_ARBITER_RTL),
+# make prove-fetch-bad (release 1.2), and make prove-fetch-pair, a listed miss: the alternation of any two queues
 # of one level without the interface specification's exception (Fetch), which the rule does not give when a third
 # queue of that level wins after 16 losses. Its induction fails; a simulation of the harness showed the case.
-FETCH_ARBITER_RTL ?= rtl/bde_fetch.sv
+FETCH_ARBITER_RTL ?= build/fetch/src/rtl/bde_fetch.sv
 FETCH_FORMAL := build/formal/fetch
 FETCH_SBY := formal/fetch_arbiter.sby
 FETCH_FILES := $(FETCH_SBY) formal/fetch_arbiter.sv formal/clock_gate_cell.v
@@ -99,15 +98,10 @@ prove-fetch prove-fetch-pair: $(FETCH_FILES)
 	done; exit $$status
 
 # Release 1.2's arbiter must give a counterexample, which is printed as its sequence of arbitrations.
-FETCH_RELEASE_1_2 := $(FETCH_FORMAL)/release_1_2_rtl
-prove-fetch-bad: $(FETCH_FILES) formal/fetch_trace.py rtl/bde_fetch.sv eco/fetch_arbitration.patch
+prove-fetch-bad: $(FETCH_FILES) formal/fetch_trace.py rtl/bde_fetch.sv
 	@command -v sby > /dev/null && command -v yosys-abc > /dev/null && command -v z3 > /dev/null \
 		|| { echo "prove-fetch-bad: sby, yosys-abc or z3 missing"; exit 1; }
-	rm -rf $(FETCH_RELEASE_1_2) && mkdir -p $(FETCH_RELEASE_1_2)/rtl
-	cp rtl/bde_fetch.sv rtl/bde_pkg.sv rtl/bde_icg.sv $(FETCH_RELEASE_1_2)/rtl/
-	sed -n '/^--- a\/rtl\/bde_fetch.sv/,$$p' eco/fetch_arbitration.patch \
-		| patch -R -d $(FETCH_RELEASE_1_2) -p1 --fuzz=0 --no-backup-if-mismatch
-	$(call stage_fetch,$(FETCH_RELEASE_1_2)/rtl/bde_fetch.sv,$(FETCH_FORMAL)/release_1_2)
+	$(call stage_fetch,rtl/bde_fetch.sv,$(FETCH_FORMAL)/release_1_2)
 	$(call run_fetch,bad)
 	@test "$$(cat $(FETCH_FORMAL)/bad.status)" = 2 && grep -q "DONE (FAIL, rc=2)" $(FETCH_FORMAL)/bad.log \
 		&& test -s $(FETCH_FORMAL)/bad/engine_0/trace.vcd \

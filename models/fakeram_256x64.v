@@ -152,33 +152,6 @@ module fakeram_256x64 (
     return fault_kind == FAULT_COUPLE && row === fault_row && old_word[fault_bit] === 1'b0 && new_word[fault_bit] === 1'b1;
   endfunction
 
-  // BIST pass boundary. Release 1.2's BIST reads the last row at the end of each pass and writes
-  // row 0 of the next pass with its background, so where a read of the last row returns background
-  // k and the next operation writes row 0 with a nonzero background, that must be background k+1.
-  function automatic int background_of(input [63:0] word);
-    reg [63:0] pattern;
-    background_of = -1;
-    for (int k = 0; k <= 6; k++) begin
-      for (int j = 0; j < 64; j++) pattern[j] = (k > 0) && (((j >> (k - 1)) & 1) == 1);
-      if (word === pattern) background_of = k;
-    end
-  endfunction
-
-  reg        boundary_read;
-  reg [63:0] boundary_word;
-  initial boundary_read = 1'b0;
-
-  always @(posedge clk) begin
-    if (ce_in === 1'b1) begin
-      if (we_in === 1'b1 && addr_in === 8'd0 && boundary_read && background_of(boundary_word) >= 0
-          && background_of(wd_in) > 0 && background_of(wd_in) != background_of(boundary_word) + 1)
-        $error("%m: BIST pass boundary: row 0 written with background %0d after row 255 read background %0d",
-               background_of(wd_in), background_of(boundary_word));
-      boundary_read <= (we_in === 1'b0) && (addr_in === 8'd255);
-      boundary_word <= mem[addr_in];
-    end
-  end
-
   // read data holds between reads, also through a write
   always @(posedge clk) begin
     if (ce_in === 1'b1 && we_in === 1'b0) begin

@@ -155,36 +155,6 @@ module fakeregfile_128x64 (
     return fault_kind == FAULT_COUPLE && row === fault_row && old_word[fault_bit] === 1'b0 && new_word[fault_bit] === 1'b1;
   endfunction
 
-  // BIST pass boundary. Release 1.2's BIST reads its last row (127) at the end of each pass and writes
-  // row 0 of the next pass with its background, so where a read of the last row returns background
-  // k and the next operation writes row 0 with a nonzero background, that must be background k+1.
-  function automatic int background_of(input [63:0] word);
-    reg [63:0] pattern;
-    background_of = -1;
-    for (int k = 0; k <= 6; k++) begin
-      for (int j = 0; j < 64; j++) pattern[j] = (k > 0) && (((j >> (k - 1)) & 1) == 1);
-      if (word === pattern) background_of = k;
-    end
-  endfunction
-
-  reg        boundary_read;
-  reg [63:0] boundary_word;
-  initial boundary_read = 1'b0;
-
-  // The last read of a pass is followed by idle cycles, so the boundary is the next operation.
-  always @(posedge wclk) begin
-    if (wen_in === 1'b1) begin
-      if (waddr_in === 7'd0 && boundary_read && background_of(boundary_word) >= 0
-          && background_of(wdata_in) > 0 && background_of(wdata_in) != background_of(boundary_word) + 1)
-        $error("%m: BIST pass boundary: row 0 written with background %0d after row 127 read background %0d",
-               background_of(wdata_in), background_of(boundary_word));
-      boundary_read <= 1'b0;
-    end else if (ren_in === 1'b1) begin
-      boundary_read <= (raddr_in === 7'd127);
-      boundary_word <= mem[raddr_in];
-    end
-  end
-
   // a read in the cycle of a write to the same row returns the old word
   always @(posedge rclk) begin
     if (ren_in === 1'b1) begin

@@ -342,9 +342,6 @@ package bde_ref_pkg;
     int arrive_cycle[];
 
     int last_presented;
-    int repeat_link[$];
-    int repeat_tag[$];
-    int repeat_cycle[$];
     int records_seen;
     longint unsigned bytes_sum;
     int failed_sum;
@@ -364,8 +361,6 @@ package bde_ref_pkg;
     int done_cycle;
     int last_beat_cycle;
     logic [63:0] record_bytes_moved;
-    logic [7:0] record_status;
-    int record_completed;
 
     function new(int id, int queue, longint unsigned array_address, longint unsigned compl_base, int count,
                  int pasid, int limit);
@@ -408,8 +403,6 @@ package bde_ref_pkg;
       done_cycle = -1;
       last_beat_cycle = -1;
       record_bytes_moved = 0;
-      record_status = 0;
-      record_completed = -1;
       if (kind == KIND_NORMAL) begin
         dclass = new[count];
         fence = new[count];
@@ -955,9 +948,6 @@ package bde_ref_pkg;
         report_error($sformatf("link %0d: batch %0d descriptor %0d dispatched after the abort of queue %0d", link, id, index, b.queue));
       if (b.abort_zero) report_error($sformatf("link %0d: dispatch from batch %0d submitted while aborted", link, id));
       if (b.presented[index]) begin
-        b.repeat_link.push_back(link);
-        b.repeat_tag.push_back(int'(data[527:512]));
-        b.repeat_cycle.push_back(cycle);
         report_error($sformatf("link %0d: batch %0d descriptor %0d dispatched twice", link, id, index));
         return;
       end
@@ -1265,8 +1255,6 @@ package bde_ref_pkg;
       b.resolved = 1;
       b.record_cycle = first_cycle;
       b.record_bytes_moved = w.data[127:64];
-      b.record_status = w.data[7:0];
-      b.record_completed = int'(w.data[63:32]);
       batch_record_total++;
     endfunction
 

@@ -407,7 +407,7 @@ module gardon_bde_tb;
       "fence": watchdog_cycles = 64000;
       "fence_full": watchdog_cycles = 50000;
       "errors": watchdog_cycles = 100000;
-      "small": watchdog_cycles = 145000;
+      "small": watchdog_cycles = 90000;
       "collision": watchdog_cycles = 70000;
       default: watchdog_cycles = 40000;
     endcase

@@ -4,15 +4,16 @@ SIM_BUILD := build/sim
 SIM_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SIM_SEED ?= 1
 
-# The runs are the plusargs lines of design.json. Some hold brackets, so they are read line by line with globbing
-# off, and each log is named after its line's number and +test argument, since some lines are too long for a name.
-SIM_RUNS := python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+# The bench is the release's copy in build/release/src. The runs are the plusargs lines of its design.json. Some hold
+# brackets, so they are read line by line with globbing off, and each log is named after its line's number and +test
+# argument, since some lines are too long for a name.
+SIM_RUNS := python3 -c 'import json; print("\n".join(json.load(open("$(RELEASE_DESIGN)"))["bench"]["plusargs"]))'
 SIM_RUN = poppy sim -nospecify -f $(SIM_BUILD)/files.f --top gardon_bde_tb --seed $(SIM_SEED) $$plusargs +period_ns=1.176
 
 # The kit's models carry specify blocks with ifnone paths that the simulator refuses, so timing checks are off.
-$(SIM_BUILD)/files.f: design.json FORCE
+$(SIM_BUILD)/files.f: $(RELEASE_DESIGN) FORCE
 	@mkdir -p $(@D)
-	@python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + ["models/fakeram_256x64.v", "models/fakeregfile_128x64.v"] + d["bench"]["files"]))' > $@.new
+	@python3 -c 'import json; d = json.load(open("$(RELEASE_DESIGN)")); print("\n".join(d["files"] + "$(MACRO_MODELS)".split() + d["bench"]["files"]))' > $@.new
 	@echo "-v $(SIM_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v" >> $@.new
 	@echo "-v $(SIM_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -29,7 +30,7 @@ sim: $(SIM_BUILD)/files.f
 	done < <($(SIM_RUNS)); \
 	test $$failed -eq 0
 
-# Bench inputs that must fail, from tests/cases/bench_faults.txt: plusargs, then after "|" a text the run must print
+# Bench inputs that must fail, from the copy's tests/cases/bench_faults.txt: plusargs, then after "|" a text the run must print
 sim-bench-bad: $(SIM_BUILD)/files.f
 	@set -f; failed=0; count=0; \
 	while IFS='|' read -r plusargs expected; do \
@@ -39,10 +40,10 @@ sim-bench-bad: $(SIM_BUILD)/files.f
 	  if [ "$$(tail -n 1 "$(SIM_BUILD)/bad_$$count.log")" = "BENCH PASS" ]; then echo "the bad input passed: $$plusargs"; failed=1; \
 	  elif ! grep -qF -- "$$expected" "$(SIM_BUILD)/bad_$$count.log"; then echo "failed without \"$$expected\": $$plusargs"; failed=1; \
 	  else echo "fails as it must: $$plusargs"; fi; \
-	done < <(grep -v '^#' tests/cases/bench_faults.txt); \
+	done < <(grep -v '^#' $(RELEASE_SRC)/tests/cases/bench_faults.txt); \
 	test $$failed -eq 0
 
-# Known misses, from tests/cases/bench_misses.txt: plusargs of bench runs that check a clause that the RTL does
+# Known misses, from the copy's tests/cases/bench_misses.txt: plusargs of bench runs that check a clause that the RTL does
 # not meet yet. Each run must pass, so the target fails while any miss stands, and signoff/pending lists it.
 .PHONY: sim-misses
 sim-misses: $(SIM_BUILD)/files.f
@@ -52,10 +53,10 @@ sim-misses: $(SIM_BUILD)/files.f
 	  $(SIM_RUN) > "$(SIM_BUILD)/miss_$$count.log" 2>&1; \
 	  if [ "$$(tail -n 1 "$(SIM_BUILD)/miss_$$count.log")" = "BENCH PASS" ]; then echo "passes now: $$plusargs"; \
 	  else echo "still fails: $$plusargs"; grep -m 3 "BENCH FAIL" "$(SIM_BUILD)/miss_$$count.log"; failed=1; fi; \
-	done < <(grep -v '^#' tests/cases/bench_misses.txt | grep .); \
+	done < <(grep -v '^#' $(RELEASE_SRC)/tests/cases/bench_misses.txt | grep .); \
 	test $$failed -eq 0
 
-# The bench on release 1.4's dispatch: rtl/bde_dispatch.sv with the RTL part of eco/links_repair.patch taken back
+# The bench on release 1.4's dispatch: the copy's bde_dispatch.sv with the RTL part of eco/links_repair.patch taken back
 # must fail the fence order phase of the fence_four run in its first three orders, and the full-ring phase of the
 # fence_full run
 SIM_DISPATCH_BAD := $(SIM_BUILD)/release_1_4_dispatch
@@ -64,12 +65,12 @@ SIM_DISPATCH_CHECKS := "fence_four:fence order -010: the fence release of queue 
 	"fence_four:fence order 1--0 with R streaming: the fence release of queue 1 took" \
 	"fence_full:Dispatch: a descriptor that passes the head either goes to an engine or completes at once"
 .PHONY: sim-dispatch-bad
-sim-dispatch-bad: $(SIM_BUILD)/files.f eco/links_repair.patch rtl/bde_dispatch.sv
+sim-dispatch-bad: $(SIM_BUILD)/files.f eco/links_repair.patch
 	rm -rf $(SIM_DISPATCH_BAD) && mkdir -p $(SIM_DISPATCH_BAD)/rtl
-	cp rtl/bde_dispatch.sv $(SIM_DISPATCH_BAD)/rtl/
+	cp $(RELEASE_SRC)/rtl/bde_dispatch.sv $(SIM_DISPATCH_BAD)/rtl/
 	awk '/^--- a\/tb\//{exit} {print}' eco/links_repair.patch > $(SIM_DISPATCH_BAD)/dispatch.patch
 	patch -R -d $(SIM_DISPATCH_BAD) -p1 --fuzz=0 --no-backup-if-mismatch < $(SIM_DISPATCH_BAD)/dispatch.patch
-	sed 's#^rtl/bde_dispatch.sv$$#$(SIM_DISPATCH_BAD)/rtl/bde_dispatch.sv#' $(SIM_BUILD)/files.f > $(SIM_DISPATCH_BAD)/files.f
+	sed 's#^$(RELEASE_SRC)/rtl/bde_dispatch.sv$$#$(SIM_DISPATCH_BAD)/rtl/bde_dispatch.sv#' $(SIM_BUILD)/files.f > $(SIM_DISPATCH_BAD)/files.f
 	grep -q '^$(SIM_DISPATCH_BAD)/rtl/bde_dispatch.sv$$' $(SIM_DISPATCH_BAD)/files.f
 	status=0; \
 	for run in fence_four fence_full; do \
