@@ -8,13 +8,16 @@ FLOW_BUILD := build/flow
 SYNTH_DIR := $(FLOW_BUILD)/synth
 RESULTS := $(FLOW_BUILD)/results/asap7/gardon_bde/base
 KEYS := $(FLOW_BUILD)/keys
+RELEASE_BUILD := build/release
+RELEASE_SRC := $(RELEASE_BUILD)/src
+RELEASE_DESIGN := $(RELEASE_SRC)/design.json
 
 include tools/tools.mk
 include tools/sim.mk
 -include model/model.mk
 include formal/formal.mk
 
-RTL_FILES ?= $(filter %_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FROZEN_RTL := $(filter %_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 NSLOTS ?= 128
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
@@ -39,11 +42,34 @@ define content_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
+# The release's sources
+# rtl/ and tb/ hold the design as frozen at RTL freeze (release 1.1). Each release since changes it by a patch in
+# eco/, and make applies them in order to a copy in build/release/src, whose design.json names the copy's files.
+# The flow, the bench, the equivalence check and sign-off read the copy. A hunk that does not apply exactly stops the
+# target.
+RELEASE_PATCHES := eco/bist_backgrounds.patch eco/fetch_arbitration.patch eco/dispatch_repair.patch eco/links_repair.patch
+RELEASE_COPIED := rtl tb models tests design.json doc/interface.rst flow/config.mk constraints
+RELEASE_COPIED_FILES = $(shell find $(RELEASE_COPIED) -type f | sort)
+RTL_FILES ?= $(patsubst rtl/%,$(RELEASE_SRC)/rtl/%,$(FROZEN_RTL))
+.PHONY: release-source
+release-source: $(RELEASE_DESIGN)
+
+$(RELEASE_BUILD)/keys/source: FORCE
+	$(call content_key,$(RELEASE_PATCHES) eco/design_copy.py $(RELEASE_COPIED_FILES),$(RELEASE_COPIED))
+$(RELEASE_DESIGN): $(RELEASE_BUILD)/keys/source
+	rm -rf $(RELEASE_SRC) && mkdir -p $(RELEASE_SRC)
+	cp -r --parents $(RELEASE_COPIED) $(RELEASE_SRC)/
+	for patch in $(RELEASE_PATCHES); do \
+		patch -d $(RELEASE_SRC) -p1 --fuzz=0 --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
+	done > $(RELEASE_BUILD)/patch.log || { cat $(RELEASE_BUILD)/patch.log; rm -rf $(RELEASE_SRC); exit 1; }
+	python3 eco/design_copy.py $(RELEASE_SRC) "$(RELEASE_PATCHES)"
+	sed -i 's/"by make eco-source: /"by make release-source: /' $@
+
 # Synthesis
 synth: $(SYNTH_DIR)/netlist.v $(RESULTS)/1_synth.odb
 
-$(KEYS)/synth: FORCE
-	@test -n "$(strip $(RTL_FILES))" || { echo "no RTL in rtl/"; exit 1; }
+$(KEYS)/synth: $(RELEASE_DESIGN) FORCE
+	@test -n "$(strip $(RTL_FILES))" || { echo "no RTL in $(RELEASE_SRC)/rtl"; exit 1; }
 	$(call content_key,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_TOOL_INPUTS),$(RTL_FILES) NSLOTS=$(NSLOTS) $(SYNTH_SETTINGS))
 
 # Synthesis reads a copy of the RTL, which the equivalence check takes too.
@@ -345,7 +371,7 @@ check-routed-bad: $(LAYOUT_RESULTS)/6_final.gds
 # Simulations of the final netlist: scan shift through every chain, and control outputs known after reset
 SIM_DIR := $(FLOW_BUILD)/sim
 CELL_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
-MACRO_MODELS := models/fakeram_256x64.v models/fakeregfile_128x64.v
+MACRO_MODELS := $(RELEASE_SRC)/models/fakeram_256x64.v $(RELEASE_SRC)/models/fakeregfile_128x64.v
 .PHONY: sim-scan sim-reset sim-bad
 
 # The kit models RVT cells only; the LVT and SLVT ones behave alike and get renamed copies. Without delays the

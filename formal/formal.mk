@@ -54,11 +54,12 @@ prove-wq-mutant-bad: $(FORMAL_BUILD)/wq_line166_bad.sv $(FORMAL_FILES)
 		&& test -s $(FORMAL_BUILD)/wq_mutant_bad/engine_0/trace.vcd \
 		|| { echo "prove-wq-mutant-bad: the distinguishable mutant gave no counterexample (exit $$status)"; exit 1; }
 
-# Property check of fetch arbitration, run outside CI: make prove-fetch (release 1.3, or FETCH_ARBITER_RTL),
-# make prove-fetch-bad (release 1.2), and make prove-fetch-pair, a listed miss: the alternation of any two queues
-# of one level without the interface specification's exception (Fetch), which the rule does not give when a third
-# queue of that level wins after 16 losses. Its induction fails; a simulation of the harness showed the case.
-FETCH_ARBITER_RTL ?= build/fetch/src/rtl/bde_fetch.sv
+# Property check of fetch arbitration, run outside CI: make prove-fetch (the release's copy, or FETCH_ARBITER_RTL),
+# make prove-fetch-bad (rtl/, the arbiter of releases 1.1 and 1.2), and make prove-fetch-pair, a listed miss: the
+# alternation of any two queues of one level without the interface specification's exception (Fetch), which the rule
+# does not give when a third queue of that level wins after 16 losses. Its induction fails; a simulation of the
+# harness showed the case.
+FETCH_ARBITER_RTL ?= $(RELEASE_SRC)/rtl/bde_fetch.sv
 FETCH_FORMAL := build/formal/fetch
 FETCH_SBY := formal/fetch_arbiter.sby
 FETCH_FILES := $(FETCH_SBY) formal/fetch_arbiter.sv formal/clock_gate_cell.v
@@ -84,7 +85,7 @@ endef
 
 # The task must end in PASS from the solver. A time-out, an error or an undecided run fails.
 .PHONY: prove-fetch-pair
-prove-fetch prove-fetch-pair: $(FETCH_FILES)
+prove-fetch prove-fetch-pair: $(FETCH_FILES) $(RELEASE_DESIGN)
 	@command -v sby > /dev/null && command -v z3 > /dev/null \
 		|| { echo "$@: sby or z3 missing"; exit 1; }
 	$(call stage_fetch,$(FETCH_ARBITER_RTL),$(FETCH_FORMAL)/checked)

@@ -1,5 +1,5 @@
 include = "signoff/gardon_bde.limits.toml"
-design = "design.json"
+design = "build/release/src/design.json"
 patience = 2
 
 [files]
@@ -30,11 +30,11 @@ sdc = ["constraints/shift.sdc"]
 # SRAMs, with the project's own models
 [[macro]]
 name = "fakeram_256x64"
-model = ["models/fakeram_256x64.v"]
+model = ["build/release/src/models/fakeram_256x64.v"]
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["models/fakeregfile_128x64.v"]
+model = ["build/release/src/models/fakeregfile_128x64.v"]
 
 # Scan
 [[inserted]]
