@@ -208,9 +208,10 @@ check-routed:
 
 # The flow's final DEF leaves out the routing obstructions, so the check reads a DEF of the final database. The chain
 # list, which the scan shift reads, is written from the check's log whenever the check ran to its end, so that a
-# fault of another target does not stop the shift. CHECK_ECO names a functional ECO's release, whose utilization
-# the check prints against the band without holding it there (the outline stays the one fixed at RTL freeze).
-CHECK_ECO ?=
+# fault of another target does not stop the shift. CHECK_RELEASE names a release whose RTL grew after RTL freeze fixed
+# the outline, as release 1.5's did by its four patches: the check prints its utilization against the band without
+# holding it there.
+CHECK_RELEASE ?= release 1.5
 $(CHECKS)/routed.rpt: $(LAYOUT_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
 	@rm -f $(CHECKS)/chains.txt
@@ -218,7 +219,7 @@ $(CHECKS)/routed.rpt: $(LAYOUT_RESULTS)/6_final.gds
 		VIEW_DEF=$(abspath $(CHECKS)/routed.def) VIEW_NETLIST=$(abspath $(CHECKS)/routed.v) > $(CHECKS)/views.log 2>&1
 	$(call LAYOUT_RUN,$(CURDIR)/scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=6_check_floorplan \
 		CHECK_DEF=$(abspath $(CHECKS)/routed.def) CHECK_CONFIG=$(CURDIR)/flow/config.mk CHECK_STAGE=routed \
-		CHECK_ECO='$(CHECK_ECO)' > $@.log 2>&1 \
+		CHECK_RELEASE='$(CHECK_RELEASE)' > $@.log 2>&1 \
 		|| { sed -n '/^utilization/,$$p' $@.log; grep -q ' faults:$$' $@.log && grep '^chain' $@.log > $(CHECKS)/chains.txt; exit 1; }
 	sed -n '/^utilization/,$$p' $@.log > $@
 	grep '^chain' $@ > $(CHECKS)/chains.txt
@@ -738,7 +739,7 @@ clean-flow:
 # Each step runs even when an earlier one failed, and the last line counts them.
 CI_STEPS := sign-off-function ci-flow equivalence early check-floorplan check-floorplan-bad needs-bad
 .PHONY: ci sign-off-function
-sign-off-function:
+sign-off-function: $(RELEASE_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
 ci:

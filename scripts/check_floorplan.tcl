@@ -1,6 +1,6 @@
 # Floorplan and scan targets, held against a placed DEF and the flow's settings
-# Reads CHECK_DEF, CHECK_CONFIG, CHECK_STAGE (placed or routed) and CHECK_ECO (a functional ECO's release, or
-# empty) from the environment, with the LEF files that the flow names. Every fault is printed, and the session exits 1 if there is any, or if something can't be read.
+# Reads CHECK_DEF, CHECK_CONFIG, CHECK_STAGE (placed or routed) and CHECK_RELEASE (a release whose RTL grew after RTL
+# freeze, or empty) from the environment, with the LEF files that the flow names. Every fault is printed, and the session exits 1 if there is any, or if something can't be read.
 
 set faults {}
 proc fault {text} { lappend ::faults $text }
@@ -100,16 +100,16 @@ foreach inst [$block getInsts] {
 set free [expr {[$core dx] * [$core dy] / $um / $um - 576.0}]
 set utilization [expr {100 * $area / $free}]
 # Before the clock tree and hold repair the cells stand up to 6 points below the routed target. The band holds the
-# block whose outline was sized at RTL freeze (requirements, Outline). A functional ECO keeps that outline, which the
-# die check above and sign-off's [frozen] outline hold, and adds its cells inside it: CHECK_ECO names such a release,
-# whose utilization is printed with the band's verdict but is no fault.
+# block whose outline was sized at RTL freeze (requirements, Outline). A release whose RTL grew since keeps that
+# outline, which the die check above holds, and adds its cells inside it: CHECK_RELEASE names such a release, whose
+# utilization is printed with the band's verdict but is no fault.
 set bounds [expr {$::env(CHECK_STAGE) eq "routed" ? {51 53} : {46 53}}]
 puts [format "utilization %.1f%% of the core less the keep-out (%.0f of %.0f um2), %s target 52%%" \
     $utilization $area $free $::env(CHECK_STAGE)]
 if {$utilization < [lindex $bounds 0] || $utilization > [lindex $bounds 1]} {
     set text [format "utilization %.1f%% lies outside %s%% for the %s stage" $utilization $bounds $::env(CHECK_STAGE)]
-    if {[info exists ::env(CHECK_ECO)] && $::env(CHECK_ECO) ne "" && $::env(CHECK_STAGE) eq "routed"} {
-        puts "$text: not a fault for $::env(CHECK_ECO), an ECO on the outline fixed at RTL freeze"
+    if {[info exists ::env(CHECK_RELEASE)] && $::env(CHECK_RELEASE) ne "" && $::env(CHECK_STAGE) eq "routed"} {
+        puts "$text: not a fault for $::env(CHECK_RELEASE), whose RTL grew inside the outline fixed at RTL freeze"
     } else {
         fault $text
     }
