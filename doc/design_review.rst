@@ -172,3 +172,24 @@ V6   Four fences become releasable in the same cycle. The fourth      minor    A
      queue's fence holding one of the links, the last takes 10.                four takes 7. A read that must take a held link takes that of   queue's fence holding a
                                                                                a fence that has not cleared, so the last of four then takes 7. link)
 ==== ================================================================ ======== =============================================================== ==========================
+
+These cases were found by directed cases at the ports of releases 1.3 and 1.4, after the dispatch head had gained
+its read-ahead and its two picks. Each changed the design by a functional ECO (release 1.4) or a new layout
+(release 1.5).
+
+==== ================================================================ ======== =============================================================== ==========================
+No.  Failing case                                                     Severity Fix                                                             Covered by
+==== ================================================================ ======== =============================================================== ==========================
+V7   A descriptor waits in the round-robin pick for a link or a slot  serious  The round-robin pick checks its queue's and its batch's abort   errors (abort at the
+     and passes the head 44 cycles after its queue's ABORT write.              every cycle while it waits, and its row then commits as a drop. head)
+V8   Four fences clear beside a fence that keeps the fenced pick.     minor    The round-robin pick keeps a head row's held link and launches  fence_four (beside a
+     The round-robin pick reads them at the commit into other fences'          from it, as the fenced pick does.                               kept fenced pick)
+     held links: 6, 7, 8 and 9 cycles.
+V9   The fenced pick takes a queue's next fence while the round-robin serious  The round-robin pick keeps its hold beside a fenced pick of its fence_full (full ring),
+     pick holds that queue's fence with its link. The first fence is           queue, and a hold once lost stays lost.                         sim-dispatch-bad
+     dispatched twice and the second never.
+V10  Fences beside a kept fenced pick clear in s and s + 1, one with  minor    Cleared fences are picked oldest first, read ahead first and    fence_four (fence
+     no link, or while R streams and a plain row takes a link: 8 to            read at the commit before read-aheads; a load takes a link that orders), the order sweep
+     13 cycles.                                                                the engine takes that cycle, never a fence's that clears next   of release 1.5's record
+                                                                               cycle; a cleared fence with no link takes the fenced pick's.
+==== ================================================================ ======== =============================================================== ==========================

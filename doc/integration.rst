@@ -5,19 +5,54 @@ These notes are for the engineers who place Gardon-BDE in the accelerator tile a
 interface specification gives the behaviour at the ports, and the design specification gives the
 floorplan and budgets behind them.
 
-Release 1.4 is release 1.3 with two dispatch faults mended (an abort now stops a descriptor that waits at the
-dispatch head, and fences released beside a fence that keeps the fenced pick meet the 7-cycle release), made by a
-third functional ECO on release 1.3's routed block. Release 1.3 is release 1.2 with fetch arbitration that meets the
-interface specification (Fetch) and the BIST pass counter placed again, made by a second functional ECO; release
-1.2 is release 1.1 with BIST data backgrounds, made by a functional ECO on release 1.1's. The three sections below
-say what each changed for integration and give its figures where they moved. The other sections give release 1.1's
-figures, commit d406893, from run 27 in the table of runs, which built it from a clean checkout and signed it off
-(``make signoff``, ``make handoff`` and the release run); they hold for releases 1.2 to 1.4 where those sections do
-not say otherwise. Releases 1.1 to 1.3 keep the dispatch faults, and releases 1.1 and 1.2 a fetch fault: beside a
-queue that wins after 16 losses, or a higher priority, two queues of one priority do not always alternate
-(interface specification, Fetch). Release 1.0 (run 22) has the same outline, pins, bumps, supplies, clocks, resets,
-scan and port budgets, but misses the fence release of the interface specification in one case, and its timing
-models fail the read-back described below.
+Release 1.5 is release 1.4 with two more dispatch faults mended: a fence's descriptor is no longer dispatched twice,
+and fences released beside a fence that keeps the fenced pick meet the 7-cycle release, also while R streams. It is
+a new layout of the RTL with all four releases' patches, on release 1.1's outline, pins, grid and flow, since the
+change did not fit an ECO. Release 1.4 is release 1.3 with the abort at the dispatch head mended and a first fence
+release repair, made by a third functional ECO on release 1.3's routed block. Release 1.3 is release 1.2 with fetch
+arbitration that meets the interface specification (Fetch) and the BIST pass counter placed again, made by a second
+functional ECO; release 1.2 is release 1.1 with BIST data backgrounds, made by a functional ECO on release 1.1's.
+The four sections below say what each changed for integration and give its figures where they moved. The other
+sections give release 1.1's figures, commit d406893, from run 27 in the table of runs, which built it from a clean
+checkout and signed it off (``make signoff``, ``make handoff`` and the release run); they hold for releases 1.2 to
+1.5 where those sections do not say otherwise. Releases 1.2 to 1.4 are built and their views written at commit
+5224c1b, where the make rules of their ECOs stand. Release 1.4 dispatches a fence's descriptor twice in one case and
+misses the fence release beside a kept fenced pick in some orders, releases 1.1 to 1.3 miss it by more and keep the
+abort fault, and releases 1.1 and 1.2 a fetch fault: beside a queue that wins after 16 losses, or a higher
+priority, two queues of one priority do not always alternate (interface specification, Fetch). Release 1.0 (run 22)
+has the same outline, pins, bumps, supplies, clocks, resets, scan and port budgets, but misses the fence release of
+the interface specification in one case, and its timing models fail the read-back described below.
+
+Release 1.5
+-----------
+
+Release 1.5 is the layout of run 59, which ``make signoff`` built from a clean checkout of 29da9de and signed off
+(``runs/release_1_5.rst``). The RTL is rtl/ with the four patches of eco/ applied (``make release-source``). It is a
+new layout on release 1.1's floorplan, so nothing changes at the pins: all 3,560 pins of its final DEF, with their
+layers, shapes and places, and the die area equal release 1.4's (a comparison of the PINS sections of run 59's
+final DEF and run 53's). The bumps, supplies, clocks, resets, scan pins and port budgets are release 1.1's.
+Everything inside the outline was placed and routed anew.
+
+What changes is inside:
+
+* Dispatch. A fence's descriptor goes to an engine once, with its own bytes. Fences released beside a fence that
+  keeps the fenced pick leave in the order of their statuses and take 5 to 7 cycles, also while R streams; at most
+  three whose statuses come in one cycle meet the 7-cycle release there (design specification, Fence). The abort
+  behaviour, the register map and the rates are release 1.4's.
+* The new layout placed every cell again, so the scan chains are stitched anew: 26 core chains of 578 or 579
+  flops and 6 pclk chains of 585 or 586. A test program must take each chain's order from release 1.5's netlist.
+* Timing at SS in func: setup +62.6 ps, from ``axi_wready`` to the writer's ``retire_next``; hold +8.6 ps at FF,
+  inside the block (release 1.4: +25.5 and +9.3 ps). The timing models' minimum period for core_clk is 1,115.50 ps
+  at SS, 803.54 ps at TT and 739.61 ps at FF (release 1.4: 1,162.82, 822.68 and 726.06).
+* core_clk's skew is 47.0 ps at SS (release 1.4: 39.3), pclk's 32.9 ps. Cells: 74,428 standard cells placed, 1.5% of
+  them SLVT (release 1.4: 5.0%); the core's utilization less the keep-out is 53.3% (release 1.4: 53.4%). Wire
+  length 847,598 um, power 80.78 mW at virus load, static IR drop 9.14 mV on VSS and 8.33 mV on VDD (run 59).
+
+Take release 1.5's views: ``make handoff`` at the release commit writes them into ``build/handoff``. Their timing
+models read back within 1.79 ps of the flat block at SS, 1.39 ps at TT and 0.74 ps at FF on all 3,273 compared
+ports, and within 0.2 ps on each clock's minimum period and insertion (``make handoff`` in run 59's clone, after
+its layout, beside the sign-off run). Release 1.4's and the earlier releases' views are written at commit 5224c1b
+(``make handoff HANDOFF_RESULTS=build/flow/results/asap7/gardon_bde/dispatch HANDOFF=build/handoff_1_4`` there).
 
 Release 1.4
 -----------
@@ -33,7 +68,9 @@ What changes is inside:
 * Dispatch. A descriptor that waits at the dispatch head for a slot, a link or its fence no longer passes it after
   its queue's abort is taken: an abort is taken when the ABORT write takes effect, a descriptor may still pass in
   that cycle and none later (interface specification, Abort). Fences released beside a fence that keeps the fenced
-  pick are dispatched within 7 cycles (5, 6, 6 and 7 for four). The register map and the rates are unchanged.
+  pick take 5, 6, 6 and 7 cycles in the case that release 1.4 was made for, but 8 in other orders and up to 13
+  while R streams, and one case dispatches a fence's descriptor twice (release 1.5). The register map and the
+  rates are unchanged.
 * The ECO added 4 flops: ``pick_drop`` on the nearest ungated core_clk leaf, and ``pick_claimed`` and
   ``pick_link[1:0]`` on the round-robin pick's gated clock. The core chains now hold 576 to 580 flops, the pclk
   chains 585 or 586 as before. A test program must take each chain's order from release 1.4's netlist.

@@ -58,6 +58,11 @@ count of tracks over capacity. Area is standard cells and macros after detailed 
 52 Hold flag on the pick's clock gate          netlist        n/a         n/a       n/a         n/a      n/a n/a
 53 As 52, substitution by value                GDS, sign-off  +25.5 ps    0         +9.3 ps     n/a      0   18,749
 54 Full sign-off of run 53 with --record       sign-off       +25.5 ps    0         +9.3 ps     n/a      0   18,749
+55 Release 1.5 ECO trial                       trial          n/a         n/a       n/a         n/a      n/a n/a
+56 Release 1.5 ECO layout                      netlist        n/a         n/a       n/a         n/a      n/a n/a
+57 Four narrower forms of the ECO, trials      trial          n/a         n/a       n/a         n/a      n/a n/a
+58 Patches applied to rtl/, CI                 CI             n/a         n/a       n/a         n/a      n/a n/a
+59 Release 1.5, new layout, clean checkout     GDS, sign-off  +62.6 ps    0         +8.6 ps     n/a      0   18,702
 == =========================================== ============== =========== ========= =========== ======== === ==========
 
 Rows 10, 13 and 14 were judged by sign-off, row 13 with ``--only slack,electrical,ir``. Row 13 also moved the
@@ -133,15 +138,17 @@ Records
 * Release 1.2: runs 34 to 36 (``runs/release_1_2.rst``).
 * Memory of the sign-off runs, and release 1.3: runs 37 to 48 (``runs/release_1_3.rst``).
 * Release 1.4: runs 49 to 54 (``runs/release_1_4.rst``).
+* Release 1.5: the ECO that did not fit, and the new layout: runs 55 to 59 (``runs/release_1_5.rst``).
 
 The ECO stage (``make eco``) was tried once on the trial build of run 14: one round on extracted wires kept setup
 at +46.9 ps and hold at +5.3 ps in the flow's own timing. The final sign-off left no violation for it, so the final
-block does not go through it. ``runs/signoff.csv`` is written by the sign-off command's ``--record``. It holds the
-main figures of run 21, which run 22 rebuilt, with the routing and slack figures renewed from row 26's layout
-(commit 24ab55c), which run 27 rebuilt; run 27's ``record`` check passed all 21 figures against it.
+block does not go through it. ``runs/signoff.csv`` is written by the sign-off command's ``--record``. Its rows of
+``gardon_bde`` hold release 1.5's figures from run 59; those of the earlier releases' configurations stay as their
+runs wrote them.
 
-The layout pictures are drawn from run 26's final DEF, which run 27 built again, and the IR maps from run 27's
-sign-off. ``make picture`` draws ``layout.png`` (standard cells by unit, with
+The layout pictures ``layout.png`` and ``layout_grid.png`` are drawn from run 59's final DEF, and the IR maps
+``ir_vdd.png`` and ``ir_vss.png`` from run 59's sign-off; those of releases 1.1 to 1.4 stand at their release
+commits and in ``ir_1_2`` to ``ir_1_4``. ``make picture`` draws ``layout.png`` (standard cells by unit, with
 ``scripts/layout_picture.py``) and ``layout_grid.png`` (the supply grid on M5 to M9, by the open tool's viewer
 through ``flow/picture.tcl``). ``make ir-map`` draws ``ir_vdd.png`` and ``ir_vss.png`` with ``scripts/ir_map.py``
 from the node voltages of the final sign-off's ir check, with the bump pads, the SRAMs, the keep-out, the clock
