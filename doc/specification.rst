@@ -207,16 +207,17 @@ link is free, or read at its commit.
 
 A commit from a held link needs no bank read and sets the link's valid at once, beside a read ahead
 in the same cycle. The PASID, context and slot are loaded with valid, from the pick and the ring's
-write pointer, so the PASID is still taken at dispatch. A held row of the round-robin pick keeps its
-link while it waits in that pick and commits without the banks in the same way, also when the fenced
-pick takes the next row of its queue meanwhile. That row is then not read ahead until the link is
-launched. Once the round-robin pick has lost its link it reads its row at the commit, so a link held
-again for a later row of the queue is never launched for it. A held fence is
-therefore dispatched in the cycle after its commit, where a row read at its commit needs two cycles,
-for the bank read and the link's load register. A fence that takes the slot freed in the cycle of
-its commit is loaded at once too: the last holder's gather row is read in that cycle, and its record
-enters the writer's output stage in the next, when the tag reaches the link (Slots in the interface
-specification).
+write pointer, so the PASID is still taken at dispatch. A held fence is therefore dispatched in the
+cycle after its commit, where a row read at its commit needs two cycles, for the bank read and the
+link's load register. A fence that takes the slot freed in the cycle of its commit is loaded at once
+too: the last holder's gather row is read in that cycle, and its record enters the writer's output
+stage in the next, when the tag reaches the link (Slots in the interface specification).
+
+A held row of the round-robin pick keeps its link while it waits in that pick and commits without the
+banks in the same way, also when the fenced pick takes the next row of its queue meanwhile. That row
+is then not read ahead until the link is launched. Once the round-robin pick has lost its link it
+reads its row at the commit, so a link held again for a later row of the queue is never launched for
+it.
 
 With every slot busy, each commit waits for a retirement. The gather writes the status of the slot at
 the retire pointer first and then that of the slot after it, and the writer announces a retirement in
@@ -238,7 +239,8 @@ same cycle take 5, 6 and 7 cycles, so at most three fences released in one cycle
 release beside a kept fenced pick. The same holds with R streaming and a sixth queue's plain
 descriptor passing the head while the statuses return: of the 80 orders in which the statuses of
 four such fences come in the first cycle, the second or not at all, none takes more than 7 cycles
-(fence_four's fence order phase and its sweep, Release 1.5 record).
+(bench run fence_four's fence orders, and their sweep over eleven phases of R in the Release 1.5 run
+record).
 
 Pipeline rules
 --------------

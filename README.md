@@ -10,7 +10,7 @@ block in ASAP7 at 850 MHz.
 ![Routed block of release 1.5 by unit](runs/layout.png)
 
 Release 1.5's routed block by unit (`make picture`), and its supply grid:
-[layout_grid.png](runs/layout_grid.png). Releases 1.4, 1.3 and 1.2 were ECOs on release 1.1's layout:
+[layout_grid.png](runs/layout_grid.png). Releases 1.4, 1.3 and 1.2 were ECOs, each on the layout before it:
 [layout_dispatch.png](runs/layout_dispatch.png), [layout_fetch.png](runs/layout_fetch.png),
 [layout_eco.png](runs/layout_eco.png).
 
