@@ -50,7 +50,11 @@ and nothing else in rtl/:
   first one's status. fence_four's last phase runs four status orders beside a kept fenced pick (one character a
   queue for queues 1 to 4: 0 for the status in cycle s, 1 for s + 1, - for none): -010 and 1010 without R, and
   1--0 and 1110 while a sixth queue's R streams. ``+fence_order``, ``+fence_stream_offset`` and
-  ``+fence_order_only`` run any order alone. The 1110 order is there for a surviving mutant (below).
+  ``+fence_order_only`` run any order alone. The 1110 order is there for a surviving mutant (below). In the
+  streaming orders queue 5's batch is eight descriptors, one burst, whose rows arrive from s + 2 to s + 16, and
+  the first R beat comes a fixed 40 cycles after each AR (39 for 1110), inside the 30 to 60 of the case as found:
+  the fault shows only when queue 5's descriptor 0 passes the head in s + 4 or s + 5, which random latencies
+  seldom give. The sweep below varies that offset.
 
 ``make sim-dispatch-bad`` runs the new bench with release 1.4's ``bde_dispatch.sv`` (the RTL part of the patch taken
 back), and it fails as it must: -010 and 1010 take 8 cycles for queue 4's fence, 1--0 takes 11 for queue 1's, and

@@ -18,9 +18,8 @@ Release 1.5's routed block by unit (`make picture`), and its supply grid:
 
 * **Release 1.5, commit 29da9de, run 59**: release 1.4 in which a fence's descriptor is no longer dispatched
   twice and fences released beside a fence that keeps the fenced pick meet the 7-cycle release, also while R
-  streams. The change did not fit a functional ECO on release 1.4's routed block (a trial of 8,039 cells added, and
-  a netlist step that stopped on a loop of gates), so release 1.5 is a new layout of the RTL with all four patches,
-  with release 1.1's outline, pins, grid and flow. `make signoff` from a clean checkout with `--record` gave
+  streams. It is a new layout of the RTL with all four patches, on release 1.1's outline, pins, grid and flow, since
+  the change did not fit a functional ECO. `make signoff` from a clean checkout with `--record` gave
   SIGNOFF PASS (28 passed); its own floorplan check failed on the utilization band, which 60410a3 prints without
   holding it for release 1.5, and the own checks then passed on the same layout ([Release 1.5](runs/release_1_5.rst);
   [integration notes, Release 1.5](doc/integration.rst)). Release 1.4 dispatches a fence twice in one case and misses
