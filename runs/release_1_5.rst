@@ -52,7 +52,8 @@ and nothing else in rtl/:
   1--0 and 1110 while a sixth queue's R streams. ``+fence_order``, ``+fence_stream_offset`` and
   ``+fence_order_only`` run any order alone. The 1110 order is there for a surviving mutant (below). In the
   streaming orders queue 5's batch is eight descriptors, one burst, whose rows arrive from s + 2 to s + 16, and
-  the first R beat comes a fixed 40 cycles after each AR (39 for 1110), inside the 30 to 60 of the case as found:
+  the first R beat comes a fixed 40 cycles after each AR, inside the 30 to 60 of the case as found, with s 40
+  cycles after queue 5's first AR (39 for 1110):
   the fault shows only when queue 5's descriptor 0 passes the head in s + 4 or s + 5, which random latencies
   seldom give. The sweep below varies that offset.
 
