@@ -183,7 +183,8 @@ voltages (worst nodes at the gather SRAMs), and ``make picture`` drew ``runs/lay
 Landing check
 -------------
 
-A clean clone of 60410a3 ran ``.ci/run``: 7 passed, 0 failed in 13 minutes (sign-off's function checks with
+A clean clone of 60410a3 ran ``.ci/run``: 7 passed, 0 failed in 13 minutes, and one of 38a9584 the same in 11
+minutes (sign-off's function checks with
 mutants on the copy, the flow through global placement, equivalence, early sign-off, the floorplan checks and
 ``make needs-bad``). The clone of 29da9de had failed its function check, which ran before any target had made the
 copy; 60410a3 makes it first. ``make prove-fetch`` proved the copy's arbiter and ``make prove-fetch-bad`` gave

@@ -104,7 +104,8 @@ The [integration notes](doc/integration.rst) give what chip integration needs.
 The test command, which `.ci/run` calls on every landing, is `make ci`. It runs the sign-off command's lock,
 design, bench, coverage and mutant checks on the release's copy, the flow through global placement with its checks,
 `make equivalence` of the placed netlist against the copy's RTL, the early sign-off, the floorplan checks and
-`make needs-bad`, and counts the steps passed and failed: 7 passed, 0 failed in 13 minutes on a clean clone of 60410a3.
+`make needs-bad`, and counts the steps passed and failed: 7 passed, 0 failed in 11 to 13 minutes on clean clones of
+60410a3 and 38a9584.
 
 | Command | What it does | Time and memory |
 |---|---|---|
