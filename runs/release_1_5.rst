@@ -180,6 +180,15 @@ and CI's clone placed the same database. All 3,560 pins of the final DEF and the
 803.54 and 739.61 ps. ``make ir-map`` drew ``runs/ir_vdd.png`` and ``ir_vss.png`` from the sign-off's node
 voltages (worst nodes at the gather SRAMs), and ``make picture`` drew ``runs/layout.png`` and ``layout_grid.png``.
 
+Run 60: make signoff at the landing commit
+------------------------------------------
+
+``make signoff`` without flags in a clean clone of c3e1cc5 with an empty build folder, 01:09 to 02:34: the same
+final DEF (4498b3a8...), **SIGNOFF PASS**, 29 checks passed, the record check among them (22 of 22 figures within
+its bounds of run 59's in ``runs/signoff.csv``), and frozen, antenna, rebuilt, levels and faults not applicable.
+Every own check passed, the utilization printed against the band as above, and the target exited 0. The sign-off
+command took 78.0 minutes at 5 threads with a peak of 18.7 GB.
+
 Landing check
 -------------
 

@@ -63,6 +63,7 @@ count of tracks over capacity. Area is standard cells and macros after detailed 
 57 Four narrower forms of the ECO, trials      trial          n/a         n/a       n/a         n/a      n/a n/a
 58 Patches applied to rtl/, CI                 CI             n/a         n/a       n/a         n/a      n/a n/a
 59 Release 1.5, new layout, clean checkout     GDS, sign-off  +62.6 ps    0         +8.6 ps     n/a      0   18,702
+60 make signoff at c3e1cc5, clean checkout     GDS, sign-off  +62.6 ps    0         +8.6 ps     n/a      0   18,702
 == =========================================== ============== =========== ========= =========== ======== === ==========
 
 Rows 10, 13 and 14 were judged by sign-off, row 13 with ``--only slack,electrical,ir``. Row 13 also moved the
@@ -138,7 +139,7 @@ Records
 * Release 1.2: runs 34 to 36 (``runs/release_1_2.rst``).
 * Memory of the sign-off runs, and release 1.3: runs 37 to 48 (``runs/release_1_3.rst``).
 * Release 1.4: runs 49 to 54 (``runs/release_1_4.rst``).
-* Release 1.5: the ECO that did not fit, and the new layout: runs 55 to 59 (``runs/release_1_5.rst``).
+* Release 1.5: the ECO that did not fit, and the new layout: runs 55 to 60 (``runs/release_1_5.rst``).
 
 The ECO stage (``make eco``) was tried once on the trial build of run 14: one round on extracted wires kept setup
 at +46.9 ps and hold at +5.3 ps in the flow's own timing. The final sign-off left no violation for it, so the final

@@ -21,8 +21,9 @@ Release 1.5's routed block by unit (`make picture`), and its supply grid:
   streams. It is a new layout of the RTL with all four patches, on release 1.1's outline, pins, grid and flow, since
   the change did not fit a functional ECO. `make signoff` from a clean checkout with `--record` gave
   SIGNOFF PASS (28 passed); its own floorplan check failed on the utilization band, which 60410a3 prints without
-  holding it for release 1.5, and the own checks then passed on the same layout ([Release 1.5](runs/release_1_5.rst);
-  [integration notes, Release 1.5](doc/integration.rst)). Release 1.4 dispatches a fence twice in one case and misses
+  holding it for release 1.5. `make signoff` from a clean checkout of c3e1cc5 (run 60) then passed in full, exit 0,
+  with the same layout, SIGNOFF PASS (29 passed, the record check among them) and every own check
+  ([Release 1.5](runs/release_1_5.rst); [integration notes, Release 1.5](doc/integration.rst)). Release 1.4 dispatches a fence twice in one case and misses
   the fence release beside a kept fenced pick in some orders, and releases 1.1 to 1.3 miss it by more.
 * Release 1.4, commit 4b423b9, runs 53 and 54: release 1.3 with the abort at the dispatch head and the first fence
   release repair, a third functional ECO ([Release 1.4](runs/release_1_4.rst)).
@@ -77,7 +78,8 @@ The [integration notes](doc/integration.rst) give what chip integration needs.
   new, and chip integration must take them from release 1.5's views. Release 1.4's ECO steps could not carry the
   change ([Release 1.5, Runs 55 to 57](runs/release_1_5.rst)).
 * `make signoff` now builds and signs off release 1.5 alone. Releases 1.1 to 1.4 build and sign off at commit
-  5224c1b, whose `make signoff` (four releases, about five hours) has not been run.
+  5224c1b, whose `make signoff` (four releases, about five hours) has not been run. The release bars (`--release`)
+  were not run on release 1.5.
 * The 7-cycle fence release beside a fence that keeps the fenced pick rests on the bench's cases and a sweep of 80
   status orders at 11 offsets of R, not on a proof. Three fences whose statuses come in one cycle take 5, 6 and 7
   cycles there, so a fourth in the same cycle would take 8 (design specification, Fence).
@@ -109,7 +111,7 @@ design, bench, coverage and mutant checks on the release's copy, the flow throug
 
 | Command | What it does | Time and memory |
 |---|---|---|
-| `make signoff` | builds the release's copy and its layout from a clean build, runs the sign-off command in full (`build/signoff_full`), the own checks of the routed block (floorplan and scan targets, skew, threshold mix, scan shift, four-state reset), the cell and path reports and IR maps, and ends with the run's peak memory and wall time (`build/signoff_logs`). `SIGNOFF_FLAGS=--release` sets the release bars, `--record` writes `runs/signoff.csv` | layout about 6 min; sign-off 80.7 min at 5 threads, 19.1 GB (run 59) |
+| `make signoff` | builds the release's copy and its layout from a clean build, runs the sign-off command in full (`build/signoff_full`), the own checks of the routed block (floorplan and scan targets, skew, threshold mix, scan shift, four-state reset), the cell and path reports and IR maps, and ends with the run's peak memory and wall time (`build/signoff_logs`). `SIGNOFF_FLAGS=--release` sets the release bars, `--record` writes `runs/signoff.csv` | 85 min from a clean checkout: layout about 6 min, sign-off 78.0 min at 5 threads, 18.7 GB (run 60) |
 | `make handoff` | writes the hand-off views into `build/handoff` and reads each back | about 18 min beside a sign-off run (run 59's layout) |
 | `make release-source` | the copy of rtl/, tb/ and the rest with the four patches of `eco/` applied, in `build/release/src` | |
 | `make sim`, `sim-misses`, `sim-bench-bad`, `sim-dispatch-bad` | the copy's bench in the four-state simulator; the open clauses of the copy's `tests/cases/bench_misses.txt`; the runs failing on the bad inputs of `tests/cases`; the bench failing on release 1.4's dispatch | |
