@@ -56,32 +56,48 @@ sim-misses: $(SIM_BUILD)/files.f
 	done < <(grep -v '^#' $(RELEASE_SRC)/tests/cases/bench_misses.txt | grep .); \
 	test $$failed -eq 0
 
-# The bench on release 1.4's dispatch: the copy's bde_dispatch.sv with the RTL part of eco/links_repair.patch taken back
-# must fail the fence order phase of the fence_four run in its first three orders, and the full-ring phase of the
-# fence_full run
-SIM_DISPATCH_BAD := $(SIM_BUILD)/release_1_4_dispatch
-SIM_DISPATCH_CHECKS := "fence_four:fence order -010: the fence release of queue 4 took 8 cycles" \
+# The bench on the dispatch of earlier releases: the copy's bde_dispatch.sv with the RTL part of each later patch taken
+# back, newest first. Release 1.5's must fail the four fence orders from loaded links of the fence_four run, and
+# release 1.4's three earlier fence orders of that run and the full-ring phase of the fence_full run.
+SIM_DISPATCH_BAD := $(SIM_BUILD)/dispatch_bad
+SIM_DISPATCH_1_5 := eco/fence_release.patch
+SIM_DISPATCH_1_5_CHECKS := "fence_four:fence order 0000 from loaded links: the fence release of queue 4 took 8 cycles" \
+	"fence_four:fence order 1000 from loaded links with R streaming: the fence release of queue 4 took 8 cycles" \
+	"fence_four:fence order 1110 from loaded links with R streaming: the fence release of queue 3 took 8 cycles" \
+	"fence_four:fence order 0000 from loaded links with R streaming: the fence release of queue 4 took 8 cycles"
+SIM_DISPATCH_1_4 := eco/fence_release.patch eco/links_repair.patch
+SIM_DISPATCH_1_4_CHECKS := "fence_four:fence order -010: the fence release of queue 4 took 8 cycles" \
 	"fence_four:fence order 1010: the fence release of queue 4 took 8 cycles" \
 	"fence_four:fence order 1--0 with R streaming: the fence release of queue 1 took" \
 	"fence_full:Dispatch: a descriptor that passes the head either goes to an engine or completes at once"
-.PHONY: sim-dispatch-bad
-sim-dispatch-bad: $(SIM_BUILD)/files.f eco/links_repair.patch
-	rm -rf $(SIM_DISPATCH_BAD) && mkdir -p $(SIM_DISPATCH_BAD)/rtl
-	cp $(RELEASE_SRC)/rtl/bde_dispatch.sv $(SIM_DISPATCH_BAD)/rtl/
-	awk '/^--- a\/tb\//{exit} {print}' eco/links_repair.patch > $(SIM_DISPATCH_BAD)/dispatch.patch
-	patch -R -d $(SIM_DISPATCH_BAD) -p1 --fuzz=0 --no-backup-if-mismatch < $(SIM_DISPATCH_BAD)/dispatch.patch
-	sed 's#^$(RELEASE_SRC)/rtl/bde_dispatch.sv$$#$(SIM_DISPATCH_BAD)/rtl/bde_dispatch.sv#' $(SIM_BUILD)/files.f > $(SIM_DISPATCH_BAD)/files.f
-	grep -q '^$(SIM_DISPATCH_BAD)/rtl/bde_dispatch.sv$$' $(SIM_DISPATCH_BAD)/files.f
+
+# $(1) release, $(2) patches to take back, newest first, $(3) checks as run:text
+define dispatch_bad
+	rm -rf $(SIM_DISPATCH_BAD)/$(1) && mkdir -p $(SIM_DISPATCH_BAD)/$(1)/rtl
+	cp $(RELEASE_SRC)/rtl/bde_dispatch.sv $(SIM_DISPATCH_BAD)/$(1)/rtl/
+	for patch in $(2); do \
+	  awk '/^--- a\/tb\//{exit} {print}' $$patch > $(SIM_DISPATCH_BAD)/$(1)/dispatch.patch; \
+	  patch -R -d $(SIM_DISPATCH_BAD)/$(1) -p1 --fuzz=0 --no-backup-if-mismatch < $(SIM_DISPATCH_BAD)/$(1)/dispatch.patch || exit 1; \
+	done
+	sed 's#^$(RELEASE_SRC)/rtl/bde_dispatch.sv$$#$(SIM_DISPATCH_BAD)/$(1)/rtl/bde_dispatch.sv#' $(SIM_BUILD)/files.f > $(SIM_DISPATCH_BAD)/$(1)/files.f
+	grep -q '^$(SIM_DISPATCH_BAD)/$(1)/rtl/bde_dispatch.sv$$' $(SIM_DISPATCH_BAD)/$(1)/files.f
 	status=0; \
-	for run in fence_four fence_full; do \
-	  if poppy sim -nospecify -f $(SIM_DISPATCH_BAD)/files.f --top gardon_bde_tb --seed 1 +test=$$run +period_ns=1.176 \
-	    > $(SIM_DISPATCH_BAD)/$$run.log 2>&1 && [ "$$(tail -n 1 $(SIM_DISPATCH_BAD)/$$run.log)" = "BENCH PASS" ]; then \
-	    echo "release 1.4's dispatch passed the $$run run"; status=1; fi; \
+	runs=$$(for check in $(3); do echo $${check%%:*}; done | sort -u); \
+	for run in $$runs; do \
+	  if poppy sim -nospecify -f $(SIM_DISPATCH_BAD)/$(1)/files.f --top gardon_bde_tb --seed 1 +test=$$run +period_ns=1.176 \
+	    > $(SIM_DISPATCH_BAD)/$(1)/$$run.log 2>&1 && [ "$$(tail -n 1 $(SIM_DISPATCH_BAD)/$(1)/$$run.log)" = "BENCH PASS" ]; then \
+	    echo "release $(1)'s dispatch passed the $$run run"; status=1; fi; \
 	done; \
-	for check in $(SIM_DISPATCH_CHECKS); do \
+	for check in $(3); do \
 	  run=$${check%%:*}; text=$${check#*:}; \
-	  if ! grep -h -F "BENCH FAIL" $(SIM_DISPATCH_BAD)/$$run.log | grep -m 1 -F "$$text"; then \
-	    echo "release 1.4's dispatch did not fail the $$run run on \"$$text\""; status=1; fi; \
+	  if ! grep -h -F "BENCH FAIL" $(SIM_DISPATCH_BAD)/$(1)/$$run.log | grep -m 1 -F "$$text"; then \
+	    echo "release $(1)'s dispatch did not fail the $$run run on \"$$text\""; status=1; fi; \
 	done; \
 	test $$status -eq 0
-	@echo "Release 1.4's dispatch fails three fence orders and the full-ring phase."
+endef
+
+.PHONY: sim-dispatch-bad
+sim-dispatch-bad: $(SIM_BUILD)/files.f $(SIM_DISPATCH_1_4)
+	$(call dispatch_bad,1.5,$(SIM_DISPATCH_1_5),$(SIM_DISPATCH_1_5_CHECKS))
+	$(call dispatch_bad,1.4,$(SIM_DISPATCH_1_4),$(SIM_DISPATCH_1_4_CHECKS))
+	@echo "Release 1.5's dispatch fails the four fence orders from loaded links, and release 1.4's three earlier fence orders and the full-ring phase."
