@@ -47,7 +47,8 @@ endef
 # eco/, and make applies them in order to a copy in build/release/src, whose design.json names the copy's files.
 # The flow, the bench, the equivalence check and sign-off read the copy. A hunk that does not apply exactly stops the
 # target.
-RELEASE_PATCHES := eco/bist_backgrounds.patch eco/fetch_arbitration.patch eco/dispatch_repair.patch eco/links_repair.patch
+RELEASE_PATCHES := eco/bist_backgrounds.patch eco/fetch_arbitration.patch eco/dispatch_repair.patch eco/links_repair.patch \
+	eco/fence_release.patch
 RELEASE_COPIED := rtl tb models tests design.json doc/interface.rst flow/config.mk constraints
 RELEASE_COPIED_FILES = $(shell find $(RELEASE_COPIED) -type f | sort)
 RTL_FILES ?= $(patsubst rtl/%,$(RELEASE_SRC)/rtl/%,$(FROZEN_RTL))
@@ -209,9 +210,9 @@ check-routed:
 # The flow's final DEF leaves out the routing obstructions, so the check reads a DEF of the final database. The chain
 # list, which the scan shift reads, is written from the check's log whenever the check ran to its end, so that a
 # fault of another target does not stop the shift. CHECK_RELEASE names a release whose RTL grew after RTL freeze fixed
-# the outline, as release 1.5's did by its four patches: the check prints its utilization against the band without
+# the outline, as release 1.6's did by its five patches: the check prints its utilization against the band without
 # holding it there.
-CHECK_RELEASE ?= release 1.5
+CHECK_RELEASE ?= release 1.6
 $(CHECKS)/routed.rpt: $(LAYOUT_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
 	@rm -f $(CHECKS)/chains.txt

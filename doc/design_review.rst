@@ -193,3 +193,22 @@ V10  Fences beside a kept fenced pick clear in s and s + 1, one with  minor    C
      13 cycles.                                                                the engine takes that cycle, never a fence's that clears next   of release 1.5's record
                                                                                cycle; a cleared fence with no link takes the fenced pick's.
 ==== ================================================================ ======== =============================================================== ==========================
+
+These cases were found by directed cases at the ports of release 1.5. They changed the design by a new layout
+(release 1.6).
+
+==== ================================================================ ======== =============================================================== ==========================
+No.  Failing case                                                     Severity Fix                                                             Covered by
+==== ================================================================ ======== =============================================================== ==========================
+V11  Four statuses come in one cycle for fences beside a kept fenced  minor    A cleared fence whose row is held in a link commits and         fence_four (fence order
+     pick, three of them with held links. A head fence counts as               launches straight from its head, in the cycle it counts as      0000 from loaded links)
+     cleared a cycle after the fenced pick's would, and then waits a           cleared, after the fenced pick and before the round-robin pick,
+     cycle in the round-robin pick, so the fourth takes 8 cycles.              oldest first. Nothing is picked in that cycle, since the array
+                                                                               buffer looks up one queue's next head a cycle.
+V12  As V11, with R streaming and another queue's plain row passing   minor    A cleared fence never waits in the round-robin pick. One with   fence_four (fence orders
+     its head in s + 2. Its load takes the fenced pick's link, the             no link is read ahead from the cycle it clears, into a spare    1000, 1110 and 0000 from
+     only one left for the fence without a link, which is then read            link, a closed one or the fenced pick's, and then launches.     loaded links with R
+     at its commit, a cycle after a row write: 8 cycles.                       Launches and read-aheads go before the round-robin pick's       streaming), the order
+                                                                               commit and read.                                                sweep of release 1.6's
+                                                                                                                                               record
+==== ================================================================ ======== =============================================================== ==========================

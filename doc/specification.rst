@@ -176,11 +176,15 @@ A fenced head row is taken into a pick register of its own while it waits, and t
 its context's counts. The row commits two cycles after the last older status, as a dispatch, as not
 executed, or as a drop when its queue is aborted. Rows commit one a cycle and the fenced pick goes
 first, so fences released in the same cycle commit in successive cycles, from the third cycle after
-the status on. The fenced pick holds one row. While it keeps a fence that has not cleared, the
-fences of other queues that clear wait at their heads and pass through the round-robin pick, which
-commits and launches a held row in the same way as the fenced pick (below). That pick takes cleared
-fences before other rows, and among them those that cleared one or two cycles earlier first, so that
-fences leave in the order of their statuses.
+the status on. The fenced pick holds one row. While it keeps a fence that has not cleared, a fence of
+another queue waits at its head, and a head fence counts as cleared one cycle after the fenced pick
+would. To make up that cycle, a cleared fence whose row is held in a link (below) commits and
+launches straight from its head, after the fenced pick and before the round-robin pick. Heads launch
+oldest first by the cycle in which they cleared, and the lowest queue first among those of one age,
+so that fences leave in the order of their statuses. Nothing is picked in a cycle in which a head
+may launch, because the array buffer looks up the next head row of one queue a cycle. A cleared
+fence with no link never waits in the round-robin pick, whose commit would follow its pick a cycle
+later: it is read ahead into a link and then launches, or the fenced pick takes it when free.
 
 A dispatch needs a bank read, and while R streams a row completes in every other cycle. A row that
 completes in the cycle of a read is written in the next cycle, and no read can take that cycle, so
@@ -191,33 +195,28 @@ depending on the phase of the R beats.
 A waiting fenced row is therefore read ahead into an empty link register, which it then holds with
 valid low until it commits. A waiting fence that has cleared is read ahead first, then the fenced
 pick, then the lowest waiting fenced head, in any cycle in which no fenced commit reads the banks. A
-read ahead goes before the read of a normal pick, so each read ahead takes one bank read from the
-other queues. The exception is a cleared fence in the round-robin pick with no link, whose read goes
-before any read ahead.
+fence counts as cleared for this one cycle early, from the counts' next state, so that it is read in
+the cycle in which it clears. A read ahead goes before the read of the round-robin pick, so each read
+ahead takes one bank read from the other queues.
 
 A read at a commit takes an empty link that no fence holds, or a link whose descriptor the engine
 takes in that cycle, since that link is empty when the load comes. So a waiting fence keeps no link
 from another queue. When every link is held or busy, the read takes the link of a fence that has not
 cleared and does not clear in the next cycle, outside the fenced pick, then the fenced pick's link
-while its fence has not cleared, and only then a cleared fence's link. A cleared fence with no link
-is also read ahead into the fenced pick's link when no link is empty. In this way fences released
+while its fence has not cleared, and only then a cleared fence's link. A cleared fence with no link is
+read ahead into the same links in the same order when no link is spare. In this way fences released
 together keep their links, and the fenced pick, which commits first and can still read its row at
 the commit, gives its link up before they do. The row that lost its link is read ahead again once a
 link is free, or read at its commit.
 
 A commit from a held link needs no bank read and sets the link's valid at once, beside a read ahead
-in the same cycle. The PASID, context and slot are loaded with valid, from the pick and the ring's
-write pointer, so the PASID is still taken at dispatch. A held fence is therefore dispatched in the
-cycle after its commit, where a row read at its commit needs two cycles, for the bank read and the
-link's load register. A fence that takes the slot freed in the cycle of its commit is loaded at once
-too: the last holder's gather row is read in that cycle, and its record enters the writer's output
-stage in the next, when the tag reaches the link (Slots in the interface specification).
-
-A held row of the round-robin pick keeps its link while it waits in that pick and commits without the
-banks in the same way, also when the fenced pick takes the next row of its queue meanwhile. That row
-is then not read ahead until the link is launched. Once the round-robin pick has lost its link it
-reads its row at the commit, so a link held again for a later row of the queue is never launched for
-it.
+in the same cycle. The PASID, context and slot are loaded with valid, from the fenced pick or the
+head and from the ring's write pointer, so the PASID is still taken at dispatch. A held fence is
+therefore dispatched in the cycle after its commit, where a row read at its commit needs two cycles,
+for the bank read and the link's load register. A fence that takes the slot freed in the cycle of
+its commit is loaded at once too: the last holder's gather row is read in that cycle, and its record
+enters the writer's output stage in the next, when the tag reaches the link (Slots in the interface
+specification). The round-robin pick holds no link.
 
 With every slot busy, each commit waits for a retirement. The gather writes the status of the slot at
 the retire pointer first and then that of the slot after it, and the writer announces a retirement in
@@ -228,19 +227,23 @@ third cycle after the status.
 Rows commit one a cycle from the third cycle after the status, so four fences released in the same
 cycle with their rows held are dispatched 4, 5, 6 and 7 cycles after the status, whether or not R
 streams, and fewer fences take the first of these figures. When a fifth queue's fence that does not
-clear holds one of the four links, one of the released fences has no link. It is read at its commit
-and takes the link of that fence, and the four take 4, 6, 6 and 7 cycles. The same holds with every
-slot busy and the links freed only in the status cycle (bench run fence_full). A fence that is read
-at its commit takes one cycle more than a held one. When the fenced pick keeps a fifth queue's fence
-that does not clear, four fences released within two cycles pass through the round-robin pick and
-take 5, 6, 6 and 7 cycles each from its own status (bench run fence_four). Three launch from held
-links, and the fourth, which had none, takes the fenced pick's link. Fences whose statuses come in the
-same cycle take 5, 6 and 7 cycles, so at most three fences released in one cycle meet the 7-cycle
-release beside a kept fenced pick. The same holds with R streaming and a sixth queue's plain
-descriptor passing the head while the statuses return: of the 80 orders in which the statuses of
-four such fences come in the first cycle, the second or not at all, none takes more than 7 cycles
-(bench run fence_four's fence orders, and their sweep over eleven phases of R in the Release 1.5 run
-record).
+clear holds one of the four links, one of the released fences has no link. It is read ahead into the
+link of that fence and launches, and the four take 4 to 7 cycles. The same holds with every slot busy
+and the links freed only in the status cycle (bench run fence_full). When the fenced pick keeps a fifth
+queue's fence that does not clear, four fences whose statuses come in the same cycle, three of them
+held and one with no link, take 4 to 7 cycles, also while R streams and a sixth queue's plain
+descriptor passes its head (bench run fence_four, fence orders from loaded links). Of the 80 orders in
+which the statuses of four such fences come in the first cycle, the second or not at all, with and
+without loaded links, none takes more than 7 cycles, without R or with R streaming at 14 phases (the
+sweep in the Release 1.6 run record).
+
+Two limits follow from the single commit and the banks, and no run reached them. Four status links
+release at most four fences in a cycle, and their commits take the third to the sixth cycle after the
+status, so fences released in the next cycle meet 7 cycles only while at most one of them commits after
+those four. Six fences released within two cycles, which needs six queues waiting at fences, cannot all
+meet it. While R streams the banks give a read every other cycle, so of the fences released in one
+cycle with no link at most two meet 7 cycles; a third needs seven queues waiting at fences, since four
+fences hold the four links.
 
 Pipeline rules
 --------------
