@@ -1,6 +1,8 @@
 include = "signoff/gardon_bde.limits.toml"
 design = "build/release/src/design.json"
-patience = 2
+# The timing audit behind the clocks, sdc, constrained and exceptions checks ran past its 120-minute time-out on
+# release 1.6's routed block (run 62); release 1.5's database, audited again beside it, went no faster
+patience = 6
 
 [files]
 synth = "build/flow/synth/netlist.v"
