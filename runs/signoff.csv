@@ -6,19 +6,15 @@ gardon_bde,bench_record_per_kcycle,500
 gardon_bde,bench_small_batch_per_kcycle,161.2
 gardon_bde,bench_window249_per_kcycle,500
 gardon_bde,bench_window256_per_kcycle,490.4
-gardon_bde,cell_area_um2,12394.2
+gardon_bde,cell_area_um2,12358.4
 gardon_bde,core_area_um2,35694
 gardon_bde,die_area_um2,36532.1
-gardon_bde,excepted_endpoints,894
-gardon_bde,exceptions,17
-gardon_bde,hold_slack_ns,0.00863
-gardon_bde,max_delays_ns,11.176
+gardon_bde,hold_slack_ns,0.008681
 gardon_bde,period_ns,1.176
-gardon_bde,power_mw,80.7829
-gardon_bde,setup_slack_ns,0.062642
-gardon_bde,synth_cells,59199
-gardon_bde,timed_endpoints,81540
-gardon_bde,wire_length_um,847598
+gardon_bde,power_mw,80.6686
+gardon_bde,setup_slack_ns,0.040795
+gardon_bde,synth_cells,59272
+gardon_bde,wire_length_um,828131
 gardon_bde_bist,bench_bist_cycles,17994
 gardon_bde_bist,bench_cycles,17130
 gardon_bde_bist,bench_dispatch_per_kcycle,500
