@@ -5,23 +5,60 @@ These notes are for the engineers who place Gardon-BDE in the accelerator tile a
 interface specification gives the behaviour at the ports, and the design specification gives the
 floorplan and budgets behind them.
 
-Release 1.5 is release 1.4 with two more dispatch faults mended: a fence's descriptor is no longer dispatched twice,
-and fences released beside a fence that keeps the fenced pick meet the 7-cycle release, also while R streams. It is
-a new layout of the RTL with all four releases' patches, on release 1.1's outline, pins, grid and flow, since the
-change did not fit an ECO. Release 1.4 is release 1.3 with the abort at the dispatch head mended and a first fence
-release repair, made by a third functional ECO on release 1.3's routed block. Release 1.3 is release 1.2 with fetch
-arbitration that meets the interface specification (Fetch) and the BIST pass counter placed again, made by a second
-functional ECO; release 1.2 is release 1.1 with BIST data backgrounds, made by a functional ECO on release 1.1's.
-The four sections below say what each changed for integration and give its figures where they moved. The other
-sections give release 1.1's figures, commit d406893, from run 27 in the table of runs, which built it from a clean
-checkout and signed it off (``make signoff``, ``make handoff`` and the release run); they hold for releases 1.2 to
-1.5 where those sections do not say otherwise. Releases 1.2 to 1.4 are built and their views written at commit
-5224c1b, where the make rules of their ECOs stand. Release 1.4 dispatches a fence's descriptor twice in one case and
-misses the fence release beside a kept fenced pick in some orders, releases 1.1 to 1.3 miss it by more and keep the
-abort fault, and releases 1.1 and 1.2 a fetch fault: beside a queue that wins after 16 losses, or a higher
-priority, two queues of one priority do not always alternate (interface specification, Fetch). Release 1.0 (run 22)
-has the same outline, pins, bumps, supplies, clocks, resets, scan and port budgets, but misses the fence release of
-the interface specification in one case, and its timing models fail the read-back described below.
+Release 1.6 is release 1.5 with one more dispatch fault mended: fences released beside a fence that keeps the
+fenced pick meet the 7-cycle release also with four statuses in one cycle, and while R streams and another queue's
+row passes its head. Like release 1.5 it is a new layout of the RTL with all the releases' patches, now five, on
+release 1.1's outline, pins, grid and flow. Release 1.5 is release 1.4 with a fence's descriptor no longer
+dispatched twice and a second fence release repair, the first new layout. Release 1.4 is release 1.3 with the abort
+at the dispatch head mended and a first fence release repair, made by a third functional ECO on release 1.3's
+routed block. Release 1.3 is release 1.2 with fetch arbitration that meets the interface specification (Fetch) and
+the BIST pass counter placed again, made by a second functional ECO; release 1.2 is release 1.1 with BIST data
+backgrounds, made by a functional ECO on release 1.1's. The five sections below say what each changed for
+integration and give its figures where they moved. The other sections give release 1.1's figures, commit d406893,
+from run 27 in the table of runs, which built it from a clean checkout and signed it off (``make signoff``, ``make
+handoff`` and the release run); they hold for releases 1.2 to 1.6 where those sections do not say otherwise.
+Releases 1.2 to 1.4 are built and their views written at commit 5224c1b, where the make rules of their ECOs stand,
+and release 1.5 at commit c061c3b. Release 1.5 takes 8 cycles for one fence released beside a kept fenced pick in
+some orders, release 1.4 dispatches a fence's descriptor twice in one case and misses that release in more orders,
+releases 1.1 to 1.3 miss it by more and keep the abort fault, and releases 1.1 and 1.2 a fetch fault: beside a
+queue that wins after 16 losses, or a higher priority, two queues of one priority do not always alternate
+(interface specification, Fetch). Release 1.0 (run 22) has the same outline, pins, bumps, supplies, clocks, resets,
+scan and port budgets, but misses the fence release of the interface specification in one case, and its timing
+models fail the read-back described below.
+
+Release 1.6
+-----------
+
+Release 1.6 is the layout of run 62, which ``make signoff`` built from a clean checkout of 5c133b9
+(``runs/release_1_6.rst``). It is not signed off: every check passed but the four that rest on the timing audit,
+which ran past its time-out (README, Status). Release 1.5 stays the last release signed off in full. The RTL is rtl/
+with the five patches of eco/ applied (``make release-source``). It is a new layout on release 1.1's floorplan, so
+nothing changes at the pins: all 3,560 pins of its final DEF, with their layers, shapes and places, and the die area
+equal release 1.5's (a comparison of the PINS sections of run 62's final DEF and run 59's). The bumps, supplies,
+clocks, resets, scan pins and port budgets are release 1.1's. Everything inside the outline was placed and routed
+anew.
+
+What changes is inside:
+
+* Dispatch. A cleared fence whose row is held in a link launches straight from its head, and one without a link is
+  read ahead from the cycle in which it clears. Fences released beside a fence that keeps the fenced pick take 4 to
+  7 cycles, also with four statuses in one cycle and while R streams (design specification, Fence, with the two
+  limits that remain). A fence held in a link whose engine keeps ready low still waits for that engine (README,
+  known weaknesses). The abort behaviour, the register map and the rates are release 1.5's.
+* The scan chains are stitched anew: 26 core chains of 578 or 579 flops and 6 pclk chains of 585 or 586. A test
+  program must take each chain's order from release 1.6's netlist.
+* Timing at SS in func: setup +40.8 ps, from the array buffer's ``list_count`` to its ``shared_room``; hold +8.7 ps
+  at FF, inside the block (release 1.5: +62.6 and +8.6 ps). The timing models' minimum period for core_clk is
+  1,147.10 ps at SS, 814.46 ps at TT and 706.30 ps at FF (release 1.5: 1,115.50, 803.54 and 739.61).
+* core_clk's skew is 46.9 ps at SS (release 1.5: 47.0), pclk's 22.4 ps. Cells: 74,375 standard cells placed, 2.4% of
+  them SLVT (release 1.5: 1.5%); the core's utilization less the keep-out is 53.2% (release 1.5: 53.3%). Wire length
+  828,131 um, power 80.67 mW at virus load, static IR drop 9.13 mV on VSS and 8.34 mV on VDD (run 62).
+
+Take release 1.6's views: ``make handoff`` at the release commit writes them into ``build/handoff``. Their timing
+models read back within 1.76 ps of the flat block at SS, 1.58 ps at TT and 0.87 ps at FF on all 3,273 compared ports
+(``make handoff`` in run 62's clone, after its layout, beside the sign-off run). Release 1.5's views are written at
+commit c061c3b, and those of release 1.4 and earlier at 5224c1b (``make handoff
+HANDOFF_RESULTS=build/flow/results/asap7/gardon_bde/dispatch HANDOFF=build/handoff_1_4`` there).
 
 Release 1.5
 -----------
@@ -36,9 +73,10 @@ Everything inside the outline was placed and routed anew.
 What changes is inside:
 
 * Dispatch. A fence's descriptor goes to an engine once, with its own bytes. Fences released beside a fence that
-  keeps the fenced pick leave in the order of their statuses and take 5 to 7 cycles, also while R streams; at most
-  three whose statuses come in one cycle meet the 7-cycle release there (design specification, Fence). The abort
-  behaviour, the register map and the rates are release 1.4's.
+  keeps the fenced pick leave in the order of their statuses and take 5 to 7 cycles in the bench's orders, also
+  while R streams; with four statuses in one cycle, or with another queue's row passing its head while R streams,
+  one of them takes 8, which release 1.6 mends. The abort behaviour, the register map and the rates are release
+  1.4's.
 * The new layout placed every cell again, so the scan chains are stitched anew: 26 core chains of 578 or 579
   flops and 6 pclk chains of 585 or 586. A test program must take each chain's order from release 1.5's netlist.
 * Timing at SS in func: setup +62.6 ps, from ``axi_wready`` to the writer's ``retire_next``; hold +8.6 ps at FF,

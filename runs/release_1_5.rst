@@ -97,7 +97,8 @@ R streaming, each offset    none over 7      not run          7
 36 to 46, 80 orders each
 =========================== ================ ================ ===========
 
-The sweep shows what the bench's four orders stand for. It is not a proof: three fences whose statuses come in one
+The sweep shows what the bench's four orders stand for (release 1.6 found orders beyond it that take 8 cycles on
+release 1.5). It is not a proof: three fences whose statuses come in one
 cycle take 5, 6 and 7 cycles, so a fourth in that cycle would take 8, and the sweep holds no order with more than
 three statuses in one cycle on distinct links.
 

@@ -64,6 +64,8 @@ count of tracks over capacity. Area is standard cells and macros after detailed 
 58 Patches applied to rtl/, CI                 CI             n/a         n/a       n/a         n/a      n/a n/a
 59 Release 1.5, new layout, clean checkout     GDS, sign-off  +62.6 ps    0         +8.6 ps     n/a      0   18,702
 60 make signoff at c3e1cc5, clean checkout     GDS, sign-off  +62.6 ps    0         +8.6 ps     n/a      0   18,702
+61 Release 1.6, new layout, working tree       GDS, timing    +40.8 ps    0         +8.7 ps     n/a      0   18,666
+62 Release 1.6, clean checkout, --record       GDS, sign-off  +40.8 ps    0         +8.7 ps     n/a      0   18,666
 == =========================================== ============== =========== ========= =========== ======== === ==========
 
 Rows 10, 13 and 14 were judged by sign-off, row 13 with ``--only slack,electrical,ir``. Row 13 also moved the
@@ -144,12 +146,12 @@ Records
 The ECO stage (``make eco``) was tried once on the trial build of run 14: one round on extracted wires kept setup
 at +46.9 ps and hold at +5.3 ps in the flow's own timing. The final sign-off left no violation for it, so the final
 block does not go through it. ``runs/signoff.csv`` is written by the sign-off command's ``--record``. Its rows of
-``gardon_bde`` hold release 1.5's figures from run 59; those of the earlier releases' configurations stay as their
-runs wrote them.
+``gardon_bde`` hold release 1.6's figures from run 62, without the four that its unfinished timing audit would have
+given; those of the earlier releases' configurations stay as their runs wrote them.
 
-The layout pictures ``layout.png`` and ``layout_grid.png`` are drawn from run 59's final DEF, and the IR maps
-``ir_vdd.png`` and ``ir_vss.png`` from run 59's sign-off; those of releases 1.1 to 1.4 stand at their release
-commits and in ``ir_1_2`` to ``ir_1_4``. ``make picture`` draws ``layout.png`` (standard cells by unit, with
+The layout pictures ``layout.png`` and ``layout_grid.png`` are drawn from run 62's final DEF, and the IR maps
+``ir_vdd.png`` and ``ir_vss.png`` from run 62's sign-off; those of releases 1.1 to 1.5 stand at their release
+commits, and those of releases 1.2 to 1.4 in ``ir_1_2`` to ``ir_1_4``. ``make picture`` draws ``layout.png`` (standard cells by unit, with
 ``scripts/layout_picture.py``) and ``layout_grid.png`` (the supply grid on M5 to M9, by the open tool's viewer
 through ``flow/picture.tcl``). ``make ir-map`` draws ``ir_vdd.png`` and ``ir_vss.png`` with ``scripts/ir_map.py``
 from the node voltages of the final sign-off's ir check, with the bump pads, the SRAMs, the keep-out, the clock
