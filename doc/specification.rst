@@ -241,9 +241,9 @@ Two limits follow from the single commit and the banks, and no run reached them.
 release at most four fences in a cycle, and their commits take the third to the sixth cycle after the
 status, so fences released in the next cycle meet 7 cycles only while at most one of them commits after
 those four. Six fences released within two cycles, which needs six queues waiting at fences, cannot all
-meet it. While R streams the banks give a read every other cycle, so of the fences released in one
-cycle with no link at most two meet 7 cycles; a third needs seven queues waiting at fences, since four
-fences hold the four links.
+meet it. While R streams the banks give at most two reads in any three cycles, so of the fences
+released in one cycle with no link at most two meet 7 cycles; a third needs seven queues waiting at
+fences, since four fences hold the four links.
 
 Pipeline rules
 --------------
