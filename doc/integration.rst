@@ -30,8 +30,9 @@ Release 1.6
 -----------
 
 Release 1.6 is the layout of run 62, which ``make signoff`` built from a clean checkout of 5c133b9
-(``runs/release_1_6.rst``). It is not signed off: every check passed but the four that rest on the timing audit,
-which ran past its time-out (README, Status). Release 1.5 stays the last release signed off in full. The RTL is rtl/
+(``runs/release_1_6.rst``). It is not signed off in one run: run 62 passed every check but the four that rest on
+the timing audit, which ran past its time-out, and those four passed alone on the same layout in run 63 (README,
+Status). Release 1.5 stays the last release signed off in full. The RTL is rtl/
 with the five patches of eco/ applied (``make release-source``). It is a new layout on release 1.1's floorplan, so
 nothing changes at the pins: all 3,560 pins of its final DEF, with their layers, shapes and places, and the die area
 equal release 1.5's (a comparison of the PINS sections of run 62's final DEF and run 59's). The bumps, supplies,

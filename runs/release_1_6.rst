@@ -216,3 +216,31 @@ first pass had reached 388 ports for release 1.5 and 257 for release 1.6, so bot
 60's hour, release 1.6's about half as long again. The audit is one thread per mode and reads the extracted
 parasitics; its time on this machine, not the change, is what ran past the time-out. The configuration's patience
 goes from 2 to 6 (acd875b), which the next ``make signoff`` takes.
+
+Runs 63 and 64: the audit with more patience
+--------------------------------------------
+
+Run 63 ran the four checks alone (``--only clocks,sdc,constrained,exceptions``) with patience 6 on the working
+tree's build, whose final DEF is run 62's, from 06:37. Run 64, ``make signoff SIGNOFF_FLAGS=--record`` in a clean
+clone of 99828b7 with patience 6, started at 07:16 beside it; with both audits sharing the machine neither would
+have ended before this release had to be written down, so run 64 was stopped at 07:25, in its sign-off, to leave the
+machine to run 63. Run 63 passed all four: exceptions 3 of 3, clocks 16 of 16, constrained 19 of 19 and sdc 21 of
+21, with 81,516 timed endpoints, 17 exceptions, 894 excepted endpoints and bounded delays of at most 11.176 ns. Its
+audit took 117 minutes in func (06:49 to 08:46), its first 45 beside the end of run 62, run 64 and other work, and less in
+shift. With run 62's 24 passes, every check has passed on release 1.6's layout, though not in one run, and the four
+rows leave signoff/pending. The audit's four figures are not in ``runs/signoff.csv``, which only a whole run with
+``--record`` writes.
+
+Landing check
+-------------
+
+A clean clone of acd875b ran ``.ci/run``: 7 passed, 0 failed in 13 minutes. CI's early sign-off passed the sdc,
+constrained and exceptions checks on release 1.6's placed block, also with the four rows of signoff/pending in
+place (a run in that clone). ``make sim-dispatch-bad``, ``make sim-bench-bad`` (14 inputs) and ``make sim-misses``
+behave as they must.
+
+Not run
+-------
+
+A ``make signoff`` of release 1.6 that ends, the release bars (``--release``), other mutant draws on the copy, and
+``make signoff`` at 5224c1b or at c061c3b.

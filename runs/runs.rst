@@ -66,6 +66,8 @@ count of tracks over capacity. Area is standard cells and macros after detailed 
 60 make signoff at c3e1cc5, clean checkout     GDS, sign-off  +62.6 ps    0         +8.6 ps     n/a      0   18,702
 61 Release 1.6, new layout, working tree       GDS, timing    +40.8 ps    0         +8.7 ps     n/a      0   18,666
 62 Release 1.6, clean checkout, --record       GDS, sign-off  +40.8 ps    0         +8.7 ps     n/a      0   18,666
+63 Release 1.6, the timing audit alone         4 checks pass  n/a         n/a       n/a         n/a      n/a n/a
+64 make signoff at 99828b7, patience 6         stopped        n/a         n/a       n/a         n/a      n/a n/a
 == =========================================== ============== =========== ========= =========== ======== === ==========
 
 Rows 10, 13 and 14 were judged by sign-off, row 13 with ``--only slack,electrical,ir``. Row 13 also moved the

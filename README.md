@@ -16,14 +16,15 @@ Release 1.6's routed block by unit (`make picture`), and its supply grid:
 
 ## Status
 
-* **Release 1.6, commit 5c133b9, run 62, not signed off**: release 1.5 in which fences released beside a fence that
-  keeps the fenced pick meet the 7-cycle release also with four statuses in one cycle, and while R streams and
-  another queue's row passes its head. A cleared fence with its row in a link now launches straight from its head.
-  Like release 1.5 it is a new layout of the RTL with all the patches, now five, on release 1.1's outline, pins,
-  grid and flow. `make signoff` from a clean checkout with `--record` passed 24 checks and every own check, but gave
-  SIGNOFF FAIL: the timing audit behind the clocks, sdc, constrained and exceptions checks ran past its 120-minute
-  time-out on this machine, which audits release 1.5's block slowly too. signoff/pending lists the four, and the
-  configuration's patience is now 6 ([Release 1.6](runs/release_1_6.rst); [integration notes, Release
+* **Release 1.6, commit 5c133b9, runs 62 and 63, not signed off in one run**: release 1.5 in which fences released
+  beside a fence that keeps the fenced pick meet the 7-cycle release also with four statuses in one cycle, and while
+  R streams and another queue's row passes its head. A cleared fence with its row in a link now launches straight
+  from its head. Like release 1.5 it is a new layout of the RTL with all the patches, now five, on release 1.1's
+  outline, pins, grid and flow. `make signoff` from a clean checkout with `--record` (run 62) passed 24 checks and
+  every own check, but its timing audit ran past the 120-minute time-out on this machine, which audits release 1.5's
+  block slowly too, so clocks, sdc, constrained and exceptions failed. Those four, run alone on the same layout with
+  patience 6 (run 63), passed. Every check has passed on release 1.6's layout, but a `make signoff` with patience 6
+  has not been run to its end ([Release 1.6](runs/release_1_6.rst); [integration notes, Release
   1.6](doc/integration.rst)). Release 1.5 takes 8 cycles for one fence in some such orders, release 1.4 dispatches a
   fence twice in one case, and releases 1.1 to 1.3 miss the release by more.
 * Release 1.5, commit 29da9de, runs 59 and 60, signed off in full: release 1.4 with no fence dispatched twice and a
@@ -47,7 +48,7 @@ attempt, stay in `eco/` and `signoff/` outside the build and CI; they run at com
 Figures are release 1.6's layout from run 62, `make signoff` with `--record` in a clean clone of 5c133b9, its own
 checks and `make handoff`. Release 1.5's figures (run 59) stand in parentheses where they differ. Power, IR drop and
 every path through an SRAM rest on estimates (integration notes). The clocks, sdc, constrained and exceptions checks
-did not finish in run 62 (Status).
+did not finish in run 62 and passed alone in run 63 (Status).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -80,11 +81,10 @@ The [integration notes](doc/integration.rst) give what chip integration needs.
 
 ## Known weaknesses
 
-* Release 1.6 is not signed off: in run 62 the timing audit behind the clocks, sdc, constrained and exceptions
-  checks ran past its 120-minute time-out, and signoff/pending lists the four. The constraints are release 1.5's,
-  CI's early sign-off runs the sdc, constrained and exceptions checks on release 1.6's placed block on every
-  landing (clocks needs the built tree), and the configuration's patience is now 6 (Status;
-  [Release 1.6, The timing audit](runs/release_1_6.rst)).
+* Release 1.6 is not signed off in one run: run 62's timing audit ran past its 120-minute time-out, and the four
+  checks that read it (clocks, sdc, constrained, exceptions) passed only in run 63, alone on the same layout with
+  patience 6, now the configuration's ([Release 1.6, The timing audit](runs/release_1_6.rst)). runs/signoff.csv
+  lacks the four figures of that audit.
 * Release 1.6 is a new layout, as release 1.5 was: its placement, clock tree, scan chain order and timing models
   are all new, and chip integration must take them from release 1.6's views. An ECO on release 1.5's block was not
   tried, since release 1.5's attempt on the same module did not fit ([Release 1.5, Runs 55 to 57](runs/release_1_5.rst)).
