@@ -234,7 +234,7 @@ rows leave signoff/pending. The audit's four figures are not in ``runs/signoff.c
 Landing check
 -------------
 
-A clean clone of acd875b ran ``.ci/run``: 7 passed, 0 failed in 13 minutes. CI's early sign-off passed the sdc,
+A clean clone of acd875b ran ``.ci/run``: 7 passed, 0 failed in 13 minutes, and one of 64d020a the same in 12. CI's early sign-off passed the sdc,
 constrained and exceptions checks on release 1.6's placed block, also with the four rows of signoff/pending in
 place (a run in that clone). ``make sim-dispatch-bad``, ``make sim-bench-bad`` (14 inputs) and ``make sim-misses``
 behave as they must.

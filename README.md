@@ -123,8 +123,8 @@ The [integration notes](doc/integration.rst) give what chip integration needs.
 The test command, which `.ci/run` calls on every landing, is `make ci`. It runs the sign-off command's lock,
 design, bench, coverage and mutant checks on the release's copy, the flow through global placement with its checks,
 `make equivalence` of the placed netlist against the copy's RTL, the early sign-off, the floorplan checks and
-`make needs-bad`, and counts the steps passed and failed: 7 passed, 0 failed in 13 minutes on a clean clone of
-acd875b.
+`make needs-bad`, and counts the steps passed and failed: 7 passed, 0 failed in 12 to 13 minutes on clean clones of
+acd875b and 64d020a.
 
 | Command | What it does | Time and memory |
 |---|---|---|
